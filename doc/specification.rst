@@ -1,0 +1,995 @@
+.. ============================================================================
+.. specification.rst : Arrowhead-ROD specification and physical plan
+.. ============================================================================
+
+##############################
+Arrowhead-ROD specification
+##############################
+
+Arrowhead-ROD is the spy readout and event-record assembler of a trigger crate
+processor ASIC. It receives 32 trigger links in eight identical port
+partitions. When a spy trigger fires, every link captures a window of one to
+four bunch-crossing frames, which the port compresses and wraps in a record.
+The records travel on a 128-bit daisy chain to the top level, which assembles
+the 32 records of each event, adds a header and a CRC-32 trailer and sends the
+event to the readout MAC. The block is built in ASAP7 at a 1.0 GHz core clock
+and is bound by the Arrowhead-ROD requirements, which this specification does
+not relax. The signals, protocols and registers seen at the pins are
+specified in the Arrowhead-ROD interface specification.
+
+All figures in this document are derived here from the requirements and the
+plan. None comes from a run unless the run is named. Figures that rest on the
+typical-only Liberty views of the SRAM macros are marked as estimates.
+
+
+==============================================================================
+1  Levels and units
+==============================================================================
+
+The design has two hardened levels. The port netlist is placed eight times.
+
+==============  ======  ==========  =========================================================
+Level           Copies  Cells       Macros
+==============  ======  ==========  =========================================================
+``rod_port``    8       24,000      1 x fakeram7_64x256 (capture)
+``rod_top``     1       17,000      8 x fakeram_256x128, 2 x fakeram7_256x32, 4 x fakeregfile_128x64
+==============  ======  ==========  =========================================================
+
+The cell counts are the plan, and the whole block is about 8 x 24,000 + 17,000
+= 209,000 cells. The port's own-record queue depth ``OWN_QUEUE_RECORDS`` (2 to
+8, planned 4) is fixed after the first synthesis to bring the port nearest
+24,000 cells.
+
+The port partition contains the following units, in data-flow order.
+
+======================  ==================  ===============================================================
+Unit                    Clock               Function
+======================  ==================  ===============================================================
+``link_input``          rx_clk              Input registers of the four 33-bit links
+``link_cdc_fifo``       rx_clk to core_clk  One 8-entry, 132-bit asynchronous FIFO for the four links
+``frame_aligner`` (x4)  core_clk            Marker search, 256-bit frame assembly, bunch counter
+``spy_capture``         core_clk            Four capture slots, window match per link, time-out
+``capture_ram``         core_clk            fakeram7_64x256: 4 slots x 4 links x 4 frames
+``zero_suppress``       core_clk            Occupancy mask and packed non-zero channels
+``record_formatter``    core_clk            Header, 128-bit packing, CRC-32, trailer
+``own_queue``           core_clk            ``OWN_QUEUE_RECORDS`` records of up to 11 words, in flip-flops
+``chain_merge``         core_clk            Chain input and output stages, merge at record boundaries
+``port_registers``      core_clk            Port registers on the configuration bus
+======================  ==================  ===============================================================
+
+The top level contains these units.
+
+=================================  ==================  ================================================================
+Unit                               Clock               Function
+=================================  ==================  ================================================================
+``apb_bridge``                     apb_clk to core     APB slave, request crossing, configuration bus master
+``ttc_timing``                     ttc_clk             Bunch and orbit counters, spy arm and match, token crossing
+``trigger_control``                core_clk            Token queue, delayed admission, event numbers, top registers
+``chain_sink``                     core_clk            Chain input register after port 7
+``event_builder``                  core_clk            Ring regions, record writer, index, reader, header, pad, trailer
+``bank_ram`` (x8)                  core_clk            fakeram_256x128, the 2,048-word event ring
+``index_ram`` (x2)                 core_clk            fakeram7_256x32, 512 record index entries
+``readout_fifo``                   core to ro_clk      Four fakeregfile_128x64 in parallel, 128 x 256 bits
+``readout_tx``                     ro_clk              Output register, framing, ready handling
+=================================  ==================  ================================================================
+
+Clock gates, synchronizers and every SRAM are instantiated through wrappers
+(``clock_gate``, ``sync_2ff``, ``reset_sync``, ``reset_handshake`` and the RAM
+wrappers).
+
+
+==============================================================================
+2  Data flow
+==============================================================================
+
+2.1  Links and frames
+---------------------
+
+Each link delivers one 33-bit word per rx_clk cycle (320.64 MHz). Bits 31:0
+carry data and bit 32 is the frame marker. Eight consecutive words form one
+256-bit frame, so frames arrive at 40.08 MHz, one per bunch crossing. Word k
+of a frame occupies frame bits 32k+31:32k, and channel i occupies frame bits
+16i+15:16i, so word k holds channel 2k in its low half and channel 2k+1 in its
+high half.
+
+The marker is coded as the following table gives. An orbit has 3,564 bunches,
+and bunch 0 is the first frame of an orbit.
+
+=============  ===================  ==============
+Word of frame  Frame of bunch 0     Other frames
+=============  ===================  ==============
+0              1                    1
+1              1                    0
+2 to 7         0                    0
+=============  ===================  ==============
+
+A ``frame_aligner`` searches for the marker while out of lock and takes a word
+with the marker set as word 0. A frame is good when word 0 carries the marker
+and words 2 to 7 do not (word 1 may carry it). After four consecutive good
+frames the link is locked. A bad frame in lock drops the lock at once, adds
+one to the link's alignment error count, and restarts the search at the
+marked word, if any. The bunch counter is set to 0 by a frame whose word 1 is
+marked and otherwise advances by one per frame. It becomes valid at the first
+bunch-0 frame after lock and stays valid until lock is lost. Only frames of a
+locked link with a valid bunch number go to the capture logic. While the
+port's rx side is in reset, its four links are held out of lock.
+
+2.2  Timing and trigger
+-----------------------
+
+``ttc_timing`` registers the three timing inputs once at the pins. Its bunch
+counter is set to 0 one ttc_clk edge after the edge that samples
+``ttc_bunch_marker`` high, and the orbit counter advances at the same edge.
+Without a marker the bunch counter wraps from 3563 to 0. ``ttc_orbit_reset``
+sets the orbit counter to 0 and wins over the increment, so a reset together
+with a marker starts orbit 0. After ``ttc_rst_n`` both counters start at 0 and
+the first marker makes the orbit 1.
+
+The spy target (orbit, bunch, spacing, count) is written over APB and copied
+to the ttc_clk side by an acknowledged transfer. A ``ttc_spy_command`` cycle
+with a valid copy arms the spy with the next firing at the target and the
+programmed count. The spy fires in the ttc_clk cycle in which the counters
+equal the next firing. After each firing the next bunch advances by the
+spacing (past 3563 it wraps and the orbit advances by one), and the spy
+disarms when the count is used up. A single command therefore drives a whole
+workload of up to 65,535 firings. A target that lies in the past is never
+reached, and the spy then stays armed without firing.
+
+A firing loads the token (orbit, bunch) at the end of the firing cycle, and
+its request toggles one ttc_clk cycle later. The token is held stable until
+core_clk acknowledges it. The whole handshake occupies the ttc side for three
+ttc_clk cycles, so with a spacing of four bunches or more every firing finds
+the crossing idle. A firing that finds it busy is counted in ``TTC_DROPS`` and
+sends nothing. Spacings below 4 are refused with an APB error.
+
+2.3  Token queue and admission
+------------------------------
+
+``trigger_control`` keeps up to 16 tokens in arrival order, each with a 16-bit
+arrival time from a free-running core_clk counter. The head token becomes due
+when its age reaches
+
+    D = (``LINK_LATENCY`` - 4) x 25 core cycles,
+
+that is, the programmed link latency less a lead of four bunches of 25 core
+cycles each. A due token is admitted only if every port shows
+``capture_ready``, fewer than 16 events are in the builder, and the ring has
+room for a region at the current window length. Otherwise it is dropped and
+counted in ``ADMIT_DROPS``. Admissions are at least four core cycles apart. An
+admitted token gets the next 16-bit event number (0 after reset) and is
+broadcast to all eight ports, and to the event builder, as a one-cycle
+``trig_valid`` with its event number, orbit, bunch and window (w - 1, taken
+from ``CONTROL`` in the admission cycle).
+
+Because the queue holds only the tokens of the last D cycles, its occupancy at
+a steady spacing of s bunches is about (``LINK_LATENCY`` - 4) / s tokens. It
+overflows, and tokens are counted in ``QUEUE_DROPS``, when that exceeds 16, so
+a workload without queue drops needs ``LINK_LATENCY`` <= 4 + 16 s. The
+sustained workload (``LINK_LATENCY`` 40, s = 4) keeps 36 / 4 = 9 tokens.
+
+2.4  Capture
+------------
+
+Each port has four capture slots, used and retired in ring order. A
+``trig_valid`` takes the next slot, and the slot latches the token's event,
+orbit, bunch and w. For each of its four links the slot captures the first
+frame with bunch number equal to the token's bunch that reaches it after the
+token, then the next w - 1 consecutive frames, whatever their bunch numbers.
+A window that starts at bunch 3562 with w = 4 therefore holds bunches 3562,
+3563, 0 and 1. Frames are written to the capture SRAM at address
+{slot, link, frame}.
+
+The time-out counts ``CAPTURE_TIMEOUT`` core cycles from the token and covers
+the whole window. A link's window closes early, as an incomplete record
+holding the frames captured so far, in the cases below. Exactly one status bit
+is set, with the priority of the table. A frame that arrives in the cycle in
+which its window closes is not captured.
+
+==============================================================  ===============  ========
+Cause                                                           Status bit       Priority
+==============================================================  ===============  ========
+The port's rx side in reset, at the token or in the window      2 (rx reset)     1
+Link not locked, or bunch not valid, at the token or later      1 (lock)         2
+Time-out with frames still missing                              0 (time-out)     3
+==============================================================  ===============  ========
+
+A slot is closed when its four links are closed. Closed slots are read in
+token order, link 0 to 3, each link's frames in order, and the slot is freed
+after its last frame is read. Every admitted token therefore yields exactly
+four records in every port, and every event has exactly 32 records.
+
+The largest time-out is 65,535 core cycles, about 2,627 bunches, which is less
+than one orbit (3,564 bunches). A slot that has missed its bunch can therefore
+never capture the same bunch number of the next orbit.
+
+2.5  Zero suppression and records
+---------------------------------
+
+``zero_suppress`` replaces each frame by a 16-bit occupancy mask (bit i set
+when channel i is non-zero) followed by the non-zero channels in ascending
+order. ``record_formatter`` writes one header word, the mask and channel
+fields of all captured frames packed eight to a 128-bit word, and one trailer
+word with the length and the CRC-32. The formats are given in section 3. A
+record is 2 words with no frames, 3 to 11 words otherwise.
+
+The formatter starts a record only when the own queue has room for 11 words,
+and the queue offers a record to the merge only when the whole record is in
+it. An own record therefore moves on the chain without gaps.
+
+2.6  Chain
+----------
+
+Every port has an input stage (``up``) and an output stage (``down``). Each is
+a two-entry skid buffer with its data register and its ready register at the
+port pins. A word moves when valid and ready are both high, and ``last``
+marks the final word of a record. Records are never interleaved.
+
+At a record boundary the merge chooses as follows. The own queue goes first
+when it holds a record and either ``port_index`` upstream records have passed
+since its last record or no upstream word is waiting. Otherwise an upstream
+record goes. After reset the own queue has the first turn. With every port
+busy each port therefore gets one eighth of the chain at port 7, about
+0.78 / 8 = 0.098 words per core cycle once the readout limits the rate.
+
+2.7  Event assembly
+-------------------
+
+The eight banks form a ring of 2,048 words. Word address a[10:0] selects bank
+a[2:0] and row a[10:3]. At admission each event is given a contiguous region
+of the ring, sized for 32 records of the largest size at its w (section 6.1).
+Regions are allocated at the head and freed in event order after the event
+has been read out. Each record is written at its region's base plus the
+event's fill offset (the summed lengths of the event's records already
+written), modulo 2,048. Reserved and written space therefore always agree,
+whatever order the records arrive in.
+
+The record writer finds the event slot from a per-link record count (modulo
+16), because each link delivers its records in event order. The slot must
+equal the low four bits of the record's event number. A mismatch sets
+``ERRORS`` bit 0, and the record is still stored. At the trailer the writer
+stores the index entry (start, length, status, frames) at {slot, link}.
+Because space is reserved at admission, the writer takes one chain word per
+core cycle and never waits for ring space.
+
+When all 32 records of the oldest event are present, the reader sends the
+event header, the 32 records in link order (link = port x 4 + link within the
+port), one zero pad word when needed to make the length even, and the event
+trailer. It fetches the next record's index entry while the current record
+streams, so it does not idle between records. Writes have priority on a bank,
+and a read that meets a write on the same bank waits one cycle.
+
+2.8  Readout
+------------
+
+Words are paired into 256-bit entries, the first word in bits 127:0, and
+written into ``readout_fifo`` (128 entries). ``readout_tx`` sends one entry
+per ro_clk cycle. The event header always lands in bits 127:0 of the ``sop``
+beat and the trailer in bits 255:128 of the ``eop`` beat, because events have
+even length. Beats follow back to back while ``ro_ready`` is high, across
+event boundaries too.
+
+While the readout FIFO is full the reader waits. The ring then fills, later
+tokens are dropped at admission, and the chain carries only the records of
+events already admitted. Readout back-pressure thus reaches the ports
+through admission.
+
+2.9  Pipeline allowances
+------------------------
+
+The latency range of section 6.3 rests on the following allowances, which the
+RTL must meet. Each is counted in the clock named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Path
+     - Allowance
+   * - End of the firing ttc_clk cycle to the token request toggle
+     - exactly 1 ttc_clk cycle
+   * - Request toggle to ``trig_valid`` seen by ``spy_capture``, not counting the admission
+       delay D
+     - 3 to 12 core cycles
+   * - rx_clk edge sampling word 7 at the link pins to the complete frame seen by
+       ``spy_capture``
+     - 1 rx_clk + 3 core cycles to 2 rx_clk + 8 core cycles
+   * - Own record word chosen by the merge of port p to the ``chain_sink`` register, idle chain
+     - 1 + 2 x (7 - p) + 1 core cycles
+   * - Word at port 0's ``up_*`` pins to the ``chain_sink`` register, idle chain
+     - 17 core cycles
+   * - APB access phase to ``apb_pready``, nothing in reset
+     - 2 to 10 apb_clk cycles
+   * - ``cfg_req`` to ``cfg_ack`` on the configuration bus
+     - at most 4 core cycles
+
+
+==============================================================================
+3  Formats
+==============================================================================
+
+3.1  Record
+-----------
+
+A record header word holds these fields. Bits not listed are zero.
+
+==========  ====================================================================
+Bits        Field
+==========  ====================================================================
+127:112     Event number
+111:80      Orbit (of the token)
+79:68       Bunch of the first frame of the window (of the token)
+67:65       Port index
+64:63       Link within the port
+62:61       w - 1
+60:58       Frames captured, 0 to 4
+57:55       Status: bit 55 time-out, bit 56 lock, bit 57 rx reset (one at most)
+54:0        Zero
+==========  ====================================================================
+
+The payload is a sequence of 16-bit fields, eight per word, field j of a word
+in bits 16j+15:16j with j = 0 first. For each captured frame in order it holds
+the occupancy mask and then the non-zero channels in ascending order. Fields
+continue from one frame to the next without alignment, and the last payload
+word is filled with zero fields. A record with no frames has no payload. As an
+example, a frame whose channels 3 and 10 are non-zero gives the fields
+0x0408, channel 3 and channel 10.
+
+The trailer word holds the CRC-32 in bits 31:0 and the record length in
+words, header and trailer included (2 to 11), in bits 35:32. Bits 127:36 are
+zero. ``last`` is set on the trailer only.
+
+3.2  Event
+----------
+
+The event header word holds these fields. Bits not listed are zero.
+
+==========  ==========================================================
+Bits        Field
+==========  ==========================================================
+127:112     Event number
+111:80      Orbit
+79:68       Bunch
+67:66       w - 1
+65:54       Event length in words, header to trailer, pad included
+53:48       Number of records with a non-zero status, 0 to 32
+47:0        Zero
+==========  ==========================================================
+
+The event trailer holds the CRC-32 in bits 31:0, the event length in bits
+43:32 and the event number in bits 127:112, with all other bits zero. The pad
+word, when present, is all zero and sits just before the trailer.
+
+3.3  CRC-32
+-----------
+
+Both CRCs are the CRC-32 of Ethernet and zlib (reflected polynomial
+0xEDB88320, initial value 0xFFFFFFFF, final inversion). They run over the
+bytes of the words in order, each 128-bit word taken little-endian (byte 0 is
+bits 7:0, byte 15 is bits 127:120). The record CRC covers the header and the
+payload. The event CRC covers the event header, the 32 records with their
+trailers, and the pad word. In Python the record CRC is
+``zlib.crc32(b"".join(w.to_bytes(16, "little") for w in words))``.
+
+
+==============================================================================
+4  Clocks, crossings and modes
+==============================================================================
+
+4.1  Clocks
+-----------
+
+Every clock has its own pin and its own active-low reset. All clocks are
+asynchronous to one another in functional mode.
+
+================  ==============================  ===============  ============  ================================
+Clock             Top pin                         Frequency        Period (ns)   Reset pin
+================  ==============================  ===============  ============  ================================
+core_clk          ``core_clk`` (southwest)        1.000 GHz        1.000         ``core_rst_n``
+rx_clk, per port  ``rx_clk_0`` to ``rx_clk_7``    320.64 MHz       3.11876       ``rx_rst_n_0`` to ``rx_rst_n_7``
+ttc_clk           ``ttc_clk``                     40.08 MHz        24.9501       ``ttc_rst_n``
+ro_clk            ``ro_clk``                      390.625 MHz      2.560         ``ro_rst_n``
+apb_clk           ``apb_clk``                     100 MHz          10.000        ``apb_rst_n``
+================  ==============================  ===============  ============  ================================
+
+A bunch lasts 24.9501 ns. The admission delay counts it as 25 core cycles,
+which is 0.2% long (section 6.3).
+
+4.2  Crossings
+--------------
+
+Every crossing uses one of the schemes below. Crossing paths are constrained
+with a maximum delay that ignores clock latency, and their hold checks are
+false paths. No clock groups are declared.
+
+==================  ===============  ====================================================================
+From                To               Scheme
+==================  ===============  ====================================================================
+rx_clk              core_clk         ``link_cdc_fifo``: 8 x 132 bits in flip-flops, Gray pointers
+ttc_clk             core_clk         Token (orbit 32, bunch 12) held stable, toggle request and acknowledge
+ttc_clk             core_clk         ``TTC_DROPS``: 16-bit Gray count, each bit through ``sync_2ff``
+core_clk            ttc_clk          Spy target held stable, toggle request and acknowledge
+apb_clk             core_clk         Request held stable, toggle request; response held, toggle acknowledge
+core_clk            ro_clk           ``readout_fifo``: four fakeregfile_128x64, Gray pointers
+every domain        its partners     In-reset flag and acknowledge, ``sync_2ff``
+reset pins          own domain       ``reset_sync``, two flip-flops
+==================  ===============  ====================================================================
+
+4.3  Modes
+----------
+
+There are two modes. Constraints are written for each level and mode
+(``rod_port.func``, ``rod_port.shift``, ``rod_top.func``, ``rod_top.shift``),
+with one flow constraint file per level in which ``scan_en`` and
+``test_mode`` are left free.
+
+=========  =====================================================================================
+Mode       Conditions
+=========  =====================================================================================
+func       Clocks at the frequencies of section 4.1, ``scan_en`` = 0, ``test_mode`` = 0
+shift      Every clock pin driven at 100 MHz in phase, ``scan_en`` = 1, ``test_mode`` = 1,
+           reset synchronizers bypassed (each reset follows its pin)
+=========  =====================================================================================
+
+
+==============================================================================
+5  Resets
+==============================================================================
+
+5.1  Mechanism
+--------------
+
+Each reset pin passes through a two-flip-flop ``reset_sync`` in its own
+domain, and both assertion and release are synchronous, because no ASAP7 scan
+flip-flop has an asynchronous reset. Every clock must therefore run while any
+reset is asserted. The ``clock_gate`` wrapper opens with its domain's reset, so
+registers behind a closed gate still take their reset values. The ports'
+``core_rst_n`` is driven by the top's synchronized core reset and
+synchronized again in each port. ``rx_rst_n_p`` goes straight to port p.
+
+A reset of one domain alone is a handshake at each of its crossings, carried
+by ``reset_handshake`` on both sides.
+
+1. The resetting side raises its in-reset flag and freezes its pointers,
+   toggles and held data.
+2. The partner sees the flag through ``sync_2ff``, stops using the crossing,
+   clears its own side and raises its acknowledge.
+3. The resetting side sees the acknowledge and clears its own side.
+4. The flag drops once the reset is released and the acknowledge has been
+   seen. The partner drops its acknowledge when it sees the flag drop.
+
+The flag and acknowledge registers are not cleared by their own domain's
+reset. No interface accepts a transfer while the logic behind it is in reset.
+The chain's ``up_ready`` and each port's ``capture_ready`` are low, APB
+accesses end with an error, and ``ro_valid`` is low.
+
+5.2  A reset of one domain alone
+--------------------------------
+
+The table gives what a reset of each domain does when it is asserted alone.
+
+==================  ================================================================================
+Reset               Effect
+==================  ================================================================================
+``core_rst_n``      All core_clk logic of the top and the eight ports takes its reset values.
+                    Registers return to their reset values and the spy target is unprogrammed.
+                    The token queue, capture slots, own queues, chain and event builder are emptied,
+                    so every event in progress is lost, and event numbers restart at 0.
+                    Every link is out of lock until it relocks.
+                    The rx sides flush their FIFOs. The ttc side disarms the spy, invalidates its
+                    target copy and abandons a token in flight. The ro side flushes the readout FIFO
+                    and drops ``ro_valid``, so an event cut this way ends without ``ro_eop``.
+                    APB accesses end with an error (interface specification, section 5).
+``rx_rst_n_p``      Port p's link registers and FIFO are cleared and its four links go out of lock.
+                    Windows of port p that are open close at once with the rx reset status and the
+                    frames captured so far. Tokens admitted during the reset give port p records
+                    with no frames and the rx reset status. Events still complete with 32 records.
+                    No alignment error is counted. Other ports are unaffected.
+``ttc_rst_n``       The bunch and orbit counters restart at 0, the spy disarms, the target copy
+                    becomes invalid and ``TTC_DROPS`` reads 0. A token in flight is either
+                    delivered whole or lost, never altered. Tokens already in the queue are
+                    admitted as usual. If the target was written since the last core reset, the
+                    core sends it again after the reset, and ``SPY_STATUS`` bit 0 returns to 1
+                    once it is acknowledged.
+``ro_rst_n``        ``readout_tx`` and the FIFO read side are cleared and ``ro_valid``, ``ro_sop``
+                    and ``ro_eop`` are low. The core side flushes the FIFO and then discards words
+                    up to the next event header. Every event with words in the FIFO, or partly
+                    written to it, is lost and sets ``ERRORS`` bit 1. Events still in the ring
+                    are sent whole after the reset, and the first beat is a ``sop`` beat.
+``apb_rst_n``       The APB side of the bridge is cleared. An access in flight at the reset is
+                    performed whole or not at all, never with a changed address or data.
+                    Registers keep their values.
+==================  ================================================================================
+
+After a core reset or an rx reset a link needs four good frames to lock and
+the next bunch-0 frame, up to one orbit (88.9 us) later, before its bunch
+number is valid. Windows opened before then close at once with the lock
+status and no frames.
+
+5.3  Minimum lengths
+--------------------
+
+A reset must be held long enough for its own synchronizer, the round trip of
+the in-reset flag and the acknowledge with its slowest partner, and the
+clearing of both sides. With P the period of the resetting domain and Pp
+that of the slowest partner, the worst case is:
+
+* 2P for the reset to pass ``reset_sync``, and P to set the in-reset flag;
+* 2Pp for the partner to see the flag, and Pp to clear its side and raise the
+  acknowledge;
+* 2P to see the acknowledge, and P to clear the own side.
+
+The total is 6P + 3Pp. The ports' core reset passes a second ``reset_sync``,
+which adds 2 ns to the core figure. The table compares the total with the
+specified minimum.
+
+==================  ======  ================  ======  =======================  ===========  ========
+Reset               P (ns)  Slowest partner   Pp      6P + 3Pp (ns)            Minimum      Margin
+==================  ======  ================  ======  =======================  ===========  ========
+``core_rst_n``      1.000   ttc_clk           24.95   6 + 74.85 + 2 = 82.9     200 ns       117 ns
+``rx_rst_n_p``      3.119   core_clk          1.000   18.71 + 3 = 21.7         50 ns        28 ns
+``ttc_rst_n``       24.95   core_clk          1.000   149.70 + 3 = 152.7       200 ns       47 ns
+``ro_rst_n``        2.560   core_clk          1.000   15.36 + 3 = 18.4         50 ns        32 ns
+``apb_rst_n``       10.00   core_clk          1.000   60 + 3 = 63.0            100 ns       37 ns
+==================  ======  ================  ======  =======================  ===========  ========
+
+The release needs time as well. The flag drops at most 3P after the pin
+rises, the partner drops its acknowledge 3Pp later, and the resetting side
+sees it 2P after that, 5P + 3Pp + 2P = 7P + 3Pp in all. That is 177.7 ns for
+``ttc_rst_n`` and 81.9 ns for ``core_rst_n``, within their minimum lengths.
+The same minimum therefore serves as the gap between two pulses of one reset,
+so that a new pulse never finds the acknowledge of the last one still high.
+
+A shorter pulse still completes the handshake, because the flag stays up
+until the acknowledge returns, but its outcome is not specified. A pulse
+shorter than two cycles of its own clock may be missed.
+
+5.4  Order rules
+----------------
+
+Resets may be asserted and released in any order and with any overlap, from
+any state, provided that every clock runs and that
+
+* each pulse lasts at least its minimum length, and
+* two pulses of the same reset are at least that minimum length apart.
+
+Under these rules each reset behaves as section 5.2 states, and resets that
+overlap add their effects. After all resets together every register holds
+its reset value, every control output is defined, and the first admitted
+event is event 0.
+
+
+==============================================================================
+6  Sizes, latencies and rates
+==============================================================================
+
+6.1  Records, events and ring regions
+-------------------------------------
+
+A frame gives at most 17 fields (the mask and 16 channels), and a word holds 8
+fields. The largest record at window w is therefore 2 + ceil(17w / 8) words,
+and an event region holds 32 such records.
+
+=====  ================  ===================  ==================  ==================
+w      Largest record    Region (words)       Regions in ring     Largest event
+=====  ================  ===================  ==================  ==================
+1      2 + 3 = 5         32 x 5 = 160         12                  2 + 160 = 162
+2      2 + 5 = 7         32 x 7 = 224         9                   2 + 224 = 226
+3      2 + 7 = 9         32 x 9 = 288         7                   2 + 288 = 290
+4      2 + 9 = 11        32 x 11 = 352        5                   2 + 352 = 354
+=====  ================  ===================  ==================  ==================
+
+Regions in ring is floor(2,048 / region). The event header and trailer are
+made by the reader and need no ring space. The smallest record is 2 words (no
+frames) and the smallest complete record is 3 words (w = 1, all channels
+zero), so the shortest event is 2 + 32 x 2 = 66 words. Every event length is
+even after the pad, and the 12-bit length fields hold up to 354 comfortably.
+
+6.2  Idle-chain latency
+-----------------------
+
+On an idle chain a word presented at port 0's ``up_*`` pins reaches the
+``chain_sink`` register 17 core cycles later, two registers per port and one
+at the top. An own record word of port p, from the cycle in which the merge
+chooses it, takes
+
+    1 + 2 x (7 - p) + 1 core cycles,
+
+which is 16 for port 0 and 2 for port 7. The difference of 14 cycles can be
+measured at the top pins as follows. Send events whose records are equal in
+every port, and delay the four links of one port by the same amount (40
+bunches, for example) so that its records are the last of the event by a wide
+margin and travel on an idle chain into an idle builder, with ``ro_ready``
+high. Measure from the rx_clk edge that samples word 7 of the delayed port's
+last frame to the ``ro_sop`` beat of the event. The result with port 0
+delayed exceeds the result with port 7 delayed by 14 core cycles. A single
+measurement carries up to one core cycle of rx synchronization and one ro_clk
+cycle of readout synchronization, so one pair of events gives 14 ns within
+plus or minus 3.6 ns.
+
+6.3  Link latency range
+-----------------------
+
+The link latency L_link of a link is the time from the ttc_clk edge that
+samples ``ttc_bunch_marker`` high to the rx_clk edge that samples, at that
+link's pins, word 0 of the same orbit's bunch-0 frame, in bunches of
+24.9501 ns (T). Frame B then starts at L_link + B bunches after the marker.
+
+The bunch counter shows B in the ttc_clk cycle that starts B + 1 cycles after
+the marker edge, so the token request toggles at (B + 3)T and reaches
+``spy_capture`` D + 3 to 12 ns later (section 2.9). Frame B is complete at
+``spy_capture`` 7 rx_clk cycles (21.83 ns) after its word 0 plus the link
+allowance of 6.12 to 14.24 ns. The captured frame is the triggered bunch when
+both conditions below hold in the worst case.
+
+* Frame B reaches ``spy_capture`` at least one cycle after the token, so that
+  the slot is open:
+  L_link x T + 21.83 + 6.12 >= 3T + 12 + 1 + D.
+* Frame B + w - 1 reaches it no later than the time-out:
+  (L_link + w - 1) x T + 21.83 + 14.24 <= 3T + 3 + D + ``CAPTURE_TIMEOUT``.
+
+With D = 25 (``LINK_LATENCY`` - 4) ns these give
+
+    L_min = 3 + (25 (``LINK_LATENCY`` - 4) - 14.95) / 24.9501
+
+    L_max = 4 - w + (25 (``LINK_LATENCY`` - 4) + ``CAPTURE_TIMEOUT`` - 33.07) / 24.9501
+
+and the table evaluates them at the default time-out of 1,000 core cycles.
+
+================  ==========  ==========  ==========  ===============================
+LINK_LATENCY      L_min       L_max, w=1  L_max, w=4  Range against LINK_LATENCY, w=4
+================  ==========  ==========  ==========  ===============================
+5                 3.40        42.76       39.76       -1.60 to +34.76
+40                38.47       77.83       74.83       -1.53 to +34.83
+100               98.59       137.95      134.95      -1.41 to +34.95
+500               499.39      538.75      535.75      -0.61 to +35.75
+803               803.00      842.35      839.35      +0.00 to +36.35
+1023              1023.44     1062.79     1059.79     +0.44 to +36.79
+================  ==========  ==========  ==========  ===============================
+
+A frame that arrives before its token is missed. The slot then waits for a
+bunch it will not see again within the time-out, and the record closes with
+the time-out status and no frames. A window that is still open at the time-out
+closes with the frames captured so far. Between the two limits the result
+does not depend on the phases of the clocks.
+
+Two margins follow. Counting a bunch as 25 ns loses 0.05 ns per bunch, so the
+early margin of about 1.5 bunches shrinks as the programmed latency grows.
+Above 803 bunches a link whose latency equals ``LINK_LATENCY`` is already too
+early, and ``LINK_LATENCY`` must then be programmed a few bunches below the
+real latency, so that the real latency falls inside the range. The late margin is set by
+the time-out, and ``LINK_LATENCY`` should be the latency of the earliest link,
+because a link that is late by up to 34 bunches is still captured at w = 4.
+The time-out must cover at least the window and the lead. With all links at
+``LINK_LATENCY`` 40 that takes 56 (w = 1) to 131 (w = 4) core cycles, so
+values near the minimum of 64 close windows early.
+
+6.4  Throughput
+---------------
+
+The chain moves one word per core cycle. The readout moves one 256-bit beat
+per ro_clk cycle, which is 2 / 2.560 = 0.78125 words per core cycle. The goal
+is ``FIGURE readout_words_per_cycle`` >= 0.78, counting every 128-bit word
+delivered on ``ro_data`` (pad words included) per core cycle, with
+``ro_ready`` high, sparse data (0 to 2 non-zero channels per frame), w = 4,
+``LINK_LATENCY`` 40 and a spacing of 4 to 6 bunches. The figure is measured
+over a window in which ``ro_valid`` stays high.
+
+The margin is small, 0.78125 - 0.78 = 0.00125 (0.16%). Three conditions
+follow from it.
+
+* Every beat must carry two words, so events are padded to an even length.
+  Without the pad an event of about 111 words would end in a half beat and
+  the rate would be 111 / 112 x 0.78125 = 0.774.
+* The reader must never leave the FIFO empty. A reader that idled one cycle
+  per record of about 3.4 words would give 3.4 / 4.4 = 0.77 words per cycle,
+  so it fetches the next index entry while a record streams. A bank conflict
+  costs the reader one cycle. Writes arrive at up to 0.78 words per cycle and
+  meet the read bank one time in eight, which costs about 10%, and the reader
+  still supplies about 0.9 words per cycle.
+* The measurement must be long and the clocks exact. Over N core cycles the
+  count is uncertain by about 2 / N, so the window must last at least 10,000
+  core cycles. An ro_clk period 0.16% longer than 2.560 ns already gives less
+  than 0.78.
+
+The offered load exceeds the drain. With each frame holding 0 to 2 non-zero
+channels with equal chance, a record of w = 4 holds 4 to 12 fields, and 50 of
+the 81 equally likely channel sums fit in one payload word. A record then
+averages 2 + 1 x 0.617 + 2 x 0.383 = 3.38 words, and an event 2 + 32 x 3.38
+= 110.3 words plus half a pad word on average. At the drain rate an event
+takes 110.8 / 0.78125 = 142 core cycles, while tokens come every 100 to 150
+cycles (125 on average). The builder therefore stays full and the excess
+tokens are dropped at admission.
+
+6.5  Ring occupancy and the admission delay
+-------------------------------------------
+
+At w = 4 the ring holds five regions (section 6.1). To keep the readout busy
+each region must be freed and refilled within five event times, 5 x 142 =
+710 core cycles. The table follows one region at ``LINK_LATENCY`` 40, once
+admitted at the firing (without the delay) and once admitted D after its
+arrival. Times are core cycles after the token reaches the ports.
+
+=========================================================  ================  ================
+Step                                                       Admitted at fire  Admitted after D
+=========================================================  ================  ================
+Frame B reaches the ports                                  947               47
+Frame B + 3 reaches the ports                              1,022             122
+Capture read, formatting and own queue                     +25               +25
+32 records of about 3.4 words cross the chain              +108              +108
+Event complete in the ring                                 1,155             255
+Read out                                                   +142              +142
+Region free                                                1,297             397
+=========================================================  ================  ================
+
+Admitted at the firing, five regions sustain at most 5 x 110.8 / 1,297 =
+0.43 words per cycle. With the delay a region is busy for 397 cycles, so five
+regions could carry 5 x 110.8 / 397 = 1.40 words per cycle, and the readout
+(0.78125) is the limit. Put another way, a region freed now is taken by a
+token at most 150 cycles later and is complete 255 cycles after that, while
+the four events ahead of it take 4 x 142 = 568 cycles to read. The event is
+ready 163 cycles before the reader needs it. These figures come from the
+allowances of section 2.9 and not from a run. The sustained workload
+(``test=workload``) measures the rate.
+
+Capture slots are not the limit either. A slot is held from the token until
+its frames have been read, about 122 + 25 = 147 cycles, so at one event per
+100 cycles a port needs two of its four slots.
+
+
+==============================================================================
+7  Area estimates
+==============================================================================
+
+7.1  Port
+---------
+
+The port estimate takes 0.36 um2 per scan flip-flop (SDFHx1 is 1.35 x 0.27 =
+0.3645 um2), about 0.09 um2 for each other cell, and about 10,000 flip-flops.
+The flip-flops come mostly from the storage below.
+
+=========================================  ==========================  ============
+Storage                                    Bits                        Flip-flops
+=========================================  ==========================  ============
+``own_queue``                              4 records x 11 x 129        5,676
+``link_cdc_fifo`` and ``link_input``       8 x 132 + 132               1,188
+Frame assembly, four links                 4 x 256 + counters          about 1,100
+Chain stages                               4 x 129                     516
+Zero suppression, formatter, CRC           pipeline registers          about 1,000
+Capture control and registers                                          about 500
+Total                                                                  about 10,000
+=========================================  ==========================  ============
+
+The cell and macro areas below give the port outline.
+
+=========================================  ===================  ============
+Item                                       Arithmetic           Area (um2)
+=========================================  ===================  ============
+Scan flip-flops                            10,000 x 0.3645      3,645
+Other cells                                14,000 x 0.09        1,260
+Capture SRAM (33.25 x 46.80)               1 x 1,556            1,556
+Total                                                           6,461
+Outline at 54%                             6,461 / 0.54         11,965
+Chosen outline, 72 x 166 um                                     11,952
+=========================================  ===================  ============
+
+Each own-queue record costs 11 x 129 = 1,419 flip-flops, about 517 um2 of
+cells or 957 um2 of outline. The depth of 2 to 8 records therefore moves the
+port between about 9,500 and 17,200 um2 of outline, and the first synthesis
+sets it.
+
+7.2  Top
+--------
+
+The band between the port rows holds the 14 top macros.
+
+=======================  =====  ==================  ============
+Macro                    Count  Size (um)           Area (um2)
+=======================  =====  ==================  ============
+fakeram_256x128          8      16.72 x 84.00       11,236
+fakeram7_256x32          2      8.36 x 42.00        702
+fakeregfile_128x64       4      8.36 x 33.60        1,124
+Total                                               13,062
+=======================  =====  ==================  ============
+
+A band of 300 x 95 um (28,500 um2) at 52% holds 14,820 um2 of cells and
+macros, which leaves 1,758 um2 for the top's 17,000 cells, about 0.10 um2 per
+cell. The units suggest about 4,000 top flip-flops (the token queue alone has
+16 x 60 = 960), which gives 4,000 x 0.3645 + 13,000 x 0.09 = 2,628 um2 and a
+band of (13,062 + 2,628) / 0.52 / 300 = 101 um. The band is therefore
+expected to grow from 95 um to about 101 um at the first synthesis.
+
+7.3  Die
+--------
+
+The die is 4 x 72 um of ports plus three channels of 4 um, 300 um wide, and
+2 x 166 + 95 = 427 um high, near 300 x 430 um. With a band of 101 um it would
+be near 300 x 436 um.
+
+All of section 7 is a first estimate. The outline is recomputed from the
+first synthesis and fixed at RTL freeze.
+
+
+==============================================================================
+8  Floorplan and clocking
+==============================================================================
+
+8.1  Placement
+--------------
+
+The outline is a rectangle. Ports 0 to 3 form the south row, west to east, in
+orientation R0. Ports 4 to 7 form the north row, east to west, in R180, so
+every port has its links on the outer edge of the die. The chain runs east
+along the south row, climbs the east end of the band from port 3 to port 4,
+and runs west along the north row to the band's west end. Channels between
+ports are at most 12 um.
+
+The port pins are placed by edge as follows, given for R0.
+
+===============  ==========================================================================================
+Edge             Pins
+===============  ==========================================================================================
+South (outer)    ``link_0`` to ``link_3``, ``rx_clk``, ``rx_rst_n``
+West (inner)     ``up_data``, ``up_last``, ``up_valid``, ``up_ready``, ``scan_in``
+East (inner)     ``down_data``, ``down_last``, ``down_valid``, ``down_ready``, ``scan_out``
+North (inner)    ``core_clk`` at the centre, ``core_rst_n``, ``trig_*``, ``cfg_*``, ``capture_ready``,
+                 ``port_index``, ``scan_en``, ``test_mode``
+===============  ==========================================================================================
+
+Inside a port the data flows from the outer edge to the inner edge. The link
+registers and the FIFO sit at the outer edge, the capture SRAM at mid-height
+against one side wall with its pins facing the logic, and the queue and the
+merge at the inner end beside the chain pins. The south edge carries 134 link
+pins on 72 um, one every 0.54 um.
+
+In the band the chain enters from port 7 at the west end. The record writer
+and the APB bridge lie on the west side, the eight banks in four facing pairs
+across the middle with a logic channel inside each pair, and the reader, the
+readout FIFO macros, ``readout_tx`` and ``ttc_timing`` on the east side. The
+128-bit write and read buses span about 200 um of band and are pipelined.
+
+The top pins follow the requirements. Each port's links, ``rx_clk_p`` and
+``rx_rst_n_p`` are on the outer edge beside that port, the ``ro_*`` and
+``ttc_*`` pins on the east edge, the ``apb_*`` and scan pins on the west edge,
+and ``core_clk`` and ``core_rst_n`` at the southwest corner.
+
+8.2  Clock plan
+---------------
+
+core_clk runs from the southwest corner on an M7 trunk to a balanced H-tree in
+the band. The tree reaches the eight port ``core_clk`` pins within 15 ps of
+one another and clocks the top's own registers at the latency of the ports'
+registers. The budgets below are at SS.
+
+=======================================  ===========  ==========================
+Quantity                                 Limit        Plan
+=======================================  ===========  ==========================
+Insertion, pin to any flop or SRAM       600 ps       300 (top) + 200 (port) = 500
+Skew, overall                            100 ps       15 (port pins) + 80 = 95
+Skew, within a port                      80 ps        80
+=======================================  ===========  ==========================
+
+Each rx_clk tree starts at its port's outer edge and stays inside the port.
+The ttc_clk and ro_clk trees are built from the east edge and the apb_clk tree
+from the west edge. SRAM clock pins are tapped early from the tree, because
+the macros need about 50 ps of hold on their inputs at every corner.
+
+8.3  Timing budgets
+-------------------
+
+Each side of a chain hop may use at most 15% of the period inside a port,
+150 ps. The output side is counted from the clock pin of the ``down``
+register to the port pin, and the input side from the port pin to the
+``up`` register's data pin with its setup. Clock insertion is balanced at the
+top and not counted. Of the 1,000 ps period, 30 ps is setup uncertainty and
+2 x 150 ps is inside the two ports, which leaves 670 ps for the wire between
+them. The longest hop, port 3 to port 4, crosses the band height of about
+100 um. Hold fixes for the hops are placed at the top, because a fix inside
+the port would be paid eight times. The same 150 ps budget applies to every
+other core_clk pin of the port, all of which are registered at the pin.
+
+The top pins carry the budgets of the requirements. Every input is driven by
+BUFx4_ASAP7_75t_R and every output is loaded with 4 fF.
+
+===========  ===============================  =====================================
+Interface    Budget                           Left inside for the path
+===========  ===============================  =====================================
+Links        input 0.15 to 1.40 ns            3.119 - 1.40 - 0.094 = 1.62 ns
+Timing       input 1.0 to 12.0 ns             24.95 - 12.0 - 0.75 = 12.2 ns
+Readout      output 1.28 ns, input 1.28 ns    2.560 - 1.28 - 0.077 = 1.20 ns
+APB          input 5.5 ns, output 5.0 ns      10.0 - 5.5 - 0.30 = 4.2 ns (input)
+Scan         2.5 ns in ``shift``              10.0 - 2.5 - 0.30 = 7.2 ns
+===========  ===============================  =====================================
+
+Setup uncertainty is 3% of each period, and hold uncertainty is 8 ps. Setup is
+checked at SS, 0.63 V, 100 C, and hold at SS, TT and FF, in both modes.
+
+8.4  Power plan
+---------------
+
+The port grid uses M1 rails and straps up to M6, with its supply pins on M6.
+The top has an M8 and M9 mesh and reaches the ports' M6 pins through via
+stacks, with supply fed at points on the M9 straps on a 50 um grid. Signals
+route up to M6 in a port and up to M7 at the top. The 3% static IR-drop limit
+per rail is shared between the levels, because their drops add.
+
+=======  ========  =================================================================
+Level    IR share  Macro power for the IR analysis
+=======  ========  =================================================================
+Port     1.0%      1 x 1.0 mW (fakeram7_64x256)
+Top      2.0%      8 x 1.5 + 2 x 0.4 + 4 x 0.8 = 16.0 mW
+=======  ========  =================================================================
+
+The macro powers are estimates, as are all timing figures at the macro pins,
+because the SRAM Liberty views are typical only. Those figures carry a 10%
+derate. The top's 2.0% share holds only with real feed points at about
+1 W/mm2.
+
+
+==============================================================================
+9  Scan
+==============================================================================
+
+Every flip-flop is a scan flip-flop, and every clock gate is an ICG whose test
+enable is ``scan_en``. Chains are built per clock domain by the project's own
+script, swapped in at the floorplan stage and stitched by location after
+global placement. Every chain leaves a port through a lockup latch, and no
+chain ends on the first stage of a synchronizer. The scan ports are present
+in the RTL, with outputs tied low until stitching.
+
+========================  ===========  =====================================  =================
+Chain                     Clock        Path                                   Flip-flops (est.)
+========================  ===========  =====================================  =================
+Port chains 0 to 6        core_clk     ``scan_in`` on the upstream edge,      about 1,260 each
+                                       ``scan_out`` on the downstream edge
+Port chain 7              rx_clk       as above                               about 1,190
+Top chains 0 to 6         core_clk     port chain k of ports 0 to 7,          about 10,100
+                                       in chain order
+Top chain 7               rx_clk_0..7  port chain 7 of ports 0 to 7,          about 9,500
+                                       a lockup latch at every port exit
+Top chain 8               core_clk     top logic                              about 3,600
+Top chains 9, 10, 11      ro, ttc,     top logic of each domain               a few hundred
+                          apb_clk
+========================  ===========  =====================================  =================
+
+The port's seven core chains share its roughly 8,800 core flip-flops, which
+matches them to the rx chain's roughly 1,190. A load of the longest top chain
+takes about 10,100 x 10 ns = 101 us at 100 MHz. In ``shift`` every clock pin
+is driven in phase from the corner while each rx_clk tree starts at its
+port's edge, and the lockup latches absorb that difference.
+
+
+==============================================================================
+10  Verification
+==============================================================================
+
+The reference model is written in Python and writes test vectors to
+``tests/cases/``. The self-checking top-level testbench is written from this
+specification and the interface specification, and has the runs below. The
+faults that each run covers are in the design review table.
+
+========================  ===========================================================================
+Run                       Purpose
+========================  ===========================================================================
+``test=workload``         Sustained workload of section 6.4, prints ``FIGURE readout_words_per_cycle``
+``test=latency``          Idle-chain latency, the 14-cycle difference of section 6.2
+``test=reset_each``       Each reset alone in mid-traffic, then an access in the first cycle after it
+``test=reset_min``        Resets at minimum length, alone and together, random start, each cycle of a
+                          transfer between clocks
+``test=backpressure``     Chain and readout back-pressure
+``test=link_loss``        Link loss and loss of lock in mid-window
+``test=early_port``       One port's links 200 cycles early, w = 4, full frames
+``test=window_change``    Window change with tokens in flight
+``test=spacing``          Spacing limit, drop counts, APB error for spacing 3
+``test=spy_reset``        ttc or core reset while armed
+``test=apb``              APB accesses and error responses
+``test=vectors``          Reference model vectors
+========================  ===========================================================================
+
+The chain and event-assembly protocol is model-checked in Murphi before its
+RTL is written, in two models at the smallest size at which requests collide:
+``model/murphi/chain.m`` (chain and event-assembly messages, with one port's
+records arriving early) and ``model/murphi/builder.m`` (the event-builder
+pipeline, cycle by cycle). They check record atomicity, per-link order, slot
+assignment, ring regions and deadlock. Their results, and the choices their
+writer had to make, are to be recorded in this section. At the time of
+writing neither model has been run.
