@@ -1,0 +1,126 @@
+.. ============================================================================
+.. design_review.rst : faults found in the plan and their cover
+.. ============================================================================
+
+###############################
+Arrowhead-ROD design review
+###############################
+
+Before design work began the plan was checked against the Arrowhead-ROD
+requirements by working concrete cases through it, at limits, errors, resets
+and mode changes, and by recomputing its budgets. Nine faults were shown,
+each with a failing case. The plan was fixed as the table states, and the
+Arrowhead-ROD specification describes the fixed design.
+
+==============================================================================
+1  Faults and their fixes
+==============================================================================
+
+The table gives, for each fault, the failing case, its severity, the fix and
+the test or run that covers it. Bench runs are runs of the top-level
+testbench, named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Fault
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - w = 4, full frames, one port's links 100 to 200 cycles ahead of the
+       rest. Space reserved by count but written in arrival order lets the
+       write pointer wrap onto an unread record of the oldest event.
+     - High
+     - Each admitted event owns a contiguous worst-case region, allocated
+       and freed in event order. Records go to region base plus the event's
+       fill offset.
+     - ``test=early_port``; ``model/murphi/chain.m``
+   * - R2
+     - A reset of one side clears its toggle or Gray pointer on the same edge
+       that raises its in-reset flag. The partner sees the change first and
+       performs a corrupted APB write, or reads 11 stale FIFO entries.
+     - High
+     - One-sided reset is a handshake. The resetting side freezes its
+       crossing state until the partner acknowledges, then clears it. The
+       minimum reset lengths cover the round trip.
+     - ``test=reset_each``, ``test=reset_min``
+   * - R3
+     - Spacing 1, count 12. The token handshake takes three ttc_clk cycles,
+       so only 4 firings cross, and no counter shows the loss.
+     - Medium
+     - Spacing of at least 4, with an APB error below that. A firing that
+       finds the crossing busy is counted in ``TTC_DROPS``.
+     - ``test=spacing``
+   * - R4
+     - w = 4, two frames captured, then an rx reset or a marker error drops
+       the lock. The time-out covered only links with no frame, so the slot
+       never closes and the port runs out of slots.
+     - High
+     - The time-out covers the whole window. An incomplete window closes at
+       once at the time-out, on loss of lock and on the rx in-reset flag, as
+       a flagged record.
+     - ``test=link_loss``, ``test=reset_each``
+   * - R5
+     - After an even number of target writes the toggle is back at 0. A ttc
+       reset alone clears the copy and its toggle history, so no reload
+       happens and the spy arms for orbit 0, bunch 0.
+     - High
+     - The target is copied by an acknowledged transfer. After a reset of
+       either side the copy is invalid and the spy disarmed until the target
+       has been sent again.
+     - ``test=spy_reset``
+   * - R6
+     - w = 1 with 12 events reserved, then w = 4 is written while four events
+       are still capturing. They grow to 352 words each, and 8 x 160 +
+       4 x 352 = 2,688 words exceed the 2,048-word ring.
+     - High
+     - Each admitted token carries its w to the ports, which latch it per
+       capture slot, and its ring region is sized from the same value.
+     - ``test=window_change``; ``model/murphi/chain.m``
+   * - R7
+     - A register behind a clock gate that closes before the synchronized
+       reset arrives (``ro_valid`` with ``ro_ready`` low, from all ones)
+       keeps its value through reset.
+     - Medium
+     - The ``clock_gate`` wrapper opens the gate while its domain's reset is
+       asserted.
+     - Gate-level simulation from all ones (sign-off gatesim); four-state
+       reset simulation in Icarus, ``scripts/reset_sim`` (planned)
+   * - R8
+     - w = 4, two channels per frame, 130-word events. Worst-case regions
+       held from the firing through the link latency allow five events in
+       914 cycles, 5 x 130 / 914 = 0.71 words per cycle.
+     - Medium
+     - Tokens wait in a queue and are admitted at the programmed link latency
+       less four bunches, so slots and regions are held only from shortly
+       before the frames arrive. The reader prefetches the next index entry.
+     - ``test=workload``; ``model/murphi/builder.m`` (planned)
+   * - R9
+     - The plan accepted 0.75 words per cycle against a stated 0.78. A reader
+       idling one cycle per 3-word record gives 0.75, and odd events ending
+       in a half beat cap even a perfect reader at 0.773.
+     - Medium
+     - The goal is 0.78 words per core cycle, every word counted. Events are
+       padded to an even length so that every beat is full.
+     - ``test=workload`` (``FIGURE readout_words_per_cycle``)
+
+The arithmetic behind the fixes of R2, R8 and R9 is in the Arrowhead-ROD
+specification, sections 5.3, 6.4 and 6.5.
+
+Two risks were noted without a fault. The hold slack of a chain hop at FF is
+small when a port's input and output chain registers sit at different tree
+latencies, so hop hold fixes are placed at the top. The top's 2.0% IR-drop
+share holds only with real feed points at about 1 W/mm2.
+
+==============================================================================
+2  Status of the cover
+==============================================================================
+
+The bench run names are fixed. ``model/murphi/chain.m`` covers the chain and
+event-assembly messages, and ``model/murphi/builder.m`` is to model the
+event-builder pipeline cycle by cycle. No run in the table has been recorded
+as passing in this document, and the ones marked planned do not exist yet.
+Results are kept in ``runs/`` as they are made.
