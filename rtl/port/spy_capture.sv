@@ -1,0 +1,493 @@
+// ============================================================================
+// spy_capture.sv : trigger slots, window capture and read-out
+// ============================================================================
+module spy_capture (
+  input  logic              clk,
+  input  logic              reset,
+  input  logic              scan_en,
+
+  input  logic              trig_valid,
+  input  logic [15:0]       trig_event,
+  input  logic [31:0]       trig_orbit,
+  input  logic [11:0]       trig_bunch,
+  input  logic [1:0]        trig_window,
+  output logic              capture_ready,
+
+  input  logic [15:0]       capture_timeout,
+
+  input  logic              rx_in_reset,
+  input  logic [3:0]        link_locked,
+  input  logic [3:0]        link_bunch_valid,
+  input  logic [3:0]        frame_valid,
+  input  logic [3:0][255:0] frame_data,
+  input  logic [3:0][11:0]  frame_bunch,
+
+  output logic              win_valid,
+  input  logic              win_ready,
+  output logic              win_first,
+  output logic              win_last,
+  output logic              win_has_frame,
+  output logic [255:0]      win_frame,
+  output logic [15:0]       win_event,
+  output logic [31:0]       win_orbit,
+  output logic [11:0]       win_bunch,
+  output logic [1:0]        win_link,
+  output logic [1:0]        win_window,
+  output logic [2:0]        win_frames,
+  output logic [2:0]        win_status,
+
+  output logic              incomplete_pulse
+);
+
+  localparam int SLOTS = 4;
+  localparam int LINKS = 4;
+
+  localparam logic [2:0] STATUS_TIMEOUT  = 3'b001;
+  localparam logic [2:0] STATUS_LOCK     = 3'b010;
+  localparam logic [2:0] STATUS_RX_RESET = 3'b100;
+
+  // ==========================================================================
+  // Slot state
+  // ==========================================================================
+  logic [SLOTS-1:0]                  slot_busy;
+  logic [SLOTS-1:0][15:0]            slot_event;
+  logic [SLOTS-1:0][31:0]            slot_orbit;
+  logic [SLOTS-1:0][11:0]            slot_bunch;
+  logic [SLOTS-1:0][1:0]             slot_window;
+  logic [SLOTS-1:0][15:0]            slot_timer;
+  logic [SLOTS-1:0][LINKS-1:0]       link_done;
+  logic [SLOTS-1:0][LINKS-1:0]       link_started;
+  logic [SLOTS-1:0][LINKS-1:0][2:0]  link_count;
+  logic [SLOTS-1:0][LINKS-1:0][2:0]  link_status;
+
+  logic [1:0]       allocate_slot;
+  logic [1:0]       retire_slot;
+  logic             allocate;
+  logic             retire;
+  logic [SLOTS-1:0] slot_closed;
+  logic [SLOTS-1:0] slot_expired;
+  logic [LINKS-1:0] link_usable;
+
+  assign allocate = trig_valid & ~slot_busy[allocate_slot];
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot_flags
+    assign slot_closed[slot]  = &link_done[slot];
+    assign slot_expired[slot] = slot_busy[slot] & (slot_timer[slot] == 16'd0);
+  end
+
+  assign link_usable = link_locked & link_bunch_valid & {LINKS{~rx_in_reset}};
+
+  // ==========================================================================
+  // Window match: each frame goes to the oldest slot that wants it
+  // ==========================================================================
+  logic [LINKS-1:0][SLOTS-1:0] wants;
+  logic [LINKS-1:0][SLOTS-1:0] chosen;
+  logic [LINKS-1:0][1:0]       chosen_slot;
+  logic [LINKS-1:0][1:0]       chosen_index;
+  logic [LINKS-1:0]            accepted;
+
+  for (genvar link = 0; link < LINKS; link++) begin : g_match
+    logic [SLOTS-1:0]   rotated;
+    logic [SLOTS-1:0]   first_rotated;
+    logic [2*SLOTS-1:0] doubled;
+    logic [2*SLOTS-1:0] unrotated;
+
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_want
+      assign wants[link][slot] = frame_valid[link]
+                               & link_usable[link]
+                               & slot_busy[slot]
+                               & ~slot_expired[slot]
+                               & ~link_done[slot][link]
+                               & (link_started[slot][link]
+                                  | (frame_bunch[link] == slot_bunch[slot]));
+    end
+
+    // Slots are taken in ring order, so the oldest is first from retire_slot
+    assign doubled = {wants[link], wants[link]};
+    assign rotated = doubled[{1'b0, retire_slot} +: SLOTS];
+
+    assign first_rotated = rotated & (~rotated + 4'd1);
+
+    assign unrotated = {first_rotated, first_rotated};
+    assign chosen[link] = unrotated[(3'd4 - {1'b0, retire_slot}) +: SLOTS];
+
+    always_comb begin
+      chosen_slot[link] = 2'd0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (chosen[link][slot]) begin
+          chosen_slot[link] = 2'(slot);
+        end
+      end
+    end
+
+    assign chosen_index[link] = link_count[chosen_slot[link]][link][1:0];
+    assign accepted[link]     = |wants[link];
+  end
+
+  // ==========================================================================
+  // Slot updates
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      allocate_slot <= 2'd0;
+      retire_slot   <= 2'd0;
+    end else begin
+      if (allocate) begin
+        allocate_slot <= allocate_slot + 2'd1;
+      end
+      if (retire) begin
+        retire_slot <= retire_slot + 2'd1;
+      end
+    end
+  end
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    logic        slot_allocate;
+    logic        slot_retire;
+    logic        header_clk;
+    logic [15:0] event_number;
+    logic [31:0] orbit;
+    logic [11:0] bunch;
+    logic [1:0]  window;
+
+    assign slot_allocate = allocate & (allocate_slot == 2'(slot));
+    assign slot_retire   = retire & (retire_slot == 2'(slot));
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        slot_busy[slot] <= 1'b0;
+      end else if (slot_allocate) begin
+        slot_busy[slot] <= 1'b1;
+      end else if (slot_retire) begin
+        slot_busy[slot] <= 1'b0;
+      end
+    end
+
+    // Time-out counts down from the token while any link is open
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        slot_timer[slot] <= 16'd0;
+      end else if (slot_allocate) begin
+        slot_timer[slot] <= capture_timeout;
+      end else if (slot_busy[slot] & ~slot_closed[slot] & ~slot_expired[slot]) begin
+        slot_timer[slot] <= slot_timer[slot] - 16'd1;
+      end
+    end
+
+    // Token fields, loaded once per token
+    clock_gate u_header_gate (
+      .clk         (clk),
+      .enable      (slot_allocate),
+      .test_enable (scan_en),
+      .reset       (1'b0),
+      .gated_clk   (header_clk)
+    );
+
+    always_ff @(posedge header_clk) begin
+      event_number <= trig_event;
+      orbit        <= trig_orbit;
+      bunch        <= trig_bunch;
+      window       <= trig_window;
+    end
+
+    assign slot_event[slot]  = event_number;
+    assign slot_orbit[slot]  = orbit;
+    assign slot_bunch[slot]  = bunch;
+    assign slot_window[slot] = window;
+
+    // Per link: an rx reset, then a lost lock, then the time-out close an
+    // open window, in that order, so one status bit is set at most
+    for (genvar link = 0; link < LINKS; link++) begin : g_link
+      logic link_open;
+      logic link_accept;
+
+      assign link_open   = slot_busy[slot] & ~link_done[slot][link];
+      assign link_accept = chosen[link][slot];
+
+      always_ff @(posedge clk) begin
+        if (reset) begin
+          link_done[slot][link]    <= 1'b1;
+          link_started[slot][link] <= 1'b0;
+          link_count[slot][link]   <= 3'd0;
+          link_status[slot][link]  <= 3'd0;
+        end else if (slot_allocate) begin
+          link_done[slot][link]    <= 1'b0;
+          link_started[slot][link] <= 1'b0;
+          link_count[slot][link]   <= 3'd0;
+          link_status[slot][link]  <= 3'd0;
+        end else if (link_open) begin
+          if (rx_in_reset) begin
+            link_done[slot][link]   <= 1'b1;
+            link_status[slot][link] <= STATUS_RX_RESET;
+          end else if (~link_locked[link] | ~link_bunch_valid[link]) begin
+            link_done[slot][link]   <= 1'b1;
+            link_status[slot][link] <= STATUS_LOCK;
+          end else if (slot_expired[slot]) begin
+            link_done[slot][link]   <= 1'b1;
+            link_status[slot][link] <= STATUS_TIMEOUT;
+          end else if (link_accept) begin
+            link_started[slot][link] <= 1'b1;
+            link_count[slot][link]   <= link_count[slot][link] + 3'd1;
+            if (link_count[slot][link][1:0] == slot_window[slot]) begin
+              link_done[slot][link] <= 1'b1;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // Registered: follows a token or a freed slot after two cycles
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      capture_ready <= 1'b0;
+    end else begin
+      capture_ready <= ~slot_busy[allocate_slot];
+    end
+  end
+
+  // ==========================================================================
+  // Capture RAM writes, one pending frame per link, round robin
+  // ==========================================================================
+  logic [LINKS-1:0]      write_pending;
+  logic [LINKS-1:0][1:0] pending_slot;
+  logic [LINKS-1:0][1:0] pending_index;
+  logic [1:0]            last_granted;
+  logic [LINKS-1:0]      grant;
+  logic [1:0]            grant_link;
+  logic                  write_active;
+  logic [LINKS-1:0]      write_link;
+  logic [5:0]            write_address;
+
+  for (genvar link = 0; link < LINKS; link++) begin : g_pending
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        write_pending[link] <= 1'b0;
+      end else if (accepted[link]) begin
+        write_pending[link] <= 1'b1;
+      end else if (grant[link]) begin
+        write_pending[link] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (accepted[link]) begin
+        pending_slot[link]  <= chosen_slot[link];
+        pending_index[link] <= chosen_index[link];
+      end
+    end
+  end
+
+  // Search starts after the link granted last
+  always_comb begin
+    logic [2*LINKS-1:0] doubled;
+    logic [LINKS-1:0]   rotated;
+    logic [1:0]         start;
+    logic [1:0]         offset;
+    logic               found;
+
+    start   = last_granted + 2'd1;
+    doubled = {write_pending, write_pending};
+    rotated = doubled[{1'b0, start} +: LINKS];
+    offset  = 2'd0;
+    found   = 1'b0;
+    for (int index = LINKS - 1; index >= 0; index--) begin
+      if (rotated[index]) begin
+        offset = 2'(index);
+        found  = 1'b1;
+      end
+    end
+    grant_link = start + offset;
+    grant      = found ? (4'b0001 << grant_link) : 4'b0000;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      last_granted <= 2'd0;
+      write_active <= 1'b0;
+      write_link   <= '0;
+    end else begin
+      if (|grant) begin
+        last_granted <= grant_link;
+      end
+      write_active <= |grant;
+      write_link   <= grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|grant) begin
+      write_address <= {pending_slot[grant_link], grant_link, pending_index[grant_link]};
+    end
+  end
+
+  // Aligners hold each frame for at least eight cycles, so the write data
+  // is taken from their frame registers without a copy here
+  logic [255:0] write_data;
+
+  always_comb begin
+    write_data = '0;
+    for (int link = 0; link < LINKS; link++) begin
+      write_data = write_data | (frame_data[link] & {256{write_link[link]}});
+    end
+  end
+
+  // A slot is read only when no write to it is still waiting
+  logic [SLOTS-1:0] slot_write_waiting;
+
+  always_comb begin
+    slot_write_waiting = '0;
+    for (int link = 0; link < LINKS; link++) begin
+      if (write_pending[link]) begin
+        slot_write_waiting[pending_slot[link]] = 1'b1;
+      end
+    end
+    if (write_active) begin
+      slot_write_waiting[write_address[5:4]] = 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Read-out of closed slots in token order
+  // ==========================================================================
+  logic       reading;
+  logic       issued_all;
+  logic       read_inflight;
+  logic [1:0] read_link;
+  logic [1:0] read_frame;
+  logic [2:0] read_count;
+  logic       read_has_frame;
+  logic       read_item_last;
+  logic       consume;
+  logic       output_free;
+  logic       start_slot;
+  logic       issue;
+  logic       read_issue;
+
+  assign read_count     = link_count[retire_slot][read_link];
+  assign read_has_frame = (read_count != 3'd0);
+  assign read_item_last = ~read_has_frame | ({1'b0, read_frame} == read_count - 3'd1);
+
+  // An item is issued only into an empty output register, so that win_ready
+  // never reaches the RAM pins in the same cycle
+  assign consume     = win_valid & win_ready;
+  assign output_free = ~win_valid;
+
+  assign start_slot = ~reading
+                    & slot_busy[retire_slot]
+                    & slot_closed[retire_slot]
+                    & ~slot_write_waiting[retire_slot];
+
+  // Writes own the RAM in any cycle they need it
+  assign issue = reading
+               & ~issued_all
+               & ~read_inflight
+               & output_free
+               & (~read_has_frame | ~write_active);
+
+  assign read_issue = issue & read_has_frame;
+
+  assign retire = reading & issued_all & ~read_inflight & output_free;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reading       <= 1'b0;
+      issued_all    <= 1'b0;
+      read_inflight <= 1'b0;
+      read_link     <= 2'd0;
+      read_frame    <= 2'd0;
+    end else begin
+      read_inflight <= read_issue;
+
+      if (start_slot) begin
+        reading    <= 1'b1;
+        issued_all <= 1'b0;
+        read_link  <= 2'd0;
+        read_frame <= 2'd0;
+      end else if (retire) begin
+        reading    <= 1'b0;
+        issued_all <= 1'b0;
+      end else if (issue) begin
+        if (read_item_last) begin
+          read_frame <= 2'd0;
+          if (read_link == 2'd3) begin
+            issued_all <= 1'b1;
+          end else begin
+            read_link <= read_link + 2'd1;
+          end
+        end else begin
+          read_frame <= read_frame + 2'd1;
+        end
+      end
+    end
+  end
+
+  // Item fields change only when the previous item leaves
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      win_valid <= 1'b0;
+    end else if (read_inflight) begin
+      win_valid <= 1'b1;
+    end else if (issue) begin
+      win_valid <= ~read_has_frame;
+    end else if (consume) begin
+      win_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      win_first     <= (read_frame == 2'd0);
+      win_last      <= read_item_last;
+      win_has_frame <= read_has_frame;
+      win_link      <= read_link;
+      win_frames    <= read_count;
+      win_status    <= link_status[retire_slot][read_link];
+    end
+  end
+
+  // Token fields stay with retire_slot until the last item has left
+  assign win_event  = slot_event[retire_slot];
+  assign win_orbit  = slot_orbit[retire_slot];
+  assign win_bunch  = slot_bunch[retire_slot];
+  assign win_window = slot_window[retire_slot];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      incomplete_pulse <= 1'b0;
+    end else begin
+      incomplete_pulse <= consume & win_first & (win_status != 3'd0);
+    end
+  end
+
+  // ==========================================================================
+  // Capture RAM
+  // ==========================================================================
+  logic [5:0]   ram_address;
+  logic [255:0] read_data;
+  logic         frame_clk;
+
+  assign ram_address = write_active ? write_address : {retire_slot, read_link, read_frame};
+
+  capture_ram u_capture_ram (
+    .clk        (clk),
+    .enable     (write_active | read_issue),
+    .write      (write_active),
+    .address    (ram_address),
+    .write_data (write_data),
+    .read_data  (read_data)
+  );
+
+  clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (read_inflight),
+    .test_enable (scan_en),
+    .reset       (1'b0),
+    .gated_clk   (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk) begin
+    win_frame <= read_data;
+  end
+
+endmodule
