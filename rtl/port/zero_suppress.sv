@@ -26,37 +26,30 @@ module zero_suppress #(
   // ==========================================================================
   // Stage handshake
   // ==========================================================================
-  logic input_valid;
+  // The frame is taken straight from the source register, so the first
+  // stage already holds the mask and the shifts.
   logic count_valid;
   logic pack_valid;
-  logic input_ready;
   logic count_ready;
   logic pack_ready;
-  logic input_load;
   logic count_load;
   logic pack_load;
 
   assign pack_ready  = ~pack_valid | out_ready;
   assign count_ready = ~count_valid | pack_ready;
-  assign input_ready = ~input_valid | count_ready;
 
-  assign input_load = in_valid & input_ready;
-  assign count_load = input_valid & count_ready;
+  assign count_load = in_valid & count_ready;
   assign pack_load  = count_valid & pack_ready;
 
-  assign in_ready = input_ready;
+  assign in_ready = count_ready;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      input_valid <= 1'b0;
       count_valid <= 1'b0;
       pack_valid  <= 1'b0;
     end else begin
-      if (input_ready) begin
-        input_valid <= in_valid;
-      end
       if (count_ready) begin
-        count_valid <= input_valid;
+        count_valid <= in_valid;
       end
       if (pack_ready) begin
         pack_valid <= count_valid;
@@ -65,17 +58,8 @@ module zero_suppress #(
   end
 
   // Data registers of each stage load only when an item enters it
-  logic input_clk;
   logic count_clk;
   logic pack_clk;
-
-  clock_gate u_input_gate (
-    .clk         (clk),
-    .enable      (input_load),
-    .test_enable (scan_en),
-    .reset       (reset),
-    .gated_clk   (input_clk)
-  );
 
   clock_gate u_count_gate (
     .clk         (clk),
@@ -94,22 +78,13 @@ module zero_suppress #(
   );
 
   // ==========================================================================
-  // Input stage
+  // Mask and shifts
   // ==========================================================================
-  logic [255:0]             input_frame;
-  logic [SIDEBAND_BITS-1:0] input_sideband;
-
-  always_ff @(posedge input_clk) begin
-    input_frame    <= in_frame;
-    input_sideband <= in_sideband;
-  end
-
-  // Occupancy mask
   logic [CHANNELS-1:0] mask;
 
   always_comb begin
     for (int i = 0; i < CHANNELS; i++) begin
-      mask[i] = |input_frame[16*i +: 16];
+      mask[i] = |in_frame[16*i +: 16];
     end
   end
 
@@ -155,11 +130,11 @@ module zero_suppress #(
   logic [SIDEBAND_BITS-1:0] count_sideband;
 
   always_ff @(posedge count_clk) begin
-    count_frame    <= input_frame;
+    count_frame    <= in_frame;
     count_mask     <= mask;
     count_shift    <= shift;
     count_total    <= 5'd16 - empty_total;
-    count_sideband <= input_sideband;
+    count_sideband <= in_sideband;
   end
 
   // Compaction network: at level b every kept channel whose shift has bit b
