@@ -1,0 +1,50 @@
+# ============================================================================
+# rod_top.toml : sign-off configuration of the top level
+# ============================================================================
+include = "signoff/rod_top.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/rod_top/results/asap7/rod_top/base/1_synth.v"
+odb   = "build/rod_top/results/asap7/rod_top/base/6_final.odb"
+gds   = "build/rod_top/results/asap7/rod_top/base/6_final.gds"
+
+# ---- memories ----
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/macros/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["sim/macros/fakeram7_256x32.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["sim/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["sim/macros/fakeram7_64x256.v"]
+
+# ---- hardened port partition ----
+[[macro]]
+name = "rod_port"
+lef  = "build/rod_port/views/rod_port.lef"
+gds  = "build/rod_port/views/rod_port.gds"
+lib  = { slow = "build/rod_port/views/rod_port_slow.lib", fast = "build/rod_port/views/rod_port_fast.lib", typical = "build/rod_port/views/rod_port_typical.lib" }
+
+# ---- modes ----
+[[mode]]
+name = "func"
+sdc  = ["constraints/rod_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rod_top.shift.sdc"]
+
+# ---- scan ----
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched by the flow after synthesis"
