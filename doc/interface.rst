@@ -677,7 +677,8 @@ command.
 
 The counters obey these rules at rest, once no token is queued or crossing
 and the builder is empty, as long as no counter has saturated or been
-cleared. Firings is the number of spy firings.
+cleared and no reset but the core reset has occurred since. Firings is the
+number of spy firings.
 
 * firings = ``TTC_DROPS`` + ``TOKENS_RECEIVED``
 * ``TOKENS_RECEIVED`` = ``QUEUE_DROPS`` + ``ADMIT_DROPS`` + ``EVENTS_ADMITTED``
@@ -775,8 +776,8 @@ the pins.
        (order free). Between these cases either outcome can occur.
    * - ``apb_rst_n``
      - An access phase that starts while the pin is low, or in the first cycle
-       after it rises, waits and is then performed normally, at most 4 cycles
-       after the pin rises. An access in flight when the pin falls is
+       after it rises, waits until at most 3 cycles after the pin rises and is
+       then performed normally. An access in flight when the pin falls is
        performed whole or not at all (order free), and its response may be
        lost.
    * - ``rx_rst_n_p``, ``ttc_rst_n``, ``ro_rst_n``
@@ -831,8 +832,7 @@ exactly four records per token, one per link, in link order.
 Each chain hop carries ``data[127:0]``, ``last``, ``valid`` and ``ready``. A
 word moves on a rising core_clk edge at which valid and ready are both 1.
 Once valid is 1 it stays 1, with data and last unchanged, until the word
-moves. Valid does not wait for ready. Ready may fall in any cycle, and the
-port's input stage has room for the word that is already on its way.
+moves. Valid does not wait for ready, and ready may fall in any cycle.
 
 A record is a run of 2 to 11 words whose final word has ``last`` = 1. Records
 are never interleaved. A record from a port's own queue moves without gaps,

@@ -17,8 +17,8 @@ and is bound by the Arrowhead-ROD requirements, which this specification does
 not relax. The signals, protocols and registers seen at the pins are
 specified in the Arrowhead-ROD interface specification.
 
-All figures in this document are derived here from the requirements and the
-plan. None comes from a run unless the run is named. Figures that rest on the
+The figures in this document are derived here from the requirements, and
+none comes from a run unless the run is named. Figures that rest on the
 typical-only Liberty views of the SRAM macros are marked as estimates.
 
 
@@ -478,14 +478,15 @@ Reset               Effect
                     The rx sides flush their FIFOs. The ttc side disarms the spy, invalidates its
                     target copy and abandons a token in flight. The ro side flushes the readout FIFO
                     and drops ``ro_valid``, so an event cut this way ends without ``ro_eop``.
-                    APB accesses end with an error (interface specification, section 5).
+                    APB accesses end with an error (Arrowhead-ROD interface specification,
+                    section 5.5).
 ``rx_rst_n_p``      Port p's link registers and FIFO are cleared and its four links go out of lock.
                     Windows of port p that are open close at once with the rx reset status and the
                     frames captured so far. Tokens admitted during the reset give port p records
                     with no frames and the rx reset status. Events still complete with 32 records.
                     No alignment error is counted. Other ports are unaffected.
-``ttc_rst_n``       The bunch and orbit counters restart at 0, the spy disarms, the target copy
-                    becomes invalid and ``TTC_DROPS`` reads 0. A token in flight is either
+``ttc_rst_n``       The bunch and orbit counters restart at 0, the spy disarms and the target copy
+                    becomes invalid. ``TTC_DROPS`` keeps its value. A token in flight is either
                     delivered whole or lost, never altered. Tokens already in the queue are
                     admitted as usual. If the target was written since the last core reset, the
                     core sends it again after the reset, and ``SPY_STATUS`` bit 0 returns to 1
@@ -693,7 +694,7 @@ follow from it.
 
 The offered load exceeds the drain. With each frame holding 0 to 2 non-zero
 channels with equal chance, a record of w = 4 holds 4 to 12 fields, and 50 of
-the 81 equally likely channel sums fit in one payload word. A record then
+the 81 equally likely combinations fit in one payload word. A record then
 averages 2 + 1 x 0.617 + 2 x 0.383 = 3.38 words, and an event 2 + 32 x 3.38
 = 110.3 words plus half a pad word on average. At the drain rate an event
 takes 110.8 / 0.78125 = 142 core cycles, while tokens come every 100 to 150

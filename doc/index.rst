@@ -1,0 +1,24 @@
+.. ============================================================================
+.. index.rst : Arrowhead-ROD documents
+.. ============================================================================
+
+#######################
+Arrowhead-ROD documents
+#######################
+
+Arrowhead-ROD is the 32-link spy readout and event-record assembler of a
+trigger crate processor ASIC, built in ASAP7 at a 1.0 GHz core clock. Its
+documents are the following.
+
+========================  ==========================================================================
+Document                  Contents
+========================  ==========================================================================
+``specification.rst``     Levels and units, data flow, formats, clocks, resets, latency and rate
+                          figures, area estimates, floorplan, clock and power plan, scan
+``interface.rst``         Pins of both levels with budgets, protocols, register map, outcomes of
+                          requests that meet
+``design_review.rst``     Faults found in the plan, their fixes and the runs that cover them
+========================  ==========================================================================
+
+The documents are plain reStructuredText and can be rendered one by one with
+``rst2html.py``.
