@@ -71,8 +71,7 @@ module spy_capture (
   assign allocate = trig_valid & ~slot_busy[allocate_slot];
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot_flags
-    assign slot_closed[slot]  = &link_done[slot];
-    assign slot_expired[slot] = slot_busy[slot] & (slot_timer[slot] == 16'd0);
+    assign slot_closed[slot] = &link_done[slot];
   end
 
   assign link_usable = link_locked & link_bunch_valid & {LINKS{~rx_in_reset}};
@@ -163,14 +162,29 @@ module spy_capture (
       end
     end
 
-    // Time-out counts down from the token while any link is open
+    // Time-out counts down from the token while any link is open. The
+    // expired flag is a register to keep the count out of the match path.
+    logic counting;
+
+    assign counting = slot_busy[slot] & ~slot_closed[slot] & ~slot_expired[slot];
+
     always_ff @(posedge clk) begin
       if (reset) begin
         slot_timer[slot] <= 16'd0;
       end else if (slot_allocate) begin
         slot_timer[slot] <= capture_timeout;
-      end else if (slot_busy[slot] & ~slot_closed[slot] & ~slot_expired[slot]) begin
+      end else if (counting) begin
         slot_timer[slot] <= slot_timer[slot] - 16'd1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        slot_expired[slot] <= 1'b0;
+      end else if (slot_allocate) begin
+        slot_expired[slot] <= (capture_timeout == 16'd0);
+      end else if (counting & (slot_timer[slot] == 16'd1)) begin
+        slot_expired[slot] <= 1'b1;
       end
     end
 
