@@ -37,7 +37,7 @@ testbench, named by their plusargs.
      - Each admitted event owns a contiguous worst-case region, allocated
        and freed in event order. Records go to region base plus the event's
        fill offset.
-     - ``test=early_port``; ``model/murphi/chain.m``
+     - ``test=early_port`` and ``model/murphi/chain.m``
    * - R2
      - A reset of one side clears its toggle or Gray pointer on the same edge
        that raises its in-reset flag. The partner sees the change first and
@@ -79,7 +79,7 @@ testbench, named by their plusargs.
      - High
      - Each admitted token carries its w to the ports, which latch it per
        capture slot, and its ring region is sized from the same value.
-     - ``test=window_change``; ``model/murphi/chain.m``
+     - ``test=window_change`` and ``model/murphi/chain.m``
    * - R7
      - A register behind a clock gate that closes before the synchronized
        reset arrives (``ro_valid`` with ``ro_ready`` low, from all ones)
@@ -87,8 +87,8 @@ testbench, named by their plusargs.
      - Medium
      - The ``clock_gate`` wrapper opens the gate while its domain's reset is
        asserted.
-     - Gate-level simulation from all ones (sign-off gatesim); four-state
-       reset simulation in Icarus, ``scripts/reset_sim`` (planned)
+     - Gate-level simulation from all ones (sign-off gatesim), and the
+       four-state reset simulation in Icarus, ``scripts/reset_sim`` (planned)
    * - R8
      - w = 4, two channels per frame, 130-word events. Worst-case regions
        held from the firing through the link latency allow five events in
@@ -97,7 +97,7 @@ testbench, named by their plusargs.
      - Tokens wait in a queue and are admitted at the programmed link latency
        less four bunches, so slots and regions are held only from shortly
        before the frames arrive. The reader prefetches the next index entry.
-     - ``test=workload``; ``model/murphi/builder.m`` (planned)
+     - ``test=workload`` and ``model/murphi/builder.m`` (planned)
    * - R9
      - The plan accepted 0.75 words per cycle against a stated 0.78. A reader
        idling one cycle per 3-word record gives 0.75, and odd events ending

@@ -459,7 +459,7 @@ copy of the spy target registers (section 5.3).
 =====================================================  ===============================================
 Case                                                   Effect
 =====================================================  ===============================================
-Copy not valid                                         None; the spy stays disarmed
+Copy not valid                                         None, the spy stays disarmed
 Copy valid, ``SPY_COUNT`` = 0                          The spy is disarmed
 Copy valid, ``SPY_COUNT`` > 0                          Armed: next firing at the target orbit and bunch,
                                                        remaining firings = ``SPY_COUNT``
@@ -916,8 +916,8 @@ counters and records.
        ring region. Events admitted before the write keep their w
    * - Capture slot
      - ``trig_valid`` in the cycle a slot is freed or closes
-     - The token takes the next free slot of the ring; the freed slot is free
-       from the next cycle. Closing and allocation do not interact
+     - The token takes the next free slot of the ring, and the freed slot is
+       free from the next cycle. Closing and allocation do not interact
    * - Capture window
      - Frame arriving in the cycle its window closes
      - The frame is not captured. One status bit is set, by the priority rx
@@ -948,5 +948,5 @@ counters and records.
    * - Any crossing
      - Reset of one side in each cycle of a transfer
      - The transfer completes whole or is abandoned whole, never altered
-       (order free); section 5 of the Arrowhead-ROD specification gives what
+       (order free). Section 5 of the Arrowhead-ROD specification gives what
        each reset clears

@@ -117,23 +117,14 @@ port's rx side is in reset, its four links are held out of lock.
 2.2  Timing and trigger
 -----------------------
 
-``ttc_timing`` registers the three timing inputs once at the pins. Its bunch
-counter is set to 0 one ttc_clk edge after the edge that samples
-``ttc_bunch_marker`` high, and the orbit counter advances at the same edge.
-Without a marker the bunch counter wraps from 3563 to 0. ``ttc_orbit_reset``
-sets the orbit counter to 0 and wins over the increment, so a reset together
-with a marker starts orbit 0. After ``ttc_rst_n`` both counters start at 0 and
-the first marker makes the orbit 1.
-
-The spy target (orbit, bunch, spacing, count) is written over APB and copied
-to the ttc_clk side by an acknowledged transfer. A ``ttc_spy_command`` cycle
-with a valid copy arms the spy with the next firing at the target and the
-programmed count. The spy fires in the ttc_clk cycle in which the counters
-equal the next firing. After each firing the next bunch advances by the
-spacing (past 3563 it wraps and the orbit advances by one), and the spy
-disarms when the count is used up. A single command therefore drives a whole
-workload of up to 65,535 firings. A target that lies in the past is never
-reached, and the spy then stays armed without firing.
+``ttc_timing`` counts bunches and orbits from ``ttc_bunch_marker`` and
+``ttc_orbit_reset``. The spy target (orbit, bunch, spacing, count) is written
+over APB and copied to the ttc_clk side by an acknowledged transfer. A
+``ttc_spy_command`` arms the spy, which then fires in the ttc_clk cycle in
+which the counters equal its next firing, advances the next firing by the
+spacing and disarms when the count is used up. A single command therefore
+drives a whole workload of up to 65,535 firings. The exact counter and spy
+rules are in the Arrowhead-ROD interface specification, section 3.2.
 
 A firing loads the token (orbit, bunch) at the end of the firing cycle, and
 its request toggles one ttc_clk cycle later. The token is held stable until
@@ -182,15 +173,15 @@ A window that starts at bunch 3562 with w = 4 therefore holds bunches 3562,
 The time-out counts ``CAPTURE_TIMEOUT`` core cycles from the token and covers
 the whole window. A link's window closes early, as an incomplete record
 holding the frames captured so far, in the cases below. Exactly one status bit
-is set, with the priority of the table. A frame that arrives in the cycle in
+of the record header is set, with the priority of the table. A frame that arrives in the cycle in
 which its window closes is not captured.
 
 ==============================================================  ===============  ========
 Cause                                                           Status bit       Priority
 ==============================================================  ===============  ========
-The port's rx side in reset, at the token or in the window      2 (rx reset)     1
-Link not locked, or bunch not valid, at the token or later      1 (lock)         2
-Time-out with frames still missing                              0 (time-out)     3
+The port's rx side in reset, at the token or in the window      rx reset (57)    1
+Link not locked, or bunch not valid, at the token or later      lock (56)        2
+Time-out with frames still missing                              time-out (55)    3
 ==============================================================  ===============  ========
 
 A slot is closed when its four links are closed. Closed slots are read in
@@ -293,14 +284,6 @@ RTL must meet. Each is counted in the clock named.
    * - rx_clk edge sampling word 7 at the link pins to the complete frame seen by
        ``spy_capture``
      - 1 rx_clk + 3 core cycles to 2 rx_clk + 8 core cycles
-   * - Own record word chosen by the merge of port p to the ``chain_sink`` register, idle chain
-     - 1 + 2 x (7 - p) + 1 core cycles
-   * - Word at port 0's ``up_*`` pins to the ``chain_sink`` register, idle chain
-     - 17 core cycles
-   * - APB access phase to ``apb_pready``, nothing in reset
-     - 2 to 10 apb_clk cycles
-   * - ``cfg_req`` to ``cfg_ack`` on the configuration bus
-     - at most 4 core cycles
 
 
 ==============================================================================
@@ -408,7 +391,7 @@ rx_clk              core_clk         ``link_cdc_fifo``: 8 x 132 bits in flip-flo
 ttc_clk             core_clk         Token (orbit 32, bunch 12) held stable, toggle request and acknowledge
 ttc_clk             core_clk         ``TTC_DROPS``: 16-bit Gray count, each bit through ``sync_2ff``
 core_clk            ttc_clk          Spy target held stable, toggle request and acknowledge
-apb_clk             core_clk         Request held stable, toggle request; response held, toggle acknowledge
+apb_clk             core_clk         Request and response held stable, toggle request and acknowledge
 core_clk            ro_clk           ``readout_fifo``: four fakeregfile_128x64, Gray pointers
 every domain        its partners     In-reset flag and acknowledge, ``sync_2ff``
 reset pins          own domain       ``reset_sync``, two flip-flops
@@ -514,31 +497,36 @@ the in-reset flag and the acknowledge with its slowest partner, and the
 clearing of both sides. With P the period of the resetting domain and Pp
 that of the slowest partner, the worst case is:
 
-* 2P for the reset to pass ``reset_sync``, and P to set the in-reset flag;
+* 2P for the reset to pass ``reset_sync``, and P to set the in-reset flag,
 * 2Pp for the partner to see the flag, and Pp to clear its side and raise the
-  acknowledge;
+  acknowledge,
 * 2P to see the acknowledge, and P to clear the own side.
 
-The total is 6P + 3Pp. The ports' core reset passes a second ``reset_sync``,
-which adds 2 ns to the core figure. The table compares the total with the
-specified minimum.
-
-==================  ======  ================  ======  =======================  ===========  ========
-Reset               P (ns)  Slowest partner   Pp      6P + 3Pp (ns)            Minimum      Margin
-==================  ======  ================  ======  =======================  ===========  ========
-``core_rst_n``      1.000   ttc_clk           24.95   6 + 74.85 + 2 = 82.9     200 ns       117 ns
-``rx_rst_n_p``      3.119   core_clk          1.000   18.71 + 3 = 21.7         50 ns        28 ns
-``ttc_rst_n``       24.95   core_clk          1.000   149.70 + 3 = 152.7       200 ns       47 ns
-``ro_rst_n``        2.560   core_clk          1.000   15.36 + 3 = 18.4         50 ns        32 ns
-``apb_rst_n``       10.00   core_clk          1.000   60 + 3 = 63.0            100 ns       37 ns
-==================  ======  ================  ======  =======================  ===========  ========
+The flushes are synchronous clears of pointers, toggles and valid bits. Each
+takes one cycle of its own clock, which the P and Pp terms already hold. The
+total is 6P + 3Pp. The ports' core reset passes a second ``reset_sync``,
+which adds 2 ns to the core figure. The core's other partners are faster
+(apb_clk 6 + 30 = 36 ns, ro_clk 6 + 7.7 = 13.7 ns, rx_clk 6 + 2 + 9.4 =
+17.4 ns).
 
 The release needs time as well. The flag drops at most 3P after the pin
 rises, the partner drops its acknowledge 3Pp later, and the resetting side
-sees it 2P after that, 5P + 3Pp + 2P = 7P + 3Pp in all. That is 177.7 ns for
-``ttc_rst_n`` and 81.9 ns for ``core_rst_n``, within their minimum lengths.
-The same minimum therefore serves as the gap between two pulses of one reset,
-so that a new pulse never finds the acknowledge of the last one still high.
+sees that 2P later, 7P + 3Pp in all. A new pulse of the same reset must not
+start before then, or it would find the acknowledge of the last pulse still
+high. The table compares both figures with the specified minimum, which
+serves as the least pulse length and the least gap between two pulses.
+
+==================  ======  ================  ======  ====================  ====================  =======  =======
+Reset               P (ns)  Slowest partner   Pp      Assertion 6P + 3Pp    Release 7P + 3Pp      Minimum  Margin
+==================  ======  ================  ======  ====================  ====================  =======  =======
+``core_rst_n``      1.000   ttc_clk           24.95   6 + 74.85 + 2 = 82.9  7 + 74.85 = 81.9      200 ns   117 ns
+``rx_rst_n_p``      3.119   core_clk          1.000   18.71 + 3 = 21.7      21.83 + 3 = 24.8      50 ns    25 ns
+``ttc_rst_n``       24.95   core_clk          1.000   149.70 + 3 = 152.7    174.65 + 3 = 177.7    200 ns   22 ns
+``ro_rst_n``        2.560   core_clk          1.000   15.36 + 3 = 18.4      17.92 + 3 = 20.9      50 ns    29 ns
+``apb_rst_n``       10.00   core_clk          1.000   60 + 3 = 63.0         70 + 3 = 73.0         100 ns   27 ns
+==================  ======  ================  ======  ====================  ====================  =======  =======
+
+The margin is taken against the larger of the two figures.
 
 A shorter pulse still completes the handshake, because the flag stays up
 until the acknowledge returns, but its outcome is not specified. A pulse
