@@ -60,6 +60,13 @@ module spy_capture (
   logic [SLOTS-1:0][LINKS-1:0][2:0]  link_count;
   logic [SLOTS-1:0][LINKS-1:0][2:0]  link_status;
 
+  // Flat copies for selects by a variable {slot, link}
+  logic [SLOTS*LINKS*3-1:0] count_flat;
+  logic [SLOTS*LINKS*3-1:0] status_flat;
+
+  assign count_flat  = link_count;
+  assign status_flat = link_status;
+
   logic [1:0]       allocate_slot;
   logic [1:0]       retire_slot;
   logic             allocate;
@@ -119,7 +126,7 @@ module spy_capture (
       end
     end
 
-    assign chosen_index[link] = link_count[chosen_slot[link]][link][1:0];
+    assign chosen_index[link] = count_flat[{chosen_slot[link], 2'(link)} * 3 +: 2];
     assign accepted[link]     = |wants[link];
   end
 
@@ -348,6 +355,9 @@ module spy_capture (
 
   // A slot is read only when no write to it is still waiting
   logic [SLOTS-1:0] slot_write_waiting;
+  logic [1:0]       write_slot;
+
+  assign write_slot = write_address[5:4];
 
   always_comb begin
     slot_write_waiting = '0;
@@ -357,7 +367,7 @@ module spy_capture (
       end
     end
     if (write_active) begin
-      slot_write_waiting[write_address[5:4]] = 1'b1;
+      slot_write_waiting[write_slot] = 1'b1;
     end
   end
 
@@ -378,7 +388,7 @@ module spy_capture (
   logic       issue;
   logic       read_issue;
 
-  assign read_count     = link_count[retire_slot][read_link];
+  assign read_count     = count_flat[{retire_slot, read_link} * 3 +: 3];
   assign read_has_frame = (read_count != 3'd0);
   assign read_item_last = ~read_has_frame | ({1'b0, read_frame} == read_count - 3'd1);
 
@@ -456,7 +466,7 @@ module spy_capture (
       win_has_frame <= read_has_frame;
       win_link      <= read_link;
       win_frames    <= read_count;
-      win_status    <= link_status[retire_slot][read_link];
+      win_status    <= status_flat[{retire_slot, read_link} * 3 +: 3];
     end
   end
 
