@@ -215,8 +215,8 @@ loaded with 4 fF. In ``shift`` every pin except the clocks has a budget of
      - Chain outputs as ``scan_in``, 0 until the chains are stitched
 
 After all resets, ``ro_valid``, ``ro_sop``, ``ro_eop``, ``apb_pready`` and
-``apb_pslverr`` are 0. ``ro_sop`` and ``ro_eop`` are 0 whenever ``ro_valid``
-is 0. ``ro_data`` is defined only while ``ro_valid`` is 1.
+``apb_pslverr`` are 0. ``ro_data``, ``ro_sop`` and ``ro_eop`` carry meaning
+only while ``ro_valid`` is 1, and may keep their last values after it falls.
 
 
 ==============================================================================

@@ -585,10 +585,10 @@ chooses it, takes
 
 which is 16 for port 0 and 2 for port 7. The difference of 14 cycles can be
 measured at the top pins as follows. Send events whose records are equal in
-every port, and delay the four links of one port by the same amount (40
-bunches, for example) so that its records are the last of the event by a wide
-margin and travel on an idle chain into an idle builder, with ``ro_ready``
-high. Measure from the rx_clk edge that samples word 7 of the delayed port's
+every port, and delay the four links of one port by the same amount (20
+bunches, for example, which is inside the range of section 6.3) so that its
+records are the last of the event by a wide margin and travel on an idle
+chain into an idle builder, with ``ro_ready`` high. Measure from the rx_clk edge that samples word 7 of the delayed port's
 last frame to the ``ro_sop`` beat of the event. The result with port 0
 delayed exceeds the result with port 7 delayed by 14 core cycles. A single
 measurement carries up to one core cycle of rx synchronization and one ro_clk
@@ -645,9 +645,10 @@ Two margins follow. Counting a bunch as 25 ns loses 0.05 ns per bunch, so the
 early margin of about 1.5 bunches shrinks as the programmed latency grows.
 Above 803 bunches a link whose latency equals ``LINK_LATENCY`` is already too
 early, and ``LINK_LATENCY`` must then be programmed a few bunches below the
-real latency, so that the real latency falls inside the range. The late margin is set by
-the time-out, and ``LINK_LATENCY`` should be the latency of the earliest link,
-because a link that is late by up to 34 bunches is still captured at w = 4.
+real latency, so that the real latency falls inside the range. The late
+margin is set by the time-out, and ``LINK_LATENCY`` should be the latency of
+the earliest link, because a link that is late by up to 34 bunches is still
+captured at w = 4.
 The time-out must cover at least the window and the lead. With all links at
 ``LINK_LATENCY`` 40 that takes 56 (w = 1) to 131 (w = 4) core cycles, so
 values near the minimum of 64 close windows early.
@@ -935,7 +936,7 @@ Top chains 0 to 6         core_clk     port chain k of ports 0 to 7,          ab
                                        in chain order
 Top chain 7               rx_clk_0..7  port chain 7 of ports 0 to 7,          about 9,500
                                        a lockup latch at every port exit
-Top chain 8               core_clk     top logic                              about 3,600
+Top chain 8               core_clk     top logic                              about 3,500
 Top chains 9, 10, 11      ro, ttc,     top logic of each domain               a few hundred
                           apb_clk
 ========================  ===========  =====================================  =================
