@@ -1,0 +1,175 @@
+# ============================================================================
+# rod_top.func.sdc : top level constraints, functional mode
+# ============================================================================
+# Units are those of the ASAP7 Liberty: ps and fF.
+
+# ============================================================================
+# Clocks
+# ============================================================================
+create_clock -name core_clk -period  1000.00 [get_ports core_clk]
+create_clock -name ttc_clk  -period 24950.10 [get_ports ttc_clk]
+create_clock -name ro_clk   -period  2560.00 [get_ports ro_clk]
+create_clock -name apb_clk  -period 10000.00 [get_ports apb_clk]
+foreach port {0 1 2 3 4 5 6 7} {
+    create_clock -name rx_clk_$port -period 3118.76 [get_ports rx_clk_$port]
+}
+
+set_clock_uncertainty -setup  30.0 [get_clocks core_clk]
+set_clock_uncertainty -setup 748.6 [get_clocks ttc_clk]
+set_clock_uncertainty -setup  76.8 [get_clocks ro_clk]
+set_clock_uncertainty -setup 300.0 [get_clocks apb_clk]
+set_clock_uncertainty -setup  93.6 [get_clocks rx_clk_*]
+set_clock_uncertainty -hold    8.0 [all_clocks]
+
+# ============================================================================
+# Mode
+# ============================================================================
+# Functional mode holds scan shift off and uses the reset synchronizers
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# ============================================================================
+# Drive, load and derates
+# ============================================================================
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4.0 [all_outputs]
+
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# Banks, index and readout macros have typical views only
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32 */fakeregfile_128x64}]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32 */fakeregfile_128x64}]
+
+# Budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set ttc_outside  [at_mean_arrival ttc_clk]
+set ro_outside   [at_mean_arrival ro_clk]
+set apb_outside  [at_mean_arrival apb_clk]
+
+# Test controls are constants in this mode
+set_input_delay {*}$core_outside 0.0 [get_ports {scan_en test_mode}]
+
+# ============================================================================
+# rx_clk_N: links of port N
+# ============================================================================
+foreach port {0 1 2 3 4 5 6 7} {
+    set rx_outside [at_mean_arrival rx_clk_$port]
+    set links {}
+    foreach link {0 1 2 3} {
+        lappend links link_[expr {4 * $port + $link}]
+    }
+    set_input_delay {*}$rx_outside -max 1400.0 [get_ports $links]
+    set_input_delay {*}$rx_outside -min  150.0 [get_ports $links]
+}
+
+# ============================================================================
+# ttc_clk: timing
+# ============================================================================
+set ttc_inputs [get_ports {ttc_bunch_marker ttc_orbit_reset ttc_spy_command}]
+
+set_input_delay {*}$ttc_outside -max 12000.0 $ttc_inputs
+set_input_delay {*}$ttc_outside -min  1000.0 $ttc_inputs
+
+# ============================================================================
+# ro_clk: readout
+# ============================================================================
+set_input_delay  {*}$ro_outside -max 1280.0 [get_ports ro_ready]
+set_input_delay  {*}$ro_outside -min    0.0 [get_ports ro_ready]
+set_output_delay {*}$ro_outside -max 1280.0 [get_ports {ro_data* ro_valid ro_sop ro_eop}]
+set_output_delay {*}$ro_outside -min    0.0 [get_ports {ro_data* ro_valid ro_sop ro_eop}]
+
+# ============================================================================
+# apb_clk: APB
+# ============================================================================
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
+
+set_input_delay  {*}$apb_outside -max 5500.0 $apb_inputs
+set_input_delay  {*}$apb_outside -min    0.0 $apb_inputs
+set_output_delay {*}$apb_outside -max 5000.0 $apb_outputs
+set_output_delay {*}$apb_outside -min    0.0 $apb_outputs
+
+# ============================================================================
+# Resets
+# ============================================================================
+# Every reset pin feeds only the first stage of a reset_sync, which times it
+# again, so each pin is taken as asynchronous to every clock.
+set reset_pins [get_ports {core_rst_n ttc_rst_n ro_rst_n apb_rst_n rx_rst_n_*}]
+set_input_delay {*}$core_outside 0.0 [get_ports core_rst_n]
+set_input_delay {*}$ttc_outside  0.0 [get_ports ttc_rst_n]
+set_input_delay {*}$ro_outside   0.0 [get_ports ro_rst_n]
+set_input_delay {*}$apb_outside  0.0 [get_ports apb_rst_n]
+foreach port {0 1 2 3 4 5 6 7} {
+    set_input_delay {*}[at_mean_arrival rx_clk_$port] 0.0 [get_ports rx_rst_n_$port]
+}
+
+# Asynchronous resets: each wire to its reset_sync is bounded to one core period
+set_max_delay 1000.0 -ignore_clock_latency -from $reset_pins
+# Asynchronous resets: no hold check
+set_false_path -hold -from $reset_pins
+
+# ============================================================================
+# Scan
+# ============================================================================
+# Chains 0 to 7 run through the ports in chain order (7 is the rx_clk chain,
+# entering at port 0 and leaving at port 7), 8 is the top's core_clk chain,
+# 9 ro_clk, 10 ttc_clk and 11 apb_clk.
+set_input_delay  {*}$core_outside -max 850.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[8]}]
+set_input_delay  {*}$core_outside -min   0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[8]}]
+set_input_delay  {*}[at_mean_arrival rx_clk_0] -max 850.0 [get_ports {scan_in[7]}]
+set_input_delay  {*}[at_mean_arrival rx_clk_0] -min   0.0 [get_ports {scan_in[7]}]
+set_input_delay  {*}$ro_outside   -max 1280.0 [get_ports {scan_in[9]}]
+set_input_delay  {*}$ro_outside   -min    0.0 [get_ports {scan_in[9]}]
+set_input_delay  {*}$ttc_outside  -max 12000.0 [get_ports {scan_in[10]}]
+set_input_delay  {*}$ttc_outside  -min  1000.0 [get_ports {scan_in[10]}]
+set_input_delay  {*}$apb_outside  -max 5500.0 [get_ports {scan_in[11]}]
+set_input_delay  {*}$apb_outside  -min    0.0 [get_ports {scan_in[11]}]
+set_output_delay {*}$core_outside -max 850.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[8]}]
+set_output_delay {*}$core_outside -min   0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[8]}]
+set_output_delay {*}[at_mean_arrival rx_clk_7] -max 850.0 [get_ports {scan_out[7]}]
+set_output_delay {*}[at_mean_arrival rx_clk_7] -min   0.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$ro_outside   -max 1280.0 [get_ports {scan_out[9]}]
+set_output_delay {*}$ro_outside   -min    0.0 [get_ports {scan_out[9]}]
+set_output_delay {*}$ttc_outside  -max 12000.0 [get_ports {scan_out[10]}]
+set_output_delay {*}$ttc_outside  -min    0.0 [get_ports {scan_out[10]}]
+set_output_delay {*}$apb_outside  -max 5000.0 [get_ports {scan_out[11]}]
+set_output_delay {*}$apb_outside  -min    0.0 [get_ports {scan_out[11]}]
+
+# Scan outputs leave through lockup latches, which open on the falling edge.
+# They carry data only in shift mode, where they are timed at 100 MHz.
+set_false_path -to [get_ports scan_out*]
+
+# ============================================================================
+# Crossings
+# ============================================================================
+# ttc_clk, apb_clk and ro_clk each cross only to and from core_clk: held
+# tokens and requests with toggle handshakes, the spy target copy, the Gray
+# drop count, the readout FIFO pointers and the in-reset flags. Each bound is
+# one core period, the shorter clock of every pair.
+
+# ttc_clk to core_clk: token, request toggles, Gray drop count, reset flags
+set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks ttc_clk] -to [get_clocks core_clk]
+# ttc_clk to core_clk: asynchronous, no hold check
+set_false_path -hold -from [get_clocks ttc_clk] -to [get_clocks core_clk]
+# core_clk to ttc_clk: spy target copy and acknowledges
+set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ttc_clk]
+# core_clk to ttc_clk: asynchronous, no hold check
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ttc_clk]
+# apb_clk to core_clk: held request and its toggle
+set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+# apb_clk to core_clk: asynchronous, no hold check
+set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
+# core_clk to apb_clk: held response and its toggle
+set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+# core_clk to apb_clk: asynchronous, no hold check
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
+# core_clk to ro_clk: readout FIFO words and write pointer
+set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ro_clk]
+# core_clk to ro_clk: asynchronous, no hold check
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ro_clk]
+# ro_clk to core_clk: read pointer and in-reset flag
+set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks ro_clk] -to [get_clocks core_clk]
+# ro_clk to core_clk: asynchronous, no hold check
+set_false_path -hold -from [get_clocks ro_clk] -to [get_clocks core_clk]
