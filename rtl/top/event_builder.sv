@@ -38,6 +38,7 @@ module event_builder (
   logic [15:0][10:0] slot_pointer;
   logic [15:0][5:0]  slot_incomplete;
   logic [15:0]       slot_complete;
+  logic [15:0]       slot_pad;
 
   // Writer
   logic         pointer_write_valid;
@@ -95,6 +96,7 @@ module event_builder (
     .slot_pointer           (slot_pointer),
     .slot_incomplete        (slot_incomplete),
     .slot_complete          (slot_complete),
+    .slot_pad               (slot_pad),
     .events_in_builder      (events_in_builder),
     .ring_free_words        (ring_free_words)
   );
@@ -153,8 +155,7 @@ module event_builder (
     .clk               (clk),
     .reset             (reset),
     .slot_complete     (slot_complete),
-    .slot_base         (slot_base),
-    .slot_pointer      (slot_pointer),
+    .slot_pad          (slot_pad),
     .write_valid       (write_valid),
     .write_bank        (write_address[2:0]),
     .index_write_valid (index_write_valid),

@@ -41,37 +41,34 @@ module event_packer (
   // ==========================================================================
   // Each bit of the word update is the parity of masked state and data
   // bits, so synthesis builds balanced trees instead of a 128-step chain.
-  typedef logic [31:0][127:0] data_masks_t;
-  typedef logic [31:0][31:0]  state_masks_t;
-
-  function automatic data_masks_t build_data_masks();
-    data_masks_t masks;
-    logic [31:0] column;
+  function automatic logic [32*128-1:0] build_data_masks();
+    logic [32*128-1:0] masks;
+    logic [31:0]       column;
     masks = '0;
     for (int source = 0; source < 128; source++) begin
       column = crc32_word(32'd0, 128'd1 << source);
       for (int target = 0; target < 32; target++) begin
-        masks[target][source] = column[target];
+        masks[target*128 + source] = column[target];
       end
     end
     return masks;
   endfunction
 
-  function automatic state_masks_t build_state_masks();
-    state_masks_t masks;
-    logic [31:0] column;
+  function automatic logic [32*32-1:0] build_state_masks();
+    logic [32*32-1:0] masks;
+    logic [31:0]      column;
     masks = '0;
     for (int source = 0; source < 32; source++) begin
       column = crc32_word(32'd1 << source, 128'd0);
       for (int target = 0; target < 32; target++) begin
-        masks[target][source] = column[target];
+        masks[target*32 + source] = column[target];
       end
     end
     return masks;
   endfunction
 
-  localparam data_masks_t  DATA_MASKS  = build_data_masks();
-  localparam state_masks_t STATE_MASKS = build_state_masks();
+  localparam logic [32*128-1:0] DATA_MASKS  = build_data_masks();
+  localparam logic [32*32-1:0]  STATE_MASKS = build_state_masks();
 
   // ==========================================================================
   // Tag pipeline to the bank read data
@@ -179,7 +176,7 @@ module event_packer (
 
   always_comb begin
     for (int target = 0; target < 32; target++) begin
-      data_term_next[target] = ^(word & DATA_MASKS[target]);
+      data_term_next[target] = ^(word & DATA_MASKS[target*128 +: 128]);
     end
   end
 
@@ -215,7 +212,7 @@ module event_packer (
 
   always_comb begin
     for (int target = 0; target < 32; target++) begin
-      crc_next[target] = ^(crc_base & STATE_MASKS[target]) ^ data_term[target];
+      crc_next[target] = ^(crc_base & STATE_MASKS[target*32 +: 32]) ^ data_term[target];
     end
   end
 
@@ -268,10 +265,16 @@ module event_packer (
     low_sop  <= word_kind == KIND_HEADER;
   end
 
+  // The gate opens in reset, so the framing bits take a known value
   always_ff @(posedge high_clk) begin
     high_word <= out_word;
-    fifo_sop  <= low_sop;
-    fifo_eop  <= is_trailer;
+    if (reset) begin
+      fifo_sop <= 1'b0;
+      fifo_eop <= 1'b0;
+    end else begin
+      fifo_sop <= low_sop;
+      fifo_eop <= is_trailer;
+    end
   end
 
   assign fifo_data = {high_word, low_word};

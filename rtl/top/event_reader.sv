@@ -6,8 +6,7 @@ module event_reader (
   input  logic              reset,
 
   input  logic [15:0]       slot_complete,
-  input  logic [15:0][10:0] slot_base,
-  input  logic [15:0][10:0] slot_pointer,
+  input  logic [15:0]       slot_pad,
 
   // Writes of the same cycle, which win the bank or index RAM
   input  logic              write_valid,
@@ -135,10 +134,9 @@ module event_reader (
   logic        bank_busy;
   logic        issue;
 
-  // Record words are odd when base and pointer differ in bit 0
   logic pad_needed;
 
-  assign pad_needed = slot_pointer[slot][0] ^ slot_base[slot][0];
+  assign pad_needed = slot_pad[slot];
 
   assign head_valid      = queue_count != 3'd0;
   assign current_address = record_valid ? record_address : queue_entry[queue_read_pointer][10:0];
@@ -186,8 +184,10 @@ module event_reader (
           record_valid <= ~last_word;
           if (last_word) begin
             records_done <= records_done + 5'd1;
-            if (records_done == 5'd31) begin
-              state <= pad_needed ? STATE_PAD : STATE_TRAILER;
+            if ((records_done == 5'd31) & pad_needed) begin
+              state <= STATE_PAD;
+            end else if (records_done == 5'd31) begin
+              state <= STATE_TRAILER;
             end
           end
         end

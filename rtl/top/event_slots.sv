@@ -31,6 +31,7 @@ module event_slots (
   output logic [15:0][10:0]   slot_pointer,
   output logic [15:0][5:0]    slot_incomplete,
   output logic [15:0]         slot_complete,
+  output logic [15:0]         slot_pad,
 
   output logic [4:0]          events_in_builder,
   output logic [11:0]         ring_free_words
@@ -110,6 +111,9 @@ module event_slots (
     end
 
     assign slot_complete[slot] = record_count[slot][5];
+
+    // Record words are odd when base and pointer differ in bit 0
+    assign slot_pad[slot] = base[0] ^ slot_pointer[slot][0];
   end
 
   // ==========================================================================
