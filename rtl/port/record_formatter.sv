@@ -146,17 +146,56 @@ module record_formatter (
   // CRC-32
   // ==========================================================================
   // The update is linear, so the part from the word is taken one cycle
-  // ahead and only the 32-bit state part is left in the loop.
+  // ahead and only the 32-bit state part is left in the loop. Each bit is
+  // written as the XOR of a constant selection of inputs, which synthesis
+  // builds as a balanced tree rather than the bit-serial chain of the
+  // reference function.
+  typedef logic [31:0][127:0] data_matrix_t;
+  typedef logic [31:0][31:0]  state_matrix_t;
+
+  function automatic data_matrix_t crc_data_matrix();
+    data_matrix_t matrix;
+    for (int i = 0; i < 128; i++) begin
+      logic [31:0] column;
+      column = crc32_word(32'd0, 128'd1 << i);
+      for (int j = 0; j < 32; j++) begin
+        matrix[j][i] = column[j];
+      end
+    end
+    return matrix;
+  endfunction
+
+  function automatic state_matrix_t crc_state_matrix();
+    state_matrix_t matrix;
+    for (int i = 0; i < 32; i++) begin
+      logic [31:0] column;
+      column = crc32_word(32'd1 << i, 128'd0);
+      for (int j = 0; j < 32; j++) begin
+        matrix[j][i] = column[j];
+      end
+    end
+    return matrix;
+  endfunction
+
+  localparam data_matrix_t  DATA_MATRIX  = crc_data_matrix();
+  localparam state_matrix_t STATE_MATRIX = crc_state_matrix();
+
   logic [31:0] word_part;
+  logic [31:0] word_part_next;
   logic        word_part_valid;
   logic [31:0] crc;
   logic [31:0] crc_next;
 
-  always_ff @(posedge clk) begin
-    word_part <= crc32_word(32'd0, write_data);
+  always_comb begin
+    for (int j = 0; j < 32; j++) begin
+      word_part_next[j] = ^(write_data & DATA_MATRIX[j]);
+      crc_next[j]       = ^(crc & STATE_MATRIX[j]) ^ word_part[j];
+    end
   end
 
-  assign crc_next = crc32_word(crc, 128'd0) ^ word_part;
+  always_ff @(posedge clk) begin
+    word_part <= word_part_next;
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
