@@ -150,35 +150,34 @@ module record_formatter (
   // written as the XOR of a constant selection of inputs, which synthesis
   // builds as a balanced tree rather than the bit-serial chain of the
   // reference function.
-  typedef logic [31:0][127:0] data_matrix_t;
-  typedef logic [31:0][31:0]  state_matrix_t;
-
-  function automatic data_matrix_t crc_data_matrix();
-    data_matrix_t matrix;
-    for (int i = 0; i < 128; i++) begin
-      logic [31:0] column;
-      column = crc32_word(32'd0, 128'd1 << i);
-      for (int j = 0; j < 32; j++) begin
-        matrix[j][i] = column[j];
+  function automatic logic [32*128-1:0] crc_data_masks();
+    logic [32*128-1:0] masks;
+    logic [31:0]       column;
+    masks = '0;
+    for (int source = 0; source < 128; source++) begin
+      column = crc32_word(32'd0, 128'd1 << source);
+      for (int target = 0; target < 32; target++) begin
+        masks[target*128 + source] = column[target];
       end
     end
-    return matrix;
+    return masks;
   endfunction
 
-  function automatic state_matrix_t crc_state_matrix();
-    state_matrix_t matrix;
-    for (int i = 0; i < 32; i++) begin
-      logic [31:0] column;
-      column = crc32_word(32'd1 << i, 128'd0);
-      for (int j = 0; j < 32; j++) begin
-        matrix[j][i] = column[j];
+  function automatic logic [32*32-1:0] crc_state_masks();
+    logic [32*32-1:0] masks;
+    logic [31:0]      column;
+    masks = '0;
+    for (int source = 0; source < 32; source++) begin
+      column = crc32_word(32'd1 << source, 128'd0);
+      for (int target = 0; target < 32; target++) begin
+        masks[target*32 + source] = column[target];
       end
     end
-    return matrix;
+    return masks;
   endfunction
 
-  localparam data_matrix_t  DATA_MATRIX  = crc_data_matrix();
-  localparam state_matrix_t STATE_MATRIX = crc_state_matrix();
+  localparam logic [32*128-1:0] DATA_MASKS  = crc_data_masks();
+  localparam logic [32*32-1:0]  STATE_MASKS = crc_state_masks();
 
   logic [31:0] word_part;
   logic [31:0] word_part_next;
@@ -188,8 +187,8 @@ module record_formatter (
 
   always_comb begin
     for (int j = 0; j < 32; j++) begin
-      word_part_next[j] = ^(write_data & DATA_MATRIX[j]);
-      crc_next[j]       = ^(crc & STATE_MATRIX[j]) ^ word_part[j];
+      word_part_next[j] = ^(write_data & DATA_MASKS[j*128 +: 128]);
+      crc_next[j]       = ^(crc & STATE_MASKS[j*32 +: 32]) ^ word_part[j];
     end
   end
 

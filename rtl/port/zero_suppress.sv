@@ -108,7 +108,7 @@ module zero_suppress #(
   end
 
   // Shift of channel i is the number of empty channels below it
-  logic [3:0] shift [0:CHANNELS-1];
+  logic [CHANNELS-1:0][3:0] shift;
   logic [4:0] empty_total;
 
   always_comb begin
@@ -125,7 +125,7 @@ module zero_suppress #(
   // ==========================================================================
   logic [255:0]             count_frame;
   logic [CHANNELS-1:0]      count_mask;
-  logic [3:0]               count_shift [0:CHANNELS-1];
+  logic [CHANNELS-1:0][3:0] count_shift;
   logic [4:0]               count_total;
   logic [SIDEBAND_BITS-1:0] count_sideband;
 
