@@ -18,8 +18,9 @@ set_clock_uncertainty -hold    8.0 [all_clocks]
 # ============================================================================
 # Mode
 # ============================================================================
-# Shift: every flop takes SI, clock gates are open, reset synchronizers bypassed
+# Shift: every flop takes SI and every clock gate is open
 set_case_analysis 1 [get_ports scan_en]
+# Shift: the reset synchronizers are bypassed, each reset pin holds its domain
 set_case_analysis 1 [get_ports test_mode]
 
 # ============================================================================
@@ -31,9 +32,10 @@ set_load 4.0 [all_outputs]
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 
-# Banks, index and readout macros have typical views only
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32 */fakeregfile_128x64}]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32 */fakeregfile_128x64}]
+# Banks, index and readout FIFO macros have typical views only
+set typical_only [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32 */fakeregfile_128x64}]
+set_timing_derate -early 0.90 -cell_delay $typical_only
+set_timing_derate -late  1.10 -cell_delay $typical_only
 
 # Budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
