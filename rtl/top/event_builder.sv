@@ -7,7 +7,11 @@ module event_builder (
   input  logic         scan_en,
 
   input  logic         admit_valid,
+  // Events are numbered in admission order from 0, so the builder keeps
+  // only the slot and counts the numbers itself
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [15:0]  admit_event,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic [31:0]  admit_orbit,
   input  logic [11:0]  admit_bunch,
   input  logic [1:0]   admit_window,
@@ -30,7 +34,6 @@ module event_builder (
 );
 
   // Slot table
-  logic [15:0][15:0] slot_event;
   logic [15:0][31:0] slot_orbit;
   logic [15:0][11:0] slot_bunch;
   logic [15:0][1:0]  slot_window;
@@ -76,7 +79,7 @@ module event_builder (
     .reset                  (reset),
     .scan_en                (scan_en),
     .admit_valid            (admit_valid),
-    .admit_event            (admit_event),
+    .admit_slot             (admit_event[3:0]),
     .admit_orbit            (admit_orbit),
     .admit_bunch            (admit_bunch),
     .admit_window           (admit_window),
@@ -88,7 +91,6 @@ module event_builder (
     .record_done_incomplete (record_done_incomplete),
     .release_valid          (release_valid),
     .release_slot           (release_slot),
-    .slot_event             (slot_event),
     .slot_orbit             (slot_orbit),
     .slot_bunch             (slot_bunch),
     .slot_window            (slot_window),
@@ -180,7 +182,6 @@ module event_builder (
     .issue_kind        (issue_kind),
     .issue_slot        (issue_slot),
     .bank_read_data    (bank_read_data),
-    .slot_event        (slot_event),
     .slot_orbit        (slot_orbit),
     .slot_bunch        (slot_bunch),
     .slot_window       (slot_window),

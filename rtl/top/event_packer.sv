@@ -11,7 +11,6 @@ module event_packer (
   input  logic [3:0]        issue_slot,
   input  logic [127:0]      bank_read_data,
 
-  input  logic [15:0][15:0] slot_event,
   input  logic [15:0][31:0] slot_orbit,
   input  logic [15:0][11:0] slot_bunch,
   input  logic [15:0][1:0]  slot_window,
@@ -104,9 +103,10 @@ module event_packer (
   // ==========================================================================
   // Word register after the banks
   // ==========================================================================
-  // Header and trailer fields come from the slot table. The trailer CRC is
-  // added on the way out.
+  // Header and trailer fields come from the slot table and the event count.
+  // The trailer CRC is added on the way out.
   logic [11:0]  event_length;
+  logic [15:0]  event_number;
   logic [127:0] header_word;
   logic [127:0] trailer_word;
   logic [127:0] word_data;
@@ -115,7 +115,7 @@ module event_packer (
 
   always_comb begin
     header_word = '0;
-    header_word[EVH_EVENT_LSB +: 16]     = slot_event[tag_slot_2];
+    header_word[EVH_EVENT_LSB +: 16]     = event_number;
     header_word[EVH_ORBIT_LSB +: 32]     = slot_orbit[tag_slot_2];
     header_word[EVH_BUNCH_LSB +: 12]     = slot_bunch[tag_slot_2];
     header_word[EVH_WINDOW_LSB +: 2]     = slot_window[tag_slot_2];
@@ -123,7 +123,7 @@ module event_packer (
     header_word[EVH_INCOMPLETE_LSB +: 6] = slot_incomplete[tag_slot_2];
 
     trailer_word = '0;
-    trailer_word[EVT_EVENT_LSB +: 16]  = slot_event[tag_slot_2];
+    trailer_word[EVT_EVENT_LSB +: 16]  = event_number;
     trailer_word[EVT_LENGTH_LSB +: 12] = event_length;
 
     case (tag_kind_2)
@@ -132,6 +132,15 @@ module event_packer (
       KIND_PAD:     word_data = '0;
       default:      word_data = trailer_word;
     endcase
+  end
+
+  // Event number, advanced by each trailer
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      event_number <= 16'd0;
+    end else if (tag_valid_2 & (tag_kind_2 == KIND_TRAILER)) begin
+      event_number <= event_number + 16'd1;
+    end
   end
 
   logic         word_valid;

@@ -7,7 +7,7 @@ module event_slots (
   input  logic                scan_en,
 
   input  logic                admit_valid,
-  input  logic [15:0]         admit_event,
+  input  logic [3:0]          admit_slot,
   input  logic [31:0]         admit_orbit,
   input  logic [11:0]         admit_bunch,
   input  logic [1:0]          admit_window,
@@ -23,7 +23,6 @@ module event_slots (
   input  logic                release_valid,
   input  logic [3:0]          release_slot,
 
-  output logic [15:0][15:0]   slot_event,
   output logic [15:0][31:0]   slot_orbit,
   output logic [15:0][11:0]   slot_bunch,
   output logic [15:0][1:0]    slot_window,
@@ -39,11 +38,8 @@ module event_slots (
 
   import rod_pkg::*;
 
-  logic [3:0]  admit_slot;
   logic [10:0] head;
   logic [15:0][5:0] record_count;
-
-  assign admit_slot = admit_event[3:0];
 
   // ==========================================================================
   // Slot table
@@ -51,7 +47,6 @@ module event_slots (
   for (genvar slot = 0; slot < 16; slot++) begin : g_slot
     logic        admit_here;
     logic        info_clk;
-    logic [15:0] event_number;
     logic [31:0] orbit;
     logic [11:0] bunch;
     logic [1:0]  window;
@@ -69,14 +64,12 @@ module event_slots (
 
     // Admission data
     always_ff @(posedge info_clk) begin
-      event_number <= admit_event;
       orbit        <= admit_orbit;
       bunch        <= admit_bunch;
       window       <= admit_window;
       base         <= head;
     end
 
-    assign slot_event[slot]  = event_number;
     assign slot_orbit[slot]  = orbit;
     assign slot_bunch[slot]  = bunch;
     assign slot_window[slot] = window;
