@@ -120,16 +120,25 @@ module apb_slave (
   // ==========================================================================
   // Transfer control
   // ==========================================================================
-  logic partner_blocked;
-  logic answered;
-  logic abort;
+  logic       answered;
+  logic       abort;
+  logic       busy_expired;
+  logic [2:0] busy_cycles;
 
-  // While only this side's flag is up the core acknowledge is a few core
-  // cycles away, so an access waits for it instead of failing: an access
-  // that starts as apb_rst_n rises is then served.
-  assign partner_blocked = blocked & ~in_reset;
+  // An access that finds the crossing busy waits up to 8 cycles for it to
+  // free, then ends with an error. The count starts once this side's own
+  // reset has passed the synchronizer.
+  always_ff @(posedge clk) begin
+    if (reset | ~access | ~blocked) begin
+      busy_cycles <= 3'd0;
+    end else begin
+      busy_cycles <= busy_cycles + 3'd1;
+    end
+  end
 
-  assign reject   = access & (partner_blocked | (loaded & request_unmapped));
+  assign busy_expired = blocked & (busy_cycles == 3'd7);
+
+  assign reject   = access & (busy_expired | (loaded & request_unmapped));
   assign issue    = access & loaded & ~blocked & ~request_unmapped;
   assign abort    = (state == WAIT) & blocked;
   assign answered = (state == WAIT) & ~blocked & (response_toggle == request_toggle);
