@@ -4,6 +4,7 @@
 module record_formatter (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
   input  logic [2:0]   port_index,
 
   input  logic         item_valid,
@@ -110,20 +111,38 @@ module record_formatter (
     end
   end
 
+  // The buffer is clocked only when it takes an item or sends a word
+  logic buffer_clk;
+
+  clock_gate u_buffer_gate (
+    .clk         (clk),
+    .enable      (accept | emit_buffer),
+    .test_enable (scan_en),
+    .reset       (reset),
+    .gated_clk   (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk) begin
+    if (reset) begin
+      buffer <= '0;
+    end else if (accept) begin
+      buffer <= buffer | item_shifted[3];
+    end else begin
+      buffer <= {128'd0, buffer[16*FIELDS-1:128]};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       state      <= IDLE;
-      buffer     <= '0;
       fill       <= 5'd0;
       items_done <= 1'b0;
       word_count <= 4'd0;
     end else begin
       if (accept) begin
-        buffer     <= buffer | item_shifted[3];
         fill       <= fill + item_field_count;
         items_done <= item_last;
       end else if (emit_buffer) begin
-        buffer <= {128'd0, buffer[16*FIELDS-1:128]};
         if (buffer_full) begin
           fill <= fill - 5'd8;
         end else begin

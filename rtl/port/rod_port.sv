@@ -222,6 +222,7 @@ module rod_port #(
   record_formatter u_record_formatter (
     .clk               (core_clk),
     .reset             (core_reset),
+    .scan_en           (scan_en),
     .port_index        (port_index),
     .item_valid        (item_valid),
     .item_ready        (item_ready),
