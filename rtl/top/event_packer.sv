@@ -81,6 +81,10 @@ module event_packer (
   logic [1:0]  tag_kind_2;
   logic [3:0]  tag_slot_2;
   logic [10:0] tag_fill_2;
+  logic [31:0] tag_orbit_2;
+  logic [11:0] tag_bunch_2;
+  logic [1:0]  tag_window_2;
+  logic [5:0]  tag_incomplete_2;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -97,7 +101,16 @@ module event_packer (
     tag_slot_1 <= issue_slot;
     tag_kind_2 <= tag_kind_1;
     tag_slot_2 <= tag_slot_1;
-    tag_fill_2 <= slot_pointer[tag_slot_1] - slot_base[tag_slot_1];
+  end
+
+  // Slot fields are selected a stage ahead of the word register, so that
+  // the wide selects end in registers
+  always_ff @(posedge clk) begin
+    tag_fill_2       <= slot_pointer[tag_slot_1] - slot_base[tag_slot_1];
+    tag_orbit_2      <= slot_orbit[tag_slot_1];
+    tag_bunch_2      <= slot_bunch[tag_slot_1];
+    tag_window_2     <= slot_window[tag_slot_1];
+    tag_incomplete_2 <= slot_incomplete[tag_slot_1];
   end
 
   // ==========================================================================
@@ -116,11 +129,11 @@ module event_packer (
   always_comb begin
     header_word = '0;
     header_word[EVH_EVENT_LSB +: 16]     = event_number;
-    header_word[EVH_ORBIT_LSB +: 32]     = slot_orbit[tag_slot_2];
-    header_word[EVH_BUNCH_LSB +: 12]     = slot_bunch[tag_slot_2];
-    header_word[EVH_WINDOW_LSB +: 2]     = slot_window[tag_slot_2];
+    header_word[EVH_ORBIT_LSB +: 32]     = tag_orbit_2;
+    header_word[EVH_BUNCH_LSB +: 12]     = tag_bunch_2;
+    header_word[EVH_WINDOW_LSB +: 2]     = tag_window_2;
     header_word[EVH_LENGTH_LSB +: 12]    = event_length;
-    header_word[EVH_INCOMPLETE_LSB +: 6] = slot_incomplete[tag_slot_2];
+    header_word[EVH_INCOMPLETE_LSB +: 6] = tag_incomplete_2;
 
     trailer_word = '0;
     trailer_word[EVT_EVENT_LSB +: 16]  = event_number;
