@@ -179,9 +179,20 @@ module chain_merge (
 
   always_ff @(posedge output_clk) begin
     if (skid_valid) begin
-      {down_last, down_data} <= skid_word;
+      down_data <= skid_word[127:0];
     end else begin
-      {down_last, down_data} <= push_word;
+      down_data <= push_word[127:0];
+    end
+  end
+
+  // down_last has a reset value, so no framing output is unknown after reset
+  always_ff @(posedge output_clk) begin
+    if (reset) begin
+      down_last <= 1'b0;
+    end else if (skid_valid) begin
+      down_last <= skid_word[128];
+    end else begin
+      down_last <= push_word[128];
     end
   end
 

@@ -126,14 +126,14 @@ module zero_suppress #(
   logic [255:0]             count_frame;
   logic [CHANNELS-1:0]      count_mask;
   logic [CHANNELS-1:0][3:0] count_shift;
-  logic [4:0]               count_total;
+  logic [4:0]               count_empty;
   logic [SIDEBAND_BITS-1:0] count_sideband;
 
   always_ff @(posedge count_clk) begin
     count_frame    <= in_frame;
     count_mask     <= mask;
     count_shift    <= shift;
-    count_total    <= 5'd16 - empty_total;
+    count_empty    <= empty_total;
     count_sideband <= in_sideband;
   end
 
@@ -188,7 +188,7 @@ module zero_suppress #(
   // ==========================================================================
   always_ff @(posedge pack_clk) begin
     out_mask     <= count_mask;
-    out_count    <= count_total;
+    out_count    <= 5'd16 - count_empty;
     out_channels <= packed_channels;
     out_sideband <= count_sideband;
   end
