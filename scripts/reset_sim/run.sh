@@ -69,8 +69,8 @@ echo "reset-sim: RTL $rtl, ${#sources[@]} files, build $build"
 # ============================================================================
 # Build, one image per gate model, two at a time
 # ============================================================================
+rm -f "$build"/*.vvp "$build"/*_ready?.log "$build"/*.status
 for model in local strict; do
-  rm -f "$build/$model.vvp"
   iverilog -g2012 -s reset_sim_tb -o "$build/$model.vvp" \
       "$bench" "${sources[@]}" "${macros[@]}" "${gate_model[$model]}" \
       > "$build/build_$model.log" 2>&1 &
@@ -103,7 +103,6 @@ fi
 # ============================================================================
 # Runs: each gate model with ro_ready low and high
 # ============================================================================
-rm -f "$build"/*.status
 runs=()
 for model in local strict; do
   for ready in 0 1; do
