@@ -1,0 +1,2270 @@
+// ============================================================================
+// rod_tb.sv : self-checking top-level testbench of rod_top
+// ============================================================================
+module rod_tb;
+
+  import rod_tb_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // ==========================================================================
+  // Clocks, periods and reset lengths
+  // ==========================================================================
+
+  localparam real RX_PERIOD  = 3.11876;
+  localparam real TTC_PERIOD = 24.9501;
+  localparam real RO_PERIOD  = 2.560;
+  localparam real APB_PERIOD = 10.0;
+
+  localparam real CORE_PHASE = 0.25;
+  localparam real TTC_PHASE  = 7.3;
+  localparam real RO_PHASE   = 0.9;
+  localparam real APB_PHASE  = 3.7;
+
+  localparam real CORE_RESET_NS = 200.0;
+  localparam real RX_RESET_NS   = 50.0;
+  localparam real TTC_RESET_NS  = 200.0;
+  localparam real RO_RESET_NS   = 50.0;
+  localparam real APB_RESET_NS  = 100.0;
+
+  real   core_period = 1.0;
+  string test_name   = "workload";
+  int    seed        = 1;
+
+  logic core_clk;
+  logic ttc_clk;
+  logic ro_clk;
+  logic apb_clk;
+  logic rx_clk [PORTS];
+
+  logic core_rst_n;
+  logic ttc_rst_n;
+  logic ro_rst_n;
+  logic apb_rst_n;
+  logic rx_rst_n [PORTS];
+
+  // Edges land on the ideal grid, rounded once, so the clocks never drift
+  initial begin : core_clock
+    longint half_count;
+    half_count = 0;
+    core_clk = 1'b0;
+    forever begin
+      #(CORE_PHASE + half_count * core_period / 2.0 - $realtime);
+      core_clk = ~core_clk;
+      half_count++;
+    end
+  end
+
+  initial begin : ttc_clock
+    longint half_count;
+    half_count = 0;
+    ttc_clk = 1'b0;
+    forever begin
+      #(TTC_PHASE + half_count * TTC_PERIOD / 2.0 - $realtime);
+      ttc_clk = ~ttc_clk;
+      half_count++;
+    end
+  end
+
+  initial begin : ro_clock
+    longint half_count;
+    half_count = 0;
+    ro_clk = 1'b0;
+    forever begin
+      #(RO_PHASE + half_count * RO_PERIOD / 2.0 - $realtime);
+      ro_clk = ~ro_clk;
+      half_count++;
+    end
+  end
+
+  initial begin : apb_clock
+    longint half_count;
+    half_count = 0;
+    apb_clk = 1'b0;
+    forever begin
+      #(APB_PHASE + half_count * APB_PERIOD / 2.0 - $realtime);
+      apb_clk = ~apb_clk;
+      half_count++;
+    end
+  end
+
+  // Each port's rx_clk has its own phase
+  function automatic real rx_phase(input int port);
+    return 0.11 + 0.37 * port;
+  endfunction
+
+  for (genvar p = 0; p < PORTS; p++) begin : rx_clocks
+    initial begin
+      longint half_count;
+      half_count = 0;
+      rx_clk[p] = 1'b0;
+      forever begin
+        #(rx_phase(p) + half_count * RX_PERIOD / 2.0 - $realtime);
+        rx_clk[p] = ~rx_clk[p];
+        half_count++;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic [3:0][32:0] port_links [PORTS];
+
+  logic         ttc_bunch_marker;
+  logic         ttc_orbit_reset;
+  logic         ttc_spy_command;
+  logic [255:0] ro_data;
+  logic         ro_valid;
+  logic         ro_sop;
+  logic         ro_eop;
+  logic         ro_ready;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         scan_en;
+  logic         test_mode;
+  logic [11:0]  scan_in;
+  logic [11:0]  scan_out;
+
+  rod_top dut (
+    .core_clk         (core_clk),
+    .core_rst_n       (core_rst_n),
+    .rx_clk_0         (rx_clk[0]),
+    .rx_clk_1         (rx_clk[1]),
+    .rx_clk_2         (rx_clk[2]),
+    .rx_clk_3         (rx_clk[3]),
+    .rx_clk_4         (rx_clk[4]),
+    .rx_clk_5         (rx_clk[5]),
+    .rx_clk_6         (rx_clk[6]),
+    .rx_clk_7         (rx_clk[7]),
+    .rx_rst_n_0       (rx_rst_n[0]),
+    .rx_rst_n_1       (rx_rst_n[1]),
+    .rx_rst_n_2       (rx_rst_n[2]),
+    .rx_rst_n_3       (rx_rst_n[3]),
+    .rx_rst_n_4       (rx_rst_n[4]),
+    .rx_rst_n_5       (rx_rst_n[5]),
+    .rx_rst_n_6       (rx_rst_n[6]),
+    .rx_rst_n_7       (rx_rst_n[7]),
+    .ttc_clk          (ttc_clk),
+    .ttc_rst_n        (ttc_rst_n),
+    .ro_clk           (ro_clk),
+    .ro_rst_n         (ro_rst_n),
+    .apb_clk          (apb_clk),
+    .apb_rst_n        (apb_rst_n),
+    .link_0           (port_links[0][0]),
+    .link_1           (port_links[0][1]),
+    .link_2           (port_links[0][2]),
+    .link_3           (port_links[0][3]),
+    .link_4           (port_links[1][0]),
+    .link_5           (port_links[1][1]),
+    .link_6           (port_links[1][2]),
+    .link_7           (port_links[1][3]),
+    .link_8           (port_links[2][0]),
+    .link_9           (port_links[2][1]),
+    .link_10          (port_links[2][2]),
+    .link_11          (port_links[2][3]),
+    .link_12          (port_links[3][0]),
+    .link_13          (port_links[3][1]),
+    .link_14          (port_links[3][2]),
+    .link_15          (port_links[3][3]),
+    .link_16          (port_links[4][0]),
+    .link_17          (port_links[4][1]),
+    .link_18          (port_links[4][2]),
+    .link_19          (port_links[4][3]),
+    .link_20          (port_links[5][0]),
+    .link_21          (port_links[5][1]),
+    .link_22          (port_links[5][2]),
+    .link_23          (port_links[5][3]),
+    .link_24          (port_links[6][0]),
+    .link_25          (port_links[6][1]),
+    .link_26          (port_links[6][2]),
+    .link_27          (port_links[6][3]),
+    .link_28          (port_links[7][0]),
+    .link_29          (port_links[7][1]),
+    .link_30          (port_links[7][2]),
+    .link_31          (port_links[7][3]),
+    .ttc_bunch_marker (ttc_bunch_marker),
+    .ttc_orbit_reset  (ttc_orbit_reset),
+    .ttc_spy_command  (ttc_spy_command),
+    .ro_data          (ro_data),
+    .ro_valid         (ro_valid),
+    .ro_sop           (ro_sop),
+    .ro_eop           (ro_eop),
+    .ro_ready         (ro_ready),
+    .apb_psel         (apb_psel),
+    .apb_penable      (apb_penable),
+    .apb_pwrite       (apb_pwrite),
+    .apb_paddr        (apb_paddr),
+    .apb_pwdata       (apb_pwdata),
+    .apb_prdata       (apb_prdata),
+    .apb_pready       (apb_pready),
+    .apb_pslverr      (apb_pslverr),
+    .scan_en          (scan_en),
+    .test_mode        (test_mode),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+
+  int error_count;
+  int check_count;
+
+  function automatic void fail(input string message);
+    error_count++;
+    $display("%0.3f ns ERROR %s", $realtime, message);
+    if (error_count >= 25) begin
+      $display("BENCH FAIL %0d errors, stopped early", error_count);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(input string message);
+    $display("%0.3f ns %s", $realtime, message);
+  endfunction
+
+  task automatic finish_run();
+    if (error_count == 0) begin
+      $display("checks %0d, errors 0", check_count);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", error_count);
+    end
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // TTC driver
+  // ==========================================================================
+  // Edge k of ttc_clk is at TTC_PHASE + k x TTC_PERIOD. The bench counts
+  // bunches from the edge that samples the first marker (bc0_edge), which is
+  // the spec's reference of the link latency.
+
+  longint ttc_edge = -1;
+  longint bc0_edge = -1;
+  bit     marker_enable;
+  bit     marker_orbit_reset = 1'b1;
+  bit     spy_pending;
+  longint spy_command_edge;
+  real    origin_ns;
+  longint origin_index;    // global bunch index of the marker at bc0_edge
+
+  function automatic real ttc_edge_time(input longint edge_number);
+    return TTC_PHASE + edge_number * TTC_PERIOD;
+  endfunction
+
+  // Bench bunch count of the ttc edge now or next
+  function automatic longint ttc_count_now();
+    return ttc_edge - bc0_edge;
+  endfunction
+
+  always @(posedge ttc_clk) begin
+    longint next_edge;
+    ttc_edge = ttc_edge + 1;
+    next_edge = ttc_edge + 1;
+    ttc_bunch_marker <= marker_enable && (bc0_edge >= 0) && (next_edge >= bc0_edge)
+                        && (((next_edge - bc0_edge) % BUNCHES) == 0);
+    ttc_orbit_reset  <= marker_enable && marker_orbit_reset && (next_edge == bc0_edge);
+    ttc_spy_command  <= spy_pending;
+    if (spy_pending) begin
+      spy_command_edge = next_edge;
+    end
+    spy_pending = 1'b0;
+  end
+
+  // ==========================================================================
+  // Link streams
+  // ==========================================================================
+  // Port p sends frame index g (orbit x 3564 + bunch) so that word 0 is sampled
+  // at its pins L_link bunches after the ttc edge that sampled the marker of
+  // bunch g. The frame number is kept by counting frames, and recomputed from
+  // the time only on a rebase.
+
+  data_mode_t data_mode;
+  real        port_latency   [PORTS];
+  real        latency_extra  [PORTS];
+  bit         port_enable    [PORTS];
+  bit         port_rebase    [PORTS];
+  longint     port_start     [PORTS];
+  longint     link_stop      [LINKS];
+  longint     link_corrupt   [LINKS];
+  int         corrupt_word   [LINKS];
+  longint     watch_index    [PORTS];
+  real        watch_time     [PORTS];
+  frame_t     vector_frames  [longint];
+
+  function automatic real frame_due(input int port, input longint index);
+    return origin_ns + (index - origin_index + port_latency[port]) * TTC_PERIOD;
+  endfunction
+
+  function automatic frame_t link_frame(input int link, input longint index);
+    longint key;
+    if (data_mode == DATA_VECTORS) begin
+      key = index * LINKS + link;
+      if (vector_frames.exists(key)) begin
+        return vector_frames[key];
+      end
+      return '0;
+    end
+    return pattern_frame(data_mode, link, index, seed);
+  endfunction
+
+  function automatic logic [32:0] link_word(input int link, input longint index,
+                                            input int word, input frame_t frame);
+    logic marker;
+    if (index >= link_stop[link]) begin
+      return '0;
+    end
+    marker = (word == 0) || ((word == 1) && (bunch_of(index) == 0));
+    if ((index == link_corrupt[link]) && (word == corrupt_word[link])) begin
+      marker = ~marker;
+    end
+    return {marker, frame[32*word +: 32]};
+  endfunction
+
+  for (genvar p = 0; p < PORTS; p++) begin : link_drivers
+    bit     running;
+    bit     log_next;
+    int     word;
+    longint index;
+    frame_t frames [4];
+
+    always @(posedge rx_clk[p]) begin
+      real sample_time;
+      if (log_next) begin
+        watch_time[p] = $realtime;
+        log_next = 1'b0;
+      end
+      sample_time = $realtime + RX_PERIOD;
+      if (!port_enable[p]) begin
+        running = 1'b0;
+      end else if (!running) begin
+        if (sample_time >= frame_due(p, port_start[p]) - RX_PERIOD / 2.0) begin
+          running = 1'b1;
+          word = 0;
+          index = port_start[p];
+        end
+      end else begin
+        word = (word + 1) % 8;
+        if (word == 0) begin
+          index++;
+        end
+      end
+      if (running && (word == 0)) begin
+        if (port_rebase[p]) begin
+          index = origin_index
+                  + longint'($floor((sample_time - origin_ns) / TTC_PERIOD - port_latency[p] + 0.5));
+          port_rebase[p] = 1'b0;
+        end
+        for (int i = 0; i < 4; i++) begin
+          frames[i] = link_frame(4 * p + i, index);
+        end
+      end
+      for (int i = 0; i < 4; i++) begin
+        port_links[p][i] <= running ? link_word(4 * p + i, index, word, frames[i]) : '0;
+      end
+      if (running && (word == 7) && (index == watch_index[p])) begin
+        log_next = 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // APB master
+  // ==========================================================================
+
+  int apb_last_waits;
+  bit apb_aborted;
+  bit apb_master_reset = 1'b1;    // the master drops an access at apb_rst_n
+
+  task automatic apb_access(input bit write, input logic [11:0] address,
+                            input logic [31:0] write_data, output logic [31:0] read_data,
+                            output bit error);
+    int waits;
+    apb_aborted = 1'b0;
+    @(posedge apb_clk);
+    apb_psel    <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite  <= write;
+    apb_paddr   <= address;
+    apb_pwdata  <= write_data;
+    @(posedge apb_clk);
+    if (!apb_rst_n && apb_master_reset) begin
+      apb_aborted = 1'b1;
+    end else begin
+      apb_penable <= 1'b1;
+    end
+    waits = 0;
+    while (!apb_aborted) begin
+      @(posedge apb_clk);
+      if (!apb_rst_n && apb_master_reset) begin
+        apb_aborted = 1'b1;
+        break;
+      end
+      if (apb_pready === 1'b1) begin
+        break;
+      end
+      if (apb_pready !== 1'b0) begin
+        fail($sformatf("apb_pready is %b during an access to 0x%03h", apb_pready, address));
+      end
+      waits++;
+      if (waits > 400) begin
+        fail($sformatf("APB access to 0x%03h got no pready in 200 cycles", address));
+        break;
+      end
+    end
+    apb_last_waits = waits;
+    read_data = apb_prdata;
+    error = apb_pslverr;
+    if (apb_aborted) begin
+      error = 1'b1;
+    end else if ($isunknown(apb_pslverr) || (!write && !apb_pslverr && $isunknown(apb_prdata))) begin
+      fail($sformatf("APB access to 0x%03h returned unknown bits", address));
+    end
+    apb_psel    <= 1'b0;
+    apb_penable <= 1'b0;
+    apb_pwrite  <= 1'b0;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit          error;
+    apb_access(1'b1, address, data, unused, error);
+    check_count++;
+    if (error) begin
+      fail($sformatf("APB write 0x%08h to 0x%03h got pslverr", data, address));
+    end
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    apb_access(1'b0, address, 32'd0, data, error);
+    check_count++;
+    if (error) begin
+      fail($sformatf("APB read of 0x%03h got pslverr", address));
+    end
+  endtask
+
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] mask,
+                            input logic [31:0] expected, input string name);
+    logic [31:0] data;
+    apb_read(address, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("%s (0x%03h) reads 0x%08h, expected 0x%08h", name, address, data & mask,
+                     expected & mask));
+    end
+  endtask
+
+  task automatic apb_expect_error(input bit write, input logic [11:0] address,
+                                  input logic [31:0] data, input string name);
+    logic [31:0] read_data;
+    bit          error;
+    apb_access(write, address, data, read_data, error);
+    check_count++;
+    if (!error) begin
+      fail($sformatf("%s: %s of 0x%03h got no pslverr", name, write ? "write" : "read", address));
+    end
+  endtask
+
+  // Poll ID until the crossing answers without an error
+  task automatic apb_wait_ready(input int limit);
+    logic [31:0] data;
+    bit          error;
+    for (int i = 0; i < limit; i++) begin
+      apb_access(1'b0, REG_ID, 32'd0, data, error);
+      if (!error) begin
+        if (data !== ID_VALUE) begin
+          fail($sformatf("ID reads 0x%08h", data));
+        end
+        return;
+      end
+    end
+    fail("APB still answers with errors after the resets");
+  endtask
+
+  // ==========================================================================
+  // Readout monitor
+  // ==========================================================================
+
+  typedef struct {
+    int     number;
+    longint index;
+    int     window;
+    int     length;
+    int     incomplete;
+    real    sop_time;
+    real    eop_time;
+  } event_log_t;
+
+  event_log_t events[$];
+
+  int     ready_mode;        // 0 high, 1 random, 2 random with long stalls, 3 low
+  int     ready_percent = 50;
+  int     stall_left;
+  bit     monitor_enable;
+  int     disturb_count;     // core or ro resets so far
+  word_t  event_words[$];
+  bit     event_open;
+  int     event_disturb;
+  real    event_sop_time;
+  bit     hold_pending;
+  int     hold_disturb;
+  logic [257:0] hold_beat;
+  int     ro_reset_edges;
+  longint ro_cycles;
+  longint ro_valid_cycles;
+  int     partial_events;
+
+  function automatic bit next_ready();
+    case (ready_mode)
+      0: return 1'b1;
+      1: return ($urandom_range(99) < ready_percent);
+      2: begin
+        if (stall_left > 0) begin
+          stall_left--;
+          return 1'b0;
+        end
+        if ($urandom_range(999) < 4) begin
+          stall_left = $urandom_range(400, 60);
+          return 1'b0;
+        end
+        return ($urandom_range(99) < ready_percent);
+      end
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  always @(posedge ro_clk) begin
+    if (!ro_rst_n) begin
+      ro_reset_edges++;
+    end else begin
+      ro_reset_edges = 0;
+    end
+    if (monitor_enable) begin
+      ro_cycles++;
+      if (ro_valid === 1'b1) begin
+        ro_valid_cycles++;
+      end
+      if ($isunknown(ro_valid) || (ro_valid && $isunknown({ro_sop, ro_eop}))) begin
+        fail("ro_valid, ro_sop or ro_eop unknown after reset");
+      end
+      if ((ro_reset_edges > 3) && (ro_valid !== 1'b0)) begin
+        fail("ro_valid high while ro_rst_n has been low for three ro_clk edges");
+      end
+      if (hold_pending && (hold_disturb == disturb_count)) begin
+        if ((ro_valid !== 1'b1) || ({ro_sop, ro_eop, ro_data} !== hold_beat)) begin
+          fail("ro beat changed or withdrawn while ro_ready was low");
+        end
+      end
+      hold_pending = (ro_valid === 1'b1) && !ro_ready;
+      if (hold_pending) begin
+        stalled_cycles++;
+      end
+      hold_beat = {ro_sop, ro_eop, ro_data};
+      hold_disturb = disturb_count;
+      if ((ro_valid === 1'b1) && ro_ready) begin
+        take_beat(ro_data, ro_sop, ro_eop);
+      end
+    end
+    ro_ready <= next_ready();
+  end
+
+  // MAC reset: a partly received event is discarded
+  always @(negedge ro_rst_n) begin
+    disturb_count++;
+  end
+
+  always @(negedge core_rst_n) begin
+    disturb_count++;
+  end
+
+  function automatic void take_beat(input logic [255:0] data, input logic sop, input logic eop);
+    if (sop && eop) begin
+      fail("beat with both ro_sop and ro_eop");
+    end
+    if (sop) begin
+      if (event_open) begin
+        if (event_disturb == disturb_count) begin
+          fail($sformatf("sop before the eop of the event that started at %0.3f ns", event_sop_time));
+        end else begin
+          partial_events++;
+          note($sformatf("event cut by a reset discarded (%0d words)", event_words.size()));
+        end
+      end
+      event_words.delete();
+      event_open = 1'b1;
+      event_disturb = disturb_count;
+      event_sop_time = $realtime;
+    end else if (!event_open) begin
+      fail("ro beat outside an event");
+      return;
+    end
+    if (compare_vectors) begin
+      if (vector_beat_index >= vector_beat_count) begin
+        fail("more beats than the reference vectors hold");
+      end else if ({eop, sop, data} !== vector_beats[vector_beat_index][257:0]) begin
+        fail($sformatf("beat %0d differs from the reference vectors: sop %b eop %b data 0x%064h, expected sop %b eop %b data 0x%064h",
+                       vector_beat_index, sop, eop, data, vector_beats[vector_beat_index][256],
+                       vector_beats[vector_beat_index][257], vector_beats[vector_beat_index][255:0]));
+      end
+      vector_beat_index++;
+    end
+    event_words.push_back(data[127:0]);
+    event_words.push_back(data[255:128]);
+    if (eop) begin
+      event_open = 1'b0;
+      check_event(event_words, event_sop_time, $realtime);
+    end
+  endfunction
+
+  // ==========================================================================
+  // Expected events
+  // ==========================================================================
+
+  typedef struct {
+    longint index;       // global bunch index of the firing
+    real    fire_ns;     // time of the firing ttc cycle
+  } firing_t;
+
+  // Allowed record outcomes for a range of links and of firings (by their
+  // place in the firing list)
+  typedef struct {
+    int     link_low;
+    int     link_high;
+    int     first;
+    int     last;
+    int     outcomes;     // bit 0 complete, 1 time-out, 2 lock, 3 rx reset
+    int     frames_max;
+  } policy_t;
+
+  localparam int OUTCOME_COMPLETE = 1;
+  localparam int OUTCOME_TIMEOUT  = 2;
+  localparam int OUTCOME_LOCK     = 4;
+  localparam int OUTCOME_RX_RESET = 8;
+
+  firing_t firings[$];
+  int      firing_next;
+  policy_t policies[$];
+  int      window_now = 1;       // w programmed in CONTROL
+  int      expected_event;
+  bit      event_gap_allowed;
+  real     gap_release_ns;
+  int      old_expected_event;
+  real     restart_grace_ns = -1.0;
+  int      incomplete_seen [PORTS];
+  int      records_seen    [PORTS];
+  longint  stalled_cycles;
+  int      events_skipped;
+  int      programmed_latency = 40;
+
+  // Window change: events admitted before change_start have the old w,
+  // after change_end the new one
+  bit      window_change_active;
+  int      window_old;
+  int      window_new;
+  real     window_change_start;
+  real     window_change_end;
+  bit      window_new_seen;
+
+  int      vector_beat_index;
+  logic [259:0] vector_beats [4096];
+  int      vector_beat_count;
+  bit      compare_vectors;
+
+  localparam int LAST_FIRING = 32'h7FFF_FFFF;
+
+  function automatic void add_policy(input int link_low, input int link_high,
+                                     input int first, input int last,
+                                     input int outcomes, input int frames_max);
+    policy_t policy;
+    policy.link_low   = link_low;
+    policy.link_high  = link_high;
+    policy.first      = first;
+    policy.last       = last;
+    policy.outcomes   = outcomes;
+    policy.frames_max = frames_max;
+    policies.push_back(policy);
+  endfunction
+
+  function automatic void record_outcome(input int link, input int firing,
+                                         output int outcomes, output int frames_max);
+    outcomes = OUTCOME_COMPLETE;
+    frames_max = 4;
+    foreach (policies[i]) begin
+      if ((link >= policies[i].link_low) && (link <= policies[i].link_high)
+          && (firing >= policies[i].first) && (firing <= policies[i].last)) begin
+        outcomes = policies[i].outcomes;
+        frames_max = policies[i].frames_max;
+      end
+    end
+  endfunction
+
+  // Spy program: firings from the target on, every spacing bunches
+  function automatic void expect_firings(input logic [31:0] orbit, input int bunch,
+                                         input int spacing, input int count);
+    firing_t firing;
+    longint  first;
+    first = index_of(orbit, bunch);
+    for (int k = 0; k < count; k++) begin
+      firing.index = first + longint'(k) * spacing;
+      firing.fire_ns = origin_ns + (firing.index - origin_index + 1) * TTC_PERIOD;
+      firings.push_back(firing);
+    end
+  endfunction
+
+  // Firings not yet reached are withdrawn (spy disarmed or restarted)
+  function automatic void withdraw_firings(input real after_ns);
+    int keep;
+    keep = firings.size();
+    for (int i = firing_next; i < firings.size(); i++) begin
+      if (firings[i].fire_ns > after_ns) begin
+        keep = i;
+        break;
+      end
+    end
+    while (firings.size() > keep) begin
+      void'(firings.pop_back());
+    end
+  endfunction
+
+  function automatic int window_allowed(input real fire_ns, input int window);
+    real admit_ns;
+    if (!window_change_active) begin
+      return (window == window_now);
+    end
+    // Admission is D after the token reaches the core, a few cycles after the firing
+    admit_ns = fire_ns + 2.0 * TTC_PERIOD + (programmed_latency - 4) * 25.0 * core_period;
+    if (admit_ns < window_change_start - 60.0) begin
+      return (window == window_old);
+    end
+    if (admit_ns > window_change_end + 60.0) begin
+      return (window == window_new);
+    end
+    return (window == window_old) || (window == window_new);
+  endfunction
+
+  function automatic void check_event(input word_queue_t words, input real sop_time,
+                                      input real eop_time);
+    word_t       header;
+    int          number;
+    logic [31:0] orbit;
+    int          bunch;
+    int          window;
+    int          length;
+    int          incomplete;
+    int          position;
+    int          found;
+    longint      index;
+    int          counted;
+    event_log_t  entry;
+    word_queue_t body;
+    word_t       trailer;
+    string       tag;
+    bit          number_checked;
+
+    check_count++;
+    number_checked = 1'b0;
+    if (words.size() < 66) begin
+      fail($sformatf("event of %0d words, shorter than the shortest event", words.size()));
+      return;
+    end
+    header     = words[0];
+    number     = int'(header[127:112]);
+    orbit      = header[111:80];
+    bunch      = int'(header[79:68]);
+    window     = int'(header[67:66]) + 1;
+    length     = int'(header[65:54]);
+    incomplete = int'(header[53:48]);
+    tag = $sformatf("event %0d (orbit %0d bunch %0d)", number, orbit, bunch);
+    index = index_of(orbit, bunch);
+
+    if (header[47:0] != '0) begin
+      fail($sformatf("%s: header bits 47:0 are 0x%012h", tag, header[47:0]));
+    end
+    if (length != words.size()) begin
+      fail($sformatf("%s: header length %0d, %0d words received", tag, length, words.size()));
+    end
+
+    // Event number in sequence, restarted by a core reset, with a gap after
+    // a readout reset
+    if ((sop_time < restart_grace_ns) && (number == (old_expected_event & 16'hFFFF))) begin
+      old_expected_event = number + 1;
+      number_checked = 1'b1;
+    end else if (number != (expected_event & 16'hFFFF)) begin
+      if (event_gap_allowed && (number > expected_event)) begin
+        events_skipped += number - expected_event;
+      end else begin
+        fail($sformatf("%s: event number %0d expected", tag, expected_event));
+      end
+    end
+    if (!number_checked) begin
+      expected_event = number + 1;
+    end
+    if (event_gap_allowed && (sop_time > gap_release_ns)) begin
+      event_gap_allowed = 1'b0;
+    end
+
+    // A firing of the spy program, in firing order
+    found = -1;
+    for (int i = firing_next; i < firings.size(); i++) begin
+      if (firings[i].index == index) begin
+        found = i;
+        break;
+      end
+    end
+    if (found < 0) begin
+      fail($sformatf("%s: no pending firing at this orbit and bunch", tag));
+    end else begin
+      firing_next = found + 1;
+      if (window_allowed(firings[found].fire_ns, window) == 0) begin
+        fail($sformatf("%s: window %0d is not the one admitted with the token", tag, window));
+      end
+      if (window_change_active) begin
+        if (window == window_new && window_new != window_old) begin
+          window_new_seen = 1'b1;
+        end else if (window_new_seen) begin
+          fail($sformatf("%s: old window %0d after the new one", tag, window));
+        end
+      end
+    end
+
+    // Records in link order
+    position = 1;
+    counted = 0;
+    for (int link = 0; link < LINKS; link++) begin
+      word_t       record_head;
+      int          frames;
+      int          status;
+      int          outcomes;
+      int          frames_max;
+      int          outcome_bit;
+      frame_queue_t captured;
+      word_queue_t expected;
+      if (position >= words.size() - 1) begin
+        fail($sformatf("%s: ends inside link %0d", tag, link));
+        return;
+      end
+      record_head = words[position];
+      frames = int'(record_head[60:58]);
+      status = int'(record_head[57:55]);
+      if ((record_head[127:112] != 16'(number)) || (record_head[111:80] != orbit)
+          || (record_head[79:68] != 12'(bunch)) || (record_head[67:63] != 5'(link))
+          || (record_head[62:61] != 2'(window - 1)) || (record_head[54:0] != '0)) begin
+        fail($sformatf("%s link %0d: record header 0x%032h", tag, link, record_head));
+        return;
+      end
+      case (status)
+        0:       outcome_bit = OUTCOME_COMPLETE;
+        1:       outcome_bit = OUTCOME_TIMEOUT;
+        2:       outcome_bit = OUTCOME_LOCK;
+        4:       outcome_bit = OUTCOME_RX_RESET;
+        default: outcome_bit = 0;
+      endcase
+      record_outcome(link, found, outcomes, frames_max);
+      if ((outcome_bit & outcomes) == 0) begin
+        fail($sformatf("%s link %0d: status %0d with %0d frames, allowed outcomes 0x%0h", tag,
+                       link, status, frames, outcomes));
+      end
+      if ((status == 0) && (frames != window)) begin
+        fail($sformatf("%s link %0d: complete with %0d frames of %0d", tag, link, frames, window));
+      end
+      if ((status != 0) && ((frames >= window) || (frames > frames_max))) begin
+        fail($sformatf("%s link %0d: incomplete (status %0d) with %0d frames", tag, link, status,
+                       frames));
+      end
+      records_seen[link / 4]++;
+      if (status != 0) begin
+        counted++;
+        incomplete_seen[link / 4]++;
+      end
+      for (int k = 0; k < frames; k++) begin
+        captured.push_back(link_frame(link, index + k));
+      end
+      expected = build_record(number, orbit, bunch, link, window, status, captured);
+      for (int i = 0; i < expected.size(); i++) begin
+        if ((position + i >= words.size()) || (words[position + i] !== expected[i])) begin
+          fail($sformatf("%s link %0d word %0d: 0x%032h, expected 0x%032h", tag, link, i,
+                         (position + i < words.size()) ? words[position + i] : '0, expected[i]));
+          return;
+        end
+      end
+      position += expected.size();
+    end
+
+    // Pad and trailer
+    if (((position + 1) % 2) != 0) begin
+      if (words[position] != '0) begin
+        fail($sformatf("%s: pad word 0x%032h", tag, words[position]));
+      end
+      position++;
+    end
+    if (position != words.size() - 1) begin
+      fail($sformatf("%s: %0d words after the records, 1 expected", tag, words.size() - position));
+      return;
+    end
+    for (int i = 0; i < position; i++) begin
+      body.push_back(words[i]);
+    end
+    trailer = event_trailer(number, body);
+    if (words[position] !== trailer) begin
+      fail($sformatf("%s: trailer 0x%032h, expected 0x%032h", tag, words[position], trailer));
+    end
+    if (incomplete != counted) begin
+      fail($sformatf("%s: header counts %0d incomplete records, %0d found", tag, incomplete,
+                     counted));
+    end
+
+    entry.number     = number;
+    entry.index      = index;
+    entry.window     = window;
+    entry.length     = words.size();
+    entry.incomplete = counted;
+    entry.sop_time   = sop_time;
+    entry.eop_time   = eop_time;
+    events.push_back(entry);
+  endfunction
+
+  // ==========================================================================
+  // Run set-up
+  // ==========================================================================
+
+  // Releases every reset, starts the marker and the links, and waits for APB
+  task automatic start_run(input int latency, input int window, input data_mode_t mode,
+                           input real link_offset);
+    real release_ns;
+    data_mode = mode;
+    programmed_latency = latency;
+    window_now = window;
+    for (int p = 0; p < PORTS; p++) begin
+      port_latency[p] = latency + link_offset + latency_extra[p];
+    end
+    release_ns = 260.0;
+    #(release_ns - 10.0 - $realtime);
+    if ({ro_valid, ro_sop, ro_eop, apb_pready, apb_pslverr} !== 5'b0) begin
+      fail($sformatf("after the resets ro_valid, ro_sop, ro_eop, apb_pready, apb_pslverr = %b",
+                     {ro_valid, ro_sop, ro_eop, apb_pready, apb_pslverr}));
+    end
+    #(release_ns - $realtime);
+    core_rst_n = 1'b1;
+    ttc_rst_n  = 1'b1;
+    ro_rst_n   = 1'b1;
+    apb_rst_n  = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      rx_rst_n[p] = 1'b1;
+    end
+    monitor_enable = 1'b1;
+
+    // Marker edge, then links from about 14 bunches ahead of their bunch 0
+    bc0_edge = longint'($ceil((420.0 - TTC_PHASE) / TTC_PERIOD));
+    origin_ns = ttc_edge_time(bc0_edge);
+    marker_enable = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      port_start[p] = origin_index - 14;
+      while (frame_due(p, port_start[p]) < release_ns + 20.0) begin
+        port_start[p]++;
+      end
+      if (port_start[p] > origin_index - 6) begin
+        fail($sformatf("port %0d starts at bunch index %0d, too late to lock", p, port_start[p]));
+      end
+      port_enable[p] = 1'b1;
+    end
+    apb_wait_ready(50);
+    if (test_name != "apb") begin
+      apb_write(REG_LINK_LATENCY, 32'(latency));
+      apb_write(REG_CONTROL, 32'(window - 1));
+    end
+  endtask
+
+  // Target written as four registers, then the acknowledge awaited
+  task automatic program_spy(input logic [31:0] orbit, input int bunch, input int spacing,
+                             input int count);
+    logic [31:0] status;
+    apb_write(REG_SPY_ORBIT, orbit);
+    apb_write(REG_SPY_BUNCH, 32'(bunch));
+    apb_write(REG_SPY_SPACING, 32'(spacing));
+    apb_write(REG_SPY_COUNT, 32'(count));
+    wait_spy_acknowledged();
+  endtask
+
+  task automatic wait_spy_acknowledged();
+    logic [31:0] status;
+    for (int i = 0; i < 100; i++) begin
+      apb_read(REG_SPY_STATUS, status);
+      if (status[1:0] == 2'b01) begin
+        return;
+      end
+    end
+    fail($sformatf("SPY_STATUS stays 0x%08h, the target copy is never acknowledged", status));
+  endtask
+
+  // Command in the next ttc cycle; the firings of the target are expected
+  task automatic spy_command(input logic [31:0] orbit, input int bunch, input int spacing,
+                             input int count, output int first_firing);
+    @(posedge ttc_clk);
+    withdraw_firings($realtime);
+    first_firing = firings.size();
+    spy_pending = 1'b1;
+    @(posedge ttc_clk);
+    @(posedge ttc_clk);
+    if (index_of(orbit, bunch) - origin_index < spy_command_edge - bc0_edge + 3) begin
+      fail($sformatf("spy command at bunch %0d comes too late for target %0d",
+                     spy_command_edge - bc0_edge, bunch));
+    end
+    expect_firings(orbit, bunch, spacing, count);
+  endtask
+
+  // First target bunch that a command issued now can still reach
+  function automatic int next_target(input int lead);
+    return int'(ttc_count_now()) + lead;
+  endfunction
+
+  task automatic wait_ttc_count(input longint count);
+    while (ttc_count_now() < count) begin
+      @(posedge ttc_clk);
+    end
+  endtask
+
+  task automatic wait_ns(input real duration);
+    #(duration);
+  endtask
+
+  // Waits until the number of events received reaches a count
+  task automatic wait_events(input int count, input real limit_ns);
+    real end_ns;
+    end_ns = $realtime + limit_ns;
+    while ((events.size() < count) && ($realtime < end_ns)) begin
+      @(posedge ro_clk);
+    end
+    if (events.size() < count) begin
+      fail($sformatf("%0d events received, %0d expected", events.size(), count));
+    end
+  endtask
+
+  // Waits until the readout has been quiet for a while
+  task automatic wait_quiet(input real quiet_ns, input real limit_ns);
+    real end_ns;
+    real last_ns;
+    int  seen;
+    end_ns = $realtime + limit_ns;
+    seen = events.size();
+    last_ns = $realtime;
+    while ($realtime < end_ns) begin
+      @(posedge ro_clk);
+      if ((events.size() != seen) || event_open) begin
+        seen = events.size();
+        last_ns = $realtime;
+      end else if ($realtime - last_ns > quiet_ns) begin
+        return;
+      end
+    end
+    fail("readout never went quiet");
+  endtask
+
+  // Counters of the top, read at the end of a run
+  typedef struct {
+    int ttc_drops;
+    int queue_drops;
+    int admit_drops;
+    int admitted;
+    int sent;
+    int tokens;
+  } counters_t;
+
+  task automatic read_counters(output counters_t counters);
+    logic [31:0] data;
+    apb_read(REG_TTC_DROPS, data);
+    counters.ttc_drops = int'(data[15:0]);
+    apb_read(REG_QUEUE_DROPS, data);
+    counters.queue_drops = int'(data[15:0]);
+    apb_read(REG_ADMIT_DROPS, data);
+    counters.admit_drops = int'(data[15:0]);
+    apb_read(REG_EVENTS_ADMITTED, data);
+    counters.admitted = int'(data[15:0]);
+    apb_read(REG_EVENTS_SENT, data);
+    counters.sent = int'(data[15:0]);
+    apb_read(REG_TOKENS_RECEIVED, data);
+    counters.tokens = int'(data[15:0]);
+    note($sformatf("firings %0d, tokens %0d, TTC drops %0d, queue drops %0d, admit drops %0d, admitted %0d, sent %0d, received %0d",
+                   firings.size(), counters.tokens, counters.ttc_drops, counters.queue_drops,
+                   counters.admit_drops, counters.admitted, counters.sent, events.size()));
+  endtask
+
+  // Every firing is an event or a drop, and every admitted event arrived
+  task automatic check_accounting(input int fired, input int received, input bit ttc_drops_zero);
+    counters_t counters;
+    read_counters(counters);
+    check_count++;
+    if (counters.tokens + counters.ttc_drops != fired) begin
+      fail($sformatf("tokens %0d + TTC drops %0d != firings %0d", counters.tokens,
+                     counters.ttc_drops, fired));
+    end
+    if (counters.admitted + counters.queue_drops + counters.admit_drops != counters.tokens) begin
+      fail($sformatf("admitted %0d + queue drops %0d + admit drops %0d != tokens %0d",
+                     counters.admitted, counters.queue_drops, counters.admit_drops,
+                     counters.tokens));
+    end
+    if (counters.admitted != received) begin
+      fail($sformatf("EVENTS_ADMITTED %0d, events received %0d", counters.admitted, received));
+    end
+    if (counters.sent != received) begin
+      fail($sformatf("EVENTS_SENT %0d, events received %0d", counters.sent, received));
+    end
+    if (ttc_drops_zero && (counters.ttc_drops != 0)) begin
+      fail($sformatf("TTC_DROPS %0d at a spacing of four or more", counters.ttc_drops));
+    end
+  endtask
+
+  // Port counters after a run in which every record was complete
+  task automatic check_ports_clean(input int records_each);
+    for (int p = 0; p < PORTS; p++) begin
+      logic [11:0] base;
+      base = PORT_BASE + 12'(p) * 12'h100;
+      apb_expect(base + PREG_PORT_ID, 32'h7, 32'(p), $sformatf("port %0d PORT_ID", p));
+      apb_expect(base + PREG_LINK_STATUS, 32'hFF, 32'hFF, $sformatf("port %0d LINK_STATUS", p));
+      apb_expect(base + PREG_ALIGN_01, 32'hFFFF_FFFF, 0, $sformatf("port %0d ALIGN_ERRORS_01", p));
+      apb_expect(base + PREG_ALIGN_23, 32'hFFFF_FFFF, 0, $sformatf("port %0d ALIGN_ERRORS_23", p));
+      apb_expect(base + PREG_INCOMPLETE, 32'hFFFF, 0, $sformatf("port %0d INCOMPLETE_RECORDS", p));
+      apb_expect(base + PREG_RECORDS_SENT, 32'hFFFF, 32'(records_each),
+                 $sformatf("port %0d RECORDS_SENT", p));
+    end
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  // Sustained workload
+  task automatic run_workload();
+    int          bunch;
+    int          count;
+    int          first;
+    int          last;
+    real         span_ns;
+    real         words;
+    real         rate;
+    longint      low_cycles;
+    real         start_ns;
+    start_run(40, 4, DATA_SPARSE, 0.5);
+    count = 140;
+    bunch = next_target(24);
+    program_spy(0, bunch, 4, count);
+    spy_command(0, bunch, 4, count, first);
+    wait_ttc_count(bunch + 4 * count + 40);
+    wait_quiet(1500.0, 20000.0);
+
+    // Rate over the events read while the builder was kept full
+    first = 5;
+    last = events.size() - 8;
+    if (last - first < 10) begin
+      fail($sformatf("only %0d events, too few to measure the rate", events.size()));
+    end else begin
+      words = 0;
+      for (int i = first; i <= last; i++) begin
+        words += events[i].length;
+      end
+      span_ns = events[last].eop_time - events[first].sop_time + RO_PERIOD;
+      rate = words / (span_ns / core_period);
+      $display("FIGURE readout_words_per_cycle %0.5f", rate);
+      note($sformatf("rate window %0.1f ns (%0.0f core cycles), events %0d to %0d, %0.0f words",
+                     span_ns, span_ns / core_period, first, last, words));
+      if (span_ns / core_period < 10000.0) begin
+        fail($sformatf("rate window of %0.0f core cycles is shorter than 10,000",
+                       span_ns / core_period));
+      end
+      if (rate < 0.78) begin
+        fail($sformatf("readout_words_per_cycle %0.5f below 0.78", rate));
+      end
+    end
+    $display("FIGURE cycles %0d", longint'($realtime / core_period));
+    check_accounting(count, events.size(), 1'b1);
+    check_ports_clean(4 * events.size());
+  endtask
+
+  // ==========================================================================
+  // Reset pulses with their expected outcomes
+  // ==========================================================================
+
+  task automatic wait_until(input real time_ns);
+    if (time_ns > $realtime) begin
+      #(time_ns - $realtime);
+    end
+  endtask
+
+  // Links are rebased on the counters that a ttc reset restarted. The links
+  // take 2.5 bunches more than programmed, in the middle of the specified
+  // range, to cover the reset synchronizer.
+  task automatic rebase_ttc(input longint zero_edge);
+    bc0_edge = zero_edge;
+    origin_ns = ttc_edge_time(zero_edge);
+    origin_index = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      port_latency[p] = programmed_latency + 2.5 + latency_extra[p];
+      port_rebase[p] = 1'b1;
+    end
+  endtask
+
+  task automatic ttc_reset_pulse(input real length);
+    real    start;
+    longint zero_edge;
+    start = $realtime;
+    ttc_rst_n = 1'b0;
+    withdraw_firings(start + 3.0 * TTC_PERIOD);
+    #(length);
+    ttc_rst_n = 1'b1;
+    // Counters show 0 in the cycle after the first edge past the release
+    zero_edge = longint'($ceil(($realtime - TTC_PHASE) / TTC_PERIOD));
+    rebase_ttc(zero_edge);
+    note($sformatf("ttc reset %0.1f ns, counters restart at edge %0d", length, zero_edge));
+  endtask
+
+  // All events in progress are lost and the numbers restart. Links are out of
+  // lock until the next bunch-0 frame, which no run reaches.
+  task automatic core_reset_pulse(input real length);
+    real start;
+    start = $realtime;
+    core_rst_n = 1'b0;
+    old_expected_event = expected_event;
+    expected_event = 0;
+    restart_grace_ns = start + 20.0;
+    withdraw_firings(start);
+    #(length);
+    core_rst_n = 1'b1;
+    window_now = 1;
+    programmed_latency = 40;
+    add_policy(0, LINKS - 1, firings.size(), LAST_FIRING, OUTCOME_LOCK, 0);
+    note($sformatf("core reset %0.1f ns", length));
+  endtask
+
+  // Windows open during the reset close with the rx reset status, later ones
+  // with the lock status and no frames
+  task automatic rx_reset_pulse(input int port, input real length);
+    real start;
+    start = $realtime;
+    rx_rst_n[port] = 1'b0;
+    #(length);
+    rx_rst_n[port] = 1'b1;
+    rx_reset_policy(port, start, $realtime);
+    note($sformatf("rx reset of port %0d, %0.1f ns", port, length));
+  endtask
+
+  // Events in the readout FIFO are lost; the MAC drops a partial event
+  task automatic ro_reset_pulse(input real length);
+    ro_rst_n = 1'b0;
+    event_gap_allowed = 1'b1;
+    gap_release_ns = 1.0e12;
+    #(length);
+    ro_rst_n = 1'b1;
+    gap_release_ns = $realtime;
+    note($sformatf("ro reset %0.1f ns", length));
+  endtask
+
+  task automatic apb_reset_pulse(input real length);
+    apb_rst_n = 1'b0;
+    #(length);
+    apb_rst_n = 1'b1;
+    note($sformatf("apb reset %0.1f ns", length));
+  endtask
+
+  // Access in the first apb_clk cycle after a reset, performed normally
+  task automatic apb_first_read(input logic [11:0] address, input logic [31:0] mask,
+                                input logic [31:0] expected, input string name);
+    logic [31:0] data;
+    bit          error;
+    apb_access(1'b0, address, 32'd0, data, error);
+    check_count++;
+    if (error) begin
+      fail($sformatf("%s: first read after the reset ends with an error", name));
+    end else if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("%s: first read after the reset gives 0x%08h, expected 0x%08h", name,
+                     data & mask, expected & mask));
+    end
+    if (apb_last_waits > 13) begin
+      fail($sformatf("%s: first access after the reset took %0d wait states", name,
+                     apb_last_waits));
+    end
+  endtask
+
+  // Register values after a core reset
+  task automatic check_core_reset_values();
+    apb_expect(REG_CONTROL, 32'h3, 0, "CONTROL after core reset");
+    apb_expect(REG_LINK_LATENCY, 32'h3FF, 40, "LINK_LATENCY after core reset");
+    apb_expect(REG_SPY_ORBIT, 32'hFFFF_FFFF, 0, "SPY_ORBIT after core reset");
+    apb_expect(REG_SPY_BUNCH, 32'hFFF, 0, "SPY_BUNCH after core reset");
+    apb_expect(REG_SPY_SPACING, 32'hFFF, 4, "SPY_SPACING after core reset");
+    apb_expect(REG_SPY_COUNT, 32'hFFFF, 1, "SPY_COUNT after core reset");
+    apb_expect(REG_SPY_STATUS, 32'h1, 0, "SPY_STATUS after core reset");
+    apb_expect(REG_QUEUE_DROPS, 32'hFFFF, 0, "QUEUE_DROPS after core reset");
+    apb_expect(REG_ADMIT_DROPS, 32'hFFFF, 0, "ADMIT_DROPS after core reset");
+    apb_expect(REG_EVENTS_ADMITTED, 32'hFFFF, 0, "EVENTS_ADMITTED after core reset");
+    apb_expect(REG_EVENTS_SENT, 32'hFFFF, 0, "EVENTS_SENT after core reset");
+    apb_expect(REG_TOKENS_RECEIVED, 32'hFFFF, 0, "TOKENS_RECEIVED after core reset");
+    apb_expect(REG_BUILDER_STATUS, 32'h1_FFFF, 32'h1_0000, "BUILDER_STATUS after core reset");
+    for (int p = 0; p < PORTS; p++) begin
+      logic [11:0] base;
+      base = PORT_BASE + 12'(p) * 12'h100;
+      apb_expect(base + PREG_TIMEOUT, 32'hFFFF, 1000, $sformatf("port %0d CAPTURE_TIMEOUT", p));
+      apb_expect(base + PREG_INCOMPLETE, 32'hFFFF, 0, $sformatf("port %0d INCOMPLETE_RECORDS", p));
+      apb_expect(base + PREG_RECORDS_SENT, 32'hFFFF, 0, $sformatf("port %0d RECORDS_SENT", p));
+      apb_expect(base + PREG_ALIGN_01, 32'hFFFF_FFFF, 0, $sformatf("port %0d ALIGN_ERRORS_01", p));
+      apb_expect(base + PREG_ALIGN_23, 32'hFFFF_FFFF, 0, $sformatf("port %0d ALIGN_ERRORS_23", p));
+      apb_expect(base + PREG_LINK_STATUS, 32'hF0, 0, $sformatf("port %0d bunch valid", p));
+    end
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  // Idle-chain latency: port 0 last in one event, port 7 last in the next
+  task automatic run_latency();
+    int  bunch;
+    int  first;
+    real delta_port0;
+    real delta_port7;
+    real difference;
+    latency_extra[0] = 10.0;
+    latency_extra[7] = 5.0;
+    start_run(16, 1, DATA_ZERO, 0.5);
+    bunch = next_target(20);
+    program_spy(0, bunch, 40, 2);
+    spy_command(0, bunch, 40, 2, first);
+    watch_index[0] = index_of(0, bunch);
+    watch_index[7] = index_of(0, bunch + 40);
+
+    // Port 0 stops after the first window and is out of lock at the second token
+    for (int n = 0; n < 4; n++) begin
+      link_stop[n] = index_of(0, bunch + 12);
+    end
+    add_policy(0, 3, first + 1, first + 1, OUTCOME_LOCK, 0);
+    wait_events(2, 6000.0);
+    if (events.size() >= 2) begin
+      delta_port0 = events[0].sop_time - watch_time[0];
+      delta_port7 = events[1].sop_time - watch_time[7];
+      difference = (delta_port0 - delta_port7) / core_period;
+      note($sformatf("word 7 to sop: port 0 last %0.3f ns, port 7 last %0.3f ns", delta_port0,
+                     delta_port7));
+      $display("FIGURE chain_latency_difference_cycles %0.3f", difference);
+      check_count++;
+      if ((difference < 14.0 - 3.6) || (difference > 14.0 + 3.6)) begin
+        fail($sformatf("latency difference %0.3f cycles, 14 +- 3.6 expected", difference));
+      end
+    end
+    wait_quiet(500.0, 3000.0);
+    check_accounting(2, events.size(), 1'b1);
+  endtask
+
+  // Spacing limit and drop accounting
+  task automatic run_spacing();
+    int bunch;
+    int first;
+    int refused [6] = '{3, 2, 1, 0, 3564, 4095};
+    start_run(16, 1, DATA_SPARSE, 0.5);
+    apb_expect(REG_SPY_SPACING, 32'hFFFF_FFFF, 4, "SPY_SPACING reset value");
+    foreach (refused[i]) begin
+      apb_expect_error(1'b1, REG_SPY_SPACING, 32'(refused[i]), "illegal spacing");
+      apb_expect(REG_SPY_SPACING, 32'hFFFF_FFFF, 4, "SPY_SPACING after a refused write");
+    end
+    bunch = next_target(20);
+    program_spy(0, bunch, 4, 12);
+    spy_command(0, bunch, 4, 12, first);
+    apb_expect_error(1'b1, REG_SPY_SPACING, 32'd3, "spacing 3 while armed");
+    apb_expect(REG_SPY_SPACING, 32'hFFFF_FFFF, 4, "SPY_SPACING after a refused write");
+    wait_ttc_count(bunch + 4 * 12 + 30);
+    wait_quiet(1000.0, 10000.0);
+    check_accounting(12, events.size(), 1'b1);
+  endtask
+
+  // Window change with tokens in flight
+  task automatic run_window_change();
+    int bunch;
+    int first;
+    int count;
+    int old_events;
+    start_run(16, 1, DATA_SPARSE, 0.5);
+    // The readout is held so that regions at w = 1 fill the ring
+    ready_mode = 3;
+    count = 28;
+    bunch = next_target(20);
+    program_spy(0, bunch, 4, count);
+    spy_command(0, bunch, 4, count, first);
+    wait_ttc_count(bunch + 40 + 14);
+    window_change_active = 1'b1;
+    window_old = 1;
+    window_new = 4;
+    window_change_start = $realtime;
+    apb_write(REG_CONTROL, 32'd3);
+    window_change_end = $realtime;
+    window_now = 4;
+    wait_ns(600.0);
+    ready_mode = 0;
+    wait_ttc_count(bunch + 4 * count + 30);
+    wait_quiet(1500.0, 20000.0);
+    check_accounting(count, events.size(), 1'b1);
+    old_events = 0;
+    foreach (events[i]) begin
+      if (events[i].window == 1) begin
+        old_events++;
+      end
+    end
+    note($sformatf("%0d events at w = 1, %0d at w = 4", old_events, events.size() - old_events));
+    if ((old_events == 0) || !window_new_seen) begin
+      fail("the run did not see events at both windows");
+    end
+  endtask
+
+  // One port's links eight bunches ahead of the others, full frames
+  task automatic run_early_port();
+    int bunch;
+    int first;
+    int count;
+    for (int p = 0; p < PORTS - 1; p++) begin
+      latency_extra[p] = 8.0;
+    end
+    start_run(16, 4, DATA_FULL, 0.5);
+    count = 12;
+    bunch = next_target(20);
+    program_spy(0, bunch, 4, count);
+    spy_command(0, bunch, 4, count, first);
+    wait_ttc_count(bunch + 4 * count + 40);
+    wait_quiet(1500.0, 20000.0);
+    check_accounting(count, events.size(), 1'b1);
+    if (events.size() < 4) begin
+      fail($sformatf("%0d events, too few for records of several events to interleave",
+                     events.size()));
+    end
+    check_ports_clean(4 * events.size());
+  endtask
+
+  // Readout stalls and chain back-pressure
+  task automatic run_backpressure();
+    int bunch;
+    int first;
+    int count;
+    start_run(16, 2, DATA_MIXED, 0.5);
+    ready_mode = 2;
+    ready_percent = 40;
+    count = 30;
+    bunch = next_target(20);
+    program_spy(0, bunch, 4, count);
+    spy_command(0, bunch, 4, count, first);
+    wait_ttc_count(bunch + 4 * count + 30);
+    wait_quiet(3000.0, 30000.0);
+    note($sformatf("%0d ro_clk cycles stalled with ro_valid high", stalled_cycles));
+    if (stalled_cycles < 500) begin
+      fail("the readout was hardly stalled");
+    end
+    check_accounting(count, events.size(), 1'b1);
+    check_ports_clean(4 * events.size());
+  endtask
+
+  // Link loss, loss of lock and rx reset in mid-window, and a time-out
+  task automatic run_link_loss();
+    int     bunch;
+    int     first;
+    int     count;
+    int     spacing;
+    longint index;
+    logic [31:0] data;
+    start_run(16, 4, DATA_SPARSE, 0.5);
+    count = 8;
+    spacing = 24;
+    bunch = next_target(20);
+    program_spy(0, bunch, spacing, count);
+    spy_command(0, bunch, spacing, count, first);
+    index = index_of(0, bunch);
+
+    // Firing 1: link 5 stops after two frames of its window
+    link_stop[5] = index + spacing + 2;
+    add_policy(5, 5, first + 1, first + 1, OUTCOME_LOCK, 2);
+    add_policy(5, 5, first + 2, LAST_FIRING, OUTCOME_LOCK, 0);
+
+    // Firing 2: a marker on word 4 of the third frame of link 10
+    link_corrupt[10] = index + 2 * spacing + 2;
+    corrupt_word[10] = 4;
+    add_policy(10, 10, first + 2, first + 2, OUTCOME_LOCK, 2);
+    add_policy(10, 10, first + 3, LAST_FIRING, OUTCOME_LOCK, 0);
+
+    // Firing 3: port 6's rx side reset while word 4 of its second frame arrives
+    add_policy(24, 27, first + 3, first + 3, OUTCOME_RX_RESET, 2);
+    add_policy(24, 27, first + 4, LAST_FIRING, OUTCOME_LOCK, 0);
+    wait_until(frame_due(6, index + 3 * spacing + 1) + 4.0 * RX_PERIOD - RX_PERIOD / 2.0);
+    rx_rst_n[6] = 1'b0;
+    #(RX_RESET_NS);
+    rx_rst_n[6] = 1'b1;
+
+    // Firing 5: port 3 with a time-out shorter than its window
+    add_policy(12, 15, first + 5, first + 5, OUTCOME_TIMEOUT, 3);
+    wait_events(5, 4000.0);
+    apb_write(PORT_BASE + 12'h300 + PREG_TIMEOUT, 32'd100);
+    wait_events(6, 2000.0);
+    apb_write(PORT_BASE + 12'h300 + PREG_TIMEOUT, 32'd1000);
+    wait_events(count, 4000.0);
+    wait_quiet(500.0, 3000.0);
+    check_accounting(count, events.size(), 1'b1);
+
+    // Port counters
+    for (int p = 0; p < PORTS; p++) begin
+      logic [11:0] base;
+      logic [7:0]  status;
+      base = PORT_BASE + 12'(p) * 12'h100;
+      case (p)
+        1:       status = 8'hDD;
+        2:       status = 8'hBF;
+        6:       status = 8'h0F;
+        default: status = 8'hFF;
+      endcase
+      apb_expect(base + PREG_LINK_STATUS, 32'hFF, 32'(status), $sformatf("port %0d LINK_STATUS", p));
+      apb_expect(base + PREG_ALIGN_01, 32'hFFFF_FFFF, (p == 1) ? 32'h0001_0000 : 32'h0,
+                 $sformatf("port %0d ALIGN_ERRORS_01", p));
+      apb_expect(base + PREG_ALIGN_23, 32'hFFFF_FFFF, (p == 2) ? 32'h0000_0001 : 32'h0,
+                 $sformatf("port %0d ALIGN_ERRORS_23", p));
+      apb_expect(base + PREG_INCOMPLETE, 32'hFFFF, 32'(incomplete_seen[p]),
+                 $sformatf("port %0d INCOMPLETE_RECORDS", p));
+      apb_expect(base + PREG_RECORDS_SENT, 32'hFFFF, 32'(records_seen[p]),
+                 $sformatf("port %0d RECORDS_SENT", p));
+    end
+    if (events.size() != count) begin
+      fail($sformatf("%0d events of %0d firings", events.size(), count));
+    end
+  endtask
+
+  // ttc reset and core reset while armed
+  task automatic run_spy_reset();
+    int target;
+    int first;
+    start_run(16, 1, DATA_SPARSE, 0.5);
+
+    // ttc reset alone while armed, with an even number of target writes
+    target = next_target(80);
+    program_spy(0, target, 4, 1);
+    spy_command(0, target, 4, 1, first);
+    wait_ns(100.0);
+    ttc_reset_pulse(TTC_RESET_NS);
+    apb_expect(REG_TTC_DROPS, 32'hFFFF, 0, "TTC_DROPS after ttc reset");
+    wait_spy_acknowledged();
+    spy_command(0, target, 4, 1, first);
+    wait_events(1, 6000.0);
+
+    // core reset alone while armed, then the target written again
+    target = next_target(60);
+    program_spy(0, target, 4, 1);
+    spy_command(0, target, 4, 1, first);
+    wait_ns(100.0);
+    core_reset_pulse(CORE_RESET_NS);
+    apb_wait_ready(50);
+    check_core_reset_values();
+    apb_write(REG_LINK_LATENCY, 32'd16);
+    programmed_latency = 16;
+    target = next_target(40);
+    program_spy(0, target, 4, 1);
+    spy_command(0, target, 4, 1, first);
+    wait_events(2, 6000.0);
+    if ((events.size() >= 2) && (events[1].number != 0)) begin
+      fail($sformatf("first event after the core reset is event %0d", events[1].number));
+    end
+    wait_quiet(500.0, 3000.0);
+  endtask
+
+  // APB accesses, wait states and error responses
+  task automatic run_apb();
+    logic [31:0] data;
+    logic [11:0] unmapped [13] = '{12'h044, 12'h048, 12'h0FC, 12'h100, 12'h400, 12'h7FC,
+                                   12'h820, 12'h8FC, 12'hA40, 12'hFFC, 12'h001, 12'h006,
+                                   12'h813};
+    real         release_ns;
+    bit          error;
+    logic [11:0] read_only [11] = '{REG_ID, REG_SPY_STATUS, REG_TTC_DROPS, REG_QUEUE_DROPS,
+                                    REG_ADMIT_DROPS, REG_EVENTS_ADMITTED, REG_EVENTS_SENT,
+                                    REG_TOKENS_RECEIVED, REG_BUILDER_STATUS, 12'h800, 12'hF04};
+    int bunch;
+    int first;
+    start_run(40, 1, DATA_SPARSE, 0.5);
+
+    // Reset values
+    apb_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+    apb_expect(REG_CONTROL, 32'hFFFF_FFFF, 0, "CONTROL");
+    apb_expect(REG_LINK_LATENCY, 32'hFFFF_FFFF, 40, "LINK_LATENCY");
+    apb_expect(REG_SPY_ORBIT, 32'hFFFF_FFFF, 0, "SPY_ORBIT");
+    apb_expect(REG_SPY_BUNCH, 32'hFFFF_FFFF, 0, "SPY_BUNCH");
+    apb_expect(REG_SPY_SPACING, 32'hFFFF_FFFF, 4, "SPY_SPACING");
+    apb_expect(REG_SPY_COUNT, 32'hFFFF_FFFF, 1, "SPY_COUNT");
+    apb_expect(REG_SPY_STATUS, 32'hFFFF_FFFF, 0, "SPY_STATUS");
+    apb_expect(REG_TTC_DROPS, 32'hFFFF_FFFF, 0, "TTC_DROPS");
+    apb_expect(REG_QUEUE_DROPS, 32'hFFFF_FFFF, 0, "QUEUE_DROPS");
+    apb_expect(REG_ADMIT_DROPS, 32'hFFFF_FFFF, 0, "ADMIT_DROPS");
+    apb_expect(REG_EVENTS_ADMITTED, 32'hFFFF_FFFF, 0, "EVENTS_ADMITTED");
+    apb_expect(REG_EVENTS_SENT, 32'hFFFF_FFFF, 0, "EVENTS_SENT");
+    apb_expect(REG_TOKENS_RECEIVED, 32'hFFFF_FFFF, 0, "TOKENS_RECEIVED");
+    apb_expect(REG_BUILDER_STATUS, 32'hFFFF_FFFF, 32'h1_0000, "BUILDER_STATUS");
+    apb_expect(REG_ERRORS, 32'hFFFF_FFFF, 0, "ERRORS");
+
+    // Wait states: pready is registered, and comes within 2 to 10 cycles
+    for (int i = 0; i < 6; i++) begin
+      apb_read(REG_ID, data);
+      check_count++;
+      if ((apb_last_waits < 1) || (apb_last_waits > 9)) begin
+        fail($sformatf("access phase of %0d apb_clk cycles", apb_last_waits + 1));
+      end
+      repeat (i) @(posedge apb_clk);
+    end
+
+    // Writes and read-back, with illegal values refused
+    apb_write(REG_CONTROL, 32'd2);
+    apb_expect(REG_CONTROL, 32'hFFFF_FFFF, 2, "CONTROL");
+    apb_write(REG_CONTROL, 32'd0);
+    apb_write(REG_LINK_LATENCY, 32'd5);
+    apb_expect(REG_LINK_LATENCY, 32'hFFFF_FFFF, 5, "LINK_LATENCY");
+    apb_write(REG_LINK_LATENCY, 32'd1023);
+    apb_expect(REG_LINK_LATENCY, 32'hFFFF_FFFF, 1023, "LINK_LATENCY");
+    apb_expect_error(1'b1, REG_LINK_LATENCY, 32'd4, "LINK_LATENCY 4");
+    apb_expect_error(1'b1, REG_LINK_LATENCY, 32'd0, "LINK_LATENCY 0");
+    apb_expect_error(1'b1, REG_LINK_LATENCY, 32'd1024, "LINK_LATENCY 1024");
+    apb_expect(REG_LINK_LATENCY, 32'hFFFF_FFFF, 1023, "LINK_LATENCY after refused writes");
+    apb_write(REG_LINK_LATENCY, 32'd40);
+    apb_write(REG_SPY_ORBIT, 32'hA5C3_0F96);
+    apb_expect(REG_SPY_ORBIT, 32'hFFFF_FFFF, 32'hA5C3_0F96, "SPY_ORBIT");
+    apb_write(REG_SPY_BUNCH, 32'd3563);
+    apb_expect(REG_SPY_BUNCH, 32'hFFFF_FFFF, 3563, "SPY_BUNCH");
+    apb_expect_error(1'b1, REG_SPY_BUNCH, 32'd3564, "SPY_BUNCH 3564");
+    apb_expect_error(1'b1, REG_SPY_BUNCH, 32'd4095, "SPY_BUNCH 4095");
+    apb_expect(REG_SPY_BUNCH, 32'hFFFF_FFFF, 3563, "SPY_BUNCH after refused writes");
+    apb_write(REG_SPY_SPACING, 32'd3563);
+    apb_expect(REG_SPY_SPACING, 32'hFFFF_FFFF, 3563, "SPY_SPACING");
+    apb_expect_error(1'b1, REG_SPY_SPACING, 32'd3, "SPY_SPACING 3");
+    apb_expect_error(1'b1, REG_SPY_SPACING, 32'd3564, "SPY_SPACING 3564");
+    apb_expect(REG_SPY_SPACING, 32'hFFFF_FFFF, 3563, "SPY_SPACING after refused writes");
+    apb_write(REG_SPY_COUNT, 32'hFFFF_BEEF);
+    apb_expect(REG_SPY_COUNT, 32'hFFFF_FFFF, 32'hBEEF, "SPY_COUNT");
+
+    // Bits outside the fields read as 0; range checks take the whole word
+    apb_write(REG_CONTROL, 32'hFFFF_FFFD);
+    apb_expect(REG_CONTROL, 32'hFFFF_FFFF, 1, "CONTROL written with all upper bits");
+    apb_write(REG_CONTROL, 32'd0);
+    apb_expect_error(1'b1, REG_SPY_BUNCH, 32'h0001_0005, "SPY_BUNCH with an upper bit");
+    apb_expect_error(1'b1, REG_SPY_SPACING, 32'h8000_0010, "SPY_SPACING with an upper bit");
+    apb_expect_error(1'b1, PORT_BASE + PREG_TIMEOUT, 32'h0001_0000, "CAPTURE_TIMEOUT 65536");
+    apb_expect(REG_SPY_BUNCH, 32'hFFFF_FFFF, 3563, "SPY_BUNCH after refused writes");
+
+    // Unmapped addresses, read-only and write-only registers
+    foreach (unmapped[i]) begin
+      apb_expect_error(1'b0, unmapped[i], 0, "unmapped read");
+      apb_expect_error(1'b1, unmapped[i], 32'hFFFF_FFFF, "unmapped write");
+    end
+    foreach (read_only[i]) begin
+      apb_expect_error(1'b1, read_only[i], 32'h1234_5678, "write to a read-only register");
+    end
+    apb_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a refused write");
+    apb_expect_error(1'b0, REG_COUNTER_CLEAR, 0, "read of COUNTER_CLEAR");
+
+    // Port registers of every port
+    for (int p = 0; p < PORTS; p++) begin
+      logic [11:0] base;
+      base = PORT_BASE + 12'(p) * 12'h100;
+      apb_expect(base + PREG_PORT_ID, 32'hFFFF_FFFF, 32'(p), $sformatf("port %0d PORT_ID", p));
+      apb_expect(base + PREG_TIMEOUT, 32'hFFFF_FFFF, 1000, $sformatf("port %0d CAPTURE_TIMEOUT", p));
+      apb_write(base + PREG_TIMEOUT, 32'(2000 + 111 * p));
+      apb_expect_error(1'b1, base + PREG_TIMEOUT, 32'd63, $sformatf("port %0d timeout 63", p));
+      apb_expect_error(1'b1, base + PREG_PORT_ID, 32'd7, $sformatf("port %0d PORT_ID write", p));
+      apb_expect_error(1'b1, base + PREG_LINK_STATUS, 32'd0, $sformatf("port %0d LINK_STATUS write", p));
+      apb_expect_error(1'b1, base + PREG_RECORDS_SENT, 32'd0, $sformatf("port %0d RECORDS_SENT write", p));
+      apb_expect_error(1'b0, base + PREG_COUNTER_CLEAR, 0, $sformatf("port %0d COUNTER_CLEAR read", p));
+      apb_expect_error(1'b0, base + 12'h20, 0, $sformatf("port %0d offset 0x20", p));
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      logic [11:0] base;
+      base = PORT_BASE + 12'(p) * 12'h100;
+      apb_expect(base + PREG_TIMEOUT, 32'hFFFF_FFFF, 32'(2000 + 111 * p),
+                 $sformatf("port %0d CAPTURE_TIMEOUT", p));
+      apb_expect(base + PREG_LINK_STATUS, 32'hFFFF_FFFF, 32'hFF, $sformatf("port %0d LINK_STATUS", p));
+      apb_write(base + PREG_TIMEOUT, 32'd1000);
+    end
+
+    // A few events, then the counters and their clear
+    apb_write(REG_SPY_SPACING, 32'd8);
+    apb_write(REG_SPY_ORBIT, 32'd0);
+    bunch = next_target(24);
+    apb_write(REG_SPY_BUNCH, 32'(bunch));
+    apb_write(REG_SPY_COUNT, 32'd3);
+    wait_spy_acknowledged();
+    spy_command(0, bunch, 8, 3, first);
+    wait_events(3, 5000.0);
+    wait_quiet(300.0, 2000.0);
+    apb_expect(REG_EVENTS_ADMITTED, 32'hFFFF_FFFF, 3, "EVENTS_ADMITTED");
+    apb_expect(REG_EVENTS_SENT, 32'hFFFF_FFFF, 3, "EVENTS_SENT");
+    apb_expect(REG_TOKENS_RECEIVED, 32'hFFFF_FFFF, 3, "TOKENS_RECEIVED");
+    apb_expect(REG_BUILDER_STATUS, 32'hFFFF_FFFF, 32'h1_0000, "BUILDER_STATUS when idle");
+    apb_expect(PORT_BASE + 12'h500 + PREG_RECORDS_SENT, 32'hFFFF_FFFF, 12, "port 5 RECORDS_SENT");
+    apb_write(PORT_BASE + 12'h500 + PREG_COUNTER_CLEAR, 32'h4);
+    apb_expect(PORT_BASE + 12'h500 + PREG_RECORDS_SENT, 32'hFFFF_FFFF, 0, "port 5 RECORDS_SENT cleared");
+    apb_expect(PORT_BASE + 12'h400 + PREG_RECORDS_SENT, 32'hFFFF_FFFF, 12, "port 4 RECORDS_SENT");
+    apb_write(REG_COUNTER_CLEAR, 32'h1);
+    apb_expect(REG_EVENTS_ADMITTED, 32'hFFFF_FFFF, 0, "EVENTS_ADMITTED cleared");
+    apb_expect(REG_EVENTS_SENT, 32'hFFFF_FFFF, 0, "EVENTS_SENT cleared");
+    apb_expect(REG_TOKENS_RECEIVED, 32'hFFFF_FFFF, 0, "TOKENS_RECEIVED cleared");
+
+    // An access that starts during the apb reset waits and is performed
+    apb_master_reset = 1'b0;
+    apb_rst_n = 1'b0;
+    #(30.0);
+    fork
+      apb_access(1'b0, REG_SPY_COUNT, 32'd0, data, error);
+      begin
+        #(APB_RESET_NS);
+        apb_rst_n = 1'b1;
+        release_ns = $realtime;
+      end
+    join
+    apb_master_reset = 1'b1;
+    check_count++;
+    if (error || (data != 32'hBEEF)) begin
+      fail($sformatf("access during the apb reset: error %b, data 0x%08h", error, data));
+    end
+    if ($realtime > release_ns + 13.5 * APB_PERIOD) begin
+      fail($sformatf("access during the apb reset ended %0.1f ns after the release",
+                     $realtime - release_ns));
+    end
+
+    // Accesses while the core side is in reset end with an error
+    core_rst_n = 1'b0;
+    #(60.0);
+    apb_expect_error(1'b0, REG_ID, 0, "read during core reset");
+    apb_expect_error(1'b1, REG_CONTROL, 32'd1, "write during core reset");
+    wait_until($realtime + 10.0);
+    #(CORE_RESET_NS);
+    core_rst_n = 1'b1;
+    apb_wait_ready(50);
+    apb_expect(REG_CONTROL, 32'hFFFF_FFFF, 0, "CONTROL after a write refused in reset");
+    apb_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after core reset");
+  endtask
+
+  // Reference model vectors
+  task automatic run_vectors();
+    logic [31:0] config_values [8];
+    logic [256:0] frames_file [8192];
+    int     count;
+    int     window;
+    int     spacing;
+    logic [31:0] orbit;
+    int     bunch;
+    int     latency;
+    int     first;
+    int     line;
+    longint index;
+    for (int i = 0; i < 8; i++) begin
+      config_values[i] = 32'hFFFF_FFFF;
+    end
+    for (int i = 0; i < 8192; i++) begin
+      frames_file[i] = {1'b1, 256'd0};
+    end
+    for (int i = 0; i < 4096; i++) begin
+      vector_beats[i] = {2'b11, 258'd0};
+    end
+    $readmemh("tests/cases/vectors_config.hex", config_values);
+    $readmemh("tests/cases/vectors_frames.hex", frames_file);
+    $readmemh("tests/cases/vectors_beats.hex", vector_beats);
+    count   = int'(config_values[0]);
+    window  = int'(config_values[1]) + 1;
+    spacing = int'(config_values[2]);
+    orbit   = config_values[3];
+    bunch   = int'(config_values[4]);
+    latency = int'(config_values[5]);
+    vector_beat_count = 0;
+    while ((vector_beat_count < 4096) && (vector_beats[vector_beat_count][259:258] != 2'b11)) begin
+      vector_beat_count++;
+    end
+    note($sformatf("vectors: %0d events, w %0d, spacing %0d, orbit %0d, bunch %0d, latency %0d, %0d beats",
+                   count, window, spacing, orbit, bunch, latency, vector_beat_count));
+    if ((count < 1) || (count > 64) || (window > 4) || (orbit > 1) || (latency < 5)
+        || (latency > 200) || (vector_beat_count == 0)) begin
+      fail("vector configuration out of the range this run replays");
+      return;
+    end
+    if (frames_file[count * LINKS * window - 1][256] !== 1'b0) begin
+      fail("vectors_frames.hex holds fewer frames than the configuration needs");
+      return;
+    end
+
+    // Frames at the triggered bunches, zero elsewhere
+    line = 0;
+    for (int e = 0; e < count; e++) begin
+      index = index_of(orbit, bunch) + longint'(e) * spacing;
+      for (int n = 0; n < LINKS; n++) begin
+        for (int k = 0; k < window; k++) begin
+          vector_frames[(index + k) * LINKS + n] = frames_file[line][255:0];
+          line++;
+        end
+      end
+    end
+
+    // The first marker without an orbit reset starts orbit 1
+    marker_orbit_reset = (orbit == 0);
+    origin_index = longint'(orbit) * BUNCHES;
+    compare_vectors = 1'b1;
+    start_run(latency, window, DATA_VECTORS, 0.5);
+    program_spy(orbit, bunch, spacing, count);
+    spy_command(orbit, bunch, spacing, count, first);
+    wait_events(count, 8000.0 + count * 1000.0);
+    wait_quiet(500.0, 3000.0);
+    if (vector_beat_index != vector_beat_count) begin
+      fail($sformatf("%0d beats received, the vectors hold %0d", vector_beat_index,
+                     vector_beat_count));
+    end
+    check_accounting(count, events.size(), 1'b1);
+  endtask
+
+  // First firing in the list that is still ahead by the given time
+  function automatic int next_firing(input real ahead_ns);
+    for (int i = firing_next; i < firings.size(); i++) begin
+      if (firings[i].fire_ns > $realtime + ahead_ns) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Each reset alone in mid-traffic, then an access in the first cycle after it
+  task automatic run_reset_each();
+    int          bunch;
+    int          first;
+    int          lost;
+    int          target;
+    int          seen_before;
+    longint      index;
+    logic [31:0] data;
+    bit          error;
+    start_run(16, 2, DATA_SPARSE, 0.5);
+    bunch = next_target(20);
+    program_spy(0, bunch, 6, 1000);
+    spy_command(0, bunch, 6, 1000, first);
+    wait_events(3, 4000.0);
+
+    // ro reset while an event streams; the next event must start with sop
+    while (!event_open) begin
+      @(posedge ro_clk);
+    end
+    lost = partial_events + events_skipped;
+    ro_reset_pulse(RO_RESET_NS);
+    seen_before = events.size();
+    wait_events(seen_before + 2, 3000.0);
+    lost = partial_events + events_skipped - lost;
+    note($sformatf("%0d events lost to the readout reset", lost));
+    if (lost == 0) begin
+      fail("the readout reset cut no event");
+    end
+    apb_expect(REG_ERRORS, 32'h3, (lost > 0) ? 32'h2 : 32'h0, "ERRORS after a readout reset");
+    apb_write(REG_ERRORS, 32'h2);
+    apb_expect(REG_ERRORS, 32'h3, 0, "ERRORS after its clear");
+
+    // rx reset of port 2 in mid-window and of port 5 at the start of a window
+    target = next_firing(300.0);
+    index = firings[target].index;
+    wait_until(frame_due(2, index + 1) + 2.5 * RX_PERIOD);
+    rx_rst_n[2] = 1'b0;
+    #(RX_RESET_NS);
+    rx_rst_n[2] = 1'b1;
+    apb_first_read(PORT_BASE + 12'h200 + PREG_LINK_STATUS, 32'hFF, 32'h0, "port 2 LINK_STATUS");
+    rx_reset_policy(2, $realtime - RX_RESET_NS, $realtime);
+    target = next_firing(300.0);
+    index = firings[target].index;
+    wait_until(frame_due(5, index) - RX_PERIOD);
+    rx_rst_n[5] = 1'b0;
+    #(RX_RESET_NS);
+    rx_rst_n[5] = 1'b1;
+    apb_first_read(PORT_BASE + 12'h500 + PREG_LINK_STATUS, 32'hFF, 32'h0, "port 5 LINK_STATUS");
+    rx_reset_policy(5, $realtime - RX_RESET_NS, $realtime);
+    seen_before = events.size();
+    wait_events(seen_before + 3, 3000.0);
+    apb_expect(PORT_BASE + 12'h200 + PREG_ALIGN_01, 32'hFFFF_FFFF, 0, "port 2 ALIGN_ERRORS_01");
+    apb_expect(PORT_BASE + 12'h200 + PREG_ALIGN_23, 32'hFFFF_FFFF, 0, "port 2 ALIGN_ERRORS_23");
+    apb_expect(PORT_BASE + 12'h500 + PREG_ALIGN_01, 32'hFFFF_FFFF, 0, "port 5 ALIGN_ERRORS_01");
+    apb_expect(PORT_BASE + 12'h500 + PREG_ALIGN_23, 32'hFFFF_FFFF, 0, "port 5 ALIGN_ERRORS_23");
+
+    // apb reset during a register write: performed whole or not at all
+    fork
+      apb_access(1'b1, PORT_BASE + PREG_TIMEOUT, 32'd1234, data, error);
+      begin
+        @(posedge apb_clk);
+        @(posedge apb_clk);
+        #(3.0);
+        apb_reset_pulse(APB_RESET_NS);
+      end
+    join
+    apb_first_read(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+    apb_wait_ready(50);
+    apb_read(PORT_BASE + PREG_TIMEOUT, data);
+    check_count++;
+    if ((data != 1000) && (data != 1234)) begin
+      fail($sformatf("CAPTURE_TIMEOUT reads %0d after an apb reset during its write", data));
+    end
+    apb_expect(REG_LINK_LATENCY, 32'hFFFF_FFFF, 16, "LINK_LATENCY after apb reset");
+    apb_expect(REG_CONTROL, 32'hFFFF_FFFF, 1, "CONTROL after apb reset");
+
+    // ttc reset in mid-traffic
+    ttc_reset_pulse(TTC_RESET_NS);
+    apb_first_read(REG_TTC_DROPS, 32'hFFFF, 0, "TTC_DROPS");
+    wait_spy_acknowledged();
+    bunch = next_target(20);
+    program_spy(0, bunch, 6, 1000);
+    spy_command(0, bunch, 6, 1000, first);
+    seen_before = events.size();
+    wait_events(seen_before + 3, 4000.0);
+
+    // core reset in mid-traffic, then a write in the first cycle after it
+    while (!event_open) begin
+      @(posedge ro_clk);
+    end
+    core_reset_pulse(CORE_RESET_NS);
+    apb_access(1'b1, REG_CONTROL, 32'd2, data, error);
+    check_count++;
+    if (error) begin
+      fail("write in the first cycle after the core reset ends with an error");
+    end
+    apb_expect(REG_CONTROL, 32'hFFFF_FFFF, error ? 32'd0 : 32'd2, "CONTROL after the first write");
+    apb_write(REG_CONTROL, 32'd0);
+    check_core_reset_values();
+    apb_write(REG_LINK_LATENCY, 32'd16);
+    programmed_latency = 16;
+    bunch = next_target(20);
+    program_spy(0, bunch, 6, 2);
+    spy_command(0, bunch, 6, 2, first);
+    seen_before = events.size();
+    wait_events(seen_before + 2, 3000.0);
+    if ((events.size() >= seen_before + 1) && (events[seen_before].number != 0)) begin
+      fail($sformatf("first event after the core reset is event %0d", events[seen_before].number));
+    end
+    wait_quiet(500.0, 3000.0);
+  endtask
+
+  // Record outcomes of a port around an rx reset between start and stop
+  function automatic void rx_reset_policy(input int port, input real start, input real stop);
+    real window_end;
+    real admit;
+    for (int i = firing_next; i < firings.size(); i++) begin
+      window_end = firings[i].fire_ns + (port_latency[port] + window_now + 2.0) * TTC_PERIOD;
+      admit = firings[i].fire_ns + 3.0 * TTC_PERIOD + (programmed_latency - 4) * 25.0 * core_period;
+      if (window_end < start) begin
+        continue;
+      end
+      if (admit > stop + 150.0) begin
+        add_policy(4 * port, 4 * port + 3, i, i, OUTCOME_LOCK, 0);
+      end else begin
+        add_policy(4 * port, 4 * port + 3, i, i,
+                   OUTCOME_COMPLETE | OUTCOME_RX_RESET | OUTCOME_LOCK, window_now - 1);
+      end
+    end
+    add_policy(4 * port, 4 * port + 3, firings.size(), LAST_FIRING, OUTCOME_LOCK, 0);
+  endfunction
+
+  // Resets at their minimum lengths: alone at each cycle of a transfer
+  // between clocks, and all together from random traffic
+  task automatic run_reset_min();
+    int          bunch;
+    int          first;
+    int          target;
+    int          seen_before;
+    int          lost;
+    longint      index;
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic [31:0] value;
+    bit          error;
+    real         offset;
+    real         finish_ns;
+    real         reset_start;
+    real         reset_end;
+    real         assert_at [13];
+    real         length [13];
+    real         now;
+    start_run(16, 2, DATA_SPARSE, 0.5);
+    ready_mode = 1;
+    ready_percent = 70;
+    bunch = next_target(20);
+    program_spy(0, bunch, 5, 4000);
+    spy_command(0, bunch, 5, 4000, first);
+    wait_events(2, 4000.0);
+
+    // apb reset at each apb_clk cycle of a register write
+    old_value = 1000;
+    for (int k = 0; k < 6; k++) begin
+      value = 1001 + k;
+      offset = k * APB_PERIOD + $urandom_range(900) / 100.0;
+      fork
+        apb_access(1'b1, PORT_BASE + PREG_TIMEOUT, value, data, error);
+        begin
+          @(posedge apb_clk);
+          #(offset);
+          apb_reset_pulse(APB_RESET_NS);
+        end
+      join
+      apb_first_read(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+      apb_wait_ready(50);
+      apb_read(PORT_BASE + PREG_TIMEOUT, data);
+      check_count++;
+      if ((data != old_value) && (data != value)) begin
+        fail($sformatf("CAPTURE_TIMEOUT reads %0d after an apb reset during a write of %0d over %0d",
+                       data, value, old_value));
+      end
+      old_value = data;
+      wait_ns(APB_RESET_NS);
+    end
+
+    // ttc reset at each ttc_clk cycle of the token handshake
+    for (int k = 0; k < 4; k++) begin
+      target = next_firing(2.0 * TTC_PERIOD);
+      if (target < 0) begin
+        fail("no firing ahead for the token crossing sweep");
+        break;
+      end
+      wait_until(firings[target].fire_ns + k * TTC_PERIOD + $urandom_range(2400) / 100.0);
+      ttc_reset_pulse(TTC_RESET_NS);
+      wait_spy_acknowledged();
+      bunch = next_target(20);
+      program_spy(0, bunch, 5, 4000);
+      spy_command(0, bunch, 5, 4000, first);
+    end
+    seen_before = events.size();
+    wait_events(seen_before + 2, 3000.0);
+
+    // rx FIFO writes: each port reset at a different word of a frame
+    for (int p = 0; p < PORTS; p++) begin
+      index = origin_index + longint'($floor(($realtime - origin_ns) / TTC_PERIOD - port_latency[p])) + 2;
+      wait_until(frame_due(p, index) + (p - 0.5) * RX_PERIOD + $urandom_range(300) / 100.0);
+      reset_start = $realtime;
+      rx_rst_n[p] = 1'b0;
+      #(RX_RESET_NS);
+      rx_rst_n[p] = 1'b1;
+      rx_reset_policy(p, reset_start, $realtime);
+      wait_ns(10.0 + $urandom_range(4000) / 100.0);
+    end
+    seen_before = events.size();
+    wait_events(seen_before + 2, 3000.0);
+
+    // Readout: ro reset at four phases of a beat stream
+    lost = partial_events + events_skipped;
+    for (int k = 0; k < 4; k++) begin
+      while (!event_open) begin
+        @(posedge ro_clk);
+      end
+      #(k * RO_PERIOD / 4.0 + $urandom_range(500) / 100.0);
+      ro_reset_pulse(RO_RESET_NS);
+      wait_ns(RO_RESET_NS + $urandom_range(5000) / 100.0);
+    end
+    seen_before = events.size();
+    wait_events(seen_before + 2, 3000.0);
+    lost = partial_events + events_skipped - lost;
+    apb_expect(REG_ERRORS, 32'h2, (lost > 0) ? 32'h2 : 32'h0, "ERRORS after readout resets");
+    apb_write(REG_ERRORS, 32'h2);
+
+    // core reset at each apb_clk cycle of a register write
+    for (int k = 0; k < 3; k++) begin
+      fork
+        begin
+          apb_access(1'b1, REG_CONTROL, 32'd3, data, error);
+          finish_ns = $realtime;
+        end
+        begin
+          @(posedge apb_clk);
+          #(k * APB_PERIOD + $urandom_range(900) / 100.0);
+          reset_start = $realtime;
+          core_reset_pulse(CORE_RESET_NS);
+          reset_end = $realtime;
+        end
+      join
+      apb_wait_ready(50);
+      value = (!error && (finish_ns > reset_end)) ? 32'd3 : 32'd0;
+      apb_expect(REG_CONTROL, 32'hFFFF_FFFF, value, "CONTROL after a core reset during its write");
+      wait_ns(CORE_RESET_NS);
+    end
+
+    // All resets together, each at its minimum length, in random overlap
+    apb_write(REG_LINK_LATENCY, 32'd16);
+    programmed_latency = 16;
+    apb_write(REG_CONTROL, 32'd1);
+    window_now = 2;
+    bunch = next_target(20);
+    program_spy(0, bunch, 5, 4000);
+    spy_command(0, bunch, 5, 4000, first);
+    wait_ns(1500.0 + $urandom_range(50000) / 100.0);
+    now = $realtime;
+    for (int r = 0; r < 13; r++) begin
+      assert_at[r] = now + $urandom_range(4000) / 100.0;
+    end
+    length[0] = CORE_RESET_NS;
+    length[1] = TTC_RESET_NS;
+    length[2] = RO_RESET_NS;
+    length[3] = APB_RESET_NS;
+    for (int p = 0; p < PORTS; p++) begin
+      length[4 + p] = RX_RESET_NS;
+    end
+    length[12] = 0.0;
+    all_resets(assert_at, length);
+    apb_wait_ready(50);
+    check_core_reset_values();
+    apb_expect(REG_TTC_DROPS, 32'hFFFF, 0, "TTC_DROPS after all resets");
+    apb_write(REG_LINK_LATENCY, 32'd16);
+    programmed_latency = 16;
+    apb_write(REG_CONTROL, 32'd1);
+    window_now = 2;
+    bunch = next_target(24);
+    program_spy(0, bunch, 5, 3);
+    spy_command(0, bunch, 5, 3, first);
+    add_policy(0, LINKS - 1, first, LAST_FIRING, OUTCOME_COMPLETE, 4);
+    seen_before = events.size();
+    wait_events(seen_before + 3, 4000.0);
+    if ((events.size() > seen_before) && (events[seen_before].number != 0)) begin
+      fail($sformatf("first event after all resets is event %0d", events[seen_before].number));
+    end
+    wait_quiet(500.0, 3000.0);
+  endtask
+
+  // Resets 0 core, 1 ttc, 2 ro, 3 apb, 4 to 11 rx, asserted and released in
+  // time order
+  task automatic all_resets(input real assert_at [13], input real length [13]);
+    real    next_ns;
+    int     pick;
+    bit     asserted [12];
+    bit     released [12];
+    longint zero_edge;
+    old_expected_event = expected_event;
+    expected_event = 0;
+    restart_grace_ns = assert_at[0] + 20.0;
+    event_gap_allowed = 1'b1;
+    gap_release_ns = 1.0e12;
+    for (int r = 0; r < 12; r++) begin
+      asserted[r] = 1'b0;
+      released[r] = 1'b0;
+    end
+    forever begin
+      next_ns = 1.0e12;
+      pick = -1;
+      for (int r = 0; r < 12; r++) begin
+        if (!asserted[r] && (assert_at[r] < next_ns)) begin
+          next_ns = assert_at[r];
+          pick = r;
+        end else if (asserted[r] && !released[r] && (assert_at[r] + length[r] < next_ns)) begin
+          next_ns = assert_at[r] + length[r];
+          pick = r;
+        end
+      end
+      if (pick < 0) begin
+        break;
+      end
+      wait_until(next_ns);
+      if (!asserted[pick]) begin
+        asserted[pick] = 1'b1;
+        case (pick)
+          0:       core_rst_n = 1'b0;
+          1:       ttc_rst_n = 1'b0;
+          2:       ro_rst_n = 1'b0;
+          3:       apb_rst_n = 1'b0;
+          default: rx_rst_n[pick - 4] = 1'b0;
+        endcase
+        if (pick == 0) begin
+          withdraw_firings($realtime);
+        end
+      end else begin
+        released[pick] = 1'b1;
+        case (pick)
+          0:       core_rst_n = 1'b1;
+          1:       ttc_rst_n = 1'b1;
+          2:       ro_rst_n = 1'b1;
+          3:       apb_rst_n = 1'b1;
+          default: rx_rst_n[pick - 4] = 1'b1;
+        endcase
+        if (pick == 1) begin
+          zero_edge = longint'($ceil(($realtime - TTC_PHASE) / TTC_PERIOD));
+          rebase_ttc(zero_edge);
+        end
+      end
+    end
+    gap_release_ns = $realtime;
+    note("all resets released");
+  endtask
+
+  task automatic run_placeholder();
+    fail($sformatf("run %s is not written", test_name));
+  endtask
+
+  // ==========================================================================
+  // Main sequence and watchdog
+  // ==========================================================================
+
+  initial begin : main
+    real limit_ns;
+    if ($value$plusargs("period_ns=%f", core_period)) begin
+      note($sformatf("core_clk period %0.4f ns", core_period));
+    end
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+
+    core_rst_n = 1'b0;
+    ttc_rst_n  = 1'b0;
+    ro_rst_n   = 1'b0;
+    apb_rst_n  = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      rx_rst_n[p]    = 1'b0;
+      port_enable[p] = 1'b0;
+      port_rebase[p] = 1'b0;
+      port_links[p]  = '0;
+      watch_index[p] = -1000000;
+      latency_extra[p] = 0.0;
+    end
+    for (int n = 0; n < LINKS; n++) begin
+      link_stop[n]    = 64'h7FFF_FFFF_FFFF_FFFF;
+      link_corrupt[n] = 64'h7FFF_FFFF_FFFF_FFFF;
+      corrupt_word[n] = 0;
+    end
+    ttc_bunch_marker = 1'b0;
+    ttc_orbit_reset  = 1'b0;
+    ttc_spy_command  = 1'b0;
+    ro_ready    = 1'b1;
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b0;
+    apb_paddr   = '0;
+    apb_pwdata  = '0;
+    scan_en     = 1'b0;
+    test_mode   = 1'b0;
+    scan_in     = '0;
+
+    limit_ns = 60000.0;
+    fork
+      begin
+        #(limit_ns);
+        fail($sformatf("watchdog: run %s still going at %0.0f ns", test_name, limit_ns));
+        $display("BENCH FAIL watchdog");
+        $finish;
+      end
+    join_none
+
+    note($sformatf("run %s, seed %0d", test_name, seed));
+    case (test_name)
+      "workload":      run_workload();
+      "latency":       run_latency();
+      "reset_each":    run_reset_each();
+      "reset_min":     run_reset_min();
+      "backpressure":  run_backpressure();
+      "link_loss":     run_link_loss();
+      "early_port":    run_early_port();
+      "window_change": run_window_change();
+      "spacing":       run_spacing();
+      "spy_reset":     run_spy_reset();
+      "apb":           run_apb();
+      "vectors":       run_vectors();
+      default:         run_placeholder();
+    endcase
+    finish_run();
+  end
+
+endmodule
