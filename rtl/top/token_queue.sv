@@ -21,7 +21,7 @@ module token_queue #(
   localparam int POINTER_BITS = $clog2(DEPTH);
 
   logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS-1:0] read_pointer;
+  logic [DEPTH-1:0]        read_select;
   logic [POINTER_BITS:0]   count;
   logic                    do_push;
   logic                    do_pop;
@@ -32,19 +32,19 @@ module token_queue #(
   assign do_pop     = pop & head_valid;
 
   // ==========================================================================
-  // Pointers
+  // Write pointer, one-hot read pointer and count
   // ==========================================================================
   always_ff @(posedge clk) begin
     if (reset) begin
       write_pointer <= '0;
-      read_pointer  <= '0;
+      read_select   <= DEPTH'(1);
       count         <= '0;
     end else begin
       if (do_push) begin
         write_pointer <= write_pointer + 1'b1;
       end
       if (do_pop) begin
-        read_pointer <= read_pointer + 1'b1;
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
       if (do_push & ~do_pop) begin
         count <= count + 1'b1;
@@ -81,6 +81,13 @@ module token_queue #(
     assign entries[entry] = entry_data;
   end
 
-  assign head_data = entries[read_pointer];
+  // The head is selected by a one-hot pointer, so that no decoded pointer
+  // bit fans out to every entry bit
+  always_comb begin
+    head_data = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      head_data = head_data | (entries[entry] & {WIDTH{read_select[entry]}});
+    end
+  end
 
 endmodule

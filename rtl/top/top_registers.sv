@@ -302,7 +302,14 @@ module top_registers (
     end
   end
 
-  assign clear_counters = write_counter_clear & request_wdata[0];
+  // The clear is registered, since it reaches every counter bit
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      clear_counters <= 1'b0;
+    end else begin
+      clear_counters <= write_counter_clear & request_wdata[0];
+    end
+  end
 
   for (genvar counter = 0; counter < COUNTERS; counter++) begin : g_counter
     always_ff @(posedge clk) begin
