@@ -2,7 +2,7 @@
 // rod_port.sv : port partition, four links to the record chain
 // ============================================================================
 module rod_port #(
-  parameter int OWN_QUEUE_RECORDS = 4
+  parameter int OWN_QUEUE_RECORDS = 2
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
