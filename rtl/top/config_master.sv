@@ -91,9 +91,17 @@ module config_master (
       state <= IDLE;
     end else begin
       case (state)
-        IDLE:    state <= accept ? ISSUE : IDLE;
+        IDLE: begin
+          if (accept) begin
+            state <= ISSUE;
+          end
+        end
         ISSUE:   state <= WAIT;
-        WAIT:    state <= target_ack ? DONE : WAIT;
+        WAIT: begin
+          if (target_ack) begin
+            state <= DONE;
+          end
+        end
         default: state <= IDLE;
       endcase
     end
