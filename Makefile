@@ -1,0 +1,86 @@
+# ============================================================================
+# Makefile : Arrowhead-ROD build and flow targets
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 6
+OPENROAD  ?= openroad
+export FLOW_HOME NUM_CORES
+
+# Each stage is timed and logged beside its database
+STAGE_TIME = env time -f '$@: %e s elapsed, %M kB peak'
+
+# ============================================================================
+# Port partition (rod_port): synthesis to global placement
+# ============================================================================
+PORT_BUILD   := build/rod_port
+PORT_RESULTS := $(PORT_BUILD)/results/asap7/rod_port/base
+PORT_RTL     := $(wildcard rtl/common/*.sv rtl/mem/*.sv rtl/port/*.sv)
+PORT_SDC     := $(wildcard constraints/rod_port.*.sdc)
+PORT_SCRIPTS := flow/rod_port/settings.tcl $(wildcard flow/common/*.tcl)
+
+# The platform sets DONT_USE_CELLS itself, so DFFHQx4, which has no scan
+# twin, can only be barred from make's command line
+PORT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+PORT_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+            DESIGN_CONFIG=$(CURDIR)/flow/rod_port/config.mk \
+            PROJECT_ROOT=$(CURDIR) \
+            WORK_HOME=$(CURDIR)/$(PORT_BUILD) \
+            NUM_CORES=$(NUM_CORES) \
+            DONT_USE_CELLS='$(PORT_DONT_USE)'
+
+PORT_STAGE = mkdir -p $(PORT_BUILD)/logs && BUILD_DIR=$(PORT_BUILD) \
+             $(STAGE_TIME) $(OPENROAD) -exit -no_init -threads $(NUM_CORES)
+
+PORT_REPORT = BUILD_DIR=$(PORT_BUILD) LEVEL_SETTINGS=flow/rod_port/settings.tcl \
+              REPORT_STAGE=placed $(STAGE_TIME) $(OPENROAD) -exit -no_init -threads $(NUM_CORES)
+
+.PHONY: synth-port place-port check-floorplan-port early-port
+
+synth-port: $(PORT_RESULTS)/1_2_yosys.v
+
+place-port: $(PORT_BUILD)/placed.odb $(PORT_BUILD)/reports/placed_func.txt $(PORT_BUILD)/reports/placed_shift.txt
+
+$(PORT_RESULTS)/1_2_yosys.v: $(PORT_RTL) flow/rod_port/config.mk
+	$(PORT_ORFS) clean_synth
+	$(PORT_ORFS) synth
+
+$(PORT_BUILD)/floorplan.odb: $(PORT_RESULTS)/1_2_yosys.v flow/rod_port/floorplan.tcl $(PORT_SCRIPTS) $(PORT_SDC)
+	$(PORT_STAGE) flow/rod_port/floorplan.tcl 2>&1 | tee $(PORT_BUILD)/logs/floorplan.log
+
+$(PORT_BUILD)/macros.odb: $(PORT_BUILD)/floorplan.odb flow/rod_port/macro_place.tcl
+	$(PORT_STAGE) flow/rod_port/macro_place.tcl 2>&1 | tee $(PORT_BUILD)/logs/macros.log
+
+$(PORT_BUILD)/pins.odb: $(PORT_BUILD)/macros.odb flow/rod_port/pin_place.tcl
+	$(PORT_STAGE) flow/rod_port/pin_place.tcl 2>&1 | tee $(PORT_BUILD)/logs/pins.log
+
+$(PORT_BUILD)/grid.odb: $(PORT_BUILD)/pins.odb flow/rod_port/power_grid.tcl
+	$(PORT_STAGE) flow/rod_port/power_grid.tcl 2>&1 | tee $(PORT_BUILD)/logs/grid.log
+
+$(PORT_BUILD)/placed.odb: $(PORT_BUILD)/grid.odb flow/rod_port/place.tcl
+	$(PORT_STAGE) flow/rod_port/place.tcl 2>&1 | tee $(PORT_BUILD)/logs/placed.log
+
+$(PORT_BUILD)/reports/placed_%.txt: $(PORT_BUILD)/placed.odb flow/common/report_timing.tcl $(PORT_SDC)
+	REPORT_MODE=$* $(PORT_REPORT) flow/common/report_timing.tcl 2>&1 | tee $(PORT_BUILD)/logs/placed_$*.log
+
+check-floorplan-port: $(PORT_BUILD)/placed.odb
+	BUILD_DIR=$(PORT_BUILD) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) \
+	    scripts/check_floorplan.tcl 2>&1 | tee $(PORT_BUILD)/logs/check_floorplan.log
+
+early-port: $(PORT_BUILD)/placed.odb
+	signoff run signoff/rod_port.toml --early $(PORT_BUILD)/placed.odb
+
+# ============================================================================
+# Four-state reset simulation (Icarus)
+# ============================================================================
+# RESET_SIM_RTL points the simulation at another RTL folder
+RESET_SIM_RTL ?= rtl
+
+.PHONY: reset-sim
+
+reset-sim:
+	scripts/reset_sim/run.sh --rtl $(RESET_SIM_RTL) --build build/reset_sim
