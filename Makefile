@@ -84,3 +84,70 @@ RESET_SIM_RTL ?= rtl
 
 reset-sim:
 	scripts/reset_sim/run.sh --rtl $(RESET_SIM_RTL) --build build/reset_sim
+
+# ============================================================================
+# Top level (rod_top): port views, synthesis to global placement
+# ============================================================================
+PORT_VIEWS  := $(PORT_BUILD)/views
+TOP_BUILD   := build/rod_top
+TOP_RESULTS := $(TOP_BUILD)/results/asap7/rod_top/base
+TOP_RTL     := $(wildcard rtl/common/*.sv rtl/mem/*.sv rtl/top/*.sv)
+TOP_SDC     := $(wildcard constraints/rod_top.*.sdc)
+TOP_SCRIPTS := flow/rod_top/settings.tcl flow/rod_top/load_port.tcl flow/rod_top/query.tcl $(wildcard flow/common/*.tcl)
+
+PORT_VIEW_LIBS := $(foreach corner,slow typical fast,$(PORT_VIEWS)/rod_port_$(corner).lib)
+
+TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+           DESIGN_CONFIG=$(CURDIR)/flow/rod_top/config.mk \
+           PROJECT_ROOT=$(CURDIR) \
+           PORT_VIEWS=$(CURDIR)/$(PORT_VIEWS) \
+           WORK_HOME=$(CURDIR)/$(TOP_BUILD) \
+           NUM_CORES=$(NUM_CORES) \
+           DONT_USE_CELLS='$(PORT_DONT_USE)'
+
+TOP_STAGE = mkdir -p $(TOP_BUILD)/logs && BUILD_DIR=$(TOP_BUILD) \
+            $(STAGE_TIME) $(OPENROAD) -exit -no_init -threads $(NUM_CORES)
+
+.PHONY: views-port synth-top place-top early-top
+
+views-port: $(PORT_VIEWS)/rod_port.lef $(PORT_VIEW_LIBS)
+
+synth-top: $(TOP_RESULTS)/1_2_yosys.v
+
+place-top: $(TOP_BUILD)/place.odb $(TOP_BUILD)/reports/timing_func.txt $(TOP_BUILD)/reports/timing_shift.txt
+
+# One session a corner: with several corners loaded, every view would get the
+# slow corner's clock-to-output. The slow session also writes the LEF.
+$(PORT_VIEWS)/rod_port_%.lib: $(PORT_BUILD)/placed.odb flow/port_views/write_views.tcl constraints/rod_port.flow.sdc
+	mkdir -p $(PORT_BUILD)/logs
+	VIEW_CORNER=$* VIEW_LEF=$(if $(filter slow,$*),1,0) PORT_DB=$< VIEW_DIR=$(PORT_VIEWS) \
+	    $(STAGE_TIME) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/port_views/write_views.tcl \
+	    2>&1 | tee $(PORT_BUILD)/logs/views_$*.log
+
+$(PORT_VIEWS)/rod_port.lef: $(PORT_VIEWS)/rod_port_slow.lib
+	test -f $@
+
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_RTL) flow/rod_top/config.mk constraints/rod_top.flow.sdc $(PORT_VIEWS)/rod_port.lef $(PORT_VIEW_LIBS)
+	$(TOP_ORFS) clean_synth
+	$(TOP_ORFS) synth
+
+$(TOP_BUILD)/floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v flow/rod_top/floorplan.tcl $(TOP_SCRIPTS) $(TOP_SDC)
+	$(TOP_STAGE) flow/rod_top/floorplan.tcl 2>&1 | tee $(TOP_BUILD)/logs/floorplan.log
+
+$(TOP_BUILD)/macros.odb: $(TOP_BUILD)/floorplan.odb flow/rod_top/macros.tcl
+	$(TOP_STAGE) flow/rod_top/macros.tcl 2>&1 | tee $(TOP_BUILD)/logs/macros.log
+
+$(TOP_BUILD)/pins.odb: $(TOP_BUILD)/macros.odb flow/rod_top/pins.tcl
+	$(TOP_STAGE) flow/rod_top/pins.tcl 2>&1 | tee $(TOP_BUILD)/logs/pins.log
+
+$(TOP_BUILD)/grid.odb: $(TOP_BUILD)/pins.odb flow/rod_top/grid.tcl
+	$(TOP_STAGE) flow/rod_top/grid.tcl 2>&1 | tee $(TOP_BUILD)/logs/grid.log
+
+$(TOP_BUILD)/place.odb: $(TOP_BUILD)/grid.odb flow/rod_top/place.tcl
+	$(TOP_STAGE) flow/rod_top/place.tcl 2>&1 | tee $(TOP_BUILD)/logs/place.log
+
+$(TOP_BUILD)/reports/timing_%.txt: $(TOP_BUILD)/place.odb flow/rod_top/timing.tcl $(TOP_SDC)
+	TIMING_MODE=$* $(TOP_STAGE) flow/rod_top/timing.tcl 2>&1 | tee $(TOP_BUILD)/logs/timing_$*.log
+
+early-top: $(TOP_BUILD)/place.odb
+	signoff run signoff/rod_top.toml -j $(NUM_CORES) --early $(TOP_BUILD)/place.odb --out build/signoff/rod_top.early

@@ -100,10 +100,13 @@ set_input_delay  {*}$apb_outside 0.0 [get_ports apb_rst_n]
 # Asynchronous resets
 # ============================================================================
 # Each reset pin feeds only the first stage of its domain's reset_sync (in
-# the ports too), so the pins are asynchronous to every clock. The bound of
-# one core period keeps the wire to the synchronizer short.
+# the ports too), so the pins are asynchronous to every clock. With
+# test_mode free the pins also reach every register of their domain through
+# the synchronizers' bypass, which serves only the shift mode, so the bound
+# is the shift mode's: 10 ns less 2.5 ns outside and 0.3 ns of uncertainty.
+# The functional mode bounds the wire to the synchronizer to one core period.
 set reset_pins [get_ports {core_rst_n ttc_rst_n ro_rst_n apb_rst_n rx_rst_n_*}]
-set_max_delay 1000.0 -ignore_clock_latency -from $reset_pins
+set_max_delay 7200.0 -ignore_clock_latency -from $reset_pins
 # Asynchronous resets: the synchronizer's first stage needs no hold
 set_false_path -hold -from $reset_pins
 

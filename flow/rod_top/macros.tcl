@@ -3,6 +3,7 @@
 # ============================================================================
 source flow/rod_top/settings.tcl
 source flow/common/load.tcl
+source flow/rod_top/query.tcl
 
 read_db $build_dir/floorplan.odb
 
@@ -13,25 +14,6 @@ set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
-
-# Instances of a master in the order of the index in their name (the last
-# number in brackets, as in g_port[3].u_port)
-proc instances_by_index {master_name count} {
-    set found {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] ne $master_name} {
-            continue
-        }
-        if {![regexp {.*\[([0-9]+)\\?\]} [$inst getName] -> index]} {
-            error "macros: no index in the name of [$inst getName]"
-        }
-        lappend found [list $index $inst]
-    }
-    if {[llength $found] != $count} {
-        error "macros: [llength $found] instances of $master_name, expected $count"
-    }
-    return [lmap pair [lsort -integer -index 0 $found] {lindex $pair 1}]
-}
 
 proc master_size {master_name} {
     set master [[ord::get_db] findMaster $master_name]
@@ -140,6 +122,11 @@ lassign [master_size fakeregfile_128x64] fifo_width fifo_height
 set bank_y  [expr {$band_middle - $bank_height / 2}]
 set index_y [expr {$band_middle - $index_height / 2}]
 
+# The row is centred in the band
+set row_width [expr {4 * (2 * $bank_width + $bank_channel) + 2 * $index_width + $index_channel \
+                     + 2 * $fifo_width + $fifo_channel + 5 * $pair_gap}]
+set west_logic [expr {max($west_logic_least, ($core_x1 - $core_x0 - $row_width) / 2)}]
+
 set x [expr {$core_x0 + $west_logic}]
 foreach pair {{0 1} {2 3}} {
     set x [place_pair [lindex $banks [lindex $pair 0]] [lindex $banks [lindex $pair 1]] $x $bank_y $bank_channel]
@@ -159,7 +146,7 @@ place_pair [lindex $fifos 0] [lindex $fifos 2] $x $fifo_low $fifo_channel
 set x [place_pair [lindex $fifos 1] [lindex $fifos 3] $x $fifo_high $fifo_channel]
 
 set east_logic [expr {$core_x1 - $x}]
-puts [format "macros: west logic %.2f um, east logic %.2f um" $west_logic $east_logic]
+puts [format "macros: west logic %.2f um, SRAM row %.2f um, east logic %.2f um" $west_logic $row_width $east_logic]
 if {$east_logic < $east_logic_least} {
     error [format "macros: %.2f um left east of the readout FIFO, %.2f needed" $east_logic $east_logic_least]
 }

@@ -3,6 +3,7 @@
 # ============================================================================
 source flow/rod_top/settings.tcl
 source flow/common/load.tcl
+source flow/rod_top/query.tcl
 
 read_db $build_dir/macros.odb
 
@@ -70,15 +71,7 @@ proc bus {name width} {
     return $bits
 }
 
-# Ports by index, as the macro stage placed them
-set ports {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $port_master} {
-        regexp {.*\[([0-9]+)\\?\]} [$inst getName] -> index
-        lappend ports [list $index $inst]
-    }
-}
-set ports [lmap pair [lsort -integer -index 0 $ports] {lindex $pair 1}]
+set ports [instances_by_index $port_master 8]
 
 set band_y0 [expr {[[[lindex $ports 0] getBBox] yMax] / double($dbu)}]
 set band_y1 [expr {[[[lindex $ports 4] getBBox] yMin] / double($dbu)}]

@@ -29,7 +29,7 @@ set edge_strip    2.16
 set port_channel  6.048
 set end_column    6.048
 # Rows above and below the banks for the wires to the ports' inner edges
-set band_clearance  8.1
+set band_clearance  6.48
 
 set site          asap7sc7p5t
 set tap_cell      TAPCELL_ASAP7_75t_L
@@ -46,9 +46,10 @@ set index_channel   8.64
 set fifo_channel    12.96
 set pair_gap        2.16
 set sram_halo       1.08
-# Record writer, chain sink and APB bridge to the west of the banks; reader,
-# readout_tx, ttc_timing and the chain hop to the east of the readout FIFO
-set west_logic      34.56
+# The width that the SRAM row leaves is shared between the record writer,
+# chain sink and APB bridge on the west and the reader, readout_tx,
+# ttc_timing and the chain hop on the east, with these least widths
+set west_logic_least 30.0
 set east_logic_least 16.0
 
 # ============================================================================
@@ -73,4 +74,14 @@ set feed_pitch        50.0
 # ============================================================================
 set signal_layers     M2-M7
 set clock_layers      M4-M7
+set layer_adjustment  0.25
 set place_density     0.60
+# Nets with more loads wait for repair_design (see place.tcl)
+set wide_net_loads    1000
+
+# ============================================================================
+# Scan
+# ============================================================================
+# The top's own chains by clock port; chains 0 to 7 run through the ports
+set scan_chains   {core_clk {8} ro_clk {9} ttc_clk {10} apb_clk {11}}
+set lockup_master DLLx1_ASAP7_75t_L
