@@ -20,7 +20,8 @@ PORT_BUILD   := build/rod_port
 PORT_RESULTS := $(PORT_BUILD)/results/asap7/rod_port/base
 PORT_RTL     := $(wildcard rtl/common/*.sv rtl/mem/*.sv rtl/port/*.sv)
 PORT_SDC     := $(wildcard constraints/rod_port.*.sdc)
-PORT_SCRIPTS := flow/rod_port/settings.tcl $(wildcard flow/common/*.tcl)
+PORT_SCRIPTS := flow/rod_port/settings.tcl \
+                $(addprefix flow/common/,load.tcl scan_swap.tcl scan_stitch.tcl place_checks.tcl)
 
 # The platform sets DONT_USE_CELLS itself, so DFFHQx4, which has no scan
 # twin, can only be barred from make's command line
@@ -39,7 +40,7 @@ PORT_STAGE = mkdir -p $(PORT_BUILD)/logs && BUILD_DIR=$(PORT_BUILD) \
 PORT_REPORT = BUILD_DIR=$(PORT_BUILD) LEVEL_SETTINGS=flow/rod_port/settings.tcl \
               REPORT_STAGE=placed $(STAGE_TIME) $(OPENROAD) -exit -no_init -threads $(NUM_CORES)
 
-.PHONY: synth-port place-port check-floorplan-port early-port
+.PHONY: synth-port place-port check-floorplan-port early-port image-port
 
 synth-port: $(PORT_RESULTS)/1_2_yosys.v
 
@@ -73,6 +74,11 @@ check-floorplan-port: $(PORT_BUILD)/placed.odb
 
 early-port: $(PORT_BUILD)/placed.odb
 	signoff run signoff/rod_port.toml --early $(PORT_BUILD)/placed.odb
+
+image-port: $(PORT_BUILD)/placed.png
+
+$(PORT_BUILD)/placed.png: $(PORT_BUILD)/placed.odb flow/common/layout_image.tcl
+	IMAGE_DB=$< IMAGE_PNG=$@ IMAGE_WIDTH=300 $(OPENROAD) -exit -no_init flow/common/layout_image.tcl
 
 # ============================================================================
 # Four-state reset simulation (Icarus)
