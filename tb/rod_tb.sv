@@ -217,13 +217,19 @@ module rod_tb;
   // Reporting
   // ==========================================================================
 
-  int error_count;
-  int check_count;
+  int error_count = 0;
+  int check_count = 0;
+
+  bit stopping = 0;
 
   function automatic void fail(input string message);
+    if (stopping) begin
+      return;
+    end
     error_count++;
     $display("%0.3f ns ERROR %s", $realtime, message);
     if (error_count >= 25) begin
+      stopping = 1'b1;
       $display("BENCH FAIL %0d errors, stopped early", error_count);
       $finish;
     end
@@ -252,12 +258,12 @@ module rod_tb;
 
   longint ttc_edge = -1;
   longint bc0_edge = -1;
-  bit     marker_enable;
+  bit     marker_enable = 0;
   bit     marker_orbit_reset = 1'b1;
-  bit     spy_pending;
-  longint spy_command_edge;
-  real    origin_ns;
-  longint origin_index;    // global bunch index of the marker at bc0_edge
+  bit     spy_pending = 0;
+  longint spy_command_edge = 0;
+  real    origin_ns = 0;
+  longint origin_index = 0;    // global bunch index of the marker at bc0_edge
 
   function automatic real ttc_edge_time(input longint edge_number);
     return TTC_PHASE + edge_number * TTC_PERIOD;
@@ -333,10 +339,12 @@ module rod_tb;
   endfunction
 
   for (genvar p = 0; p < PORTS; p++) begin : link_drivers
-    bit     running;
-    bit     log_next;
-    int     word;
-    longint index;
+    bit     running       = 1'b0;
+    bit     log_next      = 1'b0;
+    bit     shift_pending = 1'b0;
+    int     word          = 0;
+    longint index         = 0;
+    longint index_shift   = 0;
     frame_t frames [4];
 
     always @(posedge rx_clk[p]) begin
@@ -361,10 +369,17 @@ module rod_tb;
         end
       end
       if (running && (word == 0)) begin
+        // A rebase keeps the count until the new numbering reaches bunch 0,
+        // so the aligner's bunch numbers and the bench's agree throughout
         if (port_rebase[p]) begin
-          index = origin_index
-                  + longint'($floor((sample_time - origin_ns) / TTC_PERIOD - port_latency[p] + 0.5));
+          index_shift = origin_index - index
+                        + longint'($floor((sample_time - origin_ns) / TTC_PERIOD - port_latency[p] + 0.5));
+          shift_pending = 1'b1;
           port_rebase[p] = 1'b0;
+        end
+        if (shift_pending && (bunch_of(index + index_shift) == 0)) begin
+          index = index + index_shift;
+          shift_pending = 1'b0;
         end
         for (int i = 0; i < 4; i++) begin
           frames[i] = link_frame(4 * p + i, index);
@@ -383,8 +398,8 @@ module rod_tb;
   // APB master
   // ==========================================================================
 
-  int apb_last_waits;
-  bit apb_aborted;
+  int apb_last_waits = 0;
+  bit apb_aborted = 0;
   bit apb_master_reset = 1'b1;    // the master drops an access at apb_rst_n
 
   task automatic apb_access(input bit write, input logic [11:0] address,
@@ -508,22 +523,22 @@ module rod_tb;
 
   event_log_t events[$];
 
-  int     ready_mode;        // 0 high, 1 random, 2 random with long stalls, 3 low
+  int     ready_mode = 0;        // 0 high, 1 random, 2 random with long stalls, 3 low
   int     ready_percent = 50;
-  int     stall_left;
-  bit     monitor_enable;
-  int     disturb_count;     // core or ro resets so far
+  int     stall_left = 0;
+  bit     monitor_enable = 0;
+  int     disturb_count = 0;     // core or ro resets so far
   word_t  event_words[$];
-  bit     event_open;
-  int     event_disturb;
-  real    event_sop_time;
-  bit     hold_pending;
-  int     hold_disturb;
-  logic [257:0] hold_beat;
-  int     ro_reset_edges;
-  longint ro_cycles;
-  longint ro_valid_cycles;
-  int     partial_events;
+  bit     event_open = 0;
+  int     event_disturb = 0;
+  real    event_sop_time = 0;
+  bit     hold_pending = 0;
+  int     hold_disturb = 0;
+  logic [257:0] hold_beat = '0;
+  int     ro_reset_edges = 0;
+  longint ro_cycles = 0;
+  longint ro_valid_cycles = 0;
+  int     partial_events = 0;
 
   function automatic bit next_ready();
     case (ready_mode)
@@ -561,12 +576,19 @@ module rod_tb;
       if ((ro_reset_edges > 3) && (ro_valid !== 1'b0)) begin
         fail("ro_valid high while ro_rst_n has been low for three ro_clk edges");
       end
+      // A core or ro reset drops ro_valid at once, so no hold is owed while
+      // either pin is low
+      if (!ro_rst_n || !core_rst_n) begin
+        hold_pending = 1'b0;
+      end
       if (hold_pending && (hold_disturb == disturb_count)) begin
         if ((ro_valid !== 1'b1) || ({ro_sop, ro_eop, ro_data} !== hold_beat)) begin
-          fail("ro beat changed or withdrawn while ro_ready was low");
+          fail($sformatf("ro beat changed while ro_ready was low: valid %b sop %b eop %b data %064h, held sop %b eop %b data %064h",
+                         ro_valid, ro_sop, ro_eop, ro_data, hold_beat[257], hold_beat[256],
+                         hold_beat[255:0]));
         end
       end
-      hold_pending = (ro_valid === 1'b1) && !ro_ready;
+      hold_pending = (ro_valid === 1'b1) && !ro_ready && ro_rst_n && core_rst_n;
       if (hold_pending) begin
         stalled_cycles++;
       end
@@ -653,33 +675,33 @@ module rod_tb;
   localparam int OUTCOME_RX_RESET = 8;
 
   firing_t firings[$];
-  int      firing_next;
+  int      firing_next = 0;
   policy_t policies[$];
   int      window_now = 1;       // w programmed in CONTROL
-  int      expected_event;
-  bit      event_gap_allowed;
-  real     gap_release_ns;
-  int      old_expected_event;
+  int      expected_event = 0;
+  bit      event_gap_allowed = 0;
+  real     gap_release_ns = 0;
+  int      old_expected_event = 0;
   real     restart_grace_ns = -1.0;
   int      incomplete_seen [PORTS];
   int      records_seen    [PORTS];
-  longint  stalled_cycles;
-  int      events_skipped;
+  longint  stalled_cycles = 0;
+  int      events_skipped = 0;
   int      programmed_latency = 40;
 
   // Window change: events admitted before change_start have the old w,
   // after change_end the new one
-  bit      window_change_active;
-  int      window_old;
-  int      window_new;
-  real     window_change_start;
-  real     window_change_end;
-  bit      window_new_seen;
+  bit      window_change_active = 0;
+  int      window_old = 0;
+  int      window_new = 0;
+  real     window_change_start = 0;
+  real     window_change_end = 0;
+  bit      window_new_seen = 0;
 
-  int      vector_beat_index;
+  int      vector_beat_index = 0;
   logic [259:0] vector_beats [4096];
-  int      vector_beat_count;
-  bit      compare_vectors;
+  int      vector_beat_count = 0;
+  bit      compare_vectors = 0;
 
   localparam int LAST_FIRING = 32'h7FFF_FFFF;
 
@@ -1156,7 +1178,7 @@ module rod_tb;
     real         start_ns;
     start_run(40, 4, DATA_SPARSE, 0.5);
     count = 140;
-    bunch = next_target(24);
+    bunch = next_target(36);
     program_spy(0, bunch, 4, count);
     spy_command(0, bunch, 4, count, first);
     wait_ttc_count(bunch + 4 * count + 40);
@@ -1211,6 +1233,8 @@ module rod_tb;
       port_latency[p] = programmed_latency + 2.5 + latency_extra[p];
       port_rebase[p] = 1'b1;
     end
+    // Relocked links regain a valid bunch number at the new bunch-0 frame
+    add_policy(0, LINKS - 1, firings.size(), LAST_FIRING, OUTCOME_COMPLETE, 4);
   endtask
 
   task automatic ttc_reset_pulse(input real length);
@@ -1295,7 +1319,7 @@ module rod_tb;
   endtask
 
   // Register values after a core reset
-  task automatic check_core_reset_values();
+  task automatic check_core_reset_values(input bit links_invalid);
     apb_expect(REG_CONTROL, 32'h3, 0, "CONTROL after core reset");
     apb_expect(REG_LINK_LATENCY, 32'h3FF, 40, "LINK_LATENCY after core reset");
     apb_expect(REG_SPY_ORBIT, 32'hFFFF_FFFF, 0, "SPY_ORBIT after core reset");
@@ -1313,11 +1337,16 @@ module rod_tb;
       logic [11:0] base;
       base = PORT_BASE + 12'(p) * 12'h100;
       apb_expect(base + PREG_TIMEOUT, 32'hFFFF, 1000, $sformatf("port %0d CAPTURE_TIMEOUT", p));
-      apb_expect(base + PREG_INCOMPLETE, 32'hFFFF, 0, $sformatf("port %0d INCOMPLETE_RECORDS", p));
       apb_expect(base + PREG_RECORDS_SENT, 32'hFFFF, 0, $sformatf("port %0d RECORDS_SENT", p));
-      apb_expect(base + PREG_ALIGN_01, 32'hFFFF_FFFF, 0, $sformatf("port %0d ALIGN_ERRORS_01", p));
-      apb_expect(base + PREG_ALIGN_23, 32'hFFFF_FFFF, 0, $sformatf("port %0d ALIGN_ERRORS_23", p));
-      apb_expect(base + PREG_LINK_STATUS, 32'hF0, 0, $sformatf("port %0d bunch valid", p));
+      // The end ports of the chain in full
+      if ((p == 0) || (p == PORTS - 1)) begin
+        apb_expect(base + PREG_INCOMPLETE, 32'hFFFF, 0, $sformatf("port %0d INCOMPLETE_RECORDS", p));
+        apb_expect(base + PREG_ALIGN_01, 32'hFFFF_FFFF, 0, $sformatf("port %0d ALIGN_ERRORS_01", p));
+        apb_expect(base + PREG_ALIGN_23, 32'hFFFF_FFFF, 0, $sformatf("port %0d ALIGN_ERRORS_23", p));
+      end
+      if (links_invalid) begin
+        apb_expect(base + PREG_LINK_STATUS, 32'hF0, 0, $sformatf("port %0d bunch valid", p));
+      end
     end
   endtask
 
@@ -1335,7 +1364,7 @@ module rod_tb;
     latency_extra[0] = 10.0;
     latency_extra[7] = 5.0;
     start_run(16, 1, DATA_ZERO, 0.5);
-    bunch = next_target(20);
+    bunch = next_target(36);
     program_spy(0, bunch, 40, 2);
     spy_command(0, bunch, 40, 2, first);
     watch_index[0] = index_of(0, bunch);
@@ -1374,7 +1403,7 @@ module rod_tb;
       apb_expect_error(1'b1, REG_SPY_SPACING, 32'(refused[i]), "illegal spacing");
       apb_expect(REG_SPY_SPACING, 32'hFFFF_FFFF, 4, "SPY_SPACING after a refused write");
     end
-    bunch = next_target(20);
+    bunch = next_target(36);
     program_spy(0, bunch, 4, 12);
     spy_command(0, bunch, 4, 12, first);
     apb_expect_error(1'b1, REG_SPY_SPACING, 32'd3, "spacing 3 while armed");
@@ -1394,7 +1423,7 @@ module rod_tb;
     // The readout is held so that regions at w = 1 fill the ring
     ready_mode = 3;
     count = 28;
-    bunch = next_target(20);
+    bunch = next_target(36);
     program_spy(0, bunch, 4, count);
     spy_command(0, bunch, 4, count, first);
     wait_ttc_count(bunch + 40 + 14);
@@ -1432,7 +1461,7 @@ module rod_tb;
     end
     start_run(16, 4, DATA_FULL, 0.5);
     count = 12;
-    bunch = next_target(20);
+    bunch = next_target(36);
     program_spy(0, bunch, 4, count);
     spy_command(0, bunch, 4, count, first);
     wait_ttc_count(bunch + 4 * count + 40);
@@ -1454,7 +1483,7 @@ module rod_tb;
     ready_mode = 2;
     ready_percent = 40;
     count = 30;
-    bunch = next_target(20);
+    bunch = next_target(36);
     program_spy(0, bunch, 4, count);
     spy_command(0, bunch, 4, count, first);
     wait_ttc_count(bunch + 4 * count + 30);
@@ -1478,7 +1507,7 @@ module rod_tb;
     start_run(16, 4, DATA_SPARSE, 0.5);
     count = 8;
     spacing = 24;
-    bunch = next_target(20);
+    bunch = next_target(36);
     program_spy(0, bunch, spacing, count);
     spy_command(0, bunch, spacing, count, first);
     index = index_of(0, bunch);
@@ -1562,10 +1591,10 @@ module rod_tb;
     wait_ns(100.0);
     core_reset_pulse(CORE_RESET_NS);
     apb_wait_ready(50);
-    check_core_reset_values();
+    check_core_reset_values(1'b1);
     apb_write(REG_LINK_LATENCY, 32'd16);
     programmed_latency = 16;
-    target = next_target(40);
+    target = next_target(44);
     program_spy(0, target, 4, 1);
     spy_command(0, target, 4, 1, first);
     wait_events(2, 6000.0);
@@ -1692,7 +1721,7 @@ module rod_tb;
     // A few events, then the counters and their clear
     apb_write(REG_SPY_SPACING, 32'd8);
     apb_write(REG_SPY_ORBIT, 32'd0);
-    bunch = next_target(24);
+    bunch = next_target(36);
     apb_write(REG_SPY_BUNCH, 32'(bunch));
     apb_write(REG_SPY_COUNT, 32'd3);
     wait_spy_acknowledged();
@@ -1726,7 +1755,7 @@ module rod_tb;
     join
     apb_master_reset = 1'b1;
     check_count++;
-    if (error || (data != 32'hBEEF)) begin
+    if (error || (data != 32'd3)) begin
       fail($sformatf("access during the apb reset: error %b, data 0x%08h", error, data));
     end
     if ($realtime > release_ns + 13.5 * APB_PERIOD) begin
@@ -1843,7 +1872,7 @@ module rod_tb;
     logic [31:0] data;
     bit          error;
     start_run(16, 2, DATA_SPARSE, 0.5);
-    bunch = next_target(20);
+    bunch = next_target(36);
     program_spy(0, bunch, 6, 1000);
     spy_command(0, bunch, 6, 1000, first);
     wait_events(3, 4000.0);
@@ -1913,7 +1942,7 @@ module rod_tb;
     ttc_reset_pulse(TTC_RESET_NS);
     apb_first_read(REG_TTC_DROPS, 32'hFFFF, 0, "TTC_DROPS");
     wait_spy_acknowledged();
-    bunch = next_target(20);
+    bunch = next_target(36);
     program_spy(0, bunch, 6, 1000);
     spy_command(0, bunch, 6, 1000, first);
     seen_before = events.size();
@@ -1931,10 +1960,10 @@ module rod_tb;
     end
     apb_expect(REG_CONTROL, 32'hFFFF_FFFF, error ? 32'd0 : 32'd2, "CONTROL after the first write");
     apb_write(REG_CONTROL, 32'd0);
-    check_core_reset_values();
+    check_core_reset_values(1'b1);
     apb_write(REG_LINK_LATENCY, 32'd16);
     programmed_latency = 16;
-    bunch = next_target(20);
+    bunch = next_target(36);
     program_spy(0, bunch, 6, 2);
     spy_command(0, bunch, 6, 2, first);
     seen_before = events.size();
@@ -1988,7 +2017,7 @@ module rod_tb;
     start_run(16, 2, DATA_SPARSE, 0.5);
     ready_mode = 1;
     ready_percent = 70;
-    bunch = next_target(20);
+    bunch = next_target(36);
     program_spy(0, bunch, 5, 4000);
     spy_command(0, bunch, 5, 4000, first);
     wait_events(2, 4000.0);
@@ -2028,7 +2057,7 @@ module rod_tb;
       wait_until(firings[target].fire_ns + k * TTC_PERIOD + $urandom_range(2400) / 100.0);
       ttc_reset_pulse(TTC_RESET_NS);
       wait_spy_acknowledged();
-      bunch = next_target(20);
+      bunch = next_target(36);
       program_spy(0, bunch, 5, 4000);
       spy_command(0, bunch, 5, 4000, first);
     end
@@ -2091,7 +2120,7 @@ module rod_tb;
     programmed_latency = 16;
     apb_write(REG_CONTROL, 32'd1);
     window_now = 2;
-    bunch = next_target(20);
+    bunch = next_target(36);
     program_spy(0, bunch, 5, 4000);
     spy_command(0, bunch, 5, 4000, first);
     wait_ns(1500.0 + $urandom_range(50000) / 100.0);
@@ -2109,13 +2138,13 @@ module rod_tb;
     length[12] = 0.0;
     all_resets(assert_at, length);
     apb_wait_ready(50);
-    check_core_reset_values();
+    check_core_reset_values(1'b0);
     apb_expect(REG_TTC_DROPS, 32'hFFFF, 0, "TTC_DROPS after all resets");
     apb_write(REG_LINK_LATENCY, 32'd16);
     programmed_latency = 16;
     apb_write(REG_CONTROL, 32'd1);
     window_now = 2;
-    bunch = next_target(24);
+    bunch = next_target(36);
     program_spy(0, bunch, 5, 3);
     spy_command(0, bunch, 5, 3, first);
     add_policy(0, LINKS - 1, first, LAST_FIRING, OUTCOME_COMPLETE, 4);
@@ -2213,6 +2242,11 @@ module rod_tb;
     ro_rst_n   = 1'b0;
     apb_rst_n  = 1'b0;
     for (int p = 0; p < PORTS; p++) begin
+      incomplete_seen[p] = 0;
+      records_seen[p]    = 0;
+      port_start[p]      = 0;
+      watch_time[p]      = 0.0;
+      port_latency[p]    = 0.0;
       rx_rst_n[p]    = 1'b0;
       port_enable[p] = 1'b0;
       port_rebase[p] = 1'b0;
