@@ -83,4 +83,23 @@ because ``signoff/rod_port.toml`` gives no ``[[timing.port]]`` budgets. With
 the project's own budgets added (850 ps on core_clk pins, 1.40/0.15 ns on the
 links, 2.5 ns in shift) the same run gave SIGNOFF PARTIAL.
 
+The shift report holds ``scan_en`` at the flops' SE pins instead of the
+port, and leaves the clock gates' SE free. Read as committed, the shift SDC
+left 11,002 endpoints unconstrained in OpenSTA, because an ICG whose SE is a
+constant 1 passes no clock edge there:
+
+.. code-block:: text
+
+   Warning: There are 11002 unconstrained endpoints.
+
+Repeatability and failure cases
+-------------------------------
+
+A fresh clone of the repository ran ``make place-port`` in 10 min 35 s and
+gave the same figures to the last digit. The stage checks were seen to fail
+on bad inputs: an SDC naming ``cfg_request`` stopped the stage (``SDC: port
+'cfg_request' not found``, exit 1), and the placement checks run on the
+unplaced, unstitched grid database reported ``There are 9248 unconstrained
+endpoints`` and ``PSM-0069`` on VDD and VSS, exit 1.
+
 Not checked here: hold with a real clock tree, routing, IR drop.
