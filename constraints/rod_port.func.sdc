@@ -57,8 +57,8 @@ set_output_delay {*}$core_outside -max 850.0 $core_outputs
 set_output_delay {*}$core_outside -min   0.0 $core_outputs
 
 # port_index is tied at the top to the port's position and never changes.
-# Each copy has its own value, so no case analysis can hold it. It is timed as
-# a core_clk input, which a constant always meets.
+# Each copy has its own value, so no case analysis can hold it. It keeps the
+# budget of the other core_clk pins and, like them, is registered at the pin.
 set_input_delay  {*}$core_outside -max 850.0 [get_ports port_index*]
 set_input_delay  {*}$core_outside -min   0.0 [get_ports port_index*]
 
