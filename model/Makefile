@@ -41,11 +41,12 @@ faults:
 	$(call fault,chain,arrival_order,s/^  FAULT          : 0;/  FAULT          : 1;/,word written over live data of an unread event)
 	$(call fault,chain,current_window,s/^  FAULT          : 0;/  FAULT          : 2;/,record window differs from its event)
 	$(call fault,chain,split_record,s/^  FAULT          : 0;/  FAULT          : 3;/,word of another record inside a record)
-	$(call fault,builder,late_update,s/^  FAULT       : 0;/  FAULT       : 1;/,word written over live data of an unread event)
-	$(call fault,builder,early_free,s/^  FAULT       : 0;/  FAULT       : 2;/,region freed before its last word is read)
+	$(call fault,builder,late_pointer,s/^  FAULT       : 0;/  FAULT       : 1;/,word written over live data of an unread event)
+	$(call fault,builder,early_release,s/^  FAULT       : 0;/  FAULT       : 2;/,region freed before its last word is read)
 	$(call fault,builder,read_wins_bank,s/^  FAULT       : 0;/  FAULT       : 3;/,word read differs from the word written)
 	$(call fault,builder,read_wins_index,s/^  FAULT       : 0;/  FAULT       : 4;/,index entry read before it is written)
-	$(call fault,builder,admit_every_cycle,s/^  ADMIT_GAP   : 4;/  ADMIT_GAP   : 1;/,admission overbooks the ring)
+	$(call fault,builder,admit_gap_3,s/^  ADMIT_GAP   : 4;/  ADMIT_GAP   : 3;/,admission into a busy event slot)
+	$(call fault,builder,queue_2,s/^  QUEUE       : 1;/  QUEUE       : 2;/,index entry read before it is written)
 
 clean:
 	rm -rf $(BUILD)

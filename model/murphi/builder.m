@@ -2,29 +2,34 @@
 -- builder.m : event builder pipeline, cycle by cycle
 -- ============================================================================
 
--- Reduced size: 2 links, 2 event slots, windows 1 and 2, records of 2 to
--- 2 + w words, regions of 6 and 8 words in a 14-word ring of 2 banks, and
--- one index RAM. One rule
--- firing is one core cycle. The chain input, the admissions and the readout
--- back-pressure are free inputs, limited to what the chain and
--- trigger_control can present. Word contents, CRC, the readout FIFO and
--- resets are left out.
+-- One rule firing is one core cycle of event_writer, event_slots,
+-- event_reader, the input registers of bank_array and index_array, the
+-- release from event_packer and the admission path of trigger_control.
+-- Reduced size: 2 links, 2 event slots, one window (w = 1), records of 2 or
+-- 3 words, regions of 6 words in a 14-word ring of 2 banks, one index RAM
+-- and an index queue of 1 entry, shorter than the entries of one event as in
+-- the design. The chain input, the due tokens, the window register and the
+-- readout back-pressure are free inputs. A record reaches the writer without
+-- gaps, since sink_ready stays high. Word contents, CRC, status and frames
+-- fields, the readout FIFO and resets are left out.
 
 const
   LINKS       : 2;
   SLOTS       : 2;
   EVENT_IDS   : 2 * SLOTS;
-  MAX_WINDOW  : 2;
+  MAX_WINDOW  : 1;
   MAX_LENGTH  : 2 + MAX_WINDOW;
   MAX_REGION  : LINKS * MAX_LENGTH;
   RING        : 14;
   BANKS       : 2;
+  QUEUE       : 1;
   ADMIT_GAP   : 4;
 
   -- Fault variants, each of which must make the run fail: 0 is the design,
-  -- 1 updates fill and counts one stage late, 2 frees the region when the
-  -- last record starts, 3 lets a bank read win over a write, 4 lets an index
-  -- read win over a write. ADMIT_GAP 1 must fail too.
+  -- 1 writes the slot pointer back one stage late, 2 releases the region at
+  -- the issue of the last record word, 3 lets a bank read win over a write,
+  -- 4 lets an index read win over a write. ADMIT_GAP 3 and QUEUE 2 must
+  -- fail too.
   FAULT       : 0;
 
 type
@@ -40,82 +45,109 @@ type
   BankId      : 0..BANKS-1;
   Fill        : 0..MAX_REGION;
   RingCount   : 0..RING;
-  AdmitWait   : 0..ADMIT_GAP-1;
+  QueueCount  : 0..QUEUE;
+  QueueIndex  : 0..QUEUE-1;
+  Holdoff     : 0..ADMIT_GAP-1;
 
+  -- A ring word and an index entry carry the record they belong to, so
+  -- that every read can be checked
   Tag : record
     event : EventId;
     link  : LinkId;
     index : WordIndex;
   end;
 
-  IndexEntry : record
+  Entry : record
+    event  : EventId;
+    link   : LinkId;
     start  : Address;
     length : Length;
   end;
 
-  ReaderState : enum { READ_IDLE, READ_RECORDS, READ_PAD, READ_TRAILER };
+  IssueState : enum { ISSUE_HEADER, ISSUE_RECORDS, ISSUE_PAD, ISSUE_TRAILER };
 
 var
-  -- Admission side (trigger_control)
-  next_event     : EventId;
-  admit_wait     : AdmitWait;
-  status_events  : array [0..1] of SlotCount;
-  status_free    : array [0..1] of RingCount;
+  -- trigger_control: status registers, decision and broadcast
+  holdoff         : Holdoff;
+  status_events   : SlotCount;
+  status_free     : RingCount;
+  room            : boolean;
+  room_window     : Window;
+  next_event      : EventId;
+  admit_valid     : boolean;
+  admit_event     : EventId;
+  admit_window    : Window;
 
-  -- Chain input
-  pending        : array [LinkId] of SlotCount;
-  in_busy        : boolean;
-  in_link        : LinkId;
-  in_event       : EventId;
-  in_length      : Length;
-  in_index       : WordIndex;
+  -- Chain input: event of the next record of each link
+  in_next         : array [LinkId] of EventId;
+  in_busy         : boolean;
+  in_link         : LinkId;
+  in_event        : EventId;
+  in_length       : Length;
+  in_index        : WordIndex;
 
-  -- Tables
-  slot_valid     : array [SlotId] of boolean;
-  slot_event     : array [SlotId] of EventId;
-  slot_base      : array [SlotId] of Address;
-  slot_size      : array [SlotId] of Fill;
-  slot_fill      : array [SlotId] of Fill;
-  slot_records   : array [SlotId] of LinkCount;
-  link_count     : array [LinkId] of SlotId;
-  index          : array [SlotId] of array [LinkId] of IndexEntry;
-  bank           : array [Address] of Tag;
-  head           : Address;
-  free_words     : RingCount;
-  events         : SlotCount;
-  read_event     : EventId;
+  -- event_slots
+  slot_valid      : array [SlotId] of boolean;
+  slot_event      : array [SlotId] of EventId;
+  slot_base       : array [SlotId] of Address;
+  slot_size       : array [SlotId] of Fill;
+  slot_pointer    : array [SlotId] of Address;
+  slot_records    : array [SlotId] of LinkCount;
+  slot_read       : array [SlotId] of Fill;
+  head            : Address;
+  free_words      : RingCount;
+  events          : SlotCount;
+  oldest_event    : EventId;
 
-  -- Writer: header lookup and table update stage
-  writer_slot    : SlotId;
-  writer_start   : Address;
+  -- event_writer: per-link count, stage B, stage C
+  link_count      : array [LinkId] of SlotId;
+  b_valid         : boolean;
+  b_tag           : Tag;
+  b_last          : boolean;
+  b_slot          : SlotId;
+  next_address    : Address;
+  c_valid         : boolean;
+  c_tag           : Tag;
+  c_last          : boolean;
+  c_slot          : SlotId;
+  c_address       : Address;
+  record_start    : Address;
 
-  -- Writer: RAM write stage
-  write_valid    : boolean;
-  write_address  : Address;
-  write_tag      : Tag;
-  entry_valid    : boolean;
-  entry_slot     : SlotId;
-  entry_link     : LinkId;
-  entry          : IndexEntry;
-  update_valid   : boolean;
-  update_slot    : SlotId;
-  update_link    : LinkId;
-  update_length  : Length;
+  -- RAM input registers and the RAMs
+  bank_write      : boolean;
+  bank_write_at   : Address;
+  bank_write_tag  : Tag;
+  bank_read       : boolean;
+  bank_read_at    : Address;
+  bank_read_tag   : Tag;
+  bank_read_slot  : SlotId;
+  index_write     : boolean;
+  index_write_at  : SlotId;
+  index_write_of  : Entry;
+  bank            : array [Address] of Tag;
+  index           : array [SlotId] of array [LinkId] of Entry;
 
-  -- Reader
-  reader         : ReaderState;
-  fetch_link     : LinkCount;
-  fetch_valid    : boolean;
-  fetch_link_out : LinkId;
-  fetch_entry    : IndexEntry;
-  next_valid     : boolean;
-  next_link      : LinkId;
-  next_entry     : IndexEntry;
-  current_valid  : boolean;
-  current_link   : LinkId;
-  current_entry  : IndexEntry;
-  current_index  : WordIndex;
-  words_read     : Fill;
+  -- event_reader: index fetch and queue
+  fetch_slot      : SlotId;
+  fetch_link      : LinkId;
+  fetch_1         : boolean;
+  fetch_1_slot    : SlotId;
+  fetch_1_link    : LinkId;
+  fetch_2         : boolean;
+  fetch_2_entry   : Entry;
+  queue           : array [QueueIndex] of Entry;
+  queue_count     : QueueCount;
+
+  -- event_reader: word issue
+  issue_state     : IssueState;
+  issue_event     : EventId;
+  records_done    : LinkCount;
+  record_valid    : boolean;
+  record_entry    : Entry;
+  record_index    : WordIndex;
+
+  -- event_packer: trailer on its way to the release
+  trailer         : array [1..3] of boolean;
 
 -- ============================================================================
 -- Helpers
@@ -131,6 +163,28 @@ begin
   return LINKS * (2 + window);
 end;
 
+function bank_of(address : Address) : BankId;
+begin
+  return address % BANKS;
+end;
+
+function complete(s : SlotId) : boolean;
+begin
+  return slot_valid[s] & slot_records[s] = LINKS;
+end;
+
+-- A link can start its next record once the event is in the slot table
+function can_send(l : LinkId) : boolean;
+begin
+  return slot_valid[slot_of(in_next[l])] &
+         slot_event[slot_of(in_next[l])] = in_next[l];
+end;
+
+function max_length(l : LinkId) : Length;
+begin
+  return slot_size[slot_of(in_next[l])] / LINKS;
+end;
+
 function reserved_words() : RingCount;
 var total : RingCount;
 begin
@@ -143,45 +197,37 @@ begin
   return total;
 end;
 
--- Longest record of an admitted event, from its region size
-function max_length(event : 0..2 * EVENT_IDS) : Length;
+procedure pop_queue();
 begin
-  return slot_size[slot_of(event % EVENT_IDS)] / LINKS;
+  for i : QueueIndex do
+    if i < QUEUE - 1 then
+      queue[i] := queue[i + 1];
+    end;
+  end;
+  undefine queue[QUEUE - 1];
+  queue_count := queue_count - 1;
 end;
 
-function bank_of(address : Address) : BankId;
+-- Region and slot go back in event order
+procedure release(s : SlotId);
 begin
-  return address % BANKS;
-end;
-
--- Fill, record count and per-link count at a trailer
-procedure update_tables(s : SlotId; l : LinkId; length : Length);
-begin
-  slot_fill[s] := slot_fill[s] + length;
-  slot_records[s] := slot_records[s] + 1;
-  link_count[l] := (link_count[l] + 1) % SLOTS;
-end;
-
-procedure free_oldest();
-var s : SlotId;
-begin
-  s := slot_of(read_event);
-  assert words_read = slot_fill[s] & !current_valid & !next_valid &
-         !fetch_valid
+  assert slot_read[s] = (slot_pointer[s] + RING - slot_base[s]) % RING &
+         !(bank_read & bank_read_slot = s)
     "region freed before its last word is read";
   for i := 0 to slot_size[s] - 1 do
     undefine bank[(slot_base[s] + i) % RING];
   end;
-  free_words := free_words + slot_size[s];
   undefine index[s];
+  free_words := free_words + slot_size[s];
+  events := events - 1;
   slot_valid[s] := false;
   undefine slot_event[s];
   undefine slot_base[s];
   undefine slot_size[s];
-  undefine slot_fill[s];
+  undefine slot_pointer[s];
   undefine slot_records[s];
-  events := events - 1;
-  read_event := (read_event + 1) % EVENT_IDS;
+  undefine slot_read[s];
+  oldest_event := (oldest_event + 1) % EVENT_IDS;
 end;
 
 -- ============================================================================
@@ -190,15 +236,18 @@ end;
 
 startstate "reset"
 begin
+  holdoff := 0;
+  status_events := 0;
+  status_free := RING;
+  room := true;
+  room_window := 1;
   next_event := 0;
-  admit_wait := 0;
-  for i := 0 to 1 do
-    status_events[i] := 0;
-    status_free[i] := RING;
-  end;
+  admit_valid := false;
+  undefine admit_event;
+  undefine admit_window;
 
   for l : LinkId do
-    pending[l] := 0;
+    in_next[l] := 0;
     link_count[l] := 0;
   end;
   in_busy := false;
@@ -212,43 +261,60 @@ begin
     undefine slot_event[s];
     undefine slot_base[s];
     undefine slot_size[s];
-    undefine slot_fill[s];
+    undefine slot_pointer[s];
     undefine slot_records[s];
+    undefine slot_read[s];
   end;
-  undefine index;
-  undefine bank;
   head := 0;
   free_words := RING;
   events := 0;
-  read_event := 0;
+  oldest_event := 0;
 
-  undefine writer_slot;
-  undefine writer_start;
-  write_valid := false;
-  undefine write_address;
-  undefine write_tag;
-  entry_valid := false;
-  undefine entry_slot;
-  undefine entry_link;
-  undefine entry;
-  update_valid := false;
-  undefine update_slot;
-  undefine update_link;
-  undefine update_length;
+  b_valid := false;
+  undefine b_tag;
+  undefine b_last;
+  undefine b_slot;
+  undefine next_address;
+  c_valid := false;
+  undefine c_tag;
+  undefine c_last;
+  undefine c_slot;
+  undefine c_address;
+  undefine record_start;
 
-  reader := READ_IDLE;
+  bank_write := false;
+  undefine bank_write_at;
+  undefine bank_write_tag;
+  bank_read := false;
+  undefine bank_read_at;
+  undefine bank_read_tag;
+  undefine bank_read_slot;
+  index_write := false;
+  undefine index_write_at;
+  undefine index_write_of;
+  undefine bank;
+  undefine index;
+
+  fetch_slot := 0;
   fetch_link := 0;
-  fetch_valid := false;
-  undefine fetch_link_out;
-  undefine fetch_entry;
-  next_valid := false;
-  undefine next_link;
-  undefine next_entry;
-  current_valid := false;
-  undefine current_link;
-  undefine current_entry;
-  undefine current_index;
-  words_read := 0;
+  fetch_1 := false;
+  undefine fetch_1_slot;
+  undefine fetch_1_link;
+  fetch_2 := false;
+  undefine fetch_2_entry;
+  undefine queue;
+  queue_count := 0;
+
+  issue_state := ISSUE_HEADER;
+  issue_event := 0;
+  records_done := 0;
+  record_valid := false;
+  undefine record_entry;
+  undefine record_index;
+
+  for i := 1 to 3 do
+    trailer[i] := false;
+  end;
 end;
 
 -- ============================================================================
@@ -256,33 +322,45 @@ end;
 -- ============================================================================
 
 -- Inputs of the cycle: a chain word (a new record names its link and
--- length), an admission with its window, and a readout stall. Unused inputs
--- take their first value so that each choice fires once.
+-- length), a due token, the window register and a readout stall. Inputs that
+-- have no effect take their first value, so that each choice fires once.
 ruleset send : boolean; link : LinkId; length : Length;
-        admit : boolean; window : Window; stall : boolean do
+        take : boolean; window : Window; stall : boolean do
 rule "cycle"
-  ((send & !in_busy) -> (pending[link] > 0 &
-    length <= max_length(next_event + EVENT_IDS - pending[link]))) &
+  ((send & !in_busy) -> (can_send(link) & length <= max_length(link))) &
   ((!send | in_busy) -> (link = 0 & length = 2)) &
-  (admit -> (admit_wait = 0 & status_events[1] < SLOTS &
-             status_free[1] >= region_words(window))) &
-  (!admit -> window = 1)
+  (in_busy -> send) &
+  (take -> holdoff = 0)
 ==>
-var word_valid   : boolean;
-var word         : Tag;
-var word_last    : boolean;
-var bank_written : boolean;
-var written_bank : BankId;
-var written_address : Address;
-var index_busy   : boolean;
-var written_slot : SlotId;
-var written_link : LinkId;
-var s            : SlotId;
-var address      : Address;
-var odd          : boolean;
+var word_valid    : boolean;
+var word          : Tag;
+var word_last     : boolean;
+var address       : Address;
+var write_request : boolean;
+var index_request : boolean;
+var done_slot     : SlotId;
+var done          : boolean;
+var fetch_go      : boolean;
+var head_entry    : Entry;
+var current       : Entry;
+var current_index : WordIndex;
+var candidate     : boolean;
+var bank_busy     : boolean;
+var issue         : boolean;
+var pop           : boolean;
+var admit         : boolean;
+var releasing     : boolean;
+var events_now    : SlotCount;
+var free_now      : RingCount;
+var a_slot        : SlotId;
+var s             : SlotId;
 begin
 
-  -- Chain word of this cycle
+  -- ==========================================================================
+  -- Values of this cycle, from the registers
+  -- ==========================================================================
+
+  -- Chain word
   word_valid := send;
   word_last := false;
   undefine word;
@@ -290,10 +368,10 @@ begin
     if !in_busy then
       in_busy := true;
       in_link := link;
-      in_event := (next_event + EVENT_IDS - pending[link]) % EVENT_IDS;
+      in_event := in_next[link];
       in_length := length;
       in_index := 0;
-      pending[link] := pending[link] - 1;
+      in_next[link] := (in_next[link] + 1) % EVENT_IDS;
     else
       in_index := in_index + 1;
     end;
@@ -310,201 +388,306 @@ begin
     end;
   end;
 
-  -- RAM write stage
-  bank_written := write_valid;
-  undefine written_bank;
-  undefine written_address;
-  if write_valid then
-    written_bank := bank_of(write_address);
-    written_address := write_address;
-    assert isundefined(bank[write_address].event)
+  -- Stage C requests: bank write, index entry, record done
+  write_request := c_valid;
+  index_request := c_valid & c_last;
+
+  -- Index fetch: waits while the writer requests the index RAM
+  fetch_go := complete(fetch_slot) &
+              queue_count + (fetch_1 ? 1 : 0) + (fetch_2 ? 1 : 0) < QUEUE &
+              !(index_request & FAULT != 4);
+
+  -- Word issue: the record comes from its registers or the queue head
+  undefine head_entry;
+  if queue_count > 0 then
+    head_entry := queue[0];
+  end;
+  undefine current;
+  undefine current_index;
+  if record_valid then
+    current := record_entry;
+    current_index := record_index;
+  elsif queue_count > 0 then
+    current := head_entry;
+    current_index := 0;
+  end;
+
+  switch issue_state
+  case ISSUE_HEADER:
+    candidate := complete(slot_of(issue_event));
+  case ISSUE_RECORDS:
+    candidate := record_valid | queue_count > 0;
+  else
+    candidate := true;
+  end;
+
+  bank_busy := issue_state = ISSUE_RECORDS & candidate & write_request &
+               bank_of((current.start + current_index) % RING) =
+                 bank_of(c_address) &
+               FAULT != 3;
+  issue := candidate & !stall & !bank_busy;
+  pop := issue & issue_state = ISSUE_RECORDS & !record_valid;
+
+  -- Builder status as registered at the start of the cycle
+  events_now := events;
+  free_now := free_words;
+
+  -- Release by the trailer leaving the packer
+  releasing := trailer[3] & FAULT != 2;
+
+  -- Admission decision
+  admit := take & room;
+
+  -- ==========================================================================
+  -- RAM operations of the requests registered last cycle
+  -- ==========================================================================
+
+  if bank_write & bank_read then
+    assert bank_of(bank_write_at) != bank_of(bank_read_at) | FAULT = 3
+      "bank read and write in one cycle";
+  end;
+  if bank_write then
+    assert isundefined(bank[bank_write_at].event)
       "word written over live data of an unread event";
-    bank[write_address] := write_tag;
+    bank[bank_write_at] := bank_write_tag;
   end;
-  index_busy := entry_valid;
-  undefine written_slot;
-  undefine written_link;
-  if entry_valid then
-    written_slot := entry_slot;
-    written_link := entry_link;
-    assert isundefined(index[entry_slot][entry_link].start)
+  if bank_read then
+    if FAULT = 3 & bank_write & bank_of(bank_write_at) = bank_of(bank_read_at) then
+      -- The read took the bank, so the write is lost
+      undefine bank[bank_write_at];
+    end;
+    assert !isundefined(bank[bank_read_at].event) &
+           bank[bank_read_at] = bank_read_tag
+      "word read differs from the word written";
+    slot_read[bank_read_slot] := slot_read[bank_read_slot] + 1;
+  end;
+
+  if index_write & fetch_1 then
+    assert FAULT = 4 "index RAM read and write in one cycle";
+  end;
+  if index_write then
+    assert isundefined(index[index_write_at][index_write_of.link].start)
       "index entry written over a live entry";
-    index[entry_slot][entry_link] := entry;
+    index[index_write_at][index_write_of.link] := index_write_of;
   end;
-  write_valid := false;
-  undefine write_address;
-  undefine write_tag;
-  entry_valid := false;
-  undefine entry_slot;
-  undefine entry_link;
-  undefine entry;
+  if fetch_1 then
+    if FAULT = 4 & index_write then
+      undefine index[index_write_at][index_write_of.link];
+    end;
+    assert !isundefined(index[fetch_1_slot][fetch_1_link].start) &
+           index[fetch_1_slot][fetch_1_link].event = slot_event[fetch_1_slot]
+      "index entry read before it is written";
+  end;
 
-  -- Reader
-  s := slot_of(read_event);
-  if !stall then
-    switch reader
-    case READ_IDLE:
-      -- The event header goes out in this cycle
-      if slot_valid[s] & slot_records[s] = LINKS then
-        reader := READ_RECORDS;
-        fetch_link := 0;
-        words_read := 0;
-      end;
+  -- ==========================================================================
+  -- Register updates
+  -- ==========================================================================
 
-    case READ_RECORDS:
-      if !current_valid & next_valid then
-        current_valid := true;
-        current_link := next_link;
-        current_entry := next_entry;
-        current_index := 0;
-        next_valid := false;
-        undefine next_link;
-        undefine next_entry;
-        if FAULT = 2 & current_link = LINKS - 1 then
-          free_oldest();
-        end;
-      end;
+  -- RAM input registers
+  bank_write := write_request;
+  undefine bank_write_at;
+  undefine bank_write_tag;
+  if write_request then
+    bank_write_at := c_address;
+    bank_write_tag := c_tag;
+  end;
+  bank_read := issue & issue_state = ISSUE_RECORDS;
+  undefine bank_read_at;
+  undefine bank_read_tag;
+  undefine bank_read_slot;
+  if bank_read then
+    bank_read_at := (current.start + current_index) % RING;
+    bank_read_tag.event := issue_event;
+    bank_read_tag.link := current.link;
+    bank_read_tag.index := current_index;
+    bank_read_slot := slot_of(issue_event);
+    assert current.event = issue_event & current.link = records_done
+      "record taken out of link order";
+  end;
+  index_write := index_request;
+  undefine index_write_at;
+  undefine index_write_of;
+  if index_request then
+    index_write_at := c_slot;
+    index_write_of.event := c_tag.event;
+    index_write_of.link := c_tag.link;
+    index_write_of.start := (c_tag.index = 0 ? c_address : record_start);
+    index_write_of.length := c_tag.index + 1;
+  end;
 
-      if current_valid then
-        address := (current_entry.start + current_index) % RING;
-        if bank_written & bank_of(address) = written_bank & FAULT != 3 then
-          -- Write has priority: the read waits one cycle
-        else
-          if bank_written & bank_of(address) = written_bank then
-            undefine bank[written_address];
-          end;
-          assert !isundefined(bank[address].event) &
-                 bank[address].event = read_event &
-                 bank[address].link = current_link &
-                 bank[address].index = current_index
-            "word read differs from the word written";
-          words_read := words_read + 1;
-          if current_index = current_entry.length - 1 then
-            current_valid := false;
-            undefine current_index;
-            if current_link = LINKS - 1 then
-              odd := (slot_fill[s] % 2) = 1;
-              reader := odd ? READ_PAD : READ_TRAILER;
-            end;
-            undefine current_link;
-            undefine current_entry;
-          else
-            current_index := current_index + 1;
-          end;
-        end;
-      end;
-
-    case READ_PAD:
-      reader := READ_TRAILER;
-
-    case READ_TRAILER:
-      if FAULT != 2 then
-        free_oldest();
-      end;
-      reader := READ_IDLE;
+  -- Index queue: push the entry read two cycles ago, pop on issue
+  if pop then
+    pop_queue();
+  end;
+  if fetch_2 then
+    queue[queue_count] := fetch_2_entry;
+    queue_count := queue_count + 1;
+  end;
+  fetch_2 := fetch_1;
+  undefine fetch_2_entry;
+  if fetch_1 then
+    fetch_2_entry := index[fetch_1_slot][fetch_1_link];
+  end;
+  fetch_1 := fetch_go;
+  undefine fetch_1_slot;
+  undefine fetch_1_link;
+  if fetch_go then
+    fetch_1_slot := fetch_slot;
+    fetch_1_link := fetch_link;
+    if fetch_link = LINKS - 1 then
       fetch_link := 0;
-      words_read := 0;
+      fetch_slot := (fetch_slot + 1) % SLOTS;
+    else
+      fetch_link := fetch_link + 1;
     end;
+  end;
 
-    -- Index prefetch: one entry ahead of the record that streams
-    if reader = READ_RECORDS & fetch_link < LINKS & !next_valid &
-       !fetch_valid then
-      if index_busy & FAULT != 4 then
-        -- Write has priority: the read waits one cycle
-      else
-        if index_busy then
-          undefine index[written_slot][written_link];
+  -- Word issue
+  for i := 3 to 2 by -1 do
+    trailer[i] := trailer[i - 1];
+  end;
+  trailer[1] := issue & issue_state = ISSUE_TRAILER;
+  if issue then
+    switch issue_state
+    case ISSUE_HEADER:
+      issue_state := ISSUE_RECORDS;
+      records_done := 0;
+    case ISSUE_RECORDS:
+      if current_index = current.length - 1 then
+        record_valid := false;
+        undefine record_entry;
+        undefine record_index;
+        records_done := records_done + 1;
+        if records_done = LINKS then
+          s := slot_of(issue_event);
+          issue_state := ((slot_pointer[s] + RING - slot_base[s]) % 2 = 1) ?
+                         ISSUE_PAD : ISSUE_TRAILER;
+          if FAULT = 2 then
+            release(s);
+          end;
         end;
-        assert !isundefined(index[s][fetch_link].start)
-          "index entry read before it is written";
-        fetch_valid := true;
-        fetch_link_out := fetch_link;
-        fetch_entry := index[s][fetch_link];
-        fetch_link := fetch_link + 1;
-      end;
-    end;
-  end;
-
-  -- Writer: header lookup by per-link count, address base plus fill
-  if word_valid then
-    if word.index = 0 then
-      writer_slot := link_count[word.link];
-      assert slot_valid[writer_slot] "record for an event slot with no event";
-      assert slot_event[writer_slot] = word.event
-        "record event differs from its slot";
-      writer_start := (slot_base[writer_slot] + slot_fill[writer_slot]) % RING;
-    end;
-    assert slot_fill[writer_slot] + word.index < slot_size[writer_slot]
-      "record overruns its event region";
-    write_valid := true;
-    write_address := (writer_start + word.index) % RING;
-    write_tag := word;
-    if word_last then
-      entry_valid := true;
-      entry_slot := writer_slot;
-      entry_link := word.link;
-      entry.start := writer_start;
-      entry.length := word.index + 1;
-      if FAULT = 1 then
-        update_valid := true;
-        update_slot := writer_slot;
-        update_link := word.link;
-        update_length := word.index + 1;
       else
-        update_tables(writer_slot, word.link, word.index + 1);
+        record_valid := true;
+        record_entry := current;
+        record_index := current_index + 1;
       end;
-      undefine writer_slot;
-      undefine writer_start;
+    case ISSUE_PAD:
+      issue_state := ISSUE_TRAILER;
+    case ISSUE_TRAILER:
+      issue_state := ISSUE_HEADER;
+      issue_event := (issue_event + 1) % EVENT_IDS;
+      records_done := 0;
     end;
   end;
 
-  -- Late table update of the fault variant lands after this cycle's lookup
-  if FAULT = 1 & update_valid & !(word_valid & word_last) then
-    update_tables(update_slot, update_link, update_length);
-    update_valid := false;
-    undefine update_slot;
-    undefine update_link;
-    undefine update_length;
+
+  -- Writer stage C: record start and record done
+  if c_valid & c_tag.index = 0 then
+    record_start := c_address;
+  end;
+  if c_valid & c_last then
+    slot_records[c_slot] := slot_records[c_slot] + 1;
+    undefine record_start;
   end;
 
-  -- Index data reaches the next-entry register at the end of the cycle
-  if fetch_valid & !next_valid then
-    next_valid := true;
-    next_link := fetch_link_out;
-    next_entry := fetch_entry;
-    fetch_valid := false;
-    undefine fetch_link_out;
-    undefine fetch_entry;
+  -- Writer stage B: address from the slot pointer at a header
+  undefine address;
+  if b_valid then
+    if b_tag.index = 0 then
+      assert slot_valid[b_slot] "record for an event slot with no event";
+      assert slot_event[b_slot] = b_tag.event
+        "record event differs from its slot";
+      address := slot_pointer[b_slot];
+    else
+      address := next_address;
+    end;
+    assert (address + RING - slot_base[b_slot]) % RING < slot_size[b_slot]
+      "record overruns its event region";
   end;
 
-  -- Admission allocates the region at the head
-  if admit then
-    s := slot_of(next_event);
+  -- The fault variant writes the pointer back after the next lookup
+  if FAULT = 1 & c_valid & c_last then
+    slot_pointer[c_slot] := (c_address + 1) % RING;
+  end;
+  if FAULT != 1 & b_valid & b_last then
+    slot_pointer[b_slot] := (address + 1) % RING;
+  end;
+
+  c_valid := b_valid;
+  undefine c_tag;
+  undefine c_last;
+  undefine c_slot;
+  undefine c_address;
+  if b_valid then
+    c_tag := b_tag;
+    c_last := b_last;
+    c_slot := b_slot;
+    c_address := address;
+  end;
+  if b_valid then
+    if b_last then
+      undefine next_address;
+    else
+      next_address := (address + 1) % RING;
+    end;
+  end;
+
+  -- Writer input: slot from the per-link count, advanced at the header
+  b_valid := word_valid;
+  undefine b_tag;
+  undefine b_last;
+  if word_valid then
+    b_tag := word;
+    b_last := word_last;
+  end;
+  if word_valid & word.index = 0 then
+    a_slot := link_count[word.link];
+    link_count[word.link] := (link_count[word.link] + 1) % SLOTS;
+    b_slot := a_slot;
+  end;
+  if !word_valid & !in_busy then
+    undefine b_slot;
+  end;
+
+  -- Release, then allocation of the admission of the last cycle
+  if releasing then
+    release(slot_of(oldest_event));
+  end;
+  if admit_valid then
+    s := slot_of(admit_event);
     assert !slot_valid[s] "admission into a busy event slot";
-    assert free_words >= region_words(window) "admission overbooks the ring";
+    assert free_words >= region_words(admit_window)
+      "admission overbooks the ring";
     slot_valid[s] := true;
-    slot_event[s] := next_event;
+    slot_event[s] := admit_event;
     slot_base[s] := head;
-    slot_size[s] := region_words(window);
-    slot_fill[s] := 0;
+    slot_size[s] := region_words(admit_window);
+    slot_pointer[s] := head;
     slot_records[s] := 0;
-    head := (head + region_words(window)) % RING;
-    free_words := free_words - region_words(window);
+    slot_read[s] := 0;
+    head := (head + region_words(admit_window)) % RING;
+    free_words := free_words - region_words(admit_window);
     events := events + 1;
-    for l : LinkId do
-      pending[l] := pending[l] + 1;
-    end;
-    next_event := (next_event + 1) % EVENT_IDS;
-    admit_wait := ADMIT_GAP - 1;
-  elsif admit_wait > 0 then
-    admit_wait := admit_wait - 1;
   end;
 
-  -- Status registers towards trigger_control, two stages
-  status_events[1] := status_events[0];
-  status_free[1] := status_free[0];
-  status_events[0] := events;
-  status_free[0] := free_words;
+  -- trigger_control: decision, holdoff and status registers
+  admit_valid := admit;
+  undefine admit_event;
+  undefine admit_window;
+  if admit then
+    admit_event := next_event;
+    admit_window := room_window;
+    next_event := (next_event + 1) % EVENT_IDS;
+  end;
+  if take then
+    holdoff := ADMIT_GAP - 1;
+  elsif holdoff > 0 then
+    holdoff := holdoff - 1;
+  end;
+  room := status_events < SLOTS & status_free >= region_words(window);
+  room_window := window;
+  status_events := events_now;
+  status_free := free_now;
 end;
 end;
 
@@ -517,22 +700,27 @@ invariant "ring space adds up"
 
 -- From every state the builder can still drain every admitted event
 liveness "every admitted event is read"
-  events = 0;
+  events = 0 & !admit_valid;
 
 -- Collisions the run must reach
 cover "read waits on a bank write"
-  reader = READ_RECORDS & current_valid & write_valid &
-  bank_of((current_entry.start + current_index) % RING) =
-    bank_of(write_address);
+  issue_state = ISSUE_RECORDS & record_valid & c_valid &
+  bank_of((record_entry.start + record_index) % RING) = bank_of(c_address);
 
-cover "prefetch waits on an index write"
-  reader = READ_RECORDS & fetch_link < LINKS & !next_valid & !fetch_valid &
-  entry_valid;
+cover "index fetch waits on an index write"
+  complete(fetch_slot) & queue_count = 0 & !fetch_1 & !fetch_2 &
+  c_valid & c_last;
 
-cover "ring full while a record streams in"
-  free_words = 0 & in_busy;
+cover "index fetch runs into the next event"
+  queue_count > 0 & queue[0].event != issue_event;
+
+cover "release and allocation in one cycle"
+  trailer[3] & admit_valid;
 
 cover "region wraps past the ring end"
   exists s : SlotId do
     slot_valid[s] & slot_base[s] + slot_size[s] > RING
   end;
+
+cover "header lookup right behind a trailer of the same slot"
+  b_valid & b_tag.index = 0 & c_valid & c_last & c_slot = b_slot;

@@ -3,7 +3,7 @@
 -- ============================================================================
 
 -- Reduced size: 2 ports of 1 link, 3 event slots, windows 1 and 2, records
--- of 2 to 1 + w words (regions of 4 and 6 words) and a 14-word ring. Each
+-- of 2 to 1 + w words (regions of 4 and 6 words) and a 12-word ring. Each
 -- port has 2 capture slots, an own queue of 1 record and one register per
 -- chain hop. Frame contents, CRC, time-outs, resets and the readout are left
 -- out, and the reader takes a whole event in one step.
@@ -19,7 +19,7 @@ const
   MAX_WINDOW     : 2;
   MAX_LENGTH     : 1 + MAX_WINDOW;
   MAX_REGION     : LINKS * MAX_LENGTH;
-  RING           : 14;
+  RING           : 12;
 
   -- Fault variants, each of which must make the run fail: 0 is the design,
   -- 1 writes in arrival order at one write pointer (R1), 2 sizes records by
@@ -217,7 +217,8 @@ begin
     port[p].queue_count := 0;
     port[p].grant := GRANT_NONE;
     undefine port[p].sent;
-    port[p].upstream_run := 0;
+    -- Saturated, so the own queue goes first after reset
+    port[p].upstream_run := p;
     undefine hop[p];
     hop_valid[p] := false;
   end;
