@@ -92,6 +92,24 @@ constant 1 passes no clock edge there:
 
    Warning: There are 11002 unconstrained endpoints.
 
+Pins registered, as estimated in a scratch copy
+-----------------------------------------------
+
+To see what the RTL fix would give, a scratch copy of the repository placed
+the same netlist with ``trig_*`` and ``port_index`` given a 60 ps input delay
+in the flow and func SDCs, the clock-to-output of a register at the pin. The
+copy is not committed.
+
+.. code-block:: text
+
+   timing func: core_clk   setup       -14.8        -27.0        3
+   timing func: rx_clk     setup       832.0          0.0        0
+   timing shift: core_clk  setup      2038.5          0.0        0
+
+The three endpoints left are ``up_valid`` to ``u_chain_merge/up_ready`` and
+``up_count[1:0]`` (-14.8 ps), inside the -50 ps target, and the output pins
+then met their budget.
+
 Repeatability and failure cases
 -------------------------------
 
