@@ -73,7 +73,7 @@ check-floorplan-port: $(PORT_BUILD)/placed.odb
 	    scripts/check_floorplan.tcl 2>&1 | tee $(PORT_BUILD)/logs/check_floorplan.log
 
 early-port: $(PORT_BUILD)/placed.odb
-	signoff run signoff/rod_port.toml --early $(PORT_BUILD)/placed.odb
+	signoff run signoff/rod_port.toml -j $(NUM_CORES) --early $(PORT_BUILD)/placed.odb
 
 image-port: $(PORT_BUILD)/placed.png
 
