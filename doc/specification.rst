@@ -37,8 +37,9 @@ Level           Copies  Cells       Macros
 
 The cell counts are the plan, and the whole block is about 8 x 24,000 + 17,000
 = 209,000 cells. The port's own-record queue depth ``OWN_QUEUE_RECORDS`` (2 to
-8, planned 4) is fixed after the first synthesis to bring the port nearest
-24,000 cells.
+8, planned 4) was fixed after the first synthesis to bring the port nearest
+24,000 cells. At 4 records the port synthesized to 35,205 cells, so the depth
+is 2, the least accepted (section 7.4).
 
 The port partition contains the following units, in data-flow order.
 
@@ -146,11 +147,29 @@ that is, the programmed link latency less a lead of four bunches of 25 core
 cycles each. A due token is admitted only if every port shows
 ``capture_ready``, fewer than 16 events are in the builder, and the ring has
 room for a region at the current window length. Otherwise it is dropped and
-counted in ``ADMIT_DROPS``. Admissions are at least four core cycles apart. An
-admitted token gets the next 16-bit event number (0 after reset) and is
-broadcast to all eight ports, and to the event builder, as a one-cycle
-``trig_valid`` with its event number, orbit, bunch and window (w - 1, taken
-from ``CONTROL`` in the admission cycle).
+counted in ``ADMIT_DROPS``. An admitted token gets the next 16-bit event
+number (0 after reset) and is broadcast to all eight ports, and to the event
+builder, as a one-cycle ``trig_valid`` with its event number, orbit, bunch and
+window (w - 1, taken from ``CONTROL`` in the admission cycle).
+
+The decision reads ``capture_ready`` and the builder's status (events in the
+builder, free ring words) through two registers, so it sees them as they were
+two cycles earlier. Each decision, admission or drop, is followed by a
+hold-off, so decisions are at least 8 core cycles apart. The spacing rests on
+two rules.
+
+* Every port must show an admission on ``capture_ready`` within 5 core cycles
+  of its ``trig_valid``. The port does it in 2.
+* The builder's status must show an admission before the next decision. It
+  takes 4 cycles from the admission (allocation, the builder status register,
+  the status copy in ``trigger_control`` and the room register), so
+  admissions must be at least 4 cycles apart for this path alone. Admissions
+  3 cycles apart would give a busy event slot to the second token, and any
+  register added on the path raises the least spacing.
+
+Spy firings are at least 4 bunches (100 core cycles) apart, so the spacing
+matters only when several queued tokens fall due at once, after a write to
+``LINK_LATENCY``.
 
 Because the queue holds only the tokens of the last D cycles, its occupancy at
 a steady spacing of s bunches is about (``LINK_LATENCY`` - 4) / s tokens. It
@@ -235,19 +254,33 @@ written), modulo 2,048. Reserved and written space therefore always agree,
 whatever order the records arrive in.
 
 The record writer finds the event slot from a per-link record count (modulo
-16), because each link delivers its records in event order. The slot must
-equal the low four bits of the record's event number. A mismatch sets
-``ERRORS`` bit 0, and the record is still stored. At the trailer the writer
-stores the index entry (start, length, status, frames) at {slot, link}.
-Because space is reserved at admission, the writer takes one chain word per
-core cycle and never waits for ring space.
+16), because each link delivers its records in event order. The count
+advances at the record header. A link's records arrive one after another and
+never interleave, so this gives the same slot as advancing at the trailer.
+The slot must equal the low four bits of the record's event number. A
+mismatch sets ``ERRORS`` bit 0, and the record is still stored. The writer
+takes the record's start from the slot's pointer (region base plus fill) at
+the header and writes the pointer back at the trailer, in the cycle before a
+following header can read it, so records of one event need no bypass. At the
+trailer it also stores the index entry (start, length, status, frames) at
+{slot, link}. Because space is reserved at admission, the writer takes one
+chain word per core cycle and never waits for ring space.
 
 When all 32 records of the oldest event are present, the reader sends the
 event header, the 32 records in link order (link = port x 4 + link within the
 port), one zero pad word when needed to make the length even, and the event
-trailer. It fetches the next record's index entry while the current record
-streams, so it does not idle between records. Writes have priority on a bank,
-and a read that meets a write on the same bank waits one cycle.
+trailer. It fetches index entries ahead of the word issue into a queue of 4
+entries, reads in flight included, so it does not idle between records. The
+fetch runs through the links of complete slots only. The queue depth must
+stay below the entries of the other 15 slots (15 x 32 = 480). A deeper fetch
+could come back to the slot whose trailer has just been issued, which still
+shows complete until its release, and read an entry that the release then
+clears. The region and the slot are released when the event trailer leaves
+``event_packer``, after the last word has been read.
+
+Writes have priority on a bank and on an index RAM. A read that meets a write
+on the same bank, or an index fetch that meets an index write on the same
+index RAM, waits one cycle.
 
 2.8  Readout
 ------------
@@ -472,13 +505,16 @@ Reset               Effect
                     becomes invalid. ``TTC_DROPS`` keeps its value. A token in flight is either
                     delivered whole or lost, never altered. Tokens already in the queue are
                     admitted as usual. If the target was written since the last core reset, the
-                    core sends it again after the reset, and ``SPY_STATUS`` bit 0 returns to 1
-                    once it is acknowledged.
+                    core sends it again after the reset. ``SPY_STATUS`` then reads 2 (re-send
+                    pending) until the copy is acknowledged, and 1 after that.
 ``ro_rst_n``        ``readout_tx`` and the FIFO read side are cleared and ``ro_valid``, ``ro_sop``
                     and ``ro_eop`` are low. The core side flushes the FIFO and then discards words
-                    up to the next event header. Every event with words in the FIFO, or partly
-                    written to it, is lost and sets ``ERRORS`` bit 1. Events still in the ring
-                    are sent whole after the reset, and the first beat is a ``sop`` beat.
+                    up to the next event header. Every event with entries in the FIFO or in
+                    ``readout_tx``, or partly written to the FIFO, is lost. ``ERRORS`` bit 1
+                    records the loss as the Arrowhead-ROD interface specification, section 5.3,
+                    states, and misses an event whose last beats had all left the FIFO. Events
+                    still in the ring are sent whole after the reset, and the first beat is a
+                    ``sop`` beat.
 ``apb_rst_n``       The APB side of the bridge is cleared. An access in flight at the reset is
                     performed whole or not at all, never with a changed address or data.
                     Registers keep their values.
@@ -795,8 +831,31 @@ The die is 4 x 72 um of ports plus three channels of 4 um, 300 um wide, and
 2 x 166 + 95 = 427 um high, near 300 x 430 um. With a band of 101 um it would
 be near 300 x 436 um.
 
-All of section 7 is a first estimate. The outline is recomputed from the
+Sections 7.1 to 7.3 are a first estimate. The outline is recomputed from the
 first synthesis and fixed at RTL freeze.
+
+7.4  First synthesis of the port
+--------------------------------
+
+The port has been synthesized and placed at both queue depths (run records
+rod_port synthesis 1 and 2, rod_port placement 1 and 2). The table compares
+the figures with the estimate. The top level has no recorded synthesis yet.
+
+=======================================  ==============  =============  =============
+Figure                                   Estimate        4 records      2 records
+=======================================  ==============  =============  =============
+Cells                                    24,000          35,205         29,778
+Flip-flops                               10,000          12,093         9,248
+Cell and SRAM area (um2)                 6,461           7,381.5        6,215.6
+Core outline at 54% (um)                 72 x 166        81.810 x       74.736 x
+                                                         188.190        171.990
+=======================================  ==============  =============  =============
+
+The own queue takes about 2,800 cells a record, twice its 1,419 flip-flops,
+because every word also needs its share of the read multiplexer. At 2
+records the port is still 24% above the planned cell count, so the floorplan
+is sized from the netlist and not from the estimate. The die of section 7.3
+grows accordingly.
 
 
 ==============================================================================
@@ -943,7 +1002,10 @@ Top chains 9, 10, 11      ro, ttc,     top logic of each domain               a 
 
 The port's seven core chains share its roughly 8,800 core flip-flops, which
 matches them to the rx chain's roughly 1,190. A load of the longest top chain
-takes about 10,100 x 10 ns = 101 us at 100 MHz. In ``shift`` every clock pin
+takes about 10,100 x 10 ns = 101 us at 100 MHz. At 2 queue records the placed
+port has seven core_clk chains of 1,148 scan flip-flops and an rx_clk chain of
+1,212 (run record rod_port placement 2), so top chains 0 to 6 hold 9,184 and
+chain 7 holds 9,696. In ``shift`` every clock pin
 is driven in phase from the corner while each rx_clk tree starts at its
 port's edge, and the lockup latches absorb that difference.
 
@@ -951,6 +1013,9 @@ port's edge, and the lockup latches absorb that difference.
 ==============================================================================
 10  Verification
 ==============================================================================
+
+10.1  Testbench
+---------------
 
 The reference model is written in Python and writes test vectors to
 ``tests/cases/``. The self-checking top-level testbench is written from this
@@ -975,11 +1040,108 @@ Run                       Purpose
 ``test=vectors``          Reference model vectors
 ========================  ===========================================================================
 
-The chain and event-assembly protocol is model-checked in Murphi before its
-RTL is written, in two models at the smallest size at which requests collide:
-``model/murphi/chain.m`` (chain and event-assembly messages, with one port's
-records arriving early) and ``model/murphi/builder.m`` (the event-builder
-pipeline, cycle by cycle). They check record atomicity, per-link order, slot
-assignment, ring regions and deadlock. Their results, and the choices their
-writer had to make, are to be recorded in this section. At the time of
-writing neither model has been run.
+All twelve runs passed in one run of ``signoff run signoff/rod_top.toml
+--only bench`` on the RTL of revision 9caa9b3, in 144 s on one thread. The
+figures it reported are these.
+
+========================================================  ==============  ============
+Figure                                                    Goal            Result
+========================================================  ==============  ============
+``readout_words_per_cycle`` (``workload``)                0.78 or more    0.78125
+Rate window of ``workload`` (core cycles)                 10,000 or more  12,736
+Latency, port 0 less port 7 (``latency``, core cycles)    10.4 to 17.6    15.124
+========================================================  ==============  ============
+
+10.2  Reset simulation
+----------------------
+
+``make reset-sim`` runs a four-state simulation of ``rod_top`` in Icarus, in
+which every register and memory starts unknown. Every clock runs at its
+period and every reset is held for its minimum length with the inputs idle.
+It makes four runs: ``ro_ready`` at 0 and at 1, each with the project's clock
+gate model and with a strict model that passes no edge while its enable is
+unknown. After reset no control output may be unknown (``ro_valid``,
+``ro_sop``, ``ro_eop``, ``apb_pready``, ``apb_pslverr`` and ``scan_out``), and
+three APB reads (``ID``, ``BUILDER_STATUS``, ``PORT_ID`` of port 7) must return
+their reset values. It passed its four runs on the RTL of revision 9caa9b3
+(16 s on one thread). It was seen to fail on three planted faults: a
+``clock_gate`` without the reset in its enable (the fault R7, caught by the
+strict model only), a ``readout_tx`` with ``ro_valid`` behind its own gate
+and no reset (caught with ``ro_ready`` at 0 and the strict model), and a
+``readout_tx`` without the reset of ``ro_sop`` and ``ro_eop`` (all four runs).
+
+10.3  Protocol models
+---------------------
+
+The chain and event-assembly protocol is model-checked in Murphi, in two
+models at the smallest size at which requests collide. ``make -C model
+model`` runs both (rumur, 2 threads) and nine fault variants, each of which
+changes one constant of a model and must stop on its own error. The table
+gives the result of one run of that target. Neither model stopped on an
+error, every cover point was reached, and each fault variant stopped on its
+own error.
+
+==========================  ==========  ===========  ========
+Model                       States      Rules fired  Time (s)
+==========================  ==========  ===========  ========
+``model/murphi/chain.m``    3,204,144   7,822,224    54
+``model/murphi/builder.m``  1,987,748   6,919,976    117
+==========================  ==========  ===========  ========
+
+``chain.m`` treats records as messages. It checks that no word is written over
+live data of an unread event, that every word lies in its own event's region,
+that each event reads back its own records in link order, that events are
+read and freed in event order, that no record is split by another, and that a
+record's event and w match its slot. It also checks for deadlock and that
+every admitted event is read out. Its size is 2 ports of 1 link, 3 event
+slots, 2 capture slots per port, an own queue of 1 record, windows 1 and 2 and
+a 12-word ring. One port running ahead of the other, regions wrapping past
+the ring end, a window change with tokens in flight and full capture slots
+with ring space left are all reached. It leaves out frame contents, the CRC,
+time-outs and incomplete windows, resets, the timing of chain back-pressure
+and the word-level readout, and its reader takes a whole event in one step.
+
+``builder.m`` follows ``event_writer``, ``event_slots``, ``event_reader``,
+``bank_array``, ``index_array``, the release in ``event_packer`` and the
+admission status path of ``trigger_control`` cycle by cycle. It checks that
+every word read is the word written at its address, that no index entry is
+read before it is written or written over a live entry, that no region is
+released before its last word is read, that no admission finds its slot busy
+or the ring short, that records are read in link order, and that every
+admitted event is read out. Its size is 2 links, 2 event slots, w = 1 with
+records of 2 or 3 words, regions of 6 words in a 14-word ring of 2 banks, one
+index RAM, an index queue of 1 entry and admissions 4 cycles apart, the least
+spacing of section 2.3. The chain word, the due token and the readout stall
+are free inputs in every cycle. It leaves out word contents, the CRC, the
+status and frames fields, the readout FIFO, its flushes and resets. A record
+reaches the writer without gaps, and the window change is covered by the
+chain model only.
+
+The models' findings are stated in this specification. The index queue depth
+and the least admission spacing are in sections 2.7 and 2.3, and so are the
+slot pointer written back at the trailer, the release when the trailer leaves
+``event_packer``, the write priority on banks and index RAMs and the per-link
+count at the header. Records that are never interleaved are in section 2.6.
+Each fault variant that stands for a design fault has a bench run.
+
+==============================================  =====================================
+Fault variant                                   Bench run
+==============================================  =====================================
+Words written at one arrival-order pointer      ``test=early_port`` (fault R1)
+Records sized by the current window             ``test=window_change`` (fault R6)
+Merge switching inside a record                 ``test=backpressure``
+Slot pointer written back a stage late          ``test=vectors``
+Region released at the issue of its last word   ``test=workload``
+Bank read winning over a write                  ``test=workload``
+Index fetch winning over an index write         ``test=workload``
+Admissions 3 cycles apart                       none, spy firings are 100 cycles apart
+Index queue as deep as the other slots          none, 4 entries against 480
+==============================================  =====================================
+
+10.4  Not yet run
+-----------------
+
+The other checks of sign-off (coverage, mutants, gate-level simulation,
+equivalence, crossings, and timing, layout and power at every corner) have no
+recorded run, and the scan shift simulation and the flat timing script are
+not written yet. The design is not signed off.
