@@ -413,7 +413,7 @@ for an input. Clock insertion is balanced at the top and not counted.
      - Chain outputs on the downstream edge, each through a lockup latch,
        0 until stitching
 
-The port's parameter ``OWN_QUEUE_RECORDS`` (2 to 8, default 4) sets the depth
+The port's parameter ``OWN_QUEUE_RECORDS`` (2 to 8, default 2) sets the depth
 of the own-record queue. The top instantiates every port with the same value
 and no override.
 
@@ -499,7 +499,8 @@ too, while ``ro_ready`` is high and data is available.
 Events leave in event-number order. Event numbers start at 0 after a core
 reset and increase by one per admitted event (modulo 65,536), since dropped
 tokens receive no number. The only gaps follow an ro reset, which loses the
-events that were in the readout FIFO. A receiver must discard an event whose
+events that were in the readout FIFO or in its output registers. A receiver
+must discard an event whose
 next ``ro_sop`` arrives before its ``ro_eop``, which happens only after a
 core reset or an ro reset.
 
@@ -615,7 +616,7 @@ except the core reset. Counters are 16 bits wide and saturate at 0xFFFF.
      - RO
      - 0
      - [0] the ttc side holds the current target, [1] a target transfer is in
-       flight or pending
+       flight or pending, a re-send after a ttc reset included
    * - 0x020
      - ``TTC_DROPS``
      - RO
@@ -657,7 +658,7 @@ except the core reset. Counters are 16 bits wide and saturate at 0xFFFF.
      - RO, W1C
      - 0
      - [0] a record's event number did not match its slot, [1] events were lost
-       in a readout flush. Sticky, a write of 1 clears the bit
+       in a readout flush (see below). Sticky, a write of 1 clears the bit
    * - 0x040
      - ``COUNTER_CLEAR``
      - WO
@@ -669,11 +670,31 @@ Every successful write to ``SPY_ORBIT``, ``SPY_BUNCH``, ``SPY_SPACING`` or
 ``SPY_COUNT`` marks the target as programmed and sends all four values to the
 ttc side. Writes that follow while a transfer is in flight are sent in one
 more transfer, so the ttc side always ends with the last values written.
-``SPY_STATUS`` reads 1 (bit 0 set, bit 1 clear) once that has happened. After
-a core reset the target is not programmed, and nothing is sent until the
-first such write. After a ttc reset the core sends a programmed target again
-without a write. Software should wait for ``SPY_STATUS`` = 1 before a spy
-command.
+``SPY_STATUS`` reads 1 (bit 0 set, bit 1 clear) once that has happened, and 2
+while a transfer is in flight or pending. After a core reset the target is
+not programmed, ``SPY_STATUS`` reads 0, and nothing is sent until the first
+such write. A ttc reset invalidates the ttc side's copy. If the target has
+been written since the last core reset, ``SPY_STATUS`` reads 2 from the time
+the core sees the ttc side's in-reset flag (at most 3 ttc_clk and 5 core_clk
+cycles after the pin falls) until the copy that the core sends again, without
+a write, is acknowledged. It then reads 1. If the target has not been
+written, it reads 0 throughout. Software should wait for ``SPY_STATUS`` = 1
+before a spy command.
+
+``ERRORS`` bit 1 is set by a flush of the readout FIFO, which an ro reset
+starts when the core side sees the ro side's in-reset flag. The bit is set
+in these cases.
+
+* At that moment the FIFO holds an entry that the ro side has not taken, or
+  an event is partly written into it (its last entry written is not the
+  ``eop`` entry).
+* While the crossing is blocked by the reset, the event builder offers an
+  event header entry. That event is discarded whole.
+
+An event whose remaining beats, its ``eop`` beat included, had all been taken
+from the FIFO into ``readout_tx`` (at most two beats) is cut by the reset
+without setting the bit. A core reset clears the bit, and a core reset alone
+never sets it, although it can cut an event in the same way.
 
 The counters obey these rules at rest, once no token is queued or crossing
 and the builder is empty, as long as no counter has saturated or been
@@ -782,8 +803,9 @@ the pins.
        lost.
    * - ``rx_rst_n_p``, ``ttc_rst_n``, ``ro_rst_n``
      - No effect on APB accesses. ``LINK_STATUS`` of port p reads 0 during an
-       rx reset, and ``SPY_STATUS`` reads 0 from a ttc reset until the target
-       has been sent again.
+       rx reset. After a ttc reset ``SPY_STATUS`` reads 2 until the target has
+       been sent again and acknowledged, or 0 if the target has not been
+       written since the last core reset (section 5.3).
 
 
 ==============================================================================
@@ -809,15 +831,18 @@ value), and the bridge returns it as ``apb_pslverr``.
 
 ``trig_valid`` is a one-cycle pulse to all eight ports, with ``trig_event``,
 ``trig_orbit``, ``trig_bunch`` and ``trig_window`` valid in the same cycle.
-Pulses are at least 4 core cycles apart. The top admits a token only when it
-saw ``capture_ready`` = 1 from every port in the admission cycle.
+Pulses are at least 8 core cycles apart. The top admits a token only when it
+saw ``capture_ready`` = 1 from every port three cycles before the pulse, since
+it registers the pin twice before its decision.
 
 ``capture_ready`` is a register. It is 1 when at least one of the port's four
-capture slots is free and the port's core logic is out of reset, and it falls
-in the cycle after the ``trig_valid`` that takes the last free slot. Because
-only admissions take slots and they are at least 4 cycles apart, a port that
-showed ``capture_ready`` = 1 always has a free slot when the token arrives. A
-``trig_valid`` that found no free slot would be ignored by the port.
+capture slots is free and the port's core logic is out of reset. The top
+requires it to fall within 5 core cycles of the ``trig_valid`` that takes the
+last free slot, and the port lets it fall two cycles after that
+``trig_valid``. Because only admissions take slots and they are at least 8
+cycles apart, a port that showed ``capture_ready`` = 1 always has a free slot
+when the token arrives. A ``trig_valid`` that found no free slot would be
+ignored by the port.
 
 A port takes the next slot of its ring, latches the token's event number,
 orbit, bunch, w and the current ``CAPTURE_TIMEOUT``, and from then on
@@ -882,7 +907,7 @@ counters and records.
    * - ``LINK_LATENCY``
      - APB write while tokens are queued
      - Queued tokens become due by the new value. Several may be due at once,
-       and they are then taken in order, at least 4 cycles apart
+       and they are then taken in order, at least 8 cycles apart
    * - ``CAPTURE_TIMEOUT``
      - APB write while windows are open
      - Open windows keep the value latched at their token
@@ -904,9 +929,9 @@ counters and records.
      - Token arriving with 16 queued, also when the head leaves in that cycle
      - The token is dropped and counted in ``QUEUE_DROPS``
    * - Admission
-     - ``capture_ready`` falling in the admission cycle
-     - The decision uses the value registered in that cycle, and a port that
-       showed 1 has a free slot for the token
+     - ``capture_ready`` falling near the admission
+     - The decision uses the value of two cycles before, and a port that
+       showed 1 has a free slot for the token (section 7)
    * - Ring and event slots
      - Due token with the ring or the 16 event slots full
      - The token is dropped and counted in ``ADMIT_DROPS``
