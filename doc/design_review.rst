@@ -87,8 +87,8 @@ testbench, named by their plusargs.
      - Medium
      - The ``clock_gate`` wrapper opens the gate while its domain's reset is
        asserted.
-     - Gate-level simulation from all ones (sign-off gatesim), and the
-       four-state reset simulation in Icarus, ``scripts/reset_sim`` (planned)
+     - Four-state reset simulation in Icarus (``make reset-sim``), and
+       gate-level simulation from all ones (sign-off gatesim)
    * - R8
      - w = 4, two channels per frame, 130-word events. Worst-case regions
        held from the firing through the link latency allow five events in
@@ -97,7 +97,7 @@ testbench, named by their plusargs.
      - Tokens wait in a queue and are admitted at the programmed link latency
        less four bunches, so slots and regions are held only from shortly
        before the frames arrive. The reader prefetches the next index entry.
-     - ``test=workload`` and ``model/murphi/builder.m`` (planned)
+     - ``test=workload`` and ``model/murphi/builder.m``
    * - R9
      - The plan accepted 0.75 words per cycle against a stated 0.78. A reader
        idling one cycle per 3-word record gives 0.75, and odd events ending
@@ -119,8 +119,40 @@ share holds only with real feed points at about 1 W/mm2.
 2  Status of the cover
 ==============================================================================
 
-The bench run names are fixed. ``model/murphi/chain.m`` covers the chain and
-event-assembly messages, and ``model/murphi/builder.m`` is to model the
-event-builder pipeline cycle by cycle. No run in the table has been recorded
-as passing in this document, and the ones marked planned do not exist yet.
-Results are kept in ``runs/`` as they are made.
+Every test and run named in the table exists. The bench runs are those of the
+top-level testbench, the two Murphi models run with ``make -C model model``,
+and the reset simulation runs with ``make reset-sim``. The table gives the
+runs that have been seen to pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Run
+     - Where it was seen to pass
+     - Faults covered
+   * - All twelve bench runs
+     - One run of ``signoff run signoff/rod_top.toml --only bench`` on
+       revision 9caa9b3. ``test=workload`` gave 0.78125 words per core cycle
+     - R1 to R6, R8, R9
+   * - ``model/murphi/chain.m`` and ``model/murphi/builder.m``
+     - One run of ``make -C model model``, no error, every cover point
+       reached (figures in the Arrowhead-ROD specification, section 10.3)
+     - R1, R6, R8
+   * - Four-state reset simulation, four runs
+     - ``make reset-sim`` on revision 9caa9b3
+     - R7
+
+The models and the reset simulation were also seen to fail on planted
+faults. The model target's
+fault variants for R1 (words written at one arrival-order pointer) and R6
+(records sized by the current window) each stopped on their own error. The
+reset simulation failed on a ``clock_gate`` without the reset in its enable,
+which is the fault R7, with the strict clock gate model that passes no edge
+while its enable is unknown, and on two other planted faults of
+``readout_tx``. The project's own clock gate model passes an unknown edge as
+a rising one, so it does not show R7.
+
+The gate-level simulation from all ones has not been run. The design is not
+signed off, and the checks listed in the Arrowhead-ROD specification, section
+10.4, are still to run.
