@@ -14,10 +14,14 @@ documents are the following.
 Document                  Contents
 ========================  ==========================================================================
 ``specification.rst``     Levels and units, data flow, formats, clocks, resets, latency and rate
-                          figures, area estimates, floorplan, clock and power plan, scan
+                          figures, area estimates, floorplan, clock and power plan, scan,
+                          verification results
 ``interface.rst``         Pins of both levels with budgets, protocols, register map, outcomes of
                           requests that meet
-``design_review.rst``     Faults found in the plan, their fixes and the runs that cover them
+``design_review.rst``     Faults found in the plan, their fixes, the runs that cover them and which
+                          of those have passed
+``integration.rst``       Notes for the chip team: clocks and resets, power, hand-off views,
+                          constraints, scan, readout MAC, programming a spy run, what is not built
 ========================  ==========================================================================
 
 The documents are plain reStructuredText and can be rendered one by one with
