@@ -1476,16 +1476,27 @@ module rod_tb;
 
   // Readout stalls and chain back-pressure
   task automatic run_backpressure();
-    int bunch;
-    int first;
-    int count;
-    start_run(16, 2, DATA_MIXED, 0.5);
-    ready_mode = 2;
-    ready_percent = 40;
-    count = 30;
+    int          bunch;
+    int          first;
+    int          count;
+    logic [31:0] data;
+    start_run(16, 1, DATA_MIXED, 0.5);
+
+    // The readout held first, so that more than eight events at w = 1 wait
+    // in the builder and event slots are reused while others are full
+    ready_mode = 3;
+    count = 36;
     bunch = next_target(36);
     program_spy(0, bunch, 4, count);
     spy_command(0, bunch, 4, count, first);
+    wait_ttc_count(bunch + 4 * 16 + 14);
+    apb_read(REG_BUILDER_STATUS, data);
+    note($sformatf("%0d events in the builder with the readout held", data[4:0]));
+    if (data[4:0] < 9) begin
+      fail($sformatf("only %0d events in the builder with the readout held", data[4:0]));
+    end
+    ready_mode = 2;
+    ready_percent = 40;
     wait_ttc_count(bunch + 4 * count + 30);
     wait_quiet(3000.0, 30000.0);
     note($sformatf("%0d ro_clk cycles stalled with ro_valid high", stalled_cycles));
@@ -1506,11 +1517,25 @@ module rod_tb;
     logic [31:0] data;
     start_run(16, 4, DATA_SPARSE, 0.5);
     count = 8;
-    spacing = 24;
+    spacing = 32;
+
+    // Firing 0: every window closes at a time-out shorter than the window,
+    // restored once its tokens have latched it
+    for (int p = 0; p < PORTS; p++) begin
+      apb_write(PORT_BASE + 12'(p) * 12'h100 + PREG_TIMEOUT, 32'd100);
+    end
     bunch = next_target(36);
     program_spy(0, bunch, spacing, count);
     spy_command(0, bunch, spacing, count, first);
     index = index_of(0, bunch);
+    add_policy(0, LINKS - 1, first, first, OUTCOME_TIMEOUT, 3);
+    wait_until(firings[first].fire_ns + 17.0 * TTC_PERIOD);
+    for (int p = 0; p < PORTS; p++) begin
+      apb_write(PORT_BASE + 12'(p) * 12'h100 + PREG_TIMEOUT, 32'd1000);
+    end
+    if ($realtime > firings[first + 1].fire_ns + 13.0 * TTC_PERIOD) begin
+      fail("time-outs restored too late for the next firing");
+    end
 
     // Firing 1: link 5 stops after two frames of its window
     link_stop[5] = index + spacing + 2;
