@@ -21,14 +21,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ============================================================================
 # Standard cell grid
 # ============================================================================
-# Rails follow the rows on M1 and M2, as the kit's cells expect. The straps
-# repeat every 5.4 um (20 rows), with a VDD and VSS pair in each period.
+# Rails follow the rows on M1 and M2, as the kit's cells expect. A VDD and
+# VSS pair of straps repeats every 2.16 um on M5 and 4.32 um on M6: at the
+# stock 5.4 um the rails between the via stacks dropped 2.4% in the busy
+# middle of the port, against its 1.0% share of the limit.
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4 -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 2.16 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.513
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
