@@ -23,6 +23,24 @@ sdc  = ["constraints/rod_port.func.sdc"]
 name = "shift"
 sdc  = ["constraints/rod_port.shift.sdc"]
 
+# ---- port budgets: registers at the pins, 15% of the period inside ----
+[[timing.port]]
+name      = ["trig_*", "cfg_*", "up_*", "down_*", "capture_ready", "port_index*", "scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.85]
+output_ns = [0.0, 0.85]
+
+[[timing.port]]
+name     = ["link_*"]
+modes    = ["func"]
+input_ns = [0.15, 1.40]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
 # ---- scan ----
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
