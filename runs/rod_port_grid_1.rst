@@ -33,6 +33,12 @@ M5 / M6 pitch (um)           VDD drop   of 0.63 V
 The grid now uses 2.16 um on M5 and 4.32 um on M6, which takes 14% of M5 and
 16% of M6 from signal routing. The estimate is pessimistic against sign-off,
 which takes power at the typical corner from the bench's workload; the SRAM's
-power here is its Liberty's, not the 1.0 mW that sign-off adds. Not checked:
-VSS of the rebuilt grids (it was 2.43% at 5.4 um, like VDD), and drop after
-routing.
+power here is its Liberty's, not the 1.0 mW that sign-off adds.
+
+A full placement with this grid, of the port RTL as it was being edited for
+the pin registers (in a scratch copy, 44.4 mW by the same estimate), gave a
+worst drop of 6.5 mV (1.03%) on VDD and 7.2 mV (1.14%) on VSS. The worst
+points are again a few CRC gates of ``record_formatter``; 99% of the cells'
+VSS pins lie within 2.7 mV (0.43%). Sign-off's analysis with the workload's
+activity decides; closer M5 straps (1.08 um) are the next step if it fails.
+Not checked: drop after routing.
