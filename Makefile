@@ -153,7 +153,17 @@ $(TOP_BUILD)/place.odb: $(TOP_BUILD)/grid.odb flow/rod_top/place.tcl
 	$(TOP_STAGE) flow/rod_top/place.tcl 2>&1 | tee $(TOP_BUILD)/logs/place.log
 
 $(TOP_BUILD)/reports/timing_%.txt: $(TOP_BUILD)/place.odb flow/rod_top/timing.tcl $(TOP_SDC)
-	TIMING_MODE=$* $(TOP_STAGE) flow/rod_top/timing.tcl 2>&1 | tee $(TOP_BUILD)/logs/timing_$*.log
+	BUILD_DIR=$(TOP_BUILD) TIMING_MODE=$* $(STAGE_TIME) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) \
+	    flow/rod_top/timing.tcl 2>&1 | tee $(TOP_BUILD)/logs/timing_$*.log
 
 early-top: $(TOP_BUILD)/place.odb
 	signoff run signoff/rod_top.toml -j $(NUM_CORES) --early $(TOP_BUILD)/place.odb --out build/signoff/rod_top.early
+
+# ============================================================================
+# Landing checks: bench and mutants, own simulations, port flow to placement,
+# early sign-off of both levels
+# ============================================================================
+.PHONY: ci
+
+ci:
+	NUM_CORES=$(NUM_CORES) scripts/ci.sh

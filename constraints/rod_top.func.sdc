@@ -118,12 +118,9 @@ set_false_path -hold -from $reset_pins
 # ============================================================================
 # Chains 0 to 6 and 8 are core_clk chains, 7 the rx_clk chain through the
 # ports (in at port 0, out at port 7), 9 ro_clk, 10 ttc_clk and 11 apb_clk.
-# Scan data is static in this mode.
-set_input_delay  {*}$core_outside           0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[8]}]
-set_input_delay  {*}[at_mean_arrival rx_clk_0] 0.0 [get_ports {scan_in[7]}]
-set_input_delay  {*}$ro_outside             0.0 [get_ports {scan_in[9]}]
-set_input_delay  {*}$ttc_outside            0.0 [get_ports {scan_in[10]}]
-set_input_delay  {*}$apb_outside            0.0 [get_ports {scan_in[11]}]
+# The test controller holds the scan inputs low in this mode, where they
+# have no budget
+set_case_analysis 0 [get_ports scan_in*]
 set_output_delay {*}$core_outside           0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[8]}]
 set_output_delay {*}[at_mean_arrival rx_clk_7] 0.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$ro_outside             0.0 [get_ports {scan_out[9]}]

@@ -82,7 +82,7 @@ buffer_ports -inputs -outputs
 # ============================================================================
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -skip_last_gasp -max_utilization 70
+repair_timing -setup -skip_last_gasp
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement
@@ -97,5 +97,8 @@ estimate_parasitics -placement
 report_design_area
 report_worst_slack -max
 report_tns
+
+# Constraints, macros and supplies: any finding stops the stage
+source flow/common/place_checks.tcl
 
 write_db $build_dir/place.odb

@@ -28,8 +28,11 @@ set core_margin   1.08
 set edge_strip    2.16
 set port_channel  6.048
 set end_column    6.048
+# Rows of the channels and end columns reach this far from the band: the
+# ports' chain and scan pins lie within 31 um of their inner edges
+set hop_reach     40.0
 # Rows above and below the banks for the wires to the ports' inner edges
-set band_clearance  6.48
+set band_clearance  8.64
 
 set site          asap7sc7p5t
 set tap_cell      TAPCELL_ASAP7_75t_L
