@@ -4,3 +4,6 @@ rod_port_place_1,rod_port,placement,-207.8,-89424.9,-9.2,,,8416.0,35064,630a5fc
 rod_port_synth_2,rod_port,synthesis,,,,,,6215.6,29778,191e8fe
 rod_port_place_2,rod_port,placement,-207.0,-74385.9,-9.2,,,7021.6,29522,191e8fe
 rod_port_place_3,rod_port,placement,-207.0,-74385.9,-9.2,,,7021.6,29522,f322299
+rod_top_synth_1,rod_top,synthesis,,,,,,3067.0,22916,191e8fe
+rod_top_place_1,rod_top,placement,50.9,0.0,-12.5,5607,,4605.7,,e1596c0
+rod_top_place_2,rod_top,placement,7.2,0.0,-12.4,498,,4270.7,25242,bcf1950
