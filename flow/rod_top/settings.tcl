@@ -1,7 +1,7 @@
 # ============================================================================
 # settings.tcl : top level settings for the flow stages
 # ============================================================================
-# Lengths in um. The sizes are derived in the specification's floorplan.
+# Lengths in um.
 
 set design     rod_top
 set build_dir  [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/rod_top"}]
@@ -31,7 +31,8 @@ set end_column    6.048
 # Rows of the channels and end columns reach this far from the band: the
 # ports' chain and scan pins lie within 31 um of their inner edges
 set hop_reach     40.0
-# Rows above and below the banks for the wires to the ports' inner edges
+# Rows above and below the banks: over a bank M6 is the only horizontal
+# layer for the buses that cross the band
 set band_clearance  8.64
 
 set site          asap7sc7p5t
@@ -60,7 +61,6 @@ set east_logic_least 16.0
 # ============================================================================
 set pin_layer_horizontal M4
 set pin_layer_vertical   M5
-set edge_pin_pitch       0.384
 
 # ============================================================================
 # Power grid
