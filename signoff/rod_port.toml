@@ -5,9 +5,9 @@ include = "signoff/rod_port.limits.toml"
 design  = "designs/rod_port.json"
 
 [files]
-synth = "build/rod_port/results/asap7/rod_port/base/1_synth.v"
-odb   = "build/rod_port/results/asap7/rod_port/base/6_final.odb"
-gds   = "build/rod_port/results/asap7/rod_port/base/6_final.gds"
+synth = "build/rod_port/results/asap7/rod_port/base/1_2_yosys.v"
+odb   = "build/rod_port/placed.odb"
+gds   = "build/rod_port/final.gds"
 
 # ---- memories ----
 [[macro]]

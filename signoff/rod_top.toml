@@ -5,9 +5,9 @@ include = "signoff/rod_top.limits.toml"
 design  = "design.json"
 
 [files]
-synth = "build/rod_top/results/asap7/rod_top/base/1_synth.v"
-odb   = "build/rod_top/results/asap7/rod_top/base/6_final.odb"
-gds   = "build/rod_top/results/asap7/rod_top/base/6_final.gds"
+synth = "build/rod_top/results/asap7/rod_top/base/1_2_yosys.v"
+odb   = "build/rod_top/place.odb"
+gds   = "build/rod_top/final.gds"
 
 # ---- memories ----
 [[macro]]
