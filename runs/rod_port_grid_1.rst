@@ -42,3 +42,9 @@ points are again a few CRC gates of ``record_formatter``; 99% of the cells'
 VSS pins lie within 2.7 mV (0.43%). Sign-off's analysis with the workload's
 activity decides; closer M5 straps (1.08 um) are the next step if it fails.
 Not checked: drop after routing.
+
+A fresh clone at the grid change (runs.csv, rod_port_place_4) placed the
+committed RTL with the new straps in 442 s: 55.0% utilization, the floorplan
+check clean, func core_clk setup -202.8 ps (the pin paths of placement 2,
+register paths unchanged), and ``make early-port`` gave SIGNOFF PARTIAL with
+the port budgets now in ``signoff/rod_port.toml``.
