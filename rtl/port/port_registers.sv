@@ -39,26 +39,23 @@ module port_registers (
   // ==========================================================================
   // Request registers
   // ==========================================================================
+  // The pins are taken in every cycle, with neither enable nor reset, so that
+  // no pin reaches a gate before its register. The bridge holds the fields
+  // until the answer, and the reset is applied behind the register.
+  logic        request_seen;
   logic        request;
   logic        request_write;
   logic [5:0]  request_addr;
   logic [31:0] request_wdata;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      request <= 1'b0;
-    end else begin
-      request <= cfg_req;
-    end
+    request_seen  <= cfg_req;
+    request_write <= cfg_write;
+    request_addr  <= cfg_addr;
+    request_wdata <= cfg_wdata;
   end
 
-  always_ff @(posedge clk) begin
-    if (cfg_req) begin
-      request_write <= cfg_write;
-      request_addr  <= cfg_addr;
-      request_wdata <= cfg_wdata;
-    end
-  end
+  assign request = request_seen & ~reset;
 
   // ==========================================================================
   // Decode
@@ -164,20 +161,29 @@ module port_registers (
     endcase
   end
 
+  // Stored inverted, so that every pin hangs on the QN of its flip-flop
+  logic        cfg_ack_n;
+  logic        cfg_err_n;
+  logic [31:0] cfg_rdata_n;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      cfg_ack   <= 1'b0;
-      cfg_err   <= 1'b0;
-      cfg_rdata <= 32'd0;
+      cfg_ack_n   <= 1'b1;
+      cfg_err_n   <= 1'b1;
+      cfg_rdata_n <= 32'hFFFF_FFFF;
     end else begin
-      cfg_ack <= request;
-      cfg_err <= request & request_error;
+      cfg_ack_n <= ~request;
+      cfg_err_n <= ~(request & request_error);
       if (request & ~request_write & ~request_error) begin
-        cfg_rdata <= read_value;
+        cfg_rdata_n <= ~read_value;
       end else begin
-        cfg_rdata <= 32'd0;
+        cfg_rdata_n <= 32'hFFFF_FFFF;
       end
     end
   end
+
+  assign cfg_ack   = ~cfg_ack_n;
+  assign cfg_err   = ~cfg_err_n;
+  assign cfg_rdata = ~cfg_rdata_n;
 
 endmodule

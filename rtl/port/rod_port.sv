@@ -73,6 +73,17 @@ module rod_port #(
   );
 
   // ==========================================================================
+  // Port index
+  // ==========================================================================
+  // Static at the top, but registered at the pin like every core_clk input,
+  // since the port is timed alone
+  logic [2:0] port_index_seen;
+
+  always_ff @(posedge core_clk) begin
+    port_index_seen <= port_index;
+  end
+
+  // ==========================================================================
   // Links
   // ==========================================================================
   logic [131:0] rx_words;
@@ -223,7 +234,7 @@ module rod_port #(
     .clk               (core_clk),
     .reset             (core_reset),
     .scan_en           (scan_en),
-    .port_index        (port_index),
+    .port_index        (port_index_seen),
     .item_valid        (item_valid),
     .item_ready        (item_ready),
     .item_last         (item_sideband[71]),
@@ -276,7 +287,7 @@ module rod_port #(
     .clk        (core_clk),
     .reset      (core_reset),
     .scan_en    (scan_en),
-    .port_index (port_index),
+    .port_index (port_index_seen),
     .up_data    (up_data),
     .up_last    (up_last),
     .up_valid   (up_valid),
@@ -297,7 +308,7 @@ module rod_port #(
   port_registers u_port_registers (
     .clk               (core_clk),
     .reset             (core_reset),
-    .port_index        (port_index),
+    .port_index        (port_index_seen),
     .cfg_req           (cfg_req),
     .cfg_write         (cfg_write),
     .cfg_addr          (cfg_addr),

@@ -47,6 +47,25 @@ module spy_capture (
   localparam logic [2:0] STATUS_RX_RESET = 3'b100;
 
   // ==========================================================================
+  // Token pins
+  // ==========================================================================
+  // Registered as they come, valid or not, so that no pin reaches a gate
+  // before its register. The slots act on the token a cycle later.
+  logic        token_valid;
+  logic [15:0] token_event;
+  logic [31:0] token_orbit;
+  logic [11:0] token_bunch;
+  logic [1:0]  token_window;
+
+  always_ff @(posedge clk) begin
+    token_valid  <= trig_valid;
+    token_event  <= trig_event;
+    token_orbit  <= trig_orbit;
+    token_bunch  <= trig_bunch;
+    token_window <= trig_window;
+  end
+
+  // ==========================================================================
   // Slot state
   // ==========================================================================
   logic [SLOTS-1:0]                  slot_busy;
@@ -75,7 +94,7 @@ module spy_capture (
   logic [SLOTS-1:0] slot_expired;
   logic [LINKS-1:0] link_usable;
 
-  assign allocate = trig_valid & ~slot_busy[allocate_slot];
+  assign allocate = token_valid & ~slot_busy[allocate_slot];
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot_flags
     assign slot_closed[slot] = &link_done[slot];
@@ -205,10 +224,10 @@ module spy_capture (
     );
 
     always_ff @(posedge header_clk) begin
-      event_number <= trig_event;
-      orbit        <= trig_orbit;
-      bunch        <= trig_bunch;
-      window       <= trig_window;
+      event_number <= token_event;
+      orbit        <= token_orbit;
+      bunch        <= token_bunch;
+      window       <= token_window;
     end
 
     assign slot_event[slot]  = event_number;
@@ -258,14 +277,23 @@ module spy_capture (
     end
   end
 
-  // Registered: follows a token or a freed slot after two cycles
+  // Falls two cycles after the trig_valid that takes the last free slot. The
+  // slot being allocated is looked past, which makes up for the token
+  // register. Stored inverted, so that the pin hangs on the QN of its
+  // flip-flop.
+  logic capture_ready_n;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      capture_ready <= 1'b0;
+      capture_ready_n <= 1'b1;
+    end else if (allocate) begin
+      capture_ready_n <= slot_busy[allocate_slot + 2'd1];
     end else begin
-      capture_ready <= ~slot_busy[allocate_slot];
+      capture_ready_n <= slot_busy[allocate_slot];
     end
   end
+
+  assign capture_ready = ~capture_ready_n;
 
   // ==========================================================================
   // Capture RAM writes, one pending frame per link, round robin
