@@ -26,66 +26,79 @@ module chain_merge (
   // ==========================================================================
   // Up stage
   // ==========================================================================
-  // Two entries written in turn, so that the pins drive the data
-  // registers without a multiplexer.
-  logic         up_accept;
+  // Two entries written in turn take the pins in every cycle in which
+  // up_ready is high, valid or not, so that no pin reaches a gate before its
+  // register. A capture counts as a word from the next cycle, once its valid
+  // bit is in the entry.
+  logic         up_ready_n;
+  logic         up_open;
+  logic         up_captured;
   logic         up_write_pointer;
   logic         up_read_pointer;
   logic [1:0]   up_count;
-  logic [1:0]   up_count_next;
+  logic         up_entry_valid [0:1];
   logic [128:0] up_entry_data [0:1];
+  logic         up_arrived;
+  logic         up_target;
+  logic [1:0]   up_words;
+  logic [1:0]   up_words_next;
   logic         up_pop;
 
-  assign up_accept = up_valid & up_ready;
+  assign up_open = ~up_ready_n;
+
+  assign up_arrived = up_captured & up_entry_valid[up_write_pointer];
+  assign up_target  = up_write_pointer ^ up_arrived;
+  assign up_words   = up_count + {1'b0, up_arrived};
 
   for (genvar entry = 0; entry < 2; entry++) begin : g_up_entry
-    logic entry_clk;
+    logic         entry_clk;
+    logic         entry_valid;
+    logic [128:0] entry_data;
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (up_accept & (up_write_pointer == 1'(entry))),
+      .enable      (up_open & (up_target == 1'(entry))),
       .test_enable (scan_en),
       .reset       (reset),
       .gated_clk   (entry_clk)
     );
 
-    logic [128:0] entry_data;
-
     always_ff @(posedge entry_clk) begin
-      entry_data <= {up_last, up_data};
+      entry_valid <= up_valid;
+      entry_data  <= {up_last, up_data};
     end
 
-    assign up_entry_data[entry] = entry_data;
+    assign up_entry_valid[entry] = entry_valid;
+    assign up_entry_data[entry]  = entry_data;
   end
 
-  always_comb begin
-    up_count_next = up_count;
-    if (up_accept & ~up_pop) begin
-      up_count_next = up_count + 2'd1;
-    end else if (~up_accept & up_pop) begin
-      up_count_next = up_count - 2'd1;
-    end
-  end
+  // up_ready counts an open capture as a word, whether it brings one or not,
+  // and stays low while the core is in reset
+  assign up_words_next = up_words - {1'b0, up_pop};
 
-  // up_ready stays low while the core is in reset
   always_ff @(posedge clk) begin
     if (reset) begin
+      up_captured      <= 1'b0;
       up_write_pointer <= 1'b0;
       up_read_pointer  <= 1'b0;
       up_count         <= 2'd0;
-      up_ready         <= 1'b0;
+      up_ready_n       <= 1'b1;
     end else begin
-      up_write_pointer <= up_write_pointer ^ up_accept;
+      up_captured      <= up_open;
+      up_write_pointer <= up_target;
       up_read_pointer  <= up_read_pointer ^ up_pop;
-      up_count         <= up_count_next;
-      up_ready         <= up_count_next != 2'd2;
+      up_count         <= up_words_next;
+      up_ready_n       <= (up_words_next + {1'b0, up_open}) == 2'd2;
     end
   end
+
+  // Stored inverted, so that the pin hangs on the flip-flop's QN
+  assign up_ready = ~up_ready_n;
 
   logic         up_word_valid;
   logic [128:0] up_word;
 
-  assign up_word_valid = up_count != 2'd0;
+  assign up_word_valid = up_words != 2'd0;
   assign up_word       = up_entry_data[up_read_pointer];
 
   // ==========================================================================
@@ -146,16 +159,86 @@ module chain_merge (
   // ==========================================================================
   // Down stage
   // ==========================================================================
-  // Output register at the pins and a skid register behind it. The merge
-  // sees only the skid state, and down_ready reaches just the output clock
-  // gate and two control flip-flops.
+  // Output register at the pins and a skid register behind it. down_ready
+  // must move the output register in the cycle it is seen, so it selects
+  // between the next word and the held one at the register's inputs. It
+  // reaches no clock gate, whose clock arrives ahead of the registers'.
+  // Everything else takes it from ready_seen, its copy one cycle later.
+  logic [127:0] down_data_n;
+  logic         down_last_n;
+  logic         down_valid_n;
+  logic         output_clk;
+  logic         have_word;
+  logic [128:0] next_word;
+  logic [128:0] held_word_n;
+  logic         held_valid_n;
+
+  logic         ready_seen;
+  logic         word_held;
   logic         skid_valid;
   logic [128:0] skid_word;
-  logic         output_open;
   logic         skid_clk;
-  logic         output_clk;
 
-  assign output_open = ~down_valid | down_ready;
+  assign have_word = skid_valid | push;
+  assign next_word = skid_valid ? skid_word : push_word;
+
+  // An empty output register takes the next word whatever down_ready is
+  assign held_word_n  = down_valid_n ? ~next_word : {down_last_n, down_data_n};
+  assign held_valid_n = down_valid_n & ~have_word;
+
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (~down_valid_n | have_word),
+    .test_enable (scan_en),
+    .reset       (reset),
+    .gated_clk   (output_clk)
+  );
+
+  // Stored inverted, so that every pin hangs on a flip-flop's QN. The reset
+  // sets valid and last on both sides of the select, so that no gate follows
+  // it. down_last has a reset value, so no framing output is unknown after
+  // reset.
+  logic [129:0] output_taken_n;
+  logic [129:0] output_held_n;
+  logic [129:0] output_next_n;
+
+  assign output_taken_n = {reset | ~have_word, reset | ~next_word[128], ~next_word[127:0]};
+  assign output_held_n  = {reset | held_valid_n, reset | held_word_n[128], held_word_n[127:0]};
+
+  ready_select #(
+    .WIDTH (130)
+  ) u_ready_select (
+    .ready    (down_ready),
+    .ready_n  (~down_ready),
+    .taken    (output_taken_n),
+    .held     (output_held_n),
+    .selected (output_next_n)
+  );
+
+  always_ff @(posedge output_clk) begin
+    {down_valid_n, down_last_n, down_data_n} <= output_next_n;
+  end
+
+  assign down_data  = ~down_data_n;
+  assign down_last  = ~down_last_n;
+  assign down_valid = ~down_valid_n;
+
+  // A word waits in the skid register when the output register was full and
+  // not taken
+  always_ff @(posedge clk) begin
+    ready_seen <= down_ready;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      word_held <= 1'b0;
+    end else begin
+      word_held <= ~down_valid_n & have_word;
+    end
+  end
+
+  assign skid_valid  = word_held & ~ready_seen;
+  assign stage_ready = ~skid_valid;
 
   clock_gate u_skid_gate (
     .clk         (clk),
@@ -167,49 +250,6 @@ module chain_merge (
 
   always_ff @(posedge skid_clk) begin
     skid_word <= push_word;
-  end
-
-  clock_gate u_output_gate (
-    .clk         (clk),
-    .enable      (output_open & (skid_valid | push)),
-    .test_enable (scan_en),
-    .reset       (reset),
-    .gated_clk   (output_clk)
-  );
-
-  always_ff @(posedge output_clk) begin
-    if (skid_valid) begin
-      down_data <= skid_word[127:0];
-    end else begin
-      down_data <= push_word[127:0];
-    end
-  end
-
-  // down_last has a reset value, so no framing output is unknown after reset
-  always_ff @(posedge output_clk) begin
-    if (reset) begin
-      down_last <= 1'b0;
-    end else if (skid_valid) begin
-      down_last <= skid_word[128];
-    end else begin
-      down_last <= push_word[128];
-    end
-  end
-
-  assign stage_ready = ~skid_valid;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      down_valid <= 1'b0;
-      skid_valid <= 1'b0;
-    end else begin
-      if (output_open) begin
-        down_valid <= skid_valid | push;
-        skid_valid <= 1'b0;
-      end else if (push) begin
-        skid_valid <= 1'b1;
-      end
-    end
   end
 
 endmodule
