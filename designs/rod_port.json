@@ -17,6 +17,7 @@
   "rtl/port/own_queue.sv",
   "rtl/port/port_registers.sv",
   "rtl/port/record_formatter.sv",
+  "rtl/port/ready_select.sv",
   "rtl/port/rod_port.sv",
   "rtl/port/spy_capture.sv",
   "rtl/port/zero_suppress.sv"
