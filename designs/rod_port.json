@@ -106,7 +106,10 @@
  "spec": "doc/specification.rst",
  "model": "model/rod_model.py",
  "macros": [
-  "fakeram7_64x256"
+  "fakeram7_64x256",
+  "fakeram_256x128",
+  "fakeram7_256x32",
+  "fakeregfile_128x64"
  ],
  "platform": "asap7",
  "flow": {

@@ -14,6 +14,20 @@ gds   = "build/rod_port/final.gds"
 name  = "fakeram7_64x256"
 model = ["sim/macros/fakeram7_64x256.v"]
 
+# The port is tested where it stands, in the top's bench, whose RTL also
+# holds the top's memories
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/macros/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["sim/macros/fakeram7_256x32.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["sim/macros/fakeregfile_128x64.v"]
+
 # ---- modes ----
 [[mode]]
 name = "func"
