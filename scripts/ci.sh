@@ -45,15 +45,15 @@ lane_function() {
   step signoff_port signoff_only signoff/rod_port.toml build/signoff/ci_port --only lock,design,bench,mutants
 }
 
-# ---- lane 2: port flow through placement, early sign-off of both levels ----
+# ---- lane 2: both levels through placement, early sign-off of both ----
 lane_flow() {
   step place_port make --no-print-directory place-port NUM_CORES=6 || return
   step floorplan_port make --no-print-directory check-floorplan-port NUM_CORES=6
   step early_port signoff_only signoff/rod_port.toml build/signoff/ci_port_early \
        --early build/rod_port/placed.odb
-  step synth_top make --no-print-directory synth-top NUM_CORES=6 || return
+  step place_top make --no-print-directory place-top NUM_CORES=6 || return
   step early_top signoff_only signoff/rod_top.toml build/signoff/ci_top_early \
-       --early build/rod_top/results/asap7/rod_top/base/1_2_yosys.v
+       --early build/rod_top/place.odb
 }
 
 lane_function &
@@ -64,7 +64,7 @@ wait "$function_pid"
 wait "$flow_pid"
 
 # ---- summary ----
-expected=(model_selftest reset_sim signoff_top signoff_port place_port floorplan_port early_port synth_top early_top)
+expected=(model_selftest reset_sim signoff_top signoff_port place_port floorplan_port early_port place_top early_top)
 passed=0
 failed=0
 for name in "${expected[@]}"; do
