@@ -159,6 +159,15 @@ $(TOP_BUILD)/reports/timing_%.txt: $(TOP_BUILD)/place.odb flow/rod_top/timing.tc
 early-top: $(TOP_BUILD)/place.odb
 	signoff run signoff/rod_top.toml -j $(NUM_CORES) --early $(TOP_BUILD)/place.odb --out build/signoff/rod_top.early
 
+# Placed top against its floorplan and scan targets. No step of the check is
+# threaded, so two threads are enough.
+.PHONY: check-floorplan-top
+
+check-floorplan-top: $(TOP_BUILD)/place.odb
+	mkdir -p build/check_top
+	BUILD_DIR=$(TOP_BUILD) $(STAGE_TIME) $(OPENROAD) -exit -no_init -threads 2 \
+	    scripts/check_floorplan_top.tcl 2>&1 | tee build/check_top/check_floorplan_top.log
+
 # ============================================================================
 # Landing checks: bench and mutants, own simulations, port flow to placement,
 # early sign-off of both levels
