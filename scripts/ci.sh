@@ -52,6 +52,7 @@ lane_flow() {
   step early_port signoff_only signoff/rod_port.toml build/signoff/ci_port_early \
        --early build/rod_port/placed.odb
   step place_top make --no-print-directory place-top NUM_CORES=6 || return
+  step floorplan_top make --no-print-directory check-floorplan-top
   step early_top signoff_only signoff/rod_top.toml build/signoff/ci_top_early \
        --early build/rod_top/place.odb
 }
@@ -64,7 +65,7 @@ wait "$function_pid"
 wait "$flow_pid"
 
 # ---- summary ----
-expected=(model_selftest reset_sim signoff_top signoff_port place_port floorplan_port early_port place_top early_top)
+expected=(model_selftest reset_sim signoff_top signoff_port place_port floorplan_port early_port place_top floorplan_top early_top)
 passed=0
 failed=0
 for name in "${expected[@]}"; do
