@@ -169,6 +169,14 @@ check-floorplan-top: $(TOP_BUILD)/place.odb
 	    scripts/check_floorplan_top.tcl 2>&1 | tee build/check_top/check_floorplan_top.log
 
 # ============================================================================
+# Models: reference model self-test, vectors and Murphi models (outside CI)
+# ============================================================================
+.PHONY: model
+
+model:
+	$(MAKE) --no-print-directory -C model model
+
+# ============================================================================
 # Landing checks: bench and mutants, own simulations, port flow to placement,
 # early sign-off of both levels
 # ============================================================================
