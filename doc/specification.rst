@@ -39,7 +39,9 @@ The cell counts are the plan, and the whole block is about 8 x 24,000 + 17,000
 = 209,000 cells. The port's own-record queue depth ``OWN_QUEUE_RECORDS`` (2 to
 8, planned 4) was fixed after the first synthesis to bring the port nearest
 24,000 cells. At 4 records the port synthesized to 35,205 cells, so the depth
-is 2, the least accepted (section 7.4).
+is 2, the least accepted (section 7.4). At that depth the port synthesizes to
+30,644 cells (run rod_port_synth_3), and the top has 22,916 cells of its own
+(run rod_top_synth_1).
 
 The port partition contains the following units, in data-flow order.
 
@@ -159,7 +161,10 @@ hold-off, so decisions are at least 8 core cycles apart. The spacing rests on
 two rules.
 
 * Every port must show an admission on ``capture_ready`` within 5 core cycles
-  of its ``trig_valid``. The port does it in 2.
+  of its ``trig_valid``. The port lets ``capture_ready`` fall two core
+  cycles after the ``trig_valid`` that takes its last free slot, one cycle
+  for the token register at the pins and one for ``capture_ready``'s own
+  register.
 * The builder's status must show an admission before the next decision. It
   takes 4 cycles from the admission (allocation, the builder status register,
   the status copy in ``trigger_control`` and the room register), so
@@ -233,6 +238,18 @@ Every port has an input stage (``up``) and an output stage (``down``). Each is
 a two-entry skid buffer with its data register and its ready register at the
 port pins. A word moves when valid and ready are both high, and ``last``
 marks the final word of a record. Records are never interleaved.
+
+The two entries of the ``up`` stage are written in turn and take
+``up_data``, ``up_last`` and ``up_valid`` from the pins in every cycle in
+which ``up_ready`` is high, whether valid is set or not, so that no gate
+stands between those pins and their registers. ``down_ready`` is the one
+input that reaches logic before a register. It must move the output register
+in the cycle in which it is seen, as the valid/ready protocol requires, so it
+selects between the next word and the held word at the inputs of the output
+register, through one select gate per bit (``ready_select``). The output
+registers store the inverted value, and ``down_data``, ``down_last``,
+``down_valid`` and ``up_ready`` are driven straight from their QN pins. On an
+idle chain a word still takes two cycles per port (section 6.2).
 
 At a record boundary the merge chooses as follows. The own queue goes first
 when it holds a record and either ``port_index`` upstream records have passed
@@ -824,6 +841,11 @@ cell. The units suggest about 4,000 top flip-flops (the token queue alone has
 band of (13,062 + 2,628) / 0.52 / 300 = 101 um. The band is therefore
 expected to grow from 95 um to about 101 um at the first synthesis.
 
+The placed band measures 366.552 x 101.520 um and is filled to 46.1% (run
+rod_top_place_2). Its height is set by the 84 um banks with rows above and
+below them for the buses that cross the band, not by the cells, so it stays
+below the 52% of the plan.
+
 7.3  Die
 --------
 
@@ -832,30 +854,44 @@ The die is 4 x 72 um of ports plus three channels of 4 um, 300 um wide, and
 be near 300 x 436 um.
 
 Sections 7.1 to 7.3 are a first estimate. The outline is recomputed from the
-first synthesis and fixed at RTL freeze.
+first synthesis and fixed at RTL freeze. The placed top has a die of
+368.712 x 489.240 um, with channels of about 6.0 um between the ports (run
+rod_top_place_2 and the floorplan check of the placed top).
 
-7.4  First synthesis of the port
---------------------------------
+7.4  Synthesis and placement results
+------------------------------------
 
-The port has been synthesized and placed at both queue depths (run records
-rod_port synthesis 1 and 2, rod_port placement 1 and 2). The table compares
-the figures with the estimate. The top level has no recorded synthesis yet.
+The port has been synthesized and placed at both queue depths (runs
+rod_port_synth_1 and rod_port_synth_2, rod_port_place_1 and rod_port_place_2),
+and again at 2 records once its core_clk pins were registered (runs
+rod_port_synth_3 and rod_port_place_5). The table compares the figures with
+the estimate.
 
-=======================================  ==============  =============  =============
-Figure                                   Estimate        4 records      2 records
-=======================================  ==============  =============  =============
-Cells                                    24,000          35,205         29,778
-Flip-flops                               10,000          12,093         9,248
-Cell and SRAM area (um2)                 6,461           7,381.5        6,215.6
-Core outline at 54% (um)                 72 x 166        81.810 x       74.736 x
-                                                         188.190        171.990
-=======================================  ==============  =============  =============
+=======================================  ==============  =============  =============  ==================
+Figure                                   Estimate        4 records      2 records      2 records, pins
+                                                                                       registered
+=======================================  ==============  =============  =============  ==================
+Cells after synthesis                    24,000          35,205         29,778         30,644
+Flip-flops                               10,000          12,093         9,248          9,318 scan
+                                                                                       (placed)
+Cell and SRAM area (um2)                 6,461           7,381.5        6,215.6        6,297.8
+Core outline (um)                        72 x 166        81.810 x       74.736 x       75.222 x 172.800
+                                         (54%)           188.190 (54%)  171.990 (54%)  (54.7% placed)
+Die (um)                                                                               77.382 x 174.960
+SLVT share of cells                                                                    23.9%
+=======================================  ==============  =============  =============  ==================
 
 The own queue takes about 2,800 cells a record, twice its 1,419 flip-flops,
 because every word also needs its share of the read multiplexer. At 2
-records the port is still 24% above the planned cell count, so the floorplan
-is sized from the netlist and not from the estimate. The die of section 7.3
-grows accordingly.
+records the port is still 28% above the planned cell count, so the floorplan
+is sized from the netlist and not from the estimate. The pin registers and
+the merge's input selection add 866 cells (run rod_port_place_5).
+
+The top's first synthesis (run rod_top_synth_1), with the ports and the SRAMs
+as black boxes, gives 22,916 cells of its own against the 17,000 planned, of
+which 5,898 are flip-flops against the estimate of about 4,000. The event
+builder (2,615) and ``trigger_control`` (1,663) hold most of them. The die of
+section 7.3 grows accordingly, to the measured figures given there.
 
 
 ==============================================================================
@@ -934,7 +970,15 @@ top and not counted. Of the 1,000 ps period, 30 ps is setup uncertainty and
 them. The longest hop, port 3 to port 4, crosses the band height of about
 100 um. Hold fixes for the hops are placed at the top, because a fix inside
 the port would be paid eight times. The same 150 ps budget applies to every
-other core_clk pin of the port, all of which are registered at the pin.
+other core_clk pin of the port. ``trig_*``, ``cfg_req``, ``cfg_write``,
+``cfg_addr``, ``cfg_wdata`` and ``port_index`` go straight into registers at
+the pins with no logic before them (the slots and the register block act on
+them a cycle later), and ``capture_ready``, ``cfg_ack``, ``cfg_err`` and
+``cfg_rdata`` come straight from the QN pins of registers that store the
+inverted value. The exception is ``down_ready``, which passes one select gate
+per bit on its way to the 130 output registers of the chain (section 2.6).
+Its fan-out sets the port's worst placed setup path, -10.4 ps at SS with
+ideal clocks (run rod_port_place_5).
 
 The top pins carry the budgets of the requirements. Every input is driven by
 BUFx4_ASAP7_75t_R and every output is loaded with 4 fF.
@@ -973,6 +1017,13 @@ because the SRAM Liberty views are typical only. Those figures carry a 10%
 derate. The top's 2.0% share holds only with real feed points at about
 1 W/mm2.
 
+The port's first grid had straps every 5.4 um on M5 and M6, which gave an
+estimated drop of 2.36% against the 1.0% share. The port now has straps every
+2.16 um on M5 and 4.32 um on M6, for an estimated drop of 0.80% (run
+rod_port_grid_1). That figure is an estimate on the placed database with an
+assumed activity of 10% on the inputs and placement parasitics, not a routed
+analysis with the workload's activity. The top mesh has not been analysed.
+
 
 ==============================================================================
 9  Scan
@@ -1002,10 +1053,12 @@ Top chains 9, 10, 11      ro, ttc,     top logic of each domain               a 
 
 The port's seven core chains share its roughly 8,800 core flip-flops, which
 matches them to the rx chain's roughly 1,190. A load of the longest top chain
-takes about 10,100 x 10 ns = 101 us at 100 MHz. At 2 queue records the placed
-port has seven core_clk chains of 1,148 scan flip-flops and an rx_clk chain of
-1,212 (run record rod_port placement 2), so top chains 0 to 6 hold 9,184 and
-chain 7 holds 9,696. In ``shift`` every clock pin
+takes about 10,100 x 10 ns = 101 us at 100 MHz. At 2 queue records, with
+the pins registered, the placed port has seven core_clk chains of 1,157 or
+1,158 scan flip-flops and an rx_clk chain of 1,212 (run rod_port_place_5), so
+top chains 0 to 6 hold 9,256 to 9,264 and chain 7 holds 9,696. The placed top
+has its own chains of 4,973 (core_clk), 560 (ro_clk), 271 (ttc_clk) and 94
+(apb_clk) scan flip-flops (run rod_top_place_2). In ``shift`` every clock pin
 is driven in phase from the corner while each rx_clk tree starts at its
 port's edge, and the lockup latches absorb that difference.
 
@@ -1138,10 +1191,50 @@ Admissions 3 cycles apart                       none, spy firings are 100 cycles
 Index queue as deep as the other slots          none, 4 entries against 480
 ==============================================  =====================================
 
-10.4  Not yet run
+10.4  Mutants and known weaknesses of the bench
+-----------------------------------------------
+
+The mutants check (``signoff run signoff/rod_top.toml --only mutants``)
+passes its bars on the current bench. The mutants below survived that run,
+so the bench has the following known weaknesses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - What no run catches
+   * - ``event_writer.sv``
+     - The frames field of the index entry is written but never read, so a
+       wrong value there is not seen.
+   * - ``ttc_timing.sv``
+     - One Gray-code bit of the TTC drop counter changes only after at least
+       8 drops, and no run makes more than a few.
+   * - ``event_slots.sv``
+     - One bit of the slot compare at the release of an event.
+   * - ``link_cdc_fifo.sv``
+     - One bit of the read-pointer synchronizer. At the stated clock ratio
+       the FIFO never fills, so its full flag is never exercised.
+   * - ``event_reader.sv``
+     - A case match in the candidate logic.
+   * - ``spy_capture.sv``
+     - The round-robin pointer update of the capture SRAM's write arbiter.
+   * - ``spy_capture.sv``
+     - One clock-gate enable of the slot expiry at ``CAPTURE_TIMEOUT`` = 0, a
+       value that the register refuses.
+
+Each is a missing test, not a fault of the design, and none calls for a
+design change. Each stays listed here until a run catches it.
+
+10.5  Not yet run
 -----------------
 
-The other checks of sign-off (coverage, mutants, gate-level simulation,
-equivalence, crossings, and timing, layout and power at every corner) have no
-recorded run, and the scan shift simulation and the flat timing script are
-not written yet. The design is not signed off.
+The early sign-off of both levels (``signoff run --early``) runs on their
+placed databases and gives SIGNOFF PARTIAL (runs rod_port_place_5 and
+rod_top_place_2). Coverage, gate-level simulation, equivalence, crossings,
+and timing, layout and power at every corner have no recorded run, and the
+scan shift simulation and the flat timing script are not written yet. The
+bench and reset simulation results of sections 10.1 and 10.2 were made on
+revision 9caa9b3, before the port's core_clk pins were registered. Neither
+level has a clock tree, routing or GDS yet, and these with sign-off are the
+next work. The design is not signed off.
