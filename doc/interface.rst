@@ -233,6 +233,18 @@ the port may use, 150 ps, counted from the register's clock pin to the port
 pin for an output and from the port pin to the register's data pin with setup
 for an input. Clock insertion is balanced at the top and not counted.
 
+``trig_*``, ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata`` and
+``port_index`` go straight into registers with no logic before them, and the
+port acts on them one cycle later. The two entries of the chain's ``up``
+stage take ``up_data``, ``up_last`` and ``up_valid`` in every cycle in which
+``up_ready`` is 1. ``down_ready`` alone reaches logic before its registers,
+one select gate per bit at the inputs of the chain's output register, because
+the valid/ready protocol needs it to move that register in the cycle in which
+it is seen. Every core_clk output (``capture_ready``, ``cfg_ack``,
+``cfg_err``, ``cfg_rdata``, ``up_ready``, ``down_data``, ``down_last`` and
+``down_valid``) comes straight from the QN pin of a register that stores the
+inverted value.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 6 6 12 18 36
@@ -838,8 +850,8 @@ it registers the pin twice before its decision.
 ``capture_ready`` is a register. It is 1 when at least one of the port's four
 capture slots is free and the port's core logic is out of reset. The top
 requires it to fall within 5 core cycles of the ``trig_valid`` that takes the
-last free slot, and the port lets it fall two cycles after that
-``trig_valid``. Because only admissions take slots and they are at least 8
+last free slot, and the port lets it fall two core cycles after that
+``trig_valid``, because the token is first registered at the pins. Because only admissions take slots and they are at least 8
 cycles apart, a port that showed ``capture_ready`` = 1 always has a free slot
 when the token arrives. A ``trig_valid`` that found no free slot would be
 ignored by the port.
