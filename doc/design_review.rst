@@ -153,6 +153,23 @@ while its enable is unknown, and on two other planted faults of
 ``readout_tx``. The project's own clock gate model passes an unknown edge as
 a rising one, so it does not show R7.
 
+The bench and the reset simulation above ran on revision 9caa9b3, before the
+port's core_clk pins were registered. That later change adds one register on
+the token path, so ``capture_ready`` falls two core cycles after the
+``trig_valid`` that takes the last free slot, inside the 5 cycles on which the
+admission spacing of R8's fix relies, and leaves the idle-chain latency at 17
+cycles (Arrowhead-ROD specification, sections 2.3 and 2.6).
+
+The mutants check (``signoff run signoff/rod_top.toml --only mutants``) passes
+its bars. The mutants that survived it are missing tests, not faults of the
+plan, and stay listed in the Arrowhead-ROD specification, section 10.4, until
+a run catches them.
+
+The two risks are still open. The placed port shows hold of -9.9 ps with
+ideal clocks at the hop pins (run rod_port_place_5), which the top is to
+repair, and the top's IR drop has not been analysed.
+
 The gate-level simulation from all ones has not been run. The design is not
-signed off, and the checks listed in the Arrowhead-ROD specification, section
-10.4, are still to run.
+signed off. Clock tree, routing, GDS and sign-off of both levels are the next
+work, and the checks listed in the Arrowhead-ROD specification, section
+10.5, are still to run.
