@@ -157,8 +157,8 @@ The bench and the reset simulation above ran on revision 9caa9b3, before the
 port's core_clk pins were registered. That later change adds one register on
 the token path, so ``capture_ready`` falls two core cycles after the
 ``trig_valid`` that takes the last free slot, inside the 5 cycles on which the
-admission spacing of R8's fix relies, and leaves the idle-chain latency at 17
-cycles (Arrowhead-ROD specification, sections 2.3 and 2.6).
+admission spacing relies, and leaves the idle-chain latency at 17 cycles
+(Arrowhead-ROD specification, sections 2.3 and 2.6).
 
 The mutants check (``signoff run signoff/rod_top.toml --only mutants``) passes
 its bars. The mutants that survived it are missing tests, not faults of the
