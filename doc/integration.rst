@@ -14,8 +14,9 @@ protocols and registers are specified in the Arrowhead-ROD interface
 specification, and the design in the Arrowhead-ROD specification. These notes
 give what the chip team needs besides them, and state which views exist.
 
-The design is not signed off. It has been placed but not given a clock tree
-or routed (section 10).
+The design is not signed off. Both levels have been synthesized and placed
+but not given a clock tree or routed (section 10). The placed block measures
+368.712 x 489.240 um (run rod_top_place_2).
 
 
 ==============================================================================
@@ -128,8 +129,8 @@ above, at points on the block's M9 straps on a 50 um grid.
 ============================  =====================================================================
 Level                         Grid
 ============================  =====================================================================
-``rod_port``                  M1 and M2 rails, M5 and M6 straps at 5.4 um. The supply pins are the
-                              M6 straps.
+``rod_port``                  M1 and M2 rails, M5 straps at 2.16 um and M6 straps at 4.32 um. The
+                              supply pins are the M6 straps.
 ``rod_top``                   The port grid continued over the band, M7 straps at 10.8 um over the
                               ports' M6 pins, and an M8 and M9 mesh of 1.6 um straps, each net every
                               25 um. The supply pins are the M9 straps.
@@ -140,7 +141,10 @@ at the top, so the chip's own drop is counted from the feed points on M9.
 The SRAM powers taken for the analysis are 1.0 mW per fakeram7_64x256,
 1.5 mW per fakeram_256x128, 0.4 mW per fakeram7_256x32 and 0.8 mW per
 fakeregfile_128x64. They are estimates, as the SRAM views are typical only.
-No IR-drop analysis has been run yet.
+The port grid's drop is estimated at 0.80% on the placed port with an
+assumed activity and placement parasitics (run rod_port_grid_1), against its
+1.0% share. That is an estimate, not a routed analysis with the workload's
+activity, and the top mesh has not been analysed.
 
 
 ==============================================================================
@@ -180,11 +184,11 @@ written by hand and kept in ``constraints/``.
    * - Top netlist, synthesized with the ports as black boxes
      - ``synth-top``
      - ``build/rod_top/results/asap7/rod_top/base/1_2_yosys.v``
-     - Target, no run record
+     - Run recorded
    * - Top placed database
      - ``place-top``
      - ``build/rod_top/place.odb``
-     - Target, no run record
+     - Run recorded
    * - SDC per mode
      - none
      - ``constraints/rod_top.func.sdc``, ``constraints/rod_top.shift.sdc``
@@ -286,16 +290,17 @@ low, so a chain can cross from one port's clock tree to the next. The top has
 ========  ===========  ============================================================  ===============
 Chain     Clock        Order                                                         Scan flip-flops
 ========  ===========  ============================================================  ===============
-0 to 6    core_clk     Port chain k of port 0, then ports 1 to 7 in chain order      9,184 each
+0 to 6    core_clk     Port chain k of port 0, then ports 1 to 7 in chain order      9,256 to 9,264
 7         rx_clk_0..7  Port chain 7 (rx_clk) of port 0, then ports 1 to 7            9,696
-8         core_clk     The top's own core_clk flip-flops                             not recorded
-9         ro_clk       The top's own ro_clk flip-flops                               not recorded
-10        ttc_clk      The top's own ttc_clk flip-flops                              not recorded
-11        apb_clk      The top's own apb_clk flip-flops                              not recorded
+8         core_clk     The top's own core_clk flip-flops                             4,973
+9         ro_clk       The top's own ro_clk flip-flops                               560
+10        ttc_clk      The top's own ttc_clk flip-flops                              271
+11        apb_clk      The top's own apb_clk flip-flops                              94
 ========  ===========  ============================================================  ===============
 
-The port figures are 8 x 1,148 and 8 x 1,212, from the placed port with two
-queue records (run record rod_port placement 2). In ``shift`` every clock pin
+The port figures are 8 x 1,157 or 1,158 and 8 x 1,212, from the placed port
+with two queue records and its pins registered (run rod_port_place_5), and
+the top's from its placement (run rod_top_place_2). In ``shift`` every clock pin
 is driven at 100 MHz in phase by the test controller, ``scan_en`` and
 ``test_mode`` are 1, and each reset follows its pin, since ``test_mode``
 bypasses the synchronizers. A load of a 9,696-flip-flop chain takes about
@@ -382,10 +387,17 @@ The following parts of the hand-off do not exist yet.
 * Timing, IR-drop, DRC and LVS sign-off, the hold-fix tally by clock pair and
   scan segment, and the scan shift simulation.
 
-The port has been synthesized and placed (run records in ``runs/``), and the
-top's synthesis and placement targets exist without a run record. The
-testbench passes its twelve runs on the RTL, and the reset simulation passes
-(Arrowhead-ROD specification, section 10). The placed port still misses
-setup at its core_clk pins (run record rod_port placement 2). The design is
-not signed off, and every figure here that rests on a placed database is an
+Both levels have been synthesized and placed (runs in ``runs/``). The port
+has 30,644 cells after synthesis (run rod_port_synth_3) and is placed at
+54.7% in a core of 75.222 x 172.800 um, 23.9% of its cells SLVT (run
+rod_port_place_5). The top has 22,916 cells of its own, and its band of
+366.552 x 101.520 um is filled to 46.1% (runs rod_top_synth_1 and
+rod_top_place_2). With ideal clocks the placed port has core_clk setup of
+-10.4 ps at 130 endpoints driven from ``down_ready`` and the placed top +7.2
+ps, and the top's global route still overflows 498 times over banks 3 and 4.
+The early sign-off of both levels gives SIGNOFF PARTIAL. The testbench passed
+its twelve runs and the reset simulation its four on revision 9caa9b3, before
+the port's pins were registered (Arrowhead-ROD specification, section 10).
+Clock tree, routing, GDS and sign-off are the next work. The design is not
+signed off, and every figure here that rests on a placed database is an
 estimate.
