@@ -1210,8 +1210,6 @@ so the bench has the following known weaknesses.
    * - ``ttc_timing.sv``
      - One Gray-code bit of the TTC drop counter changes only after at least
        8 drops, and no run makes more than a few.
-   * - ``event_slots.sv``
-     - One bit of the slot compare at the release of an event.
    * - ``link_cdc_fifo.sv``
      - One bit of the read-pointer synchronizer. At the stated clock ratio
        the FIFO never fills, so its full flag is never exercised.
@@ -1225,6 +1223,14 @@ so the bench has the following known weaknesses.
 
 Each is a missing test, not a fault of the design, and none calls for a
 design change. Each stays listed here until a run catches it.
+
+One survivor of that run has left the list: bit 3 of the slot compare at the
+release of an event in ``event_slots.sv``, which clears the record count of
+slot s + 8 when slot s is released. The run ``backpressure`` now keeps the
+builder full through 120 firings, so that slots s and s + 8 hold events
+together, and it failed with that bit inverted by hand in a copy of the RTL
+(events left in the builder, 24 of 30 received). The mutants check has not
+been run again since.
 
 10.5  Not yet run
 -----------------

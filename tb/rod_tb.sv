@@ -262,6 +262,7 @@ module rod_tb;
   bit     marker_orbit_reset = 1'b1;
   bit     spy_pending = 0;
   longint spy_command_edge = 0;
+  int     burst_edges = 0;     // edges left of a marker, orbit reset and command burst
   real    origin_ns = 0;
   longint origin_index = 0;    // global bunch index of the marker at bc0_edge
 
@@ -286,6 +287,14 @@ module rod_tb;
       spy_command_edge = next_edge;
     end
     spy_pending = 1'b0;
+    // Burst: marker, orbit reset and spy command together on every other
+    // edge, so that each command arms the spy at (0, 0) for the next cycle
+    if (burst_edges > 0) begin
+      ttc_bunch_marker <= burst_edges[0];
+      ttc_orbit_reset  <= burst_edges[0];
+      ttc_spy_command  <= burst_edges[0];
+      burst_edges = burst_edges - 1;
+    end
   end
 
   // ==========================================================================
@@ -1394,8 +1403,10 @@ module rod_tb;
 
   // Spacing limit and drop accounting
   task automatic run_spacing();
-    int bunch;
-    int first;
+    int          bunch;
+    int          first;
+    int          admit_drops;
+    logic [31:0] data;
     int refused [6] = '{3, 2, 1, 0, 3564, 4095};
     start_run(16, 1, DATA_SPARSE, 0.5);
     apb_expect(REG_SPY_SPACING, 32'hFFFF_FFFF, 4, "SPY_SPACING reset value");
@@ -1403,14 +1414,40 @@ module rod_tb;
       apb_expect_error(1'b1, REG_SPY_SPACING, 32'(refused[i]), "illegal spacing");
       apb_expect(REG_SPY_SPACING, 32'hFFFF_FFFF, 4, "SPY_SPACING after a refused write");
     end
+    // The readout held, so that the ring fills at w = 1
+    ready_mode = 3;
     bunch = next_target(36);
-    program_spy(0, bunch, 4, 12);
-    spy_command(0, bunch, 4, 12, first);
+    program_spy(0, bunch, 4, 18);
+    spy_command(0, bunch, 4, 18, first);
     apb_expect_error(1'b1, REG_SPY_SPACING, 32'd3, "spacing 3 while armed");
     apb_expect(REG_SPY_SPACING, 32'hFFFF_FFFF, 4, "SPY_SPACING after a refused write");
-    wait_ttc_count(bunch + 4 * 12 + 30);
+    wait_ttc_count(bunch + 4 * 18 + 30);
+    apb_expect(REG_TTC_DROPS, 32'hFFFF, 0, "TTC_DROPS at a spacing of four");
+    apb_read(REG_BUILDER_STATUS, data);
+    note($sformatf("%0d events in the builder, %0d free ring words with the readout held",
+                   data[4:0], data[16:5]));
+    if (data[16:5] >= 160) begin
+      fail($sformatf("%0d free ring words with the readout held, the ring is not full",
+                     data[16:5]));
+    end
+    apb_read(REG_ADMIT_DROPS, data);
+    admit_drops = int'(data[15:0]);
+
+    // Firings two bunches apart: 20 commands, each with a marker and an orbit
+    // reset, arm the spy at orbit 0, bunch 0 for one firing in the next cycle.
+    // Each firing that follows a sent token by two cycles finds the crossing
+    // busy, so 10 are sent and 10 are counted as TTC drops. The full ring
+    // drops the 10 tokens at admission, so no event follows.
+    program_spy(0, 0, 4, 1);
+    burst_edges = 2 * 20;
+    wait (burst_edges == 0);
+    wait_ns(2000.0);
+    apb_expect(REG_TTC_DROPS, 32'hFFFF, 10, "TTC_DROPS after 20 firings two bunches apart");
+    apb_expect(REG_ADMIT_DROPS, 32'hFFFF, 32'(admit_drops + 10),
+               "ADMIT_DROPS after 10 tokens at a full ring");
+    ready_mode = 0;
     wait_quiet(1000.0, 10000.0);
-    check_accounting(12, events.size(), 1'b1);
+    check_accounting(18 + 20, events.size(), 1'b0);
   endtask
 
   // Window change with tokens in flight
@@ -1485,7 +1522,7 @@ module rod_tb;
     // The readout held first, so that more than eight events at w = 1 wait
     // in the builder and event slots are reused while others are full
     ready_mode = 3;
-    count = 36;
+    count = 120;
     bunch = next_target(36);
     program_spy(0, bunch, 4, count);
     spy_command(0, bunch, 4, count, first);
@@ -1505,6 +1542,12 @@ module rod_tb;
     end
     check_accounting(count, events.size(), 1'b1);
     check_ports_clean(4 * events.size());
+    // Slots s and s + 8 held events together while the builder was full only
+    // if the slots were reused beyond event 24
+    if (events.size() < 26) begin
+      fail($sformatf("only %0d events, the event slots were not reused while full",
+                     events.size()));
+    end
   endtask
 
   // Link loss, loss of lock and rx reset in mid-window, and a time-out
