@@ -1208,8 +1208,11 @@ so the bench has the following known weaknesses.
      - The frames field of the index entry is written but never read, so a
        wrong value there is not seen.
    * - ``ttc_timing.sv``
-     - One Gray-code bit of the TTC drop counter changes only after at least
-       8 drops, and no run makes more than a few.
+     - One bit of the TTC drop counter's Gray encoding. The core side counts
+       changes of the synchronized code, not its value, so the inverted bit
+       still gives one change per drop. It differs only in the first step,
+       which changes two bits at once, and that is visible only with real
+       delays, never in a zero-delay run.
    * - ``link_cdc_fifo.sv``
      - One bit of the read-pointer synchronizer. At the stated clock ratio
        the FIFO never fills, so its full flag is never exercised.
@@ -1221,8 +1224,37 @@ so the bench has the following known weaknesses.
      - One clock-gate enable of the slot expiry at ``CAPTURE_TIMEOUT`` = 0, a
        value that the register refuses.
 
+The same check on the port partition
+(``signoff run signoff/rod_port.toml --only mutants``, in the landing
+checks at revision 0da3c43) caught 25 of 30 in the whole draw, one short of
+its bar, and 18 of 20 in control logic. Its survivors add these weaknesses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - What no run catches
+   * - ``frame_aligner.sv``
+     - The lock count: no run sends fewer than four good frames before a bad
+       one, so a link that locked too early would not be seen (two mutants).
+   * - ``port_registers.sv``
+     - The reset value of one bit of the configuration read data, which is
+       only read with an acknowledge; and bit 15 of the incomplete-record
+       counter, which needs 32,768 incomplete records.
+   * - ``link_cdc_fifo.sv``
+     - The extra blocked cycle after a reset, which gives multi-bit Gray
+       pointer jumps time to settle and matters only with real delays.
+   * - ``capture_ram.sv``
+     - A write enable stuck at 1: the SRAM model returns the old contents
+       on a write cycle, and the slot read is freed after it, so the
+       overwritten entry is never read again.
+   * - ``spy_capture.sv``
+     - One term of a link's open-window flag.
+
 Each is a missing test, not a fault of the design, and none calls for a
-design change. Each stays listed here until a run catches it.
+design change. Each stays listed here until a run catches it, and the
+port's bar stays open in the project's pending list until then.
 
 One survivor of that run has left the list: bit 3 of the slot compare at the
 release of an event in ``event_slots.sv``, which clears the record count of
