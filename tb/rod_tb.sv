@@ -314,6 +314,8 @@ module rod_tb;
   longint     link_stop      [LINKS];
   longint     link_corrupt   [LINKS];
   int         corrupt_word   [LINKS];
+  longint     pattern_first  [LINKS];   // frames from here to pattern_end: three with a
+  longint     pattern_end    [LINKS];   // marker on word 0 only, then one with none
   longint     watch_index    [PORTS];
   real        watch_time     [PORTS];
   frame_t     vector_frames  [longint];
@@ -341,6 +343,9 @@ module rod_tb;
       return '0;
     end
     marker = (word == 0) || ((word == 1) && (bunch_of(index) == 0));
+    if ((index >= pattern_first[link]) && (index < pattern_end[link])) begin
+      marker = (word == 0) && (((index - pattern_first[link]) % 4) != 0);
+    end
     if ((index == link_corrupt[link]) && (word == corrupt_word[link])) begin
       marker = ~marker;
     end
@@ -1685,6 +1690,8 @@ module rod_tb;
                                     REG_TOKENS_RECEIVED, REG_BUILDER_STATUS, 12'h800, 12'hF04};
     int bunch;
     int first;
+    longint      pattern_index;
+    logic [31:0] align_before;
     start_run(40, 1, DATA_SPARSE, 0.5);
 
     // Reset values
@@ -1808,6 +1815,29 @@ module rod_tb;
     apb_expect(REG_EVENTS_ADMITTED, 32'hFFFF_FFFF, 0, "EVENTS_ADMITTED cleared");
     apb_expect(REG_EVENTS_SENT, 32'hFFFF_FFFF, 0, "EVENTS_SENT cleared");
     apb_expect(REG_TOKENS_RECEIVED, 32'hFFFF_FFFF, 0, "TOKENS_RECEIVED cleared");
+
+    // Lock count: link 1 of port 2 (link 9) repeats three good frames with a
+    // marker on word 0 only and one frame with no marker. The first unmarked
+    // frame drops the lock and counts one alignment error; after that the link
+    // never has four good frames in a row, so it stays out of lock and counts
+    // no more errors. Both registers are read while the pattern runs.
+    apb_read(PORT_BASE + 12'h200 + PREG_ALIGN_01, align_before);
+    pattern_index = link_drivers[2].index + 2;
+    pattern_first[9] = pattern_index;
+    wait_until(frame_due(2, pattern_index + 20));
+    apb_expect(PORT_BASE + 12'h200 + PREG_LINK_STATUS, 32'h2, 32'h0,
+               "port 2 link 1 locked under three good frames in four");
+    apb_expect(PORT_BASE + 12'h200 + PREG_ALIGN_01, 32'hFFFF_FFFF, align_before + 32'h0001_0000,
+               "port 2 ALIGN_ERRORS_01 under three good frames in four");
+    pattern_end[9] = link_drivers[2].index + 1;
+
+    // The normal stream relocks the link; its bunch number stays invalid
+    // until the next bunch-0 frame, so bit 5 is not checked
+    wait_until(frame_due(2, pattern_end[9] + 8));
+    apb_expect(PORT_BASE + 12'h200 + PREG_LINK_STATUS, 32'hDF, 32'hDF,
+               "port 2 LINK_STATUS after the lock-count pattern");
+    apb_expect(PORT_BASE + 12'h200 + PREG_ALIGN_01, 32'hFFFF_FFFF, align_before + 32'h0001_0000,
+               "port 2 ALIGN_ERRORS_01 after the lock-count pattern");
 
     // An access that starts during the apb reset waits and is performed
     apb_master_reset = 1'b0;
@@ -2326,6 +2356,8 @@ module rod_tb;
       link_stop[n]    = 64'h7FFF_FFFF_FFFF_FFFF;
       link_corrupt[n] = 64'h7FFF_FFFF_FFFF_FFFF;
       corrupt_word[n] = 0;
+      pattern_first[n] = 64'h7FFF_FFFF_FFFF_FFFF;
+      pattern_end[n]   = 64'h7FFF_FFFF_FFFF_FFFF;
     end
     ttc_bunch_marker = 1'b0;
     ttc_orbit_reset  = 1'b0;
