@@ -1225,9 +1225,14 @@ so the bench has the following known weaknesses.
        value that the register refuses.
 
 The same check on the port partition
-(``signoff run signoff/rod_port.toml --only mutants``, in the landing
-checks at revision 0da3c43) caught 25 of 30 in the whole draw, one short of
-its bar, and 18 of 20 in control logic. Its survivors add these weaknesses.
+(``signoff run signoff/rod_port.toml --only mutants``) caught 25 of 30 in
+the whole draw at revision 0da3c43, one short of its bar. No run sent fewer
+than four good frames before a bad one, so an aligner that locked too early
+went unseen. The ``apb`` run now drives links 1 and 2 of port 2 with three
+good frames and one unmarked frame in turn and checks that both stay out of
+lock with a single alignment error each. The check then caught 26 of 30 in
+the whole draw and 18 of 20 in control logic, which meets both bars. Its
+remaining survivors add these weaknesses.
 
 .. list-table::
    :header-rows: 1
@@ -1235,9 +1240,6 @@ its bar, and 18 of 20 in control logic. Its survivors add these weaknesses.
 
    * - File
      - What no run catches
-   * - ``frame_aligner.sv``
-     - The lock count: no run sends fewer than four good frames before a bad
-       one, so a link that locked too early would not be seen (two mutants).
    * - ``port_registers.sv``
      - The reset value of one bit of the configuration read data, which is
        only read with an acknowledge; and bit 15 of the incomplete-record
@@ -1253,16 +1255,16 @@ its bar, and 18 of 20 in control logic. Its survivors add these weaknesses.
      - One term of a link's open-window flag.
 
 Each is a missing test, not a fault of the design, and none calls for a
-design change. Each stays listed here until a run catches it, and the
-port's bar stays open in the project's pending list until then.
+design change. Each stays listed here until a run catches it.
 
 One survivor of that run has left the list: bit 3 of the slot compare at the
 release of an event in ``event_slots.sv``, which clears the record count of
 slot s + 8 when slot s is released. The run ``backpressure`` now keeps the
 builder full through 120 firings, so that slots s and s + 8 hold events
 together, and it failed with that bit inverted by hand in a copy of the RTL
-(events left in the builder, 24 of 30 received). The mutants check has not
-been run again since.
+(events left in the builder, 24 of 30 received). The top's mutants check,
+run again on that bench (revision 0103448), caught it too, leaving the six
+survivors listed above.
 
 10.5  Not yet run
 -----------------

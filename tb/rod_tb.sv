@@ -1692,6 +1692,7 @@ module rod_tb;
     int first;
     longint      pattern_index;
     logic [31:0] align_before;
+    logic [31:0] align_before_23;
     start_run(40, 1, DATA_SPARSE, 0.5);
 
     // Reset values
@@ -1816,28 +1817,36 @@ module rod_tb;
     apb_expect(REG_EVENTS_SENT, 32'hFFFF_FFFF, 0, "EVENTS_SENT cleared");
     apb_expect(REG_TOKENS_RECEIVED, 32'hFFFF_FFFF, 0, "TOKENS_RECEIVED cleared");
 
-    // Lock count: link 1 of port 2 (link 9) repeats three good frames with a
-    // marker on word 0 only and one frame with no marker. The first unmarked
-    // frame drops the lock and counts one alignment error; after that the link
-    // never has four good frames in a row, so it stays out of lock and counts
-    // no more errors. Both registers are read while the pattern runs.
+    // Lock count: links 1 and 2 of port 2 (links 9 and 10) repeat three good
+    // frames with a marker on word 0 only and one frame with no marker. The
+    // first unmarked frame drops the lock and counts one alignment error;
+    // after that neither link has four good frames in a row, so both stay out
+    // of lock and count no more errors. The registers are read while the
+    // pattern runs.
     apb_read(PORT_BASE + 12'h200 + PREG_ALIGN_01, align_before);
+    apb_read(PORT_BASE + 12'h200 + PREG_ALIGN_23, align_before_23);
     pattern_index = link_drivers[2].index + 2;
-    pattern_first[9] = pattern_index;
+    pattern_first[9]  = pattern_index;
+    pattern_first[10] = pattern_index;
     wait_until(frame_due(2, pattern_index + 20));
-    apb_expect(PORT_BASE + 12'h200 + PREG_LINK_STATUS, 32'h2, 32'h0,
-               "port 2 link 1 locked under three good frames in four");
+    apb_expect(PORT_BASE + 12'h200 + PREG_LINK_STATUS, 32'h6, 32'h0,
+               "port 2 links 1 and 2 locked under three good frames in four");
     apb_expect(PORT_BASE + 12'h200 + PREG_ALIGN_01, 32'hFFFF_FFFF, align_before + 32'h0001_0000,
                "port 2 ALIGN_ERRORS_01 under three good frames in four");
-    pattern_end[9] = link_drivers[2].index + 1;
+    apb_expect(PORT_BASE + 12'h200 + PREG_ALIGN_23, 32'hFFFF_FFFF, align_before_23 + 32'h0000_0001,
+               "port 2 ALIGN_ERRORS_23 under three good frames in four");
+    pattern_end[9]  = link_drivers[2].index + 1;
+    pattern_end[10] = pattern_end[9];
 
-    // The normal stream relocks the link; its bunch number stays invalid
-    // until the next bunch-0 frame, so bit 5 is not checked
+    // The normal stream relocks both links; their bunch numbers stay invalid
+    // until the next bunch-0 frame, so bits 5 and 6 are not checked
     wait_until(frame_due(2, pattern_end[9] + 8));
-    apb_expect(PORT_BASE + 12'h200 + PREG_LINK_STATUS, 32'hDF, 32'hDF,
+    apb_expect(PORT_BASE + 12'h200 + PREG_LINK_STATUS, 32'h9F, 32'h9F,
                "port 2 LINK_STATUS after the lock-count pattern");
     apb_expect(PORT_BASE + 12'h200 + PREG_ALIGN_01, 32'hFFFF_FFFF, align_before + 32'h0001_0000,
                "port 2 ALIGN_ERRORS_01 after the lock-count pattern");
+    apb_expect(PORT_BASE + 12'h200 + PREG_ALIGN_23, 32'hFFFF_FFFF, align_before_23 + 32'h0000_0001,
+               "port 2 ALIGN_ERRORS_23 after the lock-count pattern");
 
     // An access that starts during the apb reset waits and is performed
     apb_master_reset = 1'b0;
