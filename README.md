@@ -38,8 +38,9 @@ commit it was made from.
 | Plain channels | 12 um | 6.02 to 6.07 um between ports, 7.10 to 7.15 um at the ends | check-floorplan-top at 032ac5c |
 | Routing layers | ports to M6, top to M7, M8 and M9 for power | set in the flow settings; not routed yet | flow/rod_port, flow/rod_top |
 | Static IR drop | 3% per rail (port 1.0%, top 2.0%) | port 0.80% estimated on the placed grid with assumed activity; top not analysed | rod_port_grid_1 |
-| Readout throughput | 0.78 words per core cycle | 0.78125 | bench test=workload, signoff --only bench at 9caa9b3 |
-| Idle-chain latency | 17 cycles (difference port 0 to port 7: 14) | 15.124 cycles measured at the pins (tolerance 14 +/- 3.6) | bench test=latency at 9caa9b3 |
+| Readout throughput | 0.78 words per core cycle | 0.78125 | bench test=workload, `signoff run signoff/rod_port.toml --only bench` at 8027226 |
+| Idle-chain latency | 17 cycles (difference port 0 to port 7: 14) | 15.124 cycles measured at the pins (tolerance 14 +/- 3.6) | bench test=latency at 8027226 |
+| Bench mutants | 26 of 30 drawn, 14 of 20 in control logic | top 27 of 30 and 16 of 20 (plus 1 hung) at 0103448; port 26 of 30 and 19 of 20 at 8027226; survivors listed in the specification, section 10.4 | `signoff run ... --only mutants` |
 | Cells, port | about 24,000 | 30,644 at the least accepted queue depth (2); 35,205 at 4 | rod_port_synth_3 at 78c9ecc; rod_port_synth_1 |
 | Cells, top (own) | about 17,000 | 22,916 | rod_top_synth_1 at 191e8fe |
 | Sign-off | SIGNOFF PASS at every level | not signed off | - |
@@ -52,9 +53,10 @@ The test command is
 
 It runs, in two parallel lanes, the reference model's self-test, the
 four-state reset simulation, `signoff run --only lock,design,bench,mutants`
-for both levels, the port flow from synthesis through placement with the
-floorplan and scan check, the top's synthesis, and `signoff run --early` on
-both levels. `.ci/run` calls it on a clean checkout. Other targets:
+for both levels, both levels from synthesis through placement with their
+floorplan and scan checks, and `signoff run --early` on both placed
+databases. `.ci/run` calls it on a clean checkout; it takes about 35 minutes
+on 15 cores (the mutants checks are most of it). Other targets:
 
 | Target | What it builds |
 |---|---|
