@@ -40,7 +40,7 @@ commit it was made from.
 | Static IR drop | 3% per rail (port 1.0%, top 2.0%) | port 0.80% estimated on the placed grid with assumed activity; top not analysed | rod_port_grid_1 |
 | Readout throughput | 0.78 words per core cycle | 0.78125 | bench test=workload, `signoff run signoff/rod_port.toml --only bench` at 8027226 |
 | Idle-chain latency | 17 cycles (difference port 0 to port 7: 14) | 15.124 cycles measured at the pins (tolerance 14 +/- 3.6) | bench test=latency at 8027226 |
-| Bench mutants | 26 of 30 drawn, 14 of 20 in control logic | top 27 of 30 and 16 of 20 (plus 1 hung) at 0103448; port 26 of 30 and 19 of 20 at 8027226; survivors listed in the specification, section 10.4 | `signoff run ... --only mutants` |
+| Bench mutants | 26 of 30 drawn, 14 of 20 in control logic | top 27 of 30 and 17 of 20 (one of them by a hang) at 0103448; port 26 of 30 and 19 of 20 at 8027226; survivors listed in the specification, section 10.4 | `signoff run ... --only mutants` |
 | Cells, port | about 24,000 | 30,644 at the least accepted queue depth (2); 35,205 at 4 | rod_port_synth_3 at 78c9ecc; rod_port_synth_1 |
 | Cells, top (own) | about 17,000 | 22,916 | rod_top_synth_1 at 191e8fe |
 | Sign-off | SIGNOFF PASS at every level | not signed off | - |
