@@ -1094,8 +1094,10 @@ Run                       Purpose
 ========================  ===========================================================================
 
 All twelve runs passed in one run of ``signoff run signoff/rod_top.toml
---only bench`` on the RTL of revision 9caa9b3, in 144 s on one thread. The
-figures it reported are these.
+--only bench`` on the RTL of revision 9caa9b3, in 144 s on one thread, and
+again, with the port's pins registered and the bench's later phases, in
+``signoff run signoff/rod_port.toml --only bench`` at revision 8027226
+(122 s on ten threads), with the same figures. They are these.
 
 ========================================================  ==============  ============
 Figure                                                    Goal            Result
@@ -1274,7 +1276,8 @@ placed databases and gives SIGNOFF PARTIAL (runs rod_port_place_5 and
 rod_top_place_2). Coverage, gate-level simulation, equivalence, crossings,
 and timing, layout and power at every corner have no recorded run, and the
 scan shift simulation and the flat timing script are not written yet. The
-bench and reset simulation results of sections 10.1 and 10.2 were made on
-revision 9caa9b3, before the port's core_clk pins were registered. Neither
+reset simulation result of section 10.2 was made on revision 9caa9b3,
+before the port's core_clk pins were registered; the landing checks run it
+again on every revision. Neither
 level has a clock tree, routing or GDS yet, and these with sign-off are the
 next work. The design is not signed off.
