@@ -184,3 +184,10 @@ model:
 
 ci:
 	NUM_CORES=$(NUM_CORES) scripts/ci.sh
+
+# ============================================================================
+# Layout stages after placement, own checks and the full sign-off run
+# ============================================================================
+include mk/port_layout.mk
+include mk/top_layout.mk
+include mk/checks.mk
