@@ -1,3 +1,3 @@
 # ============================================================================
-# port_layout.mk : port partition: clock tree, routing, GDS and views
+# port_layout.mk : port clock tree, routing, GDS and views
 # ============================================================================
