@@ -190,4 +190,6 @@ ci:
 # ============================================================================
 include mk/port_layout.mk
 include mk/top_layout.mk
+include mk/scan_sim.mk
+include mk/measure.mk
 include mk/checks.mk

@@ -6,7 +6,7 @@ design  = "designs/rod_port.json"
 
 [files]
 synth = "build/rod_port/results/asap7/rod_port/base/1_2_yosys.v"
-odb   = "build/rod_port/placed.odb"
+odb   = "build/rod_port/final.odb"
 gds   = "build/rod_port/final.gds"
 
 # ---- memories ----

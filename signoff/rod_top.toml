@@ -6,7 +6,7 @@ design  = "design.json"
 
 [files]
 synth = "build/rod_top/results/asap7/rod_top/base/1_2_yosys.v"
-odb   = "build/rod_top/place.odb"
+odb   = "build/rod_top/final.odb"
 gds   = "build/rod_top/final.gds"
 
 # ---- memories ----
@@ -30,7 +30,7 @@ model = ["sim/macros/fakeram7_64x256.v"]
 [[macro]]
 name = "rod_port"
 lef  = "build/rod_port/views/rod_port.lef"
-gds  = "build/rod_port/views/rod_port.gds"
+gds  = "build/rod_port/final.gds"
 lib  = { slow = "build/rod_port/views/rod_port_slow.lib", fast = "build/rod_port/views/rod_port_fast.lib", typical = "build/rod_port/views/rod_port_typical.lib" }
 
 # ---- modes ----
