@@ -29,6 +29,9 @@ step() {
   return "$status"
 }
 
+# Checks of the function group that every landing runs
+FUNCTION_CHECKS="lock,design,bench,mutants"
+
 # A signoff verdict of FAIL or ERROR exits non-zero; OPEN and PARTIAL exit 0
 signoff_only() {
   local config="$1"
@@ -37,31 +40,38 @@ signoff_only() {
   signoff run "$config" -j 4 --out "$out" "$@"
 }
 
-# ---- lane 1: bench, mutants and the own simulations ----
-lane_function() {
-  step model_selftest python3 -m unittest discover -s model -p 'test_*.py'
-  step reset_sim make --no-print-directory reset-sim
-  step signoff_top signoff_only signoff/rod_top.toml build/signoff/ci_top --only lock,design,bench,mutants
-  step signoff_port signoff_only signoff/rod_port.toml build/signoff/ci_port --only lock,design,bench,mutants
+# ---- lane 1: the top's bench, coverage and mutants ----
+lane_top() {
+  step signoff_top signoff_only signoff/rod_top.toml build/signoff/ci_top --only "$FUNCTION_CHECKS"
 }
 
-# ---- lane 2: both levels through placement, early sign-off of both ----
+# ---- lane 2: the port's checks and the own simulations ----
+lane_port() {
+  step model_selftest python3 -m unittest discover -s model -p 'test_*.py'
+  step reset_sim make --no-print-directory reset-sim
+  step signoff_port signoff_only signoff/rod_port.toml build/signoff/ci_port --only "$FUNCTION_CHECKS"
+}
+
+# ---- lane 3: both levels through placement, early sign-off of both ----
 lane_flow() {
-  step place_port make --no-print-directory place-port NUM_CORES=6 || return
-  step floorplan_port make --no-print-directory check-floorplan-port NUM_CORES=6
+  step place_port make --no-print-directory place-port NUM_CORES=7 || return
+  step floorplan_port make --no-print-directory check-floorplan-port NUM_CORES=7
   step early_port signoff_only signoff/rod_port.toml build/signoff/ci_port_early \
        --early build/rod_port/placed.odb
-  step place_top make --no-print-directory place-top NUM_CORES=6 || return
+  step place_top make --no-print-directory place-top NUM_CORES=7 || return
   step floorplan_top make --no-print-directory check-floorplan-top
   step early_top signoff_only signoff/rod_top.toml build/signoff/ci_top_early \
        --early build/rod_top/place.odb
 }
 
-lane_function &
-function_pid=$!
+lane_top &
+top_pid=$!
+lane_port &
+port_pid=$!
 lane_flow &
 flow_pid=$!
-wait "$function_pid"
+wait "$top_pid"
+wait "$port_pid"
 wait "$flow_pid"
 
 # ---- summary ----
