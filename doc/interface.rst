@@ -462,7 +462,11 @@ neither                                    bunch + 1, 3563 wraps to 0           
 
 A marker together with an orbit reset therefore starts orbit 0. The first
 marker after a ttc reset, without an orbit reset, starts orbit 1. Markers
-may come at any spacing, and each one restarts the bunch count.
+may come at any spacing. Each one restarts the bunch count, and where no
+marker follows bunch 3563 the bunch counter wraps to 0 in the same orbit.
+The frame aligners number link frames by the same rule (Arrowhead-ROD
+specification, section 2.1), so a token's bunch names the same frame on the
+links whatever the orbit length.
 
 Every ttc_clk cycle in which ``ttc_spy_command`` is sampled high is one spy
 command. Its effect is given in the table, where the copy is the ttc side's
@@ -479,10 +483,23 @@ Command while armed                                    Restarts from the target 
 Command in the cycle of a match                        The command wins and that cycle does not fire
 =====================================================  ===============================================
 
-While armed, the spy fires in each cycle in which the counters equal the next
-firing. The next bunch then advances by the spacing (beyond 3563 it wraps and
-the orbit advances), and after the last remaining firing the spy disarms. A
-firing is sent as a token if the token crossing is idle, and is counted in
+While armed, the spy fires first in the cycle in which the counters equal the
+target orbit and bunch, and then every ``SPY_SPACING`` cycles, each counted
+from the firing before, until the remaining firings are used up and the spy
+disarms. Each firing carries the counters of its own cycle as its orbit and
+bunch. With orbits of 3,564 bunches a firing at bunch b is followed by bunch
+b + spacing, or by bunch b + spacing - 3564 of the next orbit, so a firing at
+bunch 3560 with a spacing of 5 is followed by bunch 1 of the next orbit.
+
+Because the firings after the first are counted in bunch crossings, a run
+keeps its spacing through orbits of any length. A short orbit moves the
+bunch numbers of the later firings (with markers 3,556 bunches apart and a
+spacing of 5, bunch 3555 is followed by bunch 4 of the next orbit), and a
+long one repeats bunch numbers within the orbit. A target bunch that its
+orbit ends before is never seen, so a command with that target fires nothing
+and the spy stays armed until the next command or a ttc or core reset.
+
+A firing is sent as a token if the token crossing is idle, and is counted in
 ``TTC_DROPS`` otherwise. With a spacing of 4 or more the crossing is always
 idle again. A ttc reset or a core reset disarms the spy and invalidates the
 copy.
@@ -925,9 +942,10 @@ counters and records.
      - Open windows keep the value latched at their token
    * - Spy target registers
      - APB write while armed
-     - The armed run keeps its next firing and remaining count. Once the new
-       copy has arrived, further advances use the new spacing. The new orbit,
-       bunch and count take effect at the next spy command
+     - The armed run keeps its target, until its first firing, and its
+       remaining count. Once the new copy has arrived, the gap after each
+       further firing is the new spacing. The new orbit, bunch and count take
+       effect at the next spy command
    * - Spy target copy
      - Spy command during a target transfer
      - The command uses the old copy or the new one, whole (order free)

@@ -112,7 +112,8 @@ and words 2 to 7 do not (word 1 may carry it). After four consecutive good
 frames the link is locked. A bad frame in lock drops the lock at once, adds
 one to the link's alignment error count, and restarts the search at the
 marked word, if any. The bunch counter is set to 0 by a frame whose word 1 is
-marked and otherwise advances by one per frame. It becomes valid at the first
+marked and otherwise advances by one per frame, from 3563 to 0 when no marked
+frame comes, as the TTC bunch counter does. It becomes valid at the first
 bunch-0 frame after lock and stays valid until lock is lost. Only frames of a
 locked link with a valid bunch number go to the capture logic. While the
 port's rx side is in reset, its four links are held out of lock.
@@ -124,10 +125,17 @@ port's rx side is in reset, its four links are held out of lock.
 ``ttc_orbit_reset``. The spy target (orbit, bunch, spacing, count) is written
 over APB and copied to the ttc_clk side by an acknowledged transfer. A
 ``ttc_spy_command`` arms the spy, which then fires in the ttc_clk cycle in
-which the counters equal its next firing, advances the next firing by the
-spacing and disarms when the count is used up. A single command therefore
+which the counters equal the target, fires again every spacing cycles after
+that and disarms when the count is used up. A single command therefore
 drives a whole workload of up to 65,535 firings. The exact counter and spy
 rules are in the Arrowhead-ROD interface specification, section 3.2.
+
+The firings after the first are counted in bunch crossings and not compared
+with a computed orbit and bunch. With orbits of 3,564 bunches the two are the
+same. With orbit markers at another spacing a run still fires every spacing
+bunches, where a computed bunch beyond the end of a short orbit would never
+be reached and would leave the spy armed without firing. The reference model
+gives the firings for any orbit lengths (``spy_firings``).
 
 A firing loads the token (orbit, bunch) at the end of the firing cycle, and
 its request toggles one ttc_clk cycle later. The token is held stable until
@@ -215,7 +223,9 @@ four records in every port, and every event has exactly 32 records.
 
 The largest time-out is 65,535 core cycles, about 2,627 bunches, which is less
 than one orbit (3,564 bunches). A slot that has missed its bunch can therefore
-never capture the same bunch number of the next orbit.
+never capture the same bunch number of the next orbit. This holds while the
+orbit markers are at least 2,627 bunches apart, and the time-out must be
+set below the orbit length where they are not.
 
 2.5  Zero suppression and records
 ---------------------------------

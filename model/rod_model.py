@@ -75,12 +75,40 @@ def max_record_words(window):
 
 
 def next_trigger(orbit, bunch, spacing):
-    """Orbit and bunch of the next spy firing."""
+    """Orbit and bunch of the next spy firing, with orbits of 3,564 bunches."""
     bunch += spacing
     if bunch >= BUNCHES:
         bunch -= BUNCHES
         orbit = (orbit + 1) & 0xFFFF_FFFF
     return orbit, bunch
+
+
+def spy_firings(target, spacing, count, orbit_lengths, first_orbit=0):
+    """Orbit and bunch of each spy firing for any spacing of orbit markers.
+
+    orbit_lengths gives the bunch crossings between successive markers,
+    the first marker starting orbit first_orbit. Within an orbit the bunch
+    counter wraps from 3563 to 0 when no marker comes. The first firing is
+    at the target (orbit, bunch), and each later one spacing crossings
+    after the one before, as far as the given orbits reach.
+    """
+    firings = []
+    countdown = None
+    for index, length in enumerate(orbit_lengths):
+        orbit = (first_orbit + index) & 0xFFFF_FFFF
+        for crossing in range(length):
+            if len(firings) == count:
+                return firings
+            bunch = crossing % BUNCHES
+            if countdown is None:
+                fire = (orbit, bunch) == target
+            else:
+                countdown -= 1
+                fire = countdown == 0
+            if fire:
+                firings.append((orbit, bunch))
+                countdown = spacing
+    return firings
 
 
 # ----------------------------------------------------------------------------

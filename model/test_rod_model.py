@@ -121,6 +121,26 @@ class EventTest(unittest.TestCase):
         self.assertEqual(model.next_trigger(4, 3560, 12), (5, 8))
         self.assertEqual(model.next_trigger(4, 100, 12), (4, 112))
 
+    def test_firings_across_orbit_ends(self):
+        # Orbits of 3,564 bunches give the same firings as next_trigger
+        firings = model.spy_firings((1, 3550), 5, 6, [3564] * 3)
+        expected = [(1, 3550)]
+        for _ in range(5):
+            expected.append(model.next_trigger(*expected[-1], 5))
+        self.assertEqual(firings, expected)
+        self.assertEqual(firings[3], (2, 1))
+
+    def test_firings_with_short_and_long_orbits(self):
+        # A short orbit ends after bunch 3555, so the firing five crossings
+        # after 3555 is bunch 4 of the next orbit
+        self.assertEqual(model.spy_firings((1, 3550), 5, 4, [3556] * 3),
+                         [(1, 3550), (1, 3555), (2, 4), (2, 9)])
+        # Without a marker after bunch 3563 the bunch wraps in the same orbit
+        self.assertEqual(model.spy_firings((1, 3555), 5, 3, [3600] * 3),
+                         [(1, 3555), (1, 3560), (1, 1)])
+        # A target beyond the end of its orbit is never reached
+        self.assertEqual(model.spy_firings((1, 3560), 5, 3, [3556] * 3), [])
+
 
 if __name__ == "__main__":
     unittest.main()

@@ -19,7 +19,8 @@ module frame_aligner (
   output logic         align_error
 );
 
-  localparam int LOCK_FRAMES = 4;
+  localparam int          LOCK_FRAMES = 4;
+  localparam logic [11:0] LAST_BUNCH  = 12'd3563;
 
   // ==========================================================================
   // Marker check
@@ -49,7 +50,8 @@ module frame_aligner (
   assign frame_done = word_valid & ~marker & (position == 3'd7);
   assign lock_done  = frame_done & ~locked & (good_frames == 2'(LOCK_FRAMES - 1));
   assign frame_out  = frame_done & locked & (bunch_valid | orbit_frame);
-  assign bunch_next = orbit_frame ? 12'd0 : bunch + 12'd1;
+  // Wraps as the TTC bunch counter does when an orbit marker is missing
+  assign bunch_next = (orbit_frame | (bunch == LAST_BUNCH)) ? 12'd0 : bunch + 12'd1;
 
   // ==========================================================================
   // Search, lock and bunch counter

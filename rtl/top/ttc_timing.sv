@@ -36,7 +36,6 @@ module ttc_timing (
 );
 
   localparam logic [11:0] LAST_BUNCH = 12'd3563;
-  localparam logic [12:0] BUNCHES    = 13'd3564;
 
   // ==========================================================================
   // Reset handshake
@@ -154,23 +153,24 @@ module ttc_timing (
   // ==========================================================================
   // Spy arm and match
   // ==========================================================================
+  // The first firing waits for the target orbit and bunch. Later firings
+  // count spacing crossings from the one before, so that a run goes on
+  // whatever the spacing of the orbit markers: a bunch number computed
+  // past the end of a short orbit would never come.
   logic        armed;
   logic        arm;
-  logic        match;
+  logic        first;
+  logic        due;
   logic        fire;
-  logic [31:0] next_orbit;
-  logic [11:0] next_bunch;
+  logic [31:0] target_orbit;
+  logic [11:0] target_bunch;
+  logic [11:0] gap;
   logic [15:0] remaining;
-  logic [12:0] bunch_sum;
-  logic        bunch_wrap;
 
   // A command while armed restarts from the target and wins over a match
-  assign arm   = spy_command & copy_valid;
-  assign match = (orbit == next_orbit) & (bunch == next_bunch);
-  assign fire  = armed & match & ~arm;
-
-  assign bunch_sum  = {1'b0, next_bunch} + {1'b0, copy_spacing};
-  assign bunch_wrap = (bunch_sum >= BUNCHES);
+  assign arm  = spy_command & copy_valid;
+  assign due  = first ? ((orbit == target_orbit) & (bunch == target_bunch)) : (gap == 12'd0);
+  assign fire = armed & due & ~arm;
 
   always_ff @(posedge clk) begin
     if (reset | core_in_reset) begin
@@ -184,13 +184,16 @@ module ttc_timing (
 
   always_ff @(posedge clk) begin
     if (arm) begin
-      next_orbit <= copy_orbit;
-      next_bunch <= copy_bunch;
-      remaining  <= copy_count;
+      first        <= 1'b1;
+      target_orbit <= copy_orbit;
+      target_bunch <= copy_bunch;
+      remaining    <= copy_count;
     end else if (fire) begin
-      next_orbit <= bunch_wrap ? next_orbit + 32'd1 : next_orbit;
-      next_bunch <= bunch_wrap ? 12'(bunch_sum - BUNCHES) : bunch_sum[11:0];
-      remaining  <= remaining - 16'd1;
+      first     <= 1'b0;
+      gap       <= copy_spacing - 12'd1;
+      remaining <= remaining - 16'd1;
+    end else if (armed & ~first) begin
+      gap <= gap - 12'd1;
     end
   end
 
