@@ -711,19 +711,23 @@ written, it reads 0 throughout. Software should wait for ``SPY_STATUS`` = 1
 before a spy command.
 
 ``ERRORS`` bit 1 is set by a flush of the readout FIFO, which an ro reset
-starts when the core side sees the ro side's in-reset flag. The bit is set
-in these cases.
+starts when the core side sees the ro side's in-reset flag. It is set
+whenever the reset loses an event, that is in these cases.
 
-* At that moment the FIFO holds an entry that the ro side has not taken, or
-  an event is partly written into it (its last entry written is not the
-  ``eop`` entry).
+* When the reset takes effect on the ro side, an event has started on the
+  pins (its ``sop`` beat has moved) and its ``eop`` beat has not moved, or
+  ``readout_tx`` holds a beat that has not moved.
+* When the core side sees the flag, the FIFO holds an entry that the ro side
+  has not taken, or an event is partly written into it (its last entry
+  written is not the ``eop`` entry).
 * While the crossing is blocked by the reset, the event builder offers an
   event header entry. That event is discarded whole.
 
-An event whose remaining beats, its ``eop`` beat included, had all been taken
-from the FIFO into ``readout_tx`` (at most two beats) is cut by the reset
-without setting the bit. A core reset clears the bit, and a core reset alone
-never sets it, although it can cut an event in the same way.
+The ro side takes its state from the cycle before the synchronized reset
+acts, so an ``eop`` beat that moves on the second or third ro_clk edge after
+``ro_rst_n`` falls may still count its event as lost (order free). A core
+reset clears the bit, and a core reset alone never sets it, although it cuts
+an event in the same way.
 
 The counters obey these rules at rest, once no token is queued or crossing
 and the builder is empty, as long as no counter has saturated or been

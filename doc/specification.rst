@@ -537,11 +537,10 @@ Reset               Effect
 ``ro_rst_n``        ``readout_tx`` and the FIFO read side are cleared and ``ro_valid``, ``ro_sop``
                     and ``ro_eop`` are low. The core side flushes the FIFO and then discards words
                     up to the next event header. Every event with entries in the FIFO or in
-                    ``readout_tx``, or partly written to the FIFO, is lost. ``ERRORS`` bit 1
-                    records the loss as the Arrowhead-ROD interface specification, section 5.3,
-                    states, and misses an event whose last beats had all left the FIFO. Events
-                    still in the ring are sent whole after the reset, and the first beat is a
-                    ``sop`` beat.
+                    ``readout_tx``, partly written to the FIFO, or started at the pins without
+                    its ``eop`` beat, is lost, and ``ERRORS`` bit 1 records the loss
+                    (Arrowhead-ROD interface specification, section 5.3). Events still in the
+                    ring are sent whole after the reset, and the first beat is a ``sop`` beat.
 ``apb_rst_n``       The APB side of the bridge is cleared. An access in flight at the reset is
                     performed whole or not at all, never with a changed address or data.
                     Registers keep their values.

@@ -24,7 +24,8 @@ module readout_fifo #(
   output logic [255:0] entry_data,
   output logic         entry_sop,
   output logic         entry_eop,
-  output logic         ro_blocked
+  output logic         ro_blocked,
+  input  logic         ro_event_cut
 );
 
   // ==========================================================================
@@ -101,9 +102,19 @@ module readout_fifo #(
   end
 
   // A flush loses the events with entries in the FIFO or partly written,
-  // and every event whose header is discarded
+  // an event that the ro side had cut when its reset began, and every event
+  // whose header is discarded. The ro side's flag is frozen before its
+  // in-reset flag rises, so it has settled when the flag is seen.
   logic blocked_before;
   logic flush_start;
+  logic event_cut_core;
+
+  sync_2ff u_cut_sync (
+    .clk   (core_clk),
+    .reset (1'b0),
+    .d     (ro_event_cut),
+    .q     (event_cut_core)
+  );
 
   assign flush_start = core_blocked & ~blocked_before;
 
@@ -115,7 +126,8 @@ module readout_fifo #(
       flush_drop_pulse <= 1'b0;
     end else begin
       blocked_before   <= core_blocked;
-      flush_drop_pulse <= (flush_start & (in_event | (used != 8'd0))) | (discard & fifo_sop);
+      flush_drop_pulse <= (flush_start & (in_event | (used != 8'd0) | event_cut_core))
+                        | (discard & fifo_sop);
       if (core_blocked) begin
         dropping <= 1'b1;
         in_event <= 1'b0;

@@ -17,7 +17,10 @@ module readout_tx (
   output logic         ro_valid,
   output logic         ro_sop,
   output logic         ro_eop,
-  input  logic         ro_ready
+  input  logic         ro_ready,
+
+  // A reset now would cut an event, held through this side's reset
+  output logic         event_cut
 );
 
   // ==========================================================================
@@ -33,7 +36,7 @@ module readout_tx (
 
   assign pop            = ro_valid & ro_ready;
   assign held_after_pop = 2'(ro_valid) + 2'(spare_valid) + 2'(arriving) - 2'(pop);
-  assign entry_take     = entry_available & ~flush & (held_after_pop < 2'd2);
+  assign entry_take     = entry_available & ~flush & ~reset & (held_after_pop < 2'd2);
 
   // ==========================================================================
   // Output and spare registers
@@ -95,6 +98,32 @@ module readout_tx (
       end else if (arriving) begin
         spare_valid <= 1'b1;
       end
+    end
+  end
+
+  // ==========================================================================
+  // Event cut by a reset
+  // ==========================================================================
+  // An event is cut when its sop beat has moved and its eop beat has not, or
+  // when a beat taken from the FIFO has not moved. The flag is frozen from
+  // the first cycle of this side's reset, so that the core side reads the
+  // state before it through a synchronizer while the reset handshake runs.
+  logic event_open;
+  logic cut_next;
+
+  always_ff @(posedge clk) begin
+    if (reset | flush) begin
+      event_open <= 1'b0;
+    end else if (pop) begin
+      event_open <= ~ro_eop;
+    end
+  end
+
+  assign cut_next = (pop ? ~ro_eop : event_open) | (held_after_pop != 2'd0) | entry_take;
+
+  always_ff @(posedge clk) begin
+    if (~reset) begin
+      event_cut <= cut_next & ~flush;
     end
   end
 

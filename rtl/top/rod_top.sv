@@ -413,6 +413,7 @@ module rod_top (
   logic         entry_sop;
   logic         entry_eop;
   logic         ro_blocked;
+  logic         ro_event_cut;
 
   readout_fifo u_readout_fifo (
     .core_clk         (core_clk),
@@ -430,7 +431,8 @@ module rod_top (
     .entry_data       (entry_data),
     .entry_sop        (entry_sop),
     .entry_eop        (entry_eop),
-    .ro_blocked       (ro_blocked)
+    .ro_blocked       (ro_blocked),
+    .ro_event_cut     (ro_event_cut)
   );
 
   readout_tx u_readout_tx (
@@ -447,7 +449,8 @@ module rod_top (
     .ro_valid        (ro_valid),
     .ro_sop          (ro_sop),
     .ro_eop          (ro_eop),
-    .ro_ready        (ro_ready)
+    .ro_ready        (ro_ready),
+    .event_cut       (ro_event_cut)
   );
 
 endmodule
