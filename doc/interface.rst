@@ -240,10 +240,14 @@ stage take ``up_data``, ``up_last`` and ``up_valid`` in every cycle in which
 ``up_ready`` is 1. ``down_ready`` alone reaches logic before its registers,
 one select gate per bit at the inputs of the chain's output register, because
 the valid/ready protocol needs it to move that register in the cycle in which
-it is seen. Every core_clk output (``capture_ready``, ``cfg_ack``,
-``cfg_err``, ``cfg_rdata``, ``up_ready``, ``down_data``, ``down_last`` and
-``down_valid``) comes straight from the QN pin of a register that stores the
-inverted value.
+it is seen. Ready is therefore carried as four copies of one value, each from
+its own register in the receiving stage. Copy k of ``down_ready`` selects
+bits 33k to 33k + 32 of the 130-bit output register (``down_data``,
+``down_last`` and ``down_valid``, the last copy 31 bits), so that no pin
+drives more than 34 loads. Every core_clk output (``capture_ready``,
+``cfg_ack``, ``cfg_err``, ``cfg_rdata``, ``up_ready``, ``down_data``,
+``down_last`` and ``down_valid``) comes straight from the QN pin of a
+register that stores the inverted value.
 
 .. list-table::
    :header-rows: 1
@@ -383,10 +387,11 @@ inverted value.
      - Last word of a record, word valid
    * - ``up_ready``
      - out
-     - 1
+     - 4
      - ``core_clk``
      - 150 ps
-     - The port takes the upstream word, from a register
+     - The port takes the upstream word. Four equal copies, each from its own
+       register
    * - ``down_data``
      - out
      - 128
@@ -401,10 +406,11 @@ inverted value.
      - Last word of a record, word valid
    * - ``down_ready``
      - in
-     - 1
+     - 4
      - ``core_clk``
      - 150 ps
-     - Downstream takes the word
+     - Downstream takes the word. Four copies of one value, which must be
+       equal, each selecting a quarter of the output register
    * - ``scan_en``, ``test_mode``
      - in
      - 1
@@ -887,8 +893,9 @@ exactly four records per token, one per link, in link order.
 8  Chain
 ==============================================================================
 
-Each chain hop carries ``data[127:0]``, ``last``, ``valid`` and ``ready``. A
-word moves on a rising core_clk edge at which valid and ready are both 1.
+Each chain hop carries ``data[127:0]``, ``last``, ``valid`` and
+``ready[3:0]``, whose four bits are copies of one value (section 2). A word
+moves on a rising core_clk edge at which valid and ready are both 1.
 Once valid is 1 it stays 1, with data and last unchanged, until the word
 moves. Valid does not wait for ready, and ready may fall in any cycle.
 

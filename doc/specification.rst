@@ -261,6 +261,14 @@ registers store the inverted value, and ``down_data``, ``down_last``,
 ``down_valid`` and ``up_ready`` are driven straight from their QN pins. On an
 idle chain a word still takes two cycles per port (section 6.2).
 
+A single ready net into 130 select gates needs a buffer tree inside the
+port's 150 ps (section 8.3). Ready is therefore carried as four copies
+(``READY_COPIES``), each from its own register in the receiving stage (the
+``up`` stage of the next port, or ``chain_sink``) and each selecting a
+slice of 33 bits, 31 for the last, of the output register. The copies are
+kept apart in synthesis and always equal, so the protocol and the latencies
+are those of a single ready.
+
 At a record boundary the merge chooses as follows. The own queue goes first
 when it holds a record and either ``port_index`` upstream records have passed
 since its last record or no upstream word is waiting. Otherwise an upstream
@@ -986,8 +994,10 @@ them a cycle later), and ``capture_ready``, ``cfg_ack``, ``cfg_err`` and
 ``cfg_rdata`` come straight from the QN pins of registers that store the
 inverted value. The exception is ``down_ready``, which passes one select gate
 per bit on its way to the 130 output registers of the chain (section 2.6).
-Its fan-out sets the port's worst placed setup path, -10.4 ps at SS with
-ideal clocks (run rod_port_place_5).
+As a single pin its fan-out set the port's worst placed setup path, -10.4 ps
+at SS with ideal clocks (run rod_port_place_5), through an input buffer, two
+buffer levels and the select gate. With four copies each pin drives at most
+34 loads. The port has not been placed again with this change.
 
 The top pins carry the budgets of the requirements. Every input is driven by
 BUFx4_ASAP7_75t_R and every output is loaded with 4 fF.

@@ -15,6 +15,7 @@ package rod_pkg;
   localparam int EVENT_SLOTS    = 16;
   localparam int CAPTURE_SLOTS  = 4;
   localparam int MAX_RECORD     = 11;
+  localparam int READY_COPIES   = 4;
   localparam int PORT_CHAINS    = 8;
   localparam int TOP_CHAINS     = 12;
 

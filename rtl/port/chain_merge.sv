@@ -1,26 +1,28 @@
 // ============================================================================
 // chain_merge.sv : chain stages and merge of own and upstream records
 // ============================================================================
-module chain_merge (
-  input  logic         clk,
-  input  logic         reset,
-  input  logic         scan_en,
-  input  logic [2:0]   port_index,
+module chain_merge
+  import rod_pkg::READY_COPIES;
+(
+  input  logic                    clk,
+  input  logic                    reset,
+  input  logic                    scan_en,
+  input  logic [2:0]              port_index,
 
-  input  logic [127:0] up_data,
-  input  logic         up_last,
-  input  logic         up_valid,
-  output logic         up_ready,
+  input  logic [127:0]            up_data,
+  input  logic                    up_last,
+  input  logic                    up_valid,
+  output logic [READY_COPIES-1:0] up_ready,
 
-  input  logic         own_valid,
-  output logic         own_ready,
-  input  logic [127:0] own_data,
-  input  logic         own_last,
+  input  logic                    own_valid,
+  output logic                    own_ready,
+  input  logic [127:0]            own_data,
+  input  logic                    own_last,
 
-  output logic [127:0] down_data,
-  output logic         down_last,
-  output logic         down_valid,
-  input  logic         down_ready
+  output logic [127:0]            down_data,
+  output logic                    down_last,
+  output logic                    down_valid,
+  input  logic [READY_COPIES-1:0] down_ready
 );
 
   // ==========================================================================
@@ -30,21 +32,21 @@ module chain_merge (
   // up_ready is high, valid or not, so that no pin reaches a gate before its
   // register. A capture counts as a word from the next cycle, once its valid
   // bit is in the entry.
-  logic         up_ready_n;
-  logic         up_open;
-  logic         up_captured;
-  logic         up_write_pointer;
-  logic         up_read_pointer;
-  logic [1:0]   up_count;
-  logic         up_entry_valid [0:1];
-  logic [128:0] up_entry_data [0:1];
-  logic         up_arrived;
-  logic         up_target;
-  logic [1:0]   up_words;
-  logic [1:0]   up_words_next;
-  logic         up_pop;
+  logic [READY_COPIES-1:0] up_ready_n;
+  logic                    up_open;
+  logic                    up_captured;
+  logic                    up_write_pointer;
+  logic                    up_read_pointer;
+  logic [1:0]              up_count;
+  logic                    up_entry_valid [0:1];
+  logic [128:0]            up_entry_data [0:1];
+  logic                    up_arrived;
+  logic                    up_target;
+  logic [1:0]              up_words;
+  logic [1:0]              up_words_next;
+  logic                    up_pop;
 
-  assign up_open = ~up_ready_n;
+  assign up_open = ~up_ready_n[0];
 
   assign up_arrived = up_captured & up_entry_valid[up_write_pointer];
   assign up_target  = up_write_pointer ^ up_arrived;
@@ -74,7 +76,10 @@ module chain_merge (
 
   // up_ready counts an open capture as a word, whether it brings one or not,
   // and stays low while the core is in reset
+  logic up_full_next;
+
   assign up_words_next = up_words - {1'b0, up_pop};
+  assign up_full_next  = (up_words_next + {1'b0, up_open}) == 2'd2;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -82,17 +87,29 @@ module chain_merge (
       up_write_pointer <= 1'b0;
       up_read_pointer  <= 1'b0;
       up_count         <= 2'd0;
-      up_ready_n       <= 1'b1;
     end else begin
       up_captured      <= up_open;
       up_write_pointer <= up_target;
       up_read_pointer  <= up_read_pointer ^ up_pop;
       up_count         <= up_words_next;
-      up_ready_n       <= (up_words_next + {1'b0, up_open}) == 2'd2;
     end
   end
 
-  // Stored inverted, so that the pin hangs on the flip-flop's QN
+  // One register for each ready pin, each of which selects a slice of the
+  // upstream port's output register. Kept apart in synthesis, so that no
+  // net carries all of that fan-out. Stored inverted, so that each pin
+  // hangs on a flip-flop's QN. Copy 0 also serves this stage.
+  for (genvar copy = 0; copy < READY_COPIES; copy++) begin : g_up_ready
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        up_ready_n[copy] <= 1'b1;
+      end else begin
+        up_ready_n[copy] <= up_full_next;
+      end
+    end
+  end
+
   assign up_ready = ~up_ready_n;
 
   logic         up_word_valid;
@@ -161,9 +178,10 @@ module chain_merge (
   // ==========================================================================
   // Output register at the pins and a skid register behind it. down_ready
   // must move the output register in the cycle it is seen, so it selects
-  // between the next word and the held one at the register's inputs. It
-  // reaches no clock gate, whose clock arrives ahead of the registers'.
-  // Everything else takes it from ready_seen, its copy one cycle later.
+  // between the next word and the held one at the register's inputs. Each
+  // of its copies selects one slice of the register, and none reaches a
+  // clock gate, whose clock arrives ahead of the registers'. Everything else
+  // takes copy 0 from ready_seen, one cycle later.
   logic [127:0] down_data_n;
   logic         down_last_n;
   logic         down_valid_n;
@@ -205,15 +223,22 @@ module chain_merge (
   assign output_taken_n = {reset | ~have_word, reset | ~next_word[128], ~next_word[127:0]};
   assign output_held_n  = {reset | held_valid_n, reset | held_word_n[128], held_word_n[127:0]};
 
-  ready_select #(
-    .WIDTH (130)
-  ) u_ready_select (
-    .ready    (down_ready),
-    .ready_n  (~down_ready),
-    .taken    (output_taken_n),
-    .held     (output_held_n),
-    .selected (output_next_n)
-  );
+  localparam int SLICE = (130 + READY_COPIES - 1) / READY_COPIES;
+
+  for (genvar copy = 0; copy < READY_COPIES; copy++) begin : g_ready_slice
+    localparam int LOW   = copy * SLICE;
+    localparam int WIDTH = (LOW + SLICE > 130) ? 130 - LOW : SLICE;
+
+    ready_select #(
+      .WIDTH (WIDTH)
+    ) u_ready_select (
+      .ready    (down_ready[copy]),
+      .ready_n  (~down_ready[copy]),
+      .taken    (output_taken_n[LOW +: WIDTH]),
+      .held     (output_held_n[LOW +: WIDTH]),
+      .selected (output_next_n[LOW +: WIDTH])
+    );
+  end
 
   always_ff @(posedge output_clk) begin
     {down_valid_n, down_last_n, down_data_n} <= output_next_n;
@@ -226,7 +251,7 @@ module chain_merge (
   // A word waits in the skid register when the output register was full and
   // not taken
   always_ff @(posedge clk) begin
-    ready_seen <= down_ready;
+    ready_seen <= down_ready[0];
   end
 
   always_ff @(posedge clk) begin

@@ -1,52 +1,54 @@
 // ============================================================================
 // rod_port.sv : port partition, four links to the record chain
 // ============================================================================
-module rod_port #(
+module rod_port
+  import rod_pkg::READY_COPIES;
+#(
   parameter int OWN_QUEUE_RECORDS = 2
 ) (
-  input  logic         core_clk,
-  input  logic         core_rst_n,
-  input  logic         rx_clk,
-  input  logic         rx_rst_n,
+  input  logic                    core_clk,
+  input  logic                    core_rst_n,
+  input  logic                    rx_clk,
+  input  logic                    rx_rst_n,
 
-  input  logic [32:0]  link_0,
-  input  logic [32:0]  link_1,
-  input  logic [32:0]  link_2,
-  input  logic [32:0]  link_3,
+  input  logic [32:0]             link_0,
+  input  logic [32:0]             link_1,
+  input  logic [32:0]             link_2,
+  input  logic [32:0]             link_3,
 
-  input  logic [2:0]   port_index,
+  input  logic [2:0]              port_index,
 
-  input  logic         trig_valid,
-  input  logic [15:0]  trig_event,
-  input  logic [31:0]  trig_orbit,
-  input  logic [11:0]  trig_bunch,
-  input  logic [1:0]   trig_window,
-  output logic         capture_ready,
+  input  logic                    trig_valid,
+  input  logic [15:0]             trig_event,
+  input  logic [31:0]             trig_orbit,
+  input  logic [11:0]             trig_bunch,
+  input  logic [1:0]              trig_window,
+  output logic                    capture_ready,
 
-  input  logic         cfg_req,
-  input  logic         cfg_write,
-  input  logic [5:0]   cfg_addr,
-  input  logic [31:0]  cfg_wdata,
-  output logic         cfg_ack,
-  output logic         cfg_err,
-  output logic [31:0]  cfg_rdata,
+  input  logic                    cfg_req,
+  input  logic                    cfg_write,
+  input  logic [5:0]              cfg_addr,
+  input  logic [31:0]             cfg_wdata,
+  output logic                    cfg_ack,
+  output logic                    cfg_err,
+  output logic [31:0]             cfg_rdata,
 
-  input  logic [127:0] up_data,
-  input  logic         up_last,
-  input  logic         up_valid,
-  output logic         up_ready,
+  input  logic [127:0]            up_data,
+  input  logic                    up_last,
+  input  logic                    up_valid,
+  output logic [READY_COPIES-1:0] up_ready,
 
-  output logic [127:0] down_data,
-  output logic         down_last,
-  output logic         down_valid,
-  input  logic         down_ready,
+  output logic [127:0]            down_data,
+  output logic                    down_last,
+  output logic                    down_valid,
+  input  logic [READY_COPIES-1:0] down_ready,
 
-  input  logic         scan_en,
-  input  logic         test_mode,
+  input  logic                    scan_en,
+  input  logic                    test_mode,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [7:0]   scan_in,
+  input  logic [7:0]              scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [7:0]   scan_out
+  output logic [7:0]              scan_out
 );
 
   // Chains are stitched after placement

@@ -1,7 +1,9 @@
 // ============================================================================
 // rod_top.sv : Arrowhead-ROD top level with eight port partitions
 // ============================================================================
-module rod_top (
+module rod_top
+  import rod_pkg::READY_COPIES;
+(
   input  logic         core_clk,
   input  logic         core_rst_n,
   input  logic         rx_clk_0,
@@ -297,7 +299,7 @@ module rod_top (
   logic [PORTS:0]        chain_last;
   logic [PORTS:0]        chain_valid;
   // verilator lint_off UNUSEDSIGNAL
-  logic [PORTS:0]        chain_ready;
+  logic [PORTS:0][READY_COPIES-1:0] chain_ready;
   // verilator lint_on UNUSEDSIGNAL
   // verilator lint_off UNUSEDSIGNAL
   logic [PORTS:0][7:0]   port_scan;
