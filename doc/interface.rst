@@ -225,9 +225,10 @@ only while ``ro_valid`` is 1, and may keep their last values after it falls.
 
 The port partition has the pins below. The top connects port p to links 4p
 to 4p + 3, ``rx_clk_p`` and ``rx_rst_n_p``, ties ``port_index`` to p, drives
-``core_rst_n`` from its own synchronized core reset, ties port 0's ``up_*``
-inputs to 0, connects port p's ``down_*`` to port p + 1's ``up_*``, and
-connects port 7's ``down_*`` to ``chain_sink``. Every core_clk pin is
+``core_rst_n`` from a register of its synchronized core reset, one for each
+port (bypassed in ``shift``), ties port 0's ``up_*`` inputs to 0, connects
+port p's ``down_*`` to port p + 1's ``up_*``, and connects port 7's
+``down_*`` to ``chain_sink``. Every core_clk pin is
 registered inside the port. Its budget is the part of the 1.0 ns period that
 the port may use, 150 ps, counted from the register's clock pin to the port
 pin for an output and from the port pin to the register's data pin with setup

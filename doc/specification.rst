@@ -493,9 +493,11 @@ Each reset pin passes through a two-flip-flop ``reset_sync`` in its own
 domain, and both assertion and release are synchronous, because no ASAP7 scan
 flip-flop has an asynchronous reset. Every clock must therefore run while any
 reset is asserted. The ``clock_gate`` wrapper opens with its domain's reset, so
-registers behind a closed gate still take their reset values. The ports'
-``core_rst_n`` is driven by the top's synchronized core reset and
-synchronized again in each port. ``rx_rst_n_p`` goes straight to port p.
+registers behind a closed gate still take their reset values. Each port's
+``core_rst_n`` is driven by a register of its own that copies the top's
+synchronized core reset, so that the pin's path is short wherever the port
+stands, and it is synchronized again in the port. In ``shift`` the copies are
+bypassed like the synchronizers. ``rx_rst_n_p`` goes straight to port p.
 
 A reset of one domain alone is a handshake at each of its crossings, carried
 by ``reset_handshake`` on both sides.
@@ -574,8 +576,8 @@ that of the slowest partner, the worst case is:
 
 The flushes are synchronous clears of pointers, toggles and valid bits. Each
 takes one cycle of its own clock, which the P and Pp terms already hold. The
-total is 6P + 3Pp. The ports' core reset passes a second ``reset_sync``,
-which adds 2 ns to the core figure. The core's other partners are faster
+total is 6P + 3Pp. The ports' core reset passes a register at the top and
+a second ``reset_sync``, which add 3 ns to the core figure. The core's other partners are faster
 (apb_clk 6 + 30 = 36 ns, ro_clk 6 + 7.7 = 13.7 ns, rx_clk 6 + 2 + 9.4 =
 17.4 ns).
 
@@ -589,7 +591,7 @@ serves as the least pulse length and the least gap between two pulses.
 ==================  ======  ================  ======  ====================  ====================  =======  =======
 Reset               P (ns)  Slowest partner   Pp      Assertion 6P + 3Pp    Release 7P + 3Pp      Minimum  Margin
 ==================  ======  ================  ======  ====================  ====================  =======  =======
-``core_rst_n``      1.000   ttc_clk           24.95   6 + 74.85 + 2 = 82.9  7 + 74.85 = 81.9      200 ns   117 ns
+``core_rst_n``      1.000   ttc_clk           24.95   6 + 74.85 + 3 = 83.9  7 + 74.85 = 81.9      200 ns   116 ns
 ``rx_rst_n_p``      3.119   core_clk          1.000   18.71 + 3 = 21.7      21.83 + 3 = 24.8      50 ns    25 ns
 ``ttc_rst_n``       24.95   core_clk          1.000   149.70 + 3 = 152.7    174.65 + 3 = 177.7    200 ns   22 ns
 ``ro_rst_n``        2.560   core_clk          1.000   15.36 + 3 = 18.4      17.92 + 3 = 20.9      50 ns    29 ns

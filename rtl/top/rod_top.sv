@@ -279,6 +279,25 @@ module rod_top
   );
 
   // ==========================================================================
+  // Port core resets
+  // ==========================================================================
+  // Each port takes its core reset from a register of its own, which can be
+  // placed beside it, because the port's view charges its core_rst_n pin with
+  // the reset of every register inside. keep stops synthesis from merging
+  // the eight copies. test_mode bypasses them as it does the synchronizers.
+  logic [PORTS-1:0] port_reset;
+  logic [PORTS-1:0] port_rst_n;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_port_reset
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      port_reset[p] <= core_reset;
+    end
+
+    assign port_rst_n[p] = test_mode ? core_rst_n : ~port_reset[p];
+  end
+
+  // ==========================================================================
   // Port partitions in chain order
   // ==========================================================================
   logic [4*PORTS-1:0][32:0] links;
@@ -316,7 +335,7 @@ module rod_top
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     rod_port u_port (
       .core_clk      (core_clk),
-      .core_rst_n    (~core_reset),
+      .core_rst_n    (port_rst_n[p]),
       .rx_clk        (rx_clks[p]),
       .rx_rst_n      (rx_rst_ns[p]),
       .link_0        (links[4*p]),
