@@ -116,7 +116,68 @@ latencies, so hop hold fixes are placed at the top. The top's 2.0% IR-drop
 share holds only with real feed points at about 1 W/mm2.
 
 ==============================================================================
-2  Status of the cover
+2  Second reading of the plan
+==============================================================================
+
+A second reading worked three more cases through the plan and the RTL built
+from it. One of them was a fault and has been fixed. In the other two the
+design already behaves as the plan requires, and the table gives the reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Case
+     - Failing or checked case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - R10
+     - Orbit markers 3,556 bunches apart, target bunch 3550, spacing 5. The
+       firing after bunch 3555 was computed as bunch 3560 of the same orbit,
+       which ends first, so the spy stayed armed and never fired again. With
+       3,564-bunch orbits a run and a window across the orbit end were
+       already right (3560 is followed by bunch 1 of the next orbit, and a
+       window from 3562 at w = 4 holds 3562, 3563, 0 and 1).
+     - Medium
+     - Firings after the first are counted in bunch crossings, so a run keeps
+       its spacing at any orbit length. The link bunch counters wrap at 3563
+       like the TTC counter, so a token names the same frame on the links.
+     - Bench orbit-end phase: a run at w = 4 and spacing 5 fires at bunches
+       3557 and 3562 of one orbit and must go on at bunches 3 and 8 of the
+       next, and every record of the window from bunch 3562 (bunches 3562,
+       3563, 0 and 1) must be complete. Short and long orbits: the reference
+       model's self-test (``spy_firings``), no bench run
+   * - R11
+     - ``LINK_LATENCY`` lowered with eight or more tokens queued, so that all
+       fall due at once while each port has four capture slots.
+     - None
+     - Decisions are held 8 cycles apart. ``capture_ready`` falls 2 cycles
+       after ``trig_valid``, through the token register at the port pins and
+       its own register, and the top reads it through two registers, so a
+       decision sees the last admission 5 cycles after it and the builder
+       status 4 cycles after it. Three cycles are spare, and the top adds no
+       register on either path.
+     - Bench latency-drop phase: lowers ``LINK_LATENCY`` from 40 to 10 with
+       nine tokens queued at w = 4, so that they fall due together. The first
+       four must become events, taking every capture slot, and the next five
+       must be dropped at admission, with every event whole and the counters
+       in balance
+   * - R12
+     - A window that captured frames whose channels are all zero must be told
+       apart from a window that captured no frame.
+     - None
+     - The header's frames-captured field (bits 60:58) is set from the
+       capture count of the link, and it lies in the header word that the
+       record CRC covers. The reference model sets it from the frames it is
+       given.
+     - Bench frames-captured phase: one link stops after two frames of one
+       channel each, another after the same two frames and an all-zero
+       third. Both payloads are the same word, so only the frames field,
+       which the record CRC covers, tells the records apart
+
+==============================================================================
+3  Status of the cover
 ==============================================================================
 
 Every test and run named in the table exists. The bench runs are those of the

@@ -363,6 +363,12 @@ specification, section 5. The steps are these.
    counters reach the target orbit and bunch. A command in the cycle of the
    match does not fire.
 
+The firings after the first follow every ``SPY_SPACING`` bunch crossings,
+whatever the spacing of the orbit markers. Where the markers are not 3,564
+bunches apart, the bunch numbers of the later firings follow the counters,
+and a target bunch beyond the end of its orbit is never reached (Arrowhead-ROD
+interface specification, section 3.2).
+
 A write of a value out of range ends with ``apb_pslverr`` = 1 and changes
 nothing. The window is taken by each token at its admission, so ``CONTROL``
 may be changed during a run. ``CAPTURE_TIMEOUT`` of each port (0x810 +
@@ -395,7 +401,12 @@ rod_port_place_5). The top has 22,916 cells of its own, and its band of
 rod_top_place_2). With ideal clocks the placed port has core_clk setup of
 -10.4 ps at 130 endpoints driven from ``down_ready`` and the placed top +7.2
 ps, and the top's global route still overflows 498 times over banks 3 and 4.
-The early sign-off of both levels gives SIGNOFF PARTIAL. The testbench passed
+The RTL has since addressed the port's miss and the top's tight reset path.
+It carries the chain's ready as four copies (at most 34 loads on a
+``down_ready`` pin, where there were 130 on one) and gives each port a core
+reset register of its own. Neither level has been placed again with these
+changes, so the placed figures are still those of the runs above. The early
+sign-off of both levels gives SIGNOFF PARTIAL. The testbench passed
 its twelve runs and the reset simulation its four on revision 9caa9b3, before
 the port's pins were registered (Arrowhead-ROD specification, section 10).
 Clock tree, routing, GDS and sign-off are the next work. The design is not
