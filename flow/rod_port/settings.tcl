@@ -62,6 +62,52 @@ set scan_chains   {core_clk {0 1 2 3 4 5 6} rx_clk {7}}
 set lockup_master DLLx1_ASAP7_75t_L
 
 # ============================================================================
+# Clock tree
+# ============================================================================
+# Clock wires are estimated on M5 (19 ohm/um) instead of the platform's flat
+# 51 ohm/um, which overstates the tree's wire delay by half
+set clock_wire_layer  M5
+
+# SLVT buffers, and leaf clusters of at most 20 sinks within 20 um: with 30
+# sinks in 60 um some leaves took 50 ps at FF against 20 for the rest, and
+# the scan paths between them missed hold by 60 ps
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_buffers     {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set cluster_size      20
+set cluster_diameter  20
+
+# The SRAM needs 50 ps of hold on its inputs at every corner, so its clock
+# pin is hung on the ungated trunk this far (ps, at SS) ahead of the mean
+# register arrival. The lead keeps the SRAM within the 80 ps of skew that a
+# port may have. Its own buffer beside the pin takes about 30 ps.
+set sram_clock_pin    clk
+set sram_clock_lead   35.0
+set sram_clock_buffer BUFx12_ASAP7_75t_SL
+set sram_tap_delay    30.0
+
+# Pins whose hold is repaired at the top, where the neighbour's tree is known
+set top_hold_inputs   {trig_* cfg_req cfg_write cfg_addr* cfg_wdata* up_data* up_last up_valid down_ready port_index* scan_in*}
+
+# Flat timing reads hold inside a block 4 to 6 ps worse than the block alone
+set hold_margin       8.0
+# The kit's delay cells, barred elsewhere with the other xp67 cells
+set hold_delay_cells  {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_fix_budget   0.08
+set repair_utilization 70
+
+# ============================================================================
+# Routing
+# ============================================================================
+# Detailed routing starts only from a global route whose setup at SS is no
+# worse than this (ps)
+set route_setup_floor -25.0
+
+# ============================================================================
+# Finish
+# ============================================================================
+set filler_cells  {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# ============================================================================
 # Floorplan checks
 # ============================================================================
 # Edges of the pins in R0, first match wins; core_clk and rx_clk at the middle
