@@ -1,0 +1,95 @@
+# ============================================================================
+# flat_timing.tcl : setup and hold slack per clock, one corner and mode
+# ============================================================================
+# On the flat design the slack is judged. On the abstract one (the top with
+# the port's Liberty views) it is only recorded, for timing_report.tcl to
+# compare with the flat figures.
+set script flat_timing
+if {![info exists flat_session]} {
+    source scripts/measure/flat_load.tcl
+    load_flat_design $script
+}
+
+set slack_limit 0.0
+set counted_paths 1000
+
+proc group_paths {group side count {slack_max ""}} {
+    set options [list -path_group [list $group] -path_delay $side -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
+    if {$slack_max ne ""} {
+        lappend options -slack_max $slack_max
+    }
+    return [find_timing_paths {*}$options]
+}
+
+proc path_line {path} {
+    return [format "%9.1f  %-8s %-8s %s -> %s" [get_property $path slack] \
+        [clock_name [get_property $path startpoint_clock]] [clock_name [get_property $path endpoint_clock]] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
+proc clock_name {clock} {
+    return [expr {$clock eq "NULL" || $clock eq "" ? "-" : [get_name $clock]}]
+}
+
+# ============================================================================
+# Worst slack per path group
+# ============================================================================
+# Each clock's group holds the paths that it captures; crossings bounded by
+# set_max_delay fall in the group "path delay".
+set groups [lsearch -all -inline -not -exact [sta::path_group_names] unconstrained]
+if {![llength $groups]} {
+    measure_fail $script "no path group"
+}
+
+file mkdir $out_dir/flat_timing
+set summary_file $out_dir/flat_timing/${view}_${mode}_$corner.txt
+set summary [open $summary_file w]
+puts $summary "view $view mode $mode corner $corner"
+puts $summary "inputs $top_netlist $top_spef [expr {$view eq "flat" ? "$port_netlist $port_spef" : $port_views}]"
+
+set context "$view $mode $corner"
+set timed 0
+foreach group $groups {
+    set figures {}
+    foreach {side check} {max setup min hold} {
+        set worst [group_paths $group $side 1]
+        if {![llength $worst]} {
+            lappend figures $check - 0
+            continue
+        }
+        incr timed
+        set slack [get_property [lindex $worst 0] slack]
+        # Failing endpoints are counted up to a cap, written as the cap
+        set failing [llength [group_paths $group $side $counted_paths $slack_limit]]
+        lappend figures $check [format %.1f $slack] $failing
+        if {$view eq "flat"} {
+            measure_judge $script "$context $check slack of $group" $slack $slack_limit min
+        }
+    }
+    puts $summary [list group $group {*}$figures]
+}
+if {!$timed} {
+    measure_fail $script "no path is timed in $context"
+}
+
+# ============================================================================
+# Worst paths
+# ============================================================================
+# The five worst of all groups for each check
+foreach {side check} {max setup min hold} {
+    set paths [find_timing_paths -path_delay $side -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
+    set ranked [lsort -real -index 0 [lmap path $paths {list [get_property $path slack] $path}]]
+    foreach item [lrange $ranked 0 4] {
+        puts $summary [list path $check [path_line [lindex $item 1]]]
+    }
+}
+close $summary
+
+set detail_file $out_dir/flat_timing/${view}_${mode}_${corner}_paths.txt
+report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 1 > $detail_file
+report_checks -path_delay min -group_path_count 1 -fields {slew cap fanout} -digits 1 >> $detail_file
+puts "$script: $summary_file"
+
+if {[measure_standalone]} {
+    measure_exit $script
+}
