@@ -1,0 +1,243 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run.sh : scan shift simulation of the port and top netlists
+# ============================================================================
+# Usage: scripts/scan_sim/run.sh [--level port|top|all] [--port NETLIST]
+#        [--top NETLIST] [--port-chains REPORT] [--top-chains REPORT]
+#        [--build DIR]
+set -u -o pipefail
+
+here=$(cd "$(dirname "${BASH_SOURCE[0]}")" && pwd)
+root=$(cd "$here/../.." && pwd)
+cd "$root" || exit 1
+
+levels="port top"
+port_netlist=build/rod_port/final.v
+top_netlist=build/rod_top/final.v
+port_chains=build/rod_port/scan_chains.txt
+top_chains=build/rod_top/scan_chains.txt
+build=build/scan_sim
+build_timeout=${SCAN_SIM_BUILD_TIMEOUT:-1200}
+run_timeout=${SCAN_SIM_RUN_TIMEOUT:-600}
+flow_home=${FLOW_HOME:-/opt/orfs/flow}
+lib_dir=$flow_home/platforms/asap7/lib/NLDM
+start=$(date +%s)
+
+fail() {
+  echo "scan-sim FAIL: $*"
+  exit 1
+}
+
+while [ $# -gt 0 ]; do
+  [ $# -ge 2 ] || fail "$1 needs a value"
+  case $1 in
+    --level)       levels=$2 ;;
+    --port)        port_netlist=$2 ;;
+    --top)         top_netlist=$2 ;;
+    --port-chains) port_chains=$2 ;;
+    --top-chains)  top_chains=$2 ;;
+    --build)       build=$2 ;;
+    *)             fail "unknown option $1" ;;
+  esac
+  shift 2
+done
+[ "$levels" = all ] && levels="port top"
+for level in $levels; do
+  case $level in
+    port|top) ;;
+    *) fail "unknown level $level (port, top or all)" ;;
+  esac
+done
+
+for tool in openroad yosys verilator timeout; do
+  command -v "$tool" > /dev/null || fail "$tool not found"
+done
+
+# Every level needs the port's netlist and report: the top links the port
+for file in "$port_netlist" "$port_chains" \
+            "$here/trace_chains.tcl" "$here/scan_shift_check.sv" "$here/clock_gate_cell.v" \
+            "$here/port_shift_tb.sv" "$here/top_shift_tb.sv"; do
+  [ -f "$file" ] || fail "missing $file"
+done
+if [[ " $levels " == *" top "* ]]; then
+  for file in "$top_netlist" "$top_chains"; do
+    [ -f "$file" ] || fail "missing $file"
+  done
+fi
+
+macro_models=(sim/macros/*.v)
+[ -f "${macro_models[0]}" ] || fail "no macro models in sim/macros"
+
+mkdir -p "$build" || fail "cannot make $build"
+echo "scan-sim: port netlist $port_netlist, top netlist $top_netlist, build $build"
+
+# ============================================================================
+# Kit cell models from the typical Liberty of each Vt
+# ============================================================================
+kit_libs=()
+for vt in RVT LVT SLVT; do
+  for group in AO_${vt}_TT_nldm_211120.lib.gz INVBUF_${vt}_TT_nldm_220122.lib.gz \
+               OA_${vt}_TT_nldm_211120.lib.gz SIMPLE_${vt}_TT_nldm_211120.lib.gz \
+               SEQ_${vt}_TT_nldm_220123.lib; do
+    lib=$lib_dir/asap7sc7p5t_$group
+    [ -f "$lib" ] || fail "missing $lib"
+    kit_libs+=("$lib")
+  done
+done
+
+kit_cells=$build/kit_cells.v
+script=""
+for lib in "${kit_libs[@]}"; do
+  script+="read_liberty -ignore_miss_func $lib; "
+done
+yosys -q -l "$build/kit_cells.log" -p "$script write_verilog -noattr $kit_cells" > /dev/null 2>&1 ||
+  fail "yosys could not read the kit's Liberty (see $build/kit_cells.log)"
+grep -oE '^module [A-Za-z0-9_]+' "$kit_cells" | cut -d' ' -f2 | sort > "$build/kit_cells.txt"
+echo "scan-sim: $(wc -l < "$build/kit_cells.txt") cell models from the kit's Liberty"
+
+# ============================================================================
+# One level: trace, models, build, shift, verdict
+# ============================================================================
+level_verdicts=()
+
+run_level() {
+  local level=$1
+  local dir=$build/$level
+  local module netlists report port_report="" port_count="" bench
+  rm -rf "$dir"
+  mkdir -p "$dir"
+
+  if [ "$level" = port ]; then
+    module=rod_port
+    netlists=("$port_netlist")
+    report=$port_chains
+    bench=port_shift_tb
+  else
+    module=rod_top
+    netlists=("$port_netlist" "$top_netlist")
+    report=$top_chains
+    port_report=$port_chains
+    port_count=$(grep -cE '^ *rod_port ' "$top_netlist")
+    bench=top_shift_tb
+  fi
+
+  # ---- chains from the netlist ----
+  SCAN_TOP=$module SCAN_NETLISTS="${netlists[*]}" SCAN_OUT=$dir \
+  SCAN_REPORT=$report SCAN_PORT_REPORT=$port_report SCAN_PORT_COUNT=$port_count \
+    timeout 600 openroad -exit -no_init -threads 1 "$here/trace_chains.tcl" > "$dir/trace.log" 2>&1
+  local status=$?
+  if [ $status -ne 0 ] || [ ! -s "$dir/chains.txt" ]; then
+    echo "$level: chain trace failed (exit $status, $dir/trace.log):"
+    grep -E '^trace:|Error|ERROR' "$dir/trace.log" | head -12 | sed 's/^/  /'
+    return 1
+  fi
+  grep -E '^trace: chain [0-9]+: through' "$dir/trace.log" | head -1 | sed "s/^trace:/$level:/"
+
+  # ---- models of every master ----
+  local models=$dir/models.v
+  : > "$models"
+  local missing=0 name pins
+  local macro_names
+  macro_names=$(grep -hoE '^module [A-Za-z0-9_]+' "${macro_models[@]}" | cut -d' ' -f2)
+  while read -r name pins; do
+    if grep -qx "$name" "$build/kit_cells.txt" || grep -qx "$name" <<< "$macro_names"; then
+      continue
+    elif [[ $name == ICG* ]]; then
+      sed "s/\bICGx1_ASAP7_75t_R\b/$name/" "$here/clock_gate_cell.v" >> "$models"
+    elif [ "$pins" -eq 0 ]; then
+      printf 'module %s;\nendmodule\n' "$name" >> "$models"
+    else
+      echo "$level: no simulation model for $name"
+      missing=1
+    fi
+  done < "$dir/masters.txt"
+  [ $missing -eq 0 ] || return 1
+
+  # ---- Verilator build, one job ----
+  local sources=("$here/scan_shift_check.sv" "$here/$bench.sv" "${netlists[@]}"
+                 "$kit_cells" "$models" "${macro_models[@]}")
+  local options=()
+
+  # The top builds the port once as a block of its own: flattened, its eight
+  # copies took Verilator 15 minutes
+  if [ "$level" = top ]; then
+    printf '`verilator_config\nhier_block -module "rod_port"\n' > "$dir/hierarchy.vlt"
+    options=(--hierarchical "$dir/hierarchy.vlt")
+  fi
+
+  # The compiler runs at -O0: the shift takes under a minute, and optimizing
+  # the netlist's C++ takes several
+  timeout "$build_timeout" verilator --binary --timing --threads 1 -j 1 --x-initial unique \
+      -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
+      -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+      --top-module "$bench" -Mdir "$dir/obj" -o "$bench" "${options[@]}" "${sources[@]}" \
+      > "$dir/build.log" 2>&1
+  status=$?
+  if [ $status -ne 0 ] || [ ! -x "$dir/obj/$bench" ]; then
+    echo "$level: Verilator build failed (exit $status, $dir/build.log):"
+    grep -E '%Error|error:' "$dir/build.log" | head -12 | sed 's/^/  /'
+    return 1
+  fi
+
+  # ---- shift ----
+  local args=() chain flops inverted latches buffers inverters clocks
+  local chain_count=0
+  while read -r chain flops inverted latches buffers inverters clocks; do
+    [[ $chain == \#* ]] && continue
+    args+=("+length_$chain=$flops" "+inverted_$chain=$inverted")
+    chain_count=$((chain_count + 1))
+  done < "$dir/chains.txt"
+
+  timeout "$run_timeout" "$dir/obj/$bench" "${args[@]}" \
+      +verilator+rand+reset+2 +verilator+seed+7 > "$dir/shift.log" 2>&1
+  status=$?
+
+  # ---- verdict per chain ----
+  local results failed=0
+  results=$(grep -c '^SCAN chain [0-9]* \(PASS\|FAIL\)' "$dir/shift.log")
+  while read -r chain flops inverted latches buffers inverters clocks; do
+    [[ $chain == \#* ]] && continue
+    local line
+    line=$(grep "^SCAN chain $chain \(PASS\|FAIL\)" "$dir/shift.log")
+    if [ -z "$line" ]; then
+      line="SCAN chain $chain FAIL: no result"
+    fi
+    [[ $line == *PASS* ]] || failed=$((failed + 1))
+    echo "$level: ${line#SCAN } ($latches lockup latches, $buffers buffers, $inverters inverters, $clocks)"
+  done < "$dir/chains.txt"
+
+  if [ $status -eq 124 ]; then
+    echo "$level: shift timed out after $run_timeout s"
+    return 1
+  elif [ $status -ne 0 ]; then
+    echo "$level: shift exit status $status ($dir/shift.log)"
+    return 1
+  elif [ "$results" -ne $chain_count ]; then
+    echo "$level: $results chain results for $chain_count chains ($dir/shift.log)"
+    return 1
+  elif ! grep -q '^SCAN_SIM PASS' "$dir/shift.log" || [ $failed -ne 0 ]; then
+    return 1
+  fi
+  grep '^SCAN_SIM PASS' "$dir/shift.log" | sed "s/^SCAN_SIM PASS:/$level: shifted/"
+  return 0
+}
+
+failures=0
+for level in $levels; do
+  level_start=$(date +%s)
+  if run_level "$level"; then
+    verdict=PASS
+  else
+    verdict=FAIL
+    failures=$((failures + 1))
+  fi
+  level_verdicts+=("$level $verdict")
+  echo "$level: $verdict ($(( $(date +%s) - level_start )) s)"
+done
+
+for entry in "${level_verdicts[@]}"; do
+  echo "scan-sim level ${entry% *}: ${entry#* }"
+done
+elapsed=$(( $(date +%s) - start ))
+[ $failures -eq 0 ] || fail "$failures of $(wc -w <<< "$levels") levels failed ($elapsed s, logs in $build)"
+echo "scan-sim PASS: every chain of $(wc -w <<< "$levels") levels shifted at its traced length and inversion ($elapsed s)"
