@@ -319,6 +319,7 @@ module rod_tb;
   longint     watch_index    [PORTS];
   real        watch_time     [PORTS];
   frame_t     vector_frames  [longint];
+  frame_t     frame_override [longint];   // chosen frames, by index x LINKS + link
 
   function automatic real frame_due(input int port, input longint index);
     return origin_ns + (index - origin_index + port_latency[port]) * TTC_PERIOD;
@@ -326,8 +327,11 @@ module rod_tb;
 
   function automatic frame_t link_frame(input int link, input longint index);
     longint key;
+    key = index * LINKS + link;
+    if (frame_override.exists(key)) begin
+      return frame_override[key];
+    end
     if (data_mode == DATA_VECTORS) begin
-      key = index * LINKS + link;
       if (vector_frames.exists(key)) begin
         return vector_frames[key];
       end
@@ -680,6 +684,7 @@ module rod_tb;
     int     first;
     int     last;
     int     outcomes;     // bit 0 complete, 1 time-out, 2 lock, 3 rx reset
+    int     frames_min;   // frames of an incomplete record
     int     frames_max;
   } policy_t;
 
@@ -728,18 +733,30 @@ module rod_tb;
     policy.first      = first;
     policy.last       = last;
     policy.outcomes   = outcomes;
+    policy.frames_min = 0;
     policy.frames_max = frames_max;
     policies.push_back(policy);
   endfunction
 
+  // Incomplete records whose frame count the stimulus fixes exactly
+  function automatic void add_policy_exact(input int link_low, input int link_high,
+                                           input int first, input int last,
+                                           input int outcomes, input int frames);
+    add_policy(link_low, link_high, first, last, outcomes, frames);
+    policies[policies.size() - 1].frames_min = frames;
+  endfunction
+
   function automatic void record_outcome(input int link, input int firing,
-                                         output int outcomes, output int frames_max);
+                                         output int outcomes, output int frames_min,
+                                         output int frames_max);
     outcomes = OUTCOME_COMPLETE;
+    frames_min = 0;
     frames_max = 4;
     foreach (policies[i]) begin
       if ((link >= policies[i].link_low) && (link <= policies[i].link_high)
           && (firing >= policies[i].first) && (firing <= policies[i].last)) begin
         outcomes = policies[i].outcomes;
+        frames_min = policies[i].frames_min;
         frames_max = policies[i].frames_max;
       end
     end
@@ -879,12 +896,17 @@ module rod_tb;
     counted = 0;
     for (int link = 0; link < LINKS; link++) begin
       word_t       record_head;
+      word_t       record_trailer;
       int          frames;
       int          status;
       int          outcomes;
+      int          frames_min;
       int          frames_max;
       int          outcome_bit;
+      int          payload_words;
+      string       problem;
       frame_queue_t captured;
+      frame_queue_t decoded;
       word_queue_t expected;
       if (position >= words.size() - 1) begin
         fail($sformatf("%s: ends inside link %0d", tag, link));
@@ -906,7 +928,7 @@ module rod_tb;
         4:       outcome_bit = OUTCOME_RX_RESET;
         default: outcome_bit = 0;
       endcase
-      record_outcome(link, found, outcomes, frames_max);
+      record_outcome(link, found, outcomes, frames_min, frames_max);
       if ((outcome_bit & outcomes) == 0) begin
         fail($sformatf("%s link %0d: status %0d with %0d frames, allowed outcomes 0x%0h", tag,
                        link, status, frames, outcomes));
@@ -914,18 +936,42 @@ module rod_tb;
       if ((status == 0) && (frames != window)) begin
         fail($sformatf("%s link %0d: complete with %0d frames of %0d", tag, link, frames, window));
       end
-      if ((status != 0) && ((frames >= window) || (frames > frames_max))) begin
-        fail($sformatf("%s link %0d: incomplete (status %0d) with %0d frames", tag, link, status,
-                       frames));
+      if ((status != 0) && ((frames >= window) || (frames > frames_max)
+                            || (frames < frames_min))) begin
+        fail($sformatf("%s link %0d: incomplete (status %0d) with %0d frames, %0d to %0d expected",
+                       tag, link, status, frames, frames_min, frames_max));
       end
       records_seen[link / 4]++;
       if (status != 0) begin
         counted++;
         incomplete_seen[link / 4]++;
       end
+
+      // Payload read back through the frames field, then the trailer after it
+      payload_words = decode_payload(words, position + 1, frames, decoded, problem);
+      if ((payload_words < 0) || (position + 1 + payload_words >= words.size())) begin
+        fail($sformatf("%s link %0d: the event ends inside the payload of %0d frames", tag,
+                       link, frames));
+        return;
+      end
+      if (problem != "") begin
+        fail($sformatf("%s link %0d: payload of %0d frames, %s", tag, link, frames, problem));
+      end
+      record_trailer = words[position + 1 + payload_words];
+      if ((record_trailer[127:36] != '0) || (record_trailer[35:32] != 4'(2 + payload_words))) begin
+        fail($sformatf("%s link %0d: %0d payload words for %0d frames, trailer 0x%032h", tag,
+                       link, payload_words, frames, record_trailer));
+        return;
+      end
       for (int k = 0; k < frames; k++) begin
         captured.push_back(link_frame(link, index + k));
+        if (decoded[k] !== captured[k]) begin
+          fail($sformatf("%s link %0d: frame %0d (bunch %0d) reads 0x%064h, sent 0x%064h", tag,
+                         link, k, bunch_of(index + k), decoded[k], captured[k]));
+        end
       end
+
+      // Whole record, CRC included
       expected = build_record(number, orbit, bunch, link, window, status, captured);
       for (int i = 0; i < expected.size(); i++) begin
         if ((position + i >= words.size()) || (words[position + i] !== expected[i])) begin
@@ -934,7 +980,7 @@ module rod_tb;
           return;
         end
       end
-      position += expected.size();
+      position += 2 + payload_words;
     end
 
     // Pad and trailer
@@ -1587,14 +1633,33 @@ module rod_tb;
 
     // Firing 1: link 5 stops after two frames of its window
     link_stop[5] = index + spacing + 2;
-    add_policy(5, 5, first + 1, first + 1, OUTCOME_LOCK, 2);
+    add_policy_exact(5, 5, first + 1, first + 1, OUTCOME_LOCK, 2);
     add_policy(5, 5, first + 2, LAST_FIRING, OUTCOME_LOCK, 0);
 
     // Firing 2: a marker on word 4 of the third frame of link 10
     link_corrupt[10] = index + 2 * spacing + 2;
     corrupt_word[10] = 4;
-    add_policy(10, 10, first + 2, first + 2, OUTCOME_LOCK, 2);
+    add_policy_exact(10, 10, first + 2, first + 2, OUTCOME_LOCK, 2);
     add_policy(10, 10, first + 3, LAST_FIRING, OUTCOME_LOCK, 0);
+
+    // Firings 4 and 6: an empty frame is a frame captured. Link 17 stops
+    // after two frames with one channel each, link 18 after the same two
+    // and an empty third, so that both payloads are the same word and only
+    // the frames field of the header tells them apart.
+    for (int k = 0; k < 2; k++) begin
+      frame_t frame;
+      frame = '0;
+      frame[16 * (3 + 7 * k) +: 16] = (k == 0) ? 16'h1234 : 16'hBEEF;
+      frame_override[(index + 4 * spacing + k) * LINKS + 17] = frame;
+      frame_override[(index + 6 * spacing + k) * LINKS + 18] = frame;
+    end
+    frame_override[(index + 6 * spacing + 2) * LINKS + 18] = '0;
+    link_stop[17] = index + 4 * spacing + 2;
+    link_stop[18] = index + 6 * spacing + 3;
+    add_policy_exact(17, 17, first + 4, first + 4, OUTCOME_LOCK, 2);
+    add_policy(17, 17, first + 5, LAST_FIRING, OUTCOME_LOCK, 0);
+    add_policy_exact(18, 18, first + 6, first + 6, OUTCOME_LOCK, 3);
+    add_policy(18, 18, first + 7, LAST_FIRING, OUTCOME_LOCK, 0);
 
     // Firing 3: port 6's rx side reset while word 4 of its second frame arrives
     add_policy(24, 27, first + 3, first + 3, OUTCOME_RX_RESET, 2);
@@ -1622,13 +1687,16 @@ module rod_tb;
       case (p)
         1:       status = 8'hDD;
         2:       status = 8'hBF;
+        4:       status = 8'h99;
         6:       status = 8'h0F;
         default: status = 8'hFF;
       endcase
       apb_expect(base + PREG_LINK_STATUS, 32'hFF, 32'(status), $sformatf("port %0d LINK_STATUS", p));
-      apb_expect(base + PREG_ALIGN_01, 32'hFFFF_FFFF, (p == 1) ? 32'h0001_0000 : 32'h0,
+      apb_expect(base + PREG_ALIGN_01, 32'hFFFF_FFFF,
+                 ((p == 1) || (p == 4)) ? 32'h0001_0000 : 32'h0,
                  $sformatf("port %0d ALIGN_ERRORS_01", p));
-      apb_expect(base + PREG_ALIGN_23, 32'hFFFF_FFFF, (p == 2) ? 32'h0000_0001 : 32'h0,
+      apb_expect(base + PREG_ALIGN_23, 32'hFFFF_FFFF,
+                 ((p == 2) || (p == 4)) ? 32'h0000_0001 : 32'h0,
                  $sformatf("port %0d ALIGN_ERRORS_23", p));
       apb_expect(base + PREG_INCOMPLETE, 32'hFFFF, 32'(incomplete_seen[p]),
                  $sformatf("port %0d INCOMPLETE_RECORDS", p));

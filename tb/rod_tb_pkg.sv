@@ -175,6 +175,59 @@ package rod_tb_pkg;
     return words;
   endfunction
 
+  // Payload of a record read back frame by frame, as many frames as its header
+  // says: a mask, then one field per mask bit. Returns the payload length in
+  // words, or -1 if the record ends first. The fields after the last frame
+  // must be zero, and so must no channel behind a set mask bit.
+  function automatic int decode_payload(input word_queue_t words, input int start,
+                                        input int frames, output frame_queue_t decoded,
+                                        output string problem);
+    int          field;
+    int          word_index;
+    logic [15:0] mask;
+    logic [15:0] value;
+    frame_t      frame;
+    decoded.delete();
+    problem = "";
+    field = 0;
+    for (int f = 0; f < frames; f++) begin
+      word_index = start + field / 8;
+      if (word_index >= words.size()) begin
+        return -1;
+      end
+      mask = words[word_index][16 * (field % 8) +: 16];
+      field++;
+      frame = '0;
+      for (int c = 0; c < 16; c++) begin
+        if (mask[c]) begin
+          word_index = start + field / 8;
+          if (word_index >= words.size()) begin
+            return -1;
+          end
+          value = words[word_index][16 * (field % 8) +: 16];
+          if ((value == 16'd0) && (problem == "")) begin
+            problem = $sformatf("frame %0d: channel %0d is zero behind a set mask bit", f, c);
+          end
+          frame[16 * c +: 16] = value;
+          field++;
+        end
+      end
+      decoded.push_back(frame);
+    end
+    while ((field % 8) != 0) begin
+      word_index = start + field / 8;
+      if (word_index >= words.size()) begin
+        return -1;
+      end
+      if ((words[word_index][16 * (field % 8) +: 16] != 16'd0) && (problem == "")) begin
+        problem = $sformatf("field %0d after the last frame is 0x%04h", field,
+                            words[word_index][16 * (field % 8) +: 16]);
+      end
+      field++;
+    end
+    return field / 8;
+  endfunction
+
   // Record header
   function automatic word_t record_header(input int event_number, input logic [31:0] orbit,
                                          input int bunch, input int link, input int window,
