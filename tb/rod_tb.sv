@@ -1884,6 +1884,7 @@ module rod_tb;
     apb_expect(REG_EVENTS_ADMITTED, 32'hFFFF_FFFF, 0, "EVENTS_ADMITTED cleared");
     apb_expect(REG_EVENTS_SENT, 32'hFFFF_FFFF, 0, "EVENTS_SENT cleared");
     apb_expect(REG_TOKENS_RECEIVED, 32'hFFFF_FFFF, 0, "TOKENS_RECEIVED cleared");
+    latency_lowered();
 
     // Lock count: links 1 and 2 of port 2 (links 9 and 10) repeat three good
     // frames with a marker on word 0 only and one frame with no marker. The
@@ -1949,6 +1950,69 @@ module rod_tb;
     apb_wait_ready(50);
     apb_expect(REG_CONTROL, 32'hFFFF_FFFF, 0, "CONTROL after a write refused in reset");
     apb_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after core reset");
+  endtask
+
+  // LINK_LATENCY lowered from 40 to 10 with nine tokens queued at w = 4. They
+  // fall due together and are decided 8 cycles apart, so the first four
+  // take every port's four capture slots and the next five find
+  // capture_ready low. Counters were cleared just before.
+  task automatic latency_lowered();
+    int        bunch;
+    int        first;
+    int        count;
+    int        received_before;
+    real       write_end;
+    counters_t counters;
+    received_before = events.size();
+    apb_write(REG_CONTROL, 32'd3);
+    window_now = 4;
+    count = 12;
+    bunch = next_target(36);
+    program_spy(0, bunch, 4, count);
+    spy_command(0, bunch, 4, count, first);
+
+    // The ninth token is crossing and the first is not yet due. A token
+    // reaches the queue no sooner than two ttc_clk cycles after its firing
+    // cycle starts, and the register has changed when the write ends.
+    wait_until(firings[first + 8].fire_ns + 1.5 * TTC_PERIOD);
+    apb_write(REG_LINK_LATENCY, 32'd10);
+    write_end = $realtime;
+    programmed_latency = 10;
+    note($sformatf("LINK_LATENCY 10 written %0.1f ns after the first firing",
+                   write_end - firings[first].fire_ns));
+    if (write_end > firings[first].fire_ns + 2.0 * TTC_PERIOD + 36.0 * 25.0 * core_period) begin
+      fail("LINK_LATENCY written after the first queued token fell due");
+    end
+    wait_ttc_count(bunch + 4 * count + 50);
+    wait_quiet(1000.0, 10000.0);
+    check_accounting(count, events.size() - received_before, 1'b1);
+    read_counters(counters);
+    check_count++;
+    if ((counters.admitted < 4) || (counters.admit_drops < 5)) begin
+      fail($sformatf("%0d admitted and %0d dropped at admission, at least 4 and 5 expected",
+                     counters.admitted, counters.admit_drops));
+    end
+    for (int k = 0; k < 4; k++) begin
+      if ((received_before + k < events.size())
+          && (events[received_before + k].index != firings[first + k].index)) begin
+        fail($sformatf("event %0d after the latency write is bunch %0d, firing %0d at bunch %0d expected",
+                       k, bunch_of(events[received_before + k].index), k,
+                       bunch_of(firings[first + k].index)));
+      end
+    end
+    if ((received_before + 4 < events.size())
+        && (events[received_before + 4].index <= firings[first + 8].index)) begin
+      fail($sformatf("a token that was due with four slots taken became event %0d",
+                     events[received_before + 4].number));
+    end
+
+    // Settings of the rest of the run
+    apb_write(REG_LINK_LATENCY, 32'd40);
+    programmed_latency = 40;
+    apb_write(REG_CONTROL, 32'd0);
+    window_now = 1;
+    apb_write(REG_SPY_COUNT, 32'd3);
+    wait_spy_acknowledged();
   endtask
 
   // Reference model vectors
