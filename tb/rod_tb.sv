@@ -89,22 +89,28 @@ module rod_tb;
     end
   end
 
-  // Each port's rx_clk has its own phase
-  function automatic real rx_phase(input int port);
-    return 0.11 + 0.37 * port;
-  endfunction
+  // Odd ports take the inverted rx_clk, half a period from the even ones.
+  // Every clock edge costs the simulator a full evaluation, and with one
+  // rx_clk and its inverse the eight ports add no edges of their own. The
+  // phase to core_clk still sweeps every value, since the periods are
+  // incommensurate.
+  localparam real RX_PHASE = 0.11;
+
+  logic rx_base;
+
+  initial begin : rx_clock
+    longint half_count;
+    half_count = 0;
+    rx_base = 1'b0;
+    forever begin
+      #(RX_PHASE + half_count * RX_PERIOD / 2.0 - $realtime);
+      rx_base = ~rx_base;
+      half_count++;
+    end
+  end
 
   for (genvar p = 0; p < PORTS; p++) begin : rx_clocks
-    initial begin
-      longint half_count;
-      half_count = 0;
-      rx_clk[p] = 1'b0;
-      forever begin
-        #(rx_phase(p) + half_count * RX_PERIOD / 2.0 - $realtime);
-        rx_clk[p] = ~rx_clk[p];
-        half_count++;
-      end
-    end
+    assign rx_clk[p] = rx_base ^ 1'(p % 2);
   end
 
   // ==========================================================================
@@ -1599,6 +1605,58 @@ module rod_tb;
       fail($sformatf("only %0d events, the event slots were not reused while full",
                      events.size()));
     end
+    orbit_end();
+  endtask
+
+  // End of orbit 0 at w = 4 and a spacing of 5, with a count large enough to
+  // run on. The spy fires at bunches 3557 and 3562 of orbit 0 and goes on at
+  // bunches 3 and 8 of orbit 1. The window of bunch 3562 holds bunches 3562,
+  // 3563, 0 and 1, and every record of it must be complete.
+  task automatic orbit_end();
+    int  first;
+    int  received_before;
+    real start_ns;
+    start_ns = $realtime;
+    received_before = events.size();
+    ready_mode = 0;
+    apb_write(REG_CONTROL, 32'd3);
+    window_now = 4;
+    program_spy(0, 3557, 5, 1000);
+    spy_command(0, 3557, 5, 1000, first);
+
+    // A count written while armed waits for the next command, so the run
+    // goes on; the command after bunch 8 of orbit 1 then disarms the spy
+    apb_write(REG_SPY_COUNT, 32'd0);
+    wait_spy_acknowledged();
+    wait_until(firings[first + 3].fire_ns + 0.5 * TTC_PERIOD);
+    spy_disarm();
+    wait_quiet(1000.0, 5000.0);
+
+    check_count++;
+    if (events.size() != received_before + 4) begin
+      fail($sformatf("%0d events across the orbit end, 4 expected", events.size() - received_before));
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        if (events[received_before + k].index != index_of(0, 3557) + 5 * k) begin
+          fail($sformatf("event %0d across the orbit end is orbit %0d bunch %0d", k,
+                         events[received_before + k].index / BUNCHES,
+                         bunch_of(events[received_before + k].index)));
+        end
+      end
+    end
+    check_accounting(firings.size(), events.size(), 1'b1);
+    note($sformatf("orbit end: events at orbit 0 bunches 3557 and 3562, orbit 1 bunches 3 and 8; phase from %0.0f ns to %0.0f ns",
+                   start_ns, $realtime));
+  endtask
+
+  // A command with SPY_COUNT = 0 disarms the spy; firings after it are not
+  // expected
+  task automatic spy_disarm();
+    @(posedge ttc_clk);
+    withdraw_firings($realtime);
+    spy_pending = 1'b1;
+    @(posedge ttc_clk);
+    @(posedge ttc_clk);
   endtask
 
   // Link loss, loss of lock and rx reset in mid-window, and a time-out
@@ -2513,7 +2571,8 @@ module rod_tb;
     test_mode   = 1'b0;
     scan_in     = '0;
 
-    limit_ns = 60000.0;
+    // The backpressure run goes on past the end of the first orbit
+    limit_ns = (test_name == "backpressure") ? 100000.0 : 60000.0;
     fork
       begin
         #(limit_ns);
