@@ -1,3 +1,106 @@
 # ============================================================================
 # measure.mk : clock tree, Vt, hold-fix and flat timing measurements
 # ============================================================================
+# The measurements read the routed levels (final.v, final.spef, final.odb).
+# MEASURE_STAGE=placed runs them on the placed databases instead, with
+# netlists and estimated SPEF written to build/measure/placed: every figure
+# is then an estimate without a clock tree. Each run takes one thread; the
+# flat sessions go two at a time.
+MEASURE_STAGE   ?= final
+MEASURE_DIR     := build/measure
+MEASURE_RESULTS := $(MEASURE_DIR)/$(MEASURE_STAGE)
+MEASURE_CORNERS := SS TT FF
+MEASURE_MODES   := func shift
+MEASURE_STA      = sta -no_init -threads 1 -exit
+MEASURE_OPENROAD = NUM_CORES=1 $(OPENROAD) -no_init -threads 1 -exit
+MEASURE_LOGS     = $(MEASURE_RESULTS)/logs
+
+ifeq ($(MEASURE_STAGE),placed)
+MEASURE_INPUTS  := $(MEASURE_DIR)/placed
+MEASURE_PORT_DB := $(PORT_BUILD)/placed.odb
+MEASURE_TOP_DB  := $(TOP_BUILD)/place.odb
+MEASURE_FILES    = $(MEASURE_INPUTS)/rod_port.v $(MEASURE_INPUTS)/rod_top.v
+else
+MEASURE_INPUTS  :=
+MEASURE_PORT_DB := $(PORT_BUILD)/final.odb
+MEASURE_TOP_DB  := $(TOP_BUILD)/final.odb
+MEASURE_FILES    =
+endif
+
+MEASURE_ENV = MEASURE_OUT=$(MEASURE_RESULTS) \
+              $(if $(MEASURE_INPUTS),MEASURE_PORT_NETLIST=$(MEASURE_INPUTS)/rod_port.v \
+                  MEASURE_PORT_SPEF=$(MEASURE_INPUTS)/rod_port.spef \
+                  MEASURE_TOP_NETLIST=$(MEASURE_INPUTS)/rod_top.v \
+                  MEASURE_TOP_SPEF=$(MEASURE_INPUTS)/rod_top.spef)
+
+MEASURE_RUNS := $(foreach mode,$(MEASURE_MODES),$(foreach corner,$(MEASURE_CORNERS),$(mode)-$(corner)))
+run_mode   = $(word 1,$(subst -, ,$1))
+run_corner = $(word 2,$(subst -, ,$1))
+
+.PHONY: measure measure-runs measure-flat measure-abstract measure-timing measure-slvt measure-hold-fix \
+        measure-placed-inputs
+
+# Two runs at a time, whatever -j the caller gave. The timing report reads
+# what the sessions left, so it runs even when they missed a limit.
+measure:
+	status=0; \
+	$(MAKE) --no-print-directory -j 2 -k measure-runs || status=1; \
+	$(MAKE) --no-print-directory measure-timing || status=1; \
+	exit $$status
+
+measure-runs: measure-flat measure-abstract measure-slvt measure-hold-fix
+
+# ============================================================================
+# Flat sessions: clock tree, clock slew and timing per mode and corner
+# ============================================================================
+measure-flat: $(addprefix measure-flat-,$(MEASURE_RUNS))
+
+measure-flat-%: $(MEASURE_FILES)
+	mkdir -p $(MEASURE_LOGS)
+	MEASURE_MODE=$(call run_mode,$*) MEASURE_CORNER=$(call run_corner,$*) MEASURE_VIEW=flat $(MEASURE_ENV) \
+	    $(MEASURE_STA) scripts/measure/flat_session.tcl 2>&1 | tee $(MEASURE_LOGS)/flat_$*.log
+
+# The top on the port's Liberty views, for the timing report only
+measure-abstract: $(addprefix measure-abstract-,$(MEASURE_RUNS))
+
+measure-abstract-%: $(MEASURE_FILES)
+	mkdir -p $(MEASURE_LOGS)
+	MEASURE_MODE=$(call run_mode,$*) MEASURE_CORNER=$(call run_corner,$*) MEASURE_VIEW=abstract \
+	    MEASURE_CHECKS=flat_timing $(MEASURE_ENV) \
+	    $(MEASURE_STA) scripts/measure/flat_session.tcl 2>&1 | tee $(MEASURE_LOGS)/abstract_$*.log
+
+measure-timing:
+	mkdir -p $(MEASURE_LOGS)
+	$(MEASURE_ENV) $(MEASURE_STA) scripts/measure/timing_report.tcl 2>&1 | tee $(MEASURE_LOGS)/timing_report.log
+
+# ============================================================================
+# Per level: SLVT share and hold-fix tally
+# ============================================================================
+measure-slvt: measure-slvt-rod_port measure-slvt-rod_top
+
+measure-hold-fix: measure-hold-fix-rod_port measure-hold-fix-rod_top
+
+measure-slvt-%:
+	mkdir -p $(MEASURE_LOGS)
+	MEASURE_LEVEL=$* MEASURE_DB=$(if $(filter rod_port,$*),$(MEASURE_PORT_DB),$(MEASURE_TOP_DB)) $(MEASURE_ENV) \
+	    $(MEASURE_OPENROAD) scripts/measure/slvt_share.tcl 2>&1 | tee $(MEASURE_LOGS)/slvt_share_$*.log
+
+measure-hold-fix-%:
+	mkdir -p $(MEASURE_LOGS)
+	MEASURE_LEVEL=$* MEASURE_DB=$(if $(filter rod_port,$*),$(MEASURE_PORT_DB),$(MEASURE_TOP_DB)) $(MEASURE_ENV) \
+	    $(MEASURE_OPENROAD) scripts/measure/hold_fix.tcl 2>&1 | tee $(MEASURE_LOGS)/hold_fix_$*.log
+
+# ============================================================================
+# Placed inputs
+# ============================================================================
+# Written once from the databases that lie in the build folders, with no
+# rule back to them: measure-placed-inputs writes them again
+measure-placed-inputs:
+	rm -f $(MEASURE_DIR)/placed/rod_port.v $(MEASURE_DIR)/placed/rod_top.v
+	$(MAKE) --no-print-directory -j 2 $(MEASURE_DIR)/placed/rod_port.v $(MEASURE_DIR)/placed/rod_top.v
+
+$(MEASURE_DIR)/placed/%.v:
+	mkdir -p $(MEASURE_DIR)/placed/logs
+	MEASURE_LEVEL=$* MEASURE_DB=$(if $(filter rod_port,$*),$(PORT_BUILD)/placed.odb,$(TOP_BUILD)/place.odb) \
+	    MEASURE_OUT=$(MEASURE_DIR)/placed \
+	    $(MEASURE_OPENROAD) scripts/measure/placed_inputs.tcl 2>&1 | tee $(MEASURE_DIR)/placed/logs/inputs_$*.log

@@ -85,7 +85,7 @@ proc port_clock_names {script path objects} {
     return $names
 }
 
-set port_sdc constraints/rod_port.$mode.sdc
+set port_sdc [measure_setting MEASURE_PORT_SDC constraints/rod_port.$mode.sdc]
 foreach path [list $top_sdc $port_sdc] {
     if {![file readable $path]} {
         measure_fail $script "$path is missing"

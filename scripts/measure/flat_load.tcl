@@ -19,7 +19,7 @@ set port_spef    [measure_setting MEASURE_PORT_SPEF    build/rod_port/final.spef
 set top_netlist  [measure_setting MEASURE_TOP_NETLIST  build/rod_top/final.v]
 set top_spef     [measure_setting MEASURE_TOP_SPEF     build/rod_top/final.spef]
 set port_views   [measure_setting MEASURE_PORT_VIEWS   build/rod_port/views]
-set top_sdc      constraints/rod_top.$mode.sdc
+set top_sdc      [measure_setting MEASURE_TOP_SDC constraints/rod_top.$mode.sdc]
 
 set corner_views {SS slow TT typical FF fast}
 set port_instances {}
@@ -31,7 +31,8 @@ set port_macros {fakeram7_64x256}
 
 proc read_corner_libraries {corner} {
     global lib_dir top_macros port_macros
-    suppress_msg 1111 1140 1212
+    # Asynchronous clocks have no common period, which OpenSTA notes each time
+    suppress_msg 1010 1111 1140 1212
     foreach vt {LVT RVT SLVT} {
         read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
         read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
