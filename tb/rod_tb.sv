@@ -1624,8 +1624,8 @@ module rod_tb;
     program_spy(0, 3557, 5, 1000);
     spy_command(0, 3557, 5, 1000, first);
 
-    // A count written while armed waits for the next command, so the run
-    // goes on; the command after bunch 8 of orbit 1 then disarms the spy
+    // A count written while armed waits for the next command, and the run
+    // goes on. The command after bunch 8 of orbit 1 disarms the spy.
     apb_write(REG_SPY_COUNT, 32'd0);
     wait_spy_acknowledged();
     wait_until(firings[first + 3].fire_ns + 0.5 * TTC_PERIOD);
@@ -1645,8 +1645,7 @@ module rod_tb;
       end
     end
     check_accounting(firings.size(), events.size(), 1'b1);
-    note($sformatf("orbit end: events at orbit 0 bunches 3557 and 3562, orbit 1 bunches 3 and 8; phase from %0.0f ns to %0.0f ns",
-                   start_ns, $realtime));
+    note($sformatf("orbit end phase from %0.0f ns to %0.0f ns", start_ns, $realtime));
   endtask
 
   // A command with SPY_COUNT = 0 disarms the spy; firings after it are not
