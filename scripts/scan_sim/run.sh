@@ -128,10 +128,15 @@ run_level() {
   local status=$?
   if [ $status -ne 0 ] || [ ! -s "$dir/chains.txt" ]; then
     echo "$level: chain trace failed (exit $status, $dir/trace.log):"
-    grep -E '^trace:|Error|ERROR' "$dir/trace.log" | head -12 | sed 's/^/  /'
+    grep -E '^finding:|Error|ERROR' "$dir/trace.log" | head -12 | sed 's/^/  /'
     return 1
   fi
   grep -E '^trace: chain [0-9]+: through' "$dir/trace.log" | head -1 | sed "s/^trace:/$level:/"
+  local -A reported
+  local chain netlist_length report_length rest
+  while read -r chain netlist_length report_length rest; do
+    [[ $chain == \#* ]] || reported[$chain]=$report_length
+  done < "$dir/report_compare.txt"
 
   # ---- models of every master ----
   local models=$dir/models.v
@@ -158,8 +163,8 @@ run_level() {
                  "$kit_cells" "$models" "${macro_models[@]}")
   local options=()
 
-  # The top builds the port once as a block of its own: flattened, its eight
-  # copies took Verilator 15 minutes
+  # The top builds the port once as a block of its own. Flattened, the eight
+  # copies kept Verilator busy for 15 minutes on the placed top.
   if [ "$level" = top ]; then
     printf '`verilator_config\nhier_block -module "rod_port"\n' > "$dir/hierarchy.vlt"
     options=(--hierarchical "$dir/hierarchy.vlt")
@@ -180,7 +185,7 @@ run_level() {
   fi
 
   # ---- shift ----
-  local args=() chain flops inverted latches buffers inverters clocks
+  local args=() flops inverted latches buffers inverters clocks
   local chain_count=0
   while read -r chain flops inverted latches buffers inverters clocks; do
     [[ $chain == \#* ]] && continue
@@ -203,7 +208,7 @@ run_level() {
       line="SCAN chain $chain FAIL: no result"
     fi
     [[ $line == *PASS* ]] || failed=$((failed + 1))
-    echo "$level: ${line#SCAN } ($latches lockup latches, $buffers buffers, $inverters inverters, $clocks)"
+    echo "$level: ${line#SCAN } (report ${reported[$chain]:-none}, $latches lockup latches, $buffers buffers, $inverters inverters, $clocks)"
   done < "$dir/chains.txt"
 
   if [ $status -eq 124 ]; then

@@ -3,9 +3,7 @@
 // ============================================================================
 `timescale 1ns / 1ps
 
-// Each chain's length and inversion come from plusargs (+length_N=,
-// +inverted_N=). Every chain shifts at once. A chain passes when its output
-// repeats its pattern after exactly its length, with its inversion.
+// Lengths and inversions come as +length_N= and +inverted_N= for chain N
 module scan_shift_check #(
   parameter int CHAINS       = 8,
   parameter int PATTERN_BITS = 256,
@@ -98,9 +96,8 @@ module scan_shift_check #(
     // Shift
     // ==========================================================================
     // scan_in changes while the clock is low and scan_out is read just
-    // before the rising edge, while each chain's lockup latch is open. The
-    // bit read before edge n + 1 entered a chain of length L before edge
-    // n - L + 1.
+    // before the rising edge, while the chain's last lockup latch is open.
+    // The bit read in cycle n was driven in cycle n - L on a chain of L flops.
     clock   = 1'b0;
     scan_in = '0;
     for (int cycle = 0; cycle < cycles; cycle++) begin

@@ -1,16 +1,9 @@
 # ============================================================================
 # trace_chains.tcl : scan chains traced through a level's netlist
 # ============================================================================
-# Run by run.sh in OpenROAD with these variables in the environment:
-#   SCAN_TOP          module to link (rod_port or rod_top)
-#   SCAN_NETLISTS     netlists to read, the top's last
-#   SCAN_OUT          folder for the chain table, each chain's flops in
-#                     order, the comparison with the reports and the masters
-#   SCAN_REPORT       the flow's chain report of this level
-#   SCAN_PORT_REPORT  the port's chain report (top only)
-#   SCAN_PORT_COUNT   port instances in the top (top only)
-# Every chain is followed from scan_in through buffers, inverters, SI pins
-# and lockup latches to scan_out. Any finding ends the script with an error.
+# Run by run.sh, which names the netlists, the module to link, the output
+# folder and the flow's chain reports in SCAN_* variables. Any finding ends
+# the script with an error.
 
 set flow_home    [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
 set platform_dir $flow_home/platforms/asap7
@@ -21,7 +14,7 @@ set findings     {}
 proc finding {text} {
     global findings
     lappend findings $text
-    puts "trace: $text"
+    puts "finding: $text"
 }
 
 # ============================================================================
@@ -246,6 +239,10 @@ foreach chain $chains {
             set net [[$object findITerm QN] getNet]
             set previous $clock
         } else {
+            # A synchronizer's first stage must not end a chain or a segment
+            if {[string match *stage1* [lindex $order end]]} {
+                finding "chain $chain: [lindex $order end], a synchronizer's first stage, feeds lockup latch [$object getName]"
+            }
             lappend latches [list [llength $flops] [$object getName]]
             set net [[$object findITerm Q] getNet]
             set previous latch
