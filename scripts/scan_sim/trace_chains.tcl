@@ -14,7 +14,7 @@ set findings     {}
 proc finding {text} {
     global findings
     lappend findings $text
-    puts "finding: $text"
+    puts "finding: [plain $text]"
 }
 
 # ============================================================================
