@@ -226,6 +226,14 @@ its bars. The mutants that survived it are missing tests, not faults of the
 plan, and stay listed in the Arrowhead-ROD specification, section 10.4, until
 a run catches them.
 
+After the fix of R10 and the RTL changes that followed the placed timing
+(four ready copies on each chain hop and a core reset register for each
+port), all twelve bench runs passed at each step, and the mutants check of
+both configurations and the reset simulation passed on revision a73cb16.
+The orbit-end, latency-drop and frames-captured phases were not yet in the
+bench of that revision, so the cover of R10 to R12 has not been seen to pass
+there.
+
 The two risks are still open. The placed port shows hold of -9.9 ps with
 ideal clocks at the hop pins (run rod_port_place_5), which the top is to
 repair, and the top's IR drop has not been analysed.

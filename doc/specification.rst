@@ -1119,6 +1119,12 @@ All twelve runs passed in one run of ``signoff run signoff/rod_top.toml
 again, with the port's pins registered and the bench's later phases, in
 ``signoff run signoff/rod_port.toml --only bench`` at revision 8027226
 (122 s on ten threads), with the same figures. They are these.
+The same figures came from ``signoff run signoff/rod_top.toml --only
+design,bench`` on 2 threads after each of the later RTL changes (spy firings
+counted in crossings, the readout loss flag, the four ready copies and the
+port reset registers), at revisions 41b3e1f, 410f4bf and 5627c00 with all
+twelve runs passing. After the port reset registers (revision a73cb16) the
+mutants check of section 10.4 ran its bench without mutants and passed.
 
 ========================================================  ==============  ============
 Figure                                                    Goal            Result
@@ -1140,7 +1146,9 @@ unknown. After reset no control output may be unknown (``ro_valid``,
 ``ro_sop``, ``ro_eop``, ``apb_pready``, ``apb_pslverr`` and ``scan_out``), and
 three APB reads (``ID``, ``BUILDER_STATUS``, ``PORT_ID`` of port 7) must return
 their reset values. It passed its four runs on the RTL of revision 9caa9b3
-(16 s on one thread). It was seen to fail on three planted faults: a
+(16 s on one thread), and again on the RTL of revision a73cb16 with the
+port reset registers, the ready copies and the readout loss flag (6.2 s on
+two threads). It was seen to fail on three planted faults: a
 ``clock_gate`` without the reset in its enable (the fault R7, caught by the
 strict model only), a ``readout_tx`` with ``ro_valid`` behind its own gate
 and no reset (caught with ``ro_ready`` at 0 and the strict model), and a
@@ -1288,6 +1296,14 @@ together, and it failed with that bit inverted by hand in a copy of the RTL
 (events left in the builder, 24 of 30 received). The top's mutants check,
 run again on that bench (revision 0103448), caught it too, leaving the six
 survivors listed above.
+
+Both checks ran again after the RTL changes of revision a73cb16 (spy firings
+counted in crossings, the readout loss flag, the ready copies and the port
+reset registers), on the bench of that revision and on 2 threads. The top's
+caught 27 of 30 in the whole draw and 17 of 20 in control logic (1,819 s),
+and the port's 26 of 30 and 19 of 20 (902 s). Both meet their bars, and their
+survivors are the ten listed above, so none of the new logic adds a
+weakness that the draw found.
 
 10.5  Not yet run
 -----------------
