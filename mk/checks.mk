@@ -1,3 +1,37 @@
 # ============================================================================
 # checks.mk : own sign-off checks and make signoff
 # ============================================================================
+# `make signoff` builds both levels from the checkout to GDS, runs the
+# signoff command on each (the port first, since the top's levels check
+# reads the port's run) and then the project's own checks. Every step runs
+# even when an earlier one failed; the target fails if any did.
+
+SIGNOFF_THREADS ?= $(NUM_CORES)
+
+.PHONY: signoff signoff-layouts signoff-checks signoff-port signoff-top floorplan-final
+
+signoff:
+	$(MAKE) --no-print-directory signoff-layouts
+	$(MAKE) --no-print-directory -k signoff-checks
+
+signoff-layouts: final-port views-port final-top
+
+# Listed in order: make runs them one after another, and -k goes on past a
+# failed one
+signoff-checks: signoff-port signoff-top reset-sim floorplan-final scan-sim measure
+
+# ============================================================================
+# The signoff command, whole, on each level
+# ============================================================================
+signoff-port:
+	signoff run signoff/rod_port.toml -j $(SIGNOFF_THREADS) --out build/signoff/rod_port
+
+signoff-top:
+	signoff run signoff/rod_top.toml -j $(SIGNOFF_THREADS) --out build/signoff/rod_top
+
+# ============================================================================
+# Floorplan and scan targets on the final layouts
+# ============================================================================
+floorplan-final:
+	CHECK_DB=$(PORT_BUILD)/final.odb $(MAKE) --no-print-directory check-floorplan-port
+	CHECK_DB=$(TOP_BUILD)/final.odb $(MAKE) --no-print-directory check-floorplan-top
