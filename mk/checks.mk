@@ -8,7 +8,8 @@
 
 SIGNOFF_THREADS ?= $(NUM_CORES)
 
-.PHONY: signoff signoff-layouts signoff-checks signoff-port signoff-top floorplan-final
+.PHONY: signoff signoff-layouts signoff-checks signoff-port signoff-top \
+        floorplan-final floorplan-final-port floorplan-final-top
 
 signoff:
 	$(MAKE) --no-print-directory signoff-layouts
@@ -32,6 +33,10 @@ signoff-top:
 # ============================================================================
 # Floorplan and scan targets on the final layouts
 # ============================================================================
-floorplan-final:
+floorplan-final: floorplan-final-port floorplan-final-top
+
+floorplan-final-port:
 	CHECK_DB=$(PORT_BUILD)/final.odb $(MAKE) --no-print-directory check-floorplan-port
+
+floorplan-final-top:
 	CHECK_DB=$(TOP_BUILD)/final.odb $(MAKE) --no-print-directory check-floorplan-top
