@@ -231,8 +231,13 @@ After the fix of R10 and the RTL changes that followed the placed timing
 port), all twelve bench runs passed at each step, and the mutants check of
 both configurations and the reset simulation passed on revision a73cb16.
 The orbit-end, latency-drop and frames-captured phases were not yet in the
-bench of that revision, so the cover of R10 to R12 has not been seen to pass
-there.
+bench of that revision. With them in the bench, all twelve runs passed on
+revision ab1e907 (``signoff run signoff/rod_top.toml --only design,bench``,
+2 threads, 103 s). Each phase was seen to fail on a faulty copy of the RTL:
+the orbit-end phase on a ``ttc_timing`` that advances the bunch without the
+wrap, the latency-drop phase on a ``trigger_control`` with decisions 3 cycles
+apart, and the frames-captured phase on a formatter that reports 2 frames
+for an incomplete record of 3.
 
 The two risks are still open. The placed port shows hold of -9.9 ps with
 ideal clocks at the hop pins (run rod_port_place_5), which the top is to
