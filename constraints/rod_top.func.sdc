@@ -165,7 +165,7 @@ set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_
 # core_clk to ro_clk: asynchronous, sampled by synchronizers, no hold check
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ro_clk]
 
-# ro_clk to core_clk: read pointer, in-reset flag
+# ro_clk to core_clk: read pointer, in-reset flag, event-cut flag
 set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks ro_clk] -to [get_clocks core_clk]
 # ro_clk to core_clk: asynchronous, sampled by synchronizers, no hold check
 set_false_path -hold -from [get_clocks ro_clk] -to [get_clocks core_clk]
