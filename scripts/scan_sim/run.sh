@@ -158,8 +158,41 @@ run_level() {
   done < "$dir/masters.txt"
   [ $missing -eq 0 ] || return 1
 
+  # ---- netlist copies that Verilator accepts ----
+  # Verilog gives nets and instances one name space, and Verilator rejects an
+  # instance named like a net, which the flow's clock buffers can be. Such
+  # instances get a suffix in the copies that are simulated.
+  local copies=() netlist copy renamed
+  mkdir -p "$dir/netlists"
+  for netlist in "${netlists[@]}"; do
+    copy=$dir/netlists/$(basename "$netlist")
+    renamed=$(awk '
+      FNR == NR {
+        if ($1 == "wire" || $1 == "input" || $1 == "output") {
+          line = $0
+          sub(/;[ \t]*$/, "", line)
+          count = split(line, field, " ")
+          nets[field[count]] = 1
+        }
+        next
+      }
+      /^ [A-Za-z_][A-Za-z0-9_]* [^ ]+ \(/ {
+        split($0, field, " ")
+        if (field[2] in nets) {
+          head = " " field[1] " " field[2]
+          $0 = head "_instance" substr($0, length(head) + 1)
+          renamed++
+        }
+      }
+      { print > copy }
+      END { print renamed + 0 }
+    ' copy="$copy" "$netlist" "$netlist") || { echo "$level: cannot copy $netlist"; return 1; }
+    [ "$renamed" -eq 0 ] || echo "$level: $renamed instances named like nets renamed in $(basename "$netlist") for Verilator"
+    copies+=("$copy")
+  done
+
   # ---- Verilator build, one job ----
-  local sources=("$here/scan_shift_check.sv" "$here/$bench.sv" "${netlists[@]}"
+  local sources=("$here/scan_shift_check.sv" "$here/$bench.sv" "${copies[@]}"
                  "$kit_cells" "$models" "${macro_models[@]}")
   local options=()
 
