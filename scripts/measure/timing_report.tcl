@@ -63,6 +63,10 @@ foreach mode {func shift} {
         }
         dict for {group figures} [dict get $flat groups] {
             lassign $figures setup setup_failing hold hold_failing
+            # Groups without paths (no recovery checks, no gated clocks) are left out
+            if {$setup eq "-" && $hold eq "-"} {
+                continue
+            }
             set other {- 0 - 0}
             if {[dict exists $abstract groups $group]} {
                 set other [dict get $abstract groups $group]
