@@ -2,10 +2,10 @@
 # measure.mk : clock tree, Vt, hold-fix and flat timing measurements
 # ============================================================================
 # The measurements read the routed levels (final.v, final.spef, final.odb).
-# MEASURE_STAGE=placed runs them on the placed databases instead, with
-# netlists and estimated SPEF written to build/measure/placed: every figure
-# is then an estimate without a clock tree. Each run takes one thread; the
-# flat sessions go two at a time.
+# MEASURE_STAGE=placed or cts runs them on the placed databases or those with
+# clock trees instead, with netlists, estimated SPEF and a copy of each
+# database written to build/measure/STAGE: every figure is then an estimate.
+# Each run takes one thread; the flat sessions go two at a time.
 MEASURE_STAGE   ?= final
 MEASURE_DIR     := build/measure
 MEASURE_RESULTS := $(MEASURE_DIR)/$(MEASURE_STAGE)
@@ -15,16 +15,19 @@ MEASURE_STA      = sta -no_init -threads 1 -exit
 MEASURE_OPENROAD = NUM_CORES=1 $(OPENROAD) -no_init -threads 1 -exit
 MEASURE_LOGS     = $(MEASURE_RESULTS)/logs
 
-ifeq ($(MEASURE_STAGE),placed)
-MEASURE_INPUTS  := $(MEASURE_DIR)/placed
-MEASURE_PORT_DB := $(PORT_BUILD)/placed.odb
-MEASURE_TOP_DB  := $(TOP_BUILD)/place.odb
-MEASURE_FILES    = $(MEASURE_INPUTS)/rod_port.v $(MEASURE_INPUTS)/rod_top.v
-else
+MEASURE_SOURCES_placed := $(PORT_BUILD)/placed.odb $(TOP_BUILD)/place.odb
+MEASURE_SOURCES_cts    := $(PORT_BUILD)/cts.odb $(TOP_BUILD)/cts.odb
+
+ifeq ($(MEASURE_STAGE),final)
 MEASURE_INPUTS  :=
 MEASURE_PORT_DB := $(PORT_BUILD)/final.odb
 MEASURE_TOP_DB  := $(TOP_BUILD)/final.odb
 MEASURE_FILES    =
+else
+MEASURE_INPUTS  := $(MEASURE_DIR)/$(MEASURE_STAGE)
+MEASURE_PORT_DB := $(MEASURE_INPUTS)/rod_port.odb
+MEASURE_TOP_DB  := $(MEASURE_INPUTS)/rod_top.odb
+MEASURE_FILES    = $(MEASURE_INPUTS)/rod_port.v $(MEASURE_INPUTS)/rod_top.v
 endif
 
 MEASURE_ENV = MEASURE_OUT=$(MEASURE_RESULTS) \
@@ -38,7 +41,7 @@ run_mode   = $(word 1,$(subst -, ,$1))
 run_corner = $(word 2,$(subst -, ,$1))
 
 .PHONY: measure measure-runs measure-flat measure-abstract measure-timing measure-slvt measure-hold-fix \
-        measure-placed-inputs
+        measure-inputs
 
 # Two runs at a time, whatever -j the caller gave. The timing report reads
 # what the sessions left, so it runs even when they missed a limit.
@@ -80,27 +83,27 @@ measure-slvt: measure-slvt-rod_port measure-slvt-rod_top
 
 measure-hold-fix: measure-hold-fix-rod_port measure-hold-fix-rod_top
 
-measure-slvt-%:
+measure-slvt-%: $(MEASURE_FILES)
 	mkdir -p $(MEASURE_LOGS)
 	MEASURE_LEVEL=$* MEASURE_DB=$(if $(filter rod_port,$*),$(MEASURE_PORT_DB),$(MEASURE_TOP_DB)) $(MEASURE_ENV) \
 	    $(MEASURE_OPENROAD) scripts/measure/slvt_share.tcl 2>&1 | tee $(MEASURE_LOGS)/slvt_share_$*.log
 
-measure-hold-fix-%:
+measure-hold-fix-%: $(MEASURE_FILES)
 	mkdir -p $(MEASURE_LOGS)
 	MEASURE_LEVEL=$* MEASURE_DB=$(if $(filter rod_port,$*),$(MEASURE_PORT_DB),$(MEASURE_TOP_DB)) $(MEASURE_ENV) \
 	    $(MEASURE_OPENROAD) scripts/measure/hold_fix.tcl 2>&1 | tee $(MEASURE_LOGS)/hold_fix_$*.log
 
 # ============================================================================
-# Placed inputs
+# Inputs of an unrouted stage
 # ============================================================================
 # Written once from the databases that lie in the build folders, with no
-# rule back to them: measure-placed-inputs writes them again
-measure-placed-inputs:
-	rm -f $(MEASURE_DIR)/placed/rod_port.v $(MEASURE_DIR)/placed/rod_top.v
-	$(MAKE) --no-print-directory -j 2 $(MEASURE_DIR)/placed/rod_port.v $(MEASURE_DIR)/placed/rod_top.v
+# rule back to them: measure-inputs writes them again
+measure-inputs:
+	rm -f $(MEASURE_FILES)
+	$(MAKE) --no-print-directory -j 2 $(MEASURE_FILES)
 
-$(MEASURE_DIR)/placed/%.v:
-	mkdir -p $(MEASURE_DIR)/placed/logs
-	MEASURE_LEVEL=$* MEASURE_DB=$(if $(filter rod_port,$*),$(PORT_BUILD)/placed.odb,$(TOP_BUILD)/place.odb) \
-	    MEASURE_OUT=$(MEASURE_DIR)/placed \
-	    $(MEASURE_OPENROAD) scripts/measure/placed_inputs.tcl 2>&1 | tee $(MEASURE_DIR)/placed/logs/inputs_$*.log
+$(MEASURE_INPUTS)/%.v:
+	mkdir -p $(MEASURE_INPUTS)/logs
+	MEASURE_LEVEL=$* MEASURE_DB=$(word $(if $(filter rod_port,$*),1,2),$(MEASURE_SOURCES_$(MEASURE_STAGE))) \
+	    MEASURE_OUT=$(MEASURE_INPUTS) \
+	    $(MEASURE_OPENROAD) scripts/measure/estimate_inputs.tcl 2>&1 | tee $(MEASURE_INPUTS)/logs/inputs_$*.log

@@ -163,10 +163,12 @@ puts $report [format "\n%-10s %9s %9s  %s" clock "worst ps" "limit ps" "pin"]
 foreach clock [lsort [dict keys $worst]] {
     lassign [dict get $worst $clock] slew name
     set limits {}
-    foreach source [list $top_limits $port_limits] {
-        if {[dict exists $source $clock]} {
-            lappend limits [dict get $source $clock]
-        }
+    if {[dict exists $top_limits $clock]} {
+        lappend limits [dict get $top_limits $clock]
+    }
+    set port_clock [regsub {^rx_clk_\d$} $clock rx_clk]
+    if {[dict exists $port_limits $port_clock]} {
+        lappend limits [dict get $port_limits $port_clock]
     }
     set limit [expr {[llength $limits] ? [format %.1f [tcl::mathfunc::min {*}$limits]] : "none"}]
     puts $report [format "%-10s %9.1f %9s  %s" $clock $slew $limit $name]

@@ -1,9 +1,10 @@
 # ============================================================================
-# placed_inputs.tcl : netlist and estimated SPEF from a placed level
+# estimate_inputs.tcl : netlist and estimated SPEF of an unrouted level
 # ============================================================================
-# Stands in for a level's final.v and final.spef until the level is routed.
-# The parasitics are the placement estimate, so every figure taken from them
-# is an estimate.
+# Stands in for a level's final.v, final.spef and final.odb until the level
+# is routed. The parasitics are the placement estimate, so every figure
+# taken from them is an estimate. The database is copied beside them, so
+# that every measurement of a run reads the same state.
 set level      $::env(MEASURE_LEVEL)
 set source_db  $::env(MEASURE_DB)
 set out_dir    $::env(MEASURE_OUT)
@@ -15,7 +16,7 @@ if {$level eq "rod_top"} {
 }
 
 if {![file exists $source_db]} {
-    puts "FAIL placed_inputs: $source_db is missing"
+    puts "FAIL estimate_inputs: $source_db is missing"
     exit 1
 }
 
@@ -31,5 +32,6 @@ estimate_parasitics -placement -spef_file $out_dir/$level.spef
 file rename -force $out_dir/${level}_slow.spef $out_dir/$level.spef
 file delete $out_dir/${level}_fast.spef
 write_verilog $out_dir/$level.v
+write_db $out_dir/$level.odb
 
-puts "placed_inputs: $out_dir/$level.v $out_dir/$level.spef"
+puts "estimate_inputs: $out_dir/$level.v $out_dir/$level.spef $out_dir/$level.odb"
