@@ -101,9 +101,10 @@ puts [format "macros: band from y = %.3f to %.3f um" $band_y0 $band_y1]
 # ============================================================================
 # Every SRAM has its pins on its west edge. In a facing pair the west copy is
 # mirrored (MY), so both pin edges face the logic channel between them.
-# Pairs go west to east: banks 0-1 and 2-3, the index RAMs in the middle,
-# banks 4-5 and 6-7, then the readout FIFO, with the record writer to the west
-# and the reader to the east.
+# Pairs go west to east: banks 0-1 and 2-3, a logic column, banks 4-5 and 6-7,
+# the index RAMs, then the readout FIFO, with the record writer to the west and
+# the reader to the east. The read select of the eight banks gathers in the
+# logic column, halfway between the banks.
 proc place_pair {west east x y channel} {
     set width [expr {[[$west getMaster] getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
     place_at $west $x $y MY
@@ -123,21 +124,23 @@ set bank_y  [expr {$band_middle - $bank_height / 2}]
 set index_y [expr {$band_middle - $index_height / 2}]
 
 # The row is centred in the band
-set row_width [expr {4 * (2 * $bank_width + $bank_channel) + 2 * $index_width + $index_channel \
-                     + 2 * $fifo_width + $fifo_channel + 5 * $pair_gap}]
+set row_width [expr {4 * (2 * $bank_width + $bank_channel) + $middle_column + 2 * $index_width + $index_channel \
+                     + 2 * $fifo_width + $fifo_channel + 4 * $pair_gap}]
 set west_logic [expr {max($west_logic_least, ($core_x1 - $core_x0 - $row_width) / 2)}]
 
 set x [expr {$core_x0 + $west_logic}]
-foreach pair {{0 1} {2 3}} {
-    set x [place_pair [lindex $banks [lindex $pair 0]] [lindex $banks [lindex $pair 1]] $x $bank_y $bank_channel]
-    set x [expr {$x + $pair_gap}]
-}
+set x [place_pair [lindex $banks 0] [lindex $banks 1] $x $bank_y $bank_channel]
+set x [expr {$x + $pair_gap}]
+set x [place_pair [lindex $banks 2] [lindex $banks 3] $x $bank_y $bank_channel]
+set middle_x0 $x
+set x [expr {$x + $middle_column}]
+puts [format "macros: logic column from x = %.3f to %.3f um" $middle_x0 $x]
+set x [place_pair [lindex $banks 4] [lindex $banks 5] $x $bank_y $bank_channel]
+set x [expr {$x + $pair_gap}]
+set x [place_pair [lindex $banks 6] [lindex $banks 7] $x $bank_y $bank_channel]
+set x [expr {$x + $pair_gap}]
 set x [place_pair [lindex $indexes 0] [lindex $indexes 1] $x $index_y $index_channel]
 set x [expr {$x + $pair_gap}]
-foreach pair {{4 5} {6 7}} {
-    set x [place_pair [lindex $banks [lindex $pair 0]] [lindex $banks [lindex $pair 1]] $x $bank_y $bank_channel]
-    set x [expr {$x + $pair_gap}]
-}
 
 # The readout FIFO stacks two pairs, parts 0 and 2 below, 1 and 3 above
 set fifo_low  [expr {$band_middle - $fifo_height - $pair_gap / 2}]

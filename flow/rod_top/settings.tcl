@@ -49,6 +49,9 @@ set bank_channel    10.80
 set index_channel   8.64
 set fifo_channel    12.96
 set pair_gap        2.16
+# Logic column between banks 3 and 4, where the read select of all eight
+# banks (1,024 inputs) gathers; in a bank channel it overflowed global route
+set middle_column   27.0
 set sram_halo       1.08
 # The width that the SRAM row leaves is shared between the record writer,
 # chain sink and APB bridge on the west and the reader, readout_tx,
@@ -81,6 +84,44 @@ set layer_adjustment  0.25
 set place_density     0.60
 # Nets with more loads wait for repair_design (see place.tcl)
 set wide_net_loads    1000
+
+# ============================================================================
+# Clock trees
+# ============================================================================
+# The core_clk trunk and H-tree are placed by the flow; CTS builds the trees
+# below the four tap buffers, behind the clock gates and of the other clocks.
+set clock_wire_layer  M7
+set trunk_buffer      BUFx16f_ASAP7_75t_L
+set leaf_buffer       BUFx24_ASAP7_75t_L
+set tap_buffer        BUFx12f_ASAP7_75t_L
+set tree_buffers      {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set pin_buffer        BUFx4_ASAP7_75t_L
+# One stage of the chain that delays the top's own registers to the ports'
+set delay_buffer      BUFx4_ASAP7_75t_L
+# Each SRAM clock pin has a buffer of its own, fed from a tree net within
+# reach (um) so that the SRAM is clocked the lead (ps) ahead of the mean
+# register, for its 50 ps input hold
+set sram_buffer       BUFx8_ASAP7_75t_L
+set sram_buffer_delay 20.0
+set sram_clock_lead   80.0
+set sram_reach        60.0
+# A clock gate's registers may differ this much (ps) from the ungated
+# registers' mean arrival before the gate is moved or delayed
+set gate_tolerance    20.0
+# Sinks a leaf buffer drives, and the span of a cluster in um
+set sink_cluster_size     20
+set sink_cluster_diameter 40
+# Hold repair works to this margin (ps). Every scan hop from QN to SI is a
+# hold path a few ps short at the fast corner, so the count of repair
+# buffers may reach a quarter of the instances. Their area must stay within
+# 10% of the top's standard-cell area, or the stage stops.
+set hold_margin          3.0
+set hold_buffer_percent  25
+set hold_area_percent    10.0
+
+# Detailed routing starts only with slack above these at global route (ps)
+set route_setup_floor -20.0
+set route_hold_floor  -5.0
 
 # ============================================================================
 # Scan
