@@ -100,6 +100,12 @@ proc load_flat_design {script} {
         }
     }
 
+    # Checked before the SDC, whose reading takes most of the load
+    set unannotated [unannotated_loads]
+    if {[llength $unannotated] > 0} {
+        measure_fail $script "[llength $unannotated] loaded nets lack parasitics: [lrange $unannotated 0 4]"
+    }
+
     set ::clock_tree_built 1
     read_sdc $top_sdc
     set_propagated_clock [all_clocks]
@@ -125,10 +131,6 @@ proc load_flat_design {script} {
         }
     }
 
-    set unannotated [unannotated_loads]
-    if {[llength $unannotated] > 0} {
-        measure_fail $script "[llength $unannotated] driven nets have no parasitics, first [lindex $unannotated 0]"
-    }
     puts "$script: $view design, mode $mode, corner $corner, loaded"
 }
 

@@ -1,9 +1,9 @@
 # ============================================================================
 # flat_timing.tcl : setup and hold slack per clock, one corner and mode
 # ============================================================================
-# On the flat design the slack is judged. On the abstract one (the top with
-# the port's Liberty views) it is only recorded, for timing_report.tcl to
-# compare with the flat figures.
+# On the flat design the slack is judged: setup at SS, hold at every corner.
+# On the abstract one (the top with the port's Liberty views) it is only
+# recorded, for timing_report.tcl to compare with the flat figures.
 set script flat_timing
 if {![info exists flat_session]} {
     source scripts/measure/flat_load.tcl
@@ -62,7 +62,8 @@ foreach group $groups {
         # Failing endpoints are counted up to a cap, written as the cap
         set failing [llength [group_paths $group $side $counted_paths $slack_limit]]
         lappend figures $check [format %.1f $slack] $failing
-        if {$view eq "flat"} {
+        # The specification sets setup at SS and hold at every corner
+        if {$view eq "flat" && ($check eq "hold" || $corner eq "SS")} {
             measure_judge $script "$context $check slack of $group" $slack $slack_limit min
         }
     }

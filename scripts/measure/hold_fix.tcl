@@ -12,11 +12,11 @@ set script hold_fix
 set level [measure_setting MEASURE_LEVEL rod_port]
 set db    [measure_setting MEASURE_DB build/$level/final.odb]
 set sdc   constraints/$level.flow.sdc
-set budget [dict get {rod_port 8.0 rod_top 10.0} $level]
 
 if {$level ni {rod_port rod_top}} {
     measure_fail $script "level $level is not rod_port or rod_top"
 }
+set budget [dict get {rod_port 8.0 rod_top 10.0} $level]
 set inputs [list $db $sdc]
 if {$level eq "rod_top"} {
     set port_lib $port_views/rod_port_fast.lib
@@ -73,7 +73,7 @@ if {$cell_area_total == 0.0} {
 # Scan segments
 # ============================================================================
 # Each chain is walked back from its scan_out pin through buffers, lockup
-# latches and flops (by SI) to its scan_in pin. At the top a chain also runs
+# latches (by D) and flops (by SI) to its scan_in pin. At the top a chain also runs
 # through the ports, which split it into segments.
 proc signal_inputs {inst} {
     set inputs {}
@@ -113,7 +113,7 @@ foreach bterm [$block getBTerms] {
     set visited {}
     while 1 {
         if {$net eq "NULL"} {
-            measure_fail $script "chain $chain is open behind [lindex $walked end]"
+            measure_fail $script "chain $chain is open"
         }
         set driver [net_driver $net]
         if {$driver eq ""} {
@@ -139,11 +139,11 @@ foreach bterm [$block getBTerms] {
                 }
                 set start "port $port"
                 set next [$inst findITerm "scan_in\[$chain\]"]
-            } elseif {[string match SDFH* [$master getName]]} {
+            } elseif {[string match SDF* [$master getName]]} {
                 dict lappend chain_flops $chain [$inst getName]
                 dict incr chains_walked $chain
                 set next [$inst findITerm SI]
-            } elseif {[string match DLL* [$master getName]]} {
+            } elseif {[regexp {^(DLL|DHL)} [$master getName]]} {
                 set next [$inst findITerm D]
             } elseif {[llength [signal_inputs $inst]] == 1} {
                 lappend walked $inst

@@ -47,6 +47,7 @@ set report_file $out_dir/flat_timing.txt
 set report [open $report_file w]
 puts $report "Timing of rod_top with its eight port instances, flat and on the port's Liberty views"
 puts $report "Worst slack in ps per path group; failing endpoints counted up to 1000."
+puts $report "Setup is judged at SS and hold at every corner, both against 0 ps."
 puts $report "Abstract less flat is the slack that the views show beyond the flat design.\n"
 
 set first 1
@@ -77,7 +78,7 @@ foreach mode {func shift} {
             puts $report [format "%-5s %-6s %-12s %9s %6s %9s %8s  %9s %6s %9s %8s" $mode $corner $group \
                 $setup $setup_failing $abstract_setup $setup_diff $hold $hold_failing $abstract_hold $hold_diff]
             foreach {check slack} [list setup $setup hold $hold] {
-                if {$slack ne "-"} {
+                if {$slack ne "-" && ($check eq "hold" || $corner eq "SS")} {
                     measure_judge $script "$mode $corner $check slack of $group" $slack 0.0 min
                 }
             }
