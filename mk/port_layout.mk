@@ -1,3 +1,88 @@
 # ============================================================================
 # port_layout.mk : port clock tree, routing, GDS and views
 # ============================================================================
+# Included by the Makefile after the port's placement rules, whose variables
+# (PORT_BUILD, PORT_STAGE, PORT_VIEWS) it uses.
+
+PORT_PLATFORM  := $(FLOW_HOME)/platforms/asap7
+PORT_SETTINGS  := flow/rod_port/settings.tcl flow/common/load.tcl
+
+.PHONY: cts-port route-port final-port
+
+cts-port: $(PORT_BUILD)/cts.odb
+
+route-port: $(PORT_BUILD)/routed.odb
+
+final-port: $(PORT_BUILD)/final.gds
+
+# ============================================================================
+# Clock tree, global and detailed routing, finish
+# ============================================================================
+$(PORT_BUILD)/cts.odb: $(PORT_BUILD)/placed.odb flow/rod_port/cts.tcl $(PORT_SETTINGS) constraints/rod_port.flow.sdc
+	$(PORT_STAGE) flow/rod_port/cts.tcl 2>&1 | tee $(PORT_BUILD)/logs/cts.log
+
+$(PORT_BUILD)/grt.odb: $(PORT_BUILD)/cts.odb flow/rod_port/global_route.tcl $(PORT_SETTINGS)
+	$(PORT_STAGE) flow/rod_port/global_route.tcl 2>&1 | tee $(PORT_BUILD)/logs/grt.log
+
+$(PORT_BUILD)/routed.odb: $(PORT_BUILD)/grt.odb flow/rod_port/detail_route.tcl $(PORT_SETTINGS)
+	$(PORT_STAGE) flow/rod_port/detail_route.tcl 2>&1 | tee $(PORT_BUILD)/logs/routed.log
+
+# final.odb, with final.def, final.v and final.spef beside it
+$(PORT_BUILD)/final.odb: $(PORT_BUILD)/routed.odb flow/rod_port/finish.tcl $(PORT_SETTINGS)
+	$(PORT_STAGE) flow/rod_port/finish.tcl 2>&1 | tee $(PORT_BUILD)/logs/final.log
+
+$(PORT_BUILD)/final.def $(PORT_BUILD)/final.v $(PORT_BUILD)/final.spef: $(PORT_BUILD)/final.odb
+	test -f $@
+
+# ============================================================================
+# GDS
+# ============================================================================
+# The .lyt names its LEFs relative to the folder of the DEF that it reads,
+# so it is written for build/rod_port. Streamed with LEF paths that miss, the
+# GDS would lose its vias with only a warning. The fakeram has no layout in
+# the kit and stays an empty cell.
+PORT_LEFS := $(PORT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+             $(foreach vt,L R SL,$(PORT_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+             $(PORT_PLATFORM)/lef/fakeram7_64x256.lef
+PORT_GDS  := $(foreach vt,L R SL,$(PORT_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(PORT_BUILD)/objects/klayout.lyt: $(PORT_LEFS)
+	mkdir -p $(dir $@)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(PORT_PLATFORM)/KLayout/asap7.lyt \
+	    --output $@ \
+	    --lef-files $(PORT_LEFS) \
+	    --reference-dir $(PORT_BUILD)
+	cd $(PORT_BUILD) && for lef in $$(grep -o '<lef-files>[^<]*' objects/klayout.lyt | cut -d '>' -f 2); do \
+	    test -f $$lef || { echo "klayout.lyt: $$lef not found from $(PORT_BUILD)"; exit 1; }; \
+	done
+
+$(PORT_BUILD)/final.gds: $(PORT_BUILD)/final.def $(PORT_BUILD)/objects/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' $(STAGE_TIME) klayout -zz \
+	    -rd design_name=rod_port \
+	    -rd in_def=$(PORT_BUILD)/final.def \
+	    -rd in_files="$(PORT_GDS)" \
+	    -rd seal_file= \
+	    -rd out_file=$@ \
+	    -rd tech_file=$(PORT_BUILD)/objects/klayout.lyt \
+	    -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(PORT_BUILD)/logs/gds.log
+
+# ============================================================================
+# Views for the top
+# ============================================================================
+# From the final database with its extracted parasitics and the built trees.
+# These explicit rules take the place of the Makefile's pattern rule, which
+# writes them from the placed database.
+PORT_VIEW_INPUTS := $(PORT_BUILD)/final.odb $(PORT_BUILD)/final.spef \
+                    flow/port_views/write_views.tcl constraints/rod_port.flow.sdc
+
+define port_view_rule
+$(PORT_VIEWS)/rod_port_$(1).lib: $(PORT_VIEW_INPUTS)
+	mkdir -p $(PORT_BUILD)/logs
+	VIEW_CORNER=$(1) VIEW_LEF=$(if $(filter slow,$(1)),1,0) PORT_DB=$(PORT_BUILD)/final.odb \
+	    PORT_SPEF=$(PORT_BUILD)/final.spef PORT_CLOCK_TREE=1 VIEW_DIR=$(PORT_VIEWS) \
+	    $(STAGE_TIME) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/port_views/write_views.tcl \
+	    2>&1 | tee $(PORT_BUILD)/logs/views_$(1).log
+endef
+$(foreach corner,slow typical fast,$(eval $(call port_view_rule,$(corner))))
