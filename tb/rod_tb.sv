@@ -319,6 +319,7 @@ module rod_tb;
   longint     port_start     [PORTS];
   longint     link_stop      [LINKS];
   longint     link_corrupt   [LINKS];
+  int         link_lag       [LINKS];   // bunches a link runs behind its port
   int         corrupt_word   [LINKS];
   longint     pattern_first  [LINKS];   // frames from here to pattern_end: three with a
   longint     pattern_end    [LINKS];   // marker on word 0 only, then one with none
@@ -406,11 +407,12 @@ module rod_tb;
           shift_pending = 1'b0;
         end
         for (int i = 0; i < 4; i++) begin
-          frames[i] = link_frame(4 * p + i, index);
+          frames[i] = link_frame(4 * p + i, index - link_lag[4 * p + i]);
         end
       end
       for (int i = 0; i < 4; i++) begin
-        port_links[p][i] <= running ? link_word(4 * p + i, index, word, frames[i]) : '0;
+        port_links[p][i] <= running ? link_word(4 * p + i, index - link_lag[4 * p + i], word,
+                                                frames[i]) : '0;
       end
       if (running && (word == 7) && (index == watch_index[p])) begin
         log_next = 1'b1;
@@ -1666,6 +1668,7 @@ module rod_tb;
     int     spacing;
     longint index;
     logic [31:0] data;
+    link_lag[0] = 20;
     start_run(16, 4, DATA_SPARSE, 0.5);
     count = 8;
     spacing = 32;
@@ -1726,12 +1729,24 @@ module rod_tb;
     #(RX_RESET_NS);
     rx_rst_n[6] = 1'b1;
 
-    // Firing 5: port 3 with a time-out shorter than its window
+    // Firing 5: port 3 with a time-out shorter than its window. A token
+    // reaches the ports about 14 bunches after its firing and latches the
+    // time-out then.
     add_policy(12, 15, first + 5, first + 5, OUTCOME_TIMEOUT, 3);
-    wait_events(5, 4000.0);
+    wait_until(firings[first + 5].fire_ns - 8.0 * TTC_PERIOD);
     apb_write(PORT_BASE + 12'h300 + PREG_TIMEOUT, 32'd100);
-    wait_events(6, 2000.0);
+    wait_until(firings[first + 5].fire_ns + 20.0 * TTC_PERIOD);
     apb_write(PORT_BASE + 12'h300 + PREG_TIMEOUT, 32'd1000);
+
+    // Firing 7: link 0 runs 20 bunches behind the other links of port 0,
+    // and port 0's time-out of 400 cycles ends between the other links'
+    // last frames and link 0's first. Only link 0 has frames missing, so
+    // only its record is timed out.
+    add_policy_exact(0, 0, first + 7, first + 7, OUTCOME_TIMEOUT, 0);
+    wait_until(firings[first + 7].fire_ns - 8.0 * TTC_PERIOD);
+    apb_write(PORT_BASE + PREG_TIMEOUT, 32'd400);
+    wait_until(firings[first + 7].fire_ns + 20.0 * TTC_PERIOD);
+    apb_write(PORT_BASE + PREG_TIMEOUT, 32'd1000);
     wait_events(count, 4000.0);
     wait_quiet(500.0, 3000.0);
     check_accounting(count, events.size(), 1'b1);
@@ -2553,6 +2568,7 @@ module rod_tb;
     for (int n = 0; n < LINKS; n++) begin
       link_stop[n]    = 64'h7FFF_FFFF_FFFF_FFFF;
       link_corrupt[n] = 64'h7FFF_FFFF_FFFF_FFFF;
+      link_lag[n]     = 0;
       corrupt_word[n] = 0;
       pattern_first[n] = 64'h7FFF_FFFF_FFFF_FFFF;
       pattern_end[n]   = 64'h7FFF_FFFF_FFFF_FFFF;
