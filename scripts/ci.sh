@@ -30,7 +30,7 @@ step() {
 }
 
 # Checks of the function group that every landing runs
-FUNCTION_CHECKS="lock,design,bench,mutants"
+FUNCTION_CHECKS="lock,design,bench,coverage,mutants"
 
 # A signoff verdict of FAIL or ERROR exits non-zero; OPEN and PARTIAL exit 0
 signoff_only() {
