@@ -1,3 +1,83 @@
 # ============================================================================
 # top_layout.mk : top clock tree, routing and GDS
 # ============================================================================
+# Included by the Makefile after the top's placement rules, whose TOP_*
+# variables it uses.
+
+TOP_LAYOUT_SCRIPTS := flow/rod_top/settings.tcl flow/rod_top/clock_report.tcl $(TOP_SCRIPTS)
+
+# The port's routed database and parasitics, and its merged layout
+PORT_FINAL_DB   := $(PORT_BUILD)/final.odb
+PORT_FINAL_SPEF := $(PORT_BUILD)/final.spef
+PORT_FINAL_GDS  := $(PORT_BUILD)/final.gds
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+.PHONY: cts-top route-top final-top
+
+cts-top:   $(TOP_BUILD)/cts.odb
+route-top: $(TOP_BUILD)/route.odb
+final-top: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds
+
+# ============================================================================
+# Port clock latency
+# ============================================================================
+# The top's registers are clocked at the latency of the ports' registers,
+# measured on the routed port. The views of a port that is only placed have
+# ideal clocks, and so a latency of 0.
+$(TOP_BUILD)/port_clock_latency.txt: flow/rod_top/port_latency.tcl $(wildcard $(PORT_FINAL_DB))
+	mkdir -p $(TOP_BUILD)/logs
+	if [ -f $(PORT_FINAL_DB) ]; then \
+	    PORT_DB=$(PORT_FINAL_DB) PORT_SPEF=$(PORT_FINAL_SPEF) LATENCY_FILE=$@ \
+	        $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/rod_top/port_latency.tcl \
+	        2>&1 | tee $(TOP_BUILD)/logs/port_latency.log; \
+	else \
+	    echo "port latency: $(PORT_FINAL_DB) not built, the port's views have ideal clocks" | tee $(TOP_BUILD)/logs/port_latency.log; \
+	    echo 0.0 > $@; \
+	fi
+
+# ============================================================================
+# Clock trees, routing, finish
+# ============================================================================
+TOP_LATENCY = PORT_CLOCK_LATENCY=$$(cat $(TOP_BUILD)/port_clock_latency.txt)
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb $(TOP_BUILD)/port_clock_latency.txt flow/rod_top/cts.tcl $(TOP_LAYOUT_SCRIPTS)
+	$(TOP_LATENCY) $(TOP_STAGE) flow/rod_top/cts.tcl 2>&1 | tee $(TOP_BUILD)/logs/cts.log
+
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb flow/rod_top/route.tcl
+	$(TOP_LATENCY) $(TOP_STAGE) flow/rod_top/route.tcl 2>&1 | tee $(TOP_BUILD)/logs/route.log
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/route.odb flow/rod_top/finish.tcl
+	$(TOP_LATENCY) $(TOP_STAGE) flow/rod_top/finish.tcl 2>&1 | tee $(TOP_BUILD)/logs/finish.log
+
+$(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb
+	test -f $@
+
+# ============================================================================
+# GDS
+# ============================================================================
+# The technology's LEF paths count from the DEF's folder, or the GDS loses
+# its vias. The fakerams and register files ship no layout.
+TOP_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+           $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+           $(foreach sram,fakeram_256x128 fakeram7_256x32 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(sram).lef) \
+           $(PORT_VIEWS)/rod_port.lef
+TOP_GDS_INPUTS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(PORT_FINAL_GDS)
+
+$(TOP_BUILD)/klayout.lyt: $(TOP_BUILD)/final.def
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $@ \
+	    --lef-files $(TOP_LEFS) \
+	    --reference-dir $(TOP_BUILD)
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TOP_BUILD)/klayout.lyt $(PORT_FINAL_GDS)
+	GDS_ALLOW_EMPTY='fake.*' $(STAGE_TIME) klayout -zz \
+	    -rd design_name=rod_top \
+	    -rd in_def=$(TOP_BUILD)/final.def \
+	    -rd in_files="$(TOP_GDS_INPUTS)" \
+	    -rd seal_file="" \
+	    -rd out_file=$@ \
+	    -rd tech_file=$(TOP_BUILD)/klayout.lyt \
+	    -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP_BUILD)/logs/gds.log

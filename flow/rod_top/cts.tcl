@@ -587,6 +587,21 @@ write_db $build_dir/cts_tree.odb
 # ============================================================================
 # Repair
 # ============================================================================
+# The trees are legalized and then held in place, so that repair buffers
+# move around them and the balance above stays as measured.
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set held 0
+foreach root_net [concat [list $clock_net] [dict values $clock_roots] [lmap name $gated_nets {$block findNet $name}]] {
+    dict for {inst input_net} [tree_buffers_below $root_net] {
+        if {[$inst getPlacementStatus] ne "FIRM"} {
+            $inst setPlacementStatus FIRM
+            incr held
+        }
+    }
+}
+puts "cts: $held clock buffers held in place"
+
 # The constraints are read again so that the port budgets count from the
 # registers' mean arrival on the built tree.
 read_constraints $flow_sdc
@@ -598,7 +613,6 @@ repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 name_stage_cells cts
 
-set_placement_padding -global -left 1 -right 1
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -1,0 +1,86 @@
+# ============================================================================
+# route.tcl : global route, repair, detailed route
+# ============================================================================
+source flow/rod_top/settings.tcl
+source flow/common/load.tcl
+source flow/rod_top/load_port.tcl
+source flow/rod_top/query.tcl
+
+read_libraries
+read_port_libraries
+read_db $build_dir/cts.odb
+set ::clock_tree_built 1
+read_constraints $flow_sdc
+set_propagated_clock [all_clocks]
+set_wire_parasitics
+set_wire_rc -clock -layer $clock_wire_layer
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQN* DFFLQ*}
+# The hold buffers (HB*xp67) pass the kit's weak-cell bar: they give a hold
+# hop its few ps in less area than a buffer
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
+set block [ord::get_db_block]
+set ports [instances_by_index $port_master 8]
+set port_pins [lmap inst $ports {$inst findITerm core_clk}]
+set port_latency [expr {[info exists ::env(PORT_CLOCK_LATENCY)] ? $::env(PORT_CLOCK_LATENCY) : 0.0}]
+source flow/rod_top/clock_report.tcl
+
+# ============================================================================
+# Global route
+# ============================================================================
+global_route \
+    -guide_file             $build_dir/route.guide \
+    -congestion_iterations  30 \
+    -congestion_report_file $build_dir/reports/route_congestion.rpt \
+    -verbose
+
+# ============================================================================
+# Repair on global-route parasitics
+# ============================================================================
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+name_stage_cells route
+
+global_route -start_incremental
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -end_incremental -guide_file $build_dir/route.guide
+
+estimate_parasitics -global_routing
+set hold_percent [clock_report groute $port_latency $port_pins]
+if {$hold_percent > $hold_area_percent} {
+    error [format "groute: hold cells take %.2f%% of the standard-cell area" $hold_percent]
+}
+write_db $build_dir/groute.odb
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+# global_route stops the stage on any overflow left after its iterations.
+# Detailed routing also needs timing within reach of the target.
+set setup_worst [get_property [lindex [find_timing_paths -path_delay max -corner slow -sort_by_slack] 0] slack]
+set hold_worst  [expr {min([get_property [lindex [find_timing_paths -path_delay min -corner slow -sort_by_slack] 0] slack], \
+                           [get_property [lindex [find_timing_paths -path_delay min -corner fast -sort_by_slack] 0] slack])}]
+puts [format "route: setup %.1f ps, hold %.1f ps after global route" $setup_worst $hold_worst]
+if {$setup_worst < $route_setup_floor || $hold_worst < $route_hold_floor} {
+    error [format "route: not routed in detail, setup %.1f ps, hold %.1f ps" $setup_worst $hold_worst]
+}
+
+detailed_route \
+    -output_drc          $build_dir/reports/route_drc.rpt \
+    -bottom_routing_layer M2 \
+    -top_routing_layer    M7 \
+    -save_guide_updates \
+    -verbose 1
+
+set violations [detailed_route_num_drvs]
+puts "route: $violations violations after detailed route"
+
+write_db $build_dir/route.odb
