@@ -181,7 +181,7 @@ proc unannotated_loads {} {
             continue
         }
         set net [get_nets -quiet -of_objects $pin]
-        if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction==input"]] > 0} {
+        if {$net ne "" && $net ne "NULL" && [llength [get_pins -quiet -of_objects $net -filter "direction==input"]] > 0} {
             lappend missing $line
         }
     }
