@@ -10,6 +10,7 @@ set port_db    $::env(PORT_DB)
 set view_dir   $::env(VIEW_DIR)
 set write_lef  [expr {[info exists ::env(VIEW_LEF)] && $::env(VIEW_LEF)}]
 set tree_built [expr {[info exists ::env(PORT_CLOCK_TREE)] && $::env(PORT_CLOCK_TREE)}]
+set port_spef  [expr {[info exists ::env(PORT_SPEF)] ? $::env(PORT_SPEF) : ""}]
 
 set design     rod_port
 set port_sdc   constraints/rod_port.flow.sdc
@@ -37,6 +38,11 @@ read_liberty $lib_dir/$sram.lib
 
 read_db $port_db
 
+# With the tree built, the port budgets count from the mean register arrival
+if {$tree_built} {
+    set ::clock_tree_built 1
+}
+
 # ============================================================================
 # Constraints without a driving cell on the clocks
 # ============================================================================
@@ -59,8 +65,13 @@ read_sdc $port_sdc
 rename ::set_driving_cell ""
 rename ::set_driving_cell_on_ports ::set_driving_cell
 
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+# Extracted parasitics of the routed port, or placement estimates before it
+if {$port_spef ne ""} {
+    read_spef $port_spef
+} else {
+    source $platform_dir/setRC.tcl
+    estimate_parasitics -placement
+}
 
 if {$tree_built} {
     set_propagated_clock [all_clocks]

@@ -105,7 +105,12 @@ set route_setup_floor -25.0
 # ============================================================================
 # Finish
 # ============================================================================
-set filler_cells  {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# One pair per Vt, since a gap beside an SLVT or RVT cell needs its implant
+set filler_cells  {
+    FILLER_ASAP7_75t_L  FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_R  FILLERxp5_ASAP7_75t_R
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}
 
 # ============================================================================
 # Floorplan checks
