@@ -63,30 +63,39 @@ repair stopped at its buffer count (RSZ-0060, 3,615 buffers). With 3 ps
 and the kit's HB hold buffers freed, it repaired 3,236 endpoints with
 3,130 cells.
 
-The first repair run left the clock buffers free, and detailed placement
-after repair moved them aside for the hold cells. They are now legalized
-and held in place before repair (1,062 buffers). The two runs compare as
-follows (``make cts-top`` on this commit gives the second):
+Two more changes followed. The first repair run left the clock buffers
+free, and detailed placement after repair moved them aside for the hold
+cells; they are now held in place before repair (1,062 buffers). The
+tree buffers, put at the centres of their loads without regard to rows,
+are also legalized before any arrival is measured, since legalizing them
+later moved stages enough to widen the spread from 88 to 136 ps at SS.
+Last, the word gate of the event packer took 155 ps from its ICGx1 to the
+root of its tree, and its registers were the latest of all: every clock
+gate is now an ICGx3. The runs compare as follows (the last is
+``make cts-top`` on this commit; the routed run of the top starts from
+the second):
 
-====================================  ==================  ==================
-After repair and detailed placement   Buffers free        Buffers held
-====================================  ==================  ==================
-Setup WNS / TNS at SS                 -54.6 / -145.6 ps   +12.8 / 0.0 ps
-Hold WNS at SS                        -58.9 ps            +4.5 ps
-Hold WNS at FF                        -50.8 ps            -6.6 ps
-Hold cells                            3,130, 319.3 um2    3,140, 320.2 um2
-Share of standard-cell area           7.01%               7.03%
-core_clk registers at SS              506 to 643 ps       508 to 644 ps
-core_clk registers at FF              316 to 411 ps       317 to 411 ps
-Port pin spread SS / FF               1.4 / 1.5 ps        1.3 / 1.3 ps
-====================================  ==================  ==================
+===============================  ===========  ===========  ===========  ===========
+After repair and placement       Free         Held         Legal first  ICGx3
+===============================  ===========  ===========  ===========  ===========
+Setup WNS at SS (ps)             -54.6        +12.8        +13.0        +11.1
+Setup TNS at SS (ps)             -145.6       0.0          0.0          0.0
+Hold WNS at SS (ps)              -58.9        +4.5         +2.3         +4.0
+Hold WNS at FF (ps)              -50.8        -6.6         -4.4         +1.0
+Hold cells                       3,130        3,140        3,058        3,049
+Hold cell area (um2)             319.3        320.2        311.7        310.9
+Share of standard-cell area      7.01%        7.03%        6.85%        6.84%
+core_clk registers SS (ps)       506 to 643   508 to 644   511 to 621   516 to 607
+core_clk spread SS / FF (ps)     136 / 95     136 / 95     110 / 84     91 / 73
+Port pin spread SS (ps)          1.4          1.3          1.2          1.2
+===============================  ===========  ===========  ===========  ===========
 
-The legalization of the tree, which came with the first detailed
-placement, widened the spread from 88 to 136 ps at SS (69 to 95 ps at FF):
-the buffers had been put at the centres of their loads without regard to
-rows, and legalizing them moved a few stages. The overall skew limit of
-100 ps is missed at this point. The worst remaining hold path at FF is a
-scan hop (``bank_write_data[17]`` to ``link_count[9][1]`` SI).
+In the last run ro_clk spreads over 24 ps, ttc_clk over 20 ps and apb_clk
+over 12 ps at SS. The overall skew of core_clk at the top's registers,
+91 ps at SS, is inside the 100 ps limit on these estimates, and the port
+pins arrive 4 ps below the top registers' mean. The insertion, 607 ps, is
+over the 600 ps limit only through the 594 fF load of the placed port's
+pin (225 ps in each port leaf) and the five delay stages that follow it.
 
 Open
 ----

@@ -80,6 +80,21 @@ proc move_to {iterms net} {
 }
 
 # ============================================================================
+# Clock gates
+# ============================================================================
+# Each gate drives the root of a tree of its own; the one-fold ICG took up
+# to 155 ps there, which no balancing above it can take back
+set gate_master [$db findMaster $clock_gate_cell]
+set resized 0
+foreach inst [$block getInsts] {
+    if {[string match ICGx1_* [[$inst getMaster] getName]]} {
+        $inst swapMaster $gate_master
+        incr resized
+    }
+}
+puts "cts: $resized clock gates resized to $clock_gate_cell"
+
+# ============================================================================
 # SRAM clock pins off the tree
 # ============================================================================
 # The tree builder would give the SRAMs a macro tree of their own, clocked
@@ -348,6 +363,11 @@ foreach net_name $tree_nets {
     }
 }
 puts "cts: $moved tree buffers moved to the centre of their loads"
+
+# Legal places before any arrival is measured: legalizing later moved
+# stages enough to widen the spread by half
+set_placement_padding -global -left 1 -right 1
+detailed_placement
 
 # ============================================================================
 # Arrivals on the built trees

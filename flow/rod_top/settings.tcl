@@ -96,6 +96,7 @@ set leaf_buffer       BUFx24_ASAP7_75t_L
 set tap_buffer        BUFx12f_ASAP7_75t_L
 set tree_buffers      {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set pin_buffer        BUFx4_ASAP7_75t_L
+set clock_gate_cell   ICGx3_ASAP7_75t_R
 # One stage of the chain that delays the top's own registers to the ports'
 set delay_buffer      BUFx4_ASAP7_75t_L
 # Each SRAM clock pin has a buffer of its own, fed from a tree net within
