@@ -32,17 +32,19 @@ The next run (rod_port_cts_2) holds leaf clusters to 20 sinks within 20 um,
 uses SLVT clock buffers and a BUFx12 for the SRAM tap, and lets hold repair
 use the kit's delay cells.
 
-Register clock arrivals were read on the tree before repair, with placement
-parasitics; setup and the other figures of the stage were not reached.
+The second column is the same placed database with the settings of run
+cts_2, which met hold there. Register clock arrivals were read on each tree
+before repair, with placement parasitics. Setup and the other figures of
+this stage were not reached.
 
-==========================  ============  ============
-Tree (before repair)        This run      Run cts_2
-==========================  ============  ============
+==========================  ============  ==============
+Tree (before repair)        This run      cts_2 settings
+==========================  ============  ==============
 Register arrival at SS      320 to 420    290 to 339
 Register arrival at FF      not read      173 to 209
 Worst hold (repair's view)  -74.9 ps      -59.3 ps
 Hold buffers                6,852, stop   6,417, met
-==========================  ============  ============
+==========================  ============  ==============
 
-The hold figure of run cts_2 before repair is led by ``scan_en`` pins; its
-scan paths started at -30 ps.
+With the tight clusters the worst hold before repair was on ``scan_en``
+pins, and the scan paths started at -30 ps.
