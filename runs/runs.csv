@@ -10,3 +10,5 @@ rod_top_place_2,rod_top,placement,7.2,0.0,-12.4,498,,4270.7,25242,bcf1950
 rod_port_place_4,rod_port,placement,-202.8,-76249.4,-9.2,,,7018.5,29514,2b0549d
 rod_port_place_5,rod_port,placement,-10.4,-1010.0,-9.9,,,7055.9,29886,78c9ecc
 rod_port_synth_3,rod_port,synthesis,,,,,,6297.8,30644,78c9ecc
+rod_port_cts_2,rod_port,clock tree,-26.7,-2883.0,0.1,,,6316.6,,20a7b08
+rod_port_route_1,rod_port,global route,-17.3,-1860.0,7.6,0,14670,,,2cea173
