@@ -59,6 +59,17 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ============================================================================
+# Scan chains by clock leaf
+# ============================================================================
+# Chain links between leaf nets of different latency were most of the hold
+# repair (6,052 of 6,099 cells in run rod_port_cts_2)
+set chain_report $build_dir/scan_chains_cts.txt
+source flow/common/scan_reorder.tcl
+estimate_parasitics -placement
+repair_design
+estimate_parasitics -placement
+
+# ============================================================================
 # SRAM clock tap
 # ============================================================================
 # Latest rising arrival of core_clk at a pin and corner, in ps

@@ -13,7 +13,9 @@ set_wire_rc -clock -layer $clock_wire_layer
 
 # No signal above M6, which carries the supply pins
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+dict for {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQN* DFFLQ*}
 
 file mkdir $build_dir/reports

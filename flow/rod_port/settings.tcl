@@ -52,6 +52,9 @@ set supply_pin_layer M6
 set signal_layers     M2-M6
 set clock_layers      M4-M6
 set layer_adjustment  0.25
+# Global route keeps more of M2 and M3 free than placement assumed: the
+# first detailed route (run rod_port_route_1) left 14,670 markers there
+set route_layer_adjustments {M2 0.50 M3 0.40 M4 0.25 M5 0.25 M6 0.25}
 set place_density     0.62
 
 # ============================================================================
