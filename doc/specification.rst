@@ -1104,13 +1104,16 @@ Run                       Purpose
 ``test=reset_each``       Each reset alone in mid-traffic, then an access in the first cycle after it
 ``test=reset_min``        Resets at minimum length, alone and together, random start, each cycle of a
                           transfer between clocks
-``test=backpressure``     Chain and readout back-pressure
-``test=link_loss``        Link loss and loss of lock in mid-window
+``test=backpressure``     Chain and readout back-pressure, spy firings and a window across the end of
+                          an orbit
+``test=link_loss``        Link loss and loss of lock in mid-window, records of 2 and 3 frames with
+                          equal payloads, a time-out that closes one late link only
 ``test=early_port``       One port's links 200 cycles early, w = 4, full frames
 ``test=window_change``    Window change with tokens in flight
 ``test=spacing``          Spacing limit, drop counts, APB error for spacing 3
 ``test=spy_reset``        ttc or core reset while armed
-``test=apb``              APB accesses and error responses
+``test=apb``              APB accesses and error responses, ``LINK_LATENCY`` lowered with nine tokens
+                          queued
 ``test=vectors``          Reference model vectors
 ========================  ===========================================================================
 
@@ -1133,6 +1136,12 @@ Figure                                                    Goal            Result
 Rate window of ``workload`` (core cycles)                 10,000 or more  12,736
 Latency, port 0 less port 7 (``latency``, core cycles)    10.4 to 17.6    15.124
 ========================================================  ==============  ============
+
+The bench of revision 6d6c78a drives the odd ports with the inverted rx_clk,
+which changes the phases at which words reach the ports, and measures a
+latency difference of 14.653 cycles. Its twelve runs and the mutants check
+passed in ``signoff run ... --only design,bench,coverage,mutants`` on both
+configurations.
 
 10.2  Reset simulation
 ----------------------
@@ -1304,6 +1313,17 @@ caught 27 of 30 in the whole draw and 17 of 20 in control logic (1,819 s),
 and the port's 26 of 30 and 19 of 20 (902 s). Both meet their bars, and their
 survivors are the ten listed above, so none of the new logic adds a
 weakness that the draw found.
+
+On the bench of revision 6d6c78a, whose ``link_loss`` run adds a time-out
+that must close one late link and no other, the port's check caught 20 of 20
+in control logic, so the ``spy_capture.sv`` survivor above is caught there
+(26 of 30 in the whole draw, unchanged). The top's check gave 27 of 30 and
+17 of 20.
+
+The bench has no run with orbit markers at another spacing than 3,564
+bunches, so the firings after the first, counted in bunch crossings through
+a short or a long orbit (interface specification, section 3.2), are checked
+only by the reference model's self-test.
 
 10.5  Not yet run
 -----------------
