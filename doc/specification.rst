@@ -1316,8 +1316,8 @@ weakness that the draw found.
 
 On the bench of revision 6d6c78a, whose ``link_loss`` run adds a time-out
 that must close one late link and no other, the port's check caught 20 of 20
-in control logic, so the ``spy_capture.sv`` survivor above is caught there
-(26 of 30 in the whole draw, unchanged). The top's check gave 27 of 30 and
+in control logic, so its one control survivor is caught there (26 of 30 in
+the whole draw, unchanged). The top's check gave 27 of 30 and
 17 of 20.
 
 The bench has no run with orbit markers at another spacing than 3,564
