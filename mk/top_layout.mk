@@ -44,8 +44,11 @@ TOP_LATENCY = PORT_CLOCK_LATENCY=$$(cat $(TOP_BUILD)/port_clock_latency.txt)
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb $(TOP_BUILD)/port_clock_latency.txt flow/rod_top/cts.tcl $(TOP_LAYOUT_SCRIPTS)
 	$(TOP_LATENCY) $(TOP_STAGE) flow/rod_top/cts.tcl 2>&1 | tee $(TOP_BUILD)/logs/cts.log
 
-$(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb flow/rod_top/route.tcl
-	$(TOP_LATENCY) $(TOP_STAGE) flow/rod_top/route.tcl 2>&1 | tee $(TOP_BUILD)/logs/route.log
+$(TOP_BUILD)/groute.odb: $(TOP_BUILD)/cts.odb flow/rod_top/route.tcl
+	$(TOP_LATENCY) $(TOP_STAGE) flow/rod_top/route.tcl 2>&1 | tee $(TOP_BUILD)/logs/groute.log
+
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/groute.odb flow/rod_top/detail_route.tcl
+	$(TOP_STAGE) flow/rod_top/detail_route.tcl 2>&1 | tee $(TOP_BUILD)/logs/route.log
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/route.odb flow/rod_top/finish.tcl
 	$(TOP_LATENCY) $(TOP_STAGE) flow/rod_top/finish.tcl 2>&1 | tee $(TOP_BUILD)/logs/finish.log

@@ -51,11 +51,6 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
 
-# M8 and M9 have no resistance in the platform, which stops any drop
-# analysis: these are the extraction rules' values (ohm per square)
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-
 # ============================================================================
 # Reports
 # ============================================================================

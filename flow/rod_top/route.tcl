@@ -1,5 +1,5 @@
 # ============================================================================
-# route.tcl : global route, repair, detailed route
+# route.tcl : global route and repair
 # ============================================================================
 source flow/rod_top/settings.tcl
 source flow/common/load.tcl
@@ -31,6 +31,15 @@ source flow/rod_top/clock_report.tcl
 # ============================================================================
 # Global route
 # ============================================================================
+# The tree builder's double spacing on its root nets left overflow after
+# 30 iterations around one gate's tree, where global route then dropped the
+# rule and started over: the rules are taken off before routing
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
+
 global_route \
     -guide_file             $build_dir/route.guide \
     -congestion_iterations  30 \
@@ -58,29 +67,18 @@ set hold_percent [clock_report groute $port_latency $port_pins]
 if {$hold_percent > $hold_area_percent} {
     error [format "groute: hold cells take %.2f%% of the standard-cell area" $hold_percent]
 }
-write_db $build_dir/groute.odb
 
 # ============================================================================
-# Detailed route
+# Timing within reach
 # ============================================================================
 # global_route stops the stage on any overflow left after its iterations.
 # Detailed routing also needs timing within reach of the target.
 set setup_worst [get_property [lindex [find_timing_paths -path_delay max -corner slow -sort_by_slack] 0] slack]
 set hold_worst  [expr {min([get_property [lindex [find_timing_paths -path_delay min -corner slow -sort_by_slack] 0] slack], \
                            [get_property [lindex [find_timing_paths -path_delay min -corner fast -sort_by_slack] 0] slack])}]
-puts [format "route: setup %.1f ps, hold %.1f ps after global route" $setup_worst $hold_worst]
+puts [format "groute: setup %.1f ps, hold %.1f ps" $setup_worst $hold_worst]
 if {$setup_worst < $route_setup_floor || $hold_worst < $route_hold_floor} {
-    error [format "route: not routed in detail, setup %.1f ps, hold %.1f ps" $setup_worst $hold_worst]
+    error [format "groute: timing too far for detailed routing, setup %.1f ps, hold %.1f ps" $setup_worst $hold_worst]
 }
 
-detailed_route \
-    -output_drc          $build_dir/reports/route_drc.rpt \
-    -bottom_routing_layer M2 \
-    -top_routing_layer    M7 \
-    -save_guide_updates \
-    -verbose 1
-
-set violations [detailed_route_num_drvs]
-puts "route: $violations violations after detailed route"
-
-write_db $build_dir/route.odb
+write_db $build_dir/groute.odb

@@ -120,6 +120,8 @@ set hold_margin          3.0
 set hold_buffer_percent  25
 set hold_area_percent    10.0
 
+# Rounds of the detailed router's search and repair
+set detail_route_iterations 12
 # Detailed routing starts only with slack above these at global route (ps)
 set route_setup_floor -20.0
 set route_hold_floor  -5.0

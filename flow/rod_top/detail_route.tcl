@@ -1,0 +1,22 @@
+# ============================================================================
+# detail_route.tcl : detailed route of the globally routed top
+# ============================================================================
+source flow/rod_top/settings.tcl
+source flow/common/load.tcl
+
+read_db $build_dir/groute.odb
+read_guides $build_dir/route.guide
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+detailed_route \
+    -output_drc           $build_dir/reports/route_drc.rpt \
+    -bottom_routing_layer M2 \
+    -top_routing_layer    M7 \
+    -droute_end_iter      $detail_route_iterations \
+    -save_guide_updates \
+    -verbose 1
+
+puts "route: [detailed_route_num_drvs] violations after detailed route"
+
+write_db $build_dir/route.odb
