@@ -39,7 +39,7 @@ $(TOP_BUILD)/port_clock_latency.txt: flow/rod_top/port_latency.tcl $(wildcard $(
 # ============================================================================
 # Clock trees, routing, finish
 # ============================================================================
-TOP_LATENCY = PORT_CLOCK_LATENCY=$$(cat $(TOP_BUILD)/port_clock_latency.txt)
+TOP_LATENCY = export PORT_CLOCK_LATENCY=$$(cat $(TOP_BUILD)/port_clock_latency.txt) &&
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb $(TOP_BUILD)/port_clock_latency.txt flow/rod_top/cts.tcl $(TOP_LAYOUT_SCRIPTS)
 	$(TOP_LATENCY) $(TOP_STAGE) flow/rod_top/cts.tcl 2>&1 | tee $(TOP_BUILD)/logs/cts.log
