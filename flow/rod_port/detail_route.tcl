@@ -32,9 +32,16 @@ if {$setup_worst < $route_setup_floor} {
 # ============================================================================
 # The layers are those of set_routing_layers above
 file mkdir $build_dir/reports
+# ROUTE_END_ITERATION stops the router after that many passes, markers
+# left, for a first pass whose layout is wanted for sign-off figures
+set route_limit {}
+if {[info exists ::env(ROUTE_END_ITERATION)]} {
+    set route_limit [list -droute_end_iter $::env(ROUTE_END_ITERATION)]
+}
 detailed_route \
     -output_drc           $build_dir/reports/route_drc.rpt \
-    -drc_report_iter_step 5 \
+    -drc_report_iter_step 1 \
+    {*}$route_limit \
     -verbose 1
 
 if {![design_is_routed]} {
