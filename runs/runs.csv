@@ -12,3 +12,7 @@ rod_port_place_5,rod_port,placement,-10.4,-1010.0,-9.9,,,7055.9,29886,78c9ecc
 rod_port_synth_3,rod_port,synthesis,,,,,,6297.8,30644,78c9ecc
 rod_port_cts_2,rod_port,clock tree,-26.7,-2883.0,0.1,,,6316.6,,20a7b08
 rod_port_route_1,rod_port,global route,-17.3,-1860.0,7.6,0,14670,,,2cea173
+rod_top_cts_1,rod_top,clock tree,11.1,0.0,1.0,,,,,5897548
+rod_top_route_1,rod_top,global route,,,,311,,,,43a7b0d
+rod_port_cts_3,rod_port,clock tree,-26.8,-2892.0,-0.1,,,5937.1,,b25e4da
+rod_port_route_2,rod_port,global route,-17.2,-2018.7,1.8,0,,,33226,b25e4da
