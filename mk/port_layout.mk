@@ -73,7 +73,10 @@ $(PORT_BUILD)/final.gds: $(PORT_BUILD)/final.def $(PORT_BUILD)/objects/klayout.l
 # ============================================================================
 # From the final database with its extracted parasitics and the built trees.
 # These explicit rules take the place of the Makefile's pattern rule, which
-# writes them from the placed database.
+# writes them from the placed database. PORT_VIEW_STAGE=placed keeps that
+# rule, so that the top can be synthesized and placed in CI without a routed
+# port.
+PORT_VIEW_STAGE ?= final
 PORT_VIEW_INPUTS := $(PORT_BUILD)/final.odb $(PORT_BUILD)/final.spef \
                     flow/port_views/write_views.tcl constraints/rod_port.flow.sdc
 
@@ -85,4 +88,6 @@ $(PORT_VIEWS)/rod_port_$(1).lib: $(PORT_VIEW_INPUTS)
 	    $(STAGE_TIME) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/port_views/write_views.tcl \
 	    2>&1 | tee $(PORT_BUILD)/logs/views_$(1).log
 endef
+ifneq ($(PORT_VIEW_STAGE),placed)
 $(foreach corner,slow typical fast,$(eval $(call port_view_rule,$(corner))))
+endif

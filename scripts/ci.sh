@@ -58,7 +58,7 @@ lane_flow() {
   step floorplan_port make --no-print-directory check-floorplan-port NUM_CORES=7
   step early_port signoff_only signoff/rod_port.toml build/signoff/ci_port_early \
        --early build/rod_port/placed.odb
-  step place_top make --no-print-directory place-top NUM_CORES=7 || return
+  step place_top make --no-print-directory place-top NUM_CORES=7 PORT_VIEW_STAGE=placed || return
   step floorplan_top make --no-print-directory check-floorplan-top
   step early_top signoff_only signoff/rod_top.toml build/signoff/ci_top_early \
        --early build/rod_top/place.odb
