@@ -17,33 +17,48 @@ rows of four, and between them the band with the eight event banks, the two
 index SRAMs, the four readout FIFO macros and the top logic, coloured by
 placement density.
 
-The design is **not signed off**. Both levels are synthesized at full size
-and placed; clock tree, routing and sign-off are the next work
-(`signoff/pending` lists what is open).
+The design is **not signed off**. Both levels are synthesized at full size,
+placed, given clock trees and routed globally. The port's detailed route and
+the top's global route with its clock trees are not clean yet, so neither
+level has a GDS or a whole `signoff` run, and `signoff/pending` lists each
+open check with its figure.
 
 ## Targets and results
 
-Each figure names the run record under `runs/` that produced it and the
-commit it was made from.
+Each figure names the run record under `runs/` (or the command) that
+produced it and the commit it was made from. Figures at the clock tree and
+global route stages rest on estimated parasitics and on the SRAMs' typical
+views, so they are estimates.
 
 | Target (requirements) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, func and shift (placement stage) | placed WNS no worse than -50 ps on core_clk, 5% of the period elsewhere | port core_clk -10.4 ps (130 endpoints from `down_ready`), rx_clk +828 ps, shift +1,969 ps or more; top core_clk +7.2 ps, every other clock positive | rod_port_place_5 at 78c9ecc; rod_top_place_2 at bcf1950 |
-| Hold at SS, TT and FF, both modes | no violation after the clock tree | not built yet; with ideal clocks at placement: port -9.9 ps (hop pins, repaired at the top), top -12.4 ps at FF | rod_port_place_5; rod_top_place_2 |
+| Setup at SS, func and shift | no violation | port -17.2 ps at global route (TNS -2,018.7 ps, the `down_ready` hop paths); top +11.1 ps after its clock tree on the placed port's views | rod_port_route_2 at b25e4da; rod_top_cts_1 at 5897548 |
+| Hold at SS, TT and FF, both modes | no violation | port +1.8 ps at global route, top +1.0 ps at FF after its clock tree (flow SDC, slow and fast corners); flat design on the clock tree databases: core_clk -208 ps in func, -600 ps in shift at SS | rod_port_route_2; rod_top_cts_1; `make measure MEASURE_STAGE=cts` at 2bc23d2 |
 | Uncertainty | setup 3% of the period, hold 8 ps | in every SDC of both levels and modes | constraints/ |
-| core_clk insertion and skew | 600 ps; 100 ps overall, 80 ps in a port | not built yet (no clock tree) | - |
-| Hold-fix cells | 8% of cell area per port, 10% at the top | not built yet | - |
-| SLVT share | 32% of cells per level | port 23.9%, top 4.0% | rod_port_place_5; rod_top_place_2 |
-| Utilization | ports 54%, top 52% | port 54.7%; top band 46.1% (its height is set by the 84 um banks) | rod_port_place_5; check-floorplan-top at 032ac5c |
+| core_clk insertion | 600 ps | 1,054 ps at SS on the flat clock tree databases (port pins at 532 ps, port trees about 342 ps) | `make measure MEASURE_STAGE=cts`; rod_port_cts_2 |
+| core_clk skew | 100 ps overall, 80 ps in a port | 305 ps overall, 96 ps in a port, eight port pins within 1.2 ps | `make measure MEASURE_STAGE=cts`; rod_top_cts_1 |
+| Hold-fix cells | 8% of cell area per port, 10% at the top | port 837 cells, 1.03% after its clock tree (chains reordered by clock leaf, was 7.04%); top 3,049 cells, 6.84% | rod_port_cts_3 at b25e4da; rod_top_cts_1 |
+| SLVT share | 32% of cells per level | port 22.6%, top 3.6% | `make measure MEASURE_STAGE=cts` |
+| Utilization | ports 54%, top 52% | port 54.7% placed; top band 45.3% (its height is set by the 84 um banks) | rod_port_place_5; top floorplan log at 43a7b0d |
 | Plain channels | 12 um | 6.02 to 6.07 um between ports, 7.10 to 7.15 um at the ends | check-floorplan-top at 032ac5c |
-| Routing layers | ports to M6, top to M7, M8 and M9 for power | set in the flow settings; not routed yet | flow/rod_port, flow/rod_top |
+| Routing layers | ports to M6, top to M7, M8 and M9 for power | port routed globally on M2 to M6 with no overflow; top 311 overflows above banks 5 and 6 with its clock trees | rod_port_route_2; rod_top_route_1 |
 | Static IR drop | 3% per rail (port 1.0%, top 2.0%) | port 0.80% estimated on the placed grid with assumed activity; top not analysed | rod_port_grid_1 |
-| Readout throughput | 0.78 words per core cycle | 0.78125 | bench test=workload, `signoff run signoff/rod_port.toml --only bench` at 8027226 |
-| Idle-chain latency | 17 cycles (difference port 0 to port 7: 14) | 15.124 cycles measured at the pins (tolerance 14 +/- 3.6) | bench test=latency at 8027226 |
-| Bench mutants | 26 of 30 drawn, 14 of 20 in control logic | top 27 of 30 and 17 of 20 (one of them by a hang) at 0103448; port 26 of 30 and 19 of 20 at 8027226; survivors listed in the specification, section 10.4 | `signoff run ... --only mutants` |
+| Readout throughput | 0.78 words per core cycle | 0.78125 | bench test=workload at 6d6c78a |
+| Idle-chain latency | 17 cycles (difference port 0 to port 7: 14) | 14.653 cycles measured at the pins (tolerance 14 +/- 3.6) | bench test=latency at 6d6c78a |
+| Coverage | 90% of lines and branches | top 100% and 99.66%, port 100% and 99.60% | `signoff run ... --only coverage` at 6d6c78a |
+| Bench mutants | 26 of 30 drawn, 14 of 20 in control logic | top 27 of 30 and 17 of 20; port 26 of 30 and 20 of 20; survivors listed in the specification, section 10.4 | `signoff run ... --only mutants` at 6d6c78a |
 | Cells, port | about 24,000 | 30,644 at the least accepted queue depth (2); 35,205 at 4 | rod_port_synth_3 at 78c9ecc; rod_port_synth_1 |
 | Cells, top (own) | about 17,000 | 22,916 | rod_top_synth_1 at 191e8fe |
 | Sign-off | SIGNOFF PASS at every level | not signed off | - |
+
+## RTL freeze
+
+The RTL is frozen at commit a73cb16, the last change under `rtl/`. From
+here an RTL change needs a reason from a report, a review or a failing test.
+The outline that the utilization targets give is a port of 77.382 x 174.960
+um (core 75.222 x 172.800 um, 54.7% utilized when placed) and a die of
+368.712 x 489.240 um, whose band between the port rows is 366.552 x 101.520
+um (45.3%, against the 52% target).
 
 ## Building and testing
 
@@ -51,11 +66,11 @@ The test command is
 
     make ci
 
-It runs, in two parallel lanes, the reference model's self-test, the
-four-state reset simulation, `signoff run --only lock,design,bench,mutants`
-for both levels, both levels from synthesis through placement with their
-floorplan and scan checks, and `signoff run --early` on both placed
-databases. `.ci/run` calls it on a clean checkout; it takes about 35 minutes
+It runs, in three parallel lanes, the reference model's self-test, the
+four-state reset simulation, `signoff run --only
+lock,design,bench,coverage,mutants` for each level, both levels from
+synthesis through placement with their floorplan and scan checks, and
+`signoff run --early` on both placed databases. `.ci/run` calls it on a clean checkout; it takes about 35 minutes
 on 15 cores (the mutants checks are most of it). Other targets:
 
 | Target | What it builds |
@@ -63,7 +78,12 @@ on 15 cores (the mutants checks are most of it). Other targets:
 | `make place-port` | port synthesis, floorplan, SRAM, pins, power grid, scan, placement |
 | `make check-floorplan-port` | floorplan and scan targets of the placed port |
 | `make views-port` | port abstract LEF and Liberty per corner |
+| `make cts-port`, `make route-port`, `make final-port` | port clock tree, global and detailed route, GDS |
 | `make synth-top`, `make place-top` | top synthesis and placement with the port abstracts |
+| `make cts-top`, `make route-top`, `make final-top` | top clock tree, routing and GDS |
+| `make scan-sim` | scan shift simulation through every chain of both final netlists |
+| `make measure` | flat insertion, skew, clock slew and timing, SLVT share, hold-fix tally |
+| `make signoff` | both levels to GDS, `signoff run` on each, then the own checks above |
 | `make reset-sim` | four-state reset simulation in Icarus |
 | `make -C model model` | reference model self-test, vectors, Murphi models (needs rumur) |
 
