@@ -97,8 +97,9 @@ proc name_stage_cells {stage} {
     set renamed 0
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
-        if {[regexp {^(hold|load_slew|place|wire|clone|rebuffer|split|max_cap|max_length|fanout)[0-9]+$} $name]} {
-            $inst rename ${stage}_$name
+        # Cells that repair puts inside a module keep the module's path
+        if {[regexp {^(.*/)?((hold|load_slew|place|wire|clone|rebuffer|split|max_cap|max_length|fanout)[0-9]+)$} $name -> path leaf]} {
+            $inst rename ${path}${stage}_$leaf
             incr renamed
         }
     }
