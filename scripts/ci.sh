@@ -53,12 +53,15 @@ lane_port() {
 }
 
 # ---- lane 3: both levels through placement, early sign-off of both ----
+# The top is built on the placed port's views, so that no make in this
+# lane routes the port
 lane_flow() {
+  export PORT_VIEW_STAGE=placed
   step place_port make --no-print-directory place-port NUM_CORES=7 || return
   step floorplan_port make --no-print-directory check-floorplan-port NUM_CORES=7
   step early_port signoff_only signoff/rod_port.toml build/signoff/ci_port_early \
        --early build/rod_port/placed.odb
-  step place_top make --no-print-directory place-top NUM_CORES=7 PORT_VIEW_STAGE=placed || return
+  step place_top make --no-print-directory place-top NUM_CORES=7 || return
   step floorplan_top make --no-print-directory check-floorplan-top
   step early_top signoff_only signoff/rod_top.toml build/signoff/ci_top_early \
        --early build/rod_top/place.odb
