@@ -72,7 +72,7 @@ lock,design,bench,coverage,mutants` for each level, both levels from
 synthesis through placement with their floorplan and scan checks, and
 `signoff run --early` on both placed databases. `.ci/run` calls it on a clean checkout. The placement lane is the
 longest, about 26 minutes on 15 cores in a rehearsal on a clean clone at
-commit 5845698 (with the fix of the next commit), against the 20-minute aim. Other targets:
+commit f8df968, against the 20-minute aim. Other targets:
 
 | Target | What it builds |
 |---|---|
