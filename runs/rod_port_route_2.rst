@@ -37,6 +37,21 @@ The router was still converging (1,550 to 49 in one pass), so the next run
 routes without the limit. Reordering the chains (rod_port_cts_3) removed
 about 6,000 hold buffers but changed the first pass little, which points at
 the logic in that column rather than the hold buffers as the cause of the
-crowding on M2 and M3. Timing
-after the route, the GDS and any sign-off figure are not part of this
-record.
+crowding on M2 and M3. 
+``flow/rod_port/finish.tcl`` then placed the fillers, wrote ``final.odb``,
+``final.v`` and ``final.spef`` (kit rcx rules, 33,381 nets), and ``make
+final-port`` streamed ``final.gds`` in 11 s, with the capture SRAM as an
+empty cell (the kit has no GDS of it). Timing on the extracted parasitics,
+flow SDC, slow and fast corners (``reports/final.txt``):
+
+.. code-block:: text
+
+   worst slack max -16.24      tns max   -1,571.25
+   worst slack min -79.77      tns min  -21,260.18
+   -79.77  u_port_registers/request_wdata[16]$_DFF_P_/D    (core_clk)
+   -30.31  u_link_cdc_fifo/g_entry[2].stored[23]$_DFF_P_/SI (rx_clk)
+
+The core_clk hold misses are the pin registers of the configuration inputs,
+whose hold the port leaves to the top (their inputs take a minimum delay of
+0 from the mean register arrival). The rx_clk miss is one scan link. No
+``signoff`` run has read this layout yet.
