@@ -18,10 +18,10 @@ index SRAMs, the four readout FIFO macros and the top logic, coloured by
 placement density.
 
 The design is **not signed off**. Both levels are synthesized at full size,
-placed, given clock trees and routed globally. The port's detailed route and
-the top's global route with its clock trees are not clean yet, so neither
-level has a GDS or a whole `signoff` run, and `signoff/pending` lists each
-open check with its figure.
+placed and given clock trees. The port is routed, with 49 router markers
+left, and streamed to GDS (run rod_port_route_2); the top's global route
+with its clock trees still overflows. No level has had a whole `signoff`
+run yet, and `signoff/pending` lists each open check with its figure.
 
 ## Targets and results
 
@@ -32,8 +32,8 @@ views, so they are estimates.
 
 | Target (requirements) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, func and shift | no violation | port -17.2 ps at global route (TNS -2,018.7 ps, the `down_ready` hop paths); top +11.1 ps after its clock tree on the placed port's views | rod_port_route_2 at b25e4da; rod_top_cts_1 at 5897548 |
-| Hold at SS, TT and FF, both modes | no violation | port +1.8 ps at global route, top +1.0 ps at FF after its clock tree (flow SDC, slow and fast corners); flat design on the clock tree databases: core_clk -208 ps in func, -600 ps in shift at SS | rod_port_route_2; rod_top_cts_1; `make measure MEASURE_STAGE=cts` at 2bc23d2 |
+| Setup at SS, func and shift | no violation | port -16.2 ps routed, on extracted parasitics (TNS -1,571 ps, the `down_ready` hop paths); top +11.1 ps after its clock tree on the placed port's views | rod_port_route_2 at f5e4ae9; rod_top_cts_1 at 5897548 |
+| Hold at SS, TT and FF, both modes | no violation | port routed, on extracted parasitics: -79.8 ps on the configuration pin registers, which the top repairs, -30.3 ps on one rx_clk scan link; top +1.0 ps at FF after its clock tree (flow SDC, slow and fast corners); flat design on the clock tree databases: core_clk -208 ps in func, -600 ps in shift at SS | rod_port_route_2; rod_top_cts_1; `make measure MEASURE_STAGE=cts` at 2bc23d2 |
 | Uncertainty | setup 3% of the period, hold 8 ps | in every SDC of both levels and modes | constraints/ |
 | core_clk insertion | 600 ps | 1,054 ps at SS on the flat clock tree databases (port pins at 532 ps, port trees about 342 ps) | `make measure MEASURE_STAGE=cts`; rod_port_cts_2 |
 | core_clk skew | 100 ps overall, 80 ps in a port | 305 ps overall, 96 ps in a port, eight port pins within 1.2 ps | `make measure MEASURE_STAGE=cts`; rod_top_cts_1 |
@@ -41,7 +41,7 @@ views, so they are estimates.
 | SLVT share | 32% of cells per level | port 22.6%, top 3.6% | `make measure MEASURE_STAGE=cts` |
 | Utilization | ports 54%, top 52% | port 54.7% placed; top band 45.3% (its height is set by the 84 um banks) | rod_port_place_5; top floorplan log at 43a7b0d |
 | Plain channels | 12 um | 6.02 to 6.07 um between ports, 7.10 to 7.15 um at the ends | check-floorplan-top at 032ac5c |
-| Routing layers | ports to M6, top to M7, M8 and M9 for power | port routed globally on M2 to M6 with no overflow; top 311 overflows above banks 5 and 6 with its clock trees | rod_port_route_2; rod_top_route_1 |
+| Routing layers | ports to M6, top to M7, M8 and M9 for power | port routed on M2 to M6, 49 router markers left; top 311 overflows above banks 5 and 6 with its clock trees | rod_port_route_2; rod_top_route_1 |
 | Static IR drop | 3% per rail (port 1.0%, top 2.0%) | port 0.80% estimated on the placed grid with assumed activity; top not analysed | rod_port_grid_1 |
 | Readout throughput | 0.78 words per core cycle | 0.78125 | bench test=workload at 6d6c78a |
 | Idle-chain latency | 17 cycles (difference port 0 to port 7: 14) | 14.653 cycles measured at the pins (tolerance 14 +/- 3.6) | bench test=latency at 6d6c78a |
