@@ -41,8 +41,13 @@ $(TOP_BUILD)/port_clock_latency.txt: flow/rod_top/port_latency.tcl $(wildcard $(
 # ============================================================================
 TOP_LATENCY = export PORT_CLOCK_LATENCY=$$(cat $(TOP_BUILD)/port_clock_latency.txt) &&
 
-$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb $(TOP_BUILD)/port_clock_latency.txt flow/rod_top/cts.tcl $(TOP_LAYOUT_SCRIPTS)
-	$(TOP_LATENCY) $(TOP_STAGE) flow/rod_top/cts.tcl 2>&1 | tee $(TOP_BUILD)/logs/cts.log
+# The trees and the chain order stand in cts_tree.odb, so that new port
+# timing views need only the repair again (make -o $(TOP_BUILD)/cts_tree.odb)
+$(TOP_BUILD)/cts_tree.odb: $(TOP_BUILD)/place.odb $(TOP_BUILD)/port_clock_latency.txt flow/rod_top/cts.tcl $(TOP_LAYOUT_SCRIPTS)
+	$(TOP_LATENCY) $(TOP_STAGE) flow/rod_top/cts.tcl 2>&1 | tee $(TOP_BUILD)/logs/cts_tree.log
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts_tree.odb flow/rod_top/cts_repair.tcl
+	$(TOP_LATENCY) $(TOP_STAGE) flow/rod_top/cts_repair.tcl 2>&1 | tee $(TOP_BUILD)/logs/cts.log
 
 $(TOP_BUILD)/groute.odb: $(TOP_BUILD)/cts.odb flow/rod_top/route.tcl
 	$(TOP_LATENCY) $(TOP_STAGE) flow/rod_top/route.tcl 2>&1 | tee $(TOP_BUILD)/logs/groute.log

@@ -57,7 +57,7 @@ proc site_near {x y} {
 }
 
 # A clock buffer near (x, y) in um, driven by the input net, driving a new
-# net of its own name. Returns the new net.
+# net named after it with a _net suffix. Returns the new net.
 proc add_clock_buffer {name master_name x y input_net} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
@@ -66,7 +66,8 @@ proc add_clock_buffer {name master_name x y input_net} {
     $inst setLocation $origin_x $origin_y
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input_net
-    set output_net [odb::dbNet_create $block $name]
+    # A net and an instance of one name break Verilator and SPEF reading
+    set output_net [odb::dbNet_create $block ${name}_net]
     $output_net setSigType CLOCK
     [$inst findITerm Y] connect $output_net
     return $output_net
@@ -121,8 +122,8 @@ puts "cts: [llength $sram_clocks] SRAM clock pins taken off their clock nets"
 # ============================================================================
 # Each port has its core_clk pin at the middle of its inner edge, so the
 # eight pins lie on the two edges of the band. The H-tree runs in the rows
-# between the banks and the port rows: a node in each row above the root,
-# a node between each pair of ports and a leaf over each port pin. Every
+# between the banks and the port rows: a node in each row above the root
+# and a node between each pair of ports, which drives their pins. Every
 # pin is the same length of wire from the root, which stands in the logic
 # column between banks 3 and 4, midway between the two rows.
 set ports [instances_by_index $port_master 8]
@@ -159,36 +160,36 @@ puts [format "cts: H-tree rows at y = %.2f and %.2f um, centre x = %.2f um, root
 # ============================================================================
 # Trunk
 # ============================================================================
-# From the corner pin up the west end column on M7, over the port row in
-# one span where no row can hold a buffer, then east along the south row of
-# the band and up the logic column to the root. Spans are about 90 um.
+# From the corner pin up the west end column, over the port row in one
+# span where no row can hold a buffer, then east along the south row of the
+# band and up the logic column to the root, with one buffer halfway. Each
+# stage costs about 30 ps at the slow corner against 6 ps of wire for a
+# 90 um span on M7, so the spans are as long as the slew allows.
 set clock_net [[$block findBTerm core_clk] getNet]
 set pin_box [[$block findBTerm core_clk] getBBox]
 set pin_x0 [um [$pin_box xMax]]
 set pin_y0 [um [$pin_box yMin]]
 set end_column_x [expr {[um [[$block getCoreArea] xMin]] + $end_column / 2}]
+set column_y [expr {$band_y0 - $hop_reach + 2.0}]
+set halfway [expr {(($south_y - $column_y) + ($root_x - $end_column_x) + ($middle_y - $south_y)) / 2}]
 
 set trunk [add_clock_buffer clk_trunk_0 $trunk_buffer [expr {$pin_x0 + 1.0}] $pin_y0 $clock_net]
-set trunk [add_clock_buffer clk_trunk_1 $trunk_buffer $end_column_x [expr {$band_y0 - $hop_reach + 2.0}] $trunk]
-set trunk [add_clock_buffer clk_trunk_2 $trunk_buffer [expr {$end_column_x + ($root_x - $end_column_x) / 3}] $south_y $trunk]
-set trunk [add_clock_buffer clk_trunk_3 $trunk_buffer [expr {$root_x - ($middle_y - $south_y) / 2}] $south_y $trunk]
+set trunk [add_clock_buffer clk_trunk_1 $trunk_buffer $end_column_x $column_y $trunk]
+set trunk [add_clock_buffer clk_trunk_2 $trunk_buffer [expr {$end_column_x + $halfway - ($south_y - $column_y)}] $south_y $trunk]
 set root  [add_clock_buffer clk_root $trunk_buffer $root_x $middle_y $trunk]
 
 # ============================================================================
 # H-tree to the ports
 # ============================================================================
+# The node between two ports drives both pins: each is 12 fF on the routed
+# port's views, which needs no leaf buffer of its own.
 foreach row {south north} y [list $south_y $north_y] pins [list $south_pins $north_pins] {
     set row_net [add_clock_buffer clk_h_$row $trunk_buffer $centre_x $y $root]
     foreach half {west east} first {0 2} {
         set x0 [lindex [iterm_centre [lindex $pins $first]] 0]
         set x1 [lindex [iterm_centre [lindex $pins [expr {$first + 1}]]] 0]
-        set quarter [add_clock_buffer clk_h_${row}_$half $trunk_buffer [expr {($x0 + $x1) / 2}] $y $row_net]
-        foreach iterm [lrange $pins $first [expr {$first + 1}]] {
-            regexp {([0-9]+)} [[$iterm getInst] getName] -> port_index
-            lassign [iterm_centre $iterm] x
-            set leaf [add_clock_buffer clk_port_$port_index $leaf_buffer $x $y $quarter]
-            move_to [list $iterm] $leaf
-        }
+        set node [add_clock_buffer clk_h_${row}_$half $trunk_buffer [expr {($x0 + $x1) / 2}] $y $row_net]
+        move_to [lrange $pins $first [expr {$first + 1}]] $node
     }
 }
 
@@ -387,6 +388,47 @@ proc arrival_at {iterm} {
 }
 
 # ============================================================================
+# Tree drivers to the slew limit
+# ============================================================================
+# Sink clustering left some tree nets with long wires to a dozen leaf
+# buffers. One had 156 ps of slew at the slow corner, and its registers
+# were the latest of the top. Such drivers are sized up, one size a round,
+# until the slew at every load of the net is within the limit.
+set buffer_sizes {BUFx8 BUFx12f BUFx16f BUFx24}
+for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set resized 0
+    foreach net [$block getNets] {
+        set driver [$net getFirstOutput]
+        if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+            continue
+        }
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                set worst [expr {max($worst, [get_property $pin slew_max])}]
+            }
+        }
+        set inst [$driver getInst]
+        if {$worst <= $clock_slew_limit || ![regexp {^(BUFx[0-9]+f?)(_ASAP7_.*)$} [[$inst getMaster] getName] -> size vt]} {
+            continue
+        }
+        set index [lsearch $buffer_sizes $size]
+        if {$index >= 0 && $index < [llength $buffer_sizes] - 1} {
+            $inst swapMaster [$db findMaster [lindex $buffer_sizes [expr {$index + 1}]]$vt]
+            incr resized
+        }
+    }
+    puts "cts: $resized clock buffers sized up for slew"
+    if {!$resized} {
+        break
+    }
+}
+detailed_placement
+
+# ============================================================================
 # Clock gates to the registers' latency
 # ============================================================================
 # The tree builder balances each gated tree on its own, after the gate's
@@ -445,9 +487,11 @@ proc balance_gates {clock root_net tolerance} {
                 # Up the tree to the net nearest the arrival wanted
                 set wanted [expr {[arrival_at $clock_pin] - $offset}]
                 set best ""
+                # A gate never hangs on the root net itself, which spans
+                # every gate of the clock
                 foreach net [nets_above [$clock_pin getNet] $root_net] {
                     set driver [$net getFirstOutput]
-                    if {$driver eq "NULL"} {
+                    if {$driver eq "NULL" || $net eq $root_net} {
                         continue
                     }
                     set error [expr {abs([arrival_at $driver] - $wanted)}]
@@ -455,7 +499,7 @@ proc balance_gates {clock root_net tolerance} {
                         set best [list $error $net]
                     }
                 }
-                if {[lindex $best 1] ne [$clock_pin getNet]} {
+                if {$best ne "" && [lindex $best 1] ne [$clock_pin getNet]} {
                     $clock_pin disconnect
                     $clock_pin connect [lindex $best 1]
                     incr moved
@@ -477,13 +521,6 @@ proc balance_gates {clock root_net tolerance} {
     }
 }
 
-# A core_clk gate moves no higher than the gate tap. Where the gated
-# registers are still late, the register tap is delayed and the gates are
-# balanced again.
-dict for {clock root_net} [dict replace $clock_roots core_clk $gates_tap] {
-    balance_gates $clock $root_net $gate_tolerance
-}
-
 proc gated_offset {clock} {
     set gated {}
     dict for {gate mean} [gate_means $clock] {
@@ -496,6 +533,10 @@ proc gated_offset {clock} {
     return [expr {[tcl::mathop::+ {*}$gated] / [llength $gated] - $ungated}]
 }
 
+# The register tap is delayed first, until the gated registers are on
+# average as early as the ungated ones; only the gates that then remain
+# apart are moved or delayed. Moving every late gate up first hung 19 gates
+# straight on the gate tap's own net, across the band, with no buffer.
 set register_input [[[$tap getFirstOutput] getInst] findITerm A]
 for {set stage 0} {$stage < 8} {incr stage} {
     set offset [gated_offset core_clk]
@@ -508,7 +549,10 @@ for {set stage 0} {$stage < 8} {incr stage} {
     move_to [list $register_input] $delayed
     set register_input [[[$delayed getFirstOutput] getInst] findITerm A]
 }
-balance_gates core_clk $gates_tap $gate_tolerance
+
+dict for {clock root_net} [dict replace $clock_roots core_clk $gates_tap] {
+    balance_gates $clock $root_net $gate_tolerance
+}
 
 # ============================================================================
 # SRAM clock pins back on the trees
@@ -556,6 +600,45 @@ foreach entry $sram_clocks {
 }
 
 # ============================================================================
+# Port reset register ahead of its tree
+# ============================================================================
+# The ports' core_rst_n pins take about 400 ps of setup at the slow corner
+# in the port's views, and the register that drives all eight stands
+# mid-band, 250 ps of buffers and wire from the far ports. Its clock pin
+# moves to the tree net within reach whose arrival is the lead ahead of
+# its own.
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set reset_pins [lmap inst $ports {sta::find_pin [$inst getName]/core_rst_n}]
+foreach cell [get_fanin -to $reset_pins -flat -startpoints_only -only_cells] {
+    set inst [$block findInst [get_full_name $cell]]
+    if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
+        continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set wanted [expr {[arrival_at $clock_pin] - $reset_clock_lead}]
+    lassign [iterm_centre $clock_pin] x y
+    set best ""
+    dict for {buffer input_net} [tree_buffers_below $tap] {
+        set output [$buffer findITerm Y]
+        lassign [iterm_centre $output] buffer_x buffer_y
+        if {[$output getNet] eq "NULL" || abs($buffer_x - $x) + abs($buffer_y - $y) > $sram_reach} {
+            continue
+        }
+        set error [expr {abs([arrival_at $output] - $wanted)}]
+        if {$best eq "" || $error < [lindex $best 0]} {
+            set best [list $error [$output getNet]]
+        }
+    }
+    if {$best eq ""} {
+        error "cts: no tree net within $sram_reach um of [$inst getName]"
+    }
+    $clock_pin disconnect
+    $clock_pin connect [lindex $best 1]
+    puts [format "cts: %s from %s, %.1f ps off the wanted arrival" [$inst getName] [[lindex $best 1] getName] [lindex $best 0]]
+}
+
+# ============================================================================
 # Top registers to the ports' latency
 # ============================================================================
 # The ports' registers see core_clk the port's own latency after their pin.
@@ -600,12 +683,18 @@ for {set round 0} {$round < 16} {incr round} {
 }
 puts "cts: $stages delay stages ahead of each tap"
 
-source flow/rod_top/clock_report.tcl
-clock_report cts_tree $port_latency $port_pins
-write_db $build_dir/cts_tree.odb
+# ============================================================================
+# Scan chains by clock leaf
+# ============================================================================
+# Chains stitched by location cross from one leaf net to the next at almost
+# every link, and 2,155 of the 3,049 hold cells of run rod_top_cts_1 drove
+# a scan input. Chains 0 to 7 pass through the ports, which are fixed, and
+# keep their order.
+set chain_report $build_dir/scan_chains_cts.txt
+source flow/common/scan_reorder.tcl
 
 # ============================================================================
-# Repair
+# Legal and held trees
 # ============================================================================
 # The trees are legalized and then held in place, so that repair buffers
 # move around them and the balance above stays as measured.
@@ -622,29 +711,7 @@ foreach root_net [concat [list $clock_net] [dict values $clock_roots] [lmap name
 }
 puts "cts: $held clock buffers held in place"
 
-# The constraints are read again so that the port budgets count from the
-# registers' mean arrival on the built tree.
-read_constraints $flow_sdc
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-repair_design
-repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-name_stage_cells cts
-
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-global_connect
-
-# ============================================================================
-# Reports
-# ============================================================================
-estimate_parasitics -placement
-set hold_percent [clock_report cts $port_latency $port_pins]
-if {$hold_percent > $hold_area_percent} {
-    error [format "cts: hold cells take %.2f%% of the standard-cell area" $hold_percent]
-}
-
-write_db $build_dir/cts.odb
+source flow/rod_top/clock_report.tcl
+clock_report cts_tree $port_latency $port_pins
+write_db $build_dir/cts_tree.odb

@@ -9,8 +9,11 @@ read_guides $build_dir/route.guide
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# The marker report is written after every pass
+file mkdir $build_dir/reports
 detailed_route \
     -output_drc           $build_dir/reports/route_drc.rpt \
+    -drc_report_iter_step 1 \
     -bottom_routing_layer M2 \
     -top_routing_layer    M7 \
     -droute_end_iter      $detail_route_iterations \

@@ -89,10 +89,11 @@ set wide_net_loads    1000
 # Clock trees
 # ============================================================================
 # The core_clk trunk and H-tree are placed by the flow; CTS builds the trees
-# below the four tap buffers, behind the clock gates and of the other clocks.
+# below the two tap buffers, behind the clock gates and of the other clocks.
 set clock_wire_layer  M7
-set trunk_buffer      BUFx16f_ASAP7_75t_L
-set leaf_buffer       BUFx24_ASAP7_75t_L
+# The trunk and H-tree take six stages to the port pins, in SLVT to keep
+# the port registers' insertion within 600 ps
+set trunk_buffer      BUFx16f_ASAP7_75t_SL
 set tap_buffer        BUFx12f_ASAP7_75t_L
 set tree_buffers      {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set pin_buffer        BUFx4_ASAP7_75t_L
@@ -106,9 +107,15 @@ set sram_buffer       BUFx8_ASAP7_75t_L
 set sram_buffer_delay 20.0
 set sram_clock_lead   80.0
 set sram_reach        60.0
+# The register that drives the ports' reset pins is clocked this much (ps)
+# ahead of its leaf, from a tree net within the same reach
+set reset_clock_lead  60.0
 # A clock gate's registers may differ this much (ps) from the ungated
 # registers' mean arrival before the gate is moved or delayed
 set gate_tolerance    20.0
+# Largest slew at a tree net's loads at the slow corner (ps) before its
+# driver is sized up
+set clock_slew_limit  60.0
 # Sinks a leaf buffer drives, and the span of a cluster in um
 set sink_cluster_size     20
 set sink_cluster_diameter 40
