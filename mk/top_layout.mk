@@ -49,7 +49,7 @@ $(TOP_BUILD)/cts_tree.odb: $(TOP_BUILD)/place.odb $(TOP_BUILD)/port_clock_latenc
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts_tree.odb flow/rod_top/cts_repair.tcl
 	$(TOP_LATENCY) $(TOP_STAGE) flow/rod_top/cts_repair.tcl 2>&1 | tee $(TOP_BUILD)/logs/cts.log
 
-$(TOP_BUILD)/groute.odb: $(TOP_BUILD)/cts.odb flow/rod_top/route.tcl
+$(TOP_BUILD)/groute.odb: $(TOP_BUILD)/cts.odb flow/rod_top/route.tcl flow/rod_top/settings.tcl
 	$(TOP_LATENCY) $(TOP_STAGE) flow/rod_top/route.tcl 2>&1 | tee $(TOP_BUILD)/logs/groute.log
 
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/groute.odb flow/rod_top/detail_route.tcl

@@ -28,6 +28,33 @@ set port_latency [expr {[info exists ::env(PORT_CLOCK_LATENCY)] ? $::env(PORT_CL
 # The clock buffers were held in place by the tree stage. The constraints
 # are read with the tree built, so that the port budgets count from the
 # registers' mean arrival.
+# ============================================================================
+# Link inputs left to the ports
+# ============================================================================
+# Hold at the ports' link pins is repaired inside the port, at its input
+# pins. The strips between the die edge and the port rows are one row
+# pair high, and the 1,000 hold cells that the top put on the link inputs
+# there overflowed global route along the north edge (3,545 overflows).
+# The link nets on both sides of the input buffers are not touched.
+set block [ord::get_db_block]
+set link_nets {}
+foreach bterm [$block getBTerms] {
+    if {[string match link_* [$bterm getName]]} {
+        lappend link_nets [$bterm getNet]
+    }
+}
+foreach inst $ports {
+    foreach iterm [$inst getITerms] {
+        if {[string match link_* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+            lappend link_nets [$iterm getNet]
+        }
+    }
+}
+foreach net $link_nets {
+    $net setDoNotTouch 1
+}
+puts "cts: [llength $link_nets] link nets left out of repair"
+
 set ::clock_tree_built 1
 read_constraints $flow_sdc
 set_propagated_clock [all_clocks]

@@ -7,7 +7,7 @@ source flow/common/load.tcl
 read_db $build_dir/groute.odb
 read_guides $build_dir/route.guide
 
-set_routing_layers -signal $signal_layers -clock $clock_layers
+set_routing_layers -signal $signal_layers -clock $route_clock_layers
 
 # The marker report is written after every pass
 file mkdir $build_dir/reports

@@ -15,8 +15,10 @@ set_propagated_clock [all_clocks]
 set_wire_parasitics
 set_wire_rc -clock -layer $clock_wire_layer
 
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+set_routing_layers -signal $signal_layers -clock $route_clock_layers
+dict for {layers adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQN* DFFLQ*}
 # The hold buffers (HB*xp67) pass the kit's weak-cell bar: they give a hold
 # hop its few ps in less area than a buffer

@@ -127,6 +127,12 @@ set hold_margin          3.0
 set hold_buffer_percent  25
 set hold_area_percent    10.0
 
+# Global route of the top with its trees: the trees of the trigger queue's
+# sixteen entry gates overlap in the row above banks 5 and 6, where M4 to
+# M7 overflowed while M2 and M3 had room. Clocks may use every signal
+# layer there, and M4 to M7 keep the 0.12 that the router advised.
+set route_clock_layers      M2-M7
+set route_layer_adjustments {M2-M3 0.25 M4-M7 0.12}
 # Rounds of the detailed router's search and repair
 set detail_route_iterations 12
 # Detailed routing starts only with slack above these at global route (ps)
