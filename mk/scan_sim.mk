@@ -17,13 +17,14 @@ else
 SCAN_SIM_PORT_NETLIST ?= $(PORT_BUILD)/final.v
 SCAN_SIM_TOP_NETLIST  ?= $(TOP_BUILD)/final.v
 endif
-# The port's clock tree stage reorders its chains and writes their new report
+# The clock tree stages reorder the chains and write their new reports
 ifeq ($(SCAN_SIM_STAGE),placed)
 SCAN_SIM_PORT_CHAINS ?= $(PORT_BUILD)/scan_chains.txt
+SCAN_SIM_TOP_CHAINS  ?= $(TOP_BUILD)/scan_chains.txt
 else
 SCAN_SIM_PORT_CHAINS ?= $(PORT_BUILD)/scan_chains_cts.txt
+SCAN_SIM_TOP_CHAINS  ?= $(TOP_BUILD)/scan_chains_cts.txt
 endif
-SCAN_SIM_TOP_CHAINS  ?= $(TOP_BUILD)/scan_chains.txt
 
 .PHONY: scan-sim
 

@@ -4,10 +4,14 @@
 include = "signoff/rod_port.limits.toml"
 design  = "designs/rod_port.json"
 
+# The layout's folder; -D port_build=... judges a copy built elsewhere
+[vars]
+port_build = "build/rod_port"
+
 [files]
 synth = "build/rod_port/results/asap7/rod_port/base/1_2_yosys.v"
-odb   = "build/rod_port/final.odb"
-gds   = "build/rod_port/final.gds"
+odb   = "$port_build/final.odb"
+gds   = "$port_build/final.gds"
 
 # ---- memories ----
 [[macro]]
