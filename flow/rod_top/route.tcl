@@ -31,6 +31,45 @@ set port_latency [expr {[info exists ::env(PORT_CLOCK_LATENCY)] ? $::env(PORT_CL
 source flow/rod_top/clock_report.tcl
 
 # ============================================================================
+# Tied scan outputs
+# ============================================================================
+# The place stage took off the ties that held the top's scan_out pins low
+# when port 7's scan outputs took those pins over. Where synthesis had put
+# a buffer behind a tie, the buffer stayed and drove the pin's net beside
+# the port, and the repair after global route stopped on it (RSZ-0074).
+# Such buffers and their ties are removed.
+set removed 0
+foreach net [$block getNets] {
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers $iterm
+        }
+    }
+    if {[llength $drivers] < 2} {
+        continue
+    }
+    foreach driver $drivers {
+        set inst [$driver getInst]
+        set input [expr {[$inst findITerm A] eq "NULL" ? "NULL" : [[$inst findITerm A] getNet]}]
+        if {![string match BUF* [[$inst getMaster] getName]] || $input eq "NULL"} {
+            continue
+        }
+        set source [$input getFirstOutput]
+        if {$source eq "NULL" || ![string match TIE* [[[$source getInst] getMaster] getName]]} {
+            continue
+        }
+        odb::dbInst_destroy $inst
+        if {[llength [$input getITerms]] == 1} {
+            odb::dbInst_destroy [$source getInst]
+            odb::dbNet_destroy $input
+        }
+        incr removed
+    }
+}
+puts "groute: $removed tied buffers removed from driven nets"
+
+# ============================================================================
 # Global route
 # ============================================================================
 # The tree builder's double spacing on its root nets left overflow after
