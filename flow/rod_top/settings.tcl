@@ -129,9 +129,9 @@ set hold_area_percent    10.0
 
 # Global route of the top with its trees: the trees of the trigger queue's
 # sixteen entry gates overlap in the row above banks 5 and 6, where M4 to
-# M7 overflowed while M2 and M3 had room. Clocks may use every signal
-# layer there, and M4 to M7 keep the 0.12 that the router advised.
-set route_clock_layers      M2-M7
+# M7 overflowed. Those layers keep the 0.12 that the router advised.
+# Clocks stay on M4 to M7, the layers of the tree stage's estimates.
+set route_clock_layers      $clock_layers
 set route_layer_adjustments {M2-M3 0.25 M4-M7 0.12}
 # Rounds of the detailed router's search and repair
 set detail_route_iterations 12
