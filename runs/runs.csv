@@ -17,3 +17,7 @@ rod_top_route_1,rod_top,global route,,,,311,,,,43a7b0d
 rod_port_cts_3,rod_port,clock tree,-26.8,-2892.0,-0.1,,,5937.1,,b25e4da
 rod_port_route_2,rod_port,global route,-17.2,-2018.7,1.8,0,,,33226,b25e4da
 rod_port_route_2,rod_port,detailed route,,,,0,49,,33226,f5e4ae9
+rod_top_cts_2,rod_top,clock tree,8.4,0.0,-37.0,,,4336.6,,8e6fde3
+rod_top_route_2,rod_top,global route,,,,3545,,,,af824f1
+rod_top_route_2,rod_top,global route,,,,406,,,,1569050
+rod_top_route_2,rod_top,global route,14.5,0.0,-118.9,0,,,,29dcf77
