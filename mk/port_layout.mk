@@ -7,11 +7,13 @@
 PORT_PLATFORM  := $(FLOW_HOME)/platforms/asap7
 PORT_SETTINGS  := flow/rod_port/settings.tcl flow/common/load.tcl
 
-.PHONY: cts-port route-port final-port
+.PHONY: cts-port route-port eco-port final-port
 
 cts-port: $(PORT_BUILD)/cts.odb
 
 route-port: $(PORT_BUILD)/routed.odb
+
+eco-port: $(PORT_BUILD)/eco.odb
 
 final-port: $(PORT_BUILD)/final.gds
 
@@ -24,11 +26,25 @@ $(PORT_BUILD)/cts.odb: $(PORT_BUILD)/placed.odb flow/rod_port/cts.tcl flow/commo
 $(PORT_BUILD)/grt.odb: $(PORT_BUILD)/cts.odb flow/rod_port/global_route.tcl $(PORT_SETTINGS)
 	$(PORT_STAGE) flow/rod_port/global_route.tcl 2>&1 | tee $(PORT_BUILD)/logs/grt.log
 
+# The first route stops after four passes. The ECO stage routes the port
+# again whole, after its port buffers and hold cells, to no markers.
 $(PORT_BUILD)/routed.odb: $(PORT_BUILD)/grt.odb flow/rod_port/detail_route.tcl $(PORT_SETTINGS)
-	$(PORT_STAGE) flow/rod_port/detail_route.tcl 2>&1 | tee $(PORT_BUILD)/logs/routed.log
+	ROUTE_END_ITERATION=3 $(PORT_STAGE) flow/rod_port/detail_route.tcl 2>&1 | tee $(PORT_BUILD)/logs/routed.log
+
+# Port buffers and hold repair on the extracted routed port, functional
+# mode on parasitics extracted in a session of its own, then shift mode,
+# and the route completed
+$(PORT_BUILD)/eco_input.spef: $(PORT_BUILD)/routed.odb flow/rod_port/extract.tcl
+	EXTRACT_DB=$< EXTRACT_SPEF=$@ $(PORT_STAGE) flow/rod_port/extract.tcl 2>&1 | tee $(PORT_BUILD)/logs/eco_extract.log
+
+$(PORT_BUILD)/eco_func.odb: $(PORT_BUILD)/routed.odb $(PORT_BUILD)/eco_input.spef flow/rod_port/eco.tcl $(PORT_SETTINGS) constraints/rod_port.flow.sdc
+	$(PORT_STAGE) flow/rod_port/eco.tcl 2>&1 | tee $(PORT_BUILD)/logs/eco_func.log
+
+$(PORT_BUILD)/eco.odb: $(PORT_BUILD)/eco_func.odb flow/rod_port/eco_shift.tcl $(PORT_SETTINGS) constraints/rod_port.shift.sdc
+	$(PORT_STAGE) flow/rod_port/eco_shift.tcl 2>&1 | tee $(PORT_BUILD)/logs/eco_shift.log
 
 # final.odb, with final.def, final.v and final.spef beside it
-$(PORT_BUILD)/final.odb: $(PORT_BUILD)/routed.odb flow/rod_port/finish.tcl $(PORT_SETTINGS)
+$(PORT_BUILD)/final.odb: $(PORT_BUILD)/eco.odb flow/rod_port/finish.tcl $(PORT_SETTINGS)
 	$(PORT_STAGE) flow/rod_port/finish.tcl 2>&1 | tee $(PORT_BUILD)/logs/final.log
 
 $(PORT_BUILD)/final.def $(PORT_BUILD)/final.v $(PORT_BUILD)/final.spef: $(PORT_BUILD)/final.odb
