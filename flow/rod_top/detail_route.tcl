@@ -14,8 +14,6 @@ file mkdir $build_dir/reports
 detailed_route \
     -output_drc           $build_dir/reports/route_drc.rpt \
     -drc_report_iter_step 1 \
-    -bottom_routing_layer M2 \
-    -top_routing_layer    M7 \
     -droute_end_iter      $detail_route_iterations \
     -save_guide_updates \
     -verbose 1
