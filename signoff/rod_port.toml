@@ -60,6 +60,11 @@ input_ns  = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 
 # ---- scan ----
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "each chain leaves the port through a lockup latch, so that the next chain, on another leaf or clock, shifts a half cycle later"
+
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]

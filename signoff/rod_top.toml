@@ -43,6 +43,11 @@ name = "shift"
 sdc  = ["constraints/rod_top.shift.sdc"]
 
 # ---- scan ----
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "each of the top's chains leaves through a lockup latch, so that the next stage, on another leaf or clock, shifts a half cycle later"
+
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
