@@ -70,3 +70,29 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+# ---- clock domain crossings ----
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_link_cdc_fifo.read_gray", "u_link_cdc_fifo.write_gray", "u_link_cdc_fifo.write_pointer[3]",
+          "u_link_cdc_fifo.u_core_handshake.ack", "u_link_cdc_fifo.u_core_handshake.in_reset",
+          "u_link_cdc_fifo.u_rx_handshake.ack", "u_link_cdc_fifo.u_rx_handshake.in_reset"]
+reason = "the link FIFO's Gray pointers (synthesis shares the top bit of the write pointer's binary and Gray forms) and the two domains' reset handshake flags, each into a two-stage synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_link_cdc_fifo.g_entry[*].stored"]
+to     = ["u_link_cdc_fifo.read_words"]
+reason = "FIFO words, written in the rx_clk domain and read in the core_clk domain only after the synchronised write pointer shows them written"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset.stage1"]
+reason = "asynchronous reset, released through the core domain's two-stage reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rx_rst_n"]
+to     = ["u_rx_reset.stage1"]
+reason = "asynchronous reset, released through the rx_clk domain's two-stage reset synchroniser"
