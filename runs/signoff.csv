@@ -1,0 +1,17 @@
+name,figure,value
+rod_port,bench_chain_latency_difference_cycles,14.653
+rod_port,bench_cycles,18617
+rod_port,bench_readout_words_per_cycle,0.78125
+rod_port,cell_area_um2,6144.04
+rod_port,core_area_um2,13009.3
+rod_port,die_area_um2,13550.2
+rod_port,excepted_endpoints,304
+rod_port,exceptions,13
+rod_port,hold_slack_ns,-0.067641
+rod_port,max_delays_ns,1
+rod_port,period_ns,1
+rod_port,power_mw,9.09058
+rod_port,setup_slack_ns,-0.213097
+rod_port,synth_cells,30331
+rod_port,timed_endpoints,38320
+rod_port,wire_length_um,285623
