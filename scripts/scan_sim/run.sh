@@ -164,8 +164,10 @@ run_level() {
   # instances get a suffix in the copies that are simulated.
   local copies=() netlist copy renamed
   mkdir -p "$dir/netlists"
+  # Both levels' final netlists are called final.v: each copy is named after
+  # its folder as well
   for netlist in "${netlists[@]}"; do
-    copy=$dir/netlists/$(basename "$netlist")
+    copy=$dir/netlists/$(basename "$(dirname "$netlist")")_$(basename "$netlist")
     renamed=$(awk '
       FNR == NR {
         if ($1 == "wire" || $1 == "input" || $1 == "output") {
