@@ -105,3 +105,24 @@ of the port budgets: hold cells on the pin registers' inputs, and the
 input buffer ahead of the reset's fan-out. The scan shift simulation
 (``make scan-sim SCAN_SIM_LEVEL=port``) passed on the final netlist, all
 eight chains at their traced length.
+
+Sign-off
+--------
+
+The first whole ``signoff run signoff/rod_port.toml`` on this layout
+(revision c5bee05 for the configuration, 1,946 s on 6 cores) ended
+SIGNOFF FAIL. Beyond ``slack``, it failed on ``structure`` (the eight
+scan lockup latches were not listed under [[allow]]) and ``crossings``
+(no [[crossing]] entry at all), and on six pending rows under which
+nothing failed any more (routing, drc, lvs, power, ir, clocks). The
+configuration was mended (3234619), those rows removed, and the second
+whole run ended SIGNOFF OPEN: 26 checks pass and ``slack`` is open.
+
+.. code-block:: text
+
+   setup/func/SS   -213.1 ps   down_ready[0] to u_chain_merge/down_data_n[32]; 504 of 18,988 endpoints
+   output_setup/func/SS -30.5 ps   u_chain_merge/down_data_n[2] to down_data[2]; 52 of 169
+   hold/func/FF      -3.0 ps   2 scan links in u_own_queue
+   hold/shift/SS    -67.6 ps   u_link_cdc_fifo stored to read_words; 132 endpoints
+   drc  0 violations (36 of 144 windows)   ir  0.18% VDD, 0.16% VSS   power  9.09 mW
+   clocks: port registers within 20.5 ps of the mean at SS (limit 50)

@@ -70,3 +70,22 @@ estimate, spread over 44.5 ps on the routed clock, and the top's own
 registers over 251.4 ps. These are the figures that the next clock tree
 has to close. The sign-off run on this layout is recorded in
 ``runs/signoff.csv`` and the pending list.
+
+Sign-off
+--------
+
+The whole ``signoff run signoff/rod_top.toml`` (8 cores, 4,056 s for its
+DRC over 363 windows) ended SIGNOFF FAIL: 15 checks pass (lock, size,
+equiv, design, bench, coverage, mutants, parasitics, corners, grid,
+placement, constrained, exceptions, sdc, goals). The checks ``rtl``,
+``gatesim``, ``macros`` and ``structure`` show that this top was placed
+from a synthesis older than the RTL freeze (1,128 registers differ, the
+ready copies of the ports' ``down_ready`` are undriven) on an older port
+LEF, which also puts the north row's ports elsewhere in the GDS than in
+the database (``drc`` gds/cells, ``lvs``). The deck found 282 M4 and 301
+M6 bends, 36 M6 spacing and 19 M6 width markers. ``slack``, ``clocks``
+and ``electrical`` carry the clock tree's misses above, and ``crossings``
+the missing [[crossing]] list. ``power`` and ``ir`` had no activity,
+since the workload bench fails on this netlist. The flat measurements
+(``make measure``) and the scan shift simulation, which passes on all
+twelve chains, were run on the same layout.

@@ -10,18 +10,27 @@ event in eight SRAM banks and sends the event to the readout MAC. The block
 is implemented in ASAP7 at a 1.0 GHz core clock, in two modes (`func` and
 `shift`).
 
-![Placed top level](runs/rod_top_place_2.png)
+![Routed top level](runs/rod_top_final.png)
 
-The placed top level (run rod_top_place_2): the eight port partitions in two
-rows of four, and between them the band with the eight event banks, the two
-index SRAMs, the four readout FIFO macros and the top logic, coloured by
-placement density.
+The routed top level of run rod_top_route_3 (its GDS, drawn by
+`scripts/render_gds.py`, the M8 and M9 supply mesh uppermost): the eight
+port partitions in two rows of four, and between them the band with the
+eight event banks, the two index SRAMs, the four readout FIFO macros and
+the top logic. The kit has no layout of the SRAMs, so they show as their
+routing only.
 
-The design is **not signed off**. Both levels are synthesized at full size,
-placed and given clock trees. The port is routed, with 49 router markers
-left, and streamed to GDS (run rod_port_route_2); the top's global route
-with its clock trees still overflows. No level has had a whole `signoff`
-run yet, and `signoff/pending` lists each open check with its figure.
+The design is **not signed off**. Both levels have been taken to GDS
+and through a whole `signoff` run. The port is routed with no router
+markers after its ECO stage (runs/rod_port_eco_1.rst), and its whole
+run ends SIGNOFF OPEN with only `slack` open: every other check passes,
+including DRC, LVS, power (9.09 mW), IR drop (0.18%), clocks and
+electrical. The top of this
+pass was routed to GDS (runs/rod_top_route_3.rst) from a synthesis made
+before the last three RTL changes, on the placed port's LEF, so its
+layout is not the frozen design and its run fails `rtl`, `gatesim`,
+`macros` and `structure` for that reason; the next pass rebuilds it from
+the frozen RTL and balances its clock tree on routed wires.
+`signoff/pending` lists each open check with its figure.
 
 ## Targets and results
 
@@ -32,24 +41,24 @@ views, so they are estimates.
 
 | Target (requirements) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, func and shift | no violation | port -16.2 ps routed, on extracted parasitics (TNS -1,571 ps, the `down_ready` hop paths); top +11.1 ps after its clock tree on the placed port's views | rod_port_route_2 at f5e4ae9; rod_top_cts_1 at 5897548 |
-| Hold at SS, TT and FF, both modes | no violation | port routed, on extracted parasitics: -79.8 ps on the configuration pin registers, which the top repairs, -30.3 ps on one rx_clk scan link; top +1.0 ps at FF after its clock tree (flow SDC, slow and fast corners); flat design on the clock tree databases: core_clk -208 ps in func, -600 ps in shift at SS | rod_port_route_2; rod_top_cts_1; `make measure MEASURE_STAGE=cts` at 2bc23d2 |
+| Setup at SS, func and shift | no violation | port -213.1 ps in func at SS in its whole sign-off run (504 endpoints, the pin registers, whose hold cells take their setup budget, and the `down_ready` paths); top -60.2 ps (reset to the ports' `core_rst_n`); flat design -152.7 ps in func at SS (scan links between ports 3 and 4), +7.7 ps at TT | rod_port_eco_1 (layout 5e36cc7); rod_top_route_3 (fa0ebfe); `make measure` at 3234619 |
+| Hold at SS, TT and FF, both modes | no violation | port -3.0 ps at FF in func (2 scan links), -67.6 ps at SS in shift (132 link FIFO words across the crossing); top -153.2 ps at SS in func, -520.2 ps in shift; flat design the same for core_clk, -17.2 ps on ttc_clk in shift at FF | rod_port_eco_1; rod_top_route_3; `make measure` |
 | Uncertainty | setup 3% of the period, hold 8 ps | in every SDC of both levels and modes | constraints/ |
-| core_clk insertion | 600 ps | 1,054 ps at SS on the flat clock tree databases (port pins at 532 ps, port trees about 342 ps) | `make measure MEASURE_STAGE=cts`; rod_port_cts_2 |
-| core_clk skew | 100 ps overall, 80 ps in a port | 305 ps overall, 96 ps in a port, eight port pins within 1.2 ps | `make measure MEASURE_STAGE=cts`; rod_top_cts_1 |
-| Hold-fix cells | 8% of cell area per port, 10% at the top | port 837 cells, 1.03% after its clock tree (chains reordered by clock leaf, was 7.04%); top 3,049 cells, 6.84% | rod_port_cts_3 at b25e4da; rod_top_cts_1 |
-| SLVT share | 32% of cells per level | port 22.6%, top 3.6% | `make measure MEASURE_STAGE=cts` |
+| core_clk insertion | 600 ps | 801.5 ps at SS on the flat routed design (port pins 284 to 329 ps, port trees about 336 ps; top sinks to 801.5 ps) | `make measure` at 3234619 |
+| core_clk skew | 100 ps overall, 80 ps in a port | 251.9 ps overall and 80.2 ps in the worst port at SS, 170.6 ps overall at FF; port pins spread over 44.2 ps (0.9 ps on the tree stage's estimate). The port alone passes the sign-off port skew (20.5 ps against 50) | `make measure`; rod_port_eco_1 |
+| Hold-fix cells | 8% of cell area per port, 10% at the top | port 2,740 cells, 3.25% (1,039 of them on the inputs' paths); top 954 cells, 2.24% (hold not repaired after its global route) | `make measure` at 3234619 |
+| SLVT share | 32% of cells per level | port 25.9%, top 4.0% | `make measure` at 3234619 |
 | Utilization | ports 54%, top 52% | port 54.7% placed; top band 45.3% (its height is set by the 84 um banks) | rod_port_place_5; top floorplan log at 43a7b0d |
 | Plain channels | 12 um | 6.02 to 6.07 um between ports, 7.10 to 7.15 um at the ends | check-floorplan-top at 032ac5c |
-| Routing layers | ports to M6, top to M7, M8 and M9 for power | port routed on M2 to M6, 49 router markers left; top 311 overflows above banks 5 and 6 with its clock trees | rod_port_route_2; rod_top_route_1 |
-| Static IR drop | 3% per rail (port 1.0%, top 2.0%) | port 0.80% estimated on the placed grid with assumed activity; top not analysed | rod_port_grid_1 |
+| Routing layers | ports to M6, top to M7, M8 and M9 for power | port on M2 to M6, no router markers, DRC clean in its sign-off run (36 of 144 windows of the deck); top on M2 to M7, no router markers | rod_port_eco_1; rod_top_route_3 |
+| Static IR drop | 3% per rail (port 1.0%, top 2.0%) | port 0.18% (VDD) and 0.16% (VSS) at 9.09 mW in its sign-off run; top not analysed (its workload bench fails on the netlist of this pass) | rod_port_eco_1 |
 | Readout throughput | 0.78 words per core cycle | 0.78125 | bench test=workload at 6d6c78a |
 | Idle-chain latency | 17 cycles (difference port 0 to port 7: 14) | 14.653 cycles measured at the pins (tolerance 14 +/- 3.6) | bench test=latency at 6d6c78a |
 | Coverage | 90% of lines and branches | top 100% and 99.66%, port 100% and 99.60% | `signoff run ... --only coverage` at 6d6c78a |
 | Bench mutants | 26 of 30 drawn, 14 of 20 in control logic | top 27 of 30 and 17 of 20; port 26 of 30 and 20 of 20; survivors listed in the specification, section 10.4 | `signoff run ... --only mutants` at 6d6c78a |
 | Cells, port | about 24,000 | 30,644 at the least accepted queue depth (2); 35,205 at 4 | rod_port_synth_3 at 78c9ecc; rod_port_synth_1 |
 | Cells, top (own) | about 17,000 | 22,916 | rod_top_synth_1 at 191e8fe |
-| Sign-off | SIGNOFF PASS at every level | not signed off | - |
+| Sign-off | SIGNOFF PASS at every level | not signed off: port SIGNOFF OPEN (26 checks pass, `slack` open) in its second whole run, after a first that failed on configuration items since mended; top SIGNOFF FAIL | runs/signoff.csv at c5bee05 to 3234619 |
 
 ## RTL freeze
 
@@ -59,6 +68,12 @@ The outline that the utilization targets give is a port of 77.382 x 174.960
 um (core 75.222 x 172.800 um, 54.7% utilized when placed) and a die of
 368.712 x 489.240 um, whose band between the port rows is 366.552 x 101.520
 um (45.3%, against the 52% target).
+
+The port's layout is of the frozen RTL. The top's layout of the first
+full pass (run rod_top_route_3) is not: it was placed from a synthesis
+made before the last three changes (ERRORS bit 1, the four ready copies,
+a reset register per port), which the sign-off checks `rtl`, `gatesim`,
+`macros` and `structure` show. The next pass rebuilds it from synthesis.
 
 ## Building and testing
 
@@ -70,16 +85,17 @@ It runs, in three parallel lanes, the reference model's self-test, the
 four-state reset simulation, `signoff run --only
 lock,design,bench,coverage,mutants` for each level, both levels from
 synthesis through placement with their floorplan and scan checks, and
-`signoff run --early` on both placed databases. `.ci/run` calls it on a clean checkout. The placement lane is the
-longest, about 26 minutes on 15 cores in a rehearsal on a clean clone at
-commit f8df968, against the 20-minute aim. Other targets:
+`signoff run --early` on both placed databases. `.ci/run` calls it on a
+clean checkout. The placement lane is the longest: the whole of `.ci/run`
+took 1,235 s on 15 cores at commit f6c014b, against the 20-minute aim.
+Other targets:
 
 | Target | What it builds |
 |---|---|
 | `make place-port` | port synthesis, floorplan, SRAM, pins, power grid, scan, placement |
 | `make check-floorplan-port` | floorplan and scan targets of the placed port |
 | `make views-port` | port abstract LEF and Liberty per corner |
-| `make cts-port`, `make route-port`, `make final-port` | port clock tree, global and detailed route, GDS |
+| `make cts-port`, `make route-port`, `make eco-port`, `make final-port` | port clock tree, global and detailed route, port buffers and hold repair with the route completed, GDS |
 | `make synth-top`, `make place-top` | top synthesis and placement with the port abstracts |
 | `make cts-top`, `make route-top`, `make final-top` | top clock tree, routing and GDS |
 | `make scan-sim` | scan shift simulation through every chain of both final netlists |
