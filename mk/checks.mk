@@ -38,5 +38,7 @@ floorplan-final: floorplan-final-port floorplan-final-top
 floorplan-final-port:
 	CHECK_DB=$(PORT_BUILD)/final.odb $(MAKE) --no-print-directory check-floorplan-port
 
+# The top's chains are reordered by clock leaf in its clock tree stage
 floorplan-final-top:
-	CHECK_DB=$(TOP_BUILD)/final.odb $(MAKE) --no-print-directory check-floorplan-top
+	CHECK_DB=$(TOP_BUILD)/final.odb CHECK_CHAINS=$(TOP_BUILD)/scan_chains_cts.txt \
+	    $(MAKE) --no-print-directory check-floorplan-top

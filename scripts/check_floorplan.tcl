@@ -172,13 +172,15 @@ puts "pins: $signal_pins signal pins, $misplaced on a wrong edge"
 # ============================================================================
 set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
 set high_wires 0
+set decoder [odb::dbWireDecoder]
+set segments [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [odb::getWireShapes $wire] {
-        if {[$shape isVia]} continue
-        if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
+    $decoder begin $wire
+    while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$step in $segments && [[$decoder getLayer] getRoutingLevel] > $top_level} {
             incr high_wires
             break
         }

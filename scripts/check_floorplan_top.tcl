@@ -299,9 +299,10 @@ set filled 0.0
 set band_cells 0
 set cells 0
 set unplaced 0
+# Fillers of a finished layout fill every gap and count for nothing
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getName] eq $port_master} continue
+    if {[$master getName] eq $port_master || [$master getType] eq "CORE_SPACER"} continue
     if {![$inst isPlaced]} {
         incr unplaced
         continue
@@ -696,13 +697,16 @@ foreach name {MAX_ROUTING_LAYER MAX_CLK_ROUTING_LAYER} {
 
 set routed 0
 set high_nets 0
+set decoder [odb::dbWireDecoder]
+set segments [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]
 foreach net [$block getNets] {
     set supply [expr {[$net getSigType] in {POWER GROUND}}]
     set wire [$net getWire]
     if {!$supply && $wire ne "NULL"} {
         incr routed
-        foreach shape [odb::getWireShapes $wire] {
-            if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $signal_level} {
+        $decoder begin $wire
+        while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$step in $segments && [[$decoder getLayer] getRoutingLevel] > $signal_level} {
                 incr high_nets
                 break
             }
