@@ -50,7 +50,7 @@ $(PORT_RESULTS)/1_2_yosys.v: $(PORT_RTL) flow/rod_port/config.mk
 	$(PORT_ORFS) clean_synth
 	$(PORT_ORFS) synth
 
-$(PORT_BUILD)/floorplan.odb: $(PORT_RESULTS)/1_2_yosys.v flow/rod_port/floorplan.tcl $(PORT_SCRIPTS) $(PORT_SDC)
+$(PORT_BUILD)/floorplan.odb: $(PORT_RESULTS)/1_2_yosys.v flow/rod_port/floorplan.tcl $(PORT_SCRIPTS) constraints/rod_port.flow.sdc
 	$(PORT_STAGE) flow/rod_port/floorplan.tcl 2>&1 | tee $(PORT_BUILD)/logs/floorplan.log
 
 $(PORT_BUILD)/macros.odb: $(PORT_BUILD)/floorplan.odb flow/rod_port/macro_place.tcl
@@ -137,7 +137,7 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_RTL) flow/rod_top/config.mk constraints/rod_to
 	$(TOP_ORFS) clean_synth
 	$(TOP_ORFS) synth
 
-$(TOP_BUILD)/floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v flow/rod_top/floorplan.tcl $(TOP_SCRIPTS) $(TOP_SDC)
+$(TOP_BUILD)/floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v flow/rod_top/floorplan.tcl $(TOP_SCRIPTS) constraints/rod_top.flow.sdc
 	$(TOP_STAGE) flow/rod_top/floorplan.tcl 2>&1 | tee $(TOP_BUILD)/logs/floorplan.log
 
 $(TOP_BUILD)/macros.odb: $(TOP_BUILD)/floorplan.odb flow/rod_top/macros.tcl

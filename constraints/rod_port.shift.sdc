@@ -58,3 +58,15 @@ set_input_delay  {*}$rx_outside -max 2500.0 $rx_inputs
 set_input_delay  {*}$rx_outside -min    0.0 $rx_inputs
 set_output_delay {*}$rx_outside -max 2500.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$rx_outside -min    0.0 [get_ports {scan_out[7]}]
+
+# ============================================================================
+# Crossings
+# ============================================================================
+# In shift every register takes its scan input, so the link FIFO's words and
+# pointers, which cross between rx_clk and core_clk, end on data pins that
+# the scan multiplexers do not select. Each chain stays on one clock and
+# leaves through a lockup latch. With both clocks in phase their hold would
+# be timed across the two trees' different latencies; like the functional
+# mode, the two clocks keep only their setup bound here.
+set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]

@@ -5,9 +5,9 @@ rod_port,bench_readout_words_per_cycle,0.78125
 rod_port,cell_area_um2,6144.04
 rod_port,core_area_um2,13009.3
 rod_port,die_area_um2,13550.2
-rod_port,excepted_endpoints,304
-rod_port,exceptions,13
-rod_port,hold_slack_ns,-0.067641
+rod_port,excepted_endpoints,448
+rod_port,exceptions,15
+rod_port,hold_slack_ns,-0.002956
 rod_port,max_delays_ns,1
 rod_port,period_ns,1
 rod_port,power_mw,9.09058
