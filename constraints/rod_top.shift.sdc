@@ -87,3 +87,19 @@ foreach port {0 1 2 3 4 5 6 7} {
 }
 set_output_delay {*}[at_mean_arrival rx_clk_7] -max 2500.0 [get_ports {scan_out[7]}]
 set_output_delay {*}[at_mean_arrival rx_clk_7] -min    0.0 [get_ports {scan_out[7]}]
+
+# ============================================================================
+# Crossings
+# ============================================================================
+# In shift every register takes its scan input and the clock gates stand
+# open, so the functional crossings between core_clk and the ttc_clk,
+# apb_clk and ro_clk domains end on data pins that the scan multiplexers do
+# not select. No chain joins two of these domains: chains 0 to 6 and 8 are
+# core_clk's, 9 ro_clk's, 10 ttc_clk's and 11 apb_clk's, and chain 7 stays
+# on the rx clocks. With every clock in phase their hold would be timed
+# across the trees' different latencies; like the functional mode, these
+# clocks keep only their setup bound here.
+foreach clock {ttc_clk apb_clk ro_clk} {
+    set_false_path -hold -from [get_clocks $clock] -to [get_clocks core_clk]
+    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks $clock]
+}

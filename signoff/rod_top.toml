@@ -53,3 +53,86 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+# ---- clock domain crossings ----
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_bridge.u_apb_slave.request_toggle", "u_apb_bridge.u_config_master.response_toggle",
+          "u_apb_bridge.u_apb_slave.u_handshake.ack", "u_apb_bridge.u_apb_slave.u_handshake.in_reset",
+          "u_apb_bridge.u_config_master.u_handshake.ack", "u_apb_bridge.u_config_master.u_handshake.in_reset",
+          "u_readout_fifo.read_gray", "u_readout_fifo.write_gray", "u_readout_fifo.write_pointer[7]",
+          "u_readout_fifo.u_core_handshake.ack", "u_readout_fifo.u_core_handshake.in_reset",
+          "u_readout_fifo.u_ro_handshake.ack", "u_readout_fifo.u_ro_handshake.in_reset",
+          "u_trigger_control.target_toggle", "u_trigger_control.token_ack",
+          "u_trigger_control.u_handshake.ack", "u_trigger_control.u_handshake.in_reset",
+          "u_ttc_timing.token_toggle", "u_ttc_timing.target_ack", "u_ttc_timing.drops_gray", "u_ttc_timing.drops[15]",
+          "u_ttc_timing.u_handshake.ack", "u_ttc_timing.u_handshake.in_reset"]
+reason = "toggle request and acknowledge flags of the APB bridge and of the TTC target and token exchanges, the readout FIFO's and the drop counter's Gray pointers (synthesis shares the top bit of a binary and Gray count), and the reset handshake flags of each pair of domains, each into a two-stage synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge.u_apb_slave.request_write", "u_apb_bridge.u_apb_slave.request_wdata",
+          "u_apb_bridge.u_apb_slave.request_address"]
+to     = ["u_apb_bridge.u_config_master.*"]
+reason = "APB request held in the apb_clk domain from the request toggle until the acknowledge; the core_clk domain captures it through a clock gate opened by the synchronised request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge.u_config_master.response_rdata", "u_apb_bridge.u_config_master.response_error"]
+to     = ["u_apb_bridge.u_apb_slave.prdata", "u_apb_bridge.u_apb_slave.pslverr"]
+reason = "response held in the core_clk domain from the response toggle; the apb_clk domain takes it into prdata and pslverr only when the synchronised response toggle matches the request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_trigger_control.target_spacing", "u_trigger_control.target_orbit",
+          "u_trigger_control.target_count", "u_trigger_control.target_bunch"]
+to     = ["u_ttc_timing.copy_*"]
+reason = "trigger target held in the core_clk domain from the target toggle until the acknowledge; the ttc_clk domain captures it through a clock gate opened by the synchronised target toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ttc_timing.token_orbit", "u_ttc_timing.token_bunch"]
+to     = ["u_trigger_control.token_orbit", "u_trigger_control.token_bunch"]
+reason = "TTC token held in the ttc_clk domain from the token toggle until the acknowledge; the core_clk domain captures it through a clock gate opened by the synchronised token toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_readout_fifo.framing", "u_readout_fifo.g_entry[*]*"]
+to     = ["u_readout_fifo.*"]
+reason = "readout FIFO words and their framing bits, written in the core_clk domain and read in the ro_clk domain only after the synchronised write pointer shows them written"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset_sync.stage1"]
+reason = "asynchronous reset, released through the core domain's two-stage reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ro_rst_n"]
+to     = ["u_ro_reset_sync.stage1"]
+reason = "asynchronous reset, released through the ro_clk domain's two-stage reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ttc_rst_n"]
+to     = ["u_ttc_reset_sync.stage1"]
+reason = "asynchronous reset, released through the ttc_clk domain's two-stage reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from   = ["apb_rst_n"]
+to     = ["u_apb_reset_sync.stage1"]
+reason = "asynchronous reset, released through the apb_clk domain's two-stage reset synchroniser"
+
+[[crossing]]
+scheme = "other"
+from   = ["rx_rst_n_*"]
+to     = ["g_port[*].u_port.rx_rst_n"]
+reason = "each link's asynchronous reset goes straight to its port, which releases it through its own two-stage rx_clk reset synchroniser (listed and checked in the port's sign-off configuration)"
+
+[[crossing]]
+scheme = "other"
+from   = ["g_port[*].u_port.scan_out"]
+to     = ["g_port[*].u_port.scan_in"]
+reason = "scan chain hop from one port to the next: in func mode scan_en is 0 and the port's scan multiplexers ignore scan_in; the hop shifts only in shift mode, through a lockup latch where the chain changes clock"

@@ -235,6 +235,67 @@ foreach inst $ports index {0 1 2 3 4 5 6 7} {
 }
 
 # ============================================================================
+# Port reset registers beside their ports
+# ============================================================================
+# The ports' core_rst_n pins take about 545 ps of setup at the slow corner
+# in the port's views, which leaves the path from the register that drives
+# each about 150 ps once the register is clocked with the others. Each such
+# register, and the cells between it and the pin, stand next to the pin on
+# the band's side. Placed for wire length, port 0's register stood 88 um
+# from its pin and missed setup by 61 ps at global route. Clocking the
+# registers early instead took a long wire from an upper tree net, whose
+# load and slew made them later than their leaves.
+set reset_moves 0
+foreach inst $ports {
+    set pin_iterm [$inst findITerm core_rst_n]
+    lassign [iterm_centre $pin_iterm] pin_x pin_y
+    set port_box [$inst getBBox]
+    set side [expr {$pin_y * [$block getDbUnitsPerMicron] > ([$port_box yMin] + [$port_box yMax]) / 2 ? 1.0 : -1.0}]
+    set registers {}
+    foreach cell [get_fanin -to [sta::find_pin [$inst getName]/core_rst_n] -flat -startpoints_only -only_cells] {
+        set register [sta::sta_to_db_inst $cell]
+        if {$register ne "NULL" && [$register findITerm CLK] ne "NULL"} {
+            lappend registers $register
+        }
+    }
+    if {[llength $registers] != 1} {
+        error "cts: [llength $registers] registers drive [$inst getName]/core_rst_n, one expected"
+    }
+    # The register, and each cell back from the pin whose output goes only
+    # to the next cell of the path (the test-mode selector before the pin)
+    set register [lindex $registers 0]
+    set chain [list $register]
+    set net [$pin_iterm getNet]
+    for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [$driver getInst] eq $register || [$net getITermCount] != 2} {
+            break
+        }
+        set cell [$driver getInst]
+        lappend chain $cell
+        set next "NULL"
+        foreach iterm [$cell getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getITermCount] == 2} {
+                set next [$iterm getNet]
+            }
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getFirstOutput] ne "NULL" \
+                    && [[[$iterm getNet] getFirstOutput] getInst] eq $register} {
+                set next "NULL"
+                break
+            }
+        }
+        set net $next
+    }
+    foreach cell $chain {
+        lassign [site_near $pin_x [expr {$pin_y + $side * 1.0}]] origin_x origin_y
+        $cell setLocation $origin_x $origin_y
+        $cell setPlacementStatus PLACED
+        incr reset_moves
+    }
+    puts [format "cts: %s and %d cells before the pin beside %s/core_rst_n" [$register getName] [expr {[llength $chain] - 1}] [$inst getName]]
+}
+
+# ============================================================================
 # Tree synthesis
 # ============================================================================
 # Trees are built below the tap, behind every clock gate, and from the
@@ -597,45 +658,6 @@ foreach entry $sram_clocks {
     puts [format "cts: %s/%s from %s, %.1f ps off the wanted arrival" \
         [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[lindex $best 1] getName] [lindex $best 0]]
     incr sram_index
-}
-
-# ============================================================================
-# Port reset register ahead of its tree
-# ============================================================================
-# The ports' core_rst_n pins take about 400 ps of setup at the slow corner
-# in the port's views, and the register that drives all eight stands
-# mid-band, 250 ps of buffers and wire from the far ports. Its clock pin
-# moves to the tree net within reach whose arrival is the lead ahead of
-# its own.
-estimate_parasitics -placement
-sta::worst_slack_cmd max
-set reset_pins [lmap inst $ports {sta::find_pin [$inst getName]/core_rst_n}]
-foreach cell [get_fanin -to $reset_pins -flat -startpoints_only -only_cells] {
-    set inst [$block findInst [get_full_name $cell]]
-    if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
-        continue
-    }
-    set clock_pin [$inst findITerm CLK]
-    set wanted [expr {[arrival_at $clock_pin] - $reset_clock_lead}]
-    lassign [iterm_centre $clock_pin] x y
-    set best ""
-    dict for {buffer input_net} [tree_buffers_below $tap] {
-        set output [$buffer findITerm Y]
-        lassign [iterm_centre $output] buffer_x buffer_y
-        if {[$output getNet] eq "NULL" || abs($buffer_x - $x) + abs($buffer_y - $y) > $sram_reach} {
-            continue
-        }
-        set error [expr {abs([arrival_at $output] - $wanted)}]
-        if {$best eq "" || $error < [lindex $best 0]} {
-            set best [list $error [$output getNet]]
-        }
-    }
-    if {$best eq ""} {
-        error "cts: no tree net within $sram_reach um of [$inst getName]"
-    }
-    $clock_pin disconnect
-    $clock_pin connect [lindex $best 1]
-    puts [format "cts: %s from %s, %.1f ps off the wanted arrival" [$inst getName] [[lindex $best 1] getName] [lindex $best 0]]
 }
 
 # ============================================================================

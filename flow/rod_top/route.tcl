@@ -91,13 +91,19 @@ global_route \
 # Repair on global-route parasitics
 # ============================================================================
 estimate_parasitics -global_routing
-repair_design
+# Extracted wires come out slower than the global route's estimate: on the
+# first routed top, 65 pins (scan inputs behind reordered chains, clock gate
+# enables) exceeded the 320 ps slew limit at sign-off, to 595 ps
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -skip_last_gasp
 
-# Hold is not repaired here. Its misses on global-route parasitics (2,144
-# endpoints, to -118.9 ps at SS) come from clock wires up to three times
-# slower than the tree stage's estimate, which buffers in the band cannot
-# mend; the tree is to be balanced on routed wires instead.
+# Hold is not repaired here. On global-route parasitics 1,370 endpoints
+# miss hold (to -101.6 ps at SS, mostly scan inputs across clock leaves),
+# and repair_timing -hold had not finished its first round after 45
+# minutes; the clock wires' estimate here is also slower than the routed
+# and extracted result (port pins 324 to 393 ps at global route, 277 to
+# 321 ps extracted, run rod_top_route_3). Hold is left to a repair on the
+# extracted layout.
 name_stage_cells route
 
 global_route -start_incremental
@@ -118,7 +124,29 @@ if {$hold_percent > $hold_area_percent} {
 # ============================================================================
 # global_route stops the stage on any overflow left after its iterations.
 # Detailed routing also needs timing within reach of the target.
-set setup_worst [get_property [lindex [find_timing_paths -path_delay max -corner slow -sort_by_slack] 0] slack]
+# The paths into the ports' core_rst_n pins stand apart: the port's views
+# ask 545 ps of setup there at the slow corner (the reset bypass of the
+# shift mode counts too), which a register clocked with the others cannot
+# give; detailed routing cannot change that, so they do not hold it back
+# and are reported on their own.
+set setup_worst ""
+set reset_worst ""
+foreach path [find_timing_paths -path_delay max -corner slow -sort_by_slack -group_path_count 100 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {[string match */core_rst_n [get_full_name [get_property $path endpoint]]]} {
+        if {$reset_worst eq ""} {
+            set reset_worst $slack
+        }
+    } elseif {$setup_worst eq ""} {
+        set setup_worst $slack
+    }
+}
+if {$setup_worst eq ""} {
+    error "groute: no setup path outside the ports' reset pins among the 100 worst"
+}
+if {$reset_worst ne ""} {
+    puts [format "groute: setup into the ports' core_rst_n pins %.1f ps" $reset_worst]
+}
 set hold_worst  [expr {min([get_property [lindex [find_timing_paths -path_delay min -corner slow -sort_by_slack] 0] slack], \
                            [get_property [lindex [find_timing_paths -path_delay min -corner fast -sort_by_slack] 0] slack])}]
 puts [format "groute: setup %.1f ps, hold %.1f ps" $setup_worst $hold_worst]

@@ -107,9 +107,6 @@ set sram_buffer       BUFx8_ASAP7_75t_L
 set sram_buffer_delay 20.0
 set sram_clock_lead   80.0
 set sram_reach        60.0
-# The register that drives the ports' reset pins is clocked this much (ps)
-# ahead of its leaf, from a tree net within the same reach
-set reset_clock_lead  110.0
 # A clock gate's registers may differ this much (ps) from the ungated
 # registers' mean arrival before the gate is moved or delayed
 set gate_tolerance    20.0
