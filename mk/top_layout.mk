@@ -13,11 +13,12 @@ PORT_FINAL_GDS  := $(PORT_BUILD)/final.gds
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: cts-top route-top final-top
+.PHONY: cts-top route-top final-top eco-top
 
 cts-top:   $(TOP_BUILD)/cts.odb
 route-top: $(TOP_BUILD)/route.odb
 final-top: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds
+eco-top:   $(TOP_BUILD)/eco.odb
 
 # ============================================================================
 # Port clock latency
@@ -54,6 +55,15 @@ $(TOP_BUILD)/groute.odb: $(TOP_BUILD)/cts.odb flow/rod_top/route.tcl flow/rod_to
 
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/groute.odb flow/rod_top/detail_route.tcl
 	$(TOP_STAGE) flow/rod_top/detail_route.tcl 2>&1 | tee $(TOP_BUILD)/logs/route.log
+
+# Hold and slew repair on the extracted layout, routed again whole. Not yet
+# in the chain to final.odb: the layout of this revision was finished from
+# route.odb.
+$(TOP_BUILD)/eco_input.spef: $(TOP_BUILD)/route.odb flow/rod_top/extract.tcl
+	$(TOP_STAGE) flow/rod_top/extract.tcl 2>&1 | tee $(TOP_BUILD)/logs/extract.log
+
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/eco_input.spef flow/rod_top/eco.tcl
+	$(TOP_LATENCY) $(TOP_STAGE) flow/rod_top/eco.tcl 2>&1 | tee $(TOP_BUILD)/logs/eco.log
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/route.odb flow/rod_top/finish.tcl
 	$(TOP_LATENCY) $(TOP_STAGE) flow/rod_top/finish.tcl 2>&1 | tee $(TOP_BUILD)/logs/finish.log

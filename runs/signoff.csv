@@ -18,15 +18,16 @@ rod_port,wire_length_um,285623
 rod_top,bench_chain_latency_difference_cycles,14.653
 rod_top,bench_cycles,18617
 rod_top,bench_readout_words_per_cycle,0.78125
-rod_top,cell_area_um2,4343.12
-rod_top,core_area_um2,178540
-rod_top,die_area_um2,180389
-rod_top,excepted_endpoints,532
-rod_top,exceptions,20
-rod_top,hold_slack_ns,-0.520241
+rod_top,cell_area_um2,4389.21
+rod_top,core_area_um2,154938
+rod_top,die_area_um2,156661
+rod_top,excepted_endpoints,781
+rod_top,exceptions,22
+rod_top,hold_slack_ns,-0.107247
 rod_top,max_delays_ns,1
 rod_top,period_ns,1
-rod_top,setup_slack_ns,-0.060242
-rod_top,synth_cells,22916
-rod_top,timed_endpoints,32892
-rod_top,wire_length_um,493982
+rod_top,power_mw,141.534
+rod_top,setup_slack_ns,-0.034585
+rod_top,synth_cells,22685
+rod_top,timed_endpoints,33069
+rod_top,wire_length_um,646772

@@ -60,14 +60,14 @@ scheme = "synchroniser"
 from   = ["u_apb_bridge.u_apb_slave.request_toggle", "u_apb_bridge.u_config_master.response_toggle",
           "u_apb_bridge.u_apb_slave.u_handshake.ack", "u_apb_bridge.u_apb_slave.u_handshake.in_reset",
           "u_apb_bridge.u_config_master.u_handshake.ack", "u_apb_bridge.u_config_master.u_handshake.in_reset",
-          "u_readout_fifo.read_gray", "u_readout_fifo.write_gray", "u_readout_fifo.write_pointer[7]",
+          "u_readout_fifo.read_gray", "u_readout_fifo.write_gray", "u_readout_tx.event_cut",
           "u_readout_fifo.u_core_handshake.ack", "u_readout_fifo.u_core_handshake.in_reset",
           "u_readout_fifo.u_ro_handshake.ack", "u_readout_fifo.u_ro_handshake.in_reset",
           "u_trigger_control.target_toggle", "u_trigger_control.token_ack",
           "u_trigger_control.u_handshake.ack", "u_trigger_control.u_handshake.in_reset",
           "u_ttc_timing.token_toggle", "u_ttc_timing.target_ack", "u_ttc_timing.drops_gray", "u_ttc_timing.drops[15]",
           "u_ttc_timing.u_handshake.ack", "u_ttc_timing.u_handshake.in_reset"]
-reason = "toggle request and acknowledge flags of the APB bridge and of the TTC target and token exchanges, the readout FIFO's and the drop counter's Gray pointers (synthesis shares the top bit of a binary and Gray count), and the reset handshake flags of each pair of domains, each into a two-stage synchroniser"
+reason = "toggle request and acknowledge flags of the APB bridge and of the TTC target and token exchanges, the readout FIFO's Gray pointers, the drop counter's Gray count (synthesis shares its top bit with the binary count), the readout side's event-cut flag, and the reset handshake flags of each pair of domains, each into a two-stage synchroniser"
 
 [[crossing]]
 scheme = "qualified"
@@ -97,9 +97,9 @@ reason = "TTC token held in the ttc_clk domain from the token toggle until the a
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_readout_fifo.framing", "u_readout_fifo.g_entry[*]*"]
+from   = ["u_readout_fifo.framing"]
 to     = ["u_readout_fifo.*"]
-reason = "readout FIFO words and their framing bits, written in the core_clk domain and read in the ro_clk domain only after the synchronised write pointer shows them written"
+reason = "the readout FIFO's framing bits (its words lie in the FIFO macros), written in the core_clk domain and read in the ro_clk domain only after the synchronised write pointer shows them written"
 
 [[crossing]]
 scheme = "reset"

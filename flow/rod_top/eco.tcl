@@ -38,8 +38,8 @@ foreach corner {slow fast} {
 
 proc report_slack {label} {
     set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-    set hold [expr {min([sta::time_sta_ui [sta::worst_slack_corner min [sta::find_corner slow]]], \
-                        [sta::time_sta_ui [sta::worst_slack_corner min [sta::find_corner fast]]])}]
+    set hold [expr {min([get_property [lindex [find_timing_paths -path_delay min -corner slow -sort_by_slack] 0] slack], \
+                        [get_property [lindex [find_timing_paths -path_delay min -corner fast -sort_by_slack] 0] slack])}]
     set line [format "eco: %s: setup %.1f ps (tns %.1f), hold %.1f ps (tns %.1f)" $label \
         $setup [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
         $hold [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
@@ -107,11 +107,19 @@ foreach inst [$block getInsts] {
 lappend summary "eco: $added cells added"
 puts [lindex $summary end]
 
+# Arrivals and the hold-cell tally of the repaired layout (new nets without
+# parasitics until routed); hold cells are held to the top's share
+source flow/rod_top/clock_report.tcl
+set hold_percent [clock_report eco $port_latency $port_pins]
+if {$hold_percent > $hold_area_percent} {
+    error [format "eco: hold cells take %.2f%% of the standard-cell area" $hold_percent]
+}
+
 if {[info exists ::env(ECO_REPAIR_ONLY)] && $::env(ECO_REPAIR_ONLY)} {
     set channel [open $report w]
     puts $channel [join $summary \n]
     close $channel
-    return
+    exit
 }
 
 # ============================================================================

@@ -132,9 +132,12 @@ set route_clock_layers      $clock_layers
 set route_layer_adjustments {M2-M3 0.25 M4-M7 0.12}
 # Rounds of the detailed router's search and repair
 set detail_route_iterations 12
-# Detailed routing starts only with slack above these at global route (ps)
-set route_setup_floor -20.0
-set route_hold_floor  -5.0
+# Detailed routing starts only with setup slack above this at global route
+# (ps). The global route's estimate clocks the top's registers 50 to 100 ps
+# later than the extracted layout does (top mean 689.3 against 633.4 ps in
+# run rod_top_route_3), which shows most on paths from the reset
+# synchroniser to the clock gates' enables, whose clock pins are early.
+set route_setup_floor -80.0
 
 # ============================================================================
 # Scan

@@ -12,25 +12,24 @@ is implemented in ASAP7 at a 1.0 GHz core clock, in two modes (`func` and
 
 ![Routed top level](runs/rod_top_final.png)
 
-The routed top level of run rod_top_route_3 (its GDS, drawn by
+The routed top level of run rod_top_route_4 (its GDS, drawn by
 `scripts/render_gds.py`, the M8 and M9 supply mesh uppermost): the eight
 port partitions in two rows of four, and between them the band with the
 eight event banks, the two index SRAMs, the four readout FIFO macros and
 the top logic. The kit has no layout of the SRAMs, so they show as their
 routing only.
 
-The design is **not signed off**. Both levels have been taken to GDS
-and through a whole `signoff` run. The port is routed with no router
-markers after its ECO stage (runs/rod_port_eco_1.rst), and its whole
-run ends SIGNOFF OPEN with only `slack` open: every other check passes,
-including DRC, LVS, power (9.09 mW), IR drop (0.18%), clocks and
-electrical. The top of this
-pass was routed to GDS (runs/rod_top_route_3.rst) from a synthesis made
-before the last three RTL changes, on the placed port's LEF, so its
-layout is not the frozen design and its run fails `rtl`, `gatesim`,
-`macros` and `structure` for that reason; the next pass rebuilds it from
-the frozen RTL and balances its clock tree on routed wires.
-`signoff/pending` lists each open check with its figure.
+The design is **not signed off**. Both levels of the frozen RTL have been
+taken to GDS and through a whole `signoff` run. The port (its layout of
+runs/rod_port_eco_1.rst) ends SIGNOFF OPEN in its third whole run with
+only `slack` open: every other check passes, including DRC, LVS, power
+(9.09 mW), IR drop (0.18%), clocks and electrical. The top, rebuilt from
+synthesis on the routed port's views (runs/rod_top_route_4.rst), now
+passes `rtl`, `equiv`, `gatesim`, `macros`, `structure`, `lvs`, `power`,
+`drc` and, with the crossings listed in this revision, `crossings`; it misses
+on hold (not yet repaired after routing; in shift also on the link inputs), on the reset paths into the
+ports, on clock pin slew, on 28 slew pins and on IR drop at the readout
+FIFO macros. `signoff/pending` lists each open check with its figure.
 
 ## Targets and results
 
@@ -41,39 +40,39 @@ views, so they are estimates.
 
 | Target (requirements) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, func and shift | no violation | port -213.1 ps in func at SS in its whole sign-off run (504 endpoints, the pin registers, whose hold cells take their setup budget, and the `down_ready` paths); top -60.2 ps (reset to the ports' `core_rst_n`); flat design -152.7 ps in func at SS (scan links between ports 3 and 4), +7.7 ps at TT | rod_port_eco_1 (layout 5e36cc7); rod_top_route_3 (fa0ebfe); `make measure` at 3234619 |
-| Hold at SS, TT and FF, both modes | no violation | port -3.0 ps at FF in func (2 scan links), -67.6 ps at SS in shift (132 link FIFO words across the crossing); top -153.2 ps at SS in func, -520.2 ps in shift; flat design the same for core_clk, -17.2 ps on ttc_clk in shift at FF | rod_port_eco_1; rod_top_route_3; `make measure` |
+| Setup at SS, func and shift | no violation | port -213.1 ps in func at SS in its whole sign-off run (504 endpoints from `down_ready[0]`: the pin registers, whose hold cells take their setup budget, and the ready fan-out of 130 selects); top -34.6 ps (the ports' `core_rst_n`, whose views ask 545 ps of setup); flat design -249.7 ps in func at SS (lockup latch to scan input between ports, half a cycle), -82.8 ps at TT | rod_port_signoff_3 (layout 5e36cc7); rod_top_route_4 (20a98f0); `make measure` at 20a98f0 |
+| Hold at SS, TT and FF, both modes | no violation | port -3.0 ps at FF (2 scan links, 3 in shift), shift at SS now met; top -58.3 ps at SS, -67.1 ps at TT, -77.8 ps at FF in func (scan inputs, SRAM write data; not repaired after routing), -107.3 ps at SS in shift (the link inputs, whose minimum delay is 0 in shift); flat design the same for core_clk in func and -5.9 ps on ttc_clk at FF; in shift -378.9 ps at SS on the ports' inner link FIFO crossing, which the port's own shift constraints leave untimed for hold but the top's cannot name, and -3.7 to -21.7 ps from the reset inputs | rod_port_signoff_3; rod_top_route_4; `make measure` |
 | Uncertainty | setup 3% of the period, hold 8 ps | in every SDC of both levels and modes | constraints/ |
-| core_clk insertion | 600 ps | 801.5 ps at SS on the flat routed design (port pins 284 to 329 ps, port trees about 336 ps; top sinks to 801.5 ps) | `make measure` at 3234619 |
-| core_clk skew | 100 ps overall, 80 ps in a port | 251.9 ps overall and 80.2 ps in the worst port at SS, 170.6 ps overall at FF; port pins spread over 44.2 ps (0.9 ps on the tree stage's estimate). The port alone passes the sign-off port skew (20.5 ps against 50) | `make measure`; rod_port_eco_1 |
-| Hold-fix cells | 8% of cell area per port, 10% at the top | port 2,740 cells, 3.25% (1,039 of them on the inputs' paths); top 954 cells, 2.24% (hold not repaired after its global route) | `make measure` at 3234619 |
-| SLVT share | 32% of cells per level | port 25.9%, top 4.0% | `make measure` at 3234619 |
-| Utilization | ports 54%, top 52% | port 54.7% placed; top band 45.3% (its height is set by the 84 um banks) | rod_port_place_5; top floorplan log at 43a7b0d |
-| Plain channels | 12 um | 6.02 to 6.07 um between ports, 7.10 to 7.15 um at the ends | check-floorplan-top at 032ac5c |
-| Routing layers | ports to M6, top to M7, M8 and M9 for power | port on M2 to M6, no router markers, DRC clean in its sign-off run (36 of 144 windows of the deck); top on M2 to M7, no router markers | rod_port_eco_1; rod_top_route_3 |
-| Static IR drop | 3% per rail (port 1.0%, top 2.0%) | port 0.18% (VDD) and 0.16% (VSS) at 9.09 mW in its sign-off run; top not analysed (its workload bench fails on the netlist of this pass) | rod_port_eco_1 |
+| core_clk insertion | 600 ps | 736.8 ps at SS on the flat routed design (port pins 305 to 336 ps, port trees about 336 ps; the top's own sinks to 736.8 ps) | `make measure` at 20a98f0 |
+| core_clk skew | 100 ps overall, 80 ps in a port | 171.8 ps overall and 80.1 ps in the worst port at SS, 137.7 ps overall at TT; port pins spread over 30.5 ps (2.1 ps on the tree stage's estimate). The port alone passes the sign-off port skew (20.5 ps against 50) | `make measure` at 20a98f0; rod_port_eco_1 |
+| Hold-fix cells | 8% of cell area per port, 10% at the top | port 2,740 cells, 3.25% (1,039 of them on the inputs' paths); top 589 cells, 1.37% (hold not repaired after routing; the extracted-layout repair adds 1,174 cells, to 3.97%, not yet routed) | `make measure` at 20a98f0; rod_top_route_4 |
+| SLVT share | 32% of cells per level | port 25.9%, top 6.06% | `make measure` at 20a98f0 |
+| Utilization | ports 54%, top 52% | port 54.7% placed, 59.7% routed; top band 50.9% routed (its height is set by the 84 um banks) | rod_port_place_5; `make floorplan-final` at 14c717a and 20a98f0 |
+| Plain channels | 12 um | 6.048 um between ports, 7.10 to 7.15 um at the ends | `make floorplan-final-top` at 20a98f0 |
+| Routing layers | ports to M6, top to M7, M8 and M9 for power | port on M2 to M6, no router markers, DRC clean in its sign-off run; top on M2 to M7, no router markers, DRC clean in its sign-off run (322 of the die's 1,610 windows of the deck) | rod_port_eco_1; rod_top_route_4 |
+| Static IR drop | 3% per rail (port 1.0%, top 2.0%) | port 0.18% (VDD) and 0.16% (VSS) at 9.09 mW in its sign-off run; top 6.83% (VDD) and 7.46% (VSS) at 141.5 mW, at a readout FIFO macro | rod_port_eco_1; rod_top_route_4 |
 | Readout throughput | 0.78 words per core cycle | 0.78125 | bench test=workload at 6d6c78a |
 | Idle-chain latency | 17 cycles (difference port 0 to port 7: 14) | 14.653 cycles measured at the pins (tolerance 14 +/- 3.6) | bench test=latency at 6d6c78a |
 | Coverage | 90% of lines and branches | top 100% and 99.66%, port 100% and 99.60% | `signoff run ... --only coverage` at 6d6c78a |
 | Bench mutants | 26 of 30 drawn, 14 of 20 in control logic | top 27 of 30 and 17 of 20; port 26 of 30 and 20 of 20; survivors listed in the specification, section 10.4 | `signoff run ... --only mutants` at 6d6c78a |
 | Cells, port | about 24,000 | 30,644 at the least accepted queue depth (2); 35,205 at 4 | rod_port_synth_3 at 78c9ecc; rod_port_synth_1 |
 | Cells, top (own) | about 17,000 | 22,916 | rod_top_synth_1 at 191e8fe |
-| Sign-off | SIGNOFF PASS at every level | not signed off: port SIGNOFF OPEN (26 checks pass, `slack` open) in its second whole run, after a first that failed on configuration items since mended; top SIGNOFF FAIL | runs/signoff.csv at c5bee05 to 3234619 |
+| Sign-off | SIGNOFF PASS at every level | not signed off: port SIGNOFF OPEN (26 checks pass, `slack` open) in its third whole run; top SIGNOFF FAIL in its whole run: 16 checks pass, the seven that fail do so only on pending rows that nothing fails under any more (since removed), open are `slack`, `clocks`, `electrical`, `ir`, `levels` and `crossings` (three entries mended since, passing alone) | runs/signoff.csv at 98acf25 and 20a98f0 |
 
 ## RTL freeze
 
 The RTL is frozen at commit a73cb16, the last change under `rtl/`. From
 here an RTL change needs a reason from a report, a review or a failing test.
-The outline that the utilization targets give is a port of 77.382 x 174.960
-um (core 75.222 x 172.800 um, 54.7% utilized when placed) and a die of
-368.712 x 489.240 um, whose band between the port rows is 366.552 x 101.520
-um (45.3%, against the 52% target).
+The outline that the utilization targets give is a port of 77.328 x 175.230
+um (its routed LEF; core 75.222 x 172.800 um, 54.7% utilized when placed)
+and a die of 341.712 x 458.460 um, whose band between the port rows is
+339.552 x 101.484 um (50.9% filled on the routed top, against the 52%
+target).
 
-The port's layout is of the frozen RTL. The top's layout of the first
-full pass (run rod_top_route_3) is not: it was placed from a synthesis
-made before the last three changes (ERRORS bit 1, the four ready copies,
-a reset register per port), which the sign-off checks `rtl`, `gatesim`,
-`macros` and `structure` show. The next pass rebuilds it from synthesis.
+Both levels' layouts are of the frozen RTL: the port's of run
+rod_port_eco_1, the top's of run rod_top_route_4, which rebuilt it
+from synthesis. The top of the first full pass (run rod_top_route_3) had
+been placed from a synthesis made before the last three RTL changes.
 
 ## Building and testing
 
@@ -87,7 +86,7 @@ lock,design,bench,coverage,mutants` for each level, both levels from
 synthesis through placement with their floorplan and scan checks, and
 `signoff run --early` on both placed databases. `.ci/run` calls it on a
 clean checkout. The placement lane is the longest: the whole of `.ci/run`
-took 1,235 s on 15 cores at commit f6c014b, against the 20-minute aim.
+took 1,313 s on 15 cores at commit 20a98f0, against the 20-minute aim.
 Other targets:
 
 | Target | What it builds |
@@ -98,6 +97,7 @@ Other targets:
 | `make cts-port`, `make route-port`, `make eco-port`, `make final-port` | port clock tree, global and detailed route, port buffers and hold repair with the route completed, GDS |
 | `make synth-top`, `make place-top` | top synthesis and placement with the port abstracts |
 | `make cts-top`, `make route-top`, `make final-top` | top clock tree, routing and GDS |
+| `make eco-top` | hold and slew repair on the extracted top, routed again whole (not yet in the chain to `final-top`) |
 | `make scan-sim` | scan shift simulation through every chain of both final netlists |
 | `make measure` | flat insertion, skew, clock slew and timing, SLVT share, hold-fix tally |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the own checks above |
