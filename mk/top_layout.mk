@@ -56,16 +56,18 @@ $(TOP_BUILD)/groute.odb: $(TOP_BUILD)/cts.odb flow/rod_top/route.tcl flow/rod_to
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/groute.odb flow/rod_top/detail_route.tcl
 	$(TOP_STAGE) flow/rod_top/detail_route.tcl 2>&1 | tee $(TOP_BUILD)/logs/route.log
 
-# Hold and slew repair on the extracted layout, routed again whole. Not yet
-# in the chain to final.odb: the layout of this revision was finished from
-# route.odb.
+# Hold and slew repair on the extracted layout: functional mode, then shift
+# mode, then both routed again whole
 $(TOP_BUILD)/eco_input.spef: $(TOP_BUILD)/route.odb flow/rod_top/extract.tcl
 	$(TOP_STAGE) flow/rod_top/extract.tcl 2>&1 | tee $(TOP_BUILD)/logs/extract.log
 
-$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/eco_input.spef flow/rod_top/eco.tcl
+$(TOP_BUILD)/eco_func.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/eco_input.spef flow/rod_top/eco.tcl constraints/rod_top.flow.sdc
 	$(TOP_LATENCY) $(TOP_STAGE) flow/rod_top/eco.tcl 2>&1 | tee $(TOP_BUILD)/logs/eco.log
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/route.odb flow/rod_top/finish.tcl
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco_func.odb flow/rod_top/eco_shift.tcl constraints/rod_top.shift.sdc
+	$(TOP_LATENCY) $(TOP_STAGE) flow/rod_top/eco_shift.tcl 2>&1 | tee $(TOP_BUILD)/logs/eco_shift.log
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.odb flow/rod_top/finish.tcl
 	$(TOP_LATENCY) $(TOP_STAGE) flow/rod_top/finish.tcl 2>&1 | tee $(TOP_BUILD)/logs/finish.log
 
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb

@@ -65,6 +65,12 @@ read_sdc $port_sdc
 rename ::set_driving_cell ""
 rename ::set_driving_cell_on_ports ::set_driving_cell
 
+# test_mode is 0 in func and 1 only in shift, where the reset bypass that it
+# opens is timed by the port's own shift sign-off against its 2.5 ns input
+# budget. Left open here, the bypass gave core_rst_n a setup arc of 545 ps
+# at SS, which the top then timed in func, where the bypass is closed.
+set_case_analysis 0 [get_ports test_mode]
+
 # Extracted parasitics of the routed port, or placement estimates before it
 if {$port_spef ne ""} {
     read_spef $port_spef

@@ -102,7 +102,7 @@ proc clock_report {stage port_latency port_pins} {
         }
         set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
         set cell_area [expr {$cell_area + $area}]
-        if {[regexp {^[a-z]+_hold[0-9]+$} [$inst getName]]} {
+        if {[regexp {^(.*/)?[a-z_]+_hold[0-9]+$} [$inst getName]]} {
             incr hold_count
             set hold_area [expr {$hold_area + $area}]
         }

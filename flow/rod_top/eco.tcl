@@ -1,10 +1,11 @@
 # ============================================================================
-# eco.tcl : hold and slew repair on the extracted top, route again
+# eco.tcl : functional hold and slew repair on the extracted top
 # ============================================================================
 # The top's hold is repaired here, on the routed and extracted layout: on
 # global-route parasitics the clock wires read slower than routed, and the
-# repair there did not finish. ECO_REPAIR_ONLY=1 stops before routing and
-# writes only the report, to judge a repair without an hour of routing.
+# repair there did not finish. The repaired cells are placed and written
+# unrouted (eco_func.odb); eco_shift.tcl repairs the shift mode on that
+# database and routes both repairs at once.
 source flow/rod_top/settings.tcl
 source flow/common/load.tcl
 source flow/rod_top/load_port.tcl
@@ -56,6 +57,140 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# ============================================================================
+# Port clock pins
+# ============================================================================
+# Routed, the H-tree's four leaves reach their pairs of ports up to 31 ps
+# apart (2 ps in the tree stage's estimate), against 15 ps. The two branch
+# buffers and four leaf buffers are sized again, one at a time and three
+# times over, for the least spread of the eight pin arrivals at the worse of
+# the slow and fast corners, with every driver's output slew kept
+# within the clock limit and no port pin's slew made worse than 80 ps.
+source /opt/signoff/sdc.tcl
+set port_clock_pins [lmap inst $ports {sta::find_pin [$inst getName]/core_clk}]
+
+proc port_pin_arrivals {corner} {
+    global port_clock_pins
+    lmap pin $port_clock_pins {
+        sta::time_sta_ui [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] core_clk $corner]
+    }
+}
+
+proc port_pin_cost {drivers} {
+    global port_clock_pins clock_slew_limit
+    sta::find_timing_cmd 0
+    foreach driver $drivers {
+        if {[get_property [get_pins $driver/Y] slew_max] > $clock_slew_limit} {
+            return 1e9
+        }
+    }
+    foreach pin $port_clock_pins {
+        if {[get_property $pin slew_max] > 80.0} {
+            return 1e9
+        }
+    }
+    set slow [port_pin_arrivals slow]
+    set fast [port_pin_arrivals fast]
+    set slow_spread [expr {[tcl::mathfunc::max {*}$slow] - [tcl::mathfunc::min {*}$slow]}]
+    set fast_spread [expr {[tcl::mathfunc::max {*}$fast] - [tcl::mathfunc::min {*}$fast]}]
+    expr {max($slow_spread, $fast_spread) + 0.1 * ($slow_spread + $fast_spread)}
+}
+
+set tree_drivers {clk_h_north clk_h_south clk_h_north_east clk_h_north_west clk_h_south_east clk_h_south_west}
+set driver_sizes {}
+foreach size {BUFx24 BUFx16f BUFx12f BUFx12 BUFx10 BUFx8 BUFx6f} {
+    foreach flavour {SL L R} {
+        lappend driver_sizes ${size}_ASAP7_75t_$flavour
+    }
+}
+::clock_arrival::latencies [::clock_arrival::macros]
+set cost [port_pin_cost $tree_drivers]
+lappend summary [format "eco: port clock pins at slow %s, fast %s" \
+    [join [lmap time [port_pin_arrivals slow] {format %.1f $time}] " "] \
+    [join [lmap time [port_pin_arrivals fast] {format %.1f $time}] " "]]
+puts [lindex $summary end]
+foreach round {1 2 3} {
+    foreach driver $tree_drivers {
+        set best [get_property [get_cells $driver] ref_name]
+        foreach size $driver_sizes {
+            replace_cell [get_cells $driver] $size
+            set trial [port_pin_cost $tree_drivers]
+            if {$trial < $cost - 0.5} {
+                set cost $trial
+                set best $size
+            }
+        }
+        replace_cell [get_cells $driver] $best
+    }
+}
+sta::find_timing_cmd 0
+lappend summary [format "eco: port clock pins sized %s: slow %s, fast %s" \
+    [join [lmap driver $tree_drivers {list $driver [get_property [get_cells $driver] ref_name]}] ", "] \
+    [join [lmap time [port_pin_arrivals slow] {format %.1f $time}] " "] \
+    [join [lmap time [port_pin_arrivals fast] {format %.1f $time}] " "]]
+puts [lindex $summary end]
+
+# ============================================================================
+# Register clock pins over the slew limit
+# ============================================================================
+# A few registers sit far from their leaf buffer, at the end of a long
+# clock wire (trig_orbit[18], 63 um from its leaf, had 97.7 ps at TT
+# against 60 ps). On each such net a buffer at the far sinks' centre takes
+# them over. The slow corner is read against 65 ps, about 50 ps at TT.
+set clock_fix_slew 65.0
+set far_sinks [dict create]
+foreach pin [all_registers -clock_pins] {
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+        continue
+    }
+    if {[get_property $pin slew_max] > $clock_fix_slew} {
+        dict lappend far_sinks [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+}
+set dbu [$block getDbUnitsPerMicron]
+set clock_buffers 0
+dict for {net pins} $far_sinks {
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net $net -load_pins $pins \
+        -location [list $x $y] -buffer_name eco_clock_$clock_buffers -net_name eco_clock_net_$clock_buffers
+    incr clock_buffers
+}
+lappend summary "eco: $clock_buffers clock buffers for [llength [join [dict values $far_sinks]]] register clock pins over $clock_fix_slew ps at slow"
+puts [lindex $summary end]
+
+# ============================================================================
+# Scan input without a buffer
+# ============================================================================
+# scan_in[10] enters a scan flop of the timing block straight from its pin
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set buffered 1
+    foreach iterm [$net getITerms] {
+        if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+            set buffered 0
+        }
+    }
+    if {!$buffered && [llength [$net getITerms]] == 1} {
+        lassign [$bterm getFirstPinLocation] found x y
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [$net getName] \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name eco_input_[regsub -all {[^A-Za-z0-9]} [$bterm getName] _]
+        lappend summary "eco: input buffer on [$bterm getName]"
+        puts [lindex $summary end]
+    }
+}
+
 # The link nets keep the tree stage's state: their hold is the port's
 foreach bterm [$block getBTerms] {
     if {[string match link_* [$bterm getName]]} {
@@ -75,6 +210,9 @@ foreach inst $ports {
 global_route -congestion_iterations 50
 
 repair_design
+# A few reset paths from the core reset synchroniser to clock gates'
+# enables, whose clock pins are early, miss setup by up to 23 ps
+repair_timing -setup -verbose
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
 lappend summary [report_slack "repaired, before routing"]
 
@@ -115,42 +253,7 @@ if {$hold_percent > $hold_area_percent} {
     error [format "eco: hold cells take %.2f%% of the standard-cell area" $hold_percent]
 }
 
-if {[info exists ::env(ECO_REPAIR_ONLY)] && $::env(ECO_REPAIR_ONLY)} {
-    set channel [open $report w]
-    puts $channel [join $summary \n]
-    close $channel
-    exit
-}
-
-# ============================================================================
-# Route
-# ============================================================================
-# Routed again whole: on the port, kept wires around the changed nets
-# stopped the incremental route twice (DRT-1231)
-set cleared 0
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-    }
-}
-lappend summary "eco: wires of all $cleared routed nets removed"
-puts [lindex $summary end]
-foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
-    }
-}
-global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/eco_congestion.rpt -verbose
-detailed_route \
-    -output_drc           $build_dir/reports/eco_drc.rpt \
-    -drc_report_iter_step 1 \
-    -droute_end_iter      $detail_route_iterations \
-    -verbose 1
-puts "eco: [detailed_route_num_drvs] violations after detailed route"
-global_connect
-write_db $build_dir/eco.odb
-
+write_db $build_dir/eco_func.odb
 set channel [open $report w]
 puts $channel [join $summary \n]
 close $channel

@@ -97,7 +97,7 @@ Other targets:
 | `make cts-port`, `make route-port`, `make eco-port`, `make final-port` | port clock tree, global and detailed route, port buffers and hold repair with the route completed, GDS |
 | `make synth-top`, `make place-top` | top synthesis and placement with the port abstracts |
 | `make cts-top`, `make route-top`, `make final-top` | top clock tree, routing and GDS |
-| `make eco-top` | hold and slew repair on the extracted top, routed again whole (not yet in the chain to `final-top`) |
+| `make eco-top` | hold and slew repair on the extracted top, functional then shift mode, routed again whole (the input of `final-top`) |
 | `make scan-sim` | scan shift simulation through every chain of both final netlists |
 | `make measure` | flat insertion, skew, clock slew and timing, SLVT share, hold-fix tally |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the own checks above |
