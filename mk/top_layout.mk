@@ -18,7 +18,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 cts-top:   $(TOP_BUILD)/cts.odb
 route-top: $(TOP_BUILD)/route.odb
 final-top: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds
-eco-top:   $(TOP_BUILD)/eco.odb
+eco-top:   $(TOP_BUILD)/eco_final.odb
 
 # ============================================================================
 # Port clock latency
@@ -61,13 +61,20 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/groute.odb flow/rod_top/detail_route.tcl
 $(TOP_BUILD)/eco_input.spef: $(TOP_BUILD)/route.odb flow/rod_top/extract.tcl
 	$(TOP_STAGE) flow/rod_top/extract.tcl 2>&1 | tee $(TOP_BUILD)/logs/extract.log
 
-$(TOP_BUILD)/eco_func.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/eco_input.spef flow/rod_top/eco.tcl constraints/rod_top.flow.sdc
+$(TOP_BUILD)/eco_func.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/eco_input.spef flow/rod_top/eco.tcl flow/rod_top/port_pins.tcl constraints/rod_top.flow.sdc
 	$(TOP_LATENCY) $(TOP_STAGE) flow/rod_top/eco.tcl 2>&1 | tee $(TOP_BUILD)/logs/eco.log
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco_func.odb flow/rod_top/eco_shift.tcl constraints/rod_top.shift.sdc
 	$(TOP_LATENCY) $(TOP_STAGE) flow/rod_top/eco_shift.tcl 2>&1 | tee $(TOP_BUILD)/logs/eco_shift.log
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.odb flow/rod_top/finish.tcl
+# Last repair round on the routed ECO, routed in place
+$(TOP_BUILD)/eco_final_input.spef: $(TOP_BUILD)/eco.odb flow/rod_top/extract.tcl
+	EXTRACT_DB=eco.odb EXTRACT_SPEF=eco_final_input.spef $(TOP_STAGE) flow/rod_top/extract.tcl 2>&1 | tee $(TOP_BUILD)/logs/extract_final.log
+
+$(TOP_BUILD)/eco_final.odb: $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco_final_input.spef flow/rod_top/eco_final.tcl flow/rod_top/port_pins.tcl constraints/rod_top.flow.sdc
+	$(TOP_LATENCY) $(TOP_STAGE) flow/rod_top/eco_final.tcl 2>&1 | tee $(TOP_BUILD)/logs/eco_final.log
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco_final.odb flow/rod_top/finish.tcl
 	$(TOP_LATENCY) $(TOP_STAGE) flow/rod_top/finish.tcl 2>&1 | tee $(TOP_BUILD)/logs/finish.log
 
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb

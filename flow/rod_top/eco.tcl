@@ -24,7 +24,6 @@ dict for {layers adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layers $adjustment
 }
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQN* DFFLQ*}
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 set block [ord::get_db_block]
 set ports [instances_by_index $port_master 8]
@@ -60,75 +59,11 @@ foreach inst [$block getInsts] {
 # ============================================================================
 # Port clock pins
 # ============================================================================
-# Routed, the H-tree's four leaves reach their pairs of ports up to 31 ps
-# apart (2 ps in the tree stage's estimate), against 15 ps. The two branch
-# buffers and four leaf buffers are sized again, one at a time and three
-# times over, for the least spread of the eight pin arrivals at the worse of
-# the slow and fast corners, with every driver's output slew kept
-# within the clock limit and no port pin's slew made worse than 80 ps.
-source /opt/signoff/sdc.tcl
-set port_clock_pins [lmap inst $ports {sta::find_pin [$inst getName]/core_clk}]
-
-proc port_pin_arrivals {corner} {
-    global port_clock_pins
-    lmap pin $port_clock_pins {
-        sta::time_sta_ui [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] core_clk $corner]
-    }
+source flow/rod_top/port_pins.tcl
+foreach line [balance_port_pins $ports eco] {
+    lappend summary $line
+    puts $line
 }
-
-proc port_pin_cost {drivers} {
-    global port_clock_pins clock_slew_limit
-    sta::find_timing_cmd 0
-    foreach driver $drivers {
-        if {[get_property [get_pins $driver/Y] slew_max] > $clock_slew_limit} {
-            return 1e9
-        }
-    }
-    foreach pin $port_clock_pins {
-        if {[get_property $pin slew_max] > 80.0} {
-            return 1e9
-        }
-    }
-    set slow [port_pin_arrivals slow]
-    set fast [port_pin_arrivals fast]
-    set slow_spread [expr {[tcl::mathfunc::max {*}$slow] - [tcl::mathfunc::min {*}$slow]}]
-    set fast_spread [expr {[tcl::mathfunc::max {*}$fast] - [tcl::mathfunc::min {*}$fast]}]
-    expr {max($slow_spread, $fast_spread) + 0.1 * ($slow_spread + $fast_spread)}
-}
-
-set tree_drivers {clk_h_north clk_h_south clk_h_north_east clk_h_north_west clk_h_south_east clk_h_south_west}
-set driver_sizes {}
-foreach size {BUFx24 BUFx16f BUFx12f BUFx12 BUFx10 BUFx8 BUFx6f} {
-    foreach flavour {SL L R} {
-        lappend driver_sizes ${size}_ASAP7_75t_$flavour
-    }
-}
-::clock_arrival::latencies [::clock_arrival::macros]
-set cost [port_pin_cost $tree_drivers]
-lappend summary [format "eco: port clock pins at slow %s, fast %s" \
-    [join [lmap time [port_pin_arrivals slow] {format %.1f $time}] " "] \
-    [join [lmap time [port_pin_arrivals fast] {format %.1f $time}] " "]]
-puts [lindex $summary end]
-foreach round {1 2 3} {
-    foreach driver $tree_drivers {
-        set best [get_property [get_cells $driver] ref_name]
-        foreach size $driver_sizes {
-            replace_cell [get_cells $driver] $size
-            set trial [port_pin_cost $tree_drivers]
-            if {$trial < $cost - 0.5} {
-                set cost $trial
-                set best $size
-            }
-        }
-        replace_cell [get_cells $driver] $best
-    }
-}
-sta::find_timing_cmd 0
-lappend summary [format "eco: port clock pins sized %s: slow %s, fast %s" \
-    [join [lmap driver $tree_drivers {list $driver [get_property [get_cells $driver] ref_name]}] ", "] \
-    [join [lmap time [port_pin_arrivals slow] {format %.1f $time}] " "] \
-    [join [lmap time [port_pin_arrivals fast] {format %.1f $time}] " "]]
-puts [lindex $summary end]
 
 # ============================================================================
 # Register clock pins over the slew limit
@@ -213,6 +148,9 @@ repair_design
 # A few reset paths from the core reset synchroniser to clock gates'
 # enables, whose clock pins are early, miss setup by up to 23 ps
 repair_timing -setup -verbose
+# The kit's delay cells serve hold only: as a wire repeater an HB1xp67,
+# which repair_design took when they were free, reached 463 ps of slew
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
 lappend summary [report_slack "repaired, before routing"]
 

@@ -7,7 +7,10 @@ source flow/rod_top/settings.tcl
 source flow/common/load.tcl
 source flow/rod_top/load_port.tcl
 
-read_db $build_dir/route.odb
+set stage_db   [expr {[info exists ::env(EXTRACT_DB)] ? $::env(EXTRACT_DB) : "route.odb"}]
+set stage_spef [expr {[info exists ::env(EXTRACT_SPEF)] ? $::env(EXTRACT_SPEF) : "eco_input.spef"}]
+
+read_db $build_dir/$stage_db
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco_input.spef
+write_spef $build_dir/$stage_spef

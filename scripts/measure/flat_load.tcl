@@ -112,16 +112,17 @@ proc load_flat_design {script} {
 
     # The top's SDC times each port as its Liberty view, so it holds none of
     # the crossings inside the ports. Those between each port's rx_clk and
-    # core_clk get the bounds of the port's functional SDC; in shift every
-    # clock is in phase and they are timed.
-    if {$mode eq "func" && $view eq "flat"} {
+    # core_clk get the bounds of the port's own SDC of the mode: in func one
+    # core period and no hold check, in shift no hold check, since every
+    # register takes its scan input and each chain stays on one clock.
+    if {$view eq "flat"} {
         foreach port {0 1 2 3 4 5 6 7} {
             set rx_clock [get_clocks rx_clk_$port]
-            # rx_clk_N to core_clk inside port N: one core period, no hold check
-            set_max_delay 1000.0 -ignore_clock_latency -from $rx_clock -to [get_clocks core_clk]
+            if {$mode eq "func"} {
+                set_max_delay 1000.0 -ignore_clock_latency -from $rx_clock -to [get_clocks core_clk]
+                set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks core_clk] -to $rx_clock
+            }
             set_false_path -hold -from $rx_clock -to [get_clocks core_clk]
-            # core_clk to rx_clk_N inside port N: one core period, no hold check
-            set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks core_clk] -to $rx_clock
             set_false_path -hold -from [get_clocks core_clk] -to $rx_clock
         }
     }

@@ -1,0 +1,165 @@
+# ============================================================================
+# eco_final.tcl : last timing repair on the routed ECO, routed in place
+# ============================================================================
+# The ECO stage before routes the whole top again, and its clock wires come
+# out slower than before (port pins 25 to 35 ps later), which leaves a few
+# setup and hold misses and moves the port clock pins apart. This round
+# sizes the H-tree buffers and repairs timing on the extracted layout, and
+# routes only the nets that it changed, so that the other clock wires stay
+# as they are.
+source flow/rod_top/settings.tcl
+source flow/common/load.tcl
+source flow/rod_top/load_port.tcl
+source flow/rod_top/query.tcl
+
+read_libraries
+read_port_libraries
+read_db $build_dir/eco.odb
+set ::clock_tree_built 1
+read_constraints $flow_sdc
+set_propagated_clock [all_clocks]
+set_wire_parasitics
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $signal_layers -clock $route_clock_layers
+dict for {layers adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQN* DFFLQ*}
+
+set block [ord::get_db_block]
+set ports [instances_by_index $port_master 8]
+set port_pins [lmap inst $ports {$inst findITerm core_clk}]
+set port_latency [expr {[info exists ::env(PORT_CLOCK_LATENCY)] ? $::env(PORT_CLOCK_LATENCY) : 0.0}]
+set report $build_dir/reports/eco_final.txt
+
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/eco_final_input.spef
+}
+
+proc report_slack {label} {
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold [expr {min([get_property [lindex [find_timing_paths -path_delay min -corner slow -sort_by_slack] 0] slack], \
+                        [get_property [lindex [find_timing_paths -path_delay min -corner fast -sort_by_slack] 0] slack])}]
+    set line [format "eco_final: %s: setup %.1f ps (tns %.1f), hold %.1f ps (tns %.1f)" $label \
+        $setup [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+        $hold [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+    puts $line
+    return $line
+}
+set summary [list [report_slack "routed"]]
+
+# ============================================================================
+# Repair
+# ============================================================================
+set masters [dict create]
+set places [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set places [$inst getName] [$inst getLocation]
+}
+
+# The link nets keep their state: their hold is the port's
+foreach bterm [$block getBTerms] {
+    if {[string match link_* [$bterm getName]]} {
+        [$bterm getNet] setDoNotTouch 1
+    }
+}
+foreach inst $ports {
+    foreach iterm [$inst getITerms] {
+        if {[string match link_* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+            [$iterm getNet] setDoNotTouch 1
+        }
+    }
+}
+
+global_route -start_incremental
+
+# The port clock pins again, on the routed clock wires
+source flow/rod_top/port_pins.tcl
+foreach line [balance_port_pins $ports eco_final] {
+    lappend summary $line
+    puts $line
+}
+
+repair_timing -setup -verbose
+# The kit's delay cells serve hold only: as a wire repeater an HB1xp67,
+# which repair_design took when they were free, reached 463 ps of slew
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+lappend summary [report_slack "repaired, before routing"]
+
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set added 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]
+        && [regexp {^(.*/)?((hold|place|wire|rebuffer|split|max_cap|max_length|fanout|clone|load_slew)[0-9]+)$} $name -> path leaf]} {
+        $inst rename ${path}eco_final_$leaf
+        incr added
+    }
+}
+lappend summary "eco_final: $added cells added"
+puts [lindex $summary end]
+
+source flow/rod_top/clock_report.tcl
+set hold_percent [clock_report eco_final $port_latency $port_pins]
+if {$hold_percent > $hold_area_percent} {
+    error [format "eco_final: hold cells take %.2f%% of the standard-cell area" $hold_percent]
+}
+
+# ============================================================================
+# Route the changed nets
+# ============================================================================
+# Nets on a new, resized or moved cell lose their wires and are routed
+# again; every other wire stays
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+        && [dict get $places $name] eq [$inst getLocation]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set changed [$net getName] $net
+        }
+    }
+}
+set cleared 0
+dict for {name net} $changed {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+    }
+}
+lappend summary "eco_final: wires of $cleared changed nets removed"
+puts [lindex $summary end]
+global_route -end_incremental -congestion_report_file $build_dir/reports/eco_final_congestion.rpt
+detailed_route \
+    -output_drc           $build_dir/reports/eco_final_drc.rpt \
+    -drc_report_iter_step 1 \
+    -droute_end_iter      $detail_route_iterations \
+    -verbose 1
+puts "eco_final: [detailed_route_num_drvs] violations after detailed route"
+global_connect
+write_db $build_dir/eco_final.odb
+
+set channel [open $report w]
+puts $channel [join $summary \n]
+close $channel
