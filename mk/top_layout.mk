@@ -69,7 +69,7 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco_func.odb flow/rod_top/eco_shift.tcl const
 
 # Last repair round on the routed ECO, routed in place
 $(TOP_BUILD)/eco_final_input.spef: $(TOP_BUILD)/eco.odb flow/rod_top/extract.tcl
-	EXTRACT_DB=eco.odb EXTRACT_SPEF=eco_final_input.spef $(TOP_STAGE) flow/rod_top/extract.tcl 2>&1 | tee $(TOP_BUILD)/logs/extract_final.log
+	export EXTRACT_DB=eco.odb EXTRACT_SPEF=eco_final_input.spef && $(TOP_STAGE) flow/rod_top/extract.tcl 2>&1 | tee $(TOP_BUILD)/logs/extract_final.log
 
 $(TOP_BUILD)/eco_final.odb: $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco_final_input.spef flow/rod_top/eco_final.tcl flow/rod_top/port_pins.tcl constraints/rod_top.flow.sdc
 	$(TOP_LATENCY) $(TOP_STAGE) flow/rod_top/eco_final.tcl 2>&1 | tee $(TOP_BUILD)/logs/eco_final.log

@@ -72,7 +72,11 @@ foreach inst $ports {
     }
 }
 
-global_route -start_incremental
+# Resized and inserted cells notify the global router, which must hold the
+# design first. Under global_route -start_incremental the hold repair
+# legalized the whole top every few buffers and had placed 86 of them in
+# 20 minutes.
+global_route -congestion_iterations 50
 
 # The port clock pins again, on the routed clock wires
 source flow/rod_top/port_pins.tcl
@@ -150,7 +154,8 @@ dict for {name net} $changed {
 }
 lappend summary "eco_final: wires of $cleared changed nets removed"
 puts [lindex $summary end]
-global_route -end_incremental -congestion_report_file $build_dir/reports/eco_final_congestion.rpt
+# Guides for the nets without wires; the detailed router keeps the others
+global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/eco_final_congestion.rpt
 detailed_route \
     -output_drc           $build_dir/reports/eco_final_drc.rpt \
     -drc_report_iter_step 1 \
