@@ -28,38 +28,42 @@ module chain_merge
   // ==========================================================================
   // Up stage
   // ==========================================================================
-  // Two entries written in turn take the pins in every cycle in which
-  // up_ready is high, valid or not, so that no pin reaches a gate before its
-  // register. A capture counts as a word from the next cycle, once its valid
-  // bit is in the entry.
+  // Ready has a latency of one cycle. up_ready high in one cycle promises to
+  // take whatever is on the pins in the next, and up_open is that promise a
+  // cycle late. Three entries written in turn take the pins in every open
+  // cycle, valid or not, so that no pin reaches a gate before its register.
+  // A capture counts as a word from the next cycle, once its valid bit is in
+  // the entry.
+  function automatic logic [1:0] next_entry(input logic [1:0] entry);
+    return (entry == 2'd2) ? 2'd0 : entry + 2'd1;
+  endfunction
+
   logic [READY_COPIES-1:0] up_ready_n;
   logic                    up_open;
   logic                    up_captured;
-  logic                    up_write_pointer;
-  logic                    up_read_pointer;
+  logic [1:0]              up_write_pointer;
+  logic [1:0]              up_read_pointer;
   logic [1:0]              up_count;
-  logic                    up_entry_valid [0:1];
-  logic [128:0]            up_entry_data [0:1];
+  logic                    up_entry_valid [0:2];
+  logic [128:0]            up_entry_data [0:2];
   logic                    up_arrived;
-  logic                    up_target;
+  logic [1:0]              up_target;
   logic [1:0]              up_words;
   logic [1:0]              up_words_next;
   logic                    up_pop;
 
-  assign up_open = ~up_ready_n[0];
-
   assign up_arrived = up_captured & up_entry_valid[up_write_pointer];
-  assign up_target  = up_write_pointer ^ up_arrived;
+  assign up_target  = up_arrived ? next_entry(up_write_pointer) : up_write_pointer;
   assign up_words   = up_count + {1'b0, up_arrived};
 
-  for (genvar entry = 0; entry < 2; entry++) begin : g_up_entry
+  for (genvar entry = 0; entry < 3; entry++) begin : g_up_entry
     logic         entry_clk;
     logic         entry_valid;
     logic [128:0] entry_data;
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (up_open & (up_target == 1'(entry))),
+      .enable      (up_open & (up_target == 2'(entry))),
       .test_enable (scan_en),
       .reset       (reset),
       .gated_clk   (entry_clk)
@@ -74,31 +78,37 @@ module chain_merge
     assign up_entry_data[entry]  = entry_data;
   end
 
-  // up_ready counts an open capture as a word, whether it brings one or not,
-  // and stays low while the core is in reset
-  logic up_full_next;
+  // up_ready for the next cycle leaves room for one more word after the
+  // words held, the open capture and the capture already promised, each
+  // counted as a word whether it brings one or not. No pop is counted
+  // ahead. Low while the core is in reset.
+  logic [2:0] up_claimed;
+  logic       up_full_next;
 
   assign up_words_next = up_words - {1'b0, up_pop};
-  assign up_full_next  = (up_words_next + {1'b0, up_open}) == 2'd2;
+  assign up_claimed    = {1'b0, up_words_next} + {2'b0, up_open} + {2'b0, ~up_ready_n[0]};
+  assign up_full_next  = up_claimed > 3'd2;
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      up_open          <= 1'b0;
       up_captured      <= 1'b0;
-      up_write_pointer <= 1'b0;
-      up_read_pointer  <= 1'b0;
+      up_write_pointer <= 2'd0;
+      up_read_pointer  <= 2'd0;
       up_count         <= 2'd0;
     end else begin
+      up_open          <= ~up_ready_n[0];
       up_captured      <= up_open;
       up_write_pointer <= up_target;
-      up_read_pointer  <= up_read_pointer ^ up_pop;
+      up_read_pointer  <= up_pop ? next_entry(up_read_pointer) : up_read_pointer;
       up_count         <= up_words_next;
     end
   end
 
-  // One register for each ready pin, each of which selects a slice of the
-  // upstream port's output register. Kept apart in synthesis, so that no
-  // net carries all of that fan-out. Stored inverted, so that each pin
-  // hangs on a flip-flop's QN. Copy 0 also serves this stage.
+  // One register for each ready pin, each of which feeds the register that
+  // selects a slice of the upstream port's output register. Kept apart in
+  // synthesis. Stored inverted, so that each pin hangs on a flip-flop's QN.
+  // Copy 0 also serves this stage.
   for (genvar copy = 0; copy < READY_COPIES; copy++) begin : g_up_ready
     (* keep *)
     always_ff @(posedge clk) begin
@@ -176,37 +186,37 @@ module chain_merge
   // ==========================================================================
   // Down stage
   // ==========================================================================
-  // Output register at the pins and a skid register behind it. down_ready
-  // must move the output register in the cycle it is seen, so it selects
-  // between the next word and the held one at the register's inputs. Each
-  // of its copies selects one slice of the register, and none reaches a
-  // clock gate, whose clock arrives ahead of the registers'. Everything else
-  // takes copy 0 from ready_seen, one cycle later.
+  // The word on the pins moves in a cycle in which down_valid is high and
+  // down_ready was high in the cycle before. Each down_ready pin goes
+  // straight into a register of its own, which selects one slice of the
+  // output register between the next word and the held one. The output
+  // register takes the next word when it is empty or its word moves. Copy 0
+  // also tells the merge.
+  logic [READY_COPIES-1:0] ready_seen;
+
+  for (genvar copy = 0; copy < READY_COPIES; copy++) begin : g_ready_seen
+    (* keep *)
+    always_ff @(posedge clk) begin
+      ready_seen[copy] <= down_ready[copy];
+    end
+  end
+
   logic [127:0] down_data_n;
   logic         down_last_n;
   logic         down_valid_n;
   logic         output_clk;
-  logic         have_word;
-  logic [128:0] next_word;
   logic [128:0] held_word_n;
   logic         held_valid_n;
 
-  logic         ready_seen;
-  logic         word_held;
-  logic         skid_valid;
-  logic [128:0] skid_word;
-  logic         skid_clk;
+  assign stage_ready = down_valid_n | ready_seen[0];
 
-  assign have_word = skid_valid | push;
-  assign next_word = skid_valid ? skid_word : push_word;
-
-  // An empty output register takes the next word whatever down_ready is
-  assign held_word_n  = down_valid_n ? ~next_word : {down_last_n, down_data_n};
-  assign held_valid_n = down_valid_n & ~have_word;
+  // An empty output register takes the next word whatever ready was
+  assign held_word_n  = down_valid_n ? ~push_word : {down_last_n, down_data_n};
+  assign held_valid_n = down_valid_n & ~push;
 
   clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (~down_valid_n | have_word),
+    .enable      (~down_valid_n | push),
     .test_enable (scan_en),
     .reset       (reset),
     .gated_clk   (output_clk)
@@ -220,7 +230,7 @@ module chain_merge
   logic [129:0] output_held_n;
   logic [129:0] output_next_n;
 
-  assign output_taken_n = {reset | ~have_word, reset | ~next_word[128], ~next_word[127:0]};
+  assign output_taken_n = {reset | ~push, reset | ~push_word[128], ~push_word[127:0]};
   assign output_held_n  = {reset | held_valid_n, reset | held_word_n[128], held_word_n[127:0]};
 
   localparam int SLICE = (130 + READY_COPIES - 1) / READY_COPIES;
@@ -232,8 +242,8 @@ module chain_merge
     ready_select #(
       .WIDTH (WIDTH)
     ) u_ready_select (
-      .ready    (down_ready[copy]),
-      .ready_n  (~down_ready[copy]),
+      .ready    (ready_seen[copy]),
+      .ready_n  (~ready_seen[copy]),
       .taken    (output_taken_n[LOW +: WIDTH]),
       .held     (output_held_n[LOW +: WIDTH]),
       .selected (output_next_n[LOW +: WIDTH])
@@ -247,34 +257,5 @@ module chain_merge
   assign down_data  = ~down_data_n;
   assign down_last  = ~down_last_n;
   assign down_valid = ~down_valid_n;
-
-  // A word waits in the skid register when the output register was full and
-  // not taken
-  always_ff @(posedge clk) begin
-    ready_seen <= down_ready[0];
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      word_held <= 1'b0;
-    end else begin
-      word_held <= ~down_valid_n & have_word;
-    end
-  end
-
-  assign skid_valid  = word_held & ~ready_seen;
-  assign stage_ready = ~skid_valid;
-
-  clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (push & ~skid_valid),
-    .test_enable (scan_en),
-    .reset       (reset),
-    .gated_clk   (skid_clk)
-  );
-
-  always_ff @(posedge skid_clk) begin
-    skid_word <= push_word;
-  end
 
 endmodule
