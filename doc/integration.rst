@@ -402,10 +402,12 @@ rod_top_place_2). With ideal clocks the placed port has core_clk setup of
 -10.4 ps at 130 endpoints driven from ``down_ready`` and the placed top +7.2
 ps, and the top's global route still overflows 498 times over banks 3 and 4.
 The RTL has since addressed the port's miss and the top's tight reset path.
-It carries the chain's ready as four copies (at most 34 loads on a
-``down_ready`` pin, where there were 130 on one) and gives each port a core
-reset register of its own. Neither level has been placed again with these
-changes, so the placed figures are still those of the runs above. The early
+It carries the chain's ready as four copies and gives each port a core reset
+register of its own. The chain's ready has since been given a latency of one
+cycle, so each ``down_ready`` copy goes straight into a register at the port
+pins (Arrowhead-ROD interface specification, section 8). Neither level has
+been placed again with these changes, so the placed figures are still those
+of the runs above. The early
 sign-off of both levels gives SIGNOFF PARTIAL. The testbench passed
 its twelve runs and the reset simulation its four on revision 9caa9b3, before
 the port's pins were registered (Arrowhead-ROD specification, section 10).

@@ -236,19 +236,18 @@ for an input. Clock insertion is balanced at the top and not counted.
 
 ``trig_*``, ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata`` and
 ``port_index`` go straight into registers with no logic before them, and the
-port acts on them one cycle later. The two entries of the chain's ``up``
-stage take ``up_data``, ``up_last`` and ``up_valid`` in every cycle in which
-``up_ready`` is 1. ``down_ready`` alone reaches logic before its registers,
-one select gate per bit at the inputs of the chain's output register, because
-the valid/ready protocol needs it to move that register in the cycle in which
-it is seen. Ready is therefore carried as four copies of one value, each from
-its own register in the receiving stage. Copy k of ``down_ready`` selects
-bits 33k to 33k + 32 of the 130-bit output register (``down_data``,
-``down_last`` and ``down_valid``, the last copy 31 bits), so that no pin
-drives more than 34 loads. Every core_clk output (``capture_ready``,
-``cfg_ack``, ``cfg_err``, ``cfg_rdata``, ``up_ready``, ``down_data``,
-``down_last`` and ``down_valid``) comes straight from the QN pin of a
-register that stores the inverted value.
+port acts on them one cycle later. The chain pins are registered in the same
+way (section 8). The three entries of the chain's ``up`` stage take
+``up_data``, ``up_last`` and ``up_valid`` in every cycle after one in which
+``up_ready`` was 1, and each copy of ``down_ready`` goes into a register of
+its own. Ready is carried as four copies of one value, each from its own
+register in the receiving stage. Copy k of ``down_ready``, through its
+register, selects bits 33k to 33k + 32 of the 130-bit output register
+(``down_data``, ``down_last`` and ``down_valid``, the last copy 31 bits).
+Every core_clk output (``capture_ready``, ``cfg_ack``, ``cfg_err``,
+``cfg_rdata``, ``up_ready``, ``down_data``, ``down_last`` and
+``down_valid``) comes straight from the QN pin of a register that stores the
+inverted value.
 
 .. list-table::
    :header-rows: 1
@@ -391,8 +390,8 @@ register that stores the inverted value.
      - 4
      - ``core_clk``
      - 150 ps
-     - The port takes the upstream word. Four equal copies, each from its own
-       register
+     - The port takes the upstream word of the next cycle. Four equal copies,
+       each from its own register
    * - ``down_data``
      - out
      - 128
@@ -410,8 +409,8 @@ register that stores the inverted value.
      - 4
      - ``core_clk``
      - 150 ps
-     - Downstream takes the word. Four copies of one value, which must be
-       equal, each selecting a quarter of the output register
+     - Downstream takes the word of the next cycle. Four copies of one value,
+       which must be equal, each into its own register
    * - ``scan_en``, ``test_mode``
      - in
      - 1
@@ -895,10 +894,27 @@ exactly four records per token, one per link, in link order.
 ==============================================================================
 
 Each chain hop carries ``data[127:0]``, ``last``, ``valid`` and
-``ready[3:0]``, whose four bits are copies of one value (section 2). A word
-moves on a rising core_clk edge at which valid and ready are both 1.
+``ready[3:0]``, whose four bits are copies of one value (section 2). Ready
+has a latency of one cycle. A word moves at a rising core_clk edge at which
+valid is 1, provided that ready was 1 at the edge before. Ready = 1 is a
+promise that the receiver takes whatever the hop carries in the next cycle,
+so a receiver sets ready from the room it will have and never from valid.
 Once valid is 1 it stays 1, with data and last unchanged, until the word
 moves. Valid does not wait for ready, and ready may fall in any cycle.
+
+The table gives one hop over six cycles. Ready falls in cycle 2, so word B
+still moves in cycle 2, and word C waits from cycle 3 to cycle 4.
+
+=====  =====  =====  =====  ======================
+Cycle  valid  data   ready  Word that moves
+=====  =====  =====  =====  ======================
+0      0             1      none
+1      1      A      1      A
+2      1      B      0      B
+3      1      C      1      none, C is held
+4      1      C      1      C
+5      0             1      none
+=====  =====  =====  =====  ======================
 
 A record is a run of 2 to 11 words whose final word has ``last`` = 1. Records
 are never interleaved. A record from a port's own queue moves without gaps,
@@ -913,8 +929,8 @@ waiting. Otherwise the upstream record goes first. After reset the own queue
 has the first turn.
 
 While a port's core logic is in reset its ``up_ready`` and ``down_valid`` are
-0. Since all ports share the core reset, the whole chain empties together and
-no record is left partly sent.
+0 and it takes no word. Since all ports share the core reset, the whole chain
+empties together and no record is left partly sent.
 
 
 ==============================================================================

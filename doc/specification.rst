@@ -244,30 +244,41 @@ it. An own record therefore moves on the chain without gaps.
 2.6  Chain
 ----------
 
-Every port has an input stage (``up``) and an output stage (``down``). Each is
-a two-entry skid buffer with its data register and its ready register at the
-port pins. A word moves when valid and ready are both high, and ``last``
-marks the final word of a record. Records are never interleaved.
+Every port has an input stage (``up``) and an output stage (``down``), with
+their data registers and ready registers at the port pins. Ready has a
+latency of one cycle. A word moves on a hop in a cycle in which valid is high
+and the receiver's ready was high in the cycle before, and ``last`` marks the
+final word of a record. A high ready is therefore a promise to take whatever
+the hop carries in the next cycle. Records are never interleaved.
 
-The two entries of the ``up`` stage are written in turn and take
-``up_data``, ``up_last`` and ``up_valid`` from the pins in every cycle in
-which ``up_ready`` is high, whether valid is set or not, so that no gate
-stands between those pins and their registers. ``down_ready`` is the one
-input that reaches logic before a register. It must move the output register
-in the cycle in which it is seen, as the valid/ready protocol requires, so it
-selects between the next word and the held word at the inputs of the output
-register, through one select gate per bit (``ready_select``). The output
-registers store the inverted value, and ``down_data``, ``down_last``,
-``down_valid`` and ``up_ready`` are driven straight from their QN pins. On an
-idle chain a word still takes two cycles per port (section 6.2).
+Both sides of a hop know from registers alone whether a word moves, so no
+chain pin reaches logic before its register. The sender samples each copy of
+``down_ready`` into a register at the pins, and its output register takes
+the next word when it is empty or when its word moves. The output registers
+store the inverted value, and ``down_data``, ``down_last``, ``down_valid``
+and ``up_ready`` are driven straight from their QN pins.
 
-A single ready net into 130 select gates needs a buffer tree inside the
-port's 150 ps (section 8.3). Ready is therefore carried as four copies
-(``READY_COPIES``), each from its own register in the receiving stage (the
-``up`` stage of the next port, or ``chain_sink``) and each selecting a
-slice of 33 bits, 31 for the last, of the output register. The copies are
-kept apart in synthesis and always equal, so the protocol and the latencies
-are those of a single ready.
+The receiver (the ``up`` stage of a port, or ``chain_sink`` at the top) keeps
+a one-cycle-delayed copy of its own ready. Its three entries are written in
+turn and take ``up_data``, ``up_last`` and ``up_valid`` from the pins in every
+cycle after one in which ``up_ready`` was high, whether valid is set or not. A
+captured word counts from the next cycle, once its valid bit is in the entry.
+Ready for the next cycle is high when the words held after the current cycle,
+the capture of the current cycle and the capture that the current ready has
+already promised still leave one entry free. No pop is counted ahead. At one
+word per cycle two captures are in flight when the receiver decides the ready
+for a third, so three entries keep the chain at one word per core cycle. While
+the core logic is in reset, ready is low and no word is counted. On an idle
+chain ready stays high, and a word still takes two cycles per port (section
+6.2).
+
+Ready is carried as four copies (``READY_COPIES``). Each comes from its own
+register in the receiving stage and goes into its own register in the
+sending port, which selects between the next word and the held word for a
+slice of 33 bits, 31 for the last, of the output register, through one
+select gate per bit (``ready_select``). The copies are kept apart in
+synthesis and always equal, so the protocol and the latencies are those of
+a single ready.
 
 At a record boundary the merge chooses as follows. The own queue goes first
 when it holds a record and either ``port_index`` upstream records have passed
@@ -650,8 +661,9 @@ even after the pad, and the 12-bit length fields hold up to 354 comfortably.
 
 On an idle chain a word presented at port 0's ``up_*`` pins reaches the
 ``chain_sink`` register 17 core cycles later, two registers per port and one
-at the top. An own record word of port p, from the cycle in which the merge
-chooses it, takes
+at the top. Every receiver's ready is then high, so the ready latency of
+section 2.6 adds no cycle. An own record word of port p, from the cycle in
+which the merge chooses it, takes
 
     1 + 2 x (7 - p) + 1 core cycles,
 
@@ -994,12 +1006,13 @@ other core_clk pin of the port. ``trig_*``, ``cfg_req``, ``cfg_write``,
 the pins with no logic before them (the slots and the register block act on
 them a cycle later), and ``capture_ready``, ``cfg_ack``, ``cfg_err`` and
 ``cfg_rdata`` come straight from the QN pins of registers that store the
-inverted value. The exception is ``down_ready``, which passes one select gate
-per bit on its way to the 130 output registers of the chain (section 2.6).
-As a single pin its fan-out set the port's worst placed setup path, -10.4 ps
-at SS with ideal clocks (run rod_port_place_5), through an input buffer, two
-buffer levels and the select gate. With four copies each pin drives at most
-34 loads. The port has not been placed again with this change.
+inverted value. The chain pins follow the same rule (section 2.6), with each
+copy of ``down_ready`` taken into a register of its own. Before ready was
+given a latency of one cycle, ``down_ready`` selected the output register
+directly through one select gate per bit, and the third whole sign-off run of
+the routed port read setup -213.1 ps at SS on 504 endpoints from
+``down_ready[0]`` (run rod_port_signoff_3). The port has not been placed
+again with this change.
 
 The top pins carry the budgets of the requirements. Every input is driven by
 BUFx4_ASAP7_75t_R and every output is loaded with 4 fF.
