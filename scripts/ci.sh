@@ -45,9 +45,10 @@ lane_top() {
   step signoff_top signoff_only signoff/rod_top.toml build/signoff/ci_top --only "$FUNCTION_CHECKS"
 }
 
-# ---- lane 2: the port's checks and the own simulations ----
+# ---- lane 2: the port's checks, the chain bench and the own simulations ----
 lane_port() {
   step model_selftest python3 -m unittest discover -s model -p 'test_*.py'
+  step chain_bench env JOBS=2 tb/chain_run.sh
   step reset_sim make --no-print-directory reset-sim
   step signoff_port signoff_only signoff/rod_port.toml build/signoff/ci_port --only "$FUNCTION_CHECKS"
 }
@@ -78,7 +79,7 @@ wait "$port_pid"
 wait "$flow_pid"
 
 # ---- summary ----
-expected=(model_selftest reset_sim signoff_top signoff_port place_port floorplan_port early_port place_top floorplan_top early_top)
+expected=(model_selftest chain_bench reset_sim signoff_top signoff_port place_port floorplan_port early_port place_top floorplan_top early_top)
 passed=0
 failed=0
 for name in "${expected[@]}"; do

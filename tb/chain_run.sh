@@ -56,9 +56,9 @@ for run in "${runs[@]}"; do
     wait -n || true
   done
   (
-    start=$(date +%s.%N)
+    start=$(date +%s%N)
     timeout 60 vvp -n "$build/chain_tb_$merges.vvp" "${plusargs[@]}" > "$build/$label.log" 2>&1 || true
-    echo "$(date +%s.%N) - $start" | bc > "$build/$label.wall"
+    echo $(( ($(date +%s%N) - start) / 1000000 )) > "$build/$label.wall"
   ) &
 done
 wait
@@ -69,7 +69,7 @@ for label in "${labels[@]}"; do
   verdict=$(grep -v -E '^- |^FIGURE ' "$log" | grep -E 'BENCH (PASS|FAIL)' | tail -1 || true)
   [ -n "$verdict" ] || verdict="no verdict"
   figures=$(grep '^FIGURE ' "$log" | sed 's/^FIGURE //' | tr '\n' ' ' || true)
-  printf '%-26s %6.2f s  %s  %s\n' "$label" "$(cat "$build/$label.wall")" "$verdict" "$figures"
+  printf '%-28s %6d ms  %s  %s\n' "$label" "$(cat "$build/$label.wall")" "$verdict" "$figures"
   case "$verdict" in
     "BENCH PASS") ;;
     *) status=1 ;;
