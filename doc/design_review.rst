@@ -122,6 +122,8 @@ share holds only with real feed points at about 1 W/mm2.
 A second reading worked three more cases through the plan and the RTL built
 from it. One of them was a fault and has been fixed. In the other two the
 design already behaves as the plan requires, and the table gives the reason.
+A fourth case (R13) came from the port's sign-off after the RTL freeze. It
+changed the chain hop of the plan and was reviewed in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -175,6 +177,25 @@ design already behaves as the plan requires, and the table gives the reason.
        channel each, another after the same two frames and an all-zero
        third. Both payloads are the same word, so only the frames field,
        which the record CRC covers, tells the records apart
+   * - R13
+     - Each side of a chain hop may use 150 ps inside a port, and sign-off
+       charges 30 ps of uncertainty and 5% OCV on about 300 ps of clock
+       latency on each side. ``down_ready`` reached about 130 select gates
+       at the output register through the port buffer, and the port's third
+       whole sign-off run read setup -213.1 ps at SS on 504 endpoints from
+       ``down_ready[0]``. No clock offset fixes it, since the same registers
+       launch ``down_data``.
+     - High
+     - Ready has a latency of one cycle: a word moves when valid is 1 and
+       the receiver's ready was 1 in the cycle before. The sender samples
+       each ``down_ready`` copy into a register at the pins, and the
+       receivers (the ``up`` stage and ``chain_sink``) hold three entries
+       and raise ready only with room for the word already promised. The
+       idle-chain latency stays 17 cycles and the rate one word per cycle.
+     - Chain bench (``tb/chain_run.sh``), its twelve mutants and the model
+       ``hop.m`` with its three fault variants (section 10.3 of the
+       specification); the top-level bench's twelve runs. The port's
+       timing waits for its next layout
 
 ==============================================================================
 3  Status of the cover

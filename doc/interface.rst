@@ -930,7 +930,9 @@ has the first turn.
 
 While a port's core logic is in reset its ``up_ready`` and ``down_valid`` are
 0 and it takes no word. Since all ports share the core reset, the whole chain
-empties together and no record is left partly sent.
+empties together and no record is left partly sent. The ports enter and
+leave reset 3 core cycles after ``chain_sink`` (a register at the top and
+the port's synchronizer), which the minimum reset length of 200 ns covers.
 
 
 ==============================================================================

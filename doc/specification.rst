@@ -1156,6 +1156,27 @@ latency difference of 14.653 cycles. Its twelve runs and the mutants check
 passed in ``signoff run ... --only design,bench,coverage,mutants`` on both
 configurations.
 
+The top-level bench holds ``sink_ready`` at 1 after reset, so it never
+exercises the ready rule of ``chain_sink`` and applies back-pressure to a
+hop only through the readout. A chain bench (``tb/chain_tb.sv``, run by
+``tb/chain_run.sh`` on Icarus) therefore drives chains of 1, 2 and 8
+``chain_merge`` instances into ``chain_sink`` directly, with a source with
+gaps on port 0's ``up`` pins, own records on every merge, random
+``sink_ready`` and resets in mid-traffic, the ports entering reset 3 cycles
+after ``chain_sink`` as in ``rod_top``. It checks that every word arrives
+once and in order, that records are never interleaved, that no receiver
+holds more than three words, that a sender holds its word until it moves,
+that the four ready copies are equal, that ready and valid are low in reset
+and no word offered in reset arrives, the merge turns of section 2.6, one
+word per cycle with every source busy, and idle latencies of 2N + 1 cycles
+for N merges. Its eleven runs passed on the RTL of the one-cycle ready
+latency (21.4 s on two jobs), with an idle latency of 17 cycles on 8 merges
+and 1.0000 words per cycle. Twelve mutants of ``chain_merge`` and
+``chain_sink``, built outside the repository, each failed at least one
+run, among them a ready rule without the promised capture, a sender that
+moves on the current ready and a sink with room for two words. The chain
+bench is run in CI; it is not part of the sign-off bench and mutants.
+
 10.2  Reset simulation
 ----------------------
 
@@ -1179,19 +1200,21 @@ and no reset (caught with ``ro_ready`` at 0 and the strict model), and a
 10.3  Protocol models
 ---------------------
 
-The chain and event-assembly protocol is model-checked in Murphi, in two
+The chain and event-assembly protocol is model-checked in Murphi, in three
 models at the smallest size at which requests collide. ``make -C model
-model`` runs both (rumur, 2 threads) and nine fault variants, each of which
+model`` runs them (rumur, 2 threads) and twelve fault variants, each of which
 changes one constant of a model and must stop on its own error. The table
-gives the result of one run of that target. Neither model stopped on an
-error, every cover point was reached, and each fault variant stopped on its
-own error.
+gives the result of one run of that target for ``chain.m`` and
+``builder.m``, and of ``hop.m`` and its three variants alone. No model
+stopped on an error, every cover point was reached, and each fault variant
+stopped on its own error.
 
 ==========================  ==========  ===========  ========
 Model                       States      Rules fired  Time (s)
 ==========================  ==========  ===========  ========
 ``model/murphi/chain.m``    3,204,144   7,822,224    54
 ``model/murphi/builder.m``  1,987,748   6,919,976    117
+``model/murphi/hop.m``      800         6,400        0
 ==========================  ==========  ===========  ========
 
 ``chain.m`` treats records as messages. It checks that no word is written over
@@ -1223,6 +1246,16 @@ status and frames fields, the readout FIFO, its flushes and resets. A record
 reaches the writer without gaps, and the window change is covered by the
 chain model only.
 
+``hop.m`` follows one chain hop cycle by cycle: the sender's output register
+and its sampled ready, the receiver's three entries with its ready rule, a
+source that may offer a word and a receiver side that may take one in any
+cycle, and a reset of both sides in any cycle. It checks that no word is
+lost, repeated or reordered, that no receiver holds more words than entries,
+that no word moves while the receiver had promised no room, and that sender
+and receiver agree on a held word. Data is a sequence number modulo 8. Its
+fault variants drop the promised capture from the ready rule, move the
+sender on the current ready, and give the receiver two entries.
+
 The models' findings are stated in this specification. The index queue depth
 and the least admission spacing are in sections 2.7 and 2.3, and so are the
 slot pointer written back at the trailer, the release when the trailer leaves
@@ -1242,6 +1275,9 @@ Bank read winning over a write                  ``test=workload``
 Index fetch winning over an index write         ``test=workload``
 Admissions 3 cycles apart                       none, spy firings are 100 cycles apart
 Index queue as deep as the other slots          none, 4 entries against 480
+Hop ready rule without the promised capture     chain bench, ``tb/chain_run.sh``
+Hop moving on the current ready                 chain bench, ``tb/chain_run.sh``
+Hop receiver of two entries                     chain bench, ``tb/chain_run.sh``
 ==============================================  =====================================
 
 10.4  Mutants and known weaknesses of the bench

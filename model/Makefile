@@ -27,6 +27,7 @@ vectors:
 murphi:
 	$(RUN) murphi/chain.m $(BUILD) chain
 	$(RUN) murphi/builder.m $(BUILD) builder
+	$(RUN) murphi/hop.m $(BUILD) hop
 
 # Each fault variant must stop on its own error. The variant is made by
 # changing one constant; an unchanged copy is an error.
@@ -47,6 +48,9 @@ faults:
 	$(call fault,builder,read_wins_index,s/^  FAULT       : 0;/  FAULT       : 4;/,index entry read before it is written)
 	$(call fault,builder,admit_gap_3,s/^  ADMIT_GAP   : 4;/  ADMIT_GAP   : 3;/,admission into a busy event slot)
 	$(call fault,builder,queue_2,s/^  QUEUE       : 1;/  QUEUE       : 2;/,index entry read before it is written)
+	$(call fault,hop,ready_unpromised,s/^  FAULT    : 0;/  FAULT    : 1;/,word captured over a word not yet taken)
+	$(call fault,hop,current_ready,s/^  FAULT    : 0;/  FAULT    : 2;/,word moved while the receiver had promised no room)
+	$(call fault,hop,two_entries,s/^  FAULT    : 0;/  FAULT    : 3;/,word captured over a word not yet taken)
 
 clean:
 	rm -rf $(BUILD)
