@@ -244,30 +244,41 @@ it. An own record therefore moves on the chain without gaps.
 2.6  Chain
 ----------
 
-Every port has an input stage (``up``) and an output stage (``down``). Each is
-a two-entry skid buffer with its data register and its ready register at the
-port pins. A word moves when valid and ready are both high, and ``last``
-marks the final word of a record. Records are never interleaved.
+Every port has an input stage (``up``) and an output stage (``down``), with
+their data registers and ready registers at the port pins. Ready has a
+latency of one cycle. A word moves on a hop in a cycle in which valid is high
+and the receiver's ready was high in the cycle before, and ``last`` marks the
+final word of a record. A high ready is therefore a promise to take whatever
+the hop carries in the next cycle. Records are never interleaved.
 
-The two entries of the ``up`` stage are written in turn and take
-``up_data``, ``up_last`` and ``up_valid`` from the pins in every cycle in
-which ``up_ready`` is high, whether valid is set or not, so that no gate
-stands between those pins and their registers. ``down_ready`` is the one
-input that reaches logic before a register. It must move the output register
-in the cycle in which it is seen, as the valid/ready protocol requires, so it
-selects between the next word and the held word at the inputs of the output
-register, through one select gate per bit (``ready_select``). The output
-registers store the inverted value, and ``down_data``, ``down_last``,
-``down_valid`` and ``up_ready`` are driven straight from their QN pins. On an
-idle chain a word still takes two cycles per port (section 6.2).
+Both sides of a hop know from registers alone whether a word moves, so no
+chain pin reaches logic before its register. The sender samples each copy of
+``down_ready`` into a register at the pins, and its output register takes
+the next word when it is empty or when its word moves. The output registers
+store the inverted value, and ``down_data``, ``down_last``, ``down_valid``
+and ``up_ready`` are driven straight from their QN pins.
 
-A single ready net into 130 select gates needs a buffer tree inside the
-port's 150 ps (section 8.3). Ready is therefore carried as four copies
-(``READY_COPIES``), each from its own register in the receiving stage (the
-``up`` stage of the next port, or ``chain_sink``) and each selecting a
-slice of 33 bits, 31 for the last, of the output register. The copies are
-kept apart in synthesis and always equal, so the protocol and the latencies
-are those of a single ready.
+The receiver (the ``up`` stage of a port, or ``chain_sink`` at the top) keeps
+a one-cycle-delayed copy of its own ready. Its three entries are written in
+turn and take ``up_data``, ``up_last`` and ``up_valid`` from the pins in every
+cycle after one in which ``up_ready`` was high, whether valid is set or not. A
+captured word counts from the next cycle, once its valid bit is in the entry.
+Ready for the next cycle is high when the words held after the current cycle,
+the capture of the current cycle and the capture that the current ready has
+already promised still leave one entry free. No pop is counted ahead. At one
+word per cycle two captures are in flight when the receiver decides the ready
+for a third, so three entries keep the chain at one word per core cycle. While
+the core logic is in reset, ready is low and no word is counted. On an idle
+chain ready stays high, and a word still takes two cycles per port (section
+6.2).
+
+Ready is carried as four copies (``READY_COPIES``). Each comes from its own
+register in the receiving stage and goes into its own register in the
+sending port, which selects between the next word and the held word for a
+slice of 33 bits, 31 for the last, of the output register, through one
+select gate per bit (``ready_select``). The copies are kept apart in
+synthesis and always equal, so the protocol and the latencies are those of
+a single ready.
 
 At a record boundary the merge chooses as follows. The own queue goes first
 when it holds a record and either ``port_index`` upstream records have passed
@@ -650,8 +661,9 @@ even after the pad, and the 12-bit length fields hold up to 354 comfortably.
 
 On an idle chain a word presented at port 0's ``up_*`` pins reaches the
 ``chain_sink`` register 17 core cycles later, two registers per port and one
-at the top. An own record word of port p, from the cycle in which the merge
-chooses it, takes
+at the top. Every receiver's ready is then high, so the ready latency of
+section 2.6 adds no cycle. An own record word of port p, from the cycle in
+which the merge chooses it, takes
 
     1 + 2 x (7 - p) + 1 core cycles,
 
@@ -994,12 +1006,13 @@ other core_clk pin of the port. ``trig_*``, ``cfg_req``, ``cfg_write``,
 the pins with no logic before them (the slots and the register block act on
 them a cycle later), and ``capture_ready``, ``cfg_ack``, ``cfg_err`` and
 ``cfg_rdata`` come straight from the QN pins of registers that store the
-inverted value. The exception is ``down_ready``, which passes one select gate
-per bit on its way to the 130 output registers of the chain (section 2.6).
-As a single pin its fan-out set the port's worst placed setup path, -10.4 ps
-at SS with ideal clocks (run rod_port_place_5), through an input buffer, two
-buffer levels and the select gate. With four copies each pin drives at most
-34 loads. The port has not been placed again with this change.
+inverted value. The chain pins follow the same rule (section 2.6), with each
+copy of ``down_ready`` taken into a register of its own. Before ready was
+given a latency of one cycle, ``down_ready`` selected the output register
+directly through one select gate per bit, and the third whole sign-off run of
+the routed port read setup -213.1 ps at SS on 504 endpoints from
+``down_ready[0]`` (run rod_port_signoff_3). The port has not been placed
+again with this change.
 
 The top pins carry the budgets of the requirements. Every input is driven by
 BUFx4_ASAP7_75t_R and every output is loaded with 4 fF.
@@ -1143,6 +1156,27 @@ latency difference of 14.653 cycles. Its twelve runs and the mutants check
 passed in ``signoff run ... --only design,bench,coverage,mutants`` on both
 configurations.
 
+The top-level bench holds ``sink_ready`` at 1 after reset, so it never
+exercises the ready rule of ``chain_sink`` and applies back-pressure to a
+hop only through the readout. A chain bench (``tb/chain_tb.sv``, run by
+``tb/chain_run.sh`` on Icarus) therefore drives chains of 1, 2 and 8
+``chain_merge`` instances into ``chain_sink`` directly, with a source with
+gaps on port 0's ``up`` pins, own records on every merge, random
+``sink_ready`` and resets in mid-traffic, the ports entering reset 3 cycles
+after ``chain_sink`` as in ``rod_top``. It checks that every word arrives
+once and in order, that records are never interleaved, that no receiver
+holds more than three words, that a sender holds its word until it moves,
+that the four ready copies are equal, that ready and valid are low in reset
+and no word offered in reset arrives, the merge turns of section 2.6, one
+word per cycle with every source busy, and idle latencies of 2N + 1 cycles
+for N merges. Its eleven runs passed on the RTL of the one-cycle ready
+latency (21.4 s on two jobs), with an idle latency of 17 cycles on 8 merges
+and 1.0000 words per cycle. Twelve mutants of ``chain_merge`` and
+``chain_sink``, built outside the repository, each failed at least one
+run, among them a ready rule without the promised capture, a sender that
+moves on the current ready and a sink with room for two words. The chain
+bench is run in CI; it is not part of the sign-off bench and mutants.
+
 10.2  Reset simulation
 ----------------------
 
@@ -1166,19 +1200,21 @@ and no reset (caught with ``ro_ready`` at 0 and the strict model), and a
 10.3  Protocol models
 ---------------------
 
-The chain and event-assembly protocol is model-checked in Murphi, in two
+The chain and event-assembly protocol is model-checked in Murphi, in three
 models at the smallest size at which requests collide. ``make -C model
-model`` runs both (rumur, 2 threads) and nine fault variants, each of which
+model`` runs them (rumur, 2 threads) and twelve fault variants, each of which
 changes one constant of a model and must stop on its own error. The table
-gives the result of one run of that target. Neither model stopped on an
-error, every cover point was reached, and each fault variant stopped on its
-own error.
+gives the result of one run of that target for ``chain.m`` and
+``builder.m``, and of ``hop.m`` and its three variants alone. No model
+stopped on an error, every cover point was reached, and each fault variant
+stopped on its own error.
 
 ==========================  ==========  ===========  ========
 Model                       States      Rules fired  Time (s)
 ==========================  ==========  ===========  ========
 ``model/murphi/chain.m``    3,204,144   7,822,224    54
 ``model/murphi/builder.m``  1,987,748   6,919,976    117
+``model/murphi/hop.m``      800         6,400        0
 ==========================  ==========  ===========  ========
 
 ``chain.m`` treats records as messages. It checks that no word is written over
@@ -1210,6 +1246,16 @@ status and frames fields, the readout FIFO, its flushes and resets. A record
 reaches the writer without gaps, and the window change is covered by the
 chain model only.
 
+``hop.m`` follows one chain hop cycle by cycle: the sender's output register
+and its sampled ready, the receiver's three entries with its ready rule, a
+source that may offer a word and a receiver side that may take one in any
+cycle, and a reset of both sides in any cycle. It checks that no word is
+lost, repeated or reordered, that no receiver holds more words than entries,
+that no word moves while the receiver had promised no room, and that sender
+and receiver agree on a held word. Data is a sequence number modulo 8. Its
+fault variants drop the promised capture from the ready rule, move the
+sender on the current ready, and give the receiver two entries.
+
 The models' findings are stated in this specification. The index queue depth
 and the least admission spacing are in sections 2.7 and 2.3, and so are the
 slot pointer written back at the trailer, the release when the trailer leaves
@@ -1229,6 +1275,9 @@ Bank read winning over a write                  ``test=workload``
 Index fetch winning over an index write         ``test=workload``
 Admissions 3 cycles apart                       none, spy firings are 100 cycles apart
 Index queue as deep as the other slots          none, 4 entries against 480
+Hop ready rule without the promised capture     chain bench, ``tb/chain_run.sh``
+Hop moving on the current ready                 chain bench, ``tb/chain_run.sh``
+Hop receiver of two entries                     chain bench, ``tb/chain_run.sh``
 ==============================================  =====================================
 
 10.4  Mutants and known weaknesses of the bench
