@@ -1,10 +1,10 @@
 # ============================================================================
-# eco_final.tcl : last timing repair on the routed ECO, routed in place
+# eco_final.tcl : clock pins and setup on the routed ECO, in place
 # ============================================================================
 # The ECO stage before routes the whole top again, and its clock wires come
 # out slower than before (port pins 25 to 35 ps later), which leaves a few
 # setup and hold misses and moves the port clock pins apart. This round
-# sizes the H-tree buffers and repairs timing on the extracted layout, and
+# sizes the H-tree buffers and repairs setup on the extracted layout, and
 # routes only the nets that it changed, so that the other clock wires stay
 # as they are.
 source flow/rod_top/settings.tcl
@@ -86,10 +86,9 @@ foreach line [balance_port_pins $ports eco_final] {
 }
 
 repair_timing -setup -verbose
-# The kit's delay cells serve hold only: as a wire repeater an HB1xp67,
-# which repair_design took when they were free, reached 463 ps of slew
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+# Hold is not repaired here. On the 130 chain_sink inputs behind port 7,
+# which the port pins' sizing made 15 ps shorter, the repair placed one
+# buffer a pass, about 10 seconds each, and had not finished in 25 minutes.
 lappend summary [report_slack "repaired, before routing"]
 
 set locked {}
