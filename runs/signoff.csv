@@ -18,16 +18,16 @@ rod_port,wire_length_um,285623
 rod_top,bench_chain_latency_difference_cycles,14.653
 rod_top,bench_cycles,18617
 rod_top,bench_readout_words_per_cycle,0.78125
-rod_top,cell_area_um2,4389.21
+rod_top,cell_area_um2,4518.17
 rod_top,core_area_um2,154938
 rod_top,die_area_um2,156661
 rod_top,excepted_endpoints,781
 rod_top,exceptions,22
-rod_top,hold_slack_ns,-0.107247
+rod_top,hold_slack_ns,-0.107228
 rod_top,max_delays_ns,1
 rod_top,period_ns,1
-rod_top,power_mw,141.534
-rod_top,setup_slack_ns,-0.034585
+rod_top,power_mw,141.658
+rod_top,setup_slack_ns,-0.05008
 rod_top,synth_cells,22685
 rod_top,timed_endpoints,33069
-rod_top,wire_length_um,646772
+rod_top,wire_length_um,654156

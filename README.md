@@ -12,7 +12,7 @@ is implemented in ASAP7 at a 1.0 GHz core clock, in two modes (`func` and
 
 ![Routed top level](runs/rod_top_final.png)
 
-The routed top level of run rod_top_route_4 (its GDS, drawn by
+The routed top level of run rod_top_eco_1 (its GDS, drawn by
 `scripts/render_gds.py`, the M8 and M9 supply mesh uppermost): the eight
 port partitions in two rows of four, and between them the band with the
 eight event banks, the two index SRAMs, the four readout FIFO macros and
@@ -23,13 +23,17 @@ The design is **not signed off**. Both levels of the frozen RTL have been
 taken to GDS and through a whole `signoff` run. The port (its layout of
 runs/rod_port_eco_1.rst) ends SIGNOFF OPEN in its third whole run with
 only `slack` open: every other check passes, including DRC, LVS, power
-(9.09 mW), IR drop (0.18%), clocks and electrical. The top, rebuilt from
-synthesis on the routed port's views (runs/rod_top_route_4.rst), now
-passes `rtl`, `equiv`, `gatesim`, `macros`, `structure`, `lvs`, `power`,
-`drc` and, with the crossings listed in this revision, `crossings`; it misses
-on hold (not yet repaired after routing; in shift also on the link inputs), on the reset paths into the
-ports, on clock pin slew, on 28 slew pins and on IR drop at the readout
-FIFO macros. `signoff/pending` lists each open check with its figure.
+(9.09 mW), IR drop (0.18%), clocks and electrical. Its setup miss comes
+from `down_ready`, which the RTL now takes into registers at the pins; that
+RTL has no layout yet. The top, rebuilt from synthesis on the routed port's
+views and repaired on its extracted layout (runs/rod_top_eco_1.rst), passes
+`drc` (322 of 1,610 windows), `rtl`, `equiv`, `gatesim`, `bench`, `coverage`, `mutants`,
+`macros`, `structure`, `crossings`, `lvs`, `power`, `placement`, `grid`,
+`routing`, `sdc`, `constrained` and `exceptions` in its whole run
+rod_top_5; it misses on setup (-50.1 ps) and hold (-77.4 ps in func, -107.2
+ps on the link inputs in shift), on clock pin slew (6 pins), on 70 slew
+pins, on IR drop at the readout FIFO macros, and on `levels`, since the
+port is not signed off. `signoff/pending` lists each open check with its figure.
 
 ## Targets and results
 
@@ -40,24 +44,24 @@ views, so they are estimates.
 
 | Target (requirements) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, func and shift | no violation | port -213.1 ps in func at SS in its whole sign-off run (504 endpoints from `down_ready[0]`: the pin registers, whose hold cells take their setup budget, and the ready fan-out of 130 selects); top -34.6 ps (the ports' `core_rst_n`, whose views ask 545 ps of setup); flat design -249.7 ps in func at SS (lockup latch to scan input between ports, half a cycle), -82.8 ps at TT | rod_port_signoff_3 (layout 5e36cc7); rod_top_route_4 (20a98f0); `make measure` at 20a98f0 |
-| Hold at SS, TT and FF, both modes | no violation | port -3.0 ps at FF (2 scan links, 3 in shift), shift at SS now met; top -58.3 ps at SS, -67.1 ps at TT, -77.8 ps at FF in func (scan inputs, SRAM write data; not repaired after routing), -107.3 ps at SS in shift (the link inputs, whose minimum delay is 0 in shift); flat design the same for core_clk in func and -5.9 ps on ttc_clk at FF; in shift -378.9 ps at SS on the ports' inner link FIFO crossing, which the port's own shift constraints leave untimed for hold but the top's cannot name, and -3.7 to -21.7 ps from the reset inputs | rod_port_signoff_3; rod_top_route_4; `make measure` |
+| Setup at SS, func and shift | no violation | port -213.1 ps in func at SS in its whole sign-off run (504 endpoints from `down_ready[0]`, which drove 130 select gates within the 150 ps of its budget; the RTL since registers it at the pins, not yet laid out); top -50.1 ps (42 endpoints, the APB bridge's read-data select after the last ECO round); flat design -219.1 ps in func at SS | rod_port_signoff_3 (layout 5e36cc7); rod_top_eco_1 (layout 4e52c0b), sign-off run rod_top_5; `make measure` on the same layouts |
+| Hold at SS, TT and FF, both modes | no violation | port -3.0 ps at FF (2 scan links, 3 in shift); top -77.4 ps at SS, -68.7 ps at TT, -63.5 ps at FF in func (most on the `chain_sink` inputs from port 7, not repaired in the last ECO round), -107.2 ps at SS in shift on the link inputs into the ports, which flat timing meets (the port views' hold arcs at the link pins read 81.9 ps); flat design -80.2 ps at SS, -70.0 ps at TT, -64.0 ps at FF on core_clk in both modes, every other clock met, the links included | rod_port_signoff_3; rod_top_eco_1; `make measure` |
 | Uncertainty | setup 3% of the period, hold 8 ps | in every SDC of both levels and modes | constraints/ |
-| core_clk insertion | 600 ps | 736.8 ps at SS on the flat routed design (port pins 305 to 336 ps, port trees about 336 ps; the top's own sinks to 736.8 ps) | `make measure` at 20a98f0 |
-| core_clk skew | 100 ps overall, 80 ps in a port | 171.8 ps overall and 80.1 ps in the worst port at SS, 137.7 ps overall at TT; port pins spread over 30.5 ps (2.1 ps on the tree stage's estimate). The port alone passes the sign-off port skew (20.5 ps against 50) | `make measure` at 20a98f0; rod_port_eco_1 |
-| Hold-fix cells | 8% of cell area per port, 10% at the top | port 2,740 cells, 3.25% (1,039 of them on the inputs' paths); top 589 cells, 1.37% (hold not repaired after routing; the extracted-layout repair adds 1,174 cells, to 3.97%, not yet routed) | `make measure` at 20a98f0; rod_top_route_4 |
-| SLVT share | 32% of cells per level | port 25.9%, top 6.06% | `make measure` at 20a98f0 |
-| Utilization | ports 54%, top 52% | port 54.7% placed, 59.7% routed; top band 50.9% routed (its height is set by the 84 um banks) | rod_port_place_5; `make floorplan-final` at 14c717a and 20a98f0 |
+| core_clk insertion | 600 ps | 820.2 ps at SS (583.0 ps at FF) on the flat routed design, at the top's own sinks; port pins 287 to 303 ps, port trees about 336 ps | `make measure` on rod_top_eco_1 |
+| core_clk skew | 100 ps overall, 80 ps in a port | 258.3 ps overall and 80.1 ps in the worst port at SS, 213.2 ps overall at TT; port pins spread over 16.4 ps at SS and 16.1 ps at TT against 15 (30.5 ps before the ECO). The port alone passes the sign-off port skew (20.5 ps against 50) | `make measure` on rod_top_eco_1; rod_port_eco_1 |
+| Hold-fix cells | 8% of cell area per port, 10% at the top | port 3.3%; top 3.9% (1,818 cells) | `make measure` on rod_top_eco_1 |
+| SLVT share | 32% of cells per level | port 25.9%, top 5.9% | `make measure` on rod_top_eco_1 |
+| Utilization | ports 54%, top 52% | port 54.7% placed, 59.7% routed; top band 51.3% routed (its height is set by the 84 um banks) | rod_port_place_5; `make floorplan-final` at 14c717a; rod_top_eco_1 |
 | Plain channels | 12 um | 6.048 um between ports, 7.10 to 7.15 um at the ends | `make floorplan-final-top` at 20a98f0 |
-| Routing layers | ports to M6, top to M7, M8 and M9 for power | port on M2 to M6, no router markers, DRC clean in its sign-off run; top on M2 to M7, no router markers, DRC clean in its sign-off run (322 of the die's 1,610 windows of the deck) | rod_port_eco_1; rod_top_route_4 |
-| Static IR drop | 3% per rail (port 1.0%, top 2.0%) | port 0.18% (VDD) and 0.16% (VSS) at 9.09 mW in its sign-off run; top 6.83% (VDD) and 7.46% (VSS) at 141.5 mW, at a readout FIFO macro | rod_port_eco_1; rod_top_route_4 |
+| Routing layers | ports to M6, top to M7, M8 and M9 for power | port on M2 to M6, no router markers, DRC clean in its sign-off run; top on M2 to M7, no router markers after its ECO; DRC clean in the sign-off run of rod_top_route_4 (322 of the die's 1,610 windows of the deck) | rod_port_eco_1; rod_top_route_4, rod_top_eco_1 |
+| Static IR drop | 3% per rail (port 1.0%, top 2.0%) | port 0.18% (VDD) and 0.16% (VSS) at 9.09 mW in its sign-off run; top 6.83% (VDD) and 7.46% (VSS) at 141.5 mW, at a readout FIFO macro | rod_port_eco_1; rod_top_route_4, the same in rod_top_eco_1 |
 | Readout throughput | 0.78 words per core cycle | 0.78125 | bench test=workload at 6d6c78a |
 | Idle-chain latency | 17 cycles (difference port 0 to port 7: 14) | 14.653 cycles measured at the pins (tolerance 14 +/- 3.6) | bench test=latency at 6d6c78a |
 | Coverage | 90% of lines and branches | top 100% and 99.66%, port 100% and 99.60% | `signoff run ... --only coverage` at 6d6c78a |
 | Bench mutants | 26 of 30 drawn, 14 of 20 in control logic | top 27 of 30 and 17 of 20; port 26 of 30 and 20 of 20; survivors listed in the specification, section 10.4 | `signoff run ... --only mutants` at 6d6c78a |
 | Cells, port | about 24,000 | 30,644 at the least accepted queue depth (2); 35,205 at 4 | rod_port_synth_3 at 78c9ecc; rod_port_synth_1 |
 | Cells, top (own) | about 17,000 | 22,916 | rod_top_synth_1 at 191e8fe |
-| Sign-off | SIGNOFF PASS at every level | not signed off: port SIGNOFF OPEN (26 checks pass, `slack` open) in its third whole run; top SIGNOFF FAIL in its whole run: 16 checks pass, the seven that fail do so only on pending rows that nothing fails under any more (since removed), open are `slack`, `clocks`, `electrical`, `ir`, `levels` and `crossings` (three entries mended since, passing alone) | runs/signoff.csv at 98acf25 and 20a98f0 |
+| Sign-off | SIGNOFF PASS at every level | not signed off: port SIGNOFF OPEN (26 checks pass, `slack` open) in its third whole run; top SIGNOFF OPEN in its whole run after the ECO: 24 checks pass, open are `slack`, `clocks`, `electrical`, `ir` and `levels` | runs/signoff.csv at 98acf25 (port) and b126b8d (top, run rod_top_5 on the layout of 4e52c0b) |
 
 ## RTL freeze
 
@@ -70,9 +74,24 @@ and a die of 341.712 x 458.460 um, whose band between the port rows is
 target).
 
 Both levels' layouts are of the frozen RTL: the port's of run
-rod_port_eco_1, the top's of run rod_top_route_4, which rebuilt it
-from synthesis. The top of the first full pass (run rod_top_route_3) had
-been placed from a synthesis made before the last three RTL changes.
+rod_port_eco_1, the top's of runs rod_top_route_4 and rod_top_eco_1, which
+rebuilt it from synthesis. The top of the first full pass (run
+rod_top_route_3) had been placed from a synthesis made before the last
+three RTL changes.
+
+One RTL change followed the freeze, with its reason from the port's third
+whole sign-off run (runs/rod_port_signoff_3.rst): setup -213.1 ps at SS on
+504 endpoints from `down_ready[0]`, which drove about 130 select gates at
+the chain's output register within the 150 ps that a port may use on each
+side of a hop. The chain hop now has a ready latency of one cycle. Each
+`down_ready` copy goes straight into a register at the port pins, and the
+receivers (the port's `up` stage and `chain_sink`) hold three entries
+(Arrowhead-ROD interface specification, section 8; design review, case
+R13). The top-level bench passes its twelve runs with the same figures, a
+new chain bench (`tb/chain_run.sh`) and a cycle-level Murphi model of one
+hop (`model/murphi/hop.m`) cover the handshake, and coverage and mutants
+pass at RTL level. No layout of this RTL has been built yet: the layouts
+and sign-off figures in this file are of the RTL before the change.
 
 ## Building and testing
 
@@ -81,12 +100,12 @@ The test command is
     make ci
 
 It runs, in three parallel lanes, the reference model's self-test, the
-four-state reset simulation, `signoff run --only
+chain bench, the four-state reset simulation, `signoff run --only
 lock,design,bench,coverage,mutants` for each level, both levels from
 synthesis through placement with their floorplan and scan checks, and
 `signoff run --early` on both placed databases. `.ci/run` calls it on a
 clean checkout. The placement lane is the longest: the whole of `.ci/run`
-took 1,313 s on 15 cores at commit 20a98f0, against the 20-minute aim.
+took 1,618 s at commit 117635d, while a 12-thread route shared the 15 cores (1,313 s alone at 20a98f0), against the 20-minute aim.
 Other targets:
 
 | Target | What it builds |
@@ -97,7 +116,7 @@ Other targets:
 | `make cts-port`, `make route-port`, `make eco-port`, `make final-port` | port clock tree, global and detailed route, port buffers and hold repair with the route completed, GDS |
 | `make synth-top`, `make place-top` | top synthesis and placement with the port abstracts |
 | `make cts-top`, `make route-top`, `make final-top` | top clock tree, routing and GDS |
-| `make eco-top` | hold and slew repair on the extracted top, functional then shift mode, routed again whole (the input of `final-top`) |
+| `make eco-top` | repair of the extracted top: port clock pins, clock slew, setup and hold in func, hold in shift, routed again whole; then port clock pins and setup again on that route's extraction, routing only the changed nets (the input of `final-top`) |
 | `make scan-sim` | scan shift simulation through every chain of both final netlists |
 | `make measure` | flat insertion, skew, clock slew and timing, SLVT share, hold-fix tally |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the own checks above |
