@@ -59,6 +59,295 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ============================================================================
+# Pin registers ahead of the mean
+# ============================================================================
+# The port budgets count from the mean register arrival. The tree clocks
+# the registers at the north pins up to 17 ps after it, at the ends of the
+# register tree's longest branches, so their input hold needed delay that
+# the SS setup budget had to pay for (run rod_port_eco_1). The registers at
+# the pins are moved up the tree to a point a little ahead of the mean.
+
+# Registers at the core_clk pins, found by their paths to and from the pins
+set registers {}
+foreach cell [all_registers -edge_triggered -cells] {
+    dict set registers [get_full_name $cell] 1
+}
+set pin_inputs  {}
+set pin_outputs {}
+foreach port [get_ports $pin_register_ports] {
+    if {[get_property $port direction] eq "input"} {
+        lappend pin_inputs $port
+    } else {
+        lappend pin_outputs $port
+    }
+}
+set pin_registers {}
+foreach path [find_timing_paths -path_delay max -from $pin_inputs \
+                  -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
+    if {$cell ne "" && [dict exists $registers [get_full_name $cell]]} {
+        dict set pin_registers [get_full_name $cell] [$cell find_pin CLK]
+    }
+}
+foreach path [find_timing_paths -path_delay max -to $pin_outputs \
+                  -group_path_count 100000 -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+    set cell [get_cells -quiet -of_objects [get_property $path startpoint]]
+    if {$cell ne "" && [dict exists $registers [get_full_name $cell]]} {
+        dict set pin_registers [get_full_name $cell] [$cell find_pin CLK]
+    }
+}
+if {![dict size $pin_registers]} {
+    error "cts: no register found at the pins $pin_register_ports"
+}
+
+# Latest (max) or earliest (min) rising arrival of core_clk at a pin and
+# corner, in ps, or "" where core_clk does not reach
+proc clock_arrival {pin corner {side max}} {
+    sta::worst_slack_cmd max
+    set vertex [lindex [$pin vertices] 0]
+    set found ""
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ (\S+) \S+ core_clk \^} [$path tag] -> path_corner]} continue
+        if {$path_corner ne $corner} continue
+        set time [sta::time_sta_ui [$path arrival]]
+        if {$found eq "" || ($side eq "max" ? $time > $found : $time < $found)} {
+            set found $time
+        }
+    }
+    $paths finish
+    return $found
+}
+
+# Mean, earliest and latest arrival of core_clk at the given register clock
+# pins, each midway between its early and late arrival as the budgets take it
+proc register_arrivals {pins corner} {
+    set times {}
+    foreach pin $pins {
+        set early [clock_arrival $pin $corner min]
+        set late  [clock_arrival $pin $corner max]
+        if {$early ne "" && $late ne ""} {
+            lappend times [expr {($early + $late) / 2.0}]
+        }
+    }
+    if {![llength $times]} {
+        error "cts: core_clk reaches none of [llength $pins] register clock pins at $corner"
+    }
+    return [list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+                 [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return ""
+}
+
+# The tree net one stage nearer the root, or "" at a clock gate's output
+# or at the clock pin: a register never leaves the gate that it sits behind
+proc upper_net {net} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        return ""
+    }
+    return [[$driver findITerm A] getNet]
+}
+
+# A group's distance from the point pin_clock_lead ahead of the mean at SS
+# (and as far ahead, in proportion, at FF), and whether it is after the mean
+# at either corner
+set register_means [dict create slow [mean_clock_arrival core_clk slow] fast [mean_clock_arrival core_clk fast]]
+proc pin_group_cost {pins} {
+    global register_means pin_clock_lead
+    set cost 0.0
+    set late 0
+    dict for {corner mean} $register_means {
+        set lead [expr {$pin_clock_lead * $mean / [dict get $register_means slow]}]
+        set offset [expr {[lindex [register_arrivals $pins $corner] 0] - $mean}]
+        set cost [expr {$cost + abs($offset + $lead)}]
+        if {$offset > 0.0} {
+            set late 1
+        }
+    }
+    return [list $cost $late]
+}
+
+lassign [register_arrivals [dict values $pin_registers] slow] pin_mean pin_earliest pin_latest
+puts [format "cts: %d pin registers at %.1f to %.1f ps at SS (mean %.1f) against a register mean of %.1f ps" \
+    [dict size $pin_registers] $pin_earliest $pin_latest $pin_mean [dict get $register_means slow]]
+
+# Each leaf net's pin registers, as one group that moves together
+set groups {}
+dict for {name pin} $pin_registers {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    dict lappend groups [[$inst findITerm CLK] getNet] [list $inst $pin]
+}
+
+# A late group gets a leaf buffer of its own beside it, on the same net as
+# its leaf's buffer, unless its registers are all that the leaf drives
+set moving {}
+set new_leaves 0
+dict for {leaf members} $groups {
+    set pins [lmap member $members {lindex $member 1}]
+    lassign [pin_group_cost $pins] cost late
+    if {!$late} continue
+    set driver [net_driver $leaf]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    # The tree builder's dummy loads, buffers that drive nothing, stay with the leaf
+    set sinks 0
+    foreach iterm [$leaf getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && [output_net $inst] eq ""} continue
+        incr sinks
+    }
+    if {$sinks > [llength $members]} {
+        set x 0
+        set y 0
+        foreach member $members {
+            lassign [[lindex $member 0] getLocation] member_x member_y
+            incr x $member_x
+            incr y $member_y
+        }
+        set buffer [odb::dbInst_create $block [$driver getMaster] pin_clock_buffer_$new_leaves]
+        set output [odb::dbNet_create $block pin_clock_$new_leaves]
+        $output setSigType CLOCK
+        [$buffer findITerm Y] connect $output
+        [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+        foreach member $members {
+            set clock [[lindex $member 0] findITerm CLK]
+            $clock disconnect
+            $clock connect $output
+        }
+        $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+        $buffer setPlacementStatus PLACED
+        set driver $buffer
+        incr new_leaves
+    }
+    lappend moving [list $driver $pins $cost $late [$leaf getName]]
+}
+estimate_parasitics -placement
+set moving [lmap group $moving {
+    lassign $group top pins cost late leaf
+    list $top $pins {*}[pin_group_cost $pins] $leaf
+}]
+
+# A group moves up one stage at a time, while that brings it nearer to the
+# point ahead of the mean. Its top buffer skips the buffer that drives it
+# and joins the net above, on a copy of that net's driver placed beside it,
+# so that the net's other loads keep their timing. A copy never hangs on a
+# clock gate's output or the clock pin, whose nets belong to the netlist:
+# one stage below them the group joins the net itself, and it goes no
+# higher.
+set copies {}
+set moves 0
+set settled {}
+while {[llength $moving]} {
+    set tried {}
+    foreach group $moving {
+        lassign $group top pins cost late leaf
+        set from  [[$top findITerm A] getNet]
+        set upper [upper_net $from]
+        if {!$late || $upper eq "" || [upper_net $upper] eq ""} {
+            lappend settled $group
+            continue
+        }
+        set driver [net_driver $upper]
+        if {[upper_net [upper_net $upper]] ne ""} {
+            if {![dict exists $copies [$upper getName]]} {
+                set copy   [odb::dbInst_create $block [$driver getMaster] pin_clock_branch_[dict size $copies]]
+                set output [odb::dbNet_create $block pin_clock_branch_[dict size $copies]]
+                $output setSigType CLOCK
+                [$copy findITerm Y] connect $output
+                [$copy findITerm A] connect [[$driver findITerm A] getNet]
+                $copy setLocation {*}[$driver getLocation]
+                $copy setPlacementStatus PLACED
+                dict set copies [$upper getName] $output
+            }
+            set upper [dict get $copies [$upper getName]]
+        }
+        [$top findITerm A] disconnect
+        [$top findITerm A] connect $upper
+        lappend tried [list $group $from]
+    }
+    estimate_parasitics -placement
+    set moving {}
+    set reverted 0
+    foreach trial $tried {
+        lassign $trial group from
+        lassign $group top pins cost late leaf
+        lassign [pin_group_cost $pins] new_cost new_late
+        if {$new_cost < $cost} {
+            lappend moving [list $top $pins $new_cost $new_late $leaf]
+            incr moves
+        } else {
+            [$top findITerm A] disconnect
+            [$top findITerm A] connect $from
+            lappend settled $group
+            incr reverted
+        }
+    }
+    if {$reverted} {
+        estimate_parasitics -placement
+    }
+}
+foreach group $settled {
+    lassign $group top pins cost late leaf
+    lassign [register_arrivals $pins slow] slow_arrival
+    lassign [register_arrivals $pins fast] fast_arrival
+    puts [format "cts: %3d pin registers of %s at %.1f ps at SS, %.1f at FF, from %s on %s" [llength $pins] $leaf \
+        $slow_arrival $fast_arrival [$top getName] [[[$top findITerm A] getNet] getName]]
+}
+
+# Tree buffers left with nothing to drive. The resizer removes them, since
+# its parasitic estimates still refer to their nets (deleted through odb or
+# the timer, they crashed the repair below).
+set removed 0
+set idle {""}
+while {[llength $idle]} {
+    set idle {}
+    foreach inst [$block getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+        if {[upper_net [upper_net $output]] eq ""} continue
+        if {[llength [$output getITerms]] == 1 && ![llength [$output getBTerms]]} {
+            lappend idle [get_cells [$inst getName]]
+        }
+    }
+    # One at a time: with no instance that it can find, remove_buffers
+    # takes out every buffer of the design
+    foreach cell $idle {
+        set before [llength [$block getInsts]]
+        remove_buffers $cell
+        if {[llength [$block getInsts]] != $before - 1} {
+            error "cts: removing [get_full_name $cell] took [expr {$before - [llength [$block getInsts]]}] instances"
+        }
+        incr removed
+    }
+}
+estimate_parasitics -placement
+
+lassign [register_arrivals [dict values $pin_registers] slow] pin_mean pin_earliest pin_latest
+puts [format "cts: %d late pin register groups, %d leaf buffers and %d branch copies added, %d stages moved up, %d idle tree buffers removed" \
+    [llength $settled] $new_leaves [dict size $copies] $moves $removed]
+puts [format "cts: pin registers now at %.1f to %.1f ps at SS (mean %.1f) against a register mean of %.1f ps" \
+    $pin_earliest $pin_latest $pin_mean [mean_clock_arrival core_clk slow]]
+
+# ============================================================================
 # Scan chains by clock leaf
 # ============================================================================
 # Chain links between leaf nets of different latency were most of the hold
@@ -72,25 +361,6 @@ estimate_parasitics -placement
 # ============================================================================
 # SRAM clock tap
 # ============================================================================
-# Latest rising arrival of core_clk at a pin and corner, in ps
-proc clock_arrival {pin corner} {
-    sta::worst_slack_cmd max
-    set vertex [lindex [[get_pins $pin] vertices] 0]
-    set latest ""
-    set paths [$vertex path_iterator rise max]
-    while {[$paths has_next]} {
-        set path [$paths next]
-        if {![regexp {^\S+ (\S+) \S+ core_clk \^} [$path tag] -> path_corner]} continue
-        if {$path_corner ne $corner} continue
-        set time [sta::time_sta_ui [$path arrival]]
-        if {$latest eq "" || $time > $latest} {
-            set latest $time
-        }
-    }
-    $paths finish
-    return $latest
-}
-
 # Buffers of the ungated trunk: from the core_clk pin through buffers only
 set trunk {}
 set nets [list [[$block findBTerm core_clk] getNet]]
@@ -122,7 +392,7 @@ foreach inst $trunk {
             set output [$iterm getNet]
         }
     }
-    set arrival [clock_arrival [$inst getName]/Y slow]
+    set arrival [clock_arrival [get_pins [$inst getName]/Y] slow]
     if {$arrival eq "" || $arrival + $sram_tap_delay > $target} continue
     lassign [$inst getLocation] x y
     set distance [expr {(abs($x - $sram_x) + abs($y - $sram_y)) / double($dbu)}]
@@ -152,7 +422,7 @@ $tap_buffer setLocation [expr {round($sram_x - 3.0 * $dbu)}] [expr {round($sram_
 $tap_buffer setPlacementStatus PLACED
 estimate_parasitics -placement
 
-set sram_arrival [clock_arrival [$sram getName]/$sram_clock_pin slow]
+set sram_arrival [clock_arrival [get_pins [$sram getName]/$sram_clock_pin] slow]
 puts [format "cts: SRAM clock from %s (%.1f ps, %.1f um away), %.1f ps at SS against a register mean of %.1f ps" \
     [$tap_inst getName] $arrival $distance $sram_arrival $register_mean]
 
@@ -211,5 +481,33 @@ set line [format "cts: %d hold-fix cells, %.1f um2 of %.1f um2 of standard cells
     $hold_cells $hold_area $cell_area [expr {100.0 * $hold_area / $cell_area}] [expr {100.0 * $hold_fix_budget}]]
 puts $line
 set file [open $report a]
+puts $file $line
+close $file
+
+# Clock arrival at the registers and at the pin registers, and insertion
+set core_sinks {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[clock_arrival $pin slow] ne ""} {
+        lappend core_sinks $pin
+    }
+}
+set file [open $report a]
+foreach corner {slow fast} {
+    lassign [register_arrivals $core_sinks $corner] mean earliest latest
+    lassign [register_arrivals [dict values $pin_registers] $corner] pin_mean pin_earliest pin_latest
+    set line [format "cts: core_clk at %s, %d registers %.1f to %.1f ps (mean %.1f, budgets' mean %.1f), %d pin registers %.1f to %.1f ps (mean %.1f)" \
+        $corner [llength $core_sinks] $earliest $latest $mean [mean_clock_arrival core_clk $corner] \
+        [dict size $pin_registers] $pin_earliest $pin_latest $pin_mean]
+    puts $line
+    puts $file $line
+}
+
+# Insertion is the latest arrival at SS, the SRAM included
+set insertion 0.0
+foreach pin [concat $core_sinks [get_pins [$sram getName]/$sram_clock_pin]] {
+    set insertion [expr {max($insertion, [clock_arrival $pin slow])}]
+}
+set line [format "cts: core_clk insertion %.1f ps at SS" $insertion]
+puts $line
 puts $file $line
 close $file

@@ -88,6 +88,13 @@ set sram_clock_lead   35.0
 set sram_clock_buffer BUFx12_ASAP7_75t_SL
 set sram_tap_delay    30.0
 
+# Registers at these core_clk pins are clocked this far (ps, at SS) ahead
+# of the mean register arrival that the port budgets count from, so that
+# input hold at the budgets' minimum of 0 needs no delay that the setup
+# budget then pays for
+set pin_register_ports {trig_* cfg_* up_* down_* capture_ready port_index*}
+set pin_clock_lead     10.0
+
 # Pins whose hold is repaired at the top, where the neighbour's tree is known
 set top_hold_inputs   {trig_* cfg_req cfg_write cfg_addr* cfg_wdata* up_data* up_last up_valid down_ready port_index* scan_in*}
 
