@@ -52,9 +52,6 @@ clock_tree_synthesis \
     -balance_levels \
     -repair_clock_nets
 
-# Port budgets now count from the mean register arrival of the built tree
-set ::clock_tree_built 1
-read_constraints $flow_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -156,6 +153,26 @@ proc output_net {inst} {
     return ""
 }
 
+# A copy sits among its loads. Beside the driver that it copies, it left
+# the north pin registers up to 9 ps after the mean at FF, at the far end
+# of its long wire.
+proc place_among_loads {inst} {
+    set output [output_net $inst]
+    set x 0
+    set y 0
+    set loads 0
+    foreach iterm [$output getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        incr x $load_x
+        incr y $load_y
+        incr loads
+    }
+    if {$loads} {
+        $inst setLocation [expr {$x / $loads}] [expr {$y / $loads}]
+    }
+}
+
 # The tree net one stage nearer the root, or "" at a clock gate's output
 # or at the clock pin: a register never leaves the gate that it sits behind
 proc upper_net {net} {
@@ -247,11 +264,10 @@ set moving [lmap group $moving {
 
 # A group moves up one stage at a time, while that brings it nearer to the
 # point ahead of the mean. Its top buffer skips the buffer that drives it
-# and joins the net above, on a copy of that net's driver placed beside it,
-# so that the net's other loads keep their timing. A copy never hangs on a
-# clock gate's output or the clock pin, whose nets belong to the netlist:
-# one stage below them the group joins the net itself, and it goes no
-# higher.
+# and joins the net above, on a copy of that net's driver, so that the
+# net's other loads keep their timing. A copy never hangs on a clock gate's
+# output or the clock pin, whose nets belong to the netlist: one stage below
+# them the group joins the net itself, and it goes no higher.
 set copies {}
 set moves 0
 set settled {}
@@ -283,6 +299,9 @@ while {[llength $moving]} {
         [$top findITerm A] connect $upper
         lappend tried [list $group $from]
     }
+    dict for {name output} $copies {
+        place_among_loads [net_driver $output]
+    }
     estimate_parasitics -placement
     set moving {}
     set reverted 0
@@ -304,6 +323,31 @@ while {[llength $moving]} {
         estimate_parasitics -placement
     }
 }
+
+# A copy among its loads would hang a long wire on the net that it copies
+# from, which made 734 registers on that net's other branches up to 14 ps
+# later. Each copy in use is fed instead by a copy of that net's driver,
+# beside it, which drives the wire alone.
+set feeds 0
+dict for {name output} $copies {
+    set copy [net_driver $output]
+    if {[llength [$output getITerms]] == 1} continue
+    set upper [[$copy findITerm A] getNet]
+    if {[upper_net [upper_net $upper]] eq ""} continue
+    set driver [net_driver $upper]
+    set feed   [odb::dbInst_create $block [$driver getMaster] pin_clock_feed_$feeds]
+    set wire   [odb::dbNet_create $block pin_clock_feed_$feeds]
+    $wire setSigType CLOCK
+    [$feed findITerm Y] connect $wire
+    [$feed findITerm A] connect [[$driver findITerm A] getNet]
+    $feed setLocation {*}[$driver getLocation]
+    $feed setPlacementStatus PLACED
+    [$copy findITerm A] disconnect
+    [$copy findITerm A] connect $wire
+    incr feeds
+}
+estimate_parasitics -placement
+
 foreach group $settled {
     lassign $group top pins cost late leaf
     lassign [register_arrivals $pins slow] slow_arrival
@@ -342,10 +386,18 @@ while {[llength $idle]} {
 estimate_parasitics -placement
 
 lassign [register_arrivals [dict values $pin_registers] slow] pin_mean pin_earliest pin_latest
-puts [format "cts: %d late pin register groups, %d leaf buffers and %d branch copies added, %d stages moved up, %d idle tree buffers removed" \
-    [llength $settled] $new_leaves [dict size $copies] $moves $removed]
+puts [format "cts: %d late pin register groups, %d leaf buffers, %d branch copies and %d feeds added, %d stages moved up, %d idle tree buffers removed" \
+    [llength $settled] $new_leaves [dict size $copies] $feeds $moves $removed]
 puts [format "cts: pin registers now at %.1f to %.1f ps at SS (mean %.1f) against a register mean of %.1f ps" \
     $pin_earliest $pin_latest $pin_mean [mean_clock_arrival core_clk slow]]
+
+# Port budgets now count from the mean register arrival of the finished
+# tree. The SDC picks the register nearest the mean when it is read, so it
+# is read after the parasitics.
+set ::clock_tree_built 1
+read_constraints $flow_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
 # ============================================================================
 # Scan chains by clock leaf
