@@ -146,7 +146,7 @@ $(TOP_BUILD)/macros.odb: $(TOP_BUILD)/floorplan.odb flow/rod_top/macros.tcl
 $(TOP_BUILD)/pins.odb: $(TOP_BUILD)/macros.odb flow/rod_top/pins.tcl
 	$(TOP_STAGE) flow/rod_top/pins.tcl 2>&1 | tee $(TOP_BUILD)/logs/pins.log
 
-$(TOP_BUILD)/grid.odb: $(TOP_BUILD)/pins.odb flow/rod_top/grid.tcl
+$(TOP_BUILD)/grid.odb: $(TOP_BUILD)/pins.odb flow/rod_top/grid.tcl flow/rod_top/pdn.tcl
 	$(TOP_STAGE) flow/rod_top/grid.tcl 2>&1 | tee $(TOP_BUILD)/logs/grid.log
 
 $(TOP_BUILD)/place.odb: $(TOP_BUILD)/grid.odb flow/rod_top/place.tcl

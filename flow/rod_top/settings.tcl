@@ -69,10 +69,15 @@ set pin_layer_vertical   M5
 # Power grid
 # ============================================================================
 set port_supply_layer M6
-# M8 and M9 straps of each net every 25 um, so that the feed points on M9
-# can stand on a 50 um grid
-set mesh_pitch        25.0
-set mesh_offset       12.5
+# Over the SRAMs every other M6 strap pair (5.4 um apart) is kept
+set sram_m6_step      2
+# M7 straps feed the ports and, through M6, the SRAMs
+set m7_strap_width    0.544
+# M8 and M9 carry no signals. Straps of each net every 12.5 um, so that the
+# feed points on M9 stand on a 50 um grid at every fourth crossing.
+set mesh_pitch        12.5
+set mesh_offset       6.25
+set mesh_width        1.6
 set feed_pitch        50.0
 
 # ============================================================================
