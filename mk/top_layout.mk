@@ -57,21 +57,21 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/groute.odb flow/rod_top/detail_route.tcl
 	$(TOP_STAGE) flow/rod_top/detail_route.tcl 2>&1 | tee $(TOP_BUILD)/logs/route.log
 
 # Hold and slew repair on the extracted layout: functional mode, then shift
-# mode, then both routed again whole
+# mode, then the changed nets of both routed in place
 $(TOP_BUILD)/eco_input.spef: $(TOP_BUILD)/route.odb flow/rod_top/extract.tcl
 	$(TOP_STAGE) flow/rod_top/extract.tcl 2>&1 | tee $(TOP_BUILD)/logs/extract.log
 
-$(TOP_BUILD)/eco_func.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/eco_input.spef flow/rod_top/eco.tcl flow/rod_top/port_pins.tcl constraints/rod_top.flow.sdc
+$(TOP_BUILD)/eco_func.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/eco_input.spef flow/rod_top/eco.tcl flow/rod_top/eco_nets.tcl flow/rod_top/port_pins.tcl constraints/rod_top.flow.sdc
 	$(TOP_LATENCY) $(TOP_STAGE) flow/rod_top/eco.tcl 2>&1 | tee $(TOP_BUILD)/logs/eco.log
 
-$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco_func.odb flow/rod_top/eco_shift.tcl constraints/rod_top.shift.sdc
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco_func.odb flow/rod_top/eco_shift.tcl flow/rod_top/eco_nets.tcl constraints/rod_top.shift.sdc
 	$(TOP_LATENCY) $(TOP_STAGE) flow/rod_top/eco_shift.tcl 2>&1 | tee $(TOP_BUILD)/logs/eco_shift.log
 
 # Last repair round on the routed ECO, routed in place
 $(TOP_BUILD)/eco_final_input.spef: $(TOP_BUILD)/eco.odb flow/rod_top/extract.tcl
 	export EXTRACT_DB=eco.odb EXTRACT_SPEF=eco_final_input.spef && $(TOP_STAGE) flow/rod_top/extract.tcl 2>&1 | tee $(TOP_BUILD)/logs/extract_final.log
 
-$(TOP_BUILD)/eco_final.odb: $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco_final_input.spef flow/rod_top/eco_final.tcl flow/rod_top/port_pins.tcl constraints/rod_top.flow.sdc
+$(TOP_BUILD)/eco_final.odb: $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco_final_input.spef flow/rod_top/eco_final.tcl flow/rod_top/eco_nets.tcl flow/rod_top/port_pins.tcl constraints/rod_top.flow.sdc
 	$(TOP_LATENCY) $(TOP_STAGE) flow/rod_top/eco_final.tcl 2>&1 | tee $(TOP_BUILD)/logs/eco_final.log
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco_final.odb flow/rod_top/finish.tcl

@@ -3,9 +3,9 @@
 # ============================================================================
 # The top's hold is repaired here, on the routed and extracted layout: on
 # global-route parasitics the clock wires read slower than routed, and the
-# repair there did not finish. The repaired cells are placed and written
-# unrouted (eco_func.odb); eco_shift.tcl repairs the shift mode on that
-# database and routes both repairs at once.
+# repair there did not finish. The repaired cells are placed and the wires
+# of the nets they changed removed (eco_func.odb); eco_shift.tcl repairs the
+# shift mode on that database and routes the changed nets of both.
 source flow/rod_top/settings.tcl
 source flow/common/load.tcl
 source flow/rod_top/load_port.tcl
@@ -51,6 +51,8 @@ set summary [list [report_slack "routed"]]
 # ============================================================================
 # Repair
 # ============================================================================
+source flow/rod_top/eco_nets.tcl
+set before [cell_state]
 set masters [dict create]
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -190,6 +192,9 @@ set hold_percent [clock_report eco $port_latency $port_pins]
 if {$hold_percent > $hold_area_percent} {
     error [format "eco: hold cells take %.2f%% of the standard-cell area" $hold_percent]
 }
+
+lappend summary "eco: wires of [clear_changed_wires $before] changed nets removed"
+puts [lindex $summary end]
 
 write_db $build_dir/eco_func.odb
 set channel [open $report w]

@@ -51,11 +51,11 @@ set summary [list [report_slack "routed"]]
 # ============================================================================
 # Repair
 # ============================================================================
+source flow/rod_top/eco_nets.tcl
+set before [cell_state]
 set masters [dict create]
-set places [dict create]
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
-    dict set places [$inst getName] [$inst getLocation]
 }
 
 # The link nets keep their state: their hold is the port's
@@ -130,27 +130,7 @@ if {$hold_percent > $hold_area_percent} {
 # ============================================================================
 # Nets on a new, resized or moved cell lose their wires and are routed
 # again; every other wire stays
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-        && [dict get $places $name] eq [$inst getLocation]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set changed [$net getName] $net
-        }
-    }
-}
-set cleared 0
-dict for {name net} $changed {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-    }
-}
+set cleared [clear_changed_wires $before]
 lappend summary "eco_final: wires of $cleared changed nets removed"
 puts [lindex $summary end]
 # Guides for the nets without wires; the detailed router keeps the others

@@ -50,6 +50,8 @@ set summary [list [report_hold "before repair"]]
 # ============================================================================
 # Repair
 # ============================================================================
+source flow/rod_top/eco_nets.tcl
+set before [cell_state]
 set masters [dict create]
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -113,23 +115,16 @@ if {[info exists ::env(ECO_REPAIR_ONLY)] && $::env(ECO_REPAIR_ONLY)} {
 # ============================================================================
 # Route
 # ============================================================================
-# Routed again whole: on the port, kept wires around the changed nets
-# stopped the incremental route twice (DRT-1231)
-set cleared 0
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-    }
-}
-lappend summary "eco: wires of all $cleared routed nets removed"
+# Only the nets that the two repairs changed are routed again. Routed again
+# whole (run rod_top_eco_1), the clock wires came out slower, the port
+# clock pins 25 to 35 ps later and apart, and the top's late sinks later
+# still.
+set cleared [clear_changed_wires $before]
+lappend summary "eco: shift mode: wires of $cleared changed nets removed"
 puts [lindex $summary end]
-foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
-    }
-}
-global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/eco_congestion.rpt -verbose
+
+# Guides for the nets without wires; the detailed router keeps the others
+global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/eco_congestion.rpt
 detailed_route \
     -output_drc           $build_dir/reports/eco_drc.rpt \
     -drc_report_iter_step 1 \
