@@ -3,19 +3,23 @@
 // ============================================================================
 `timescale 1ns / 1ps
 
-// Lengths and inversions come as +length_N= and +inverted_N= for chain N
+// Lengths and inversions come as +length_N= and +inverted_N= for chain N.
+// +hold_inputs keeps the functional inputs at 0 instead of toggling them.
 module scan_shift_check #(
   parameter int CHAINS       = 8,
+  parameter int INPUTS       = 1,
   parameter int PATTERN_BITS = 256,
   parameter int MARGIN       = 64,
   parameter int MAX_CYCLES   = 20000
 ) (
   output logic              clock,
   output logic [CHAINS-1:0] scan_in,
-  input  logic [CHAINS-1:0] scan_out
+  input  logic [CHAINS-1:0] scan_out,
+  output logic [INPUTS-1:0] functional
 );
 
   localparam realtime PERIOD = 10ns;
+  localparam int      WORDS  = (INPUTS + 31) / 32;
 
   int   length   [CHAINS];
   bit   inverted [CHAINS];
@@ -23,6 +27,27 @@ module scan_shift_check #(
   bit   observed [CHAINS][MAX_CYCLES];
   int   cycles;
   int   failures;
+  bit   hold_inputs;
+  bit   stuck_inputs;
+  int   input_changes;
+
+  logic [INPUTS-1:0] toggled;
+
+  // Fresh random values on every functional input
+  task automatic drive_functional();
+    logic [WORDS*32-1:0] value;
+    logic [INPUTS-1:0]   next;
+    if (hold_inputs) begin
+      return;
+    end
+    for (int word = 0; word < WORDS; word++) begin
+      value[word*32 +: 32] = $urandom;
+    end
+    next          = value[INPUTS-1:0];
+    toggled      |= next ^ functional;
+    input_changes += 1;
+    functional    = next;
+  endtask
 
   // Pattern: 1101 0010, then a PRBS-31 with its own seed for each chain
   task automatic make_patterns();
@@ -85,6 +110,7 @@ module scan_shift_check #(
         longest = length[chain];
       end
     end
+    hold_inputs = $test$plusargs("hold_inputs");
     cycles = longest + PATTERN_BITS + MARGIN;
     if (cycles > MAX_CYCLES) begin
       $display("SCAN_SIM FAIL: %0d shift cycles needed, the bench holds %0d", cycles, MAX_CYCLES);
@@ -98,19 +124,27 @@ module scan_shift_check #(
     // scan_in changes while the clock is low and scan_out is read just
     // before the rising edge, while the chain's last lockup latch is open.
     // The bit read in cycle n was driven in cycle n - L on a chain of L flops.
-    clock   = 1'b0;
-    scan_in = '0;
+    // The functional inputs change in both clock phases, so that a path from
+    // one of them into a chain corrupts the shifted pattern whichever edge
+    // or latch phase it reaches.
+    clock      = 1'b0;
+    scan_in    = '0;
+    functional = '0;
+    toggled    = '0;
     for (int cycle = 0; cycle < cycles; cycle++) begin
       for (int chain = 0; chain < CHAINS; chain++) begin
         scan_in[chain] = pattern[chain][cycle];
       end
+      drive_functional();
       #(PERIOD * 0.4);
       for (int chain = 0; chain < CHAINS; chain++) begin
         observed[chain][cycle] = scan_out[chain];
       end
       #(PERIOD * 0.1);
       clock = 1'b1;
-      #(PERIOD * 0.5);
+      #(PERIOD * 0.25);
+      drive_functional();
+      #(PERIOD * 0.25);
       clock = 1'b0;
     end
 
@@ -146,8 +180,26 @@ module scan_shift_check #(
       end
     end
 
-    if (failures == 0) begin
+    // Functional inputs
+    if (hold_inputs) begin
+      $display("SCAN inputs HELD: %0d functional input bits stay at 0", INPUTS);
+    end else if (toggled != '1) begin
+      stuck_inputs = 1'b1;
+      for (int bit_index = 0; bit_index < INPUTS; bit_index++) begin
+        if (!toggled[bit_index]) begin
+          $display("SCAN inputs FAIL: functional input bit %0d never changed", bit_index);
+          break;
+        end
+      end
+    end else begin
+      $display("SCAN inputs TOGGLED: %0d functional input bits, new random values %0d times",
+               INPUTS, input_changes);
+    end
+
+    if (failures == 0 && !stuck_inputs) begin
       $display("SCAN_SIM PASS: %0d chains, %0d shift cycles", CHAINS, cycles);
+    end else if (failures == 0) begin
+      $display("SCAN_SIM FAIL: the functional inputs did not toggle");
     end else begin
       $display("SCAN_SIM FAIL: %0d of %0d chains", failures, CHAINS);
     end

@@ -7,17 +7,33 @@ module top_shift_tb;
 
   localparam int CHAINS = 12;
 
+  // Functional inputs, toggled during the shift
+  typedef struct packed {
+    logic [31:0][32:0] link;
+    logic              ttc_bunch_marker;
+    logic              ttc_orbit_reset;
+    logic              ttc_spy_command;
+    logic              ro_ready;
+    logic              apb_psel;
+    logic              apb_penable;
+    logic              apb_pwrite;
+    logic [11:0]       apb_paddr;
+    logic [31:0]       apb_pwdata;
+  } functional_t;
+
   logic              shift_clock;
   logic [CHAINS-1:0] scan_in;
   logic [CHAINS-1:0] scan_out;
+  functional_t       functional;
 
-  scan_shift_check #(.CHAINS(CHAINS)) u_check (
-    .clock    (shift_clock),
-    .scan_in  (scan_in),
-    .scan_out (scan_out)
+  scan_shift_check #(.CHAINS(CHAINS), .INPUTS($bits(functional_t))) u_check (
+    .clock      (shift_clock),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out),
+    .functional (functional)
   );
 
-  // Shift mode: every clock in phase, resets released, functional inputs low
+  // Shift mode: every clock in phase, resets released
   rod_top dut (
     .core_clk         (shift_clock),
     .core_rst_n       (1'b1),
@@ -43,51 +59,51 @@ module top_shift_tb;
     .ro_rst_n         (1'b1),
     .apb_clk          (shift_clock),
     .apb_rst_n        (1'b1),
-    .link_0           (33'd0),
-    .link_1           (33'd0),
-    .link_2           (33'd0),
-    .link_3           (33'd0),
-    .link_4           (33'd0),
-    .link_5           (33'd0),
-    .link_6           (33'd0),
-    .link_7           (33'd0),
-    .link_8           (33'd0),
-    .link_9           (33'd0),
-    .link_10          (33'd0),
-    .link_11          (33'd0),
-    .link_12          (33'd0),
-    .link_13          (33'd0),
-    .link_14          (33'd0),
-    .link_15          (33'd0),
-    .link_16          (33'd0),
-    .link_17          (33'd0),
-    .link_18          (33'd0),
-    .link_19          (33'd0),
-    .link_20          (33'd0),
-    .link_21          (33'd0),
-    .link_22          (33'd0),
-    .link_23          (33'd0),
-    .link_24          (33'd0),
-    .link_25          (33'd0),
-    .link_26          (33'd0),
-    .link_27          (33'd0),
-    .link_28          (33'd0),
-    .link_29          (33'd0),
-    .link_30          (33'd0),
-    .link_31          (33'd0),
-    .ttc_bunch_marker (1'b0),
-    .ttc_orbit_reset  (1'b0),
-    .ttc_spy_command  (1'b0),
+    .link_0           (functional.link[0]),
+    .link_1           (functional.link[1]),
+    .link_2           (functional.link[2]),
+    .link_3           (functional.link[3]),
+    .link_4           (functional.link[4]),
+    .link_5           (functional.link[5]),
+    .link_6           (functional.link[6]),
+    .link_7           (functional.link[7]),
+    .link_8           (functional.link[8]),
+    .link_9           (functional.link[9]),
+    .link_10          (functional.link[10]),
+    .link_11          (functional.link[11]),
+    .link_12          (functional.link[12]),
+    .link_13          (functional.link[13]),
+    .link_14          (functional.link[14]),
+    .link_15          (functional.link[15]),
+    .link_16          (functional.link[16]),
+    .link_17          (functional.link[17]),
+    .link_18          (functional.link[18]),
+    .link_19          (functional.link[19]),
+    .link_20          (functional.link[20]),
+    .link_21          (functional.link[21]),
+    .link_22          (functional.link[22]),
+    .link_23          (functional.link[23]),
+    .link_24          (functional.link[24]),
+    .link_25          (functional.link[25]),
+    .link_26          (functional.link[26]),
+    .link_27          (functional.link[27]),
+    .link_28          (functional.link[28]),
+    .link_29          (functional.link[29]),
+    .link_30          (functional.link[30]),
+    .link_31          (functional.link[31]),
+    .ttc_bunch_marker (functional.ttc_bunch_marker),
+    .ttc_orbit_reset  (functional.ttc_orbit_reset),
+    .ttc_spy_command  (functional.ttc_spy_command),
     .ro_data          (),
     .ro_valid         (),
     .ro_sop           (),
     .ro_eop           (),
-    .ro_ready         (1'b0),
-    .apb_psel         (1'b0),
-    .apb_penable      (1'b0),
-    .apb_pwrite       (1'b0),
-    .apb_paddr        (12'd0),
-    .apb_pwdata       (32'd0),
+    .ro_ready         (functional.ro_ready),
+    .apb_psel         (functional.apb_psel),
+    .apb_penable      (functional.apb_penable),
+    .apb_pwrite       (functional.apb_pwrite),
+    .apb_paddr        (functional.apb_paddr),
+    .apb_pwdata       (functional.apb_pwdata),
     .apb_prdata       (),
     .apb_pready       (),
     .apb_pslverr      (),
