@@ -88,17 +88,6 @@ foreach port {0 1 2 3 4 5 6 7} {
 set_output_delay {*}[at_mean_arrival rx_clk_7] -max 2500.0 [get_ports {scan_out[7]}]
 set_output_delay {*}[at_mean_arrival rx_clk_7] -min    0.0 [get_ports {scan_out[7]}]
 
-# Links: hold is not checked in shift, setup is. The tester holds the links
-# still while it shifts, and every link pin ends only on the D pins of a
-# port's link input registers, scan flops whose multiplexers select SI while
-# scan_en is 1. The scan shift simulation checks both, by listing these
-# endpoints and by toggling every link twice a cycle while the chains shift.
-# The -min 0 above counts from the port's rx_clk pin, the only register
-# clock pin of rx_clk_N at this level, and not from the mean arrival at the
-# port's rx_clk registers, some 170 ps later at SS, which the port's own link
-# budget counts from.
-set_false_path -hold -from [get_ports link_*]
-
 # ============================================================================
 # Crossings
 # ============================================================================
