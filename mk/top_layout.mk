@@ -67,11 +67,15 @@ $(TOP_BUILD)/eco_func.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/eco_input.spef fl
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco_func.odb flow/rod_top/eco_shift.tcl flow/rod_top/eco_nets.tcl constraints/rod_top.shift.sdc
 	$(TOP_LATENCY) $(TOP_STAGE) flow/rod_top/eco_shift.tcl 2>&1 | tee $(TOP_BUILD)/logs/eco_shift.log
 
-# Last repair round on the routed ECO, routed in place
-$(TOP_BUILD)/eco_final_input.spef: $(TOP_BUILD)/eco.odb flow/rod_top/extract.tcl
-	export EXTRACT_DB=eco.odb EXTRACT_SPEF=eco_final_input.spef && $(TOP_STAGE) flow/rod_top/extract.tcl 2>&1 | tee $(TOP_BUILD)/logs/extract_final.log
+# Port clock pin buffers, routed in place
+$(TOP_BUILD)/eco_pins.odb: $(TOP_BUILD)/eco.odb flow/rod_top/eco_pins.tcl flow/rod_top/eco_nets.tcl
+	$(TOP_STAGE) flow/rod_top/eco_pins.tcl 2>&1 | tee $(TOP_BUILD)/logs/eco_pins.log
 
-$(TOP_BUILD)/eco_final.odb: $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco_final_input.spef flow/rod_top/eco_final.tcl flow/rod_top/eco_nets.tcl flow/rod_top/port_pins.tcl constraints/rod_top.flow.sdc
+# Last repair round on the routed ECO, routed in place
+$(TOP_BUILD)/eco_final_input.spef: $(TOP_BUILD)/eco_pins.odb flow/rod_top/extract.tcl
+	export EXTRACT_DB=eco_pins.odb EXTRACT_SPEF=eco_final_input.spef && $(TOP_STAGE) flow/rod_top/extract.tcl 2>&1 | tee $(TOP_BUILD)/logs/extract_final.log
+
+$(TOP_BUILD)/eco_final.odb: $(TOP_BUILD)/eco_pins.odb $(TOP_BUILD)/eco_final_input.spef flow/rod_top/eco_final.tcl flow/rod_top/eco_nets.tcl flow/rod_top/port_pins.tcl constraints/rod_top.flow.sdc
 	$(TOP_LATENCY) $(TOP_STAGE) flow/rod_top/eco_final.tcl 2>&1 | tee $(TOP_BUILD)/logs/eco_final.log
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco_final.odb flow/rod_top/finish.tcl

@@ -1,12 +1,10 @@
 # ============================================================================
 # eco_final.tcl : clock pins and setup on the routed ECO, in place
 # ============================================================================
-# The ECO stage before routes the whole top again, and its clock wires come
-# out slower than before (port pins 25 to 35 ps later), which leaves a few
-# setup and hold misses and moves the port clock pins apart. This round
-# sizes the H-tree buffers and repairs setup on the extracted layout, and
-# routes only the nets that it changed, so that the other clock wires stay
-# as they are.
+# The port clock pins have their buffers now (eco_pins.tcl). This round
+# sizes the H-tree and pin buffers and repairs setup on the extracted
+# layout, and routes only the nets that it changed, so that the other clock
+# wires stay as they are.
 source flow/rod_top/settings.tcl
 source flow/common/load.tcl
 source flow/rod_top/load_port.tcl
@@ -14,7 +12,7 @@ source flow/rod_top/query.tcl
 
 read_libraries
 read_port_libraries
-read_db $build_dir/eco.odb
+read_db $build_dir/eco_pins.odb
 set ::clock_tree_built 1
 read_constraints $flow_sdc
 set_propagated_clock [all_clocks]
