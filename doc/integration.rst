@@ -131,9 +131,10 @@ Level                         Grid
 ============================  =====================================================================
 ``rod_port``                  M1 and M2 rails, M5 straps at 2.16 um and M6 straps at 4.32 um. The
                               supply pins are the M6 straps.
-``rod_top``                   The port grid continued over the band, M7 straps at 10.8 um over the
-                              ports' M6 pins, and an M8 and M9 mesh of 1.6 um straps, each net every
-                              25 um. The supply pins are the M9 straps.
+``rod_top``                   M1 and M2 rails and M5 and M6 straps at 5.4 um over the band, with
+                              every other M6 pair kept over the SRAMs; M7 straps of 0.544 um at
+                              10.8 um over the ports' M6 pins; an M8 and M9 mesh of 1.6 um straps,
+                              each net every 12.5 um. The supply pins are the M9 straps.
 ============================  =====================================================================
 
 The 3% static IR-drop limit per rail is shared as 1.0% inside a port and 2.0%
@@ -144,7 +145,9 @@ fakeregfile_128x64. They are estimates, as the SRAM views are typical only.
 The port grid's drop is estimated at 0.80% on the placed port with an
 assumed activity and placement parasitics (run rod_port_grid_1), against its
 1.0% share. That is an estimate, not a routed analysis with the workload's
-activity, and the top mesh has not been analysed.
+activity. The top grid's SRAM feed and mesh pitch were chosen on the routed
+top of the frozen RTL (run rod_top_grid_1): the drop estimated there fell
+from 5.97% to 1.32% on VDD.
 
 
 ==============================================================================

@@ -1034,8 +1034,10 @@ checked at SS, 0.63 V, 100 C, and hold at SS, TT and FF, in both modes.
 ---------------
 
 The port grid uses M1 rails and straps up to M6, with its supply pins on M6.
-The top has an M8 and M9 mesh and reaches the ports' M6 pins through via
-stacks, with supply fed at points on the M9 straps on a 50 um grid. Signals
+The top has an M8 and M9 mesh, each net every 12.5 um, and reaches the
+ports' M6 pins through M7 straps and via stacks, with supply fed at points
+on the M9 straps on a 50 um grid. Over the SRAMs every other M6 strap pair
+is kept, so that an SRAM's current reaches M6 within 5.4 um of M5. Signals
 route up to M6 in a port and up to M7 at the top. The 3% static IR-drop limit
 per rail is shared between the levels, because their drops add.
 
@@ -1056,7 +1058,9 @@ estimated drop of 2.36% against the 1.0% share. The port now has straps every
 2.16 um on M5 and 4.32 um on M6, for an estimated drop of 0.80% (run
 rod_port_grid_1). That figure is an estimate on the placed database with an
 assumed activity of 10% on the inputs and placement parasitics, not a routed
-analysis with the workload's activity. The top mesh has not been analysed.
+analysis with the workload's activity. On the routed top of the frozen RTL
+the SRAMs, fed only through the M5 straps, dropped 6.83% in sign-off; the
+feed and mesh above were chosen there (run rod_top_grid_1).
 
 
 ==============================================================================
