@@ -35,7 +35,7 @@ $(PORT_BUILD)/routed.odb: $(PORT_BUILD)/grt.odb flow/rod_port/detail_route.tcl $
 # mode on parasitics extracted in a session of its own, then shift mode,
 # and the route completed
 $(PORT_BUILD)/eco_input.spef: $(PORT_BUILD)/routed.odb flow/rod_port/extract.tcl
-	EXTRACT_DB=$< EXTRACT_SPEF=$@ $(PORT_STAGE) flow/rod_port/extract.tcl 2>&1 | tee $(PORT_BUILD)/logs/eco_extract.log
+	export EXTRACT_DB=$< EXTRACT_SPEF=$@ && $(PORT_STAGE) flow/rod_port/extract.tcl 2>&1 | tee $(PORT_BUILD)/logs/eco_extract.log
 
 $(PORT_BUILD)/eco_func.odb: $(PORT_BUILD)/routed.odb $(PORT_BUILD)/eco_input.spef flow/rod_port/eco.tcl $(PORT_SETTINGS) constraints/rod_port.flow.sdc
 	$(PORT_STAGE) flow/rod_port/eco.tcl 2>&1 | tee $(PORT_BUILD)/logs/eco_func.log
