@@ -29,7 +29,7 @@ $(PORT_BUILD)/grt.odb: $(PORT_BUILD)/cts.odb flow/rod_port/global_route.tcl $(PO
 # The first route stops after four passes. The ECO stage routes the port
 # again whole, after its port buffers and hold cells, to no markers.
 $(PORT_BUILD)/routed.odb: $(PORT_BUILD)/grt.odb flow/rod_port/detail_route.tcl $(PORT_SETTINGS)
-	ROUTE_END_ITERATION=3 $(PORT_STAGE) flow/rod_port/detail_route.tcl 2>&1 | tee $(PORT_BUILD)/logs/routed.log
+	export ROUTE_END_ITERATION=3 && $(PORT_STAGE) flow/rod_port/detail_route.tcl 2>&1 | tee $(PORT_BUILD)/logs/routed.log
 
 # Port buffers and hold repair on the extracted routed port, functional
 # mode on parasitics extracted in a session of its own, then shift mode,
