@@ -285,7 +285,7 @@ while {[llength $moving]} {
         if {[upper_net [upper_net $upper]] ne ""} {
             if {![dict exists $copies [$upper getName]]} {
                 set copy   [odb::dbInst_create $block [$driver getMaster] pin_clock_branch_[dict size $copies]]
-                set output [odb::dbNet_create $block pin_clock_branch_[dict size $copies]]
+                set output [odb::dbNet_create $block pin_clock_branch_net_[dict size $copies]]
                 $output setSigType CLOCK
                 [$copy findITerm Y] connect $output
                 [$copy findITerm A] connect [[$driver findITerm A] getNet]
@@ -336,7 +336,7 @@ dict for {name output} $copies {
     if {[upper_net [upper_net $upper]] eq ""} continue
     set driver [net_driver $upper]
     set feed   [odb::dbInst_create $block [$driver getMaster] pin_clock_feed_$feeds]
-    set wire   [odb::dbNet_create $block pin_clock_feed_$feeds]
+    set wire   [odb::dbNet_create $block pin_clock_feed_net_$feeds]
     $wire setSigType CLOCK
     [$feed findITerm Y] connect $wire
     [$feed findITerm A] connect [[$driver findITerm A] getNet]

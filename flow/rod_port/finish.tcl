@@ -12,6 +12,20 @@ load_design_from $build_dir/eco.odb
 # ============================================================================
 # Every gap in the rows is filled, as the kit's checks expect
 filler_placement $filler_cells
+
+# A net that shares its name with a cell breaks the written netlist for
+# Yosys and the SPEF's node names. The clock tree stage of 1fbe772 named its
+# branch and feed nets after their buffers; such nets take a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        $net rename ${name}_net
+        incr renamed
+    }
+}
+puts "finish: $renamed nets renamed apart from their cells"
 global_connect
 check_placement -verbose
 
