@@ -55,10 +55,20 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width  [expr {[$site_master getWidth] / double($dbu)}]
 set row_height  [expr {[$site_master getHeight] / double($dbu)}]
 
-set core_width  [expr {ceil(sqrt($core_area / $aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
-set die_width   [expr {$core_width + 2 * $core_margin}]
-set die_height  [expr {$core_height + 2 * $core_margin}]
+# Since the RTL freeze the outline is fixed: the top is laid out on it, and
+# a port that follows its cell area (77.166 x 174.690 um after the chain
+# hop's change) no longer fits the top's placement and routes
+if {[info exists frozen_die]} {
+    lassign $frozen_die die_width die_height
+    set core_width  [expr {$die_width - 2 * $core_margin}]
+    set core_height [expr {$die_height - 2 * $core_margin}]
+    puts [format "floorplan: frozen outline, utilization %.1f%%" [expr {100.0 * $cell_area / ($core_width * $core_height)}]]
+} else {
+    set core_width  [expr {ceil(sqrt($core_area / $aspect_ratio) / $site_width) * $site_width}]
+    set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+    set die_width   [expr {$core_width + 2 * $core_margin}]
+    set die_height  [expr {$core_height + 2 * $core_margin}]
+}
 
 puts [format "floorplan: cells and SRAM %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
     $cell_area $core_width $core_height $die_width $die_height]

@@ -16,6 +16,8 @@ set macros     {fakeram7_64x256}
 # Cells and macro over the core, and the core's height over its width
 set utilization   0.54
 set aspect_ratio  2.3
+# Outline of the RTL freeze (die, um), 641 rows by 1,392 sites of core
+set frozen_die    {77.328 175.230}
 set core_margin   1.08
 
 set site          asap7sc7p5t
