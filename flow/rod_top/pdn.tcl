@@ -62,7 +62,7 @@ set m6 [[[ord::get_db] getTech] findLayer M6]
 set m6_pair   [expr {round((0.288 + 0.096 + 0.288) * $dbu)}]
 set m6_pitch  [expr {round(5.4 * $dbu)}]
 set m6_first  [expr {[[$block getCoreArea] yMin] + round(0.513 * $dbu)}]
-set m6_margin [expr {round(0.1 * $dbu)}]
+set m6_margin [expr {round(0.3 * $dbu)}]
 set blockages {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $macros} {
