@@ -69,8 +69,9 @@ Against run rod_port_signoff_3 (frozen RTL), setup is -101.7 ps instead of
 and what is left are the input pins whose hold repair took setup. The slew
 misses are new: 11 pins in ``u_spy_capture`` and ``u_record_formatter``
 after the whole-design route, and 3 register clock pins of
-``u_zero_suppress``. Not run on this layout: ``make floorplan-final``
-(below), the scan shift simulation.
+``u_zero_suppress``. ``make scan-sim`` passes on this layout's netlist:
+8 chains shifted at their traced lengths with every functional input
+toggling.
 
 ``make floorplan-final`` on this layout (check_floorplan.tcl run on the
 final database): utilization 59.6% against 54% plus or minus 2, as before
