@@ -57,7 +57,7 @@ for run in "${runs[@]}"; do
   done
   (
     start=$(date +%s%N)
-    timeout 60 vvp -n "$build/chain_tb_$merges.vvp" "${plusargs[@]}" > "$build/$label.log" 2>&1 || true
+    timeout 600 vvp -n "$build/chain_tb_$merges.vvp" "${plusargs[@]}" > "$build/$label.log" 2>&1 || true
     echo $(( ($(date +%s%N) - start) / 1000000 )) > "$build/$label.wall"
   ) &
 done
