@@ -2,32 +2,32 @@ name,figure,value
 rod_port,bench_chain_latency_difference_cycles,14.653
 rod_port,bench_cycles,18617
 rod_port,bench_readout_words_per_cycle,0.78125
-rod_port,cell_area_um2,6144.04
-rod_port,core_area_um2,13009.3
-rod_port,die_area_um2,13550.2
+rod_port,cell_area_um2,6093.92
+rod_port,core_area_um2,12940.8
+rod_port,die_area_um2,13480.1
 rod_port,excepted_endpoints,448
 rod_port,exceptions,15
-rod_port,hold_slack_ns,-0.002956
+rod_port,hold_slack_ns,-0.013493
 rod_port,max_delays_ns,1
 rod_port,period_ns,1
-rod_port,power_mw,9.09058
-rod_port,setup_slack_ns,-0.213097
-rod_port,synth_cells,30331
-rod_port,timed_endpoints,38320
-rod_port,wire_length_um,285623
+rod_port,power_mw,9.15028
+rod_port,setup_slack_ns,-0.101668
+rod_port,synth_cells,30172
+rod_port,timed_endpoints,38344
+rod_port,wire_length_um,274291
 rod_top,bench_chain_latency_difference_cycles,14.653
 rod_top,bench_cycles,18617
 rod_top,bench_readout_words_per_cycle,0.78125
-rod_top,cell_area_um2,4518.17
+rod_top,cell_area_um2,4455.4
 rod_top,core_area_um2,154938
 rod_top,die_area_um2,156661
 rod_top,excepted_endpoints,781
 rod_top,exceptions,22
-rod_top,hold_slack_ns,-0.107228
+rod_top,hold_slack_ns,-0.105039
 rod_top,max_delays_ns,1
 rod_top,period_ns,1
-rod_top,power_mw,141.658
-rod_top,setup_slack_ns,-0.05008
-rod_top,synth_cells,22685
-rod_top,timed_endpoints,33069
-rod_top,wire_length_um,654156
+rod_top,power_mw,68.6813
+rod_top,setup_slack_ns,-0.060193
+rod_top,synth_cells,23039
+rod_top,timed_endpoints,33615
+rod_top,wire_length_um,530958

@@ -12,28 +12,33 @@ is implemented in ASAP7 at a 1.0 GHz core clock, in two modes (`func` and
 
 ![Routed top level](runs/rod_top_final.png)
 
-The routed top level of run rod_top_eco_1 (its GDS, drawn by
-`scripts/render_gds.py`, the M8 and M9 supply mesh uppermost): the eight
-port partitions in two rows of four, and between them the band with the
-eight event banks, the two index SRAMs, the four readout FIFO macros and
-the top logic. The kit has no layout of the SRAMs, so they show as their
-routing only.
+The routed top level of run rod_top_eco_2 (its GDS, drawn by
+`scripts/render_gds.py`, the M8 and M9 supply mesh uppermost, each net every
+12.5 um): the eight port partitions in two rows of four, and between them
+the band with the eight event banks, the two index SRAMs, the four readout
+FIFO macros and the top logic. The kit has no layout of the SRAMs, so they
+show as their routing only.
 
-The design is **not signed off**. Both levels of the frozen RTL have been
-taken to GDS and through a whole `signoff` run. The port (its layout of
-runs/rod_port_eco_1.rst) ends SIGNOFF OPEN in its third whole run with
-only `slack` open: every other check passes, including DRC, LVS, power
-(9.09 mW), IR drop (0.18%), clocks and electrical. Its setup miss comes
-from `down_ready`, which the RTL now takes into registers at the pins; that
-RTL has no layout yet. The top, rebuilt from synthesis on the routed port's
-views and repaired on its extracted layout (runs/rod_top_eco_1.rst), passes
-`drc` (322 of 1,610 windows), `rtl`, `equiv`, `gatesim`, `bench`, `coverage`, `mutants`,
-`macros`, `structure`, `crossings`, `lvs`, `power`, `placement`, `grid`,
-`routing`, `sdc`, `constrained` and `exceptions` in its whole run
-rod_top_5; it misses on setup (-50.1 ps) and hold (-77.4 ps in func, -107.2
-ps on the link inputs in shift), on clock pin slew (6 pins), on 70 slew
-pins, on IR drop at the readout FIFO macros, and on `levels`, since the
-port is not signed off. `signoff/pending` lists each open check with its figure.
+The design is **not signed off**. Both levels of the current RTL (after the
+chain hop's ready-latency change, see RTL freeze below) have been taken to
+GDS and through a whole `signoff` run. The port (runs/rod_port_eco_2.rst,
+run rod_port_4) ends SIGNOFF FAIL with 24 checks passing, DRC, LVS, IR drop
+(0.19%), power (9.15 mW), bench, coverage and mutants among them; `slack` is
+open (setup -101.7 ps at its input pins, hold -13.5 ps) and `clocks` (3 clock
+pins at 64.5 ps) and `electrical` (11 slew pins) fail. The top
+(runs/rod_top_eco_2.rst, run rod_top_6) was laid out on the views of the
+previous port, whose outline the port of the current RTL no longer has: its
+floorplan followed the cell area and shrank to 77.166 x 174.690 um. So the
+top fails `lvs` and `macros` on the port's placement and LEF, and `drc` on
+423 markers in five M4 to M6 rules, all over the flipped north row of
+ports, whose GDS the smaller outline shifts against the top's routing. It
+passes 21 checks, `rtl`, `equiv`, `gatesim`, `bench`, `coverage`,
+`mutants`, `power`, `routing`, `sdc` and `constrained` among them. It
+misses setup (-60.2 ps) and hold (-17.9 ps in func, -105.0 ps on the link
+inputs in shift), IR on VSS (5.79%; VDD 1.43% passes), clock pin
+slew on 1 pin and slew on 10 pins, and `levels`. The port floorplan now keeps
+the frozen outline and the grid fault behind the VSS drop is mended; neither
+has a layout yet. `signoff/pending` lists each open check with its figure.
 
 ## Targets and results
 
@@ -44,24 +49,24 @@ views, so they are estimates.
 
 | Target (requirements) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, func and shift | no violation | port -213.1 ps in func at SS in its whole sign-off run (504 endpoints from `down_ready[0]`, which drove 130 select gates within the 150 ps of its budget; the RTL since registers it at the pins, not yet laid out); top -50.1 ps (42 endpoints, the APB bridge's read-data select after the last ECO round); flat design -219.1 ps in func at SS | rod_port_signoff_3 (layout 5e36cc7); rod_top_eco_1 (layout 4e52c0b), sign-off run rod_top_5; `make measure` on the same layouts |
-| Hold at SS, TT and FF, both modes | no violation | port -3.0 ps at FF (2 scan links, 3 in shift); top -77.4 ps at SS, -68.7 ps at TT, -63.5 ps at FF in func (most on the `chain_sink` inputs from port 7, not repaired in the last ECO round), -107.2 ps at SS in shift on the link inputs into the ports, which flat timing meets (the port views' hold arcs at the link pins read 81.9 ps); flat design -80.2 ps at SS, -70.0 ps at TT, -64.0 ps at FF on core_clk in both modes, every other clock met, the links included | rod_port_signoff_3; rod_top_eco_1; `make measure` |
+| Setup at SS, func and shift | no violation | port -101.7 ps in func at SS (404 endpoints, its core_clk input pins, whose hold repair took setup), output setup -20.3 ps; top -60.2 ps (28 endpoints, event builder, after the last ECO round, which repairs no timing); flat design -139.9 ps in func at SS | rod_port_eco_2, sign-off run rod_port_4; rod_top_eco_2, sign-off run rod_top_6; `make measure` on the same layouts |
+| Hold at SS, TT and FF, both modes | no violation | port -9.8 ps at TT, -13.5 ps at FF (cfg_wdata inputs), both modes; top -17.9 ps at SS, -16.3 ps at TT, -17.8 ps at FF in func (trigger control), -105.0 ps at SS in shift on the link inputs into the ports (the port clocks its link registers about 166 ps after its rx_clk pin, from which the top's shift budget counts); flat design -29.0 ps at SS, -22.2 ps at TT, -19.2 ps at FF on core_clk in both modes, ro_clk -7.5 ps at SS in shift, every other clock met | rod_port_4; rod_top_6; `make measure` |
 | Uncertainty | setup 3% of the period, hold 8 ps | in every SDC of both levels and modes | constraints/ |
-| core_clk insertion | 600 ps | 820.2 ps at SS (583.0 ps at FF) on the flat routed design, at the top's own sinks; port pins 287 to 303 ps, port trees about 336 ps | `make measure` on rod_top_eco_1 |
-| core_clk skew | 100 ps overall, 80 ps in a port | 258.3 ps overall and 80.1 ps in the worst port at SS, 213.2 ps overall at TT; port pins spread over 16.4 ps at SS and 16.1 ps at TT against 15 (30.5 ps before the ECO). The port alone passes the sign-off port skew (20.5 ps against 50) | `make measure` on rod_top_eco_1; rod_port_eco_1 |
-| Hold-fix cells | 8% of cell area per port, 10% at the top | port 3.3%; top 3.9% (1,818 cells) | `make measure` on rod_top_eco_1 |
-| SLVT share | 32% of cells per level | port 25.9%, top 5.9% | `make measure` on rod_top_eco_1 |
-| Utilization | ports 54%, top 52% | port 54.7% placed, 59.7% routed; top band 51.3% routed (its height is set by the 84 um banks) | rod_port_place_5; `make floorplan-final` at 14c717a; rod_top_eco_1 |
+| core_clk insertion | 600 ps | 730.6 ps at SS, 586.7 ps at TT on the flat routed design, at the top's own sinks (820.2 ps before the in-place ECO) | `make measure` on rod_top_eco_2 |
+| core_clk skew | 100 ps overall, 80 ps in a port | 183.0 ps overall and 90.8 ps in the worst port (port 4) at SS, 148.1 ps and 77.7 ps at TT; port pins spread over 11.0 ps at SS and 8.5 ps at TT, against 15. The port alone passes the sign-off port skew (34.0 ps against 50) | `make measure` on rod_top_eco_2; rod_port_4 |
+| Hold-fix cells | 8% of cell area per port, 10% at the top | port 2.97%; top 3.04% (1,326 cells) | `make measure` on rod_top_eco_2 |
+| SLVT share | 32% of cells per level | port 26.0%, top 4.6% | `make measure` on rod_top_eco_2 |
+| Utilization | ports 54%, top 52% | port 59.6% routed (the outline followed the cell area; the frozen outline is kept from commit 6e15280 on); top band 51.1% routed (its height is set by the 84 um banks) | floorplan check on rod_port_eco_2 and rod_top_eco_2 |
 | Plain channels | 12 um | 6.048 um between ports, 7.10 to 7.15 um at the ends | `make floorplan-final-top` at 20a98f0 |
-| Routing layers | ports to M6, top to M7, M8 and M9 for power | port on M2 to M6, no router markers, DRC clean in its sign-off run; top on M2 to M7, no router markers after its ECO; DRC clean in the sign-off run of rod_top_route_4 (322 of the die's 1,610 windows of the deck) | rod_port_eco_1; rod_top_route_4, rod_top_eco_1 |
-| Static IR drop | 3% per rail (port 1.0%, top 2.0%) | port 0.18% (VDD) and 0.16% (VSS) at 9.09 mW in its sign-off run; top 6.83% (VDD) and 7.46% (VSS) at 141.5 mW, at a readout FIFO macro | rod_port_eco_1; rod_top_route_4, the same in rod_top_eco_1 |
+| Routing layers | ports to M6, top to M7, M8 and M9 for power | port on M2 to M6, no router markers, DRC clean in its sign-off run; top on M2 to M7, no router markers after its ECO; DRC in run rod_top_6 fails on the changed port outline (the eight port placements, and 423 markers in five M4 to M6 rules, 322 of the 1,610 windows checked) | rod_port_4; rod_top_6 |
+| Static IR drop | 3% per rail (port 1.0%, top 2.0%) | port 0.16% (VDD) and 0.19% (VSS) at 9.15 mW; top 1.43% (VDD) and 5.79% (VSS) at 68.7 mW, the ports' power left out (the run did not find the port's own sign-off run): the new grid's M6 windows over the SRAMs kept only the VDD strap (mended at db4c186, estimate 1.32% and 1.22%, run rod_top_grid_1) | rod_port_4; rod_top_6 |
 | Readout throughput | 0.78 words per core cycle | 0.78125 | bench test=workload at 6d6c78a |
 | Idle-chain latency | 17 cycles (difference port 0 to port 7: 14) | 14.653 cycles measured at the pins (tolerance 14 +/- 3.6) | bench test=latency at 6d6c78a |
 | Coverage | 90% of lines and branches | top 100% and 99.66%, port 100% and 99.60% | `signoff run ... --only coverage` at 6d6c78a |
 | Bench mutants | 26 of 30 drawn, 14 of 20 in control logic | top 27 of 30 and 17 of 20; port 26 of 30 and 20 of 20; survivors listed in the specification, section 10.4 | `signoff run ... --only mutants` at 6d6c78a |
 | Cells, port | about 24,000 | 30,644 at the least accepted queue depth (2); 35,205 at 4 | rod_port_synth_3 at 78c9ecc; rod_port_synth_1 |
 | Cells, top (own) | about 17,000 | 22,916 | rod_top_synth_1 at 191e8fe |
-| Sign-off | SIGNOFF PASS at every level | not signed off: port SIGNOFF OPEN (26 checks pass, `slack` open) in its third whole run; top SIGNOFF OPEN in its whole run after the ECO: 24 checks pass, open are `slack`, `clocks`, `electrical`, `ir` and `levels` | runs/signoff.csv at 98acf25 (port) and b126b8d (top, run rod_top_5 on the layout of 4e52c0b) |
+| Sign-off | SIGNOFF PASS at every level | not signed off: port SIGNOFF FAIL (24 checks pass; `clocks` and `electrical` fail, `slack` open); top SIGNOFF FAIL (21 checks pass; `drc`, `lvs` and `macros` fail on the port outline, `slack`, `clocks`, `electrical`, `ir` and `levels` open) | runs/signoff.csv, runs rod_port_4 and rod_top_6 (both at revision 7354402) |
 
 ## RTL freeze
 
@@ -73,11 +78,9 @@ and a die of 341.712 x 458.460 um, whose band between the port rows is
 339.552 x 101.484 um (50.9% filled on the routed top, against the 52%
 target).
 
-Both levels' layouts are of the frozen RTL: the port's of run
-rod_port_eco_1, the top's of runs rod_top_route_4 and rod_top_eco_1, which
-rebuilt it from synthesis. The top of the first full pass (run
-rod_top_route_3) had been placed from a synthesis made before the last
-three RTL changes.
+The port's floorplan computed this outline from the cell area until
+commit 6e15280, and since then keeps it (`frozen_die` in the port's
+settings).
 
 One RTL change followed the freeze, with its reason from the port's third
 whole sign-off run (runs/rod_port_signoff_3.rst): setup -213.1 ps at SS on
@@ -90,8 +93,12 @@ receivers (the port's `up` stage and `chain_sink`) hold three entries
 R13). The top-level bench passes its twelve runs with the same figures, a
 new chain bench (`tb/chain_run.sh`) and a cycle-level Murphi model of one
 hop (`model/murphi/hop.m`) cover the handshake, and coverage and mutants
-pass at RTL level. No layout of this RTL has been built yet: the layouts
-and sign-off figures in this file are of the RTL before the change.
+pass at RTL level. Both levels were laid out again from this RTL (runs
+rod_port_eco_2 and rod_top_eco_2) and their sign-off figures above are of
+it. The port's layout came out at 77.166 x 174.690 um, off the frozen
+outline on which the top was laid out, so the top's LVS against it fails;
+the earlier layouts of the frozen RTL are in runs rod_port_eco_1 and
+rod_top_eco_1.
 
 ## Building and testing
 
@@ -105,7 +112,7 @@ lock,design,bench,coverage,mutants` for each level, both levels from
 synthesis through placement with their floorplan and scan checks, and
 `signoff run --early` on both placed databases. `.ci/run` calls it on a
 clean checkout. The placement lane is the longest: the whole of `.ci/run`
-took 1,618 s at commit 117635d, while a 12-thread route shared the 15 cores (1,313 s alone at 20a98f0), against the 20-minute aim.
+took 1,618 s at commit 117635d, while a 12-thread route shared the 15 cores (1,313 s alone at 20a98f0), against the 20-minute aim; at be5edf2 it passed in 3,231 s at low priority beside two routes.
 Other targets:
 
 | Target | What it builds |
@@ -116,8 +123,8 @@ Other targets:
 | `make cts-port`, `make route-port`, `make eco-port`, `make final-port` | port clock tree, global and detailed route, port buffers and hold repair with the route completed, GDS |
 | `make synth-top`, `make place-top` | top synthesis and placement with the port abstracts |
 | `make cts-top`, `make route-top`, `make final-top` | top clock tree, routing and GDS |
-| `make eco-top` | repair of the extracted top: port clock pins, clock slew, setup and hold in func, hold in shift, routed again whole; then port clock pins and setup again on that route's extraction, routing only the changed nets (the input of `final-top`) |
-| `make scan-sim` | scan shift simulation through every chain of both final netlists |
+| `make eco-top` | repair of the extracted top: port clock pins, clock slew, setup and hold in func, hold in shift; then, on that route's extraction, the H-tree sized for the port pins and a buffer beside each port clock pin. Each round routes only the nets it changed (the input of `final-top`) |
+| `make scan-sim` | scan shift simulation through every chain of both final netlists, with every functional input toggling, after a check that the link inputs reach only scan flops held by `scan_en` (`scripts/scan_sim/run.sh --self-test` shows both catching a link ORed into a port chain; the bench's own check that every input toggled has not been seen to fail) |
 | `make measure` | flat insertion, skew, clock slew and timing, SLVT share, hold-fix tally |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the own checks above |
 | `make reset-sim` | four-state reset simulation in Icarus |
