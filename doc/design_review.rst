@@ -123,7 +123,8 @@ A second reading worked three more cases through the plan and the RTL built
 from it. One of them was a fault and has been fixed. In the other two the
 design already behaves as the plan requires, and the table gives the reason.
 A fourth case (R13) came from the port's sign-off after the RTL freeze. It
-changed the chain hop of the plan and was reviewed in the same way.
+changed the chain hop of the plan and was reviewed in the same way. A fifth
+(R14) came from the top's sign-off and is open.
 
 .. list-table::
    :header-rows: 1
@@ -194,8 +195,24 @@ changed the chain hop of the plan and was reviewed in the same way.
        idle-chain latency stays 17 cycles and the rate one word per cycle.
      - Chain bench (``tb/chain_run.sh``), its twelve mutants and the model
        ``hop.m`` with its three fault variants (section 10.3 of the
-       specification); the top-level bench's twelve runs. The port's
-       timing waits for its next layout
+       specification); the top-level bench's twelve runs. In the port's
+       next layout (run rod_port_eco_2) no ``down_ready`` path is left
+       among its setup misses
+   * - R14
+     - In shift every input's minimum delay is 0 against the mean register
+       arrival of its clock. At the top the only rx_clk sinks that the views
+       show are the ports' rx_clk pins, while the port clocks its link input
+       registers about 166 ps after that pin, so the views ask about 82 ps
+       of hold at each link pin. The top's sign-off run rod_top_6 read
+       -105.0 ps at SS on 1,163 link endpoints.
+     - High
+     - Open. A hold false path on the links is not allowed, since sign-off
+       keeps the hold check of every clocked port. The fix planned is in
+       the port's clock tree: the link input registers on a branch of their
+       own beside the rx_clk pin, with their hold paid inside the port. On
+       the placed port this brought the views' link hold arcs from 159 to
+       167 ps down to -21 to -3 ps at SS; the top needs about -25 ps.
+     - The top's sign-off (``slack``, shift mode)
 
 ==============================================================================
 3  Status of the cover
