@@ -42,4 +42,9 @@ and are not used. After the change the worst points are the index register
 files (8.4 um wide, one M5 pair across them).
 
 Not checked here: VSS, the routed layout of the new grid, and the
-workload's own cell powers. The sign-off run on the new layout decides.
+workload's own cell powers. The sign-off run on the new layout (rod_top_6,
+runs/rod_top_eco_2.rst) found VDD at 1.43% and VSS at 5.79%: the windows
+left in the M6 blockage, 0.1 um around each kept pair, made pdngen keep the
+VDD strap and drop the VSS one. The estimate then gives VSS 4.71% with
+those windows and, with windows of 0.3 um (commit db4c186), VDD 1.32% and
+VSS 1.22%.
