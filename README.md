@@ -112,7 +112,7 @@ lock,design,bench,coverage,mutants` for each level, both levels from
 synthesis through placement with their floorplan and scan checks, and
 `signoff run --early` on both placed databases. `.ci/run` calls it on a
 clean checkout. The placement lane is the longest: the whole of `.ci/run`
-took 1,618 s at commit 117635d, while a 12-thread route shared the 15 cores (1,313 s alone at 20a98f0), against the 20-minute aim; at be5edf2 it passed in 3,231 s at low priority beside two routes.
+took 1,618 s at commit 117635d, while a 12-thread route shared the 15 cores (1,313 s alone at 20a98f0), against the 20-minute aim; at be5edf2 it passed in 3,231 s at low priority beside two routes, and at a4c8736 in 1,686 s alone.
 Other targets:
 
 | Target | What it builds |
