@@ -56,6 +56,59 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ============================================================================
+# Link registers at the rx_clk pin
+# ============================================================================
+# The hold arc of a link pin in the port's view follows the link registers'
+# clock latency, and the top can meet it only with delay cells on each of
+# its 1,056 links. Behind the rx tree's delay buffers the registers were
+# clocked about 180 ps after the pin at SS. They are taken off the tree onto
+# leaf buffers of their own on the pin's net. Their words then reach the
+# FIFO entries before those are clocked, which the hold repair below mends.
+set link_registers {}
+foreach path [find_timing_paths -path_delay max -from [get_ports link_*] \
+                  -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $path endpoint]]]
+    if {[$inst findITerm CLK] ne "NULL"} {
+        dict set link_registers [$inst getName] $inst
+    }
+}
+if {![dict size $link_registers]} {
+    error "cts: no register found at the link pins"
+}
+
+# Clusters of at most cluster_size along the edge, one leaf buffer each
+set rx_pin_net [[$block findBTerm rx_clk] getNet]
+set link_clock_master [[ord::get_db] findMaster $link_clock_buffer]
+set ordered [lsort -integer -index 1 [lmap inst [dict values $link_registers] {
+    list $inst [lindex [$inst getLocation] 0]
+}]]
+set link_leaves [expr {([llength $ordered] + $cluster_size - 1) / $cluster_size}]
+set per_leaf    [expr {([llength $ordered] + $link_leaves - 1) / $link_leaves}]
+for {set leaf 0} {$leaf < $link_leaves} {incr leaf} {
+    set members [lrange $ordered [expr {$leaf * $per_leaf}] [expr {($leaf + 1) * $per_leaf - 1}]]
+    set buffer  [odb::dbInst_create $block $link_clock_master link_clock_buffer_$leaf]
+    set output  [odb::dbNet_create $block link_clock_$leaf]
+    $output setSigType CLOCK
+    [$buffer findITerm Y] connect $output
+    [$buffer findITerm A] connect $rx_pin_net
+    set x 0
+    set y 0
+    foreach member $members {
+        set inst  [lindex $member 0]
+        set clock [$inst findITerm CLK]
+        $clock disconnect
+        $clock connect $output
+        lassign [$inst getLocation] member_x member_y
+        incr x $member_x
+        incr y $member_y
+    }
+    $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+}
+estimate_parasitics -placement
+puts [format "cts: %d link registers on %d leaf buffers at the rx_clk pin" [dict size $link_registers] $link_leaves]
+
+# ============================================================================
 # Pin registers ahead of the mean
 # ============================================================================
 # The port budgets count from the mean register arrival. The tree clocks
@@ -97,16 +150,17 @@ if {![dict size $pin_registers]} {
     error "cts: no register found at the pins $pin_register_ports"
 }
 
-# Latest (max) or earliest (min) rising arrival of core_clk at a pin and
-# corner, in ps, or "" where core_clk does not reach
-proc clock_arrival {pin corner {side max}} {
+# Latest (max) or earliest (min) rising arrival of a clock at a pin and
+# corner, in ps, or "" where the clock does not reach
+proc clock_arrival {pin corner {side max} {clock core_clk}} {
     sta::worst_slack_cmd max
     set vertex [lindex [$pin vertices] 0]
     set found ""
     set paths [$vertex path_iterator rise $side]
     while {[$paths has_next]} {
         set path [$paths next]
-        if {![regexp {^\S+ (\S+) \S+ core_clk \^} [$path tag] -> path_corner]} continue
+        if {![regexp {^\S+ (\S+) \S+ (\S+) \^} [$path tag] -> path_corner path_clock]} continue
+        if {$path_clock ne $clock} continue
         if {$path_corner ne $corner} continue
         set time [sta::time_sta_ui [$path arrival]]
         if {$found eq "" || ($side eq "max" ? $time > $found : $time < $found)} {
@@ -117,19 +171,19 @@ proc clock_arrival {pin corner {side max}} {
     return $found
 }
 
-# Mean, earliest and latest arrival of core_clk at the given register clock
+# Mean, earliest and latest arrival of a clock at the given register clock
 # pins, each midway between its early and late arrival as the budgets take it
-proc register_arrivals {pins corner} {
+proc register_arrivals {pins corner {clock core_clk}} {
     set times {}
     foreach pin $pins {
-        set early [clock_arrival $pin $corner min]
-        set late  [clock_arrival $pin $corner max]
+        set early [clock_arrival $pin $corner min $clock]
+        set late  [clock_arrival $pin $corner max $clock]
         if {$early ne "" && $late ne ""} {
             lappend times [expr {($early + $late) / 2.0}]
         }
     }
     if {![llength $times]} {
-        error "cts: core_clk reaches none of [llength $pins] register clock pins at $corner"
+        error "cts: $clock reaches none of [llength $pins] register clock pins at $corner"
     }
     return [list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
                  [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
@@ -550,6 +604,24 @@ foreach corner {slow fast} {
     set line [format "cts: core_clk at %s, %d registers %.1f to %.1f ps (mean %.1f, budgets' mean %.1f), %d pin registers %.1f to %.1f ps (mean %.1f)" \
         $corner [llength $core_sinks] $earliest $latest $mean [mean_clock_arrival core_clk $corner] \
         [dict size $pin_registers] $pin_earliest $pin_latest $pin_mean]
+    puts $line
+    puts $file $line
+}
+
+# rx_clk at the registers and at the link registers
+set rx_sinks {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[clock_arrival $pin slow max rx_clk] ne ""} {
+        lappend rx_sinks $pin
+    }
+}
+set link_clocks [lmap inst [dict values $link_registers] {get_pins [$inst getName]/CLK}]
+foreach corner {slow fast} {
+    lassign [register_arrivals $rx_sinks $corner rx_clk] mean earliest latest
+    lassign [register_arrivals $link_clocks $corner rx_clk] link_mean link_earliest link_latest
+    set line [format "cts: rx_clk at %s, %d registers %.1f to %.1f ps (mean %.1f, budgets' mean %.1f), %d link registers %.1f to %.1f ps (mean %.1f)" \
+        $corner [llength $rx_sinks] $earliest $latest $mean [mean_clock_arrival rx_clk $corner] \
+        [llength $link_clocks] $link_earliest $link_latest $link_mean]
     puts $line
     puts $file $line
 }

@@ -88,6 +88,11 @@ set sram_clock_lead   35.0
 set sram_clock_buffer BUFx12_ASAP7_75t_SL
 set sram_tap_delay    30.0
 
+# The link registers are clocked by leaf buffers of their own on the rx_clk
+# pin's net, so that their hold arcs at the link pins in the port's view stay
+# small
+set link_clock_buffer BUFx12_ASAP7_75t_SL
+
 # Registers at these core_clk pins are clocked this far (ps, at SS) ahead
 # of the mean register arrival that the port budgets count from, so that
 # input hold at the budgets' minimum of 0 needs no delay that the setup
