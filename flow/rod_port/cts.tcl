@@ -542,6 +542,16 @@ puts [format "cts: SRAM clock from %s (%.1f ps, %.1f um away), %.1f ps at SS aga
 set_false_path -hold -from [get_ports $top_hold_inputs]
 
 repair_timing -setup -skip_last_gasp -max_utilization $repair_utilization -verbose
+
+# The top's links reach the link pins with little delay after its rx_clk
+# reaches the port's pin. Their hold is repaired here against a change
+# link_change_after_clock after the pin, so that the hold arcs of the port's
+# view at the link pins stay near zero. OpenSTA moves the reference of the
+# links' maximum delay to this pin as well, which only eases their setup
+# check during this repair.
+set_input_delay -add_delay -min $link_change_after_clock -clock rx_clk \
+    -reference_pin [get_pins link_clock_buffer_0/A] [get_ports link_*]
+
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization -verbose
 name_stage_cells cts

@@ -93,6 +93,12 @@ set sram_tap_delay    30.0
 # small
 set link_clock_buffer BUFx12_ASAP7_75t_SL
 
+# Hold repair at the link pins takes the links to change this long (ps)
+# after the rx_clk pin. With the 8 ps hold uncertainty, the hold margin and
+# the pin's own early and late arrival on top, the view's hold arcs there
+# come to about 17 ps less.
+set link_change_after_clock 25.0
+
 # Registers at these core_clk pins are clocked this far (ps, at SS) ahead
 # of the mean register arrival that the port budgets count from, so that
 # input hold at the budgets' minimum of 0 needs no delay that the setup
