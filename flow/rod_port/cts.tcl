@@ -543,12 +543,13 @@ set_false_path -hold -from [get_ports $top_hold_inputs]
 
 repair_timing -setup -skip_last_gasp -max_utilization $repair_utilization -verbose
 
-# The top's links reach the link pins with little delay after its rx_clk
-# reaches the port's pin. Their hold is repaired here against a change
-# link_change_after_clock after the pin, so that the hold arcs of the port's
-# view at the link pins stay near zero. OpenSTA moves the reference of the
-# links' maximum delay to this pin as well, which only eases their setup
-# check during this repair.
+# At the top the links reach the link pins about when rx_clk reaches the
+# port's pin. Their hold is repaired here against a change
+# link_change_after_clock after that pin, so that the hold arcs of the
+# port's view at the link pins stay near zero. With the port pin itself as
+# the reference OpenSTA finds no path, so a link leaf buffer's input on the
+# pin's net stands in. OpenSTA moves the reference of the links' maximum
+# delay there as well, which only eases their setup check in this repair.
 set_input_delay -add_delay -min $link_change_after_clock -clock rx_clk \
     -reference_pin [get_pins link_clock_buffer_0/A] [get_ports link_*]
 

@@ -94,9 +94,9 @@ set sram_tap_delay    30.0
 set link_clock_buffer BUFx12_ASAP7_75t_SL
 
 # Hold repair at the link pins takes the links to change this long (ps)
-# after the rx_clk pin. With the 8 ps hold uncertainty, the hold margin and
-# the pin's own early and late arrival on top, the view's hold arcs there
-# come to about 17 ps less.
+# after the rx_clk pin. The fast corner binds, and the view's hold arcs at
+# the link pins come to about 5 to 20 ps below this value there. At SS,
+# where the delay cells are slower, they come to 30 to 45 ps below it.
 set link_change_after_clock 25.0
 
 # Registers at these core_clk pins are clocked this far (ps, at SS) ahead
