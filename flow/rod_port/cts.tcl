@@ -132,11 +132,13 @@ foreach port [get_ports $pin_register_ports] {
     }
 }
 set pin_registers {}
+set input_registers {}
 foreach path [find_timing_paths -path_delay max -from $pin_inputs \
                   -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
     set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
     if {$cell ne "" && [dict exists $registers [get_full_name $cell]]} {
         dict set pin_registers [get_full_name $cell] [$cell find_pin CLK]
+        dict set input_registers [get_full_name $cell] 1
     }
 }
 foreach path [find_timing_paths -path_delay max -to $pin_outputs \
@@ -237,19 +239,33 @@ proc upper_net {net} {
     return [[$driver findITerm A] getNet]
 }
 
-# A group's distance from the point pin_clock_lead ahead of the mean at SS
-# (and as far ahead, in proportion, at FF), and whether it is after the mean
-# at either corner
+# A group's distance from the point its lead ahead of the mean at SS (and
+# as far ahead, in proportion, at FF), and whether it is later than
+# pin_clock_lead ahead of the mean at either corner. A group with an input
+# register takes pin_input_clock_lead: the budgets' derates put the capture
+# register's late arrival against the reference's early one, about 20 ps
+# apart at FF, and in sign-off run rod_port_4 the chain receivers' entries,
+# 3 ps after the mean at SS, took three delay cells each for hold at FF,
+# about 100 ps at SS, which the setup budget there could not pay for. Output registers keep the smaller lead,
+# since their own hold at the outputs' minimum of 0 grows with it.
 set register_means [dict create slow [mean_clock_arrival core_clk slow] fast [mean_clock_arrival core_clk fast]]
 proc pin_group_cost {pins} {
-    global register_means pin_clock_lead
+    global register_means pin_clock_lead pin_input_clock_lead input_registers
+    set group_lead $pin_clock_lead
+    foreach pin $pins {
+        if {[dict exists $input_registers [get_full_name [$pin instance]]]} {
+            set group_lead $pin_input_clock_lead
+            break
+        }
+    }
     set cost 0.0
     set late 0
     dict for {corner mean} $register_means {
-        set lead [expr {$pin_clock_lead * $mean / [dict get $register_means slow]}]
+        set scale  [expr {$mean / [dict get $register_means slow]}]
+        set lead   [expr {$group_lead * $scale}]
         set offset [expr {[lindex [register_arrivals $pins $corner] 0] - $mean}]
         set cost [expr {$cost + abs($offset + $lead)}]
-        if {$offset > 0.0} {
+        if {$offset + ($group_lead - $pin_clock_lead) * $scale > 0.0} {
             set late 1
         }
     }
@@ -402,6 +418,80 @@ dict for {name output} $copies {
 }
 estimate_parasitics -placement
 
+# ============================================================================
+# Clock gates of late pin registers
+# ============================================================================
+# Pin registers behind a clock gate settle at the gate's output, and the
+# tree builder balances short gated branches with delay buffers above the
+# gate. The chain receivers' entries sat there about 50 ps after the mean
+# at SS (run rod_port_eco_2), and their input hold took the setup budget
+# (384 of the 404 setup misses of sign-off run rod_port_4). Such a gate
+# moves up the buffers above it, one stage at a time, while that brings its
+# late pin registers nearer the point ahead of the mean. Every register
+# behind the gate moves with it, and the repair below mends the hold that
+# this opens inside the port.
+
+# The clock gate that drives a net through buffers only, or ""
+proc gate_above {net} {
+    while {1} {
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            return $driver
+        }
+        if {![string match BUF* $master]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+set gate_pins [dict create]
+foreach group $settled {
+    lassign $group top pins cost late leaf
+    if {!$late} continue
+    set gate [gate_above [[$top findITerm A] getNet]]
+    if {$gate eq ""} continue
+    foreach pin $pins {
+        dict lappend gate_pins [$gate getName] $pin
+    }
+}
+set gate_moves 0
+dict for {name pins} $gate_pins {
+    set clock_pin [[$block findInst $name] findITerm CLK]
+    lassign [pin_group_cost $pins] cost late
+    set start_cost $cost
+    set stages 0
+    while {$late} {
+        set from  [$clock_pin getNet]
+        set upper [upper_net $from]
+        # Never onto the clock pin's net or a clock gate's output
+        if {$upper eq "" || [upper_net $upper] eq ""} break
+        $clock_pin disconnect
+        $clock_pin connect $upper
+        estimate_parasitics -placement
+        lassign [pin_group_cost $pins] new_cost new_late
+        if {$new_cost >= $cost} {
+            $clock_pin disconnect
+            $clock_pin connect $from
+            estimate_parasitics -placement
+            break
+        }
+        set cost $new_cost
+        set late $new_late
+        incr stages
+        incr gate_moves
+    }
+    lassign [register_arrivals $pins slow] slow_arrival
+    lassign [register_arrivals $pins fast] fast_arrival
+    puts [format "cts: gate %s moved up %d stages for %d pin registers, now at %.1f ps at SS and %.1f at FF (cost %.1f from %.1f)" \
+        $name $stages [llength $pins] $slow_arrival $fast_arrival $cost $start_cost]
+}
+puts [format "cts: %d clock gates of late pin registers, %d stages moved up" [dict size $gate_pins] $gate_moves]
+
 foreach group $settled {
     lassign $group top pins cost late leaf
     lassign [register_arrivals $pins slow] slow_arrival
@@ -438,6 +528,65 @@ while {[llength $idle]} {
     }
 }
 estimate_parasitics -placement
+
+# ============================================================================
+# Long leaf nets
+# ============================================================================
+# A leaf buffer whose sinks lay spread over 70 um drove its clock pins at
+# 64.5 ps of slew at TT after the route, against the 60 ps that sign-off
+# allows (u_zero_suppress count_frame registers, run rod_port_4). A leaf
+# net whose sinks span more than leaf_span_limit is split across its longer
+# side: a copy of its buffer, on the same input net, drives the far half.
+set leaf_splits 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set sinks {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[$iterm getMTerm] eq "NULL" || [[$iterm getMTerm] getName] ne "CLK"
+            || [string match ICG* [[$inst getMaster] getName]]} {
+            set leaf 0
+            break
+        }
+        lappend sinks [list $iterm {*}[$inst getLocation]]
+    }
+    if {!$leaf || [llength $sinks] < 2} continue
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width  [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
+    set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {max($width, $height) <= $leaf_span_limit} continue
+    set index [expr {$width > $height ? 1 : 2}]
+    set ordered [lsort -integer -index $index $sinks]
+    set half [expr {[llength $ordered] / 2}]
+    set copy   [odb::dbInst_create $block [$driver getMaster] leaf_split_buffer_$leaf_splits]
+    set output [odb::dbNet_create $block leaf_split_$leaf_splits]
+    $output setSigType CLOCK
+    [$copy findITerm Y] connect $output
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    foreach group [list [lrange $ordered 0 [expr {$half - 1}]] [lrange $ordered $half end]] target [list $driver $copy] {
+        set x 0
+        set y 0
+        foreach sink $group {
+            incr x [lindex $sink 1]
+            incr y [lindex $sink 2]
+            if {$target eq $copy} {
+                set iterm [lindex $sink 0]
+                $iterm disconnect
+                $iterm connect $output
+            }
+        }
+        $target setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+        $target setPlacementStatus PLACED
+    }
+    incr leaf_splits
+}
+estimate_parasitics -placement
+puts [format "cts: %d leaf nets over %.0f um split" $leaf_splits $leaf_span_limit]
 
 lassign [register_arrivals [dict values $pin_registers] slow] pin_mean pin_earliest pin_latest
 puts [format "cts: %d late pin register groups, %d leaf buffers, %d branch copies and %d feeds added, %d stages moved up, %d idle tree buffers removed" \

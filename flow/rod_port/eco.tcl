@@ -58,17 +58,27 @@ set port_buffer BUFx4_ASAP7_75t_SL
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 repair_design -verbose
 
-# The pin registers are clocked about 45 ps after the mean arrival that the
-# budgets count from, so at the inputs the setup budget at SS is narrower
-# than the delay that hold at FF asks for. Hold is repaired whole and the
-# setup budget gives way: the top's paths to these pins have most of a
-# period to spare, and a hold miss there would need about 1,000 cells in the
-# top's crowded strips along the port edges. Setup is not repaired here: on
-# the routed nets, moves that rebuild buffering crash (UnbufferMove) or stop
-# (RSZ-0074), and sizing alone made the down_ready paths worse.
+# Hold is repaired within setup. The pin registers, and the clock gates of
+# those behind one, are clocked a little ahead of the mean arrival that the
+# budgets count from, so the inputs' hold at FF needs little delay. With
+# -allow_setup_violations and the chain receivers' entries 50 ps after the
+# mean, this repair took the input setup to -101.7 ps at SS (sign-off run
+# rod_port_4). Setup is not repaired here: on the routed nets, moves that
+# rebuild buffering crash (UnbufferMove) or stop (RSZ-0074).
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations \
-    -max_utilization $repair_utilization -verbose
+# The inputs first, alone, to a wider margin: after this stage the port is
+# routed again whole, and sign-off then read the input hold at FF 21 ps
+# worse than this repair had left it (cfg_wdata, +8.0 ps here, -13.5 ps in
+# sign-off run rod_port_4). The register paths are held out of this first
+# pass by a false path that is taken off again before the second.
+set_false_path -hold -from [all_registers]
+repair_timing -hold -hold_margin $input_hold_margin -max_utilization $repair_utilization -verbose
+unset_path_exceptions -hold -from [all_registers]
+repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization -verbose
+# The delay cells are weak: their nets' slew is repaired with room for the
+# route (11 pins over 320 ps at SS in run rod_port_4, on scan and hold nets)
+set_dont_use $hold_delay_cells
+repair_design -slew_margin $eco_slew_margin -verbose
 lappend summary [report_slack "repaired, before routing"]
 
 # Only new and resized cells move in legalization

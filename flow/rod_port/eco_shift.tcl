@@ -47,6 +47,9 @@ set_false_path -hold -from [get_ports {trig_* cfg_req cfg_write cfg_addr* cfg_wd
 
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization -verbose
+# Slew of the new cells' nets, with room for the route
+set_dont_use $hold_delay_cells
+repair_design -slew_margin $eco_slew_margin -verbose
 set line [format "eco: shift mode repaired: hold %.1f ps (tns %.1f)" \
     [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
 puts $line

@@ -80,6 +80,8 @@ set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_buffers     {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set cluster_size      20
 set cluster_diameter  20
+# A leaf net whose clock pins span more than this (um) is split in two
+set leaf_span_limit   40.0
 
 # The SRAM needs 50 ps of hold on its inputs at every corner, so its clock
 # pin is hung on the ungated trunk this far (ps, at SS) ahead of the mean
@@ -98,8 +100,14 @@ set link_clock_buffer BUFx12_ASAP7_75t_SL
 # Hold repair at the link pins takes the links to change this long (ps)
 # after the rx_clk pin. The fast corner binds, and the view's hold arcs at
 # the link pins come to about 5 to 20 ps below this value there. At SS,
-# where the delay cells are slower, they come to 30 to 45 ps below it.
-set link_change_after_clock 25.0
+# where the delay cells are slower, they come to 30 to 45 ps below it (at
+# 25 ps: -20.8 to -2.8 ps at SS, 6.4 to 20.1 ps at FF, written at the tree
+# stage without SPEF). At the top the links reach a port's link pins about
+# 17 ps before rx_clk reaches its pin in shift (22.4 ps against 39.7 ps at
+# SS, run rod_top_6), so the arcs must come below about -25 ps at every
+# corner. At -15 ps they came to -153.7 to -100.2 ps at SS and -52.2 to
+# -30.2 ps at FF on the same placed port, for about 790 hold cells.
+set link_change_after_clock -15.0
 
 # Registers at these core_clk pins are clocked this far (ps, at SS) ahead
 # of the mean register arrival that the port budgets count from, so that
@@ -107,12 +115,19 @@ set link_change_after_clock 25.0
 # budget then pays for
 set pin_register_ports {trig_* cfg_* up_* down_* capture_ready port_index*}
 set pin_clock_lead     10.0
+# Registers at the core_clk inputs are clocked this far (ps, at SS) ahead
+set pin_input_clock_lead 30.0
 
 # Pins whose hold is repaired at the top, where the neighbour's tree is known
 set top_hold_inputs   {trig_* cfg_req cfg_write cfg_addr* cfg_wdata* up_data* up_last up_valid down_ready port_index* scan_in*}
 
 # Flat timing reads hold inside a block 4 to 6 ps worse than the block alone
 set hold_margin       8.0
+# Hold margin (ps) of the ECO's first pass, on the paths from the inputs
+set input_hold_margin 20.0
+# The ECO's slew repair keeps this share (%) of each limit free for the
+# route that follows it
+set eco_slew_margin   20
 # The kit's delay cells, barred elsewhere with the other xp67 cells
 set hold_delay_cells  {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_fix_budget   0.08
