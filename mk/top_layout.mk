@@ -18,7 +18,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 cts-top:   $(TOP_BUILD)/cts.odb
 route-top: $(TOP_BUILD)/route.odb
 final-top: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds
-eco-top:   $(TOP_BUILD)/eco_pins.odb
+eco-top:   $(TOP_BUILD)/eco.odb
 
 # ============================================================================
 # Port clock latency
@@ -69,13 +69,7 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco_func.odb flow/rod_top/eco_shift.tcl flow/
 
 # H-tree sizing and port clock pin buffers on the extracted ECO, routed in
 # place
-$(TOP_BUILD)/eco_pins_input.spef: $(TOP_BUILD)/eco.odb flow/rod_top/extract.tcl
-	export EXTRACT_DB=eco.odb EXTRACT_SPEF=eco_pins_input.spef && $(TOP_STAGE) flow/rod_top/extract.tcl 2>&1 | tee $(TOP_BUILD)/logs/extract_pins.log
-
-$(TOP_BUILD)/eco_pins.odb: $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco_pins_input.spef flow/rod_top/eco_pins.tcl flow/rod_top/eco_nets.tcl flow/rod_top/port_pins.tcl constraints/rod_top.flow.sdc
-	$(TOP_LATENCY) $(TOP_STAGE) flow/rod_top/eco_pins.tcl 2>&1 | tee $(TOP_BUILD)/logs/eco_pins.log
-
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco_pins.odb flow/rod_top/finish.tcl
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.odb flow/rod_top/finish.tcl
 	$(TOP_LATENCY) $(TOP_STAGE) flow/rod_top/finish.tcl 2>&1 | tee $(TOP_BUILD)/logs/finish.log
 
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb

@@ -61,6 +61,28 @@ foreach inst [$block getInsts] {
 # ============================================================================
 # Port clock pins
 # ============================================================================
+# Routed on the layout of c4a8078, the H-tree's leaf wires reached the port
+# clock pins with 58 to 83 ps of slew at SS against 80, and the leaf buffers
+# were BUFx24 already. Each pin gets a buffer of its own beside it, the
+# eight alike, and the H-tree and these buffers are then sized for the least
+# spread of the pin arrivals (port_pins.tcl). Until run rod_top_eco_2 this
+# was a round of its own after the shift repair's route, with a route of its
+# own (80 min); here the one route of the shift stage takes it.
+set dbu [$block getDbUnitsPerMicron]
+set index 0
+foreach inst $ports {
+    set iterm [$inst findITerm core_clk]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -net [[$iterm getNet] getName] \
+        -load_pins [list [sta::find_pin [$inst getName]/core_clk]] -location [list $x $y] \
+        -buffer_name clk_port_pin_$index -net_name clk_port_pin_net_$index
+    incr index
+}
+lappend summary "eco: $index port clock pin buffers"
+puts [lindex $summary end]
+
 source flow/rod_top/port_pins.tcl
 foreach line [balance_port_pins $ports eco] {
     lappend summary $line
@@ -146,7 +168,9 @@ foreach inst $ports {
 # design first (the port's ECO crashed in addDirtyNet without it)
 global_route -congestion_iterations 50
 
-repair_design
+# Slew is repaired with room for the route: 10 pins of run rod_top_6 were
+# over 320 ps at SS after it
+repair_design -slew_margin $eco_slew_margin
 # A few reset paths from the core reset synchroniser to clock gates'
 # enables, whose clock pins are early, miss setup by up to 23 ps
 repair_timing -setup -verbose
@@ -154,6 +178,8 @@ repair_timing -setup -verbose
 # which repair_design took when they were free, reached 463 ps of slew
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_design -slew_margin $eco_slew_margin
 lappend summary [report_slack "repaired, before routing"]
 
 set locked {}

@@ -68,6 +68,8 @@ foreach inst [$block getInsts] {
 global_route -congestion_iterations 50
 
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_design -slew_margin $eco_slew_margin
 lappend summary [report_hold "repaired, before routing"]
 
 set locked {}

@@ -52,7 +52,7 @@ proc balance_port_pins {ports stage} {
     global port_clock_pins
     set port_clock_pins [lmap inst $ports {sta::find_pin [$inst getName]/core_clk}]
     set lines {}
-    # The pin buffers of eco_pins.tcl, once there, are sized with the tree
+    # The pin buffers of the ECO stage, once there, are sized with the tree
     set tree_drivers {clk_h_north clk_h_south clk_h_north_east clk_h_north_west clk_h_south_east clk_h_south_west}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[string match clk_port_pin_* [$inst getName]]} {

@@ -121,13 +121,17 @@ set clock_slew_limit  60.0
 # Sinks a leaf buffer drives, and the span of a cluster in um
 set sink_cluster_size     20
 set sink_cluster_diameter 40
-# Hold repair works to this margin (ps). Every scan hop from QN to SI is a
+# Hold repair works to this margin (ps); flat timing reads hold inside a
+# port a few ps worse than the port alone. Every scan hop from QN to SI is a
 # hold path a few ps short at the fast corner, so the count of repair
 # buffers may reach a quarter of the instances. Their area must stay within
 # 10% of the top's standard-cell area, or the stage stops.
-set hold_margin          3.0
+set hold_margin          6.0
 set hold_buffer_percent  25
 set hold_area_percent    10.0
+# The ECO's slew repair keeps this share (%) of each limit free for the
+# route that follows it
+set eco_slew_margin      20
 
 # Global route of the top with its trees: the trees of the trigger queue's
 # sixteen entry gates overlap in the row above banks 5 and 6, where M4 to
