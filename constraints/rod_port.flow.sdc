@@ -76,11 +76,11 @@ set scan_core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3
 
 set_input_delay  {*}$core_outside -max 2500.0 $scan_controls
 set_input_delay  {*}$core_outside -min    0.0 $scan_controls
-# The scan inputs keep the functional budget of the sign-off's functional
-# mode, where they are timed as core inputs into the SI pins
-set_input_delay  {*}$core_outside -max  850.0 $scan_core_inputs
+# The scan inputs keep the budget of the sign-off's functional mode, where
+# they are timed into the SI pins
+set_input_delay  {*}$core_outside -max  700.0 $scan_core_inputs
 set_input_delay  {*}$core_outside -min    0.0 $scan_core_inputs
-set_input_delay  {*}$rx_outside   -max  850.0 [get_ports {scan_in[7]}]
+set_input_delay  {*}$rx_outside   -max  700.0 [get_ports {scan_in[7]}]
 set_input_delay  {*}$rx_outside   -min    0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$core_outside -max 2500.0 $scan_core_outputs
 set_output_delay {*}$core_outside -min    0.0 $scan_core_outputs

@@ -23,12 +23,12 @@ final-port: $(PORT_BUILD)/final.gds
 $(PORT_BUILD)/cts.odb: $(PORT_BUILD)/placed.odb flow/rod_port/cts.tcl flow/common/scan_reorder.tcl $(PORT_SETTINGS) constraints/rod_port.flow.sdc
 	$(PORT_STAGE) flow/rod_port/cts.tcl 2>&1 | tee $(PORT_BUILD)/logs/cts.log
 
-$(PORT_BUILD)/grt.odb: $(PORT_BUILD)/cts.odb flow/rod_port/global_route.tcl $(PORT_SETTINGS)
+$(PORT_BUILD)/grt.odb: $(PORT_BUILD)/cts.odb flow/rod_port/global_route.tcl $(PORT_SETTINGS) constraints/rod_port.flow.sdc
 	$(PORT_STAGE) flow/rod_port/global_route.tcl 2>&1 | tee $(PORT_BUILD)/logs/grt.log
 
 # The first route stops after four passes. The ECO stage routes the port
 # again whole, after its port buffers and hold cells, to no markers.
-$(PORT_BUILD)/routed.odb: $(PORT_BUILD)/grt.odb flow/rod_port/detail_route.tcl $(PORT_SETTINGS)
+$(PORT_BUILD)/routed.odb: $(PORT_BUILD)/grt.odb flow/rod_port/detail_route.tcl $(PORT_SETTINGS) constraints/rod_port.flow.sdc
 	export ROUTE_END_ITERATION=3 && $(PORT_STAGE) flow/rod_port/detail_route.tcl 2>&1 | tee $(PORT_BUILD)/logs/routed.log
 
 # Port buffers and hold repair on the extracted routed port, functional
