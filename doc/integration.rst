@@ -307,7 +307,19 @@ the top's from its placement (run rod_top_place_2). In ``shift`` every clock pin
 is driven at 100 MHz in phase by the test controller, ``scan_en`` and
 ``test_mode`` are 1, and each reset follows its pin, since ``test_mode``
 bypasses the synchronizers. A load of a 9,696-flip-flop chain takes about
-97 us. No scan shift simulation has been run yet.
+97 us. ``make scan-sim`` shifts every chain of both levels on their final
+netlists, with every functional input toggling; it passed on the layouts of
+runs rod_port_eco_2 and rod_top_eco_2.
+
+A chain's hop between two ports starts at the first port's lockup latch,
+which passes data on the falling edge, and ends at the SI pin of the next
+port's chain head, half a cycle later. In ``func`` these hops carry no data,
+since ``scan_en`` = 0 and the port's RTL reads no ``scan_in`` (the
+sign-off's ``rtl`` and ``equiv`` checks prove the port netlist equal to it
+in that mode), so the top's ``func`` constraints make them false for setup
+and keep their hold. In ``shift`` they are timed at 100 MHz. A chip-level
+constraint set must treat them the same way, or time them at the shift
+clock.
 
 
 ==============================================================================
