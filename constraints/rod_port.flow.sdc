@@ -70,26 +70,23 @@ set_false_path -hold -from [get_ports rx_rst_n]
 # ============================================================================
 # Test controls and scan
 # ============================================================================
-set scan_controls [get_ports {scan_en test_mode}]
-set scan_core_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set scan_core_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set scan_core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 
-set_input_delay  {*}$core_outside -max 2500.0 $scan_controls
-set_input_delay  {*}$core_outside -min    0.0 $scan_controls
-# The scan inputs keep the budget of the sign-off's functional mode, where
-# they are timed into the SI pins
-set_input_delay  {*}$core_outside -max  700.0 $scan_core_inputs
+set_input_delay  {*}$core_outside -max 2500.0 $scan_core_inputs
 set_input_delay  {*}$core_outside -min    0.0 $scan_core_inputs
-set_input_delay  {*}$rx_outside   -max  700.0 [get_ports {scan_in[7]}]
+set_input_delay  {*}$rx_outside   -max 2500.0 [get_ports {scan_in[7]}]
 set_input_delay  {*}$rx_outside   -min    0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$core_outside -max 2500.0 $scan_core_outputs
 set_output_delay {*}$core_outside -min    0.0 $scan_core_outputs
 set_output_delay {*}$rx_outside   -max 2500.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$rx_outside   -min    0.0 [get_ports {scan_out[7]}]
 
-# scan_en and test_mode change only between shift and capture: their setup
-# is judged in the shift mode, hold is kept here
-set_false_path -setup -from [get_ports {scan_en test_mode}]
+# scan_en and test_mode change only between shift and capture, and scan data
+# moves at 100 MHz: their setup is judged in the shift mode, hold is kept
+# here. In the functional mode scan_in reaches only SI pins that scan_en = 0
+# leaves unused, and its setup is false there too (rod_port.func.sdc).
+set_false_path -setup -from [get_ports {scan_en test_mode scan_in*}]
 # Scan outputs leave through lockup latches and are judged in the shift mode
 set_false_path -setup -to [get_ports scan_out*]
 

@@ -88,15 +88,18 @@ set_false_path -hold -from [get_ports rx_rst_n]
 # ============================================================================
 # Scan
 # ============================================================================
-# Scan inputs reach only SI pins, which scan_en = 0 leaves unused. Their
-# budget is narrower than the functional inputs' (700 ps against 850): a
-# chain's head is wherever its stitching starts, far from the pin and often
-# an input register clocked ahead of the mean (scan_in[5], 42.6 ps of wire
-# into a register 75 ps ahead, -28.3 ps at SS at 850 ps at global route)
-set_input_delay  {*}$core_outside -max 700.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+# Scan inputs reach only SI pins, which scan_en = 0 leaves unused
+set_input_delay  {*}$core_outside -max 850.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay  {*}$core_outside -min   0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay  {*}$rx_outside   -max 700.0 [get_ports {scan_in[7]}]
+set_input_delay  {*}$rx_outside   -max 850.0 [get_ports {scan_in[7]}]
 set_input_delay  {*}$rx_outside   -min   0.0 [get_ports {scan_in[7]}]
+# With scan_en = 0 no register reads its SI pin, so the scan inputs carry no
+# data in this mode: the sign-off's rtl and equiv checks prove this netlist
+# equal, in this mode, to the RTL, which reads no scan_in. Scan data is timed
+# in the shift mode at 100 MHz; hold is kept here. (A chain's head is
+# wherever its stitching starts, often an input register clocked ahead of
+# the mean: scan_in[5] missed setup by 28.3 ps at global route.)
+set_false_path -setup -from [get_ports scan_in*]
 set_output_delay {*}$core_outside -max 850.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_output_delay {*}$core_outside -min   0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_output_delay {*}$rx_outside   -max 850.0 [get_ports {scan_out[7]}]

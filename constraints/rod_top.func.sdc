@@ -130,12 +130,6 @@ set_output_delay {*}$apb_outside            0.0 [get_ports {scan_out[11]}]
 # Scan outputs carry data only in shift, where they are timed at 100 MHz
 # from their lockup latches. Their hold is kept here.
 set_false_path -setup -to [get_ports scan_out*]
-# The chain hops between ports, from a port's lockup latch to the next
-# port's scan_in, carry data only in shift, where they are timed at 100 MHz.
-# With scan_en = 0 no port register reads its SI pin: the sign-off's rtl and
-# equiv checks prove the port's netlist equal, in this mode, to its RTL,
-# which reads no scan_in. Their hold is kept here.
-set_false_path -setup -to [get_pins {g_port[*].u_port/scan_in[*]}]
 
 # ============================================================================
 # Crossings

@@ -311,15 +311,12 @@ bypasses the synchronizers. A load of a 9,696-flip-flop chain takes about
 netlists, with every functional input toggling; it passed on the layouts of
 runs rod_port_eco_2 and rod_top_eco_2.
 
-A chain's hop between two ports starts at the first port's lockup latch,
-which passes data on the falling edge, and ends at the SI pin of the next
-port's chain head, half a cycle later. In ``func`` these hops carry no data,
-since ``scan_en`` = 0 and the port's RTL reads no ``scan_in`` (the
-sign-off's ``rtl`` and ``equiv`` checks prove the port netlist equal to it
-in that mode), so the top's ``func`` constraints make them false for setup
-and keep their hold. In ``shift`` they are timed at 100 MHz. A chip-level
-constraint set must treat them the same way, or time them at the shift
-clock.
+In ``func`` the scan inputs carry no data, since ``scan_en`` = 0 and the
+port's RTL reads no ``scan_in`` (the sign-off's ``rtl`` and ``equiv`` checks
+prove the port netlist equal to it in that mode). The port's ``func``
+constraints therefore make the paths from ``scan_in`` false for setup and
+keep their hold, and the port's timing views carry hold arcs only at its
+``scan_in`` pins. Scan data is timed in ``shift`` at 100 MHz.
 
 
 ==============================================================================
