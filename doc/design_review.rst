@@ -124,7 +124,8 @@ from it. One of them was a fault and has been fixed. In the other two the
 design already behaves as the plan requires, and the table gives the reason.
 A fourth case (R13) came from the port's sign-off after the RTL freeze. It
 changed the chain hop of the plan and was reviewed in the same way. A fifth
-(R14) came from the top's sign-off and is open.
+(R14) came from the top's sign-off; its fix is in the port's layout and
+awaits the top's sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -206,12 +207,16 @@ changed the chain hop of the plan and was reviewed in the same way. A fifth
        of hold at each link pin. The top's sign-off run rod_top_6 read
        -105.0 ps at SS on 1,163 link endpoints.
      - High
-     - Open. A hold false path on the links is not allowed, since sign-off
-       keeps the hold check of every clocked port. The fix planned is in
-       the port's clock tree: the link input registers on a branch of their
-       own beside the rx_clk pin, with their hold paid inside the port. On
-       the placed port this brought the views' link hold arcs from 159 to
-       167 ps down to -21 to -3 ps at SS; the top needs about -25 ps.
+     - A hold false path on the links is not allowed, since sign-off
+       keeps the hold check of every clocked port. The port's clock tree
+       now clocks its 132 link input registers from seven leaf buffers of
+       their own on the rx_clk pin's net, and repairs hold at the link pins
+       against links that change 15 ps before that pin. In the routed
+       port of run rod_port_eco_3 the views' hold arcs at the link pins
+       are -200.8 to -101.5 ps at SS, -125.0 to -59.3 ps at TT and -81.5 to
+       -35.2 ps at FF, against about -25 ps that the top's shift budget
+       needs. The top laid out on these views has not yet been through
+       sign-off.
      - The top's sign-off (``slack``, shift mode)
 
 ==============================================================================

@@ -1,0 +1,53 @@
+.. ============================================================================
+.. rod_port_eco_3.rst : port on the frozen outline, early pin and link registers
+.. ============================================================================
+
+rod_port ECO 3: frozen outline, early pin registers, link registers at the pin
+================================================================================
+
+The port was laid out again from its placement on the frozen outline of
+77.328 x 175.230 um (commit 6e15280; floorplan 53.7% utilized) with the
+clock tree and ECO changes of commits a059b32 to fee8178:
+
+- the 132 link input registers on seven leaf buffers of their own at the
+  rx_clk pin, and hold at the link pins repaired against links that change
+  15 ps before that pin (``link_change_after_clock``), so that the views'
+  hold arcs there suit the top's shift budget (design review, case R14);
+- pin register groups with an input register aimed 30 ps ahead of the
+  mean arrival at SS (``pin_input_clock_lead``), output groups 10 ps, and a
+  clock gate whose pin registers stay late moved up the buffers above it;
+- clock leaf nets whose sinks span more than 40 um split in two;
+- the ECO's hold repair within setup (no ``-allow_setup_violations``), the
+  inputs first to a margin of 20 ps, and slew repair with 20% room for the
+  route.
+
+The stages ran at 12 threads, beside the top's stages at 4.
+
+==========================  =========================================================
+Stage                       Result
+==========================  =========================================================
+clock tree                  4 clock gates moved up one stage (the chain receivers' three up-entry gates and the output gate); 2 leaf nets split; 669 pin registers 249.9 to 285.3 ps at SS (mean 266.7) against a register mean of 294.0 ps, 159.6 to 176.3 ps at FF (mean 164.1) against 181.1; link registers 76.8 to 80.5 ps at SS; insertion 346.0 ps; hold cells 2,101 (2.54% of cell area); 560 s
+global route                setup -28.3 ps at SS on scan_in[5] into its chain head with scan_in timed at 850 ps; +2.3 ps with the budget of 700 ps that commit a2beb77 gave it (withdrawn at fee8178, see below)
+detailed route              four passes (``ROUTE_END_ITERATION=3``), 51 markers left, for extraction only
+ECO, functional             routed: setup +6.2 ps, hold -79.0 ps; after port buffers, hold and slew repair: setup -18.6 ps (TNS -1.04 ns), hold -11.3 ps (TNS -2.02 ns)
+ECO, shift                  hold -116.9 ps to +9.5 ps; the port routed again whole, 0 markers; 9,172 s with the stage's repair
+finish                      flow report (two corners, flow SDC): setup -39.0 ps (core_rst_n through the test-mode bypass into the aligners), hold -33.3 ps
+views                       LEF identical to the one written at the clock tree stage, on which the top was placed and routed
+==========================  =========================================================
+
+The functional ECO left hold where the setup budget allowed it. The hold
+misses that it reports are the inputs into their pin registers: up_data
+into the chain receivers' entries (384 endpoints), trig_* into the spy
+capture and cfg_wdata into the registers. In this session of two corners,
+the budgets' reference register (``at_mean_arrival``) is the one nearest
+the mean at both corners at once, u_own_queue/read_data[120]: 6.5 ps ahead
+of the mean at SS and 14 ps ahead at FF. Sign-off reads each corner alone
+and takes the register nearest that corner's mean, so its input hold at FF
+reads about 13 ps better, and its input setup at SS about 7 ps worse, than
+this repair saw. The repair and the sign-off therefore disagree on the
+port's budgets by up to 14 ps, which the next layout must take into
+account.
+
+The output setup miss of the ECO (-18.6 ps on down_data) comes from the
+port buffer that every output now has: the output registers, 10 ps ahead
+of the mean, leave about 130 ps for their clock-to-output and two buffers.
