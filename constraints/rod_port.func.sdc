@@ -94,8 +94,8 @@ set_input_delay  {*}$core_outside -min   0.0 [get_ports {scan_in[0] scan_in[1] s
 set_input_delay  {*}$rx_outside   -max 850.0 [get_ports {scan_in[7]}]
 set_input_delay  {*}$rx_outside   -min   0.0 [get_ports {scan_in[7]}]
 # With scan_en = 0 no register reads its SI pin, so the scan inputs carry no
-# data in this mode: the sign-off's rtl and equiv checks prove this netlist
-# equal, in this mode, to the RTL, which reads no scan_in. Scan data is timed
+# data in this mode: the sign-off's rtl check compares this netlist, with
+# scan_en = 0, with the RTL, which reads no scan_in. Scan data is timed
 # in the shift mode at 100 MHz; hold is kept here. (A chain's head is
 # wherever its stitching starts, often an input register clocked ahead of
 # the mean: scan_in[5] missed setup by 28.3 ps at global route.)

@@ -312,8 +312,9 @@ netlists, with every functional input toggling; it passed on the layouts of
 runs rod_port_eco_2 and rod_top_eco_2.
 
 In ``func`` the scan inputs carry no data, since ``scan_en`` = 0 and the
-port's RTL reads no ``scan_in`` (the sign-off's ``rtl`` and ``equiv`` checks
-prove the port netlist equal to it in that mode). The port's ``func``
+port's RTL reads no ``scan_in``. The sign-off's ``rtl`` check compares the
+port netlist with that RTL with ``scan_en`` = 0 (in run rod_port_5, 28,404
+of 28,436 compare points proved and 32 by 20,000 random cycles). The port's ``func``
 constraints therefore make the paths from ``scan_in`` false for setup and
 keep their hold, and the port's timing views carry hold arcs only at its
 ``scan_in`` pins. Scan data is timed in ``shift`` at 100 MHz.
