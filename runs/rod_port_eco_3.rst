@@ -51,3 +51,52 @@ account.
 The output setup miss of the ECO (-18.6 ps on down_data) comes from the
 port buffer that every output now has: the output registers, 10 ps ahead
 of the mean, leave about 130 ps for their clock-to-output and two buffers.
+
+Sign-off
+--------
+
+Whole run rod_port_5 (``signoff run signoff/rod_port.toml -j 7 --record``,
+on the layout above at revision fee8178) ends SIGNOFF OPEN: 24 checks pass,
+``slack``, ``clocks`` and ``electrical`` are open (pending rows).
+
+=====================  ==========================================================
+Check                  Result
+=====================  ==========================================================
+drc, lvs               pass (258 rules of the deck)
+ir                     pass: 0.158% on VDD, 0.148% on VSS (limit 1%)
+power                  pass: 9.19 mW on the workload at TT
+bench, coverage        pass: lines 100%, branches 99.6%
+mutants                pass: 26 of 30 (86.7%), control 20 of 20
+rtl, equiv, gatesim    pass (rtl: 32 of 28,436 compare points by 20,000 random cycles)
+sdc, constrained       pass; exceptions pass (16, the scan_in setup false path new)
+clocks, port skew      fail: core_clk 69.4 ps at SS (limit 50) on 125 of 669 port registers, 52.2 ps at TT on 45, 43.2 ps at FF; rx_clk 106.6 ps at SS (limit 155.9)
+clocks, pin slew       fail: 88.6 ps at TT on 2 of 9,335 pins (scan_lockup_3)
+electrical             fail: 24 pins over 320 ps of slew at SS (worst u_record_formatter/grt_hold5441/A 443.2 ps), 1 at TT
+slack, setup           open: -34.3 ps at SS in func, 500 endpoints, TNS -6.34 ns (trig_event[12] into u_spy_capture)
+slack, output setup    open: -7.4 ps on 32 outputs (down_data)
+slack, hold            open: -20.1 ps at SS, -27.9 ps at TT, -33.3 ps at FF on 12, 118 and 323 endpoints in both modes (scan hops, worst u_link_cdc_fifo's synchronizer into u_zero_suppress count_shift[59] SI); output hold -1.8 ps at FF on 4 (cfg_rdata)
+=====================  ==========================================================
+
+Against run rod_port_4 (layout rod_port_eco_2), setup goes from -101.7 ps
+to -34.3 ps and its misses from 404 to 500 endpoints, output setup from
+-20.3 ps to -7.4 ps, and the 3 clock pins of the long leaf net are gone;
+hold goes from -13.5 ps to -33.3 ps at FF, port skew now fails and slew
+misses rise from 11 to 24 pins.
+
+What the figures show:
+
+- The input pin registers, aimed 30 ps ahead of the mean at the tree
+  stage on placement parasitics, came out up to 70 ps ahead once routed
+  (request_wdata at 237.2 ps against 306.6 ps at SS). That breaks the
+  port-register skew limit of 50 ps and takes the inputs' setup. The
+  branches that carry them are slower on placement parasitics than
+  routed, against the gated branches of the rest of the tree. Where each
+  pin register group sits must be settled on the routed layout, for
+  example by sizing the pin branch buffers in the ECO as the top does for
+  its port pins, within about 10 to 40 ps of lead at every corner.
+- The hold misses are scan hops between registers on different leaves.
+  The shift stage repairs their hold on placement parasitics and the
+  whole-port route that follows changes them; the slew misses come the
+  same way (a delay cell of the global route stage on a net that the last
+  route made longer). Both need a repair round on the routed and extracted
+  port, with an in-place route of the changed nets.
