@@ -280,16 +280,26 @@ dict for {port chains} $scan_chains {
                 }
                 set driven [expr {[llength [[[$inst findITerm Q] getNet] getBTerms]] ? [[lindex [[[$inst findITerm Q] getNet] getBTerms] 0] getName] : ""}]
                 if {$driven ne "scan_out\[$chain\]"} {
-                    # The latch may reach the pin through buffers
+                    # The latch may reach the pin through a string of
+                    # buffers (the port buffer and the ECO's repeaters)
                     set driven ""
-                    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
-                        if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
-                            foreach output [[$iterm getInst] getITerms] {
-                                if {[$output isOutputSignal] && [llength [[$output getNet] getBTerms]]} {
-                                    set driven [[lindex [[$output getNet] getBTerms] 0] getName]
+                    set nets [list [[$inst findITerm Q] getNet]]
+                    for {set depth 0} {$depth < 8 && $driven eq "" && [llength $nets]} {incr depth} {
+                        set further {}
+                        foreach net $nets {
+                            foreach iterm [$net getITerms] {
+                                if {![$iterm isInputSignal] || ![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} continue
+                                foreach output [[$iterm getInst] getITerms] {
+                                    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                                    if {[llength [[$output getNet] getBTerms]]} {
+                                        set driven [[lindex [[$output getNet] getBTerms] 0] getName]
+                                    } else {
+                                        lappend further [$output getNet]
+                                    }
                                 }
                             }
                         }
+                        set nets $further
                     }
                 }
                 if {$driven ne "scan_out\[$chain\]"} {
