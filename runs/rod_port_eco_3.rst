@@ -100,3 +100,9 @@ What the figures show:
   same way (a delay cell of the global route stage on a net that the last
   route made longer). Both need a repair round on the routed and extracted
   port, with an in-place route of the changed nets.
+
+.. image:: rod_port_final.png
+
+The routed port of this run (``flow/common/layout_image.tcl`` on its final
+database, 300 pixels wide): the capture SRAM on the east wall, the cells
+filling the rest of the frozen outline at 60.0%.
