@@ -101,6 +101,11 @@ What the figures show:
   route made longer). Both need a repair round on the routed and extracted
   port, with an in-place route of the changed nets.
 
+``make scan-sim SCAN_SIM_LEVEL=port`` passes on this layout's netlist: 8
+chains shifted at their traced lengths (1,532 shift cycles) with 372
+functional input bits toggling. ``check_floorplan.tcl`` on the final
+database reports one finding, utilization 60.0% against 54% plus or minus 2.
+
 .. image:: rod_port_final.png
 
 The routed port of this run (``flow/common/layout_image.tcl`` on its final
