@@ -31,6 +31,33 @@ ECO, functional             on the routed port's views: routed setup +14.4 ps, h
 ECO, shift                  hold -9.9 ps before repair (the link inputs no longer miss), +5.8 ps after, 4 cells; the changed nets routed in place
 ==========================  =========================================================
 
-When this record was written the shift stage's in-place route was still
-running (5,764 markers after its first pass); the finish stage, the GDS and
-a sign-off run on this top have not been run.
+The shift stage's in-place route ended with 0 markers (3,350 s for the
+stage at 8 threads); the finish stage and the GDS followed.
+
+Sign-off
+--------
+
+Partial run rod_top_7 (``signoff run signoff/rod_top.toml -j 14 --only
+...``, on the layout above at revision c22d72f). Left out for time: drc
+(about 90 minutes at the top), and the RTL-level checks bench, coverage,
+mutants, rtl and gatesim, which passed in run rod_top_6 on the same RTL. A
+run with ``--only`` is no sign-off.
+
+=====================  ==========================================================
+Check                  Result
+=====================  ==========================================================
+lvs, macros            pass: the port's GDS, LEF and placements agree (they failed in rod_top_6 on the previous port's outline); both fail here only because their pending rows are still listed
+ir                     pass: 1.43% on VDD, 1.42% on VSS (limit 2%; VSS was 5.79% in rod_top_6)
+power                  pass: 142.4 mW on the workload at TT, each port counted at the 9.19 mW of run rod_port_5
+electrical             pass (its pending row is still listed)
+routing, placement     pass
+sdc, constrained,      pass
+exceptions, crossings
+slack, setup           pass at SS in both modes
+slack, hold            open: -9.9 ps at TT and -19.2 ps at FF on 1 endpoint in both modes (u_event_builder writer's write_data[56] into bank_write_data[56]); the link inputs' shift hold passes (-105.0 ps in rod_top_6)
+clocks                 open: clock pin slew 67.6 ps at TT on 6 of 6,066 pins (worst u_core_reset_sync.stage1)
+levels                 open: the port's run rod_port_5 is SIGNOFF OPEN
+=====================  ==========================================================
+
+The pending rows for lvs, macros, ir and electrical are removed, since
+nothing fails under them.

@@ -28,13 +28,14 @@ hops), `clocks` (port-register skew 69.4 ps against 50, 2 clock pins at
 88.6 ps) and `electrical` (24 slew pins) are open. Its link registers now
 sit at the rx_clk pin (design review, case R14), and the routed views' link
 hold arcs are -200.8 to -101.5 ps at SS and -81.5 to -35.2 ps at FF. The
-top is being laid out again on this port (run rod_top_eco_3, its stages
-up to the route on the port's clock-tree-stage views, whose LEF is the
-routed port's, and its ECO on the routed port's views); it has no sign-off
-run yet. The top's last whole sign-off run, rod_top_6 on the previous
-port (runs/rod_top_eco_2.rst), failed `lvs`, `macros` and `drc` on that
-port's changed outline and missed setup, hold, IR on VSS, clock and data
-slew, and `levels`. `signoff/pending` lists each open check with its figure.
+top was laid out again on this port (runs/rod_top_eco_3.rst; its stages up
+to the route on the port's clock-tree-stage views, whose LEF is the routed
+port's, and its ECO on the routed port's views). A partial sign-off run on
+it (rod_top_7, drc and the RTL-level checks left out for time) passes
+`lvs`, `macros`, `ir` (1.43%), `electrical`, `power` (142.4 mW) and
+`routing`; setup passes, hold misses on one endpoint (-19.2 ps at FF) and
+clock slew on 6 pins (67.6 ps at TT). The link inputs' shift
+hold, -105.0 ps on the previous port, now passes. `signoff/pending` lists each open check with its figure.
 
 ## Targets and results
 
@@ -45,8 +46,8 @@ views, so they are estimates.
 
 | Target (requirements) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, func and shift | no violation | port -34.3 ps in func at SS (500 endpoints, its core_clk input pins into pin registers clocked up to 70 ps ahead of the mean), output setup -7.4 ps; top -60.2 ps on the previous port (28 endpoints, event builder); flat design -139.9 ps in func at SS on the previous layouts | rod_port_eco_3, sign-off run rod_port_5; rod_top_eco_2, sign-off run rod_top_6; `make measure` on rod_port_eco_2 and rod_top_eco_2 |
-| Hold at SS, TT and FF, both modes | no violation | port -20.1 ps at SS, -27.9 ps at TT, -33.3 ps at FF in both modes (scan hops after the whole-port route), output hold -1.8 ps at FF; top on the previous port -17.9 ps at SS in func and -105.0 ps in shift on the link inputs (fixed in the port since, design review R14); flat design -29.0 ps at SS on core_clk on the previous layouts | rod_port_5; rod_top_6; `make measure` |
+| Setup at SS, func and shift | no violation | port -34.3 ps in func at SS (500 endpoints, its core_clk input pins into pin registers clocked up to 70 ps ahead of the mean), output setup -7.4 ps; top met in both modes on the new port; flat design -139.9 ps in func at SS on the previous layouts | rod_port_eco_3, sign-off run rod_port_5; rod_top_eco_3, partial sign-off run rod_top_7; `make measure` on rod_port_eco_2 and rod_top_eco_2 |
+| Hold at SS, TT and FF, both modes | no violation | port -20.1 ps at SS, -27.9 ps at TT, -33.3 ps at FF in both modes (scan hops after the whole-port route), output hold -1.8 ps at FF; top -9.9 ps at TT and -19.2 ps at FF on 1 endpoint in both modes (the link inputs' shift hold, -105.0 ps on the previous port, passes); flat design -29.0 ps at SS on core_clk on the previous layouts | rod_port_5; rod_top_7; `make measure` |
 | Uncertainty | setup 3% of the period, hold 8 ps | in every SDC of both levels and modes | constraints/ |
 | core_clk insertion | 600 ps | 730.6 ps at SS, 586.7 ps at TT on the flat routed design, at the top's own sinks (820.2 ps before the in-place ECO) | `make measure` on rod_top_eco_2 |
 | core_clk skew | 100 ps overall, 80 ps in a port | 183.0 ps overall and 90.8 ps in the worst port (port 4) at SS, 148.1 ps and 77.7 ps at TT; port pins spread over 11.0 ps at SS and 8.5 ps at TT, against 15. The port alone passes the sign-off port skew (34.0 ps against 50) | `make measure` on rod_top_eco_2; rod_port_4 |
@@ -55,14 +56,14 @@ views, so they are estimates.
 | Utilization | ports 54%, top 52% | port 59.6% routed (the outline followed the cell area; the frozen outline is kept from commit 6e15280 on); top band 51.1% routed (its height is set by the 84 um banks) | floorplan check on rod_port_eco_2 and rod_top_eco_2 |
 | Plain channels | 12 um | 6.048 um between ports, 7.10 to 7.15 um at the ends | `make floorplan-final-top` at 20a98f0 |
 | Routing layers | ports to M6, top to M7, M8 and M9 for power | port on M2 to M6, no router markers, DRC clean in its sign-off run; top on M2 to M7, no router markers after its ECO; DRC in run rod_top_6 fails on the changed port outline (the eight port placements, and 423 markers in five M4 to M6 rules, 322 of the 1,610 windows checked) | rod_port_4; rod_top_6 |
-| Static IR drop | 3% per rail (port 1.0%, top 2.0%) | port 0.158% (VDD) and 0.148% (VSS) at 9.19 mW; top 1.43% (VDD) and 5.79% (VSS) on the previous layout, the ports' power left out: the grid's M6 windows over the SRAMs kept only the VDD strap (mended at db4c186, estimate 1.32% and 1.22%, run rod_top_grid_1) | rod_port_5; rod_top_6 |
+| Static IR drop | 3% per rail (port 1.0%, top 2.0%) | port 0.158% (VDD) and 0.148% (VSS) at 9.19 mW; top 1.43% (VDD) and 1.42% (VSS) at 142.4 mW, the eight ports counted at their own run's 9.19 mW | rod_port_5; rod_top_7 |
 | Readout throughput | 0.78 words per core cycle | 0.78125 | bench test=workload at 6d6c78a |
 | Idle-chain latency | 17 cycles (difference port 0 to port 7: 14) | 14.653 cycles measured at the pins (tolerance 14 +/- 3.6) | bench test=latency at 6d6c78a |
 | Coverage | 90% of lines and branches | top 100% and 99.66%, port 100% and 99.60% | `signoff run ... --only coverage` at 6d6c78a |
 | Bench mutants | 26 of 30 drawn, 14 of 20 in control logic | top 27 of 30 and 17 of 20; port 26 of 30 and 20 of 20; survivors listed in the specification, section 10.4 | `signoff run ... --only mutants` at 6d6c78a |
 | Cells, port | about 24,000 | 30,644 at the least accepted queue depth (2); 35,205 at 4 | rod_port_synth_3 at 78c9ecc; rod_port_synth_1 |
 | Cells, top (own) | about 17,000 | 22,916 | rod_top_synth_1 at 191e8fe |
-| Sign-off | SIGNOFF PASS at every level | not signed off: port SIGNOFF OPEN (24 checks pass; `slack`, `clocks` and `electrical` open); top SIGNOFF FAIL on the previous port (21 checks pass) and no run yet on the new one | runs/signoff.csv, runs rod_port_5 (fee8178) and rod_top_6 (7354402) |
+| Sign-off | SIGNOFF PASS at every level | not signed off: port SIGNOFF OPEN (24 checks pass; `slack`, `clocks` and `electrical` open); top: partial run on the new port (drc, bench, coverage, mutants, rtl and gatesim left out), `slack` (1 hold endpoint), `clocks` (slew on 6 pins) and `levels` open, the rest of the run passing | runs/signoff.csv, runs rod_port_5 (fee8178) and rod_top_7 (c22d72f) |
 
 ## RTL freeze
 
