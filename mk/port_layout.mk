@@ -13,7 +13,7 @@ cts-port: $(PORT_BUILD)/cts.odb
 
 route-port: $(PORT_BUILD)/routed.odb
 
-eco-port: $(PORT_BUILD)/eco.odb
+eco-port: $(PORT_BUILD)/eco_post.odb
 
 final-port: $(PORT_BUILD)/final.gds
 
@@ -43,8 +43,22 @@ $(PORT_BUILD)/eco_func.odb: $(PORT_BUILD)/routed.odb $(PORT_BUILD)/eco_input.spe
 $(PORT_BUILD)/eco.odb: $(PORT_BUILD)/eco_func.odb flow/rod_port/eco_shift.tcl $(PORT_SETTINGS) constraints/rod_port.shift.sdc
 	$(PORT_STAGE) flow/rod_port/eco_shift.tcl 2>&1 | tee $(PORT_BUILD)/logs/eco_shift.log
 
+# Post-route round on the extracted port: pin register clocks, clock pin
+# slew, slew and hold in both modes, and an in-place route of the changed
+# nets
+PORT_POST_ECO := flow/common/eco_nets.tcl flow/rod_port/budgets.tcl scripts/spef_drop_nets.py $(PORT_SETTINGS)
+
+$(PORT_BUILD)/eco_post_input.spef: $(PORT_BUILD)/eco.odb flow/rod_port/extract.tcl
+	export EXTRACT_DB=$< EXTRACT_SPEF=$@ && $(PORT_STAGE) flow/rod_port/extract.tcl 2>&1 | tee $(PORT_BUILD)/logs/eco_post_extract.log
+
+$(PORT_BUILD)/eco_post_func.odb: $(PORT_BUILD)/eco.odb $(PORT_BUILD)/eco_post_input.spef flow/rod_port/eco_post.tcl flow/rod_port/pin_clocks.tcl $(PORT_POST_ECO) constraints/rod_port.flow.sdc
+	$(PORT_STAGE) flow/rod_port/eco_post.tcl 2>&1 | tee $(PORT_BUILD)/logs/eco_post.log
+
+$(PORT_BUILD)/eco_post.odb: $(PORT_BUILD)/eco_post_func.odb flow/rod_port/eco_post_shift.tcl $(PORT_POST_ECO) constraints/rod_port.shift.sdc
+	$(PORT_STAGE) flow/rod_port/eco_post_shift.tcl 2>&1 | tee $(PORT_BUILD)/logs/eco_post_shift.log
+
 # final.odb, with final.def, final.v and final.spef beside it
-$(PORT_BUILD)/final.odb: $(PORT_BUILD)/eco.odb flow/rod_port/finish.tcl $(PORT_SETTINGS)
+$(PORT_BUILD)/final.odb: $(PORT_BUILD)/eco_post.odb flow/rod_port/finish.tcl $(PORT_SETTINGS)
 	$(PORT_STAGE) flow/rod_port/finish.tcl 2>&1 | tee $(PORT_BUILD)/logs/final.log
 
 $(PORT_BUILD)/final.def $(PORT_BUILD)/final.v $(PORT_BUILD)/final.spef: $(PORT_BUILD)/final.odb

@@ -61,10 +61,10 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/groute.odb flow/rod_top/detail_route.tcl
 $(TOP_BUILD)/eco_input.spef: $(TOP_BUILD)/route.odb flow/rod_top/extract.tcl
 	$(TOP_STAGE) flow/rod_top/extract.tcl 2>&1 | tee $(TOP_BUILD)/logs/extract.log
 
-$(TOP_BUILD)/eco_func.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/eco_input.spef flow/rod_top/eco.tcl flow/rod_top/eco_nets.tcl flow/rod_top/port_pins.tcl constraints/rod_top.flow.sdc
+$(TOP_BUILD)/eco_func.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/eco_input.spef flow/rod_top/eco.tcl flow/common/eco_nets.tcl scripts/spef_drop_nets.py flow/rod_top/port_pins.tcl constraints/rod_top.flow.sdc
 	$(TOP_LATENCY) $(TOP_STAGE) flow/rod_top/eco.tcl 2>&1 | tee $(TOP_BUILD)/logs/eco.log
 
-$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco_func.odb flow/rod_top/eco_shift.tcl flow/rod_top/eco_nets.tcl constraints/rod_top.shift.sdc
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco_func.odb flow/rod_top/eco_shift.tcl flow/common/eco_nets.tcl scripts/spef_drop_nets.py constraints/rod_top.shift.sdc
 	$(TOP_LATENCY) $(TOP_STAGE) flow/rod_top/eco_shift.tcl 2>&1 | tee $(TOP_BUILD)/logs/eco_shift.log
 
 # H-tree sizing and port clock pin buffers on the extracted ECO, routed in

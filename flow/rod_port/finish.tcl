@@ -5,7 +5,7 @@ source flow/rod_port/settings.tcl
 source flow/common/load.tcl
 
 read_libraries
-load_design_from $build_dir/eco.odb
+load_design_from $build_dir/eco_post.odb
 
 # ============================================================================
 # Filler

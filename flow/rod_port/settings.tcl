@@ -118,6 +118,13 @@ set pin_clock_lead     10.0
 # Registers at the core_clk inputs are clocked this far (ps, at SS) ahead
 set pin_input_clock_lead 30.0
 
+# The functional core_clk ports and their budgets (ps), as the SDCs set
+# them, for the post-route ECO's single-corner budgets (budgets.tcl)
+set budget_inputs  {trig_* cfg_req cfg_write cfg_addr* cfg_wdata* up_data* up_last up_valid down_ready port_index*}
+set budget_outputs {capture_ready cfg_ack cfg_err cfg_rdata* up_ready down_data* down_last down_valid}
+set budget_max     850.0
+set budget_shift   2500.0
+
 # Pins whose hold is repaired at the top, where the neighbour's tree is known
 set top_hold_inputs   {trig_* cfg_req cfg_write cfg_addr* cfg_wdata* up_data* up_last up_valid down_ready port_index* scan_in*}
 
@@ -125,6 +132,9 @@ set top_hold_inputs   {trig_* cfg_req cfg_write cfg_addr* cfg_wdata* up_data* up
 set hold_margin       8.0
 # Hold margin (ps) of the ECO's first pass, on the paths from the inputs
 set input_hold_margin 20.0
+# Hold margin (ps) of the post-route ECO, whose in-place route changes
+# few nets and whose budgets are sign-off's
+set post_hold_margin 6.0
 # The ECO's slew repair keeps this share (%) of each limit free for the
 # route that follows it
 set eco_slew_margin   20

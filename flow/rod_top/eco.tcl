@@ -32,9 +32,8 @@ set port_latency [expr {[info exists ::env(PORT_CLOCK_LATENCY)] ? $::env(PORT_CL
 file mkdir $build_dir/reports
 set report $build_dir/reports/eco.txt
 
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/eco_input.spef
-}
+source flow/common/eco_nets.tcl
+set parasitics [read_spef_except $build_dir/eco_input.spef "" {slow fast} ""]
 
 proc report_slack {label} {
     set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -46,12 +45,11 @@ proc report_slack {label} {
     puts $line
     return $line
 }
-set summary [list [report_slack "routed"]]
+set summary [list $parasitics [report_slack "routed"]]
 
 # ============================================================================
 # Repair
 # ============================================================================
-source flow/rod_top/eco_nets.tcl
 set before [cell_state]
 set masters [dict create]
 foreach inst [$block getInsts] {
@@ -95,8 +93,11 @@ foreach line [balance_port_pins $ports eco] {
 # A few registers sit far from their leaf buffer, at the end of a long
 # clock wire (trig_orbit[18], 63 um from its leaf, had 97.7 ps at TT
 # against 60 ps). On each such net a buffer at the far sinks' centre takes
-# them over. The slow corner is read against 65 ps, about 50 ps at TT.
-set clock_fix_slew 65.0
+# them over. The slow corner is read against 58 ps: on a long clock wire
+# the slew is mostly the wire's, alike at every corner, and in run
+# rod_top_eco_3 u_core_reset_sync's stage1, 73.5 ps at SS, read 67.6 ps at
+# TT against 60 ps.
+set clock_fix_slew 58.0
 set far_sinks [dict create]
 foreach pin [all_registers -clock_pins] {
     if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
@@ -219,7 +220,7 @@ if {$hold_percent > $hold_area_percent} {
     error [format "eco: hold cells take %.2f%% of the standard-cell area" $hold_percent]
 }
 
-lappend summary "eco: wires of [clear_changed_wires $before] changed nets removed"
+lappend summary "eco: wires of [clear_changed_wires $before $build_dir/eco_func_nets.txt] changed nets removed"
 puts [lindex $summary end]
 
 write_db $build_dir/eco_func.odb

@@ -32,10 +32,11 @@ set port_latency [expr {[info exists ::env(PORT_CLOCK_LATENCY)] ? $::env(PORT_CL
 set report $build_dir/reports/eco.txt
 
 # The routed nets keep their extracted parasitics; the functional repair's
-# new nets are estimated from placement
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/eco_input.spef
-}
+# changed nets are estimated from placement
+source flow/common/eco_nets.tcl
+set parasitics [read_spef_except $build_dir/eco_input.spef $build_dir/eco_func_nets.txt \
+    {slow fast} $build_dir/eco_shift_input.spef]
+puts $parasitics
 
 proc report_hold {label} {
     set hold [expr {min([get_property [lindex [find_timing_paths -path_delay min -corner slow -sort_by_slack] 0] slack], \
@@ -45,12 +46,11 @@ proc report_hold {label} {
     puts $line
     return $line
 }
-set summary [list [report_hold "before repair"]]
+set summary [list $parasitics [report_hold "before repair"]]
 
 # ============================================================================
 # Repair
 # ============================================================================
-source flow/rod_top/eco_nets.tcl
 set before [cell_state]
 set masters [dict create]
 foreach inst [$block getInsts] {

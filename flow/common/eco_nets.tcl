@@ -1,0 +1,157 @@
+# ============================================================================
+# eco_nets.tcl : wires of the nets that an ECO round changed
+# ============================================================================
+# Each round records the cells before it repairs and, once the repair is
+# legal, removes the wires of every signal net on a new, resized or moved
+# cell. The detailed router routes those nets and keeps every other wire, so
+# the clock wires routed with the trees stay as they are.
+#
+# A swap between the kit's threshold flavours (_L, _R, _SL) keeps the cell's
+# layout, all but its implant, and its wires: such a cell counts as unchanged.
+proc cell_footprint {inst} {
+    regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} footprint
+    return $footprint
+}
+
+proc cell_state {} {
+    set state [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set state [$inst getName] [list [cell_footprint $inst] [$inst getLocation]]
+    }
+    return $state
+}
+
+# Signal nets on a new, resized or moved cell: name -> net
+proc changed_nets {before} {
+    set changed [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name]
+            && [dict get $before $name] eq [list [cell_footprint $inst] [$inst getLocation]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set changed [$net getName] $net
+            }
+        }
+    }
+    return $changed
+}
+
+# Removes the changed nets' wires and, given a file, lists their names in
+# it for the next round's parasitics (read_spef_except)
+proc clear_changed_wires {before {list_file ""}} {
+    set changed [changed_nets $before]
+    if {$list_file ne ""} {
+        set channel [open $list_file w]
+        puts $channel [join [dict keys $changed] \n]
+        close $channel
+    }
+    set cleared 0
+    dict for {name net} $changed {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+    }
+    return $cleared
+}
+
+# Parasitics for an ECO round: the extracted ones, but for the nets that an
+# earlier round changed (listed in nets_file, or none). The extracted
+# parasitics of a changed net describe its old wiring: a net that a buffer
+# had split kept the whole old wire on its driver's side, which read a top
+# hold path 33 ps slower than it was once routed (run rod_top_eco_3). The
+# changed nets, like those that this round changes, go without wire
+# parasitics: hold reads them faster than routed, which is the safe side,
+# and setup and slew read them short of their wire. (Placement estimates
+# under the extracted values stopped repair_timing with EST-0104.)
+proc read_spef_except {spef nets_file corners scratch} {
+    set source $spef
+    set line "parasitics: $spef for every net"
+    if {$nets_file ne ""} {
+        set source $scratch
+        set line [exec python3 scripts/spef_drop_nets.py $spef $nets_file $scratch]
+    }
+    foreach corner $corners {
+        read_spef -corner $corner $source
+    }
+    return $line
+}
+
+# The wires of the nets on the given instances and on every instance whose
+# box comes within halo microns of theirs; returns how many were removed
+proc clear_wires_near {names halo} {
+    set block [ord::get_db_block]
+    set reach [expr {round($halo * [$block getDbUnitsPerMicron])}]
+    set boxes {}
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        set box [$inst getBBox]
+        lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                            [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    }
+    set cleared 0
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        set near 0
+        foreach area $boxes {
+            lassign $area x0 y0 x1 y1
+            if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+                set near 1
+                break
+            }
+        }
+        if {!$near} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr cleared
+            }
+        }
+    }
+    return $cleared
+}
+
+# Detailed route of the nets without wires. An incremental route can stop
+# on a pin of an untouched cell that has lost its access points (DRT-1231);
+# the nets on and around that cell are then routed again too, up to
+# max_tries routes in all. Returns lines for the stage's report.
+proc route_changed_nets {drc_report end_iteration {max_tries 4}} {
+    set lines {}
+    set block [ord::get_db_block]
+    for {set try 1} {$try <= $max_tries} {incr try} {
+        set failed [catch {
+            detailed_route \
+                -output_drc           $drc_report \
+                -drc_report_iter_step 1 \
+                -droute_end_iter      $end_iteration \
+                -verbose 1
+        } message]
+        if {!$failed} {
+            lappend lines "eco: detailed route $try: [detailed_route_num_drvs] violations"
+            return $lines
+        }
+        # The instances that the message names, as INSTANCE/PIN or INSTANCE
+        set names {}
+        foreach token [regexp -all -inline {[^\s(),]+} $message] {
+            set token [string trim $token ".:'\""]
+            foreach name [list $token [join [lrange [split $token /] 0 end-1] /]] {
+                if {$name ne "" && [$block findInst $name] ne "NULL"} {
+                    lappend names $name
+                }
+            }
+        }
+        if {![llength $names]} {
+            error "eco: detailed route stopped and named no instance: $message"
+        }
+        set cleared [clear_wires_near $names 2.0]
+        lappend lines "eco: detailed route $try stopped at [join $names {, }]: wires of $cleared nets around them removed"
+        puts [lindex $lines end]
+    }
+    error "eco: detailed route stopped $max_tries times"
+}

@@ -1,0 +1,192 @@
+# ============================================================================
+# eco_post.tcl : functional round of the post-route ECO
+# ============================================================================
+# A repair round on the routed port (eco.odb), with the parasitics of that
+# layout extracted in a session of its own (eco_post_input.spef):
+# - the pin registers' clocks settled on the extracted layout
+#   (pin_clocks.tcl), which the tree stage could place only on placement
+#   parasitics;
+# - register clock pins over the slew limit each get a buffer among them;
+# - slew and hold repaired on extracted wires against sign-off's budgets
+#   (budgets.tcl).
+# The repaired cells are placed and the wires of the nets they changed
+# removed (eco_post_func.odb); eco_post_shift.tcl repairs the shift mode on
+# that database and routes the changed nets of both in place.
+source flow/rod_port/settings.tcl
+source flow/common/load.tcl
+source flow/common/eco_nets.tcl
+source flow/rod_port/budgets.tcl
+source flow/rod_port/pin_clocks.tcl
+
+read_libraries
+load_design_from $build_dir/eco.odb
+set ::clock_tree_built 1
+read_constraints $flow_sdc
+set_propagated_clock [all_clocks]
+set_wire_parasitics
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
+dict for {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQN* DFFLQ*}
+
+set block [ord::get_db_block]
+file mkdir $build_dir/reports
+set report $build_dir/reports/eco_post.txt
+
+set parasitics [read_spef_except $build_dir/eco_post_input.spef "" {slow fast} ""]
+
+proc report_slack {label} {
+    set setup [get_property [lindex [find_timing_paths -path_delay max -corner slow -sort_by_slack] 0] slack]
+    set hold [get_property [lindex [find_timing_paths -path_delay min -corner fast -sort_by_slack] 0] slack]
+    set hold_slow [get_property [lindex [find_timing_paths -path_delay min -corner slow -sort_by_slack] 0] slack]
+    set line [format "eco_post: %s: setup %.1f ps at slow (tns %.1f), hold %.1f ps at fast, %.1f ps at slow (tns %.1f)" $label \
+        $setup [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+        $hold $hold_slow [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+    puts $line
+    return $line
+}
+
+# Sign-off's budgets: the reference that the SDC's at_mean_arrival chose
+set references [array names ::clock_arrival::chosen core_clk,*]
+if {[llength $references] != 1} {
+    error "eco_post: expected one core_clk budget reference, found [llength $references]"
+}
+set reference $::clock_arrival::chosen([lindex $references 0])
+set summary [list $parasitics [corner_budgets $reference [list \
+    [list [get_ports $budget_inputs] input $budget_max 0.0] \
+    [list [get_ports $budget_outputs] output $budget_max 0.0]]]]
+puts [lindex $summary 1]
+lappend summary [report_slack "extracted"]
+report_checks -path_delay max -corner slow -group_path_count 40 -format end
+
+# ============================================================================
+# Repair
+# ============================================================================
+# Resized and inserted cells notify the global router, which must hold the
+# design first (else a crash in addDirtyNet)
+global_route -congestion_iterations 50
+
+set pin_registers [find_pin_registers $pin_register_ports]
+lappend summary [swap_pin_registers $pin_registers]
+
+# Cells as they stand after the swap, which moves no wire
+set before [cell_state]
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [cell_footprint $inst]
+}
+
+# ============================================================================
+# Pin register clocks
+# ============================================================================
+foreach line [settle_pin_clocks $pin_registers] {
+    lappend summary $line
+}
+lappend summary [report_slack "pin clocks settled"]
+report_checks -path_delay max -corner slow -group_path_count 30 -format end -slack_max 0
+report_checks -path_delay max -corner fast -group_path_count 30 -format end -slack_max 0
+report_checks -path_delay max -corner fast
+report_tns -max
+
+# Setup by threshold swaps alone, which keep every wire: on the routed nets,
+# moves that rebuild buffering crash (UnbufferMove) or stop (RSZ-0074), and
+# a pin swap would leave wires on the wrong pins
+repair_timing -setup -setup_margin 2.0 -match_cell_footprint -skip_pin_swap -skip_gate_cloning \
+    -skip_buffering -skip_buffer_removal -skip_size_down -verbose
+lappend summary [report_slack "threshold swaps for setup"]
+
+# ============================================================================
+# Register clock pins over the slew limit
+# ============================================================================
+# A register far from its leaf buffer, at the end of a long clock wire, had
+# 88.6 ps at TT against 60 ps (scan_lockup_3, sign-off run rod_port_5). On
+# each such net a buffer at the far sinks' centre takes them over. The slow
+# corner is read against 58 ps: on a long clock wire the slew is mostly the
+# wire's, alike at every corner (the top's u_core_reset_sync.stage1 read
+# 73.5 ps at SS and 67.6 ps at TT in run rod_top_eco_3).
+set clock_fix_slew 58.0
+set far_sinks [dict create]
+foreach pin [all_registers -clock_pins] {
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+        continue
+    }
+    if {[get_property $pin slew_max] > $clock_fix_slew} {
+        dict lappend far_sinks [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+}
+set dbu [$block getDbUnitsPerMicron]
+set clock_buffers 0
+dict for {net pins} $far_sinks {
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_SL -net $net -load_pins $pins \
+        -location [list $x $y] -buffer_name eco_post_clock_$clock_buffers -net_name eco_post_clock_net_$clock_buffers
+    incr clock_buffers
+}
+lappend summary "eco_post: $clock_buffers clock buffers for [llength [join [dict values $far_sinks]]] register clock pins over $clock_fix_slew ps at slow"
+puts [lindex $summary end]
+
+# ============================================================================
+# Slew and hold on the extracted wires
+# ============================================================================
+# Slew first: 24 pins over 320 ps at SS in sign-off run rod_port_5, on nets
+# that the whole-port route of the ECO made longer
+repair_design -slew_margin $eco_slew_margin -verbose
+# Hold within setup, against sign-off's budgets
+unset_dont_use $hold_delay_cells
+repair_timing -hold -hold_margin $post_hold_margin -max_utilization $repair_utilization -verbose
+set_dont_use $hold_delay_cells
+repair_design -slew_margin $eco_slew_margin -verbose
+lappend summary [report_slack "repaired, before routing"]
+
+# ============================================================================
+# Legalization
+# ============================================================================
+# Only new and resized cells move, with a site of room on each side, so that
+# the pins of the cells beside them keep their access
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+        && [dict get $masters $name] eq [cell_footprint $inst]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Only the cells that this round added take its prefix
+set added 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]
+        && [regexp {^(.*/)?((hold|place|wire|rebuffer|split|max_cap|max_length|fanout|clone|load_slew)[0-9]+)$} $name -> path leaf]} {
+        $inst rename ${path}eco_post_$leaf
+        incr added
+    }
+}
+lappend summary "eco_post: $added cells added"
+puts [lindex $summary end]
+
+lappend summary "eco_post: wires of [clear_changed_wires $before $build_dir/eco_post_func_nets.txt] changed nets removed"
+puts [lindex $summary end]
+
+write_db $build_dir/eco_post_func.odb
+set channel [open $report w]
+puts $channel [join $summary \n]
+close $channel

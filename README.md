@@ -118,10 +118,10 @@ Other targets:
 | `make place-port` | port synthesis, floorplan, SRAM, pins, power grid, scan, placement |
 | `make check-floorplan-port` | floorplan and scan targets of the placed port |
 | `make views-port` | port abstract LEF and Liberty per corner |
-| `make cts-port`, `make route-port`, `make eco-port`, `make final-port` | port clock tree, global and detailed route, port buffers and hold repair with the route completed, GDS |
+| `make cts-port`, `make route-port`, `make eco-port`, `make final-port` | port clock tree, global and detailed route, port buffers and hold repair with the route completed, then a post-route round on the extracted port (pin register clocks, clock pin slew, threshold swaps for setup, slew and hold in both modes against sign-off's per-corner budget references, an in-place route of the changed nets), GDS |
 | `make synth-top`, `make place-top` | top synthesis and placement with the port abstracts |
 | `make cts-top`, `make route-top`, `make final-top` | top clock tree, routing and GDS |
-| `make eco-top` | repair of the extracted top: port clock pins, clock slew, setup and hold in func, hold in shift; then, on that route's extraction, the H-tree sized for the port pins and a buffer beside each port clock pin. Each round routes only the nets it changed (the input of `final-top`) |
+| `make eco-top` | repair of the extracted top: a buffer beside each port clock pin and the H-tree sized for the port pins, clock slew, setup and hold in func, hold in shift; one in-place route of the nets that both rounds changed, whose old parasitics the shift round leaves out (the input of `final-top`) |
 | `make scan-sim` | scan shift simulation through every chain of both final netlists, with every functional input toggling, after a check that the link inputs reach only scan flops held by `scan_en` (`scripts/scan_sim/run.sh --self-test` shows both catching a link ORed into a port chain; the bench's own check that every input toggled has not been seen to fail) |
 | `make measure` | flat insertion, skew, clock slew and timing, SLVT share, hold-fix tally |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the own checks above |
