@@ -59,5 +59,26 @@ clocks                 open: clock pin slew 67.6 ps at TT on 6 of 6,066 pins (wo
 levels                 open: the port's run rod_port_5 is SIGNOFF OPEN
 =====================  ==========================================================
 
+drc ran afterwards on the same layout and GDS, alone (``signoff run
+signoff/rod_top.toml --only drc -j 4 --out build/signoff/top_drc_s9``, at
+revision 8c698e2, 7,126 s): the GDS holds every wire and cell of the
+database, and the deck's 258 rules on 322 of the die's 1,610 windows left
+0 judged markers (232,270 markers in 16 rules that stock blocks break too
+are not judged). Its only failure was the pending row for drc, under which
+nothing failed; the row is removed.
+
+The hold miss at bank_write_data[56] comes from stale parasitics in the
+ECO. The functional repair put a buffer (eco_wire8206) on the long net
+from write_data[56] and removed the net's wires; the shift round read the
+extracted SPEF again, which gave the driver's side of the split net the
+whole old wire (20.7 fF against 0.6 fF once routed). That session read the
+path's hold at FF as +14.3 ps; routed, it is -19.2 ps. From commit 35c75a1
+on, a round leaves the nets that an earlier round changed out of the SPEF
+that it reads (``scripts/spef_drop_nets.py``). The clock pins over the
+slew limit sit on long clock wires, whose slew is alike at every corner:
+u_core_reset_sync.stage1 read 73.5 ps at SS in the flow and 67.6 ps at TT
+in sign-off, so the ECO's clock slew repair now reads 58 ps at SS in place
+of 65.
+
 The pending rows for lvs, macros, ir and electrical are removed, since
 nothing fails under them.

@@ -117,41 +117,73 @@ proc clear_wires_near {names halo} {
     return $cleared
 }
 
-# Detailed route of the nets without wires. An incremental route can stop
-# on a pin of an untouched cell that has lost its access points (DRT-1231);
-# the nets on and around that cell are then routed again too, up to
-# max_tries routes in all. Returns lines for the stage's report.
-proc route_changed_nets {drc_report end_iteration {max_tries 4}} {
+# Detailed route of the nets without wires. In an in-place route of the
+# port the router stopped in its third pass on a pin of an untouched
+# register that had no access point (DRT-1231), though pin access had been
+# computed afresh for every cell just before (run rod_port_eco_4). The nets
+# on and around the cell that it names then lose their wires too and the
+# route starts again, up to max_tries routes in all (none: straight to
+# the next step); after that the whole design is routed again. Returns lines
+# for the stage's report.
+proc route_changed_nets {drc_report end_iteration {max_tries 3}} {
     set lines {}
     set block [ord::get_db_block]
+    if {$max_tries > 0} {
+        pin_access
+    }
+    set log [file rootname $drc_report].log
     for {set try 1} {$try <= $max_tries} {incr try} {
+        utl::teeFileBegin $log
         set failed [catch {
             detailed_route \
                 -output_drc           $drc_report \
                 -drc_report_iter_step 1 \
                 -droute_end_iter      $end_iteration \
+                -no_pin_access \
                 -verbose 1
         } message]
+        utl::teeFileEnd
         if {!$failed} {
             lappend lines "eco: detailed route $try: [detailed_route_num_drvs] violations"
             return $lines
         }
-        # The instances that the message names, as INSTANCE/PIN or INSTANCE
+        # The instances of the pins that the log names
+        set channel [open $log r]
+        set text [read $channel]
+        close $channel
         set names {}
-        foreach token [regexp -all -inline {[^\s(),]+} $message] {
-            set token [string trim $token ".:'\""]
-            foreach name [list $token [join [lrange [split $token /] 0 end-1] /]] {
-                if {$name ne "" && [$block findInst $name] ne "NULL"} {
-                    lappend names $name
-                }
+        foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+            set name [join [lrange [split $pin /] 0 end-1] /]
+            if {[$block findInst $name] ne "NULL"} {
+                lappend names $name
             }
         }
         if {![llength $names]} {
-            error "eco: detailed route stopped and named no instance: $message"
+            error "eco: detailed route stopped ($message) and named no instance of the design"
         }
         set cleared [clear_wires_near $names 2.0]
         lappend lines "eco: detailed route $try stopped at [join $names {, }]: wires of $cleared nets around them removed"
         puts [lindex $lines end]
     }
-    error "eco: detailed route stopped $max_tries times"
+    # In run rod_port_eco_4 each of three stops came in the router's third
+    # pass, half an hour to 45 minutes in, on another untouched pin. The
+    # design is then routed again whole, from a global route of its own,
+    # as the port's ECO did before (to 0 markers in run rod_port_eco_3).
+    set cleared 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+    }
+    lappend lines "eco: in-place route given up after $max_tries stops: wires of all $cleared routed nets removed"
+    puts [lindex $lines end]
+    global_route -congestion_iterations 50
+    detailed_route \
+        -output_drc           $drc_report \
+        -drc_report_iter_step 1 \
+        -droute_end_iter      $end_iteration \
+        -verbose 1
+    lappend lines "eco: whole route: [detailed_route_num_drvs] violations"
+    return $lines
 }

@@ -7,8 +7,8 @@
 #   (pin_clocks.tcl), which the tree stage could place only on placement
 #   parasitics;
 # - register clock pins over the slew limit each get a buffer among them;
-# - slew and hold repaired on extracted wires against sign-off's budgets
-#   (budgets.tcl).
+# - setup by resized cells, slew and hold repaired on extracted wires
+#   against sign-off's budgets (budgets.tcl).
 # The repaired cells are placed and the wires of the nets they changed
 # removed (eco_post_func.odb); eco_post_shift.tcl repairs the shift mode on
 # that database and routes the changed nets of both in place.
@@ -90,9 +90,11 @@ report_checks -path_delay max -corner fast -group_path_count 30 -format end -sla
 report_checks -path_delay max -corner fast
 report_tns -max
 
-# Setup by threshold swaps alone, which keep every wire: on the routed nets,
-# moves that rebuild buffering crash (UnbufferMove) or stop (RSZ-0074), and
-# a pin swap would leave wires on the wrong pins
+# Setup by resizing cells in place: on the routed nets, moves that rebuild
+# buffering crash (UnbufferMove) or stop (RSZ-0074), and a pin swap would
+# leave wires on the wrong pins. A threshold swap keeps its wires; the kit's
+# Liberty names no footprints, so larger cells come too (208 of 255 in run
+# rod_port_eco_4), and their nets are routed again.
 repair_timing -setup -setup_margin 2.0 -match_cell_footprint -skip_pin_swap -skip_gate_cloning \
     -skip_buffering -skip_buffer_removal -skip_size_down -verbose
 lappend summary [report_slack "threshold swaps for setup"]

@@ -3,11 +3,10 @@
 # ============================================================================
 # Hold in shift mode is repaired on the functional round's database, on the
 # extracted parasitics of the routed port (the functional round's changed
-# nets estimated from placement), and the changed nets of both
-# rounds are then routed in place. In sign-off run rod_port_5 the scan hops
-# between registers of different leaves missed hold by up to 33.3 ps at
-# FF: the shift stage before had repaired them on placement parasitics,
-# ahead of a whole-port route.
+# nets without wire parasitics), and the port is then routed again. In
+# sign-off run rod_port_5 the scan hops between registers of different
+# leaves missed hold by up to 33.3 ps at FF: the shift stage before had
+# repaired them on placement parasitics, ahead of a whole-port route.
 source flow/rod_port/settings.tcl
 source flow/common/load.tcl
 source flow/common/eco_nets.tcl
@@ -58,7 +57,6 @@ lappend summary [report_hold "before repair"]
 # ============================================================================
 # Hold repair
 # ============================================================================
-set before [cell_state]
 set masters [dict create]
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [cell_footprint $inst]
@@ -116,16 +114,13 @@ if {[info exists ::env(ECO_REPAIR_ONLY)] && $::env(ECO_REPAIR_ONLY)} {
 }
 
 # ============================================================================
-# Route in place
+# Route
 # ============================================================================
-# Only the nets that the two rounds changed are routed again; every other
-# wire, the clock trees' among them, stays.
-lappend summary "eco_post: shift mode: wires of [clear_changed_wires $before] changed nets removed"
-puts [lindex $summary end]
-
-# Guides for the nets without wires; the detailed router keeps the others
-global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/eco_post_congestion.rpt
-foreach line [route_changed_nets $build_dir/reports/eco_post_drc.rpt 64] {
+# The port is routed again whole. In place, with the other wires kept, the
+# router stopped three times in its third pass on pins of untouched
+# registers without an access point (DRT-1231, run rod_port_eco_4), after
+# 30 to 45 minutes each.
+foreach line [route_changed_nets $build_dir/reports/eco_post_drc.rpt 64 0] {
     lappend summary $line
     puts $line
 }

@@ -35,7 +35,12 @@ it (rod_top_7, drc and the RTL-level checks left out for time) passes
 `lvs`, `macros`, `ir` (1.43%), `electrical`, `power` (142.4 mW) and
 `routing`; setup passes, hold misses on one endpoint (-19.2 ps at FF) and
 clock slew on 6 pins (67.6 ps at TT). The link inputs' shift
-hold, -105.0 ps on the previous port, now passes. `signoff/pending` lists each open check with its figure.
+hold, -105.0 ps on the previous port, now passes. drc, run alone afterwards
+on the same layout (top_drc_s9), passes. A post-route ECO round on the
+routed port (runs/rod_port_eco_4.rst) repaired its pin register clocks,
+setup, slew and hold on the extracted layout, but its in-place route
+stopped three times (DRT-1231), so the port's ECO now routes it again whole;
+that layout has no sign-off run yet. `signoff/pending` lists each open check with its figure.
 
 ## Targets and results
 
@@ -55,7 +60,7 @@ views, so they are estimates.
 | SLVT share | 32% of cells per level | port 26.0%, top 4.6% | `make measure` on rod_top_eco_2 |
 | Utilization | ports 54%, top 52% | port 59.6% routed (the outline followed the cell area; the frozen outline is kept from commit 6e15280 on); top band 51.1% routed (its height is set by the 84 um banks) | floorplan check on rod_port_eco_2 and rod_top_eco_2 |
 | Plain channels | 12 um | 6.048 um between ports, 7.10 to 7.15 um at the ends | `make floorplan-final-top` at 20a98f0 |
-| Routing layers | ports to M6, top to M7, M8 and M9 for power | port on M2 to M6, no router markers, DRC clean in its sign-off run; top on M2 to M7, no router markers after its ECO; DRC in run rod_top_6 fails on the changed port outline (the eight port placements, and 423 markers in five M4 to M6 rules, 322 of the 1,610 windows checked) | rod_port_4; rod_top_6 |
+| Routing layers | ports to M6, top to M7, M8 and M9 for power | port on M2 to M6, no router markers, DRC clean in its sign-off run; top on M2 to M7, no router markers after its ECO; DRC of rod_top_eco_3 passes (0 judged markers in 322 of the 1,610 windows; 423 markers in run rod_top_6 on the previous port outline) | rod_port_4; drc-only run top_drc_s9 on rod_top_eco_3 |
 | Static IR drop | 3% per rail (port 1.0%, top 2.0%) | port 0.158% (VDD) and 0.148% (VSS) at 9.19 mW; top 1.43% (VDD) and 1.42% (VSS) at 142.4 mW, the eight ports counted at their own run's 9.19 mW | rod_port_5; rod_top_7 |
 | Readout throughput | 0.78 words per core cycle | 0.78125 | bench test=workload at 6d6c78a |
 | Idle-chain latency | 17 cycles (difference port 0 to port 7: 14) | 14.653 cycles measured at the pins (tolerance 14 +/- 3.6) | bench test=latency at 6d6c78a |
@@ -63,7 +68,7 @@ views, so they are estimates.
 | Bench mutants | 26 of 30 drawn, 14 of 20 in control logic | top 27 of 30 and 17 of 20; port 26 of 30 and 20 of 20; survivors listed in the specification, section 10.4 | `signoff run ... --only mutants` at 6d6c78a |
 | Cells, port | about 24,000 | 30,644 at the least accepted queue depth (2); 35,205 at 4 | rod_port_synth_3 at 78c9ecc; rod_port_synth_1 |
 | Cells, top (own) | about 17,000 | 22,916 | rod_top_synth_1 at 191e8fe |
-| Sign-off | SIGNOFF PASS at every level | not signed off: port SIGNOFF OPEN (24 checks pass; `slack`, `clocks` and `electrical` open); top: partial run on the new port (drc, bench, coverage, mutants, rtl and gatesim left out), `slack` (1 hold endpoint), `clocks` (slew on 6 pins) and `levels` open, the rest of the run passing | runs/signoff.csv, runs rod_port_5 (fee8178) and rod_top_7 (c22d72f) |
+| Sign-off | SIGNOFF PASS at every level | not signed off: port SIGNOFF OPEN (24 checks pass; `slack`, `clocks` and `electrical` open); top: partial run on the new port (bench, coverage, mutants, rtl and gatesim left out; drc passes in a run of its own), `slack` (1 hold endpoint), `clocks` (slew on 6 pins) and `levels` open, the rest of the run passing | runs/signoff.csv, runs rod_port_5 (fee8178) and rod_top_7 (c22d72f) |
 
 ## RTL freeze
 
@@ -118,7 +123,7 @@ Other targets:
 | `make place-port` | port synthesis, floorplan, SRAM, pins, power grid, scan, placement |
 | `make check-floorplan-port` | floorplan and scan targets of the placed port |
 | `make views-port` | port abstract LEF and Liberty per corner |
-| `make cts-port`, `make route-port`, `make eco-port`, `make final-port` | port clock tree, global and detailed route, port buffers and hold repair with the route completed, then a post-route round on the extracted port (pin register clocks, clock pin slew, threshold swaps for setup, slew and hold in both modes against sign-off's per-corner budget references, an in-place route of the changed nets), GDS |
+| `make cts-port`, `make route-port`, `make eco-port`, `make final-port` | port clock tree, global and detailed route, port buffers and hold repair with the route completed, then a post-route round on the extracted port (pin register clocks, clock pin slew, cells resized in place for setup, slew and hold in both modes against sign-off's per-corner budget references, the port routed again whole), GDS |
 | `make synth-top`, `make place-top` | top synthesis and placement with the port abstracts |
 | `make cts-top`, `make route-top`, `make final-top` | top clock tree, routing and GDS |
 | `make eco-top` | repair of the extracted top: a buffer beside each port clock pin and the H-tree sized for the port pins, clock slew, setup and hold in func, hold in shift; one in-place route of the nets that both rounds changed, whose old parasitics the shift round leaves out (the input of `final-top`) |
