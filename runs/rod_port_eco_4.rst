@@ -82,6 +82,11 @@ a weakness of the round: there the SDC chose another reference register
 FF), since the SDC picks it before the parasitics are read. The budgets'
 correction covers the binding corners, but the other corner's checks are
 then off by the difference of the two distances, 11 ps of pessimism on
-the input hold at SS in that session. The round should pick its reference
-and set its budgets once the parasitics are read, and again after the pin
-clocks move (the mean moves by about 2 ps with them).
+the input hold at SS in that session. After this run both rounds read the
+parasitics before the SDC, and the functional round sets its budgets again
+once the pin clocks have moved (the mean moves by about 2 ps with them).
+Read so, on eco.odb, the SDC's reference (g_aligner[0] word 0
+stored[31]) sat 0.3 ps from sign-off's at SS and at FF, and the session
+read hold -33.3 ps at FF, as run rod_port_5 did. The route of this run
+continues from the functional round of 35c75a1's scripts; the make rules
+will run the rounds again with these.

@@ -176,7 +176,11 @@ proc route_changed_nets {drc_report end_iteration {max_tries 3}} {
             incr cleared
         }
     }
-    lappend lines "eco: in-place route given up after $max_tries stops: wires of all $cleared routed nets removed"
+    if {$max_tries > 0} {
+        lappend lines "eco: in-place route given up after $max_tries stops: wires of all $cleared routed nets removed"
+    } else {
+        lappend lines "eco: wires of all $cleared routed nets removed for a whole route"
+    }
     puts [lindex $lines end]
     global_route -congestion_iterations 50
     detailed_route \

@@ -12,7 +12,8 @@
 # corner_budgets moves each core_clk budget by the distance, at its binding
 # corner, between that register and the one sign-off would take: setup at
 # the slow corner, hold at the fast one. The delays keep their reference
-# pin, so the other corner's checks stay as pessimistic as before.
+# pin, so the other corner's checks are off by the difference between the
+# two corners' distances.
 
 # Midpoint arrival of core_clk at a register clock pin at one corner, in the
 # session's time unit, or "" where it does not reach

@@ -21,6 +21,12 @@ source flow/rod_port/pin_clocks.tcl
 read_libraries
 load_design_from $build_dir/eco.odb
 set ::clock_tree_built 1
+# The parasitics come before the SDC, whose at_mean_arrival picks the
+# budgets' reference from the arrivals that they give (read after it, in
+# run rod_port_eco_4, a fresh session's reference sat 36.9 ps from sign-off's
+# at SS: corner_budgets corrects the binding corner, but the other corner's
+# checks were left 11 ps pessimistic)
+set parasitics [read_spef_except $build_dir/eco_post_input.spef "" {slow fast} ""]
 read_constraints $flow_sdc
 set_propagated_clock [all_clocks]
 set_wire_parasitics
@@ -34,8 +40,6 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQN* DFFLQ*}
 set block [ord::get_db_block]
 file mkdir $build_dir/reports
 set report $build_dir/reports/eco_post.txt
-
-set parasitics [read_spef_except $build_dir/eco_post_input.spef "" {slow fast} ""]
 
 proc report_slack {label} {
     set setup [get_property [lindex [find_timing_paths -path_delay max -corner slow -sort_by_slack] 0] slack]
@@ -54,9 +58,10 @@ if {[llength $references] != 1} {
     error "eco_post: expected one core_clk budget reference, found [llength $references]"
 }
 set reference $::clock_arrival::chosen([lindex $references 0])
-set summary [list $parasitics [corner_budgets $reference [list \
+set budget_items [list \
     [list [get_ports $budget_inputs] input $budget_max 0.0] \
-    [list [get_ports $budget_outputs] output $budget_max 0.0]]]]
+    [list [get_ports $budget_outputs] output $budget_max 0.0]]
+set summary [list $parasitics [corner_budgets $reference $budget_items]]
 puts [lindex $summary 1]
 lappend summary [report_slack "extracted"]
 report_checks -path_delay max -corner slow -group_path_count 40 -format end
@@ -84,6 +89,10 @@ foreach inst [$block getInsts] {
 foreach line [settle_pin_clocks $pin_registers] {
     lappend summary $line
 }
+# The pin registers moved the mean, and perhaps the reference: the budgets
+# are set again
+lappend summary [corner_budgets $reference $budget_items]
+puts [lindex $summary end]
 lappend summary [report_slack "pin clocks settled"]
 report_checks -path_delay max -corner slow -group_path_count 30 -format end -slack_max 0
 report_checks -path_delay max -corner fast -group_path_count 30 -format end -slack_max 0

@@ -15,6 +15,12 @@ source flow/rod_port/budgets.tcl
 read_libraries
 load_design_from $build_dir/eco_post_func.odb
 set ::clock_tree_built 1
+# The parasitics come before the SDC, whose at_mean_arrival picks the
+# budgets' reference from the arrivals that they give; the functional
+# round's changed nets go without wire parasitics
+set parasitics [read_spef_except $build_dir/eco_post_input.spef $build_dir/eco_post_func_nets.txt \
+    {slow fast} $build_dir/eco_post_shift_input.spef]
+puts $parasitics
 read_constraints [dict get $mode_sdcs shift]
 set_propagated_clock [all_clocks]
 set_wire_parasitics
@@ -27,11 +33,6 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQN* DFFLQ*}
 
 set block  [ord::get_db_block]
 set report $build_dir/reports/eco_post.txt
-
-# The functional round's changed nets keep their placement estimates
-set parasitics [read_spef_except $build_dir/eco_post_input.spef $build_dir/eco_post_func_nets.txt \
-    {slow fast} $build_dir/eco_post_shift_input.spef]
-puts $parasitics
 
 proc report_hold {label} {
     set hold [get_property [lindex [find_timing_paths -path_delay min -corner fast -sort_by_slack] 0] slack]
