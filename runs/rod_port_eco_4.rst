@@ -1,9 +1,9 @@
 .. ============================================================================
-.. rod_port_eco_4.rst : post-route ECO round on the routed port (not finished)
+.. rod_port_eco_4.rst : post-route ECO round on the routed port
 .. ============================================================================
 
-rod_port ECO 4: a repair round on the extracted port, its route not finished
-==============================================================================
+rod_port ECO 4: a repair round on the extracted port, routed again whole
+==========================================================================
 
 A post-route round (``eco_post.tcl``, ``eco_post_shift.tcl``, commit
 35c75a1 and the route changes after it) on the routed port of run
@@ -11,8 +11,9 @@ rod_port_eco_3 (``eco.odb``), with that layout's parasitics extracted in a
 session of their own. It repairs what sign-off run rod_port_5 found open:
 the pin registers' clocks (port skew 69.4 ps, input setup -34.3 ps), hold on
 the scan hops (-33.3 ps at FF), clock pin slew (2 pins) and slew (24 pins).
-Both repair rounds finished; the route did not, so this layout has no
-sign-off run and the figures of run rod_port_5 stand.
+Both repair rounds finished; the in-place route did not, and the port was
+routed again whole. A partial sign-off run (timing) on the result passes
+setup and clocks; hold and slew are open (see the end).
 
 What the round does
 -------------------
@@ -72,9 +73,15 @@ had been computed afresh for every cell before the first of them, and
 each later route started with the wires around the last stop removed.
 The three routes left 717, 1,428 and 2,138 markers after their second
 pass. The port's ECO therefore routes the port again whole, as its
-shift stage did in run rod_port_eco_3 (0 markers, about 2.5 hours with
-its repair); that route was started and had not finished when this record
-was written.
+shift stage did in run rod_port_eco_3. With the scripts of 7892c8c the
+shift round ran again (the same 7 cells) and the whole route, at 12
+threads, reached 0 markers in 1 h 27 min of detailed routing. The shift
+script was edited while that run went on, and OpenROAD reads its script as
+it goes: after the route it read a stray ``_connect`` from the new file and
+stopped, after the database was written (the report holds the route's
+lines; the finish stage connects the supplies again). The finish stage, GDS
+and views followed (``make`` with the earlier stages held by ``-o``); the
+port's LEF is byte for byte the one of run rod_port_eco_3.
 
 A probe of the functional round's database in a session of its own found
 a weakness of the round: there the SDC chose another reference register
@@ -90,3 +97,35 @@ stored[31]) sat 0.3 ps from sign-off's at SS and at FF, and the session
 read hold -33.3 ps at FF, as run rod_port_5 did. The route of this run
 continues from the functional round of 35c75a1's scripts; the make rules
 will run the rounds again with these.
+
+Sign-off
+--------
+
+Partial run rod_port_post_s9 (``signoff run signoff/rod_port.toml --only
+timing -j 14``, at revision 64d5b3e, on the layout above). A run with
+``--only`` is no sign-off; drc, lvs, ir, power and the RTL-level checks
+last ran on the layout of run rod_port_eco_3 (run rod_port_5).
+
+=====================  ==========================================================
+Check                  Result
+=====================  ==========================================================
+clocks                 pass: port-register skew within 50 ps at every corner (69.4 ps at SS in rod_port_5), clock pin slew within 60 ps at TT; its pending row is removed
+slack, setup           pass: +1.1 ps worst, output setup passes (-34.3 ps and -7.4 ps in rod_port_5)
+slack, hold            open: -17.1 ps at SS, -17.6 ps at TT, -22.8 ps at FF on 166, 134 and 174 endpoints in both modes (worst trig_bunch[6] into u_spy_capture token_bunch[6] at SS and TT; a scan hop into u_own_queue word_data[107] SI at FF); -33.3 ps at FF in rod_port_5
+electrical             open: 5 pins over 320 ps of slew at SS (worst u_record_formatter/_10136_/A 346.6 ps); 24 in rod_port_5
+sdc, constrained,      pass
+exceptions, corners,
+parasitics
+=====================  ==========================================================
+
+The flow's own report on the final database (two corners, the flow SDC)
+read setup -14.2 ps (down_data outputs) and hold -30.7 ps at FF on the
+input pin registers. The input hold misses come after the round: the
+functional round read the pin registers' hold within 6 ps at FF. The
+probable cause, not yet checked, is that the round timed each clock net
+whose leaf buffer it resized without its wire (the resizer drops a
+changed net's extracted parasitics, and the round has no placement
+estimates to put in their place), so it set the pin registers earlier
+than they sit once routed. The next round should time the resized clock
+nets with estimates of their wires, or measure each candidate on the
+routed layout, and repair hold on the final route's extraction.

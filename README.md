@@ -38,9 +38,12 @@ clock slew on 6 pins (67.6 ps at TT). The link inputs' shift
 hold, -105.0 ps on the previous port, now passes. drc, run alone afterwards
 on the same layout (top_drc_s9), passes. A post-route ECO round on the
 routed port (runs/rod_port_eco_4.rst) repaired its pin register clocks,
-setup, slew and hold on the extracted layout, but its in-place route
-stopped three times (DRT-1231), so the port's ECO now routes it again whole;
-that layout has no sign-off run yet. `signoff/pending` lists each open check with its figure.
+setup, slew and hold on the extracted layout; its in-place route stopped
+three times (DRT-1231), so the port was routed again whole. A partial
+sign-off run on that layout (rod_port_post_s9, timing only) passes `clocks`
+(port skew within 50 ps) and setup; hold misses by up to 22.8 ps at FF on
+174 endpoints and slew on 5 pins. The top has not yet been laid out on
+this port. `signoff/pending` lists each open check with its figure.
 
 ## Targets and results
 
@@ -51,8 +54,8 @@ views, so they are estimates.
 
 | Target (requirements) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, func and shift | no violation | port -34.3 ps in func at SS (500 endpoints, its core_clk input pins into pin registers clocked up to 70 ps ahead of the mean), output setup -7.4 ps; top met in both modes on the new port; flat design -139.9 ps in func at SS on the previous layouts | rod_port_eco_3, sign-off run rod_port_5; rod_top_eco_3, partial sign-off run rod_top_7; `make measure` on rod_port_eco_2 and rod_top_eco_2 |
-| Hold at SS, TT and FF, both modes | no violation | port -20.1 ps at SS, -27.9 ps at TT, -33.3 ps at FF in both modes (scan hops after the whole-port route), output hold -1.8 ps at FF; top -9.9 ps at TT and -19.2 ps at FF on 1 endpoint in both modes (the link inputs' shift hold, -105.0 ps on the previous port, passes); flat design -29.0 ps at SS on core_clk on the previous layouts | rod_port_5; rod_top_7; `make measure` |
+| Setup at SS, func and shift | no violation | port met after its post-route round (+1.1 ps, output setup met; -34.3 ps and -7.4 ps before, on rod_port_eco_3); top met in both modes on the new port; flat design -139.9 ps in func at SS on the previous layouts | rod_port_eco_4, partial sign-off run rod_port_post_s9 (64d5b3e); rod_top_eco_3, partial sign-off run rod_top_7; `make measure` on rod_port_eco_2 and rod_top_eco_2 |
+| Hold at SS, TT and FF, both modes | no violation | port -17.1 ps at SS, -17.6 ps at TT, -22.8 ps at FF in both modes on 166, 134 and 174 endpoints (input pin registers and scan hops, after the post-route round and a whole-port route; -33.3 ps at FF on rod_port_eco_3); top -9.9 ps at TT and -19.2 ps at FF on 1 endpoint in both modes (the link inputs' shift hold, -105.0 ps on the previous port, passes); flat design -29.0 ps at SS on core_clk on the previous layouts | rod_port_post_s9; rod_top_7; `make measure` |
 | Uncertainty | setup 3% of the period, hold 8 ps | in every SDC of both levels and modes | constraints/ |
 | core_clk insertion | 600 ps | 730.6 ps at SS, 586.7 ps at TT on the flat routed design, at the top's own sinks (820.2 ps before the in-place ECO) | `make measure` on rod_top_eco_2 |
 | core_clk skew | 100 ps overall, 80 ps in a port | 183.0 ps overall and 90.8 ps in the worst port (port 4) at SS, 148.1 ps and 77.7 ps at TT; port pins spread over 11.0 ps at SS and 8.5 ps at TT, against 15. The port alone passes the sign-off port skew (34.0 ps against 50) | `make measure` on rod_top_eco_2; rod_port_4 |
@@ -68,7 +71,7 @@ views, so they are estimates.
 | Bench mutants | 26 of 30 drawn, 14 of 20 in control logic | top 27 of 30 and 17 of 20; port 26 of 30 and 20 of 20; survivors listed in the specification, section 10.4 | `signoff run ... --only mutants` at 6d6c78a |
 | Cells, port | about 24,000 | 30,644 at the least accepted queue depth (2); 35,205 at 4 | rod_port_synth_3 at 78c9ecc; rod_port_synth_1 |
 | Cells, top (own) | about 17,000 | 22,916 | rod_top_synth_1 at 191e8fe |
-| Sign-off | SIGNOFF PASS at every level | not signed off: port SIGNOFF OPEN (24 checks pass; `slack`, `clocks` and `electrical` open); top: partial run on the new port (bench, coverage, mutants, rtl and gatesim left out; drc passes in a run of its own), `slack` (1 hold endpoint), `clocks` (slew on 6 pins) and `levels` open, the rest of the run passing | runs/signoff.csv, runs rod_port_5 (fee8178) and rod_top_7 (c22d72f) |
+| Sign-off | SIGNOFF PASS at every level | not signed off: port SIGNOFF OPEN on rod_port_eco_3 (24 checks pass; `slack`, `clocks` and `electrical` open), and on its post-route layout rod_port_eco_4 a partial run (timing only) passes `clocks` and setup, with hold and `electrical` (5 pins) open; top: partial run on the new port (bench, coverage, mutants, rtl and gatesim left out; drc passes in a run of its own), `slack` (1 hold endpoint), `clocks` (slew on 6 pins) and `levels` open, the rest of the run passing | runs/signoff.csv, runs rod_port_5 (fee8178), rod_port_post_s9 (64d5b3e) and rod_top_7 (c22d72f) |
 
 ## RTL freeze
 
