@@ -104,7 +104,8 @@ Sign-off
 Partial run rod_port_post_s9 (``signoff run signoff/rod_port.toml --only
 timing -j 14``, at revision 64d5b3e, on the layout above). A run with
 ``--only`` is no sign-off; drc, lvs, ir, power and the RTL-level checks
-last ran on the layout of run rod_port_eco_3 (run rod_port_5).
+last ran on the layout of run rod_port_eco_3 (run rod_port_5). The routing
+check ran alone afterwards.
 
 =====================  ==========================================================
 Check                  Result
@@ -116,6 +117,7 @@ electrical             open: 5 pins over 320 ps of slew at SS (worst u_record_fo
 sdc, constrained,      pass
 exceptions, corners,
 parasitics
+routing                pass, in a run of its own (rod_port_post_s9_routing, ``--only routing``): 0 opens, shorts and rule markers, 278,840 um of wire
 =====================  ==========================================================
 
 The flow's own report on the final database (two corners, the flow SDC)
