@@ -125,7 +125,8 @@ design already behaves as the plan requires, and the table gives the reason.
 A fourth case (R13) came from the port's sign-off after the RTL freeze. It
 changed the chain hop of the plan and was reviewed in the same way. A fifth
 (R14) came from the top's sign-off; its fix is in the port's layout and
-awaits the top's sign-off.
+awaits the top's sign-off. A sixth (R15) came from the port's sign-off and
+changed the port's own hop budgets.
 
 .. list-table::
    :header-rows: 1
@@ -218,6 +219,31 @@ awaits the top's sign-off.
        needs. The top laid out on these views has not yet been through
        sign-off.
      - The top's sign-off (``slack``, shift mode)
+   * - R15
+     - Each side of a chain hop took a minimum delay of 0 against its
+       port's budget reference. Sign-off gives the reference its early
+       arrival for hold and the pin register its late one, 5% OCV on about
+       300 ps of latency each with no common path to credit, so a pin
+       register with one buffer ahead of it needed about 17 ps more hold
+       delay at FF. Its setup budget left 28 ps at SS, and a delay cell
+       costs about 1.6 times at SS what it gives at FF. Sign-off run
+       rod_port_post_s9 read hold -17.1 ps at SS, -17.6 ps at TT and -16.9
+       ps at FF on ``trig_bunch[6]``, and misses on 100 to 120 input pin
+       registers at each corner, while every core_clk output met its hold
+       by 27.9 ps or more at FF.
+     - High
+     - Every core_clk input is driven by a register: a neighbour's output
+       register, which carries the same budget, or a top register, whose
+       hop the top's own checks time with the ports' views. The port's
+       SDCs now give each functional core_clk output a minimum of -20 ps
+       (it leaves at least 20 ps after the reference) and each such input
+       +20 ps (it may arrive that early), in both modes. A sender's output
+       then comes at least 28 ps after its reference's late arrival, which
+       lies 18 ps (FF) to 30 ps (SS) after its early one, and the top aligns
+       the ports' clock pins within 15 ps. The scan, test and reset pins
+       keep 0.
+     - The port's sign-off (``slack``, both modes); the top's sign-off
+       and flat timing for the hops
 
 ==============================================================================
 3  Status of the cover

@@ -13,7 +13,7 @@ cts-port: $(PORT_BUILD)/cts.odb
 
 route-port: $(PORT_BUILD)/routed.odb
 
-eco-port: $(PORT_BUILD)/eco_post.odb
+eco-port: $(PORT_BUILD)/eco_post2.odb
 
 final-port: $(PORT_BUILD)/final.gds
 
@@ -57,8 +57,19 @@ $(PORT_BUILD)/eco_post_func.odb: $(PORT_BUILD)/eco.odb $(PORT_BUILD)/eco_post_in
 $(PORT_BUILD)/eco_post.odb: $(PORT_BUILD)/eco_post_func.odb flow/rod_port/eco_post_shift.tcl $(PORT_POST_ECO) constraints/rod_port.shift.sdc
 	$(PORT_STAGE) flow/rod_port/eco_post_shift.tcl 2>&1 | tee $(PORT_BUILD)/logs/eco_post_shift.log
 
+# Second round on the layout that the first one routed: slew and hold in
+# both modes on its own extraction, and the port routed again
+$(PORT_BUILD)/eco_post2_input.spef: $(PORT_BUILD)/eco_post.odb flow/rod_port/extract.tcl
+	export EXTRACT_DB=$< EXTRACT_SPEF=$@ && $(PORT_STAGE) flow/rod_port/extract.tcl 2>&1 | tee $(PORT_BUILD)/logs/eco_post2_extract.log
+
+$(PORT_BUILD)/eco_post2_func.odb: $(PORT_BUILD)/eco_post.odb $(PORT_BUILD)/eco_post2_input.spef flow/rod_port/eco_post.tcl $(PORT_POST_ECO) constraints/rod_port.flow.sdc
+	export ECO_ROUND=2 && $(PORT_STAGE) flow/rod_port/eco_post.tcl 2>&1 | tee $(PORT_BUILD)/logs/eco_post2.log
+
+$(PORT_BUILD)/eco_post2.odb: $(PORT_BUILD)/eco_post2_func.odb flow/rod_port/eco_post_shift.tcl $(PORT_POST_ECO) constraints/rod_port.shift.sdc
+	export ECO_ROUND=2 && $(PORT_STAGE) flow/rod_port/eco_post_shift.tcl 2>&1 | tee $(PORT_BUILD)/logs/eco_post2_shift.log
+
 # final.odb, with final.def, final.v and final.spef beside it
-$(PORT_BUILD)/final.odb: $(PORT_BUILD)/eco_post.odb flow/rod_port/finish.tcl $(PORT_SETTINGS)
+$(PORT_BUILD)/final.odb: $(PORT_BUILD)/eco_post2.odb flow/rod_port/finish.tcl $(PORT_SETTINGS)
 	$(PORT_STAGE) flow/rod_port/finish.tcl 2>&1 | tee $(PORT_BUILD)/logs/final.log
 
 $(PORT_BUILD)/final.def $(PORT_BUILD)/final.v $(PORT_BUILD)/final.spef: $(PORT_BUILD)/final.odb

@@ -12,14 +12,18 @@ source flow/common/load.tcl
 source flow/common/eco_nets.tcl
 source flow/rod_port/budgets.tcl
 
+# The round (eco_post.tcl): 1 on eco_post_func.odb, 2 on eco_post2_func.odb
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set stage     [dict get {1 eco_post 2 eco_post2} $eco_round]
+
 read_libraries
-load_design_from $build_dir/eco_post_func.odb
+load_design_from $build_dir/${stage}_func.odb
 set ::clock_tree_built 1
 # The parasitics come before the SDC, whose at_mean_arrival picks the
 # budgets' reference from the arrivals that they give; the functional
 # round's changed nets go without wire parasitics
-set parasitics [read_spef_except $build_dir/eco_post_input.spef $build_dir/eco_post_func_nets.txt \
-    {slow fast} $build_dir/eco_post_shift_input.spef]
+set parasitics [read_spef_except $build_dir/${stage}_input.spef $build_dir/${stage}_func_nets.txt \
+    {slow fast} $build_dir/${stage}_shift_input.spef]
 puts $parasitics
 read_constraints [dict get $mode_sdcs shift]
 set_propagated_clock [all_clocks]
@@ -32,7 +36,7 @@ dict for {layer adjustment} $route_layer_adjustments {
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQN* DFFLQ*}
 
 set block  [ord::get_db_block]
-set report $build_dir/reports/eco_post.txt
+set report $build_dir/reports/$stage.txt
 
 proc report_hold {label} {
     set hold [get_property [lindex [find_timing_paths -path_delay min -corner fast -sort_by_slack] 0] slack]
@@ -100,7 +104,7 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $masters $name]
         && [regexp {^(.*/)?((hold|place|wire|rebuffer|split|max_cap|max_length|fanout|clone|load_slew)[0-9]+)$} $name -> path leaf]} {
-        $inst rename ${path}eco_post_shift_$leaf
+        $inst rename ${path}${stage}_shift_$leaf
         incr added
     }
 }
@@ -121,7 +125,7 @@ if {[info exists ::env(ECO_REPAIR_ONLY)] && $::env(ECO_REPAIR_ONLY)} {
 # router stopped three times in its third pass on pins of untouched
 # registers without an access point (DRT-1231, run rod_port_eco_4), after
 # 30 to 45 minutes each.
-foreach line [route_changed_nets $build_dir/reports/eco_post_drc.rpt 64 0] {
+foreach line [route_changed_nets $build_dir/reports/${stage}_drc.rpt 64 0] {
     lappend summary $line
     puts $line
 }
@@ -132,7 +136,7 @@ if {[detailed_route_num_drvs] > 0} {
     error "eco_post: [detailed_route_num_drvs] routing violations left"
 }
 global_connect
-write_db $build_dir/eco_post.odb
+write_db $build_dir/$stage.odb
 
 set channel [open $report a]
 puts $channel [join $summary \n]

@@ -5,7 +5,8 @@ source flow/rod_port/settings.tcl
 source flow/common/load.tcl
 
 read_libraries
-load_design_from $build_dir/eco_post.odb
+# The layout of the post-route ECO's second round
+load_design_from $build_dir/eco_post2.odb
 
 # ============================================================================
 # Filler
