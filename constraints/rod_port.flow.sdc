@@ -37,14 +37,13 @@ set rx_outside   [at_mean_arrival rx_clk]
 # ============================================================================
 # core_clk: trigger, configuration and chain
 # ============================================================================
-# Minimum: 20 ps each way, as the functional mode's SDC explains
 set core_inputs [get_ports {trig_* cfg_req cfg_write cfg_addr* cfg_wdata* up_data* up_last up_valid down_ready port_index*}]
 set core_outputs [get_ports {capture_ready cfg_ack cfg_err cfg_rdata* up_ready down_data* down_last down_valid}]
 
 set_input_delay  {*}$core_outside -max 850.0 $core_inputs
-set_input_delay  {*}$core_outside -min  20.0 $core_inputs
+set_input_delay  {*}$core_outside -min   0.0 $core_inputs
 set_output_delay {*}$core_outside -max 850.0 $core_outputs
-set_output_delay {*}$core_outside -min -20.0 $core_outputs
+set_output_delay {*}$core_outside -min   0.0 $core_outputs
 
 # ============================================================================
 # rx_clk: links

@@ -46,35 +46,21 @@ set_input_delay {*}$core_outside 0.0 [get_ports {scan_en test_mode}]
 # core_clk: trigger, configuration and chain
 # ============================================================================
 # These pins have registers at the pins. Each side of a chain hop may use 15%
-# of the period inside the port, which leaves 850 ps outside.
-#
-# Minimum: every output leaves the port at least 20 ps after the budget
-# reference, and every input may arrive that early. Each core_clk input is
-# driven by a register, in a neighbouring port (whose outputs carry this
-# budget) or at the top, whose own checks time the hop with the ports'
-# views. With a minimum of 0 on both sides, each side carried the whole hop's
-# derates: 5% OCV on about 300 ps of latency at the reference and again at
-# the register, with no common path to credit. The input pin registers then
-# needed about 17 ps more hold delay at FF than the 28 ps of setup left at SS
-# could pay for (sign-off run rod_port_post_s9: hold -17.1 ps at SS, -17.6
-# ps at TT, -16.9 ps at FF on trig_bunch[6]), while every output met hold by
-# 27.9 ps or more at FF. A sender's output then comes at least 20 + 8 ps
-# after its reference's late arrival, and a receiver reads 20 ps after its
-# reference's early one: the 5% OCV between the two (18 ps at FF) covers the
-# 15 ps by which the top may skew the ports' clock pins.
+# of the period inside the port, which leaves 850 ps outside. The minimum of 0
+# leaves hop hold repair to the top, where the neighbours' trees are known.
 set core_inputs [get_ports {trig_* cfg_req cfg_write cfg_addr* cfg_wdata* up_data* up_last up_valid down_ready}]
 set core_outputs [get_ports {capture_ready cfg_ack cfg_err cfg_rdata* up_ready down_data* down_last down_valid}]
 
 set_input_delay  {*}$core_outside -max 850.0 $core_inputs
-set_input_delay  {*}$core_outside -min  20.0 $core_inputs
+set_input_delay  {*}$core_outside -min   0.0 $core_inputs
 set_output_delay {*}$core_outside -max 850.0 $core_outputs
-set_output_delay {*}$core_outside -min -20.0 $core_outputs
+set_output_delay {*}$core_outside -min   0.0 $core_outputs
 
 # port_index is tied at the top to the port's position and never changes.
 # Each copy has its own value, so no case analysis can hold it. It keeps the
 # budget of the other core_clk pins and, like them, is registered at the pin.
 set_input_delay  {*}$core_outside -max 850.0 [get_ports port_index*]
-set_input_delay  {*}$core_outside -min  20.0 [get_ports port_index*]
+set_input_delay  {*}$core_outside -min   0.0 [get_ports port_index*]
 
 # ============================================================================
 # rx_clk: links

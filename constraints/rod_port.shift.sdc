@@ -49,12 +49,6 @@ set_input_delay  {*}$core_outside -min    0.0 $core_inputs
 set_output_delay {*}$core_outside -max 2500.0 $core_outputs
 set_output_delay {*}$core_outside -min    0.0 $core_outputs
 
-# The functional pins keep their 20 ps minimum each way (see the functional
-# mode's SDC): their registers are the same in this mode, and the hop is
-# timed at the top. The scan, test and reset pins keep 0.
-set_input_delay  {*}$core_outside -min   20.0 [get_ports {trig_* cfg_req cfg_write cfg_addr* cfg_wdata* up_data* up_last up_valid down_ready port_index*}]
-set_output_delay {*}$core_outside -min  -20.0 [get_ports {capture_ready cfg_ack cfg_err cfg_rdata* up_ready down_data* down_last down_valid}]
-
 # ============================================================================
 # rx_clk ports
 # ============================================================================

@@ -126,7 +126,7 @@ A fourth case (R13) came from the port's sign-off after the RTL freeze. It
 changed the chain hop of the plan and was reviewed in the same way. A fifth
 (R14) came from the top's sign-off; its fix is in the port's layout and
 awaits the top's sign-off. A sixth (R15) came from the port's sign-off and
-changed the port's own hop budgets.
+is open.
 
 .. list-table::
    :header-rows: 1
@@ -220,30 +220,27 @@ changed the port's own hop budgets.
        sign-off.
      - The top's sign-off (``slack``, shift mode)
    * - R15
-     - Each side of a chain hop took a minimum delay of 0 against its
-       port's budget reference. Sign-off gives the reference its early
-       arrival for hold and the pin register its late one, 5% OCV on about
-       300 ps of latency each with no common path to credit, so a pin
-       register with one buffer ahead of it needed about 17 ps more hold
-       delay at FF. Its setup budget left 28 ps at SS, and a delay cell
-       costs about 1.6 times at SS what it gives at FF. Sign-off run
-       rod_port_post_s9 read hold -17.1 ps at SS, -17.6 ps at TT and -16.9
-       ps at FF on ``trig_bunch[6]``, and misses on 100 to 120 input pin
-       registers at each corner, while every core_clk output met its hold
-       by 27.9 ps or more at FF.
+     - Sign-off counts each core_clk input of the port from its budget
+       reference with a minimum delay of 0, and gives the reference its
+       early arrival for hold and the pin register its late one: 5% OCV on
+       about 300 ps of clock latency each, with no common path to credit.
+       In sign-off run rod_port_post_s9, ``trig_bunch[6]`` read hold -17.1
+       ps at SS, -17.6 ps at TT and -16.9 ps at FF with 28.2 ps of setup at
+       SS, and a delay cell there costs about 1.5 times at SS what it gives
+       at FF, so the hold delay that FF needs leaves no setup at SS. Most
+       of that run's 134 to 174 hold misses per corner were at input pin
+       registers.
      - High
-     - Every core_clk input is driven by a register: a neighbour's output
-       register, which carries the same budget, or a top register, whose
-       hop the top's own checks time with the ports' views. The port's
-       SDCs now give each functional core_clk output a minimum of -20 ps
-       (it leaves at least 20 ps after the reference) and each such input
-       +20 ps (it may arrive that early), in both modes. A sender's output
-       then comes at least 28 ps after its reference's late arrival, which
-       lies 18 ps (FF) to 30 ps (SS) after its early one, and the top aligns
-       the ports' clock pins within 15 ps. The scan, test and reset pins
-       keep 0.
-     - The port's sign-off (``slack``, both modes); the top's sign-off
-       and flat timing for the hops
+     - Open. A minimum above 0 at the inputs, paid for on the sender's side
+       (every core_clk output met hold by 27.9 ps or more at FF in that
+       run), is barred by sign-off, which holds a port's minimum input
+       delay to at most 0. The plan gives the port 200 ps of clock
+       insertion at SS, against about 300 ps in the layout (five root
+       delay buffers, about 105 ps at SS, balance the register tree against
+       the gated branches): at 200 ps each side's OCV is 5 ps smaller at SS,
+       which widens the window by about 10 ps at SS and 6 ps at FF. The
+       port's clock tree is to be built again to that budget.
+     - The port's sign-off (``slack``, both modes)
 
 ==============================================================================
 3  Status of the cover

@@ -232,9 +232,7 @@ port p's ``down_*`` to port p + 1's ``up_*``, and connects port 7's
 registered inside the port. Its budget is the part of the 1.0 ns period that
 the port may use, 150 ps, counted from the register's clock pin to the port
 pin for an output and from the port pin to the register's data pin with setup
-for an input. Clock insertion is balanced at the top and not counted. For
-hold, each output leaves at least 20 ps after the budget reference and each
-input may arrive 20 ps after it (design review, case R15).
+for an input. Clock insertion is balanced at the top and not counted.
 
 ``trig_*``, ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata`` and
 ``port_index`` go straight into registers with no logic before them, and the

@@ -1000,11 +1000,8 @@ top and not counted. Of the 1,000 ps period, 30 ps is setup uncertainty and
 2 x 150 ps is inside the two ports, which leaves 670 ps for the wire between
 them. The longest hop, port 3 to port 4, crosses the band height of about
 100 um. Hold fixes for the hops are placed at the top, because a fix inside
-the port would be paid eight times. For hold, each functional core_clk
-output of the port leaves at least 20 ps after the budget reference, and
-each such input may arrive that early; the top's own checks time the hop
-with the ports' views (design review, case R15). The same 150 ps budget
-applies to every other core_clk pin of the port. ``trig_*``, ``cfg_req``, ``cfg_write``,
+the port would be paid eight times. The same 150 ps budget applies to every
+other core_clk pin of the port. ``trig_*``, ``cfg_req``, ``cfg_write``,
 ``cfg_addr``, ``cfg_wdata`` and ``port_index`` go straight into registers at
 the pins with no logic before them (the slots and the register block act on
 them a cycle later), and ``capture_ready``, ``cfg_ack``, ``cfg_err`` and

@@ -123,8 +123,9 @@ set pin_input_clock_lead 30.0
 set budget_inputs  {trig_* cfg_req cfg_write cfg_addr* cfg_wdata* up_data* up_last up_valid down_ready port_index*}
 set budget_outputs {capture_ready cfg_ack cfg_err cfg_rdata* up_ready down_data* down_last down_valid}
 set budget_max     850.0
-set budget_min_input   20.0
-set budget_min_output -20.0
+# Sign-off bars a minimum input delay above 0 at the port's pins
+set budget_min_input   0.0
+set budget_min_output  0.0
 set budget_shift   2500.0
 
 # Pins whose hold is repaired at the top, where the neighbour's tree is known
