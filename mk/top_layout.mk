@@ -56,15 +56,19 @@ $(TOP_BUILD)/groute.odb: $(TOP_BUILD)/cts.odb flow/rod_top/route.tcl flow/rod_to
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/groute.odb flow/rod_top/detail_route.tcl
 	$(TOP_STAGE) flow/rod_top/detail_route.tcl 2>&1 | tee $(TOP_BUILD)/logs/route.log
 
-# Hold and slew repair on the extracted layout: functional mode, then shift
-# mode, then the changed nets of both routed in place
+# Hold and slew repair on the extracted layout: functional mode, functional
+# hold again in a session of its own, then shift mode, and the changed nets
+# of all three routed in place
 $(TOP_BUILD)/eco_input.spef: $(TOP_BUILD)/route.odb flow/rod_top/extract.tcl
 	$(TOP_STAGE) flow/rod_top/extract.tcl 2>&1 | tee $(TOP_BUILD)/logs/extract.log
 
 $(TOP_BUILD)/eco_func.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/eco_input.spef flow/rod_top/eco.tcl flow/common/eco_nets.tcl scripts/spef_drop_nets.py flow/rod_top/port_pins.tcl constraints/rod_top.flow.sdc
 	$(TOP_LATENCY) $(TOP_STAGE) flow/rod_top/eco.tcl 2>&1 | tee $(TOP_BUILD)/logs/eco.log
 
-$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco_func.odb flow/rod_top/eco_shift.tcl flow/common/eco_nets.tcl scripts/spef_drop_nets.py constraints/rod_top.shift.sdc
+$(TOP_BUILD)/eco_hold.odb: $(TOP_BUILD)/eco_func.odb flow/rod_top/eco_hold.tcl flow/common/eco_nets.tcl scripts/spef_drop_nets.py constraints/rod_top.flow.sdc
+	$(TOP_LATENCY) $(TOP_STAGE) flow/rod_top/eco_hold.tcl 2>&1 | tee $(TOP_BUILD)/logs/eco_hold.log
+
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco_hold.odb flow/rod_top/eco_shift.tcl flow/common/eco_nets.tcl scripts/spef_drop_nets.py constraints/rod_top.shift.sdc
 	$(TOP_LATENCY) $(TOP_STAGE) flow/rod_top/eco_shift.tcl 2>&1 | tee $(TOP_BUILD)/logs/eco_shift.log
 
 # H-tree sizing and port clock pin buffers on the extracted ECO, routed in

@@ -4,8 +4,9 @@
 # The top's hold is repaired here, on the routed and extracted layout: on
 # global-route parasitics the clock wires read slower than routed, and the
 # repair there did not finish. The repaired cells are placed and the wires
-# of the nets they changed removed (eco_func.odb); eco_shift.tcl repairs the
-# shift mode on that database and routes the changed nets of both.
+# of the nets they changed removed (eco_func.odb); eco_hold.tcl repairs
+# functional hold again in a session of its own, and eco_shift.tcl repairs
+# the shift mode and routes the changed nets of all three.
 source flow/rod_top/settings.tcl
 source flow/common/load.tcl
 source flow/rod_top/load_port.tcl
@@ -168,6 +169,15 @@ foreach inst $ports {
 # Resized and inserted cells notify the global router, which must hold the
 # design first (the port's ECO crashed in addDirtyNet without it)
 global_route -congestion_iterations 50
+# global_route leaves estimates from its guides on every net: in run
+# rod_top_eco_4 the functional session read setup 258.4 ps in place of
+# 14.5 ps once it had run, and write_data[56] into bank_write_data[56]
+# +16.8 ps in place of -30.3 ps at FF, so the repairs worked on other
+# parasitics than the extracted ones. Those are read again after it.
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/eco_input.spef
+}
+lappend summary [report_slack "routed, after the global route"]
 
 # Slew is repaired with room for the route: 10 pins of run rod_top_6 were
 # over 320 ps at SS after it

@@ -1,8 +1,8 @@
 # ============================================================================
 # eco_shift.tcl : shift-mode hold repair on the extracted top, route again
 # ============================================================================
-# Hold in shift mode is repaired on the functional repair's database, and
-# both repairs are then routed at once. ECO_REPAIR_ONLY=1 stops before
+# Hold in shift mode is repaired on the functional repairs' database
+# (eco_hold.odb), and all of them are then routed at once. ECO_REPAIR_ONLY=1 stops before
 # routing and writes only the report, to judge a repair without an hour of
 # routing.
 source flow/rod_top/settings.tcl
@@ -12,7 +12,7 @@ source flow/rod_top/query.tcl
 
 read_libraries
 read_port_libraries
-read_db $build_dir/eco_func.odb
+read_db $build_dir/eco_hold.odb
 set ::clock_tree_built 1
 read_constraints [dict get $mode_sdcs shift]
 set_propagated_clock [all_clocks]
@@ -31,10 +31,10 @@ set port_pins [lmap inst $ports {$inst findITerm core_clk}]
 set port_latency [expr {[info exists ::env(PORT_CLOCK_LATENCY)] ? $::env(PORT_CLOCK_LATENCY) : 0.0}]
 set report $build_dir/reports/eco.txt
 
-# The routed nets keep their extracted parasitics; the functional repair's
-# changed nets are estimated from placement
+# The routed nets keep their extracted parasitics; the nets that the
+# functional repairs changed go without
 source flow/common/eco_nets.tcl
-set parasitics [read_spef_except $build_dir/eco_input.spef $build_dir/eco_func_nets.txt \
+set parasitics [read_spef_except $build_dir/eco_input.spef $build_dir/eco_hold_nets.txt \
     {slow fast} $build_dir/eco_shift_input.spef]
 puts $parasitics
 
@@ -66,6 +66,14 @@ foreach inst [$block getInsts] {
 # Resized and inserted cells notify the global router, which must hold the
 # design first
 global_route -congestion_iterations 50
+# global_route leaves estimates from its guides on every net: in run
+# rod_top_eco_4 the functional session read setup 258.4 ps in place of
+# 14.5 ps once it had run, and write_data[56] into bank_write_data[56]
+# +16.8 ps in place of -30.3 ps at FF, so the repairs worked on other
+# parasitics than the extracted ones. Those are read again after it.
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/eco_shift_input.spef
+}
 
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
