@@ -32,3 +32,4 @@ rod_top_eco_2,rod_top,sign-off,-60.2,-421.4,-105.0,0,423,4455.4,,3b77a91
 rod_port_eco_3,rod_port,sign-off,-34.3,-6335.0,-33.3,0,0,6192.8,,fee8178
 rod_top_eco_3,rod_top,sign-off (partial),,,-19.2,0,0,,,c22d72f
 rod_port_eco_4,rod_port,sign-off (partial),1.1,0.0,-22.8,0,,,,64d5b3e
+rod_port_eco_5,rod_port,sign-off,1.2,0.0,-15.9,0,0,6245.4,,332f093

@@ -19,31 +19,33 @@ the band with the eight event banks, the two index SRAMs, the four readout
 FIFO macros and the top logic. The kit has no layout of the SRAMs, so they
 show as their routing only.
 
-The design is **not signed off**. The port of the current RTL was laid out
-again on the frozen outline (runs/rod_port_eco_3.rst, whole sign-off run
-rod_port_5 at fee8178): SIGNOFF OPEN, 24 checks passing, DRC, LVS, IR drop
-(0.16%), power (9.19 mW), bench, coverage, mutants, rtl and gatesim among
-them. `slack` (setup -34.3 ps on its input pins, hold -33.3 ps on scan
-hops), `clocks` (port-register skew 69.4 ps against 50, 2 clock pins at
-88.6 ps) and `electrical` (24 slew pins) are open. Its link registers now
-sit at the rx_clk pin (design review, case R14), and the routed views' link
-hold arcs are -200.8 to -101.5 ps at SS and -81.5 to -35.2 ps at FF. The
-top was laid out again on this port (runs/rod_top_eco_3.rst; its stages up
-to the route on the port's clock-tree-stage views, whose LEF is the routed
-port's, and its ECO on the routed port's views). A partial sign-off run on
-it (rod_top_7, drc and the RTL-level checks left out for time) passes
-`lvs`, `macros`, `ir` (1.43%), `electrical`, `power` (142.4 mW) and
-`routing`; setup passes, hold misses on one endpoint (-19.2 ps at FF) and
-clock slew on 6 pins (67.6 ps at TT). The link inputs' shift
-hold, -105.0 ps on the previous port, now passes. drc, run alone afterwards
-on the same layout (top_drc_s9), passes. A post-route ECO round on the
-routed port (runs/rod_port_eco_4.rst) repaired its pin register clocks,
-setup, slew and hold on the extracted layout; its in-place route stopped
-three times (DRT-1231), so the port was routed again whole. A partial
-sign-off run on that layout (rod_port_post_s9, timing only) passes `clocks`
-(port skew within 50 ps) and setup; hold misses by up to 22.8 ps at FF on
-174 endpoints and slew on 5 pins. The top has not yet been laid out on
-this port. `signoff/pending` lists each open check with its figure.
+The design is **not signed off**. The port went through a second
+post-route round and a whole sign-off run (runs/rod_port_eco_5.rst, run
+rod_port at 332f093): SIGNOFF FAIL, 25 checks passing, DRC, LVS, IR drop
+(0.155%), power (9.16 mW), clocks (port skew 38.2 ps against 50), setup
+(+1.2 ps), bench, coverage, mutants, rtl and gatesim among them. Hold is
+open (-11.4 ps at SS and TT, -15.9 ps at FF): at every corner on the input
+pin registers, whose hold at a minimum input delay of 0 leaves no setup
+with about 290 ps of port clock latency against the plan's 200 ps (design
+review, case R15), and at FF also on paths whose gated clocks the port's
+whole route after its repairs moved. `electrical` failed only on its stale
+pending row, which is removed. A minimum input delay above 0 was tried and
+withdrawn: sign-off holds it to at most 0.
+
+The top was laid out on the port of run rod_port_eco_3 (runs/rod_top_eco_3.rst;
+its stages up to the route on the port's clock-tree-stage views, whose LEF
+is the routed port's, and its ECO on the routed port's views). A partial
+sign-off run on it (rod_top_7, drc and the RTL-level checks left out for
+time) passes `lvs`, `macros`, `ir` (1.43%), `electrical`, `power` (142.4
+mW) and `routing`; setup passes, hold misses on one endpoint (-19.2 ps at
+FF) and clock slew on 6 pins (67.6 ps at TT). drc, run alone afterwards on
+the same layout (top_drc_s9), passes. That hold miss comes from the top's
+ECO: each repair session ran the global router first, which left estimates
+from its guides on every net, so the repairs worked on other parasitics
+than the extracted ones (setup 258.4 ps in place of 14.5 ps). The ECO now
+reads the extracted parasitics again after the global route and repairs
+functional hold once more in a session of its own (commit 332f093).
+`signoff/pending` lists each open check with its figure.
 
 ## Targets and results
 
@@ -54,8 +56,8 @@ views, so they are estimates.
 
 | Target (requirements) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, func and shift | no violation | port met after its post-route round (+1.1 ps, output setup met; -34.3 ps and -7.4 ps before, on rod_port_eco_3); top met in both modes on the new port; flat design -139.9 ps in func at SS on the previous layouts | rod_port_eco_4, partial sign-off run rod_port_post_s9 (64d5b3e); rod_top_eco_3, partial sign-off run rod_top_7; `make measure` on rod_port_eco_2 and rod_top_eco_2 |
-| Hold at SS, TT and FF, both modes | no violation | port -17.1 ps at SS, -17.6 ps at TT, -22.8 ps at FF in both modes on 166, 134 and 174 endpoints (input pin registers and scan hops, after the post-route round and a whole-port route; -33.3 ps at FF on rod_port_eco_3); top -9.9 ps at TT and -19.2 ps at FF on 1 endpoint in both modes (the link inputs' shift hold, -105.0 ps on the previous port, passes); flat design -29.0 ps at SS on core_clk on the previous layouts | rod_port_post_s9; rod_top_7; `make measure` |
+| Setup at SS, func and shift | no violation | port +1.2 ps in both modes, output setup included (-34.3 ps on rod_port_eco_3); top met in both modes on the port of rod_port_eco_3; flat design -139.9 ps in func at SS on the previous layouts | rod_port_eco_5, sign-off run rod_port (332f093); rod_top_eco_3, partial sign-off run rod_top_7; `make measure` on rod_port_eco_2 and rod_top_eco_2 |
+| Hold at SS, TT and FF, both modes | no violation | port -11.4 ps at SS, -11.4 ps at TT, -15.9 ps at FF in both modes on 393, 192 and 206 endpoints (input pin registers at every corner, design review R15; at FF also gated-clock paths that the whole route moved); top -9.9 ps at TT and -19.2 ps at FF on 1 endpoint in both modes (the link inputs' shift hold, -105.0 ps on the previous port, passes); flat design -29.0 ps at SS on core_clk on the previous layouts | rod_port_eco_5, sign-off run rod_port (332f093); rod_top_7; `make measure` |
 | Uncertainty | setup 3% of the period, hold 8 ps | in every SDC of both levels and modes | constraints/ |
 | core_clk insertion | 600 ps | 730.6 ps at SS, 586.7 ps at TT on the flat routed design, at the top's own sinks (820.2 ps before the in-place ECO) | `make measure` on rod_top_eco_2 |
 | core_clk skew | 100 ps overall, 80 ps in a port | 183.0 ps overall and 90.8 ps in the worst port (port 4) at SS, 148.1 ps and 77.7 ps at TT; port pins spread over 11.0 ps at SS and 8.5 ps at TT, against 15. The port alone passes the sign-off port skew (34.0 ps against 50) | `make measure` on rod_top_eco_2; rod_port_4 |
@@ -64,14 +66,14 @@ views, so they are estimates.
 | Utilization | ports 54%, top 52% | port 59.6% routed (the outline followed the cell area; the frozen outline is kept from commit 6e15280 on); top band 51.1% routed (its height is set by the 84 um banks) | floorplan check on rod_port_eco_2 and rod_top_eco_2 |
 | Plain channels | 12 um | 6.048 um between ports, 7.10 to 7.15 um at the ends | `make floorplan-final-top` at 20a98f0 |
 | Routing layers | ports to M6, top to M7, M8 and M9 for power | port on M2 to M6, no router markers, DRC clean in its sign-off run; top on M2 to M7, no router markers after its ECO; DRC of rod_top_eco_3 passes (0 judged markers in 322 of the 1,610 windows; 423 markers in run rod_top_6 on the previous port outline) | rod_port_4; drc-only run top_drc_s9 on rod_top_eco_3 |
-| Static IR drop | 3% per rail (port 1.0%, top 2.0%) | port 0.158% (VDD) and 0.148% (VSS) at 9.19 mW; top 1.43% (VDD) and 1.42% (VSS) at 142.4 mW, the eight ports counted at their own run's 9.19 mW | rod_port_5; rod_top_7 |
+| Static IR drop | 3% per rail (port 1.0%, top 2.0%) | port 0.152% (VDD) and 0.155% (VSS) at 9.16 mW; top 1.43% (VDD) and 1.42% (VSS) at 142.4 mW, the eight ports counted at their own run's 9.19 mW | rod_port (332f093); rod_top_7 |
 | Readout throughput | 0.78 words per core cycle | 0.78125 | bench test=workload at 6d6c78a |
 | Idle-chain latency | 17 cycles (difference port 0 to port 7: 14) | 14.653 cycles measured at the pins (tolerance 14 +/- 3.6) | bench test=latency at 6d6c78a |
 | Coverage | 90% of lines and branches | top 100% and 99.66%, port 100% and 99.60% | `signoff run ... --only coverage` at 6d6c78a |
 | Bench mutants | 26 of 30 drawn, 14 of 20 in control logic | top 27 of 30 and 17 of 20; port 26 of 30 and 20 of 20; survivors listed in the specification, section 10.4 | `signoff run ... --only mutants` at 6d6c78a |
 | Cells, port | about 24,000 | 30,644 at the least accepted queue depth (2); 35,205 at 4 | rod_port_synth_3 at 78c9ecc; rod_port_synth_1 |
 | Cells, top (own) | about 17,000 | 22,916 | rod_top_synth_1 at 191e8fe |
-| Sign-off | SIGNOFF PASS at every level | not signed off: port SIGNOFF OPEN on rod_port_eco_3 (24 checks pass; `slack`, `clocks` and `electrical` open), and on its post-route layout rod_port_eco_4 a partial run (timing only) passes `clocks` and setup, with hold and `electrical` (5 pins) open; top: partial run on the new port (bench, coverage, mutants, rtl and gatesim left out; drc passes in a run of its own), `slack` (1 hold endpoint), `clocks` (slew on 6 pins) and `levels` open, the rest of the run passing | runs/signoff.csv, runs rod_port_5 (fee8178), rod_port_post_s9 (64d5b3e) and rod_top_7 (c22d72f) |
+| Sign-off | SIGNOFF PASS at every level | not signed off: port SIGNOFF FAIL on rod_port_eco_5 (25 checks pass; `slack` open on hold, `electrical` failed on its stale pending row alone); top: partial run on the port of rod_port_eco_3 (bench, coverage, mutants, rtl and gatesim left out; drc passes in a run of its own), `slack` (1 hold endpoint), `clocks` (slew on 6 pins) and `levels` open, the rest of the run passing | runs/signoff.csv, runs rod_port (332f093) and rod_top_7 (c22d72f) |
 
 ## RTL freeze
 
@@ -126,10 +128,10 @@ Other targets:
 | `make place-port` | port synthesis, floorplan, SRAM, pins, power grid, scan, placement |
 | `make check-floorplan-port` | floorplan and scan targets of the placed port |
 | `make views-port` | port abstract LEF and Liberty per corner |
-| `make cts-port`, `make route-port`, `make eco-port`, `make final-port` | port clock tree, global and detailed route, port buffers and hold repair with the route completed, then a post-route round on the extracted port (pin register clocks, clock pin slew, cells resized in place for setup, slew and hold in both modes against sign-off's per-corner budget references, the port routed again whole), GDS |
+| `make cts-port`, `make route-port`, `make eco-port`, `make final-port` | port clock tree, global and detailed route, port buffers and hold repair with the route completed, then a post-route round on the extracted port (pin register clocks, clock pin slew, cells resized in place for setup, slew and hold in both modes against sign-off's per-corner budget references, the port routed again whole), a second such round of slew and hold on that route's own extraction with the port routed again, GDS |
 | `make synth-top`, `make place-top` | top synthesis and placement with the port abstracts |
 | `make cts-top`, `make route-top`, `make final-top` | top clock tree, routing and GDS |
-| `make eco-top` | repair of the extracted top: a buffer beside each port clock pin and the H-tree sized for the port pins, clock slew, setup and hold in func, hold in shift; one in-place route of the nets that both rounds changed, whose old parasitics the shift round leaves out (the input of `final-top`) |
+| `make eco-top` | repair of the extracted top: a buffer beside each port clock pin and the H-tree sized for the port pins, clock slew, setup and hold in func, functional hold again in a session of its own, hold in shift; each session reads its extracted parasitics again after the global router; one in-place route of the nets that the three changed, whose old parasitics the later sessions leave out, with the wires around a cell that the router stops at removed before it routes again (the input of `final-top`) |
 | `make scan-sim` | scan shift simulation through every chain of both final netlists, with every functional input toggling, after a check that the link inputs reach only scan flops held by `scan_en` (`scripts/scan_sim/run.sh --self-test` shows both catching a link ORed into a port chain; the bench's own check that every input toggled has not been seen to fail) |
 | `make measure` | flat insertion, skew, clock slew and timing, SLVT share, hold-fix tally |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the own checks above |
