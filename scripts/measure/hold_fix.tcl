@@ -2,7 +2,8 @@
 # hold_fix.tcl : hold-fix cells of one level by clock pair
 # ============================================================================
 # Run by openroad on a level's database. Hold-fix cells are those that the
-# resizer added for hold, known by name (hold12, cts_hold7, route_hold3).
+# resizer added for hold, known by name (hold12, cts_hold7, route_hold3,
+# eco_post_shift_hold5: the stage's prefix may hold underscores).
 # A cell on a scan chain's connection counts for that scan segment, any
 # other for the clock pair of the worst hold path through it in the level's
 # flow SDC, which is the one that its repair used.
@@ -61,7 +62,7 @@ foreach inst [$block getInsts] {
         continue
     }
     set cell_area_total [expr {$cell_area_total + [cell_area $inst]}]
-    if {[regexp {(?:^|/)(?:[a-z]+_)?hold[0-9]+$} [$inst getName]]} {
+    if {[regexp {(?:^|/)(?:[a-z0-9_]+_)?hold[0-9]+$} [$inst getName]]} {
         lappend hold_cells $inst
     }
 }
@@ -286,7 +287,7 @@ foreach inst $hold_cells {
         lassign [expr {[info exists figures] ? $figures : {0 0.0}}] count sum
         set figures [list [incr count] [expr {$sum + $area}]]
     }
-    regexp {(?:^|/)(?:([a-z]+)_)?hold[0-9]+$} $name -> stage
+    regexp {(?:^|/)(?:([a-z0-9_]+?)_)?hold[0-9]+$} $name -> stage
     set stage [expr {$stage eq "" ? "unnamed" : $stage}]
     dict incr stages $stage
 }

@@ -32,19 +32,24 @@ whole route after its repairs moved. `electrical` failed only on its stale
 pending row, which is removed. A minimum input delay above 0 was tried and
 withdrawn: sign-off holds it to at most 0.
 
-The top was laid out on the port of run rod_port_eco_3 (runs/rod_top_eco_3.rst;
-its stages up to the route on the port's clock-tree-stage views, whose LEF
-is the routed port's, and its ECO on the routed port's views). A partial
-sign-off run on it (rod_top_7, drc and the RTL-level checks left out for
-time) passes `lvs`, `macros`, `ir` (1.43%), `electrical`, `power` (142.4
-mW) and `routing`; setup passes, hold misses on one endpoint (-19.2 ps at
-FF) and clock slew on 6 pins (67.6 ps at TT). drc, run alone afterwards on
-the same layout (top_drc_s9), passes. That hold miss comes from the top's
-ECO: each repair session ran the global router first, which left estimates
-from its guides on every net, so the repairs worked on other parasitics
-than the extracted ones (setup 258.4 ps in place of 14.5 ps). The ECO now
-reads the extracted parasitics again after the global route and repairs
-functional hold once more in a session of its own (commit 332f093).
+The top's ECO ran again on its routed database (runs/rod_top_eco_4.rst):
+each repair session had run the global router first, which left estimates
+from its guides on every net, so the earlier repairs had worked on other
+parasitics than the extracted ones (setup 258.4 ps in place of 14.5 ps;
+the recurring hold miss at `bank_write_data[56]` read +16.8 ps in place of
+-30.3 ps). The sessions now read the extracted parasitics again after it,
+and a stage of its own repairs functional hold again (commit 332f093).
+Whole sign-off run rod_top (d596703) on that layout with the port of
+rod_port_eco_5: SIGNOFF FAIL, 25 checks passing, DRC (0 judged markers in
+322 of 1,610 windows), LVS, IR drop (1.43%), power (142.1 mW), setup
+(+13.2 ps) and hold (+1.9 ps) among them; `slack` and `clocks` failed only
+on their stale pending rows (removed); `electrical` misses on 7 slew pins
+(worst 396.5 ps at SS against 320, behind a hold cell of the new stage)
+and `levels` is open while the port is not signed off. `make measure` on
+both final layouts: core_clk insertion 708.0 ps at SS against 600, skew
+163.1 ps overall and 126.5 ps within a port, flat setup -205.5 ps on
+scan-data pins fed by port 3's lockup latches, flat hold -15.9 ps at FF
+(the port's own misses in each copy).
 `signoff/pending` lists each open check with its figure.
 
 ## Targets and results
@@ -56,24 +61,24 @@ views, so they are estimates.
 
 | Target (requirements) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, func and shift | no violation | port +1.2 ps in both modes, output setup included (-34.3 ps on rod_port_eco_3); top met in both modes on the port of rod_port_eco_3; flat design -139.9 ps in func at SS on the previous layouts | rod_port_eco_5, sign-off run rod_port (332f093); rod_top_eco_3, partial sign-off run rod_top_7; `make measure` on rod_port_eco_2 and rod_top_eco_2 |
-| Hold at SS, TT and FF, both modes | no violation | port -11.4 ps at SS, -11.4 ps at TT, -15.9 ps at FF in both modes on 393, 192 and 206 endpoints (input pin registers at every corner, design review R15; at FF also gated-clock paths that the whole route moved); top -9.9 ps at TT and -19.2 ps at FF on 1 endpoint in both modes (the link inputs' shift hold, -105.0 ps on the previous port, passes); flat design -29.0 ps at SS on core_clk on the previous layouts | rod_port_eco_5, sign-off run rod_port (332f093); rod_top_7; `make measure` |
+| Setup at SS, func and shift | no violation | port +1.2 ps in both modes, output setup included; top +13.2 ps in both modes; flat design -205.5 ps in func at SS on 36 scan-data pins of port 4 fed by port 3's lockup latches (-33.8 ps at TT) | rod_port_eco_5, sign-off run rod_port (332f093); rod_top_eco_4, sign-off run rod_top (d596703); `make measure` on both |
+| Hold at SS, TT and FF, both modes | no violation | port -11.4 ps at SS, -11.4 ps at TT, -15.9 ps at FF in both modes on 393, 192 and 206 endpoints (input pin registers at every corner, design review R15; at FF also gated-clock paths that the whole route moved); top +1.9 ps (met in both modes at every corner); flat design -15.9 ps at FF and -6.2 ps at TT, the port's own misses in each copy | rod_port (332f093); rod_top (d596703); `make measure` |
 | Uncertainty | setup 3% of the period, hold 8 ps | in every SDC of both levels and modes | constraints/ |
-| core_clk insertion | 600 ps | 730.6 ps at SS, 586.7 ps at TT on the flat routed design, at the top's own sinks (820.2 ps before the in-place ECO) | `make measure` on rod_top_eco_2 |
-| core_clk skew | 100 ps overall, 80 ps in a port | 183.0 ps overall and 90.8 ps in the worst port (port 4) at SS, 148.1 ps and 77.7 ps at TT; port pins spread over 11.0 ps at SS and 8.5 ps at TT, against 15. The port alone passes the sign-off port skew (34.0 ps against 50) | `make measure` on rod_top_eco_2; rod_port_4 |
-| Hold-fix cells | 8% of cell area per port, 10% at the top | port 2.97%; top 3.04% (1,326 cells) | `make measure` on rod_top_eco_2 |
-| SLVT share | 32% of cells per level | port 26.0%, top 4.6% | `make measure` on rod_top_eco_2 |
-| Utilization | ports 54%, top 52% | port 59.6% routed (the outline followed the cell area; the frozen outline is kept from commit 6e15280 on); top band 51.1% routed (its height is set by the 84 um banks) | floorplan check on rod_port_eco_2 and rod_top_eco_2 |
-| Plain channels | 12 um | 6.048 um between ports, 7.10 to 7.15 um at the ends | `make floorplan-final-top` at 20a98f0 |
-| Routing layers | ports to M6, top to M7, M8 and M9 for power | port on M2 to M6, no router markers, DRC clean in its sign-off run; top on M2 to M7, no router markers after its ECO; DRC of rod_top_eco_3 passes (0 judged markers in 322 of the 1,610 windows; 423 markers in run rod_top_6 on the previous port outline) | rod_port_4; drc-only run top_drc_s9 on rod_top_eco_3 |
-| Static IR drop | 3% per rail (port 1.0%, top 2.0%) | port 0.152% (VDD) and 0.155% (VSS) at 9.16 mW; top 1.43% (VDD) and 1.42% (VSS) at 142.4 mW, the eight ports counted at their own run's 9.19 mW | rod_port (332f093); rod_top_7 |
+| core_clk insertion | 600 ps | 708.0 ps at SS, 560.6 ps at TT, 494.9 ps at FF on the flat routed design; the port's registers about 290 ps after its pin, against the plan's 200 ps | `make measure` on rod_port_eco_5 and rod_top_eco_4 |
+| core_clk skew | 100 ps overall, 80 ps in a port | 163.1 ps overall and 126.5 ps in the worst port (port 1) at SS, 123.9 ps and 114.7 ps at TT; port pins spread over 13.4 ps at SS and 9.4 ps at TT, against 15. The port alone passes the sign-off port skew (38.2 ps against 50) | `make measure` on rod_port_eco_5 and rod_top_eco_4; rod_port (332f093) |
+| Hold-fix cells | 8% of cell area per port, 10% at the top | port 5.92% (5,088 cells); top 2.53% (1,107 cells); the tally now counts the later ECO stages' cells, whose prefixes hold underscores (5.04% and 2.44% read without them) | `make measure-hold-fix` on rod_port_eco_5 and rod_top_eco_4 |
+| SLVT share | 32% of cells per level | port 25.5%, top 4.5% | `make measure` on rod_port_eco_5 and rod_top_eco_4 |
+| Utilization | ports 54%, top 52% | port 60.4% routed (the outline followed the cell area; the frozen outline is kept from commit 6e15280 on); top band 51.0% routed (its height is set by the 84 um banks) | floorplan check on rod_port_eco_5 and rod_top_eco_4 |
+| Plain channels | 12 um | 6.048 um between ports, 7.10 to 7.15 um at the ends | floorplan check on rod_top_eco_4 |
+| Routing layers | ports to M6, top to M7, M8 and M9 for power | port on M2 to M6, top on M2 to M7, no router markers; DRC passes at both levels (0 judged markers; port 36 of 144 windows, top 322 of 1,610) | rod_port (332f093); rod_top (d596703) |
+| Static IR drop | 3% per rail (port 1.0%, top 2.0%) | port 0.152% (VDD) and 0.155% (VSS) at 9.16 mW; top 1.43% (VDD) and 1.42% (VSS) at 142.1 mW, the eight ports counted at their own run's 9.16 mW | rod_port (332f093); rod_top (d596703) |
 | Readout throughput | 0.78 words per core cycle | 0.78125 | bench test=workload at 6d6c78a |
 | Idle-chain latency | 17 cycles (difference port 0 to port 7: 14) | 14.653 cycles measured at the pins (tolerance 14 +/- 3.6) | bench test=latency at 6d6c78a |
 | Coverage | 90% of lines and branches | top 100% and 99.66%, port 100% and 99.60% | `signoff run ... --only coverage` at 6d6c78a |
 | Bench mutants | 26 of 30 drawn, 14 of 20 in control logic | top 27 of 30 and 17 of 20; port 26 of 30 and 20 of 20; survivors listed in the specification, section 10.4 | `signoff run ... --only mutants` at 6d6c78a |
 | Cells, port | about 24,000 | 30,644 at the least accepted queue depth (2); 35,205 at 4 | rod_port_synth_3 at 78c9ecc; rod_port_synth_1 |
 | Cells, top (own) | about 17,000 | 22,916 | rod_top_synth_1 at 191e8fe |
-| Sign-off | SIGNOFF PASS at every level | not signed off: port SIGNOFF FAIL on rod_port_eco_5 (25 checks pass; `slack` open on hold, `electrical` failed on its stale pending row alone); top: partial run on the port of rod_port_eco_3 (bench, coverage, mutants, rtl and gatesim left out; drc passes in a run of its own), `slack` (1 hold endpoint), `clocks` (slew on 6 pins) and `levels` open, the rest of the run passing | runs/signoff.csv, runs rod_port (332f093) and rod_top_7 (c22d72f) |
+| Sign-off | SIGNOFF PASS at every level | not signed off: port SIGNOFF FAIL on rod_port_eco_5 (25 checks pass; `slack` open on hold, `electrical` failed on its stale pending row alone); top SIGNOFF FAIL on rod_top_eco_4 (25 checks pass; `electrical` 7 slew pins, `levels` open, `slack` and `clocks` failed on their stale pending rows alone) | runs/signoff.csv, runs rod_port (332f093) and rod_top (d596703) |
 
 ## RTL freeze
 
