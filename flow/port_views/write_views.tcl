@@ -92,6 +92,26 @@ file mkdir $view_dir
 write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
 puts "port views: $view_dir/${design}_$corner.lib"
 
+# The model's input pins carry the slew limit of the cells behind them.
+# Every input drives a port buffer or a clock buffer, whose pin the kit
+# limits to 320 ps at every corner (default_max_transition), and the model's
+# arcs are scalar, blind to the slew that arrives. Without the limit the
+# top neither repaired nor checked it: in run rod_top_eco_4 a BUFx4 drove
+# the cfg_wdata[6] pins of four ports along 280 um of wire, and port 3's pin
+# read 961 ps at SS.
+set kit_max_transition 320.0
+set channel [open $view_dir/${design}_$corner.lib r]
+set text [read $channel]
+close $channel
+set limited [regsub -all {(\n(\s*)direction : input;\n)} $text "\\1\\2max_transition : $kit_max_transition;\n" text]
+if {$limited == 0} {
+    error "port views: no input pin found in $view_dir/${design}_$corner.lib"
+}
+set channel [open $view_dir/${design}_$corner.lib w]
+puts -nonewline $channel $text
+close $channel
+puts "port views: max_transition $kit_max_transition ps on $limited input pins"
+
 if {$write_lef} {
     write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
     puts "port views: $view_dir/$design.lef"

@@ -97,8 +97,11 @@ foreach line [balance_port_pins $ports eco] {
 # them over. The slow corner is read against 58 ps: on a long clock wire
 # the slew is mostly the wire's, alike at every corner, and in run
 # rod_top_eco_3 u_core_reset_sync's stage1, 73.5 ps at SS, read 67.6 ps at
-# TT against 60 ps.
-set clock_fix_slew 58.0
+# TT against 60 ps. The target is 52 ps: at 58 ps, a leaf net that such a
+# buffer split (clknet_leaf_87_clk_tap_net) was routed again longer and
+# left port_cfg_req[1] at 66.4 ps at SS and 60.6 ps at TT (trial of run
+# rod_top_eco_5).
+set clock_fix_slew 52.0
 set far_sinks [dict create]
 foreach pin [all_registers -clock_pins] {
     if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
@@ -180,8 +183,11 @@ foreach corner {slow fast} {
 lappend summary [report_slack "routed, after the global route"]
 
 # Slew is repaired with room for the route: 10 pins of run rod_top_6 were
-# over 320 ps at SS after it
+# over 320 ps at SS after it. The port's views limit the slew at its input
+# pins (write_views.tcl), which the broadcast configuration and trigger
+# nets broke by up to 961 ps at SS in run rod_top_eco_4.
 repair_design -slew_margin $eco_slew_margin
+lappend summary [report_slack "slew repaired"]
 # A few reset paths from the core reset synchroniser to clock gates'
 # enables, whose clock pins are early, miss setup by up to 23 ps
 repair_timing -setup -verbose
@@ -190,7 +196,16 @@ repair_timing -setup -verbose
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_design -slew_margin $eco_slew_margin
+# Slew again, for the nets that the hold cells made. On a routed net the
+# repair builds its tree from the global route that the session's first
+# global_route made of the wires, which can miss pins (RSZ-0074: the port's
+# third post-route round stopped so). Such a stop ends only this repair,
+# and the stage report says so; eco_vt.tcl takes the slew of the routed
+# layout.
+if {[catch {repair_design -slew_margin $eco_slew_margin} message]} {
+    lappend summary "eco: slew repair after hold stopped: [lindex [split $message \n] 0]"
+    puts [lindex $summary end]
+}
 lappend summary [report_slack "repaired, before routing"]
 
 set locked {}
