@@ -71,9 +71,15 @@ $(TOP_BUILD)/eco_hold.odb: $(TOP_BUILD)/eco_func.odb flow/rod_top/eco_hold.tcl f
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco_hold.odb flow/rod_top/eco_shift.tcl flow/common/eco_nets.tcl scripts/spef_drop_nets.py constraints/rod_top.shift.sdc
 	$(TOP_LATENCY) $(TOP_STAGE) flow/rod_top/eco_shift.tcl 2>&1 | tee $(TOP_BUILD)/logs/eco_shift.log
 
-# H-tree sizing and port clock pin buffers on the extracted ECO, routed in
-# place
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.odb flow/rod_top/finish.tcl
+# Slew by threshold swaps on the routed ECO, with its own extraction; no
+# wire changes
+$(TOP_BUILD)/eco_vt_input.spef: $(TOP_BUILD)/eco.odb flow/rod_top/extract.tcl
+	export EXTRACT_DB=eco.odb EXTRACT_SPEF=eco_vt_input.spef && $(TOP_STAGE) flow/rod_top/extract.tcl 2>&1 | tee $(TOP_BUILD)/logs/extract_vt.log
+
+$(TOP_BUILD)/eco_vt.odb: $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco_vt_input.spef flow/rod_top/eco_vt.tcl flow/common/vt_swap.tcl flow/common/eco_nets.tcl constraints/rod_top.flow.sdc
+	$(TOP_STAGE) flow/rod_top/eco_vt.tcl 2>&1 | tee $(TOP_BUILD)/logs/eco_vt.log
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco_vt.odb flow/rod_top/finish.tcl
 	$(TOP_LATENCY) $(TOP_STAGE) flow/rod_top/finish.tcl 2>&1 | tee $(TOP_BUILD)/logs/finish.log
 
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb
