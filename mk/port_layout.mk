@@ -13,7 +13,7 @@ cts-port: $(PORT_BUILD)/cts.odb
 
 route-port: $(PORT_BUILD)/routed.odb
 
-eco-port: $(PORT_BUILD)/eco_post2.odb
+eco-port: $(PORT_BUILD)/eco_vt.odb
 
 final-port: $(PORT_BUILD)/final.gds
 
@@ -68,8 +68,27 @@ $(PORT_BUILD)/eco_post2_func.odb: $(PORT_BUILD)/eco_post.odb $(PORT_BUILD)/eco_p
 $(PORT_BUILD)/eco_post2.odb: $(PORT_BUILD)/eco_post2_func.odb flow/rod_port/eco_post_shift.tcl $(PORT_POST_ECO) constraints/rod_port.shift.sdc
 	export ECO_ROUND=2 && $(PORT_STAGE) flow/rod_port/eco_post_shift.tcl 2>&1 | tee $(PORT_BUILD)/logs/eco_post2_shift.log
 
+# Third round on the layout that the second one routed: slew and hold in
+# both modes on its own extraction, and the changed nets routed in place
+$(PORT_BUILD)/eco_post3_input.spef: $(PORT_BUILD)/eco_post2.odb flow/rod_port/extract.tcl
+	export EXTRACT_DB=$< EXTRACT_SPEF=$@ && $(PORT_STAGE) flow/rod_port/extract.tcl 2>&1 | tee $(PORT_BUILD)/logs/eco_post3_extract.log
+
+$(PORT_BUILD)/eco_post3_func.odb: $(PORT_BUILD)/eco_post2.odb $(PORT_BUILD)/eco_post3_input.spef flow/rod_port/eco_post.tcl $(PORT_POST_ECO) constraints/rod_port.flow.sdc
+	export ECO_ROUND=3 && $(PORT_STAGE) flow/rod_port/eco_post.tcl 2>&1 | tee $(PORT_BUILD)/logs/eco_post3.log
+
+$(PORT_BUILD)/eco_post3.odb: $(PORT_BUILD)/eco_post3_func.odb flow/rod_port/eco_post_shift.tcl $(PORT_POST_ECO) constraints/rod_port.shift.sdc
+	export ECO_ROUND=3 && $(PORT_STAGE) flow/rod_port/eco_post_shift.tcl 2>&1 | tee $(PORT_BUILD)/logs/eco_post3_shift.log
+
+# Slew by threshold swaps on the routed layout, with its own extraction;
+# no wire changes
+$(PORT_BUILD)/eco_vt_input.spef: $(PORT_BUILD)/eco_post3.odb flow/rod_port/extract.tcl
+	export EXTRACT_DB=$< EXTRACT_SPEF=$@ && $(PORT_STAGE) flow/rod_port/extract.tcl 2>&1 | tee $(PORT_BUILD)/logs/eco_vt_extract.log
+
+$(PORT_BUILD)/eco_vt.odb: $(PORT_BUILD)/eco_post3.odb $(PORT_BUILD)/eco_vt_input.spef flow/rod_port/eco_vt.tcl flow/common/vt_swap.tcl $(PORT_POST_ECO) constraints/rod_port.flow.sdc
+	$(PORT_STAGE) flow/rod_port/eco_vt.tcl 2>&1 | tee $(PORT_BUILD)/logs/eco_vt.log
+
 # final.odb, with final.def, final.v and final.spef beside it
-$(PORT_BUILD)/final.odb: $(PORT_BUILD)/eco_post2.odb flow/rod_port/finish.tcl $(PORT_SETTINGS)
+$(PORT_BUILD)/final.odb: $(PORT_BUILD)/eco_vt.odb flow/rod_port/finish.tcl $(PORT_SETTINGS)
 	$(PORT_STAGE) flow/rod_port/finish.tcl 2>&1 | tee $(PORT_BUILD)/logs/final.log
 
 $(PORT_BUILD)/final.def $(PORT_BUILD)/final.v $(PORT_BUILD)/final.spef: $(PORT_BUILD)/final.odb

@@ -78,12 +78,26 @@ proc read_spef_except {spef nets_file corners scratch} {
     foreach corner $corners {
         read_spef -corner $corner $source
     }
+    set ::eco_parasitics [list $source $corners]
     return $line
+}
+
+# global_route, which a repair session runs first so that resized and
+# inserted cells can notify it, can leave estimates from its guides in
+# place of the extracted parasitics: the top's functional session read
+# setup 258.4 ps in place of 14.5 ps after it (run rod_top_eco_4). The
+# session's parasitics, as read_spef_except read them, are read again; the
+# nets left out of them keep the router's estimates.
+proc read_spef_again {} {
+    lassign $::eco_parasitics source corners
+    foreach corner $corners {
+        read_spef -corner $corner $source
+    }
 }
 
 # The wires of the nets on the given instances and on every instance whose
 # box comes within halo microns of theirs; returns how many were removed
-proc clear_wires_near {names halo} {
+proc clear_wires_near {names halo {keep_clocks 0}} {
     set block [ord::get_db_block]
     set reach [expr {round($halo * [$block getDbUnitsPerMicron])}]
     set boxes {}
@@ -108,7 +122,8 @@ proc clear_wires_near {names halo} {
         if {!$near} continue
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"
+                && !($keep_clocks && [$net getSigType] eq "CLOCK")} {
                 odb::dbWire_destroy [$net getWire]
                 incr cleared
             }
@@ -117,29 +132,69 @@ proc clear_wires_near {names halo} {
     return $cleared
 }
 
-# Detailed route of the nets without wires. In an in-place route of the
-# port the router stopped in its third pass on a pin of an untouched
-# register that had no access point (DRT-1231), though pin access had been
-# computed afresh for every cell just before (run rod_port_eco_4). The nets
-# on and around the cell that it names then lose their wires too and the
-# route starts again, up to max_tries routes in all (none: straight to
-# the next step); after that the whole design is routed again. Returns lines
-# for the stage's report.
+# The wires of the signal nets around every pin of a net that has none (a
+# net that a repair changed), within halo microns: such a pin, on a cell
+# that was not touched, can find its access blocked by the wires that were
+# routed beside it while its old connection stood (DRT-1231 on the SE pin
+# of an untouched register of u_link_cdc_fifo, port round 3). Clock nets
+# keep their wires. Returns how many were removed.
+proc clear_wires_near_unrouted {halo} {
+    set names {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getITerms]] < 2} continue
+        foreach iterm [$net getITerms] {
+            dict set names [[$iterm getInst] getName] 1
+        }
+    }
+    return [clear_wires_near [dict keys $names] $halo 1]
+}
+
+# Detailed route of the nets without wires, keeping every other wire. In an
+# in-place route the router can stop in its third pass on a pin of an
+# untouched register that has no access point (DRT-1231): three times in
+# run rod_port_eco_4, once in rod_top_eco_4. The nets on and around the cell
+# that it names then lose their wires too and the route starts again, up to
+# max_tries routes in all (none: straight to the next step); after that the
+# whole design is routed again. ECO_ROUTE_CLEAR names cells at which an
+# earlier run stopped: the wires around them are removed ahead of the first
+# route (rod_top_eco_4 then routed to no markers). ECO_ROUTE_CLEAR_HALO, in
+# microns, removes ahead of it the signal wires around every cell of the
+# nets to be routed (clear_wires_near_unrouted). Returns lines for the
+# stage's report.
 proc route_changed_nets {drc_report end_iteration {max_tries 3}} {
     set lines {}
     set block [ord::get_db_block]
+    if {$max_tries > 0 && [info exists ::env(ECO_ROUTE_CLEAR_HALO)] && $::env(ECO_ROUTE_CLEAR_HALO) ne ""} {
+        set cleared [clear_wires_near_unrouted $::env(ECO_ROUTE_CLEAR_HALO)]
+        lappend lines "eco: wires of $cleared signal nets within $::env(ECO_ROUTE_CLEAR_HALO) um of the unrouted nets' cells removed ahead of the route"
+        puts [lindex $lines end]
+    }
+    if {$max_tries > 0 && [info exists ::env(ECO_ROUTE_CLEAR)] && $::env(ECO_ROUTE_CLEAR) ne ""} {
+        set cleared [clear_wires_near $::env(ECO_ROUTE_CLEAR) 2.0 1]
+        lappend lines "eco: wires of $cleared signal nets around $::env(ECO_ROUTE_CLEAR) removed ahead of the route"
+        puts [lindex $lines end]
+    }
     if {$max_tries > 0} {
-        pin_access
+        # Guides for the nets without wires; the detailed router keeps the others
+        global_route -congestion_iterations 50
     }
     set log [file rootname $drc_report].log
     for {set try 1} {$try <= $max_tries} {incr try} {
+        # The nets that this route is to route: a route that stops leaves
+        # them half routed, with the markers of its last pass in their wires
+        # (772 in round 3, which the next route kept as fixed wires)
+        set unrouted {}
+        foreach net [$block getNets] {
+            if {![$net isSpecial] && [$net getWire] eq "NULL"} {
+                lappend unrouted $net
+            }
+        }
         utl::teeFileBegin $log
         set failed [catch {
             detailed_route \
                 -output_drc           $drc_report \
                 -drc_report_iter_step 1 \
                 -droute_end_iter      $end_iteration \
-                -no_pin_access \
                 -verbose 1
         } message]
         utl::teeFileEnd
@@ -147,22 +202,38 @@ proc route_changed_nets {drc_report end_iteration {max_tries 3}} {
             lappend lines "eco: detailed route $try: [detailed_route_num_drvs] violations"
             return $lines
         }
-        # The instances of the pins that the log names
+        # The instances of the pins that the log names; the log escapes
+        # brackets, the database may not
         set channel [open $log r]
         set text [read $channel]
         close $channel
         set names {}
         foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
             set name [join [lrange [split $pin /] 0 end-1] /]
-            if {[$block findInst $name] ne "NULL"} {
-                lappend names $name
+            regsub -all {\\} $name {} plain
+            foreach candidate [list $name $plain] {
+                if {[$block findInst $candidate] ne "NULL"} {
+                    lappend names $candidate
+                    break
+                }
             }
         }
         if {![llength $names]} {
             error "eco: detailed route stopped ($message) and named no instance of the design"
         }
-        set cleared [clear_wires_near $names 2.0]
-        lappend lines "eco: detailed route $try stopped at [join $names {, }]: wires of $cleared nets around them removed"
+        set reset 0
+        foreach net $unrouted {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr reset
+            }
+        }
+        # Clock nets keep their wires: routed again in place beside the
+        # rails, the gated branches' root nets, under their non-default
+        # rule, kept spacing markers to VSS and VDD on M1 and M2 through 60
+        # passes (round 3)
+        set cleared [clear_wires_near [lsort -unique $names] 2.0 1]
+        lappend lines "eco: detailed route $try stopped at [join [lsort -unique $names] {, }]: its $reset half-routed nets and $cleared signal nets around them cleared"
         puts [lindex $lines end]
     }
     # In run rod_port_eco_4 each of three stops came in the router's third

@@ -49,8 +49,13 @@ foreach inst [$block getInsts] {
 
 # Resized and inserted cells notify the global router, which must hold the
 # design first (else a crash in addDirtyNet). It finds every net routed and
-# adds nothing.
+# adds nothing. It leaves estimates from its guides on every net (the top's
+# ECO read setup 258.4 ps in place of 14.5 ps after it, run rod_top_eco_4),
+# so the extracted parasitics are read again.
 global_route -congestion_iterations 50
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/eco_input.spef
+}
 
 # Every signal port gets a buffer of its own, as sign-off expects. Repair
 # can then also put hold cells on an input's path, which starts at a port.

@@ -19,6 +19,13 @@
 # pin registers' clocks stay where the first round set them. A register
 # whose output net breaks the slew limit takes the SLVT flop of the same
 # layout, since no larger scan flop exists to size it to.
+#
+# A third round (ECO_ROUND=3, files eco_post3*) repeats the second on the
+# layout that it routed (eco_post2.odb), and routes only the changed nets,
+# so that the clock wires stay: the whole route of the second round moved
+# a gated branch's clock by up to 35 ps at FF (sign-off run rod_port at
+# 332f093). The first two rounds repaired on global-route estimates; each
+# session now reads the extracted parasitics again after its global route.
 source flow/rod_port/settings.tcl
 source flow/common/load.tcl
 source flow/common/eco_nets.tcl
@@ -26,8 +33,8 @@ source flow/rod_port/budgets.tcl
 source flow/rod_port/pin_clocks.tcl
 
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-set stage     [dict get {1 eco_post 2 eco_post2} $eco_round]
-set source_db [dict get {1 eco.odb 2 eco_post.odb} $eco_round]
+set stage     [dict get {1 eco_post 2 eco_post2 3 eco_post3} $eco_round]
+set source_db [dict get {1 eco.odb 2 eco_post.odb 3 eco_post2.odb} $eco_round]
 
 read_libraries
 load_design_from $build_dir/$source_db
@@ -110,6 +117,14 @@ report_checks -path_delay max -corner slow -group_path_count 40 -format end
 # Resized and inserted cells notify the global router, which must hold the
 # design first (else a crash in addDirtyNet)
 global_route -congestion_iterations 50
+# In the top's sessions the global route left its estimates in place of the
+# extracted parasitics, which are read again here too (eco_nets.tcl); in
+# round 3 the slack read the same before and after it
+read_spef_again
+lappend summary [report_slack "extracted, after the global route"]
+# The repairs run in an incremental global route, which routes the nets
+# that they change or add when it ends
+global_route -start_incremental
 
 if {$eco_round == 1} {
     set pin_registers [find_pin_registers $pin_register_ports]
@@ -195,7 +210,7 @@ if {$eco_round == 1} {
 # Slew first: 24 pins over 320 ps at SS in sign-off run rod_port_5, on nets
 # that the whole-port route of the ECO made longer
 repair_design -slew_margin $eco_slew_margin -verbose
-if {$eco_round == 2} {
+if {$eco_round >= 2} {
     # A register's output net that repair_design leaves over the limit
     # (it neither buffers a routed net nor has a larger scan flop): in run
     # rod_port_eco_4, two SDFHx1 in u_record_formatter drove 22 fF of wire
@@ -207,8 +222,19 @@ if {$eco_round == 2} {
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $post_hold_margin -max_utilization $repair_utilization -verbose
 set_dont_use $hold_delay_cells
-repair_design -slew_margin $eco_slew_margin -verbose
+# Slew again, for the nets that the hold cells made. On a routed net the
+# repair builds its tree from the global route that the session's first
+# global_route made of the wires, and that can miss pins: in round 3 it
+# stopped on a placement buffer's net with "found route to 1 pins, expected
+# 19" (RSZ-0074), also with the incremental route ended and started again
+# ahead of it. Such a stop ends only this repair; the stage goes on, the
+# stage report says so, and eco_vt.tcl takes the slew of the routed layout.
+if {[catch {repair_design -slew_margin $eco_slew_margin -verbose} message]} {
+    lappend summary "eco_post: slew repair after hold stopped: [lindex [split $message \n] 0]"
+    puts [lindex $summary end]
+}
 lappend summary [report_slack "repaired, before routing"]
+global_route -end_incremental
 
 # ============================================================================
 # Legalization

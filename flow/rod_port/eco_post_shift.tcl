@@ -12,9 +12,10 @@ source flow/common/load.tcl
 source flow/common/eco_nets.tcl
 source flow/rod_port/budgets.tcl
 
-# The round (eco_post.tcl): 1 on eco_post_func.odb, 2 on eco_post2_func.odb
+# The round (eco_post.tcl): 1 on eco_post_func.odb, 2 on eco_post2_func.odb,
+# 3 on eco_post3_func.odb
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-set stage     [dict get {1 eco_post 2 eco_post2} $eco_round]
+set stage     [dict get {1 eco_post 2 eco_post2 3 eco_post3} $eco_round]
 
 read_libraries
 load_design_from $build_dir/${stage}_func.odb
@@ -73,14 +74,29 @@ foreach inst [$block getInsts] {
 set_false_path -hold -from [get_ports $budget_inputs]
 
 # Resized and inserted cells notify the global router, which must hold the
-# design first
+# design first. In the top's sessions it left its estimates in place of the
+# extracted parasitics, which are read again after it (eco_nets.tcl); the
+# functional round's changed nets, left out of them, keep its estimates in
+# place of no wire at all (round 3: hold +0.8 ps at FF before it, +7.0 ps
+# after it; the second round, which did not read them again, found no hold
+# violation after it where it had read -10.2 ps before).
 global_route -congestion_iterations 50
+read_spef_again
+lappend summary [report_hold "after the global route"]
+# The repairs run in an incremental global route, which routes the nets
+# that they change or add when it ends
+global_route -start_incremental
+
+# Cells as they stand before this session's repair: the nets of those it
+# adds or moves lose their wires for an in-place route
+set before [cell_state]
 
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $post_hold_margin -max_utilization $repair_utilization -verbose
 set_dont_use $hold_delay_cells
 repair_design -slew_margin $eco_slew_margin -verbose
 lappend summary [report_hold "repaired, before routing"]
+global_route -end_incremental
 
 set locked {}
 foreach inst [$block getInsts] {
@@ -121,11 +137,22 @@ if {[info exists ::env(ECO_REPAIR_ONLY)] && $::env(ECO_REPAIR_ONLY)} {
 # ============================================================================
 # Route
 # ============================================================================
-# The port is routed again whole. In place, with the other wires kept, the
-# router stopped three times in its third pass on pins of untouched
-# registers without an access point (DRT-1231, run rod_port_eco_4), after
-# 30 to 45 minutes each.
-foreach line [route_changed_nets $build_dir/reports/${stage}_drc.rpt 64 0] {
+# The first two rounds route the port again whole: in place, with the other
+# wires kept, the router stopped three times in its third pass on pins of
+# untouched registers without an access point (DRT-1231, run
+# rod_port_eco_4), 30 to 45 minutes in each time. The whole route moved the
+# gated branches' clocks, by up to 35 ps at FF after the second round. The
+# third round routes in place, keeping the clock wires: route_changed_nets
+# clears the signal wires around a cell that stops the router, and the nets
+# that the stopped route left half routed, and routes again, which served
+# the top's ECO (run rod_top_eco_4), up to four routes before it routes the
+# port whole.
+set route_tries [dict get {1 0 2 0 3 4} $eco_round]
+if {$route_tries > 0} {
+    lappend summary "eco_post: wires of [clear_changed_wires $before] nets that the shift repair changed removed"
+    puts [lindex $summary end]
+}
+foreach line [route_changed_nets $build_dir/reports/${stage}_drc.rpt 64 $route_tries] {
     lappend summary $line
     puts $line
 }

@@ -6,7 +6,7 @@ source flow/common/load.tcl
 
 read_libraries
 # The layout of the post-route ECO's second round
-load_design_from $build_dir/eco_post2.odb
+load_design_from $build_dir/eco_vt.odb
 
 # ============================================================================
 # Filler

@@ -1,0 +1,39 @@
+# ============================================================================
+# eco_vt.tcl : slew by threshold swaps on the routed port
+# ============================================================================
+# The third post-route round's slew repair after hold stops on a routed
+# net whose global route misses pins (RSZ-0074), so the nets of its hold
+# cells go unrepaired into the route. On the routed layout, with its own
+# extraction (eco_vt_input.spef), the drivers of pins over the limit take
+# faster threshold flavours (vt_swap.tcl); no wire changes.
+source flow/rod_port/settings.tcl
+source flow/common/load.tcl
+source flow/common/eco_nets.tcl
+source flow/rod_port/budgets.tcl
+source flow/common/vt_swap.tcl
+
+read_libraries
+load_design_from $build_dir/eco_post3.odb
+set ::clock_tree_built 1
+# Parasitics before the SDC, whose at_mean_arrival picks the budgets'
+# reference from the arrivals that they give
+set parasitics [read_spef_except $build_dir/eco_vt_input.spef "" {slow fast} ""]
+read_constraints $flow_sdc
+set_propagated_clock [all_clocks]
+
+# Sign-off's budgets, as in the post-route rounds
+set references [array names ::clock_arrival::chosen core_clk,*]
+if {[llength $references] != 1} {
+    error "eco_vt: expected one core_clk budget reference, found [llength $references]"
+}
+set reference $::clock_arrival::chosen([lindex $references 0])
+set budgets [corner_budgets $reference [list \
+    [list [get_ports $budget_inputs] input $budget_max $budget_min_input] \
+    [list [get_ports $budget_outputs] output $budget_max $budget_min_output]]]
+
+set summary [concat [list $parasitics $budgets] [swap_for_slew]]
+
+write_db $build_dir/eco_vt.odb
+set channel [open $build_dir/reports/eco_vt.txt w]
+puts $channel [join $summary \n]
+close $channel
