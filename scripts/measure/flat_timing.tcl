@@ -32,6 +32,42 @@ proc clock_name {clock} {
 }
 
 # ============================================================================
+# Scan data inputs in the functional mode
+# ============================================================================
+# In the functional mode the SDC holds scan_en at 0, and every scan flop's
+# SE pin with it, so the flop takes D and its SI pin selects nothing. The
+# kit's scan flops time SI whatever SE is, and the flat design then reads
+# the scan hop from one port's lockup latch into the next port's first
+# chain register, half a cycle from the latch's falling edge through the
+# port's scan-input hold cells, as a functional setup path (-205.5 ps at SS
+# on the layouts of runs rod_port_eco_5 and rod_top_eco_4). Each SI pin
+# whose flop's SE reads a constant 0 here is taken out of the functional
+# checks; a flop whose SE is not constant 0 keeps its SI checks. The count
+# of each goes into the summary.
+set held_si 0
+set open_si 0
+if {$view eq "flat" && $mode eq "func"} {
+    set held {}
+    foreach cell [all_registers -edge_triggered -cells] {
+        set se [$cell find_pin SE]
+        set si [$cell find_pin SI]
+        if {$se eq "NULL" || $si eq "NULL" || $se eq "" || $si eq ""} continue
+        if {[sta::pin_sim_logic_value $se] eq "0"} {
+            lappend held $si
+        } else {
+            incr open_si
+        }
+    }
+    set held_si [llength $held]
+    if {$held_si} {
+        # Reason: SE is 0 under the functional mode's case analysis, checked
+        # pin by pin above, so SI is not on any functional path
+        set_false_path -to $held
+    }
+    puts "$script: $held_si SI pins with SE at constant 0 out of the functional checks, $open_si kept"
+}
+
+# ============================================================================
 # Worst slack per path group
 # ============================================================================
 # Each clock's group holds the paths that it captures; crossings bounded by
@@ -46,6 +82,7 @@ set summary_file $out_dir/flat_timing/${view}_${mode}_$corner.txt
 set summary [open $summary_file w]
 puts $summary "view $view mode $mode corner $corner"
 puts $summary "inputs $top_netlist $top_spef [expr {$view eq "flat" ? "$port_netlist $port_spef" : $port_views}]"
+puts $summary [list scan_si $held_si $open_si]
 
 set context "$view $mode $corner"
 set timed 0

@@ -13,7 +13,7 @@ proc read_summary {script path} {
     set file [open $path]
     set lines [split [string trimright [read $file] "\n"] "\n"]
     close $file
-    set summary [dict create groups {} paths {} inputs ""]
+    set summary [dict create groups {} paths {} inputs "" scan_si ""]
     foreach line $lines {
         if {[catch {set kind [lindex $line 0]}]} {
             measure_fail $script "unread line in $path: $line"
@@ -31,6 +31,13 @@ proc read_summary {script path} {
             }
             path {
                 dict lappend summary paths [lrange $line 1 end]
+            }
+            scan_si {
+                if {[llength $line] != 3 || ![string is integer -strict [lindex $line 1]]
+                    || ![string is integer -strict [lindex $line 2]]} {
+                    measure_fail $script "unread line in $path: $line"
+                }
+                dict set summary scan_si [lrange $line 1 2]
             }
             default {
                 measure_fail $script "unread line in $path: $line"
@@ -84,7 +91,19 @@ foreach mode {func shift} {
             }
         }
         dict set worst_paths "$mode $corner" [dict get $flat paths]
+        if {$mode eq "func"} {
+            if {[llength [dict get $flat scan_si]] != 2} {
+                measure_fail $script "flat_${mode}_$corner.txt gives no count of scan data pins"
+            }
+            dict set scan_counts $corner [dict get $flat scan_si]
+        }
     }
+}
+
+puts $report "\nScan data pins (SI) out of the flat functional checks, their flop's SE at constant 0 under the"
+puts $report "functional case analysis, and those kept:"
+dict for {corner counts} $scan_counts {
+    puts $report [format "  func %-3s %6d out, %d kept" $corner {*}$counts]
 }
 
 puts $report "\nWorst paths of the flat design (slack, launch and capture clock, startpoint -> endpoint)"
