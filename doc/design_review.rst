@@ -240,6 +240,19 @@ is open.
        the gated branches): at 200 ps each side's OCV is 5 ps smaller at SS,
        which widens the window by about 10 ps at SS and 6 ps at FF. The
        port's clock tree is to be built again to that budget.
+
+       No cell on the input path closes it at the present latency. In
+       sign-off run rod_port at 332f093, ``cfg_wdata[0]`` read hold -11.4 ps
+       at SS and TT and -10.1 ps at FF, with 18.8 ps of setup at SS, behind
+       a BUFx4f SLVT port buffer (18.5, 14.2 and 11.5 ps at SS, TT and FF
+       into 1 fF at a 16 ps input slew, from the kit's Liberty). With 1 ps
+       of hold and 2 ps of setup to spare, closing it takes at least 12.4 ps
+       more at TT and 11.1 ps more at FF for no more than 16.8 ps more at SS.
+       The kit's buffers and delay cells scale from SS by 0.67 to 0.79 at TT
+       and 0.48 to 0.66 at FF, the faster flavours the higher. The nearest,
+       a BUFx6f SLVT in series, gives 16.8, 13.1 and 10.7 ps; no other
+       buffer or delay cell in the port buffer's place or in series with it
+       comes as close. Clock skew on the pin registers scales the same way.
      - The port's sign-off (``slack``, both modes)
 
 ==============================================================================
