@@ -52,6 +52,21 @@ scan-data pins fed by port 3's lockup latches, flat hold -15.9 ps at FF
 (the port's own misses in each copy).
 `signoff/pending` lists each open check with its figure.
 
+Since those runs the flow has new stages that no recorded run has been
+through yet: the port's views limit the slew at its input pins (a BUFx4
+drove cfg_wdata[6] of four ports along 280 um and port 3's pin read 961 ps
+at SS on the layout of rod_top_eco_4, unseen by the flow and by sign-off);
+a threshold-swap stage for slew on the routed layout at both levels
+(`eco_vt.tcl`); a third post-route round of the port, routed in place;
+and flat timing that leaves out SI pins whose SE is constant 0 in func.
+On a trial of the top's ECO with the new views, `signoff run --only
+slack,electrical,clocks` passed slack and electrical (its pending row
+aside) and read one clock pin at 60.6 ps at TT against 60, which the new
+swap stage takes to 65.7 ps at SS from 66.4 ps; the port's third round was
+still routing when this was written. Design review R15 now shows why no
+cell on an input path closes the port's input hold at the present clock
+latency.
+
 ## Targets and results
 
 Each figure names the run record under `runs/` (or the command) that
