@@ -99,9 +99,9 @@ foreach line [balance_port_pins $ports eco] {
 # rod_top_eco_3 u_core_reset_sync's stage1, 73.5 ps at SS, read 67.6 ps at
 # TT against 60 ps. At 58 ps a leaf net that such a buffer split
 # (clknet_leaf_87_clk_tap_net) was routed again longer and left
-# port_cfg_req[1] at 66.4 ps at SS and 60.6 ps at TT (run rod_top_eco_5,
-# before eco_vt.tcl); at 52 ps, tried in the same run, 16 buffers for 138
-# pins left hold at -7.9 ps once routed, against +1.5 ps at 58.
+# port_cfg_req[1] at 66.4 ps at SS and 60.6 ps at TT (trial A of run
+# rod_top_eco_5, before eco_vt.tcl); at 52 ps, its trial B, 16 buffers
+# for 138 pins left hold at -7.9 ps once routed, against +1.5 ps at 58.
 set clock_fix_slew 58.0
 set far_sinks [dict create]
 foreach pin [all_registers -clock_pins] {
