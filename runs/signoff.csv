@@ -2,19 +2,19 @@ name,figure,value
 rod_port,bench_chain_latency_difference_cycles,14.653
 rod_port,bench_cycles,18617
 rod_port,bench_readout_words_per_cycle,0.78125
-rod_port,cell_area_um2,6245.39
+rod_port,cell_area_um2,6253.26
 rod_port,core_area_um2,13009.3
 rod_port,die_area_um2,13550.2
 rod_port,excepted_endpoints,456
 rod_port,exceptions,16
-rod_port,hold_slack_ns,-0.015873
+rod_port,hold_slack_ns,-0.011467
 rod_port,max_delays_ns,1
 rod_port,period_ns,1
-rod_port,power_mw,9.16225
-rod_port,setup_slack_ns,0.001186
+rod_port,power_mw,9.16217
+rod_port,setup_slack_ns,0.001139
 rod_port,synth_cells,30172
 rod_port,timed_endpoints,38336
-rod_port,wire_length_um,278696
+rod_port,wire_length_um,277100
 rod_top,bench_chain_latency_difference_cycles,14.653
 rod_top,bench_cycles,18617
 rod_top,bench_readout_words_per_cycle,0.78125
