@@ -36,3 +36,4 @@ rod_port_eco_5,rod_port,sign-off,1.2,0.0,-15.9,0,0,6245.4,,332f093
 rod_top_eco_4,rod_top,sign-off,13.2,0.0,1.9,0,0,4457.5,,d596703
 rod_top_eco_5,rod_top,ECO trial (flow figures; sign-off --only slack electrical clocks),13.3,0.0,1.5,0,,,,afa7d3d
 rod_port_eco_6,rod_port,sign-off,1.1,0.0,-11.5,0,0,6253.3,,ee62ef0
+rod_top_eco_6,rod_top,sign-off,13.3,0.0,1.5,0,0,4476.9,,ee62ef0
