@@ -126,7 +126,8 @@ A fourth case (R13) came from the port's sign-off after the RTL freeze. It
 changed the chain hop of the plan and was reviewed in the same way. A fifth
 (R14) came from the top's sign-off; its fix is in the port's layout and
 awaits the top's sign-off. A sixth (R15) came from the port's sign-off and
-is open.
+is open. A seventh (R16) came from flat timing of the whole design and is
+open.
 
 .. list-table::
    :header-rows: 1
@@ -254,6 +255,27 @@ is open.
        buffer or delay cell in the port buffer's place or in series with it
        comes as close. Clock skew on the pin registers scales the same way.
      - The port's sign-off (``slack``, both modes)
+   * - R16
+     - The port's Liberty views hold one arc per pin and corner, and
+       ``write_timing_model`` takes it from the late path. The early and
+       late paths of one arc differ even without derates, since the early
+       path reads the smaller end of each Liberty pin's capacitance range
+       (6.50 against 7.07 fF on the net of the port's root clock buffer).
+       In the session that writes the slow
+       view, ``down_data[112]`` reads 347.6 ps early and 366.3 ps late at
+       a 4 fF load, and the view's arc is the late one. The top times hold
+       at the port outputs on that arc, 5% too late at SS. Flat timing of
+       the layouts of runs rod_port_eco_6 and rod_top_eco_6 read core_clk
+       hold -8.4 ps at SS from port 7's ``down_data_n`` registers into the
+       top's ``u_chain_sink``, where the top on the views reads +7.2 ps.
+     - Medium
+     - Open. Sign-off judges the top on the views, so the top's repair
+       sessions must leave the margin that flat timing needs. An early cell
+       derate on the port's arcs in those sessions, of the early-to-late
+       ratio that the port's own session reads (about 0.95 at SS), lets the
+       hold repair see what the flat design sees. The project's flat timing
+       check then confirms it.
+     - Flat timing (``make measure``)
 
 ==============================================================================
 3  Status of the cover
@@ -318,11 +340,12 @@ wrap, the latency-drop phase on a ``trigger_control`` with decisions 3 cycles
 apart, and the frames-captured phase on a formatter that reports 2 frames
 for an incomplete record of 3.
 
-The two risks are still open. The placed port shows hold of -9.9 ps with
-ideal clocks at the hop pins (run rod_port_place_5), which the top is to
-repair, and the top's IR drop has not been analysed.
+The two risks of the placed design have been worked through in layout. The
+hold at the hop pins (-9.9 ps with ideal clocks in run rod_port_place_5) is
+met at the top on the port's views (+7.2 ps at SS in run rod_top_eco_6),
+though flat timing reads -8.4 ps there (R16). The top's static IR drop is
+1.43% against 2% in the same run.
 
 The gate-level simulation from all ones has not been run. The design is not
-signed off. Clock tree, routing, GDS and sign-off of both levels are the next
-work, and the checks listed in the Arrowhead-ROD specification, section
-10.5, are still to run.
+signed off: the port's input hold (R15) and the flat hold at its outputs
+(R16) are open, with the rest listed in the project's pending list.

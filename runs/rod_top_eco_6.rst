@@ -29,6 +29,7 @@ Hold, worst            +1.9 ps                     +1.5 ps (FF), +7.2 ps (SS)
 Slew over 320 ps       7 pins (worst 396.5 ps)     none
 Clock pin slew (TT)    within 60 ps                61.0 ps on one pin
 IR drop                1.43% (VDD), 1.42% (VSS)    1.43% (VDD), 1.42% (VSS)
+Power                  142.1 mW                    142.2 mW (run of power, ir, levels)
 Cell area              4,457.5 um2                 4,476.9 um2
 drc, lvs, routing      pass                        pass (0 judged markers in 322 of 1,610 windows)
 levels                 open                        open (the port is not signed off)
@@ -50,7 +51,9 @@ The ``power`` figure of this run (68.85 mW) leaves out the ports. The run
 started before the port's own run had finished, so ``levels`` found no run
 that had judged the port's GDS and the ports counted only as their views,
 which carry no power. A run of ``power``, ``ir`` and ``levels`` alone after
-the port's run gives the figure with the ports included.
+the port's run (``--only power,ir,levels``, out rod_top_power) counted each
+port at the 9.16 mW of its own run: 142.2 mW in all, IR drop 1.43% (VDD)
+and 1.42% (VSS), and ``levels`` open on the port's SIGNOFF OPEN.
 
 Flat timing
 -----------
@@ -60,12 +63,13 @@ hold at -8.4 ps at SS on 16 endpoints, the worst from port 7's
 ``u_chain_merge`` ``down_data_n`` registers into the top's ``u_chain_sink``
 entries. The top on the port's views reads the worst of these at +7.2 ps.
 The worst core_clk hold on the views lies 15.6 ps above the flat worst at
-SS, 9.0 ps at TT and 10.1 ps at FF, and the cause has not been found yet.
-In the session that writes the slow view, the rising clock-to-output path
-of ``down_data[112]`` reads 330.3 ps with the early derate (347.6 ps
-without it) at a 4 fF load, while the view's ``cell_rise`` at that load is
-about 365 ps. The port's view arcs do not
-change when the derates are removed before ``write_timing_model``. At FF
+SS, 9.0 ps at TT and 10.1 ps at FF. In the session that writes the slow
+view, with its derates removed, the rising clock-to-output path of
+``down_data[112]`` reads 347.6 ps early and 366.3 ps late at a 4 fF load,
+and the view's ``cell_rise`` at that load is about 365 ps: the views carry
+the late paths, which the top reads for hold too (design review, case R16).
+The view arcs do not change when the derates are removed before
+``write_timing_model``. At FF
 the flat misses (-8.6 ps on 40 endpoints) are the port's own
 ``u_record_formatter`` paths in each copy. The flat core_clk tree measured
 706.2 ps of insertion at SS, 153.7 ps of skew over all sinks and 125.7 ps
