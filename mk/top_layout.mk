@@ -62,24 +62,30 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/groute.odb flow/rod_top/detail_route.tcl
 $(TOP_BUILD)/eco_input.spef: $(TOP_BUILD)/route.odb flow/rod_top/extract.tcl
 	$(TOP_STAGE) flow/rod_top/extract.tcl 2>&1 | tee $(TOP_BUILD)/logs/extract.log
 
-$(TOP_BUILD)/eco_func.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/eco_input.spef flow/rod_top/eco.tcl flow/common/eco_nets.tcl scripts/spef_drop_nets.py flow/rod_top/port_pins.tcl constraints/rod_top.flow.sdc
+$(TOP_BUILD)/eco_func.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/eco_input.spef flow/rod_top/eco.tcl flow/rod_top/load_port.tcl flow/common/eco_nets.tcl scripts/spef_drop_nets.py flow/rod_top/port_pins.tcl constraints/rod_top.flow.sdc
 	$(TOP_LATENCY) $(TOP_STAGE) flow/rod_top/eco.tcl 2>&1 | tee $(TOP_BUILD)/logs/eco.log
 
-$(TOP_BUILD)/eco_hold.odb: $(TOP_BUILD)/eco_func.odb flow/rod_top/eco_hold.tcl flow/common/eco_nets.tcl scripts/spef_drop_nets.py constraints/rod_top.flow.sdc
+$(TOP_BUILD)/eco_hold.odb: $(TOP_BUILD)/eco_func.odb flow/rod_top/eco_hold.tcl flow/rod_top/load_port.tcl flow/common/eco_nets.tcl scripts/spef_drop_nets.py constraints/rod_top.flow.sdc
 	$(TOP_LATENCY) $(TOP_STAGE) flow/rod_top/eco_hold.tcl 2>&1 | tee $(TOP_BUILD)/logs/eco_hold.log
 
-$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco_hold.odb flow/rod_top/eco_shift.tcl flow/common/eco_nets.tcl scripts/spef_drop_nets.py constraints/rod_top.shift.sdc
-	$(TOP_LATENCY) $(TOP_STAGE) flow/rod_top/eco_shift.tcl 2>&1 | tee $(TOP_BUILD)/logs/eco_shift.log
+# Its route stopped on a pin without access at this register in run
+# rod_top_eco_4; the wires around it are removed before the first route
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco_hold.odb flow/rod_top/eco_shift.tcl flow/rod_top/load_port.tcl flow/common/eco_nets.tcl scripts/spef_drop_nets.py constraints/rod_top.shift.sdc
+	export ECO_ROUTE_CLEAR='{u_trigger_control.u_queue.g_entry\[7\].entry_data\[31\]$$_DFF_P_}' && $(TOP_LATENCY) $(TOP_STAGE) flow/rod_top/eco_shift.tcl 2>&1 | tee $(TOP_BUILD)/logs/eco_shift.log
 
 # Slew by threshold swaps on the routed ECO, with its own extraction; no
 # wire changes
 $(TOP_BUILD)/eco_vt_input.spef: $(TOP_BUILD)/eco.odb flow/rod_top/extract.tcl
 	export EXTRACT_DB=eco.odb EXTRACT_SPEF=eco_vt_input.spef && $(TOP_STAGE) flow/rod_top/extract.tcl 2>&1 | tee $(TOP_BUILD)/logs/extract_vt.log
 
-$(TOP_BUILD)/eco_vt.odb: $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco_vt_input.spef flow/rod_top/eco_vt.tcl flow/common/vt_swap.tcl flow/common/eco_nets.tcl constraints/rod_top.flow.sdc
+$(TOP_BUILD)/eco_vt.odb: $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco_vt_input.spef flow/rod_top/eco_vt.tcl flow/rod_top/load_port.tcl flow/common/vt_swap.tcl flow/common/eco_nets.tcl constraints/rod_top.flow.sdc
 	$(TOP_STAGE) flow/rod_top/eco_vt.tcl 2>&1 | tee $(TOP_BUILD)/logs/eco_vt.log
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco_vt.odb flow/rod_top/finish.tcl
+# Register clock pins that the route left slow get a buffer beside them
+$(TOP_BUILD)/eco_clock.odb: $(TOP_BUILD)/eco_vt.odb $(TOP_BUILD)/eco_vt_input.spef flow/rod_top/eco_clock.tcl flow/rod_top/load_port.tcl flow/common/eco_nets.tcl constraints/rod_top.flow.sdc
+	$(TOP_STAGE) flow/rod_top/eco_clock.tcl 2>&1 | tee $(TOP_BUILD)/logs/eco_clock.log
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco_clock.odb flow/rod_top/finish.tcl
 	$(TOP_LATENCY) $(TOP_STAGE) flow/rod_top/finish.tcl 2>&1 | tee $(TOP_BUILD)/logs/finish.log
 
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb

@@ -19,53 +19,36 @@ the band with the eight event banks, the two index SRAMs, the four readout
 FIFO macros and the top logic. The kit has no layout of the SRAMs, so they
 show as their routing only.
 
-The design is **not signed off**. The port went through a second
-post-route round and a whole sign-off run (runs/rod_port_eco_5.rst, run
-rod_port at 332f093): SIGNOFF FAIL, 25 checks passing, DRC, LVS, IR drop
-(0.155%), power (9.16 mW), clocks (port skew 38.2 ps against 50), setup
-(+1.2 ps), bench, coverage, mutants, rtl and gatesim among them. Hold is
-open (-11.4 ps at SS and TT, -15.9 ps at FF): at every corner on the input
-pin registers, whose hold at a minimum input delay of 0 leaves no setup
-with about 290 ps of port clock latency against the plan's 200 ps (design
-review, case R15), and at FF also on paths whose gated clocks the port's
-whole route after its repairs moved. `electrical` failed only on its stale
-pending row, which is removed. A minimum input delay above 0 was tried and
-withdrawn: sign-off holds it to at most 0.
+The design is **not signed off**. The port went through a third
+post-route round, routed in place, and a whole sign-off run
+(runs/rod_port_eco_6.rst, run rod_port at ee62ef0): SIGNOFF OPEN, 26 checks
+passing, DRC, LVS, IR drop (0.156%), power (9.16 mW), clocks (port skew
+38.5 ps against 50), setup (+1.1 ps), electrical, bench, coverage, mutants,
+rtl and gatesim among them. Hold is open (-11.0 ps at SS, -11.5 ps at TT,
+-10.6 ps at FF), on the input pin registers at every corner and six
+`u_record_formatter` paths at FF. On-chip variation over two unshared clock
+paths of about 280 ps takes 75 ps of the pin registers' input window, so
+no cell on the input path closes it at the present port clock latency, and
+the port's clock tree is to be built again to the plan's 200 ps (design
+review, case R15).
 
-The top's ECO ran again on its routed database (runs/rod_top_eco_4.rst):
-each repair session had run the global router first, which left estimates
-from its guides on every net, so the earlier repairs had worked on other
-parasitics than the extracted ones (setup 258.4 ps in place of 14.5 ps;
-the recurring hold miss at `bank_write_data[56]` read +16.8 ps in place of
--30.3 ps). The sessions now read the extracted parasitics again after it,
-and a stage of its own repairs functional hold again (commit 332f093).
-Whole sign-off run rod_top (d596703) on that layout with the port of
-rod_port_eco_5: SIGNOFF FAIL, 25 checks passing, DRC (0 judged markers in
-322 of 1,610 windows), LVS, IR drop (1.43%), power (142.1 mW), setup
-(+13.2 ps) and hold (+1.9 ps) among them; `slack` and `clocks` failed only
-on their stale pending rows (removed); `electrical` misses on 7 slew pins
-(worst 396.5 ps at SS against 320, behind a hold cell of the new stage)
-and `levels` is open while the port is not signed off. `make measure` on
-both final layouts: core_clk insertion 708.0 ps at SS against 600, skew
-163.1 ps overall and 126.5 ps within a port, flat setup -205.5 ps on
-scan-data pins fed by port 3's lockup latches, flat hold -15.9 ps at FF
-(the port's own misses in each copy).
+The top's layout, streamed with that port, went through a whole sign-off
+run (runs/rod_top_eco_6.rst, run rod_top at ee62ef0): SIGNOFF FAIL, 26
+checks passing, DRC (0 judged markers in 322 of 1,610 windows), LVS, IR
+drop (1.43%), setup (+13.3 ps) and hold (+1.5 ps) among them, and no slew
+pin over 320 ps. `clocks` fails on one clock pin at 61.0 ps at TT against
+60, `electrical` failed only on its stale pending row (removed), and
+`levels` is open while the port is not signed off. Power is 142.2 mW with
+each port at its own run's 9.16 mW (a run of power, ir and levels alone).
+
+`make measure` on both final layouts: core_clk insertion 706.2 ps at SS
+against 600, skew 153.7 ps overall and 125.7 ps within a port, and flat
+hold -8.4 ps at SS at port 7's outputs, which the top on the port's views
+reads at +7.2 ps. The views carry the late clock-to-output path of each
+arc, which the top also reads for hold (design review, case R16). At FF
+the flat hold misses (-8.6 ps) are the port's own. The scan shift
+simulation passes on both final netlists.
 `signoff/pending` lists each open check with its figure.
-
-Since those runs the flow has new stages that no recorded run has been
-through yet: the port's views limit the slew at its input pins (a BUFx4
-drove cfg_wdata[6] of four ports along 280 um and port 3's pin read 961 ps
-at SS on the layout of rod_top_eco_4, unseen by the flow and by sign-off);
-a threshold-swap stage for slew on the routed layout at both levels
-(`eco_vt.tcl`); a third post-route round of the port, routed in place;
-and flat timing that leaves out SI pins whose SE is constant 0 in func.
-On a trial of the top's ECO with the new views, `signoff run --only
-slack,electrical,clocks` passed slack and electrical (its pending row
-aside) and read one clock pin at 60.6 ps at TT against 60, which the new
-swap stage takes to 65.7 ps at SS from 66.4 ps; the port's third round was
-still routing when this was written. Design review R15 now shows why no
-cell on an input path closes the port's input hold at the present clock
-latency.
 
 ## Targets and results
 
@@ -76,24 +59,24 @@ views, so they are estimates.
 
 | Target (requirements) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, func and shift | no violation | port +1.2 ps in both modes, output setup included; top +13.2 ps in both modes; flat design -205.5 ps in func at SS on 36 scan-data pins of port 4 fed by port 3's lockup latches (-33.8 ps at TT) | rod_port_eco_5, sign-off run rod_port (332f093); rod_top_eco_4, sign-off run rod_top (d596703); `make measure` on both |
-| Hold at SS, TT and FF, both modes | no violation | port -11.4 ps at SS, -11.4 ps at TT, -15.9 ps at FF in both modes on 393, 192 and 206 endpoints (input pin registers at every corner, design review R15; at FF also gated-clock paths that the whole route moved); top +1.9 ps (met in both modes at every corner); flat design -15.9 ps at FF and -6.2 ps at TT, the port's own misses in each copy | rod_port (332f093); rod_top (d596703); `make measure` |
+| Setup at SS, func and shift | no violation | port +1.1 ps in both modes, output setup included; top +13.3 ps in both modes; flat design +13.3 ps at SS | rod_port_eco_6, sign-off run rod_port (ee62ef0); rod_top_eco_6, sign-off run rod_top (ee62ef0); `make measure` on both |
+| Hold at SS, TT and FF, both modes | no violation | port -11.0 ps at SS, -11.5 ps at TT, -10.6 ps at FF in both modes on 413, 234 and 203 endpoints (input pin registers at every corner, design review R15; at FF also six `u_record_formatter` paths); top +1.5 ps (met in both modes at every corner); flat design -8.4 ps at SS at port 7's outputs (design review R16) and -8.6 ps at FF, the port's own misses in each copy; +0.9 ps at TT | rod_port (ee62ef0); rod_top (ee62ef0); `make measure` |
 | Uncertainty | setup 3% of the period, hold 8 ps | in every SDC of both levels and modes | constraints/ |
-| core_clk insertion | 600 ps | 708.0 ps at SS, 560.6 ps at TT, 494.9 ps at FF on the flat routed design; the port's registers about 290 ps after its pin, against the plan's 200 ps | `make measure` on rod_port_eco_5 and rod_top_eco_4 |
-| core_clk skew | 100 ps overall, 80 ps in a port | 163.1 ps overall and 126.5 ps in the worst port (port 1) at SS, 123.9 ps and 114.7 ps at TT; port pins spread over 13.4 ps at SS and 9.4 ps at TT, against 15. The port alone passes the sign-off port skew (38.2 ps against 50) | `make measure` on rod_port_eco_5 and rod_top_eco_4; rod_port (332f093) |
-| Hold-fix cells | 8% of cell area per port, 10% at the top | port 5.92% (5,088 cells); top 2.53% (1,107 cells); the tally now counts the later ECO stages' cells, whose prefixes hold underscores (5.04% and 2.44% read without them) | `make measure-hold-fix` on rod_port_eco_5 and rod_top_eco_4 |
-| SLVT share | 32% of cells per level | port 25.5%, top 4.5% | `make measure` on rod_port_eco_5 and rod_top_eco_4 |
-| Utilization | ports 54%, top 52% | port 60.4% routed (the outline followed the cell area; the frozen outline is kept from commit 6e15280 on); top band 51.0% routed (its height is set by the 84 um banks) | floorplan check on rod_port_eco_5 and rod_top_eco_4 |
-| Plain channels | 12 um | 6.048 um between ports, 7.10 to 7.15 um at the ends | floorplan check on rod_top_eco_4 |
-| Routing layers | ports to M6, top to M7, M8 and M9 for power | port on M2 to M6, top on M2 to M7, no router markers; DRC passes at both levels (0 judged markers; port 36 of 144 windows, top 322 of 1,610) | rod_port (332f093); rod_top (d596703) |
-| Static IR drop | 3% per rail (port 1.0%, top 2.0%) | port 0.152% (VDD) and 0.155% (VSS) at 9.16 mW; top 1.43% (VDD) and 1.42% (VSS) at 142.1 mW, the eight ports counted at their own run's 9.16 mW | rod_port (332f093); rod_top (d596703) |
+| core_clk insertion | 600 ps | 706.2 ps at SS, 565.1 ps at TT, 501.9 ps at FF on the flat routed design; the port's registers 291.5 ps after its pin on average and up to 372 ps, against the plan's 200 ps | `make measure` on rod_port_eco_6 and rod_top_eco_6 |
+| core_clk skew | 100 ps overall, 80 ps in a port | 153.7 ps overall and 125.7 ps in the worst port (port 1) at SS, 126.7 ps and 113.9 ps at TT; port pins spread over 11.2 ps at SS and 12.7 ps at TT, against 15. The port alone passes the sign-off port skew (38.5 ps against 50) | `make measure` on rod_port_eco_6 and rod_top_eco_6; rod_port (ee62ef0) |
+| Hold-fix cells | 8% of cell area per port, 10% at the top | port 6.04% (5,178 cells); top 2.50% (1,099 cells) | `make measure` on rod_port_eco_6 and rod_top_eco_6 |
+| SLVT share | 32% of cells per level | port 25.4%, top 4.5% | `make measure` on rod_port_eco_6 and rod_top_eco_6 |
+| Utilization | ports 54%, top 52% | port 60.5% routed (the outline followed the cell area; the frozen outline is kept from commit 6e15280 on); top band 51.1% routed (its height is set by the 84 um banks) | floorplan check on rod_port_eco_6 and rod_top_eco_6 |
+| Plain channels | 12 um | 6.048 um between ports, 7.10 to 7.15 um at the ends | floorplan check on rod_top_eco_6 |
+| Routing layers | ports to M6, top to M7, M8 and M9 for power | port on M2 to M6, top on M2 to M7, no router markers; DRC passes at both levels (0 judged markers; port 36 of 144 windows, top 322 of 1,610) | rod_port (ee62ef0); rod_top (ee62ef0) |
+| Static IR drop | 3% per rail (port 1.0%, top 2.0%) | port 0.152% (VDD) and 0.156% (VSS) at 9.16 mW; top 1.43% (VDD) and 1.42% (VSS) at 142.2 mW, the eight ports counted at their own run's 9.16 mW | rod_port (ee62ef0); rod_top power, ir and levels run (ee62ef0) |
 | Readout throughput | 0.78 words per core cycle | 0.78125 | bench test=workload at 6d6c78a |
 | Idle-chain latency | 17 cycles (difference port 0 to port 7: 14) | 14.653 cycles measured at the pins (tolerance 14 +/- 3.6) | bench test=latency at 6d6c78a |
 | Coverage | 90% of lines and branches | top 100% and 99.66%, port 100% and 99.60% | `signoff run ... --only coverage` at 6d6c78a |
 | Bench mutants | 26 of 30 drawn, 14 of 20 in control logic | top 27 of 30 and 17 of 20; port 26 of 30 and 20 of 20; survivors listed in the specification, section 10.4 | `signoff run ... --only mutants` at 6d6c78a |
 | Cells, port | about 24,000 | 30,644 at the least accepted queue depth (2); 35,205 at 4 | rod_port_synth_3 at 78c9ecc; rod_port_synth_1 |
 | Cells, top (own) | about 17,000 | 22,916 | rod_top_synth_1 at 191e8fe |
-| Sign-off | SIGNOFF PASS at every level | not signed off: port SIGNOFF FAIL on rod_port_eco_5 (25 checks pass; `slack` open on hold, `electrical` failed on its stale pending row alone); top SIGNOFF FAIL on rod_top_eco_4 (25 checks pass; `electrical` 7 slew pins, `levels` open, `slack` and `clocks` failed on their stale pending rows alone) | runs/signoff.csv, runs rod_port (332f093) and rod_top (d596703) |
+| Sign-off | SIGNOFF PASS at every level | not signed off: port SIGNOFF OPEN on rod_port_eco_6 (26 checks pass; `slack` open on hold); top SIGNOFF FAIL on rod_top_eco_6 (26 checks pass; `clocks` one pin at 61.0 ps at TT, `levels` open, `electrical` failed on its stale pending row alone) | runs/signoff.csv, runs rod_port (ee62ef0) and rod_top (ee62ef0) |
 
 ## RTL freeze
 
@@ -151,7 +134,7 @@ Other targets:
 | `make cts-port`, `make route-port`, `make eco-port`, `make final-port` | port clock tree, global and detailed route, port buffers and hold repair with the route completed, then a post-route round on the extracted port (pin register clocks, clock pin slew, cells resized in place for setup, slew and hold in both modes against sign-off's per-corner budget references, the port routed again whole), a second such round of slew and hold on that route's own extraction with the port routed again, a third such round with only its changed nets routed in place (clock wires kept), threshold swaps for slew on the routed layout (`eco_vt.tcl`), GDS |
 | `make synth-top`, `make place-top` | top synthesis and placement with the port abstracts |
 | `make cts-top`, `make route-top`, `make final-top` | top clock tree, routing and GDS |
-| `make eco-top` | repair of the extracted top: a buffer beside each port clock pin and the H-tree sized for the port pins, clock slew, setup and hold in func, functional hold again in a session of its own, hold in shift; each session reads its extracted parasitics again after the global router; one in-place route of the nets that the three changed, whose old parasitics the later sessions leave out, with the wires around a cell that the router stops at removed before it routes again, then threshold swaps for slew, clock-pin slew included, on the routed layout's own extraction (`eco_vt.tcl`, the input of `final-top`); the port's views limit the slew at its input pins, so the functional repair buffers the nets into them |
+| `make eco-top` | repair of the extracted top: a buffer beside each port clock pin and the H-tree sized for the port pins, clock slew, setup and hold in func, functional hold again in a session of its own, hold in shift; each session reads its extracted parasitics again after the global router; one in-place route of the nets that the three changed, whose old parasitics the later sessions leave out, with the wires around a cell that the router stops at removed before it routes again, then threshold swaps for slew, clock-pin slew included, on the routed layout's own extraction (`eco_vt.tcl`), then a buffer beside each register clock pin still over 58 ps at SS, with only its nets routed in place (`eco_clock.tcl`, the input of `final-top`); the port's views limit the slew at its input pins, so the functional repair buffers the nets into them, and the repair sessions derate the port's arcs early to 0.90, since the views carry the late clock-to-output paths (design review, case R16) |
 | `make scan-sim` | scan shift simulation through every chain of both final netlists, with every functional input toggling, after a check that the link inputs reach only scan flops held by `scan_en` (`scripts/scan_sim/run.sh --self-test` shows both catching a link ORed into a port chain; the bench's own check that every input toggled has not been seen to fail) |
 | `make measure` | flat insertion, skew, clock slew and timing, SLVT share, hold-fix tally; flat functional timing leaves out each scan flop's SI pin whose SE reads a constant 0 under the mode's case analysis, and counts them |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the own checks above |
