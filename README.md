@@ -12,7 +12,7 @@ is implemented in ASAP7 at a 1.0 GHz core clock, in two modes (`func` and
 
 ![Routed top level](runs/rod_top_final.png)
 
-The routed top level of run rod_top_eco_2 (its GDS, drawn by
+The routed top level of run rod_top_eco_6 (its GDS, drawn by
 `scripts/render_gds.py`, the M8 and M9 supply mesh uppermost, each net every
 12.5 um): the eight port partitions in two rows of four, and between them
 the band with the eight event banks, the two index SRAMs, the four readout
