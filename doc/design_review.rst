@@ -254,6 +254,19 @@ open.
        a BUFx6f SLVT in series, gives 16.8, 13.1 and 10.7 ps; no other
        buffer or delay cell in the port buffer's place or in series with it
        comes as close. Clock skew on the pin registers scales the same way.
+
+       A trial of the tree on the placed port (scratch runs of the clock
+       tree stage, placement parasitics, not yet in the flow) reached 276
+       ps of insertion at SS, against 346 ps for the stage as it stands,
+       with the registers at 232 ps on average. It splits each clock gate
+       whose registers span more than 50 um, places the gates at their
+       registers' centre, drives them from one buffer at the pin and a spine
+       down the port, and balances with delay cells from the top down (421
+       cells, 3.2% more cell area). About 15 clock pins then read over 60
+       ps at SS. With the pin on the north edge, the root and two spine
+       stages alone take about 95 ps at SS to reach the south end of the
+       175 um port, so 200 ps needs the pin nearer the port's centre or a
+       wide trunk on M6.
      - The port's sign-off (``slack``, both modes)
    * - R16
      - The port's Liberty views hold one arc per pin and corner, and
