@@ -81,11 +81,7 @@ $(TOP_BUILD)/eco_vt_input.spef: $(TOP_BUILD)/eco.odb flow/rod_top/extract.tcl
 $(TOP_BUILD)/eco_vt.odb: $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco_vt_input.spef flow/rod_top/eco_vt.tcl flow/rod_top/load_port.tcl flow/common/vt_swap.tcl flow/common/eco_nets.tcl constraints/rod_top.flow.sdc
 	$(TOP_STAGE) flow/rod_top/eco_vt.tcl 2>&1 | tee $(TOP_BUILD)/logs/eco_vt.log
 
-# Register clock pins that the route left slow get a buffer beside them
-$(TOP_BUILD)/eco_clock.odb: $(TOP_BUILD)/eco_vt.odb $(TOP_BUILD)/eco_vt_input.spef flow/rod_top/eco_clock.tcl flow/rod_top/load_port.tcl flow/common/eco_nets.tcl constraints/rod_top.flow.sdc
-	$(TOP_STAGE) flow/rod_top/eco_clock.tcl 2>&1 | tee $(TOP_BUILD)/logs/eco_clock.log
-
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco_clock.odb flow/rod_top/finish.tcl
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco_vt.odb flow/rod_top/finish.tcl
 	$(TOP_LATENCY) $(TOP_STAGE) flow/rod_top/finish.tcl 2>&1 | tee $(TOP_BUILD)/logs/finish.log
 
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb

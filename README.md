@@ -134,7 +134,7 @@ Other targets:
 | `make cts-port`, `make route-port`, `make eco-port`, `make final-port` | port clock tree, global and detailed route, port buffers and hold repair with the route completed, then a post-route round on the extracted port (pin register clocks, clock pin slew, cells resized in place for setup, slew and hold in both modes against sign-off's per-corner budget references, the port routed again whole), a second such round of slew and hold on that route's own extraction with the port routed again, a third such round with only its changed nets routed in place (clock wires kept), threshold swaps for slew on the routed layout (`eco_vt.tcl`), GDS |
 | `make synth-top`, `make place-top` | top synthesis and placement with the port abstracts |
 | `make cts-top`, `make route-top`, `make final-top` | top clock tree, routing and GDS |
-| `make eco-top` | repair of the extracted top: a buffer beside each port clock pin and the H-tree sized for the port pins, clock slew, setup and hold in func, functional hold again in a session of its own, hold in shift; each session reads its extracted parasitics again after the global router; one in-place route of the nets that the three changed, whose old parasitics the later sessions leave out, with the wires around a cell that the router stops at removed before it routes again, then threshold swaps for slew, clock-pin slew included, on the routed layout's own extraction (`eco_vt.tcl`), then a buffer beside each register clock pin still over 58 ps at SS, with only its nets routed in place (`eco_clock.tcl`, the input of `final-top`); the port's views limit the slew at its input pins, so the functional repair buffers the nets into them, and the repair sessions derate the port's arcs early to 0.90, since the views carry the late clock-to-output paths (design review, case R16) |
+| `make eco-top` | repair of the extracted top: a buffer beside each port clock pin and the H-tree sized for the port pins, clock slew, setup and hold in func, functional hold again in a session of its own, hold in shift; each session reads its extracted parasitics again after the global router; one in-place route of the nets that the three changed, whose old parasitics the later sessions leave out, with the wires around a cell that the router stops at removed before it routes again, then threshold swaps for slew, clock-pin slew included, on the routed layout's own extraction (`eco_vt.tcl`, the input of `final-top`); the port's views limit the slew at its input pins, so the functional repair buffers the nets into them, and the repair sessions derate the port's arcs early to 0.90, since the views carry the late clock-to-output paths (design review, case R16) |
 | `make scan-sim` | scan shift simulation through every chain of both final netlists, with every functional input toggling, after a check that the link inputs reach only scan flops held by `scan_en` (`scripts/scan_sim/run.sh --self-test` shows both catching a link ORed into a port chain; the bench's own check that every input toggled has not been seen to fail) |
 | `make measure` | flat insertion, skew, clock slew and timing, SLVT share, hold-fix tally; flat functional timing leaves out each scan flop's SI pin whose SE reads a constant 0 under the mode's case analysis, and counts them |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the own checks above |
