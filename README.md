@@ -48,6 +48,13 @@ reads at +7.2 ps. The views carry the late clock-to-output path of each
 arc, which the top also reads for hold (design review, case R16). At FF
 the flat hold misses (-8.6 ps) are the port's own. The scan shift
 simulation passes on both final netlists.
+
+The top's ECO then ran again with the port's arcs derated early to 0.90 in
+its repair sessions (runs/rod_top_eco_7.rst, the layout that `make` now
+builds): flat hold at SS rose to +13.2 ps, and `signoff run --only
+slack,electrical,clocks` passed slack (+12.9 ps, +1.8 ps) and electrical,
+with 3 clock pins over 60 ps at TT (worst 65.1 ps). No whole sign-off run
+has been made on that layout.
 `signoff/pending` lists each open check with its figure.
 
 ## Targets and results
@@ -60,7 +67,7 @@ views, so they are estimates.
 | Target (requirements) | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Setup at SS, func and shift | no violation | port +1.1 ps in both modes, output setup included; top +13.3 ps in both modes; flat design +13.3 ps at SS | rod_port_eco_6, sign-off run rod_port (ee62ef0); rod_top_eco_6, sign-off run rod_top (ee62ef0); `make measure` on both |
-| Hold at SS, TT and FF, both modes | no violation | port -11.0 ps at SS, -11.5 ps at TT, -10.6 ps at FF in both modes on 413, 234 and 203 endpoints (input pin registers at every corner, design review R15; at FF also six `u_record_formatter` paths); top +1.5 ps (met in both modes at every corner); flat design -8.4 ps at SS at port 7's outputs (design review R16) and -8.6 ps at FF, the port's own misses in each copy; +0.9 ps at TT | rod_port (ee62ef0); rod_top (ee62ef0); `make measure` |
+| Hold at SS, TT and FF, both modes | no violation | port -11.0 ps at SS, -11.5 ps at TT, -10.6 ps at FF in both modes on 413, 234 and 203 endpoints (input pin registers at every corner, design review R15; at FF also six `u_record_formatter` paths); top +1.5 ps (met in both modes at every corner); flat design -8.4 ps at SS at port 7's outputs (design review R16) and -8.6 ps at FF, the port's own misses in each copy, +0.9 ps at TT; with the top of rod_top_eco_7, +13.2 ps at SS, -8.7 ps at FF, +6.1 ps at TT (shift) | rod_port (ee62ef0); rod_top (ee62ef0); `make measure` on rod_top_eco_6 and, three sessions, on rod_top_eco_7 |
 | Uncertainty | setup 3% of the period, hold 8 ps | in every SDC of both levels and modes | constraints/ |
 | core_clk insertion | 600 ps | 706.2 ps at SS, 565.1 ps at TT, 501.9 ps at FF on the flat routed design; the port's registers 291.5 ps after its pin on average and up to 372 ps, against the plan's 200 ps | `make measure` on rod_port_eco_6 and rod_top_eco_6 |
 | core_clk skew | 100 ps overall, 80 ps in a port | 153.7 ps overall and 125.7 ps in the worst port (port 1) at SS, 126.7 ps and 113.9 ps at TT; port pins spread over 11.2 ps at SS and 12.7 ps at TT, against 15. The port alone passes the sign-off port skew (38.5 ps against 50) | `make measure` on rod_port_eco_6 and rod_top_eco_6; rod_port (ee62ef0) |
