@@ -126,8 +126,8 @@ A fourth case (R13) came from the port's sign-off after the RTL freeze. It
 changed the chain hop of the plan and was reviewed in the same way. A fifth
 (R14) came from the top's sign-off; its fix is in the port's layout and
 awaits the top's sign-off. A sixth (R15) came from the port's sign-off and
-is open. A seventh (R16) came from flat timing of the whole design and is
-open.
+is open. A seventh (R16) came from flat timing of the whole design; its fix
+is in the top's repair sessions.
 
 .. list-table::
    :header-rows: 1
@@ -282,12 +282,13 @@ open.
        hold -8.4 ps at SS from port 7's ``down_data_n`` registers into the
        top's ``u_chain_sink``, where the top on the views reads +7.2 ps.
      - Medium
-     - Open. Sign-off judges the top on the views, so the top's repair
-       sessions must leave the margin that flat timing needs. An early cell
-       derate on the port's arcs in those sessions, of the early-to-late
-       ratio that the port's own session reads (about 0.95 at SS), lets the
-       hold repair see what the flat design sees. The project's flat timing
-       check then confirms it.
+     - Sign-off judges the top on the views, so the top's repair sessions
+       must leave the margin that flat timing needs. They derate the port's
+       arcs early to 0.90, the SDC's 0.95 times the early-to-late ratio that
+       the port's own session reads (0.949 at SS, 0.958 at FF). In run
+       rod_top_eco_7 flat hold at SS then read +13.2 ps at the same
+       outputs. The flat sessions at TT in func and at SS and FF in shift
+       have not been run on that layout.
      - Flat timing (``make measure``)
 
 ==============================================================================
