@@ -359,7 +359,7 @@ hold at the hop pins (-9.9 ps with ideal clocks in run rod_port_place_5) is
 met at the top on the port's views (+7.2 ps at SS in run rod_top_eco_6),
 though flat timing read -8.4 ps there (R16), and +13.2 ps once the top's
 repair sessions allowed for it (run rod_top_eco_7). The top's static IR drop is
-1.43% against 2% in the same run.
+1.43% against 2% in run rod_top_eco_6.
 
 The gate-level simulation from all ones has not been run. The design is not
 signed off: the port's input hold (R15) is open, with the rest listed in
