@@ -20,7 +20,7 @@ final-port: $(PORT_BUILD)/final.gds
 # ============================================================================
 # Clock tree, global and detailed routing, finish
 # ============================================================================
-$(PORT_BUILD)/cts.odb: $(PORT_BUILD)/placed.odb flow/rod_port/cts.tcl flow/common/scan_reorder.tcl $(PORT_SETTINGS) constraints/rod_port.flow.sdc
+$(PORT_BUILD)/cts.odb: $(PORT_BUILD)/placed.odb flow/rod_port/cts.tcl flow/rod_port/core_tree.tcl flow/common/scan_reorder.tcl $(PORT_SETTINGS) constraints/rod_port.flow.sdc
 	$(PORT_STAGE) flow/rod_port/cts.tcl 2>&1 | tee $(PORT_BUILD)/logs/cts.log
 
 $(PORT_BUILD)/grt.odb: $(PORT_BUILD)/cts.odb flow/rod_port/global_route.tcl $(PORT_SETTINGS) constraints/rod_port.flow.sdc

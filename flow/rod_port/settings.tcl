@@ -73,24 +73,44 @@ set lockup_master DLLx1_ASAP7_75t_L
 # 51 ohm/um, which overstates the tree's wire delay by half
 set clock_wire_layer  M5
 
-# SLVT buffers, and leaf clusters of at most 20 sinks within 20 um: with 30
-# sinks in 60 um some leaves took 50 ps at FF against 20 for the rest, and
-# the scan paths between them missed hold by 60 ps
+# rx_clk, built by the tree builder: SLVT buffers, and leaf clusters of at
+# most 20 sinks within 20 um. With 30 sinks in 60 um some leaves took 50 ps
+# at FF against 20 for the rest, and the scan paths between them missed
+# hold by 60 ps.
 set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_buffers     {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set cluster_size      20
 set cluster_diameter  20
-# A leaf net whose clock pins span more than this (um) is split in two
-set leaf_span_limit   40.0
 
-# The SRAM needs 50 ps of hold on its inputs at every corner, so its clock
-# pin is hung on the ungated trunk this far (ps, at SS) ahead of the mean
-# register arrival. The lead keeps the SRAM within the 80 ps of skew that a
-# port may have. Its own buffer beside the pin takes about 30 ps.
+# core_clk, built by hand (core_tree.tcl). Every clock gate is cloned to its
+# registers as a leaf; ungated registers take leaf buffers. Levels above
+# gather at most fanout loads within a diameter (um). The sizes are derived
+# in the specification's clocking section.
+set clock_gate_master   ICGx5_ASAP7_75t_SL
+set clock_leaf_buffer   BUFx8_ASAP7_75t_SL
+set leaf_size           20
+set leaf_diameter       20.0
+set clock_tap_buffer    BUFx16f_ASAP7_75t_SL
+set tap_fanout          10
+set tap_diameter        30.0
+set clock_branch_buffer BUFx16f_ASAP7_75t_SL
+set branch_fanout       8
+set branch_diameter     100.0
+set clock_trunk_buffer  BUFx24_ASAP7_75t_SL
+set trunk_fanout        3
+set trunk_diameter      200.0
+set core_root_master    BUFx24_ASAP7_75t_SL
+# Delay cells bring every sink to the latest, one pass for each assumed cell
+# delay (ps at SS)
+set clock_delay_buffer  BUFx4_ASAP7_75t_SL
+set clock_delay_steps   {24.0 20.0}
+
+# The SRAM needs 50 ps of hold on its inputs at every corner. Its clock pin
+# takes a leaf buffer of its own beside it and is balanced this far (ps, at
+# SS) ahead of the registers, within the 80 ps of skew that a port may have.
 set sram_clock_pin    clk
 set sram_clock_lead   35.0
 set sram_clock_buffer BUFx12_ASAP7_75t_SL
-set sram_tap_delay    30.0
 
 # The link registers are clocked by leaf buffers of their own on the rx_clk
 # pin's net, so that their hold arcs at the link pins in the port's view stay
