@@ -31,17 +31,20 @@ The design has two hardened levels. The port netlist is placed eight times.
 ==============  ======  ==========  =========================================================
 Level           Copies  Cells       Macros
 ==============  ======  ==========  =========================================================
-``rod_port``    8       24,000      1 x fakeram7_64x256 (capture)
-``rod_top``     1       17,000      8 x fakeram_256x128, 2 x fakeram7_256x32, 4 x fakeregfile_128x64
+``rod_port``    8       30,172      1 x fakeram7_64x256 (capture)
+``rod_top``     1       23,039      8 x fakeram_256x128, 2 x fakeram7_256x32, 4 x fakeregfile_128x64
 ==============  ======  ==========  =========================================================
 
-The cell counts are the plan, and the whole block is about 8 x 24,000 + 17,000
-= 209,000 cells. The port's own-record queue depth ``OWN_QUEUE_RECORDS`` (2 to
-8, planned 4) was fixed after the first synthesis to bring the port nearest
-24,000 cells. At 4 records the port synthesized to 35,205 cells, so the depth
-is 2, the least accepted (section 7.4). At that depth the port synthesizes to
-30,644 cells (run rod_port_synth_3), and the top has 22,916 cells of its own
-(run rod_top_synth_1).
+The cell counts are the planned sizes as synthesized with the own-record
+queue depth ``OWN_QUEUE_RECORDS`` at 2, as sign-off counts them (runs
+rod_port and rod_top at ee62ef0), so the whole block holds about
+8 x 30,172 + 23,039 = 264,400 cells. The first estimate was 24,000 cells a
+port and 17,000 at the top, about 209,000 in all. The depth (2 to 8, first
+planned at 4) was fixed after the first synthesis to bring the port nearest
+that estimate. At 4 records the port synthesized to 35,205 cells, so the
+depth is 2, the least accepted (section 7.4). The sign-off limits on cells,
+48,000 a port and 34,000 at the top, are ceilings on synthesis, twice the
+first estimate, because synthesis settings alone move the count by half.
 
 The port partition contains the following units, in data-flow order.
 
@@ -979,10 +982,45 @@ registers. The budgets below are at SS.
 =======================================  ===========  ==========================
 Quantity                                 Limit        Plan
 =======================================  ===========  ==========================
-Insertion, pin to any flop or SRAM       600 ps       300 (top) + 200 (port) = 500
-Skew, overall                            100 ps       15 (port pins) + 80 = 95
-Skew, within a port                      80 ps        80
+Insertion, pin to any flop or SRAM       600 ps       300 (top) + 240 (port) = 540
+Skew, overall                            100 ps       15 (port pins) + 60 = 75
+Skew, within a port                      80 ps        60
 =======================================  ===========  ==========================
+
+The port's share was planned at 200 ps and is 240 ps. The port is 175 um
+tall with its core_clk pin in the middle of the north edge, and the farthest
+registers lie about 210 um of wire from it. On M5 at SS that haul alone
+costs about 75 ps before the first branch, so four buffer stages and a gate
+cannot reach the southern registers in 200 ps. The flat figures keep 60 ps
+of margin with the port at 240 ps.
+
+The port's core_clk tree is built by the flow's own script, not by the tree
+builder, in five levels. Every clock gate is cloned to its registers, so
+that the gate itself is the leaf.
+
+=========  ==========================  ======  ========  ==============================
+Level      Cell                        Count   Fanout    Delay at SS, latest path (ps)
+=========  ==========================  ======  ========  ==============================
+Root       BUFx24 SLVT at the pin      1       5         27
+Trunk      BUFx24 SLVT                 5       3         77 (with 110 um of wire)
+Branch     BUFx16f SLVT                14      8         34
+Tap        BUFx16f SLVT                71      10        37
+Leaf       ICGx5 SLVT, or BUFx8 SLVT   709     20        25
+=========  ==========================  ======  ========  ==============================
+
+The counts and delays are those of the placed port (run rod_port_cts_4).
+Each level groups the loads below it by recursive bisection, at most the
+fanout within 20 um (leaves), 30 um (taps), 100 um (branches) and 200 um
+(trunk), and places its buffer at the group's centre. Leaves of 20
+registers keep the clock-pin slew at TT below 38 ps, against the limit of
+60 ps. Delay cells (BUFx4 SLVT) then bring every leaf to the latest, top
+down, so that each path takes as few as it can. The registers at the
+``trig_*``, ``cfg_*``, ``up_*`` and ``down_*`` pins are clocked 30 ps
+(inputs) or 10 ps (outputs) ahead of the rest, and the SRAM 35 ps ahead for
+its input hold. Their leaves hang one level higher, on the branches. At the
+tree stage the port's registers are clocked 167.6 to 219.7 ps after the pin
+at SS (midpoint of early and late, mean 202.3 ps), 237.2 ps at the latest
+with the derates, and 115.1 to 156.1 ps at FF.
 
 Each rx_clk tree starts at its port's outer edge and stays inside the port.
 The ttc_clk and ro_clk trees are built from the east edge and the apb_clk tree

@@ -35,8 +35,10 @@ signoff-top:
 # ============================================================================
 floorplan-final: floorplan-final-port floorplan-final-top
 
+# Utilization is held on the placed port; the routed one reports its density
 floorplan-final-port:
-	CHECK_DB=$(PORT_BUILD)/final.odb $(MAKE) --no-print-directory check-floorplan-port
+	$(MAKE) --no-print-directory check-floorplan-port
+	CHECK_DB=$(PORT_BUILD)/final.odb CHECK_ROUTED=1 $(MAKE) --no-print-directory check-floorplan-port
 
 # The top's chains are reordered by clock leaf in its clock tree stage
 floorplan-final-top:

@@ -37,8 +37,17 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set placed_utilization [expr {$cell_area / $core_area}]
-puts [format "utilization: %.1f%% (target %.1f%%)" [expr {100 * $placed_utilization}] [expr {100 * $utilization}]]
-if {abs($placed_utilization - $utilization) > $utilization_slack} {
+
+# On a routed database the figure is the routed density, reported beside the
+# placed check and not held to the target
+set utilization_held [expr {![info exists ::env(CHECK_ROUTED)] || !$::env(CHECK_ROUTED)}]
+if {!$utilization_held} {
+    puts [format "routed density: %.1f%% (not held; target %.1f%% on the placed design)" \
+        [expr {100 * $placed_utilization}] [expr {100 * $utilization}]]
+} else {
+    puts [format "utilization: %.1f%% (target %.1f%%)" [expr {100 * $placed_utilization}] [expr {100 * $utilization}]]
+}
+if {$utilization_held && abs($placed_utilization - $utilization) > $utilization_slack} {
     lappend findings [format "utilization %.1f%% is more than %.0f points from %.0f%%" \
         [expr {100 * $placed_utilization}] [expr {100 * $utilization_slack}] [expr {100 * $utilization}]]
 }

@@ -35,3 +35,8 @@ uncertainty_ns = [0.008, 0.300]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# ---- outline at RTL freeze: 54% utilization when placed (77.328 x 175.230 um) ----
+[[goal]]
+figure = "die_area_um2"
+max = 13560

@@ -93,3 +93,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_readout_words_per_cycle"
 min = 0.78
+
+# ---- outline at RTL freeze: ports at 54% and band at 52% when placed (341.712 x 458.460 um) ----
+[[goal]]
+figure = "die_area_um2"
+max = 156700
