@@ -101,7 +101,9 @@ TOP_RTL     := $(wildcard rtl/common/*.sv rtl/mem/*.sv rtl/top/*.sv)
 TOP_SDC     := $(wildcard constraints/rod_top.*.sdc)
 TOP_SCRIPTS := flow/rod_top/settings.tcl flow/rod_top/load_port.tcl flow/rod_top/query.tcl $(wildcard flow/common/*.tcl)
 
-PORT_VIEW_LIBS := $(foreach corner,slow typical fast,$(PORT_VIEWS)/rod_port_$(corner).lib)
+PORT_VIEW_LIBS := $(foreach corner,slow typical fast,$(PORT_VIEWS)/rod_port_$(corner).lib $(PORT_VIEWS)/rod_port_$(corner)_early.lib)
+# Kit Liberty copies and models of the early views' sessions
+PORT_VIEW_WORK := $(PORT_BUILD)/views_work
 
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
            DESIGN_CONFIG=$(CURDIR)/flow/rod_top/config.mk \
@@ -129,6 +131,16 @@ $(PORT_VIEWS)/rod_port_%.lib: $(PORT_BUILD)/placed.odb flow/port_views/write_vie
 	VIEW_CORNER=$* VIEW_LEF=$(if $(filter slow,$*),1,0) PORT_DB=$< VIEW_DIR=$(PORT_VIEWS) \
 	    $(STAGE_TIME) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/port_views/write_views.tcl \
 	    2>&1 | tee $(PORT_BUILD)/logs/views_$*.log
+
+# The early view of a corner, from a second session on kit Liberty copies
+# with each pin capacitance range at its lower bound. It takes the late view
+# and replaces its clock-to-output arcs.
+$(PORT_VIEWS)/rod_port_%_early.lib: $(PORT_VIEWS)/rod_port_%.lib $(PORT_BUILD)/placed.odb flow/port_views/write_views.tcl \
+                                    flow/port_views/early_view.tcl constraints/rod_port.flow.sdc
+	mkdir -p $(PORT_BUILD)/logs
+	VIEW_CORNER=$* VIEW_ARCS=early VIEW_WORK=$(PORT_VIEW_WORK) PORT_DB=$(PORT_BUILD)/placed.odb VIEW_DIR=$(PORT_VIEWS) \
+	    $(STAGE_TIME) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/port_views/write_views.tcl \
+	    2>&1 | tee $(PORT_BUILD)/logs/views_$*_early.log
 
 $(PORT_VIEWS)/rod_port.lef: $(PORT_VIEWS)/rod_port_slow.lib
 	test -f $@
@@ -192,4 +204,6 @@ include mk/port_layout.mk
 include mk/top_layout.mk
 include mk/scan_sim.mk
 include mk/measure.mk
+include mk/views.mk
 include mk/checks.mk
+include mk/handoff.mk

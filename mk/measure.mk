@@ -41,7 +41,7 @@ run_mode   = $(word 1,$(subst -, ,$1))
 run_corner = $(word 2,$(subst -, ,$1))
 
 .PHONY: measure measure-runs measure-flat measure-abstract measure-timing measure-slvt measure-hold-fix \
-        measure-inputs
+        measure-hold-fix-fault measure-inputs
 
 # Two runs at a time, whatever -j the caller gave. The timing report reads
 # what the sessions left, so it runs even when they missed a limit.
@@ -92,6 +92,18 @@ measure-hold-fix-%: $(MEASURE_FILES)
 	mkdir -p $(MEASURE_LOGS)
 	MEASURE_LEVEL=$* MEASURE_DB=$(if $(filter rod_port,$*),$(MEASURE_PORT_DB),$(MEASURE_TOP_DB)) $(MEASURE_ENV) \
 	    $(MEASURE_OPENROAD) scripts/measure/hold_fix.tcl 2>&1 | tee $(MEASURE_LOGS)/hold_fix_$*.log
+
+# The tally on a port whose hold repair ran twice, which must fail it
+MEASURE_FAULTS := $(MEASURE_DIR)/faults/hold_fix
+
+measure-hold-fix-fault:
+	mkdir -p $(MEASURE_FAULTS)
+	FAULT_DB_IN=$(MEASURE_PORT_DB) FAULT_DB_OUT=$(MEASURE_FAULTS)/rod_port.odb \
+	    $(MEASURE_OPENROAD) tests/cases/hold_fix_twice.tcl 2>&1 | tee $(MEASURE_FAULTS)/hold_fix_twice.log
+	! MEASURE_LEVEL=rod_port MEASURE_DB=$(MEASURE_FAULTS)/rod_port.odb MEASURE_OUT=$(MEASURE_FAULTS) \
+	    $(MEASURE_OPENROAD) scripts/measure/hold_fix.tcl 2>&1 | tee $(MEASURE_FAULTS)/hold_fix_rod_port.log
+	grep -q '^FAIL hold_fix: rod_port hold-fix area share' $(MEASURE_FAULTS)/hold_fix_rod_port.log
+	@echo "PASS measure-hold-fix-fault: the tally failed on the port with its hold repair twice"
 
 # ============================================================================
 # Inputs of an unrouted stage

@@ -135,7 +135,8 @@ $(PORT_BUILD)/final.gds: $(PORT_BUILD)/final.def $(PORT_BUILD)/objects/klayout.l
 # ============================================================================
 # Views for the top
 # ============================================================================
-# From the final database with its extracted parasitics and the built trees.
+# From the final database with its extracted parasitics and the built trees,
+# a late and an early view per corner.
 # These explicit rules take the place of the Makefile's pattern rule, which
 # writes them from the placed database. PORT_VIEW_STAGE=placed keeps that
 # rule, so that the top can be synthesized and placed in CI without a routed
@@ -151,6 +152,13 @@ $(PORT_VIEWS)/rod_port_$(1).lib: $(PORT_VIEW_INPUTS)
 	    PORT_SPEF=$(PORT_BUILD)/final.spef PORT_CLOCK_TREE=1 VIEW_DIR=$(PORT_VIEWS) \
 	    $(STAGE_TIME) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/port_views/write_views.tcl \
 	    2>&1 | tee $(PORT_BUILD)/logs/views_$(1).log
+
+$(PORT_VIEWS)/rod_port_$(1)_early.lib: $(PORT_VIEWS)/rod_port_$(1).lib $(PORT_VIEW_INPUTS) flow/port_views/early_view.tcl
+	mkdir -p $(PORT_BUILD)/logs
+	VIEW_CORNER=$(1) VIEW_ARCS=early VIEW_WORK=$(PORT_VIEW_WORK) PORT_DB=$(PORT_BUILD)/final.odb \
+	    PORT_SPEF=$(PORT_BUILD)/final.spef PORT_CLOCK_TREE=1 VIEW_DIR=$(PORT_VIEWS) \
+	    $(STAGE_TIME) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/port_views/write_views.tcl \
+	    2>&1 | tee $(PORT_BUILD)/logs/views_$(1)_early.log
 endef
 ifneq ($(PORT_VIEW_STAGE),placed)
 $(foreach corner,slow typical fast,$(eval $(call port_view_rule,$(corner))))

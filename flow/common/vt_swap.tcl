@@ -1,5 +1,5 @@
 # ============================================================================
-# vt_swap.tcl : slew by threshold swaps on a routed layout
+# vt_swap.tcl : slew and hold by threshold swaps on a routed layout
 # ============================================================================
 # Each cell that drives a pin over the kit's slew limit less a margin at the
 # slow corner takes a faster threshold flavour of the same cell (_R to _L to
@@ -18,6 +18,11 @@
 set vt_slew_limit  320.0
 set vt_slew_margin 10
 set vt_hold_margin 1.0
+
+# Hold swaps: the slack (ps) that a register path's hold is brought to, and
+# the setup slack (ps) that a slower cell must leave on its own paths
+set vt_hold_target   2.0
+set vt_setup_margin 10.0
 
 proc vt_worst_hold {} {
     return [expr {min([get_property [lindex [find_timing_paths -path_delay min -corner slow -sort_by_slack] 0] slack], \
@@ -143,6 +148,122 @@ proc swap_for_slew {} {
         lappend summary "eco_vt: left over the limit: [join [dict keys $left] {, }]"
         puts [lindex $summary end]
     }
+    return $summary
+}
+
+# The worst setup slack at either corner on an instance's pins (ps): the
+# paths through it and those into its own data pins
+proc vt_instance_setup {inst} {
+    set worst 1.0e6
+    foreach pin [get_pins -quiet -of_objects $inst] {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+# The worst hold slack at either corner on an instance's input pins (ps),
+# which for a register is its own hold check
+proc vt_input_hold {inst} {
+    set worst 1.0e6
+    foreach pin [get_pins -quiet -of_objects $inst -filter "direction==input"] {
+        set slack [get_property $pin slack_min]
+        if {$slack ne "" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+# Register paths that miss hold on the routed layout take slower threshold
+# flavours of their own cells (_SL to _L to _R), from the launching
+# register towards the endpoint, until the endpoint reaches the target. A
+# flavour is kept only if setup on the cell's pins keeps the setup margin or
+# is no worse, the slew that it drives stays within the slew target or is no
+# worse, and hold at its own input pins keeps the target or is no worse. The
+# in-place route after a repair round reroutes the nets around its cells,
+# which can leave a register path shorter than the round timed it, and this
+# is the first session that reads the routed wires. Paths from the level's
+# input pins are left to the top. Returns lines for the stage's report.
+proc swap_for_hold {} {
+    set summary [list [vt_state "before the hold swaps"]]
+    set target [expr {$::vt_slew_limit * (1.0 - $::vt_slew_margin / 100.0)}]
+    set slower {SL {L R} L {R} R {}}
+    # Endpoints by name: a path end lasts only until the next path search
+    set ends {}
+    foreach corner {fast slow} {
+        foreach end [find_timing_paths -path_delay min -corner $corner -slack_max $::vt_hold_target \
+                         -group_path_count 100000 -endpoint_path_count 1] {
+            if {[[get_property $end startpoint] is_top_level_port]} continue
+            set pin [get_property $end endpoint]
+            if {[$pin is_top_level_port]} continue
+            dict set ends [get_full_name $pin] $pin
+        }
+    }
+    lappend summary "eco_vt: [dict size $ends] register endpoints under [format %.1f $::vt_hold_target] ps of hold"
+    puts [lindex $summary end]
+
+    set swapped 0
+    set closed 0
+    dict for {name endpoint} $ends {
+        set before [get_property $endpoint slack_min]
+        # The launching register and the cells of the data path, in order,
+        # on the worse corner's path
+        set cells {}
+        set worst ""
+        foreach corner {fast slow} {
+            set end [lindex [find_timing_paths -to $endpoint -path_delay min -corner $corner] 0]
+            if {$end eq ""} continue
+            set slack [get_property $end slack]
+            if {$worst ne "" && $slack >= $worst} continue
+            set worst $slack
+            set cells {}
+            foreach point [get_property $end points] {
+                set inst [[get_property $point pin] instance]
+                if {$inst ne [$endpoint instance] && $inst ni $cells} {
+                    lappend cells $inst
+                }
+            }
+        }
+        set changes {}
+        foreach inst $cells {
+            if {[get_property $endpoint slack_min] >= $::vt_hold_target} break
+            set master [get_property $inst ref_name]
+            if {![regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavour]} continue
+            set setup_before [vt_instance_setup $inst]
+            set input_before [vt_input_hold $inst]
+            set slew_before  [vt_driven_slew $inst]
+            set chosen $master
+            foreach slower_flavour [dict get $slower $flavour] {
+                regsub {_ASAP7_75t_(L|R|SL)$} $master "_ASAP7_75t_$slower_flavour" candidate
+                if {[get_lib_cells -quiet */$candidate] eq ""} continue
+                replace_cell $inst $candidate
+                set setup [vt_instance_setup $inst]
+                if {$setup < $::vt_setup_margin && $setup < $setup_before} break
+                if {[vt_input_hold $inst] < min($input_before, $::vt_hold_target)} break
+                set slew [vt_driven_slew $inst]
+                if {$slew > $target && $slew > $slew_before} break
+                set chosen $candidate
+                if {[get_property $endpoint slack_min] >= $::vt_hold_target} break
+            }
+            replace_cell $inst $chosen
+            if {$chosen ne $master} {
+                lappend changes "[get_full_name $inst] $master to $chosen"
+                incr swapped
+            }
+        }
+        set after [get_property $endpoint slack_min]
+        if {$after >= $::vt_hold_target} {
+            incr closed
+        }
+        lappend summary [format "eco_vt: hold at %s %.1f to %.1f ps: %s" $name $before $after \
+            [expr {[llength $changes] ? [join $changes {, }] : "no cell swapped"}]]
+        puts [lindex $summary end]
+    }
+    lappend summary "eco_vt: $swapped cells swapped for hold, $closed of [dict size $ends] endpoints at the target"
+    lappend summary [vt_state "after the hold swaps"]
     return $summary
 }
 

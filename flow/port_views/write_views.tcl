@@ -3,7 +3,8 @@
 # ============================================================================
 # Run once per corner, each in a session of its own: with several corners
 # loaded, every view gets the slow corner's clock-to-output and hides hold at
-# the top.
+# the top. A second session of the corner (VIEW_ARCS=early) writes the early
+# view from the late one and kit Liberty copies in VIEW_WORK.
 
 set corner     $::env(VIEW_CORNER)
 set port_db    $::env(PORT_DB)
@@ -11,6 +12,13 @@ set view_dir   $::env(VIEW_DIR)
 set write_lef  [expr {[info exists ::env(VIEW_LEF)] && $::env(VIEW_LEF)}]
 set tree_built [expr {[info exists ::env(PORT_CLOCK_TREE)] && $::env(PORT_CLOCK_TREE)}]
 set port_spef  [expr {[info exists ::env(PORT_SPEF)] ? $::env(PORT_SPEF) : ""}]
+set arcs       [expr {[info exists ::env(VIEW_ARCS)] ? $::env(VIEW_ARCS) : "late"}]
+if {$arcs ni {late early}} {
+    error "port views: VIEW_ARCS is $arcs, not late or early"
+}
+if {$arcs eq "early"} {
+    set work_dir $::env(VIEW_WORK)
+}
 
 set design     rod_port
 set port_sdc   constraints/rod_port.flow.sdc
@@ -25,13 +33,24 @@ set lib_dir      $platform_dir/lib/NLDM
 # ============================================================================
 set corner_tag [dict get {slow SS typical TT fast FF} $corner]
 
-source $platform_dir/liberty_suppressions.tcl
+set cell_libs {}
 foreach vt {LVT RVT SLVT} {
-    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner_tag}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner_tag}_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner_tag}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner_tag}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner_tag}_nldm_220123.lib
+    lappend cell_libs $lib_dir/asap7sc7p5t_AO_${vt}_${corner_tag}_nldm_211120.lib.gz
+    lappend cell_libs $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner_tag}_nldm_220122.lib.gz
+    lappend cell_libs $lib_dir/asap7sc7p5t_OA_${vt}_${corner_tag}_nldm_211120.lib.gz
+    lappend cell_libs $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner_tag}_nldm_211120.lib.gz
+    lappend cell_libs $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner_tag}_nldm_220123.lib
+}
+
+# The early view's session reads copies at the lower bound of each range
+if {$arcs eq "early"} {
+    source flow/port_views/early_view.tcl
+    set cell_libs [lmap lib $cell_libs {lower_bound_copy $lib $work_dir/liberty_$corner}]
+}
+
+source $platform_dir/liberty_suppressions.tcl
+foreach lib $cell_libs {
+    read_liberty $lib
 }
 # The SRAM has one typical view, which serves every corner
 read_liberty $lib_dir/$sram.lib
@@ -89,28 +108,40 @@ set_clock_latency -source 0 [all_clocks]
 # Views
 # ============================================================================
 file mkdir $view_dir
-write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
-puts "port views: $view_dir/${design}_$corner.lib"
+set late_lib $view_dir/${design}_$corner.lib
 
-# The model's input pins carry the slew limit of the cells behind them.
-# Every input drives a port buffer or a clock buffer, whose pin the kit
-# limits to 320 ps at every corner (default_max_transition), and the model's
-# arcs are scalar, blind to the slew that arrives. Without the limit the
-# top neither repaired nor checked it: in run rod_top_eco_4 a BUFx4 drove
-# the cfg_wdata[6] pins of four ports along 280 um of wire, and port 3's pin
-# read 961 ps at SS.
-set kit_max_transition 320.0
-set channel [open $view_dir/${design}_$corner.lib r]
-set text [read $channel]
-close $channel
-set limited [regsub -all {(\n(\s*)direction : input;\n)} $text "\\1\\2max_transition : $kit_max_transition;\n" text]
-if {$limited == 0} {
-    error "port views: no input pin found in $view_dir/${design}_$corner.lib"
+if {$arcs eq "late"} {
+    write_timing_model -library_name ${design}_$corner -cell_name $design $late_lib
+    puts "port views: $late_lib"
+
+    # The model's input pins carry the slew limit of the cells behind them.
+    # Every input drives a port buffer or a clock buffer, whose pin the kit
+    # limits to 320 ps at every corner (default_max_transition), and the
+    # model's arcs are scalar, blind to the slew that arrives. Without the
+    # limit the top neither repaired nor checked it: in run rod_top_eco_4 a
+    # BUFx4 drove the cfg_wdata[6] pins of four ports along 280 um of wire,
+    # and port 3's pin read 961 ps at SS.
+    set kit_max_transition 320.0
+    set channel [open $late_lib r]
+    set text [read $channel]
+    close $channel
+    set limited [regsub -all {(\n(\s*)direction : input;\n)} $text "\\1\\2max_transition : $kit_max_transition;\n" text]
+    if {$limited == 0} {
+        error "port views: no input pin found in $late_lib"
+    }
+    set channel [open $late_lib w]
+    puts -nonewline $channel $text
+    close $channel
+    puts "port views: max_transition $kit_max_transition ps on $limited input pins"
 }
-set channel [open $view_dir/${design}_$corner.lib w]
-puts -nonewline $channel $text
-close $channel
-puts "port views: max_transition $kit_max_transition ps on $limited input pins"
+
+# The early view is the late one, max_transition included, with the
+# clock-to-output groups of a model written at the lower bounds
+if {$arcs eq "early"} {
+    set lower_lib $work_dir/${design}_${corner}_lower_bound.lib
+    write_timing_model -library_name ${design}_${corner}_lower_bound -cell_name $design $lower_lib
+    write_early_view $late_lib $lower_lib $view_dir/${design}_${corner}_early.lib ${design}_${corner}_early
+}
 
 if {$write_lef} {
     write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef

@@ -23,7 +23,6 @@ read_port_libraries
 read_db $build_dir/eco_func.odb
 set ::clock_tree_built 1
 read_constraints $flow_sdc
-derate_port_arcs
 set_propagated_clock [all_clocks]
 set_wire_parasitics
 set_wire_rc -clock -layer $clock_wire_layer

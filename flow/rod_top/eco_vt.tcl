@@ -25,7 +25,6 @@ set ::clock_tree_built 1
 # Parasitics before the SDC, whose budgets follow the clock arrivals
 set parasitics [read_spef_except $build_dir/eco_vt_input.spef "" {slow fast} ""]
 read_constraints $flow_sdc
-derate_port_arcs
 set_propagated_clock [all_clocks]
 
 # Register clock pins at the slow corner, against the clock check's 60 ps

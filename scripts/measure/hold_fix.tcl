@@ -3,8 +3,11 @@
 # ============================================================================
 # Run by openroad on a level's database. Hold-fix cells are those that the
 # resizer added for hold, known by name (hold12, cts_hold7, route_hold3,
-# eco_post_shift_hold5: the stage's prefix may hold underscores).
-# A cell on a scan chain's connection counts for that scan segment, any
+# eco_post_shift_hold5: the stage's prefix may hold underscores), and any
+# delay cell (HB*), which the flow takes for hold only. The ECOs' own
+# insert_buffer cells (clock pin, clock slew and input buffers) are not
+# hold fixes.
+# A cell on a scan chain's connection counts for that chain and hop, any
 # other for the clock pair of the worst hold path through it in the level's
 # flow SDC, which is the one that its repair used.
 source scripts/measure/flat_load.tcl
@@ -56,6 +59,7 @@ proc cell_area {inst} {
 
 set cell_area_total 0.0
 set hold_cells {}
+set unnamed_delay_cells 0
 foreach inst [$block getInsts] {
     set type [[$inst getMaster] getType]
     if {![string match CORE* $type] || $type in {CORE_SPACER CORE_WELLTAP}} {
@@ -64,6 +68,9 @@ foreach inst [$block getInsts] {
     set cell_area_total [expr {$cell_area_total + [cell_area $inst]}]
     if {[regexp {(?:^|/)(?:[a-z0-9_]+_)?hold[0-9]+$} [$inst getName]]} {
         lappend hold_cells $inst
+    } elseif {[string match HB* [[$inst getMaster] getName]]} {
+        lappend hold_cells $inst
+        incr unnamed_delay_cells
     }
 }
 if {$cell_area_total == 0.0} {
@@ -75,7 +82,7 @@ if {$cell_area_total == 0.0} {
 # ============================================================================
 # Each chain is walked back from its scan_out pin through buffers, lockup
 # latches (by D) and flops (by SI) to its scan_in pin. At the top a chain also runs
-# through the ports, which split it into segments.
+# through the ports, from scan_in to scan_out of each.
 proc signal_inputs {inst} {
     set inputs {}
     foreach iterm [$inst getITerms] {
@@ -100,7 +107,15 @@ proc net_driver {net} {
     return ""
 }
 
-set segment_of {}
+# A hop runs between neighbouring scan elements: pins, ports, lockup
+# latches and flops, a flop held as flop:UNIT
+proc flop_element {name} {
+    regexp {^([^/.]+)} [string map {\\ ""} $name] -> unit
+    return flop:$unit
+}
+
+set chain_of {}
+set hop_of {}
 set chain_flops {}
 set chains_walked {}
 foreach bterm [$block getBTerms] {
@@ -120,6 +135,7 @@ foreach bterm [$block getBTerms] {
         if {$driver eq ""} {
             measure_fail $script "chain $chain: net [$net getName] has no driver"
         }
+        set start ""
         if {[string match *dbBTerm* $driver]} {
             if {[$driver getName] ne "scan_in\[$chain\]"} {
                 measure_fail $script "chain $chain starts at [$driver getName]"
@@ -132,7 +148,6 @@ foreach bterm [$block getBTerms] {
             }
             dict set visited [$inst getName] 1
             set master [$inst getMaster]
-            set start ""
             if {[$master isBlock]} {
                 # The database keeps the brackets of the instance name escaped
                 if {![regexp {^g_port\\?\[(\d)\\?\]\.u_port$} [$inst getName] -> port]} {
@@ -143,8 +158,10 @@ foreach bterm [$block getBTerms] {
             } elseif {[string match SDF* [$master getName]]} {
                 dict lappend chain_flops $chain [$inst getName]
                 dict incr chains_walked $chain
+                set start [flop_element [$inst getName]]
                 set next [$inst findITerm SI]
             } elseif {[regexp {^(DLL|DHL)} [$master getName]]} {
+                set start "lockup latch"
                 set next [$inst findITerm D]
             } elseif {[llength [signal_inputs $inst]] == 1} {
                 lappend walked $inst
@@ -154,12 +171,9 @@ foreach bterm [$block getBTerms] {
             }
         }
         if {$start ne ""} {
-            set label "scan chain $chain"
-            if {$start ne "scan_in" || $end ne "scan_out"} {
-                append label ", $start to $end"
-            }
             foreach cell $walked {
-                dict set segment_of [$cell getName] $label
+                dict set chain_of [$cell getName] $chain
+                dict set hop_of [$cell getName] "$start to $end"
             }
             set walked {}
             set end $start
@@ -245,8 +259,10 @@ proc pair_of {inst} {
     }
     lassign $worst slack launch capture start end
     set pair "$launch to $capture"
-    if {[port_path $start] || [port_path $end]} {
-        append pair ", port pins"
+    set from [port_end $start]
+    set to   [port_end $end]
+    if {$from ne "top" || $to ne "top"} {
+        append pair ", $from to $to"
     } elseif {[get_ports -quiet $start] ne ""} {
         append pair ", from inputs"
     } elseif {[get_ports -quiet $end] ne ""} {
@@ -260,33 +276,50 @@ proc clock_name {clock} {
 }
 
 # At the top, a path that starts or ends on a port instance
-proc port_path {name} {
-    return [regexp {^g_port\[\d\]\.u_port/} $name]
+proc port_end {name} {
+    if {[regexp {^g_port\[(\d)\]\.u_port/} $name -> port]} {
+        return "port $port"
+    }
+    return top
 }
 
 # ============================================================================
 # Tally
 # ============================================================================
 set groups {}
+set flop_hops {}
+set untimed {}
 set stages {}
 set hold_area 0.0
 foreach inst $hold_cells {
     set name [$inst getName]
     set area [cell_area $inst]
     set hold_area [expr {$hold_area + $area}]
-    if {[dict exists $segment_of $name]} {
-        set group [dict get $segment_of $name]
-        regexp {^scan chain (\d+)} $group -> chain
+    if {[dict exists $chain_of $name]} {
+        set chain [dict get $chain_of $name]
+        set group "scan chain $chain"
         if {[dict exists $chain_clocks $chain]} {
             append group " ([dict get $chain_clocks $chain])"
         }
+        set hop [dict get $hop_of $name]
+        append group ", [regsub -all {flop:\S+} $hop flop]"
+        if {[regexp {^flop:(\S+) to flop:(\S+)$} $hop -> from to]} {
+            dict update flop_hops "$from to $to" figures {
+                lassign [expr {[info exists figures] ? $figures : {0 0.0}}] count sum
+                set figures [list [incr count] [expr {$sum + $area}]]
+            }
+        }
     } else {
         set group [pair_of $inst]
+        if {[string match "no timed*" $group]} {
+            lappend untimed $name
+        }
     }
     dict update groups $group figures {
         lassign [expr {[info exists figures] ? $figures : {0 0.0}}] count sum
         set figures [list [incr count] [expr {$sum + $area}]]
     }
+    set stage ""
     regexp {(?:^|/)(?:([a-z0-9_]+?)_)?hold[0-9]+$} $name -> stage
     set stage [expr {$stage eq "" ? "unnamed" : $stage}]
     dict incr stages $stage
@@ -297,18 +330,35 @@ file mkdir $out_dir
 set report_file $out_dir/hold_fix_$level.txt
 set report [open $report_file w]
 puts $report "Hold-fix cells of $level, $db"
+puts $report "Generated by scripts/measure/hold_fix.tcl (make measure); not edited by hand."
 puts $report [format "Standard-cell area %.1f um2 (fillers, decaps and taps left out)" $cell_area_total]
 puts $report [format "Hold-fix cells %d, area %.1f um2, %.2f%% of the standard-cell area, budget %.1f%%" \
     [llength $hold_cells] $hold_area $share $budget]
+puts $report "Delay cells (HB*) without a hold name, counted too: $unnamed_delay_cells"
 puts $report "Clock pairs are launch to capture clock of the worst hold path through the cell in $sdc."
+puts $report "Scan hops run from one scan element to the next: scan_in, flop, lockup latch, port, scan_out."
 set walked_chains [lmap chain [lsort -integer [dict keys $chains_walked]] {string cat "$chain: [dict get $chains_walked $chain]"}]
 puts $report "Scan flops on each chain walked from its scan_out pin, chain: flops: [join $walked_chains {, }]\n"
-puts $report [format "%-48s %7s %10s %8s" "clock pair or scan segment" cells "area um2" share]
+set width [tcl::mathfunc::max 26 {*}[lmap group [dict keys $groups] {string length $group}]]
+puts $report [format "%-*s %7s %10s %8s" $width "clock pair or scan hop" cells "area um2" share]
 foreach group [lsort -dictionary [dict keys $groups]] {
     lassign [dict get $groups $group] count area
-    puts $report [format "%-48s %7d %10.1f %7.2f%%" $group $count $area [expr {100.0 * $area / $cell_area_total}]]
+    puts $report [format "%-*s %7d %10.1f %7.2f%%" $width $group $count $area [expr {100.0 * $area / $cell_area_total}]]
 }
-puts $report [format "%-48s %7d %10.1f %7.2f%%" total [llength $hold_cells] $hold_area $share]
+puts $report [format "%-*s %7d %10.1f %7.2f%%" $width total [llength $hold_cells] $hold_area $share]
+if {[llength $untimed]} {
+    puts $report "\nWith no timed hold path: [join [lrange $untimed 0 9] {, }][expr {[llength $untimed] > 10 ? ", ..." : ""}]"
+}
+
+if {[dict size $flop_hops]} {
+    puts $report "\nHops between flops, every chain, by the units of the launching and capturing flop:\n"
+    set width [tcl::mathfunc::max 26 {*}[lmap hop [dict keys $flop_hops] {string length $hop}]]
+    puts $report [format "%-*s %7s %10s %8s" $width "launch unit to capture unit" cells "area um2" share]
+    foreach hop [lsort -dictionary [dict keys $flop_hops]] {
+        lassign [dict get $flop_hops $hop] count area
+        puts $report [format "%-*s %7d %10.1f %7.2f%%" $width $hop $count $area [expr {100.0 * $area / $cell_area_total}]]
+    }
+}
 if {[dict size $stages]} {
     puts $report "\nBy the stage that added them: [join [lmap {stage count} $stages {string cat "$stage $count"}] {, }]"
 }
