@@ -127,7 +127,7 @@ changed the chain hop of the plan and was reviewed in the same way. A fifth
 (R14) came from the top's sign-off; its fix is in the port's layout and
 awaits the top's sign-off. A sixth (R15) came from the port's sign-off and
 is open. A seventh (R16) came from flat timing of the whole design; its fix
-is in the top's repair sessions.
+is in the port timing model, which the top's sessions read.
 
 .. list-table::
    :header-rows: 1
@@ -282,13 +282,24 @@ is in the top's repair sessions.
        hold -8.4 ps at SS from port 7's ``down_data_n`` registers into the
        top's ``u_chain_sink``, where the top on the views reads +7.2 ps.
      - Medium
-     - Sign-off judges the top on the views, so the top's repair sessions
-       must leave the margin that flat timing needs. They derate the port's
-       arcs early to 0.90, the SDC's 0.95 times the early-to-late ratio that
-       the port's own session reads (0.949 at SS, 0.958 at FF). In run
-       rod_top_eco_7 flat hold at SS then read +13.2 ps at the same
-       outputs. The flat sessions at TT in func and at SS and FF in shift
-       have not been run on that layout.
+     - The port timing model now holds two views per corner, both written
+       from the final layout and its extracted parasitics, without a
+       driving cell on the clocks and without derates. The late view keeps
+       the late clock-to-output path of each arc. The early view takes its
+       clock-to-output arcs from a second session in which every kit pin
+       capacitance range is held at its lower bound, so that the path is
+       the early one, and keeps the late view's setup, hold and clock tree
+       arcs. The top's sessions read the early view for min and the late
+       view for max analysis, which replaces the former 0.90 early derate.
+       On the layouts of runs rod_port_eco_6 and rod_top_eco_7,
+       ``make check-views`` reads the early arrivals at the port outputs
+       within -7.8 to -1.3 ps of flat timing at SS (-7.6 to -0.3 ps at
+       FF), and the hold slacks at the port inputs no better than flat by
+       more than 4.8 ps. Sign-off reads the late view alone, so its hold at
+       the port outputs reads the launch up to 18.3 ps late at SS; flat
+       timing covers those paths. The setup side of the check misses (the
+       views' input constraints are blind to the slew at the pin), see
+       signoff/pending.
      - Flat timing (``make measure``)
 
 ==============================================================================
