@@ -255,18 +255,17 @@ is in the port timing model, which the top's sessions read.
        buffer or delay cell in the port buffer's place or in series with it
        comes as close. Clock skew on the pin registers scales the same way.
 
-       A trial of the tree on the placed port (scratch runs of the clock
-       tree stage, placement parasitics, not yet in the flow) reached 276
-       ps of insertion at SS, against 346 ps for the stage as it stands,
-       with the registers at 232 ps on average. It splits each clock gate
-       whose registers span more than 50 um, places the gates at their
-       registers' centre, drives them from one buffer at the pin and a spine
-       down the port, and balances with delay cells from the top down (421
-       cells, 3.2% more cell area). About 15 clock pins then read over 60
-       ps at SS. With the pin on the north edge, the root and two spine
-       stages alone take about 95 ps at SS to reach the south end of the
-       175 um port, so 200 ps needs the pin nearer the port's centre or a
-       wide trunk on M6.
+       The port's core_clk tree is now built by the flow's own script
+       (run rod_port_cts_4): every clock gate cloned to its registers as a
+       leaf, taps, branches and a trunk gathered by bisection, and delay
+       cells from the top down. At the tree stage the registers sit 167.6
+       to 219.7 ps after the pin at SS (mean 202.3 ps, 237.2 ps at the
+       latest with the derates), against about 290 ps before. The plan's
+       200 ps is missed: from the pin in the middle of the north edge the
+       root and trunk take about 110 ps to reach the southern branches on
+       M5, and the plan now gives the port 240 ps. Whether the input pin
+       registers then meet hold and setup is known only on the routed port,
+       which has not been through sign-off.
      - The port's sign-off (``slack``, both modes)
    * - R16
      - The port's Liberty views hold one arc per pin and corner, and
