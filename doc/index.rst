@@ -20,8 +20,9 @@ Document                  Contents
                           requests that meet
 ``design_review.rst``     Faults found in the plan, their fixes, the runs that cover them and which
                           of those have passed
-``integration.rst``       Notes for the chip team: clocks and resets, power, hand-off views,
-                          constraints, scan, readout MAC, programming a spy run, what is not built
+``integration.rst``       Datasheet for the chip team: pins and budgets, clocks and crossings,
+                          resets, power and IR drop, scan, port timing model, hand-off views,
+                          hold-fix tally, what is not signed off
 ========================  ==========================================================================
 
 The documents are plain reStructuredText and can be rendered one by one with

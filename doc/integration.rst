@@ -1,429 +1,658 @@
 .. ============================================================================
-.. integration.rst : notes for the chip team on placing rod_top
+.. integration.rst : datasheet for placing rod_top in a chip
 .. ============================================================================
 
 ##########################################
 Arrowhead-ROD integration notes
 ##########################################
 
-Arrowhead-ROD is delivered as one hardened block, ``rod_top``, which contains
-the eight port partitions (``rod_port``) and the top logic with its 14 SRAMs.
-The chip places ``rod_top`` once, with no parameters, and connects its
-clocks, resets, links, timing inputs, readout, APB and test pins. The pins,
-protocols and registers are specified in the Arrowhead-ROD interface
-specification, and the design in the Arrowhead-ROD specification. These notes
-give what the chip team needs besides them, and state which views exist.
+Arrowhead-ROD is delivered as one hardened block, ``rod_top``. It contains
+the eight port partitions (``rod_port``, one netlist placed eight times) and
+the top logic with its 14 SRAMs. The chip places ``rod_top`` once, with no
+parameters, and connects its clocks, resets, links, timing inputs, readout,
+APB and test pins. The block measures 341.712 x 458.460 um, routes its
+signals on M2 to M7 and carries its supply mesh on M8 and M9. The protocols
+and registers behind the pins are given in the Arrowhead-ROD interface
+specification, and the design in the Arrowhead-ROD specification.
 
-The design is not signed off. Both levels have been synthesized and placed
-but not given a clock tree or routed (section 10). The placed block measures
-368.712 x 489.240 um (run rod_top_place_2).
+The design is not signed off (section 9). The routed figures in these notes
+are those of the port of run rod_port_eco_6 and the top of run
+rod_top_eco_7, or of the top of run rod_top_eco_6 where the later run did
+not repeat a check, and each figure names its run. The port's clock tree is
+being rebuilt (run rod_port_cts_4), and the figures stay those of these
+layouts until the new layouts are signed off.
 
+.. figure:: ../runs/rod_top_final.png
+   :width: 420px
 
-==============================================================================
-1  Clocks and resets
-==============================================================================
-
-Every clock has its own pin and its own active-low reset pin. The clocks are
-asynchronous to one another in functional mode, and the block handles every
-crossing itself. The table gives the pins, the clock frequencies and the
-minimum length of each reset pulse.
-
-==============  ================  ===============  ==================  =============
-Clock pin       Frequency         Reset pin        Minimum reset       Pin side
-==============  ================  ===============  ==================  =============
-``core_clk``    1.000 GHz         ``core_rst_n``   200 ns              Southwest corner
-``rx_clk_p``    320.64 MHz        ``rx_rst_n_p``   50 ns               Outer edge at port p
-``ttc_clk``     40.08 MHz         ``ttc_rst_n``    200 ns              East
-``ro_clk``      390.625 MHz       ``ro_rst_n``     50 ns               East
-``apb_clk``     100 MHz           ``apb_rst_n``    100 ns              West
-==============  ================  ===============  ==================  =============
-
-The reset pins may be driven from any clock or none. Each passes through a
-two-flip-flop synchronizer in its own domain, and both assertion and release
-are synchronous, because the scan flip-flops of ASAP7 have no asynchronous
-reset. The chip must observe these rules.
-
-* Every clock runs while any reset pin is low. A domain whose clock is
-  stopped never takes its reset, and its partners wait for its reset
-  handshake.
-* Each reset pulse lasts at least its minimum length, and two pulses of the
-  same reset are at least that length apart.
-* The resets may be asserted and released in any order and with any overlap.
-  A reset of one domain alone is allowed, and its effect on the others is
-  given in the Arrowhead-ROD specification, section 5.2.
-
-After all resets every register holds its reset value, ``ro_valid``,
-``ro_sop``, ``ro_eop``, ``apb_pready`` and ``apb_pslverr`` are 0, and the first
-event is event 0. The minimum lengths cover the synchronizers and the reset
-handshake with the slowest partner clock (Arrowhead-ROD specification,
-section 5.3).
-
-``core_clk`` enters at the southwest corner beside the chip PLL. The block
-budgets 600 ps of insertion from that pin to any flip-flop or SRAM and
-100 ps of skew. Each ``rx_clk_p`` is used only inside port p, from the outer
-edge beside that port.
+   The routed top of run rod_top_eco_6, drawn from its GDS by
+   ``scripts/render_gds.py`` with the M8 and M9 mesh uppermost. The ports
+   stand in two rows of four, and the event banks, the index SRAMs and the
+   readout FIFO macros lie in the band between the rows. The kit has no
+   layout of the SRAMs, so they show as their routing only.
 
 
 ==============================================================================
-2  Pins and budgets
+1  Pins and budgets
 ==============================================================================
 
-The pin budgets are external delays against each pin's own clock, counted
-from the mean clock arrival at the block's registers. Every input is assumed
-to be driven by BUFx4_ASAP7_75t_R and every output to see 4 fF. The table
-gives the budgets by interface.
+The top has 1,450 signal pins and one supply pair. The signal pins are on M4
+along the west and east edges and on M5 along the north and south edges
+(abstract of run rod_top_eco_7). The table gives the pins by interface.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 16 28 20
+   :widths: 14 44 14 28
 
-   * - Pins
+   * - Interface
+     - Pins
      - Clock
-     - Budget (func)
-     - Pin side
-   * - ``link_0`` to ``link_31`` [32:0]
-     - rx_clk_(n/4)
-     - input 0.15 to 1.40 ns
-     - Outer edge
-   * - ``ttc_bunch_marker``, ``ttc_orbit_reset``, ``ttc_spy_command``
+     - Side
+   * - Core
+     - ``core_clk``, ``core_rst_n``
+     - core_clk
+     - West edge at the southwest corner
+   * - Links
+     - ``rx_clk_p``, ``rx_rst_n_p`` and ``link_n`` [32:0] for n = 4p to
+       4p + 3, for each port p of 0 to 7
+     - rx_clk_p
+     - Outer edge beside port p, south for ports 0 to 3, north for ports 4
+       to 7
+   * - Timing
+     - ``ttc_clk``, ``ttc_rst_n``, ``ttc_bunch_marker``,
+       ``ttc_orbit_reset``, ``ttc_spy_command``
      - ttc_clk
-     - input 1.0 to 12.0 ns
      - East
-   * - ``ro_data``, ``ro_valid``, ``ro_sop``, ``ro_eop``
+   * - Readout
+     - ``ro_clk``, ``ro_rst_n``, ``ro_ready`` in, ``ro_data`` [255:0],
+       ``ro_valid``, ``ro_sop``, ``ro_eop`` out
      - ro_clk
-     - output 1.28 ns
      - East
-   * - ``ro_ready``
-     - ro_clk
-     - input 1.28 ns
-     - East
-   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``,
-       ``apb_pwdata``
+   * - APB
+     - ``apb_clk``, ``apb_rst_n``, ``apb_psel``, ``apb_penable``,
+       ``apb_pwrite``, ``apb_paddr`` [11:0], ``apb_pwdata`` [31:0] in,
+       ``apb_prdata`` [31:0], ``apb_pready``, ``apb_pslverr`` out
      - apb_clk
-     - input 5.5 ns
      - West
-   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
-     - apb_clk
-     - output 5.0 ns
-     - West
-   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - shift clocks
-     - 2.5 ns in ``shift``
+   * - Test
+     - ``scan_en``, ``test_mode``, ``scan_in`` [11:0] in, ``scan_out`` [11:0]
+       out
+     - shift clocks (section 5)
      - West
 
-Link n belongs to port n/4. Ports 0 to 3 form the south row, west to east,
-and ports 4 to 7 the north row, east to west, so the links of ports 0 to 3
-are on the south edge and those of ports 4 to 7 on the north edge, each
-beside its port. Top pins are on M4 (west and east edges) and M5 (north and
-south edges). Block signals route up to M7, and M8 and M9 above the block
-carry its power mesh.
+Each mode has its own constraints (``rod_top.func.sdc`` and
+``rod_top.shift.sdc`` under ``constraints/``, handed off as the SDC views).
+They drive every input, the clock pins included, with BUFx4_ASAP7_75t_R and
+load every output with 4 fF. Each delay is external, at the pin, and counts
+from the mean arrival of the pin's clock at the block's registers
+(section 2.1). The table gives the functional budgets.
+
+==============================================================  ==================  ==================
+Pins                                                            Input, min / max    Output, min / max
+==============================================================  ==================  ==================
+``link_*``                                                      150 / 1,400 ps
+``ttc_bunch_marker``, ``ttc_orbit_reset``, ``ttc_spy_command``  1,000 / 12,000 ps
+``ro_ready``                                                    0 / 1,280 ps
+``ro_data``, ``ro_valid``, ``ro_sop``, ``ro_eop``                                   0 / 1,280 ps
+APB inputs                                                      0 / 5,500 ps
+APB outputs                                                                         0 / 5,000 ps
+``scan_out``                                                                        0 ps, hold only
+==============================================================  ==================  ==================
+
+Every reset pin (``core_rst_n``, ``ttc_rst_n``, ``ro_rst_n``, ``apb_rst_n``
+and ``rx_rst_n_0`` to ``rx_rst_n_7``) is asynchronous in ``func``. Each feeds
+only the first stage of its domain's synchronizer, with a bound of 1,000 ps
+on the path and no hold check. In ``func`` the chip must hold ``scan_en``,
+``test_mode`` and every ``scan_in`` at 0, and the constraints take them as
+constants. In ``shift`` every pin except the clocks has an input or output
+delay of 0 to 2,500 ps against its own clock, the resets included, since
+``test_mode`` bypasses their synchronizers. ``scan_in`` and ``scan_out`` take
+the clock of their chain, with ``scan_in[7]`` on rx_clk_0 and
+``scan_out[7]`` on rx_clk_7.
+
+Every budget of both modes is met at every corner in run rod_top_eco_7
+(sign-off of ``slack``, ``electrical`` and ``clocks`` alone, setup +12.9 ps
+and hold +1.8 ps over all paths). The SDC views take the reference of each
+budget from ``at_mean_arrival``, a procedure of the sign-off tool's
+``sdc.tcl``, which they source and which runs in OpenROAD and OpenSTA. A
+chip-level tool without it must set the mean arrivals of section 2.1 in its
+place.
 
 
 ==============================================================================
-3  Power
+2  Clocks
 ==============================================================================
 
-The block has one supply pair, ``VDD`` and ``VSS``. The chip feeds it from
-above, at points on the block's M9 straps on a 50 um grid.
+2.1  Clock pins and arrival
+---------------------------
 
-============================  =====================================================================
-Level                         Grid
-============================  =====================================================================
-``rod_port``                  M1 and M2 rails, M5 straps at 2.16 um and M6 straps at 4.32 um. The
-                              supply pins are the M6 straps.
-``rod_top``                   M1 and M2 rails and M5 and M6 straps at 5.4 um over the band, with
-                              every other M6 pair kept over the SRAMs; M7 straps of 0.544 um at
-                              10.8 um over the ports' M6 pins; an M8 and M9 mesh of 1.6 um straps,
-                              each net every 12.5 um. The supply pins are the M9 straps.
-============================  =====================================================================
+Every clock has its own pin, its own reset and its own tree. The constraints
+give each clock a setup uncertainty of 3% of its period and a hold
+uncertainty of 8 ps. The table gives the periods and the mean arrival at the
+registers after the pin, from the top's sign-off of run rod_top_eco_7.
 
-The 3% static IR-drop limit per rail is shared as 1.0% inside a port and 2.0%
-at the top, so the chip's own drop is counted from the feed points on M9.
-The SRAM powers taken for the analysis are 1.0 mW per fakeram7_64x256,
-1.5 mW per fakeram_256x128, 0.4 mW per fakeram7_256x32 and 0.8 mW per
-fakeregfile_128x64. They are estimates, as the SRAM views are typical only.
-The port grid's drop is estimated at 0.80% on the placed port with an
-assumed activity and placement parasitics (run rod_port_grid_1), against its
-1.0% share. That is an estimate, not a routed analysis with the workload's
-activity. The top grid's SRAM feed and mesh pitch were chosen on the routed
-top of the frozen RTL (run rod_top_grid_1): the drop estimated there fell
-from 5.97% to 1.32% on VDD.
+============  ============  ==================  =========================================
+Clock         Period (ns)   Setup uncertainty   Mean arrival after the pin, SS / TT / FF
+============  ============  ==================  =========================================
+core_clk      1.000         30.0 ps             602.8 / 467.6 / 391.5 ps
+rx_clk_p      3.11876       93.6 ps             not measured at the top pin
+ttc_clk       24.9501       748.6 ps            269.7 / 209.3 / 177.9 ps
+ro_clk        2.560         76.8 ps             192.8 / 140.8 / 112.2 ps
+apb_clk       10.000        300.0 ps            140.5 / 102.0 / 81.0 ps
+============  ============  ==================  =========================================
 
+The block takes each clock at its pin with no source latency, and its views
+are written the same way (section 7), so the chip's insertion up to the pin
+adds to every arc. A chip that clocks its own registers in step with the
+block's must deliver the core_clk edge at the pin 602.8 ps ahead of them at
+SS (467.6 ps at TT, 391.5 ps at FF). No functional pin is timed on core_clk,
+since ``core_rst_n`` is asynchronous and the test pins are constants in
+``func``.
 
-==============================================================================
-4  Hand-off views
-==============================================================================
+On the flat design (``make measure`` on the layouts of runs rod_port_eco_6
+and rod_top_eco_7) core_clk reaches its latest register or SRAM 706.6 ps
+after the pin at SS, 564.5 ps at TT (shift session) and 499.6 ps at FF,
+against the 600 ps that the requirements allow. The eight port core_clk pins
+are reached 291.7 to 312.2 ps after it at SS, a spread of 20.6 ps against the
+plan's 15 ps. Skew at SS is 162.3 ps over all sinks and 125.7 ps within the
+worst port (port 1), against 100 ps and 80 ps (section 9).
 
-The Makefile builds the views into ``build/``, from a checkout and the
-installed tools. The table lists the hand-off views, the target that builds
-each, and whether a run of it is recorded in ``runs/``. The constraints are
-written by hand and kept in ``constraints/``.
+Each rx_clk_p clocks port p alone, from a tree that starts at the port's
+outer edge. The port's registers are clocked 177.9 ps after its rx_clk pin
+on average at SS, 129.7 ps at TT and 104.4 ps at FF (sign-off run rod_port
+at ee62ef0, layout of run rod_port_eco_6). The top's wire from ``rx_clk_p``
+to the port pin is not measured separately.
+
+2.2  Asynchronous relations
+---------------------------
+
+All clocks are asynchronous to one another in ``func``, the eight rx_clk
+included. Every crossing runs through core_clk, and the block makes each one
+itself. The table gives the pairs and how each is crossed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 14 44 20
+   :widths: 24 76
 
-   * - View
-     - Make target
-     - Built as
-     - State
-   * - Port netlist, synthesized before scan and placement
-     - ``synth-port``
-     - ``build/rod_port/results/asap7/rod_port/base/1_2_yosys.v``
-     - Run recorded
-   * - Port placed database
-     - ``place-port``
-     - ``build/rod_port/placed.odb``
-     - Run recorded
-   * - Port LEF
-     - ``views-port``
-     - ``build/rod_port/views/rod_port.lef``, abstract of the placed port
-     - Target, no run record
-   * - Port Liberty, one per corner
-     - ``views-port``
-     - ``build/rod_port/views/rod_port_slow.lib``, ``rod_port_typical.lib``,
-       ``rod_port_fast.lib``
-     - Target, no run record
-   * - Top netlist, synthesized with the ports as black boxes
-     - ``synth-top``
-     - ``build/rod_top/results/asap7/rod_top/base/1_2_yosys.v``
-     - Run recorded
-   * - Top placed database
-     - ``place-top``
-     - ``build/rod_top/place.odb``
-     - Run recorded
-   * - SDC per mode
-     - none
-     - ``constraints/rod_top.func.sdc``, ``constraints/rod_top.shift.sdc``
-     - Written by hand
-   * - GDS, port and top
-     - none
-     -
-     - Not built
-   * - SPEF, port and top
-     - none
-     -
-     - Not built
-   * - Routed netlists, port and top
-     - none
-     -
-     - Not built
-   * - Top LEF and Liberty
-     - none
-     -
-     - Not built
-   * - Hold-fix tally
-     - none
-     -
-     - Not built
+   * - Pair
+     - Crossing
+   * - rx_clk_p and core_clk
+     - In port p. ``link_cdc_fifo`` holds 8 entries of 132 bits in
+       flip-flops, with Gray pointers through two-flop synchronizers.
+   * - ttc_clk and core_clk
+     - The trigger token (orbit 32 bits, bunch 12 bits) is held stable and
+       crossed by a toggle request and acknowledge. The spy target crosses
+       the other way in the same way. ``TTC_DROPS`` crosses as a 16-bit
+       Gray count, each bit through ``sync_2ff``.
+   * - apb_clk and core_clk
+     - Request and response are held stable and crossed by a toggle
+       request and acknowledge.
+   * - core_clk and ro_clk
+     - ``readout_fifo``, four fakeregfile_128x64 macros with Gray pointers.
+       The event-cut flag crosses back through ``sync_2ff``.
+   * - Every domain and its partners
+     - The in-reset flag and its acknowledge, through ``sync_2ff``
+       (section 3).
+   * - Any other pair
+     - No path in ``func``. The rx_clk of two ports never meet, nor an
+       rx_clk and ttc_clk, ro_clk or apb_clk, nor those three among
+       themselves.
 
-GDS, SPEF and the final netlists need the clock tree and routing stages,
-which have not been written. Until they are, no view above is the final one,
-and the placed views carry ideal clocks and placement parasitics.
+Each crossing path is bounded by ``set_max_delay -ignore_clock_latency`` of
+one core period, 1,000 ps, with its hold check a false path. No clock groups
+are declared. A chip-level SDC that groups the block's clocks as
+asynchronous removes these bounds, so the block's own SDC views must be read
+for its paths.
 
 
 ==============================================================================
-5  Port timing model
+3  Resets
 ==============================================================================
 
-The top is built with the port as a hard macro, described by its LEF and by
-one Liberty model per corner (slow, typical, fast). ``make views-port``
-writes each model in its own OpenROAD session, because with several corners
-loaded every model would receive the slow corner's clock-to-output and would
-hide hold at the top. The slow session also writes the LEF.
+Every clock has its own active-low reset pin. Each pin passes through a
+two-flip-flop ``reset_sync`` in its own domain, and both assertion and
+release are synchronous, because no ASAP7 scan flip-flop has an
+asynchronous reset. ``rx_rst_n_p`` goes straight to the synchronizer of
+port p. The core reset reaches each port through a register of its own at
+the top and a second ``reset_sync`` in the port, which adds 3 ns. In
+``shift``, ``test_mode`` bypasses every synchronizer and the port copies, so
+each reset follows its pin.
 
-Each model is written from ``constraints/rod_port.flow.sdc`` with the driving
-cell removed from the clock inputs and a source latency of 0. The model
-tool counts a driving cell on a clock pin into every arc, about 25 ps, and
-the top would then read its hold checks better than the flat design has
-them. The data inputs keep their BUFx4_ASAP7_75t_R drive. As the flow SDC
-leaves ``scan_en`` and ``test_mode`` free, the model holds the scan and
-reset bypass arcs as well as the functional ones. The capture SRAM has a
-typical view only, which serves every corner, so the models' figures are
-estimates.
+A reset must last long enough for its synchronizer, the round trip of its
+in-reset flag and acknowledge with its slowest partner, and the clearing of
+both sides. The table gives the minimum length, which is also the least gap
+between two pulses of one reset, with the worst assertion and release times
+of the Arrowhead-ROD specification, section 5.3.
 
-The models are taken from the placed port, with ideal clocks, because the
-port has no clock tree yet. The script that writes them
-(``flow/port_views/write_views.tcl``) propagates the clocks when
-``PORT_CLOCK_TREE`` is set, for use once the port has a tree.
+==================  ===============  ==========  ===============  =============
+Reset               Slowest partner  Minimum     Assertion (ns)   Release (ns)
+==================  ===============  ==========  ===============  =============
+``core_rst_n``      ttc_clk          200 ns      83.9             81.9
+``rx_rst_n_p``      core_clk         50 ns       21.7             24.8
+``ttc_rst_n``       core_clk         200 ns      152.7            177.7
+``ro_rst_n``        core_clk         50 ns       18.4             20.9
+``apb_rst_n``       core_clk         100 ns      63.0             73.0
+==================  ===============  ==========  ===============  =============
+
+The chip must observe these rules.
+
+* Every clock runs while any reset pin is low. A domain whose clock stands
+  still never takes its reset, and its partners wait for its handshake.
+* Each pulse lasts at least its minimum, and two pulses of one reset are at
+  least that far apart.
+* The resets may be asserted and released in any order and with any overlap,
+  from any state. A reset of one domain alone is allowed, and its effect on
+  the others is given in the Arrowhead-ROD specification, section 5.2.
+
+At power-up it is enough to start every clock, hold every reset low for at
+least its minimum and release the resets in any order. Each reset's
+handshake has cleared at most its release time after its pin rises, 177.7 ns
+at the longest (``ttc_rst_n``). After all resets ``ro_valid``, ``ro_sop``,
+``ro_eop``, ``apb_pready`` and ``apb_pslverr`` are 0 and the first event is
+event 0. The outcome of an APB access during each
+reset is given in the Arrowhead-ROD interface specification, section 5.5.
+
+``make reset-sim`` (``scripts/reset_sim``) simulates ``rod_top`` in Icarus
+from a state in which every register and memory is unknown, with every
+clock at its period and every reset held for exactly its minimum. Its four
+runs (``ro_ready`` at 0 and 1, each with two clock gate models) check that
+no control output is unknown after reset and that three APB reads return
+their reset values. They passed on the RTL of revision aa15a60, the last
+change under ``rtl/``. The bench runs ``test=reset_each`` and
+``test=reset_min`` passed on the RTL and in gate-level simulation of the
+synthesized netlist and of the routed netlist of run rod_top_eco_6
+(sign-off run rod_top at ee62ef0).
 
 
 ==============================================================================
-6  Constraints per mode
+4  Power
 ==============================================================================
 
-Each level has one constraint file per mode and one for the flow. The table
-gives the files of the top.
+4.1  Supply pins and grids
+--------------------------
 
-==================================  ==========================================================
-File                                Contents
-==================================  ==========================================================
-``constraints/rod_top.func.sdc``    Functional clocks, ``scan_en`` = 0 and ``test_mode`` = 0 by
-                                    case analysis, pin budgets, crossings
-``constraints/rod_top.shift.sdc``   Every clock pin at 100 MHz in phase, ``scan_en`` = 1 and
-                                    ``test_mode`` = 1 by case analysis, 2.5 ns on every pin
-``constraints/rod_top.flow.sdc``    Functional clocks with ``scan_en`` and ``test_mode`` left
-                                    free, for placement and repair
-==================================  ==========================================================
+The block has one supply pair, ``VDD`` and ``VSS``. The table gives each
+level's supply pins and grid.
 
-The port has the same three files (``rod_port.func.sdc``,
-``rod_port.shift.sdc``, ``rod_port.flow.sdc``). Chip-level timing of the block
-uses the func and shift files. Every crossing between clocks is constrained
-by ``set_max_delay -ignore_clock_latency`` with its hold check a false path,
-and no clock groups are declared, so chip-level constraints must not group
-the block's clocks either. Each exception carries its reason in the file.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 54
 
-The pin budgets count from the mean clock arrival at the block's registers.
-The mode files take that arrival from ``at_mean_arrival``, which they load
-from the sign-off tool's ``sdc.tcl`` and which runs in OpenROAD and OpenSTA.
-A chip-level tool without it needs the same latency set in its place.
+   * - Level
+     - Supply pins
+     - Grid
+   * - ``rod_top``
+     - 27 straps of each net on M9, 1.6 um wide and running the full height,
+       each net every 12.5 um
+     - M1 and M2 rails, M5 and M6 straps every 5.4 um over the band with
+       every other M6 pair kept over the SRAMs, M7 straps of 0.544 um every
+       10.8 um that feed the ports' M6 pins and, through M6, the SRAMs, and
+       an M8 and M9 mesh of 1.6 um straps, each net every 12.5 um
+   * - ``rod_port``
+     - 40 straps of each net on M6
+     - M1 and M2 rails, M5 straps every 2.16 um and M6 straps every 4.32 um
+
+The chip feeds the block on its M9 straps. Signal wires stay on M2 to M7 in
+the top and on M2 to M6 in a port, so M8 and M9 carry the supply mesh
+alone.
+
+4.2  Power by level
+-------------------
+
+Sign-off estimates power at TT in ``func`` with the activity of the bench's
+sustained workload (``test=workload``, 22,393.7 ns, without glitch power).
+The SRAMs count with their typical Liberty views and the macro powers that
+the specification takes for the IR analysis, so every figure is an estimate.
+The table gives the power by level in mW, for the port from its sign-off run
+(rod_port at ee62ef0) and for the top from its sign-off run (rod_top at
+ee62ef0) and a later run of ``power``, ``ir`` and ``levels`` alone, which
+counted each port at its own 9.16 mW.
+
+================================  ======  =====  =========  =====  ======  ==============
+Level                             Total   Clock  Registers  Logic  Macros  Run
+================================  ======  =====  =========  =====  ======  ==============
+``rod_port``, each copy           9.16    2.53   2.03       0.77   3.83    rod_port_eco_6
+``rod_top`` without the ports     68.85   3.75   3.39       1.85   59.86   rod_top_eco_6
+``rod_top`` with the eight ports  142.2                            133.16  rod_top_eco_6
+================================  ======  =====  =========  =====  ======  ==============
+
+The port's macro figure is its capture SRAM, and the top's is its 14 SRAMs,
+with the eight ports added in the last row. Leakage is 0.36 mW of the port's
+figure and 1.85 mW of the top's own. Power has not been estimated on the top
+of run rod_top_eco_7.
+
+4.3  Static IR drop
+-------------------
+
+The 3% limit on static IR drop per rail is shared as 1.0% inside a port and
+2.0% at the top, since the drops add. Sign-off takes every supply pin shape
+of a level as an ideal supply over its whole length, so the chip's own drop
+up to the M9 straps comes on top of these figures. The table gives the drop
+by level and rail.
+
+==========  ====  ===============  ======  ==========================================  ==============
+Level       Rail  Drop             Limit   Worst at                                    Run
+==========  ====  ===============  ======  ==========================================  ==============
+rod_port    VDD   0.152%, 1.06 mV  1.0%    ``clkbuf_2_1__f_core_clk_regs``             rod_port_eco_6
+rod_port    VSS   0.156%, 1.09 mV  1.0%    ``clkbuf_2_1__f_core_clk_regs``             rod_port_eco_6
+rod_top     VDD   1.430%, 10.0 mV  2.0%    ``u_readout_fifo.g_ram[0].u_ram.u_ram``     rod_top_eco_6
+rod_top     VSS   1.422%, 9.96 mV  2.0%    ``u_readout_fifo.g_ram[1].u_ram.u_ram``     rod_top_eco_6
+==========  ====  ===============  ======  ==========================================  ==============
+
+The port's figures come from its sign-off run and the top's from the run of
+``power``, ``ir`` and ``levels`` alone. The two levels together drop 1.58%
+on each rail, against 3%. IR drop has not been analysed on the top of run
+rod_top_eco_7.
 
 
 ==============================================================================
-7  Scan
+5  Scan
 ==============================================================================
 
 Every flip-flop is a scan flip-flop and every clock gate an ICG whose test
-enable is ``scan_en``. The chains are stitched by location after global
-placement, one set per clock domain. Each chain leaves its port, and the top,
-through a lockup latch (DLLx1_ASAP7_75t_L) that is open while its clock is
-low, so a chain can cross from one port's clock tree to the next. The top has
-12 chains, with ``scan_in`` and ``scan_out`` on the west edge.
+enable is ``scan_en``. In ``shift`` the test controller drives every clock
+pin at 100 MHz, and ``scan_en`` and ``test_mode`` are 1. The chains are
+stitched by clock domain and location after global placement. Chains 0 to 7
+run through port chains 0 to 7 of ports 0 to 7 in chain order, and chains 8
+to 11 hold the top's own flip-flops. The table gives each chain with the
+lockup latches on it, from the chain reports of the clock tree stages that
+the port of run rod_port_eco_6 and the top of runs rod_top_eco_6 and
+rod_top_eco_7 were built from. The scan shift simulation traced the same
+lengths.
 
-========  ===========  ============================================================  ===============
-Chain     Clock        Order                                                         Scan flip-flops
-========  ===========  ============================================================  ===============
-0 to 6    core_clk     Port chain k of port 0, then ports 1 to 7 in chain order      9,256 to 9,264
-7         rx_clk_0..7  Port chain 7 (rx_clk) of port 0, then ports 1 to 7            9,696
-8         core_clk     The top's own core_clk flip-flops                             4,973
-9         ro_clk       The top's own ro_clk flip-flops                               560
-10        ttc_clk      The top's own ttc_clk flip-flops                              271
-11        apb_clk      The top's own apb_clk flip-flops                              94
-========  ===========  ============================================================  ===============
+=========  ======================  ==============================  ===========  ==============
+Chain      Clock                   Path                            Scan flops   Lockup latches
+=========  ======================  ==============================  ===========  ==============
+0, 1       core_clk                port chain k of ports 0 to 7    9,280        8
+2 to 6     core_clk                port chain k of ports 0 to 7    9,272        8
+7          rx_clk_0 to rx_clk_7    port chain 7 of ports 0 to 7    9,696        8
+8          core_clk                top logic                       5,122        1
+9          ro_clk                  top logic                       562          1
+10         ttc_clk                 top logic                       284          1
+11         apb_clk                 top logic                       94           1
+=========  ======================  ==============================  ===========  ==============
 
-The port figures are 8 x 1,157 or 1,158 and 8 x 1,212, from the placed port
-with two queue records and its pins registered (run rod_port_place_5), and
-the top's from its placement (run rod_top_place_2). In ``shift`` every clock pin
-is driven at 100 MHz in phase by the test controller, ``scan_en`` and
-``test_mode`` are 1, and each reset follows its pin, since ``test_mode``
-bypasses the synchronizers. A load of a 9,696-flip-flop chain takes about
-97 us. ``make scan-sim`` shifts every chain of both levels on their final
-netlists, with every functional input toggling; it passed on the layouts of
-runs rod_port_eco_2 and rod_top_eco_2.
+A port's chains 0 and 1 hold 1,160 scan flip-flops, chains 2 to 6 hold
+1,159 and the rx_clk chain 7 holds 1,212. Every port chain leaves its port
+through a lockup latch (DLLx1_ASAP7_75t_L, open while its clock is low), and
+each top chain of its own ends in one. A load of the longest chain, chain 7,
+takes 9,696 cycles, which is 97.0 us at 100 MHz.
 
-In ``func`` the scan inputs carry no data, since ``scan_en`` = 0 and the
-port's RTL reads no ``scan_in``. The sign-off's ``rtl`` check compares the
-port netlist with that RTL with ``scan_en`` = 0 (in run rod_port_5, 28,404
-of 28,436 compare points proved and 32 by 20,000 random cycles). The port's ``func``
-constraints therefore make the paths from ``scan_in`` false for setup and
-keep their hold, and the port's timing views carry hold arcs only at its
-``scan_in`` pins. Scan data is timed in ``shift`` at 100 MHz.
+The scan pins are on the west edge. ``scan_in[0]`` to ``scan_in[7]`` lie
+level with port 0 and ``scan_out[0]`` to ``scan_out[7]`` level with port 7,
+and the pins of chains 8 to 11 lie beside the band.
 
+The shift clocks are in phase at the pins. The shift constraints give all
+twelve clocks the same edge at their pins and no source latency. The trees
+start at different places (core_clk at the southwest corner, each rx_clk at
+its port's outer edge) and reach their registers at the different mean
+arrivals of section 2.1. No chain passes between core_clk and another
+clock, and every path between core_clk and another clock keeps only a setup
+bound in ``shift``. Chain 7 passes from rx_clk_p to rx_clk_p+1 at each port
+hop, where the lockup latch moves the launch to the falling edge. The
+tolerance of the block to a phase difference between the clock pins has not
+been measured.
 
-==============================================================================
-8  Readout MAC
-==============================================================================
-
-The readout interface runs on ``ro_clk``, which the MAC supplies. The MAC
-must expect the following behaviour.
-
-* A beat moves on a rising ``ro_clk`` edge at which ``ro_valid`` and
-  ``ro_ready`` are both 1. ``ro_valid`` does not depend on ``ro_ready`` in
-  the same cycle, and ``ro_ready`` may be low for any time.
-* While ``ro_valid`` is 1 and ``ro_ready`` is 0, ``ro_data``, ``ro_sop`` and
-  ``ro_eop`` stay stable. Only a core reset or an ro reset drops ``ro_valid``
-  before the beat moves.
-* A beat carries two 128-bit words, the first in bits 127:0. An event is 33
-  to 177 beats. Its first beat has ``ro_sop`` = 1 and the event header in bits
-  127:0, its last beat has ``ro_eop`` = 1 and the trailer in bits 255:128, and
-  no beat has both. Beats follow back to back, across events too, while
-  ``ro_ready`` is high.
-* ``ro_data``, ``ro_sop`` and ``ro_eop`` carry meaning only while ``ro_valid``
-  is 1.
-* After a core reset alone, or an ro reset, an event may end without
-  ``ro_eop``. The MAC must drop an event whose next ``ro_sop`` comes before
-  its ``ro_eop``. After a core reset event numbers start again at 0, and after
-  an ro reset they may have a gap.
-
-With ``ro_ready`` held high the block delivers 0.78125 words per core cycle
-under the sustained workload (bench run ``test=workload`` in the
-Arrowhead-ROD specification, section 10.1), a beat in every ``ro_clk`` cycle.
-When ``ro_ready`` is low nothing is lost. The block fills its FIFO and ring
-and then refuses new triggers, which ``ADMIT_DROPS`` counts.
+``make scan-sim`` (``scripts/scan_sim``) shifts 256 bits through every chain
+of both final netlists, at the length and inversion traced from the netlist,
+with every functional input toggling. It passed on the layouts of runs
+rod_port_eco_6 and rod_top_eco_6, and no chain of the top inverts. It has
+not been run on the top of run rod_top_eco_7.
 
 
 ==============================================================================
-9  Programming a spy run
+6  Port timing model
 ==============================================================================
 
-A spy run is set up over APB and started by one pulse on
-``ttc_spy_command``. The registers are given in the Arrowhead-ROD interface
-specification, section 5. The steps are these.
+Inside the block each port is timed by its Liberty model. The top's
+sign-off, its repair sessions and its own views (section 7) read it. The
+chip needs it only to time the block from its parts. The model is
+written for each corner (slow, typical, fast) from the routed port
+(``final.odb`` with ``final.spef``) as two views.
 
-1. Check ``LINK_STATUS`` of every port (0x804 + 0x100 p). Bits 3:0 show the
-   locked links and bits 7:4 the links with a valid bunch number. A link that
-   is not ready gives records with the lock status and no frames.
-2. Write the window, w - 1, to ``CONTROL`` (0x004).
-3. Write the link latency in bunches to ``LINK_LATENCY`` (0x008), 5 to 1023.
-4. Write the target orbit to ``SPY_ORBIT`` (0x00C) and the target bunch to
-   ``SPY_BUNCH`` (0x010), 0 to 3563.
-5. Write the spacing between firings in bunches to ``SPY_SPACING`` (0x014),
-   4 to 3563.
-6. Write the number of firings to ``SPY_COUNT`` (0x018), 1 to 65,535.
-7. Read ``SPY_STATUS`` (0x01C) until it reads 1, which shows that the ttc side
-   holds the target.
-8. Pulse ``ttc_spy_command`` high for one ``ttc_clk`` cycle before the TTC
-   counters reach the target orbit and bunch. A command in the cycle of the
-   match does not fire.
+=========  ==========================================  ================================
+View       Used for                                    File
+=========  ==========================================  ================================
+Late       Setup checks, read as the max library       ``rod_port_CORNER.lib``
+Early      Hold checks, read as the min library        ``rod_port_CORNER_early.lib``
+=========  ==========================================  ================================
 
-The firings after the first follow every ``SPY_SPACING`` bunch crossings,
-whatever the spacing of the orbit markers. Where the markers are not 3,564
-bunches apart, the bunch numbers of the later firings follow the counters,
-and a target bunch beyond the end of its orbit is never reached (Arrowhead-ROD
-interface specification, section 3.2).
+Each view is written by ``write_timing_model`` in an OpenROAD session of its
+own, from the port's flow constraints. ``scan_en`` is left free, so one
+model holds the functional and the scan arcs, and ``test_mode`` is held at 0,
+since the reset bypass that it opens is timed by the port's own sign-off in
+``shift``. The clock inputs have no driving cell and no source latency, and
+the clocks are propagated. Every input pin carries
+the kit's 320 ps ``max_transition``. The capture SRAM has a typical view
+only, so the arcs through it are estimates.
 
-A write of a value out of range ends with ``apb_pslverr`` = 1 and changes
-nothing. The window is taken by each token at its admission, so ``CONTROL``
-may be changed during a run. ``CAPTURE_TIMEOUT`` of each port (0x810 +
-0x100 p, default 1,000 core cycles) should be at least the window and lead
-time of section 6.3 of the Arrowhead-ROD specification. The progress of a run
-can be read in ``EVENTS_ADMITTED``, ``EVENTS_SENT`` and the three drop
-counters. A ttc reset or a core reset disarms the spy. After a ttc reset
-``SPY_STATUS`` reads 2 until the block has sent the target again, and step 7
-applies before the next command. A core reset returns every register to its
-reset value, so steps 2 to 7 are repeated.
+The early view is needed because ``write_timing_model`` takes every
+clock-to-output arc from the late path (Arrowhead-ROD design review, case
+R16). On the late views alone the top's worst core_clk hold read 15.6 ps
+above flat timing at SS, 9.0 ps at TT and 10.1 ps at FF (layouts of runs
+rod_port_eco_6 and rod_top_eco_6). The top's layouts of runs rod_top_eco_6
+and rod_top_eco_7 were repaired and judged on the late views alone, and the
+repair sessions of run rod_top_eco_7 derated the port's arcs early to 0.90
+to allow for them.
+
+The accuracy of the model is the difference between the top timed on the
+views and the flat design, at the port pins, in ``func``, with derates
+removed, as ``make check-views`` measured it on the layouts of runs
+rod_port_eco_6 and rod_top_eco_7 (``scripts/compare_views.tcl`` writes both
+sessions of each corner, ``scripts/compare_views.py`` compares them). A
+positive difference in an arrival or slack is optimistic for hold. The link
+inputs are left out, since the top counts their input delay from the mean
+rx_clk register inside the port. The table gives the range over the 2,696
+output pins and the 3,532 input pins, in ps.
+
+.. list-table:: Accuracy of the port views, view minus flat (ps)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Quantity
+     - SS
+     - TT
+     - FF
+   * - Output arrival, early view
+     - -7.8 to -1.3
+     - -7.4 to -0.5
+     - -7.6 to -0.3
+   * - Output arrival, late view
+     - -8.7 to -1.9
+     - -8.1 to -0.9
+     - -8.1 to -0.5
+   * - Input slack, hold
+     - -30.0 to +4.8
+     - -28.6 to +2.8
+     - -25.8 to +2.2
+   * - Input slack, setup
+     - -4.3 to +32.2
+     - -5.1 to +28.3
+     - -1.9 to +27.1
+
+The hold side is within the check's 5 ps limit at every corner. The setup
+side is not: the views' input setup constraints are written at one input
+slew, and on the long configuration and trigger nets and the hop from port 3
+to port 4 the slew at the pin is higher, so the views read setup at those
+pins up to 32.2 ps better than the flat design. Sign-off reads the late view
+alone, so its hold at the port outputs is read on the late launch (up to
+18.3 ps optimistic at SS). Flat timing (``make measure``) covers both.
 
 
 ==============================================================================
-10  Not yet delivered
+7  Hand-off views
 ==============================================================================
 
-The following parts of the hand-off do not exist yet.
+``make handoff`` (``mk/handoff.mk``) writes the views of both levels into
+``build/handoff/rod_port`` and ``build/handoff/rod_top``, from the final
+databases that the layout rules build, which at the time of writing are
+those of runs rod_port_eco_6 and rod_top_eco_7. LEVEL stands for
+``rod_port`` or ``rod_top``. The table gives the views.
 
-* Clock tree synthesis and routing of both levels, and with them GDS, SPEF
-  and the routed netlists.
-* The top's LEF and Liberty views.
-* Timing, IR-drop, DRC and LVS sign-off, the hold-fix tally by clock pair and
-  scan segment, and the scan shift simulation.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 56
 
-Both levels have been synthesized and placed (runs in ``runs/``). The port
-has 30,644 cells after synthesis (run rod_port_synth_3) and is placed at
-54.7% in a core of 75.222 x 172.800 um, 23.9% of its cells SLVT (run
-rod_port_place_5). The top has 22,916 cells of its own, and its band of
-366.552 x 101.520 um is filled to 46.1% (runs rod_top_synth_1 and
-rod_top_place_2). With ideal clocks the placed port has core_clk setup of
--10.4 ps at 130 endpoints driven from ``down_ready`` and the placed top +7.2
-ps, and the top's global route still overflows 498 times over banks 3 and 4.
-The RTL has since addressed the port's miss and the top's tight reset path.
-It carries the chain's ready as four copies and gives each port a core reset
-register of its own. The chain's ready has since been given a latency of one
-cycle, so each ``down_ready`` copy goes straight into a register at the port
-pins (Arrowhead-ROD interface specification, section 8). Neither level has
-been placed again with these changes, so the placed figures are still those
-of the runs above. The early
-sign-off of both levels gives SIGNOFF PARTIAL. The testbench passed
-its twelve runs and the reset simulation its four on revision 9caa9b3, before
-the port's pins were registered (Arrowhead-ROD specification, section 10).
-Clock tree, routing, GDS and sign-off are the next work. The design is not
-signed off, and every figure here that rests on a placed database is an
-estimate.
+   * - View
+     - Files
+     - Made from
+   * - GDS
+     - ``LEVEL.gds``
+     - A copy of the level's ``final.gds``. The SRAMs have no layout in the
+       kit and are empty cells.
+   * - Netlist for timing and simulation
+     - ``LEVEL.v``
+     - A copy of the flow's ``final.v``, without taps, fillers or supply
+       pins. The top instantiates ``rod_port`` as a module.
+   * - Netlist for LVS
+     - ``LEVEL.lvs.v``
+     - Written from ``final.odb`` with ``-include_pwr_gnd``, every tap and
+       filler kept.
+   * - LEF abstract
+     - ``LEVEL.lef``
+     - Port from the port views rule, supply pins on M6. Top from
+       ``write_abstract_lef -bloat_occupied_layers``, 1,452 pins, ``VDD``
+       and ``VSS`` on M9, obstructions M1 to M9.
+   * - Liberty, port
+     - ``rod_port_{slow,typical,fast}.lib`` and
+       ``rod_port_{slow,typical,fast}_early.lib``
+     - Per corner, late and early views (section 6).
+   * - Liberty, top
+     - ``rod_top_{func,shift}_{slow,typical,fast}.lib``
+     - One session per mode and corner, from the mode's SDC without the
+       driving cell on clock inputs, source latency 0, propagated clocks,
+       ``final.spef``, on the port's view of that corner. Input pins carry
+       the kit's 320 ps ``max_transition``.
+   * - SPEF
+     - ``LEVEL_{slow,typical,fast}.spef``
+     - Copies of ``final.spef``. The kit has one set of extraction rules,
+       which sign-off uses at all three corners.
+   * - SDC
+     - ``LEVEL.{func,shift}.sdc``
+     - Copies of ``constraints/``.
+
+The top's views are written by the same ``write_timing_model`` as the
+port's, so each of their clock-to-output arcs is the late one as well. Their
+accuracy against the flat design has not been measured. The kit has no LVS
+deck. The sign-off LVS check of each level traced the GDS metal and vias to
+the cells' pins and extracted no device (sign-off runs rod_port and rod_top
+at ee62ef0).
+
+
+==============================================================================
+8  Hold-fix cells
+==============================================================================
+
+``make measure`` counts each level's hold-fix cells
+(``scripts/measure/hold_fix.tcl``) by the clock pair of the worst hold path
+through each cell in the level's flow constraints, or by the scan segment
+that it repairs. The port has 5,178 hold-fix cells of 377.5 um2, 6.04% of its
+6,253.3 um2 of standard cells against a limit of 8% (run rod_port_eco_6).
+Every copy of the port carries them. The table gives the port's cells.
+
+=========================================  ======
+Clock pair or scan segment                 Cells
+=========================================  ======
+core_clk to core_clk                       2,168
+core_clk to core_clk, from inputs          8
+rx_clk to rx_clk                           840
+rx_clk to rx_clk, from inputs              787
+Scan chains 0 to 6                         1,325
+Scan chain 7                               49
+No timed hold path                         1
+Total                                      5,178
+=========================================  ======
+
+The top has 1,148 hold-fix cells of 117.0 um2, 2.61% of its 4,481.9 um2 of
+standard cells against a limit of 10% (run rod_top_eco_7). The table gives
+the top's cells.
+
+=========================================  ======
+Clock pair or scan segment                 Cells
+=========================================  ======
+core_clk to core_clk                       754
+core_clk, port 7 to top (chain hop)        165
+core_clk, other paths to or from ports     5
+core_clk to core_clk, from inputs          3
+apb_clk to apb_clk, from inputs            44
+ttc_clk to ttc_clk                         4
+ro_clk to ro_clk, from inputs              1
+Scan chains 0 to 7, scan_in to port 0      14
+Scan chain 8                               142
+Scan chains 9 to 11                        16
+Total                                      1,148
+=========================================  ======
+
+
+==============================================================================
+9  What is not signed off
+==============================================================================
+
+Neither level is signed off. The whole sign-off run of the port (run
+rod_port_eco_6, rod_port at ee62ef0) gave SIGNOFF OPEN with 26 checks
+passing, and that of the top (run rod_top_eco_6, rod_top at ee62ef0) gave
+SIGNOFF FAIL with 26 checks passing. The table gives each open item of the
+project's pending list with its figure and run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 14 16
+
+   * - Item
+     - Figure
+     - Limit
+     - Run
+   * - Port hold (``rod_port:slack``)
+     - -11.0 ps at SS, -11.5 ps at TT and -10.6 ps at FF in both modes, on
+       413, 234 and 203 endpoints. All are input pin registers but six
+       ``u_record_formatter`` paths at FF (Arrowhead-ROD design review, case
+       R15). Setup is met by 1.1 ps.
+     - 0 ps
+     - rod_port_eco_6
+   * - Levels (``rod_top:levels``)
+     - The port is not signed off.
+     - SIGNOFF PASS of each level
+     - rod_top_eco_6
+   * - Top clock-pin slew (``rod_top:clocks``)
+     - 65.1 ps at TT in both modes on 3 pins, worst
+       ``u_apb_bridge.u_config_master.port_cfg_req[1]``
+     - 60 ps
+     - rod_top_eco_7
+   * - core_clk insertion (``clock_insertion``)
+     - 706.2 ps at SS, and 706.6 ps on the top of run rod_top_eco_7
+     - 600 ps
+     - rod_port_eco_6, rod_top_eco_6
+   * - core_clk skew (``clock_skew``)
+     - 153.7 ps over all sinks and 125.7 ps within port 1 at SS, and 162.3 ps
+       over all sinks on the top of run rod_top_eco_7
+     - 100 ps, 80 ps in a port
+     - rod_port_eco_6, rod_top_eco_6
+   * - Flat timing (``flat_timing``)
+     - core_clk hold -8.7 ps at FF in ``func``, on the port's own
+       ``u_record_formatter`` paths in each copy. At SS hold is +13.2 ps and
+       setup +12.9 ps.
+     - 0 ps
+     - rod_port_eco_6, rod_top_eco_7
+
+The following were not run or not checked.
+
+* No whole sign-off run has been made on the top of run rod_top_eco_7. DRC,
+  LVS, IR drop, power and the RTL and gate-level checks were last run on the
+  top of run rod_top_eco_6.
+* On the top of run rod_top_eco_7, the flat sessions ``func`` at TT and
+  ``shift`` at SS and FF, the floorplan check and the scan shift simulation
+  were not run.
+* The sign-off DRC deck ran on a sample of windows, 36 of 144 in the port and
+  322 of 1,610 in the top, with no judged marker.
+* The accuracy of the port's views (section 6) and of the top's views
+  (section 7) has not been measured.
+
+The port's clock tree is being rebuilt for the port's input hold
+(Arrowhead-ROD design review, case R15), by the flow's own script in place
+of the tree builder (run rod_port_cts_4). At the clock tree
+stage, with placement parasitics, it reaches the latest register 237.2 ps
+after the pin at SS, against 346 ps for the tree of run rod_port_eco_6, with
+the registers 167.6 to 219.7 ps after the pin. The routed port, its repair
+rounds and its sign-off have not been run on the new tree, nor the top on
+the new port. Until the new layouts are signed off, the routed figures of
+these notes remain those of runs rod_port_eco_6 and rod_top_eco_7.
