@@ -126,9 +126,9 @@ place-top: $(TOP_BUILD)/place.odb $(TOP_BUILD)/reports/timing_func.txt $(TOP_BUI
 
 # One session a corner: with several corners loaded, every view would get the
 # slow corner's clock-to-output. The slow session also writes the LEF.
-$(PORT_VIEWS)/rod_port_%.lib: $(PORT_BUILD)/placed.odb flow/port_views/write_views.tcl constraints/rod_port.flow.sdc
+$(PORT_VIEWS)/rod_port_%.lib: $(PORT_BUILD)/placed.odb flow/port_views/write_views.tcl flow/port_views/early_view.tcl constraints/rod_port.flow.sdc
 	mkdir -p $(PORT_BUILD)/logs
-	VIEW_CORNER=$* VIEW_LEF=$(if $(filter slow,$*),1,0) PORT_DB=$< VIEW_DIR=$(PORT_VIEWS) \
+	VIEW_CORNER=$* VIEW_LEF=$(if $(filter slow,$*),1,0) VIEW_WORK=$(PORT_VIEW_WORK) PORT_DB=$< VIEW_DIR=$(PORT_VIEWS) \
 	    $(STAGE_TIME) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/port_views/write_views.tcl \
 	    2>&1 | tee $(PORT_BUILD)/logs/views_$*.log
 

@@ -143,12 +143,12 @@ $(PORT_BUILD)/final.gds: $(PORT_BUILD)/final.def $(PORT_BUILD)/objects/klayout.l
 # port.
 PORT_VIEW_STAGE ?= final
 PORT_VIEW_INPUTS := $(PORT_BUILD)/final.odb $(PORT_BUILD)/final.spef \
-                    flow/port_views/write_views.tcl constraints/rod_port.flow.sdc
+                    flow/port_views/write_views.tcl flow/port_views/early_view.tcl constraints/rod_port.flow.sdc
 
 define port_view_rule
 $(PORT_VIEWS)/rod_port_$(1).lib: $(PORT_VIEW_INPUTS)
 	mkdir -p $(PORT_BUILD)/logs
-	VIEW_CORNER=$(1) VIEW_LEF=$(if $(filter slow,$(1)),1,0) PORT_DB=$(PORT_BUILD)/final.odb \
+	VIEW_CORNER=$(1) VIEW_LEF=$(if $(filter slow,$(1)),1,0) VIEW_WORK=$(PORT_VIEW_WORK) PORT_DB=$(PORT_BUILD)/final.odb \
 	    PORT_SPEF=$(PORT_BUILD)/final.spef PORT_CLOCK_TREE=1 VIEW_DIR=$(PORT_VIEWS) \
 	    $(STAGE_TIME) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/port_views/write_views.tcl \
 	    2>&1 | tee $(PORT_BUILD)/logs/views_$(1).log

@@ -71,27 +71,19 @@ proc group_key {pin group} {
 }
 
 # ============================================================================
-# Early view: the late view with the early clock-to-output groups
+# Merge: a model with some timing groups taken from another
 # ============================================================================
-# Constraint and clock tree groups stay as the late view has them: they are
-# written from the early and late paths together, and the session at the
-# lower bounds would time both on the early loads. Pin capacitances stay
-# too. Taken from the lower bounds, they put the top's early arrivals at the
-# port outputs 0.5 ps further from flat timing at SS.
-set early_types {rising_edge falling_edge}
-
-proc write_early_view {late_lib lower_lib early_lib library_name} {
-    global early_types
-    foreach path [list $late_lib $lower_lib] {
+proc merge_view {base_lib other_lib merged_lib library_name types label} {
+    foreach path [list $base_lib $other_lib] {
         if {![file readable $path]} {
             error "port views: $path is missing"
         }
     }
-    set channel [open $lower_lib r]
-    set early [timing_groups [read $channel]]
+    set channel [open $other_lib r]
+    set other [timing_groups [read $channel]]
     close $channel
-    set channel [open $late_lib r]
-    set late_text [read $channel]
+    set channel [open $base_lib r]
+    set base_text [read $channel]
     close $channel
 
     set lines {}
@@ -99,7 +91,7 @@ proc write_early_view {late_lib lower_lib early_lib library_name} {
     set pin ""
     set taken {}
     set library 0
-    foreach line [split $late_text "\n"] {
+    foreach line [split $base_text "\n"] {
         if {[regsub {^library \((.*)\) \{$} $line "library ($library_name) \{" line]} {
             incr library
         }
@@ -119,11 +111,11 @@ proc write_early_view {late_lib lower_lib early_lib library_name} {
             continue
         }
         set key [group_key $pin $group]
-        if {[lindex $key 2] in $early_types} {
-            if {![dict exists $early $key]} {
-                error "port views: no early group for $key in $lower_lib"
+        if {[lindex $key 2] in $types} {
+            if {![dict exists $other $key]} {
+                error "port views: no group for $key in $other_lib"
             }
-            lappend lines [dict get $early $key]
+            lappend lines [dict get $other $key]
             lappend taken $key
         } else {
             lappend lines {*}$group
@@ -131,23 +123,35 @@ proc write_early_view {late_lib lower_lib early_lib library_name} {
         set group {}
     }
     if {$library != 1} {
-        error "port views: no library line in $late_lib"
+        error "port views: no library line in $base_lib"
     }
     set extra {}
-    dict for {key text} $early {
-        if {[lindex $key 2] in $early_types && $key ni $taken} {
+    dict for {key text} $other {
+        if {[lindex $key 2] in $types && $key ni $taken} {
             lappend extra $key
         }
     }
     if {[llength $extra]} {
-        error "port views: [llength $extra] early groups without a late one, first [lindex $extra 0]"
+        error "port views: [llength $extra] groups of $other_lib without one in $base_lib, first [lindex $extra 0]"
     }
     if {![llength $taken]} {
-        error "port views: no clock-to-output group in $late_lib"
+        error "port views: no group of types $types in $base_lib"
     }
 
-    set channel [open $early_lib w]
+    set channel [open $merged_lib w]
     puts -nonewline $channel [join $lines "\n"]
     close $channel
-    puts "port views: $early_lib, [llength $taken] clock-to-output groups from $lower_lib"
+    puts "port views: $merged_lib, [llength $taken] groups ($label) from $other_lib"
+}
+
+# ============================================================================
+# Early view: the late view with the early clock-to-output groups
+# ============================================================================
+# Constraint and clock tree groups stay as the late view has them: they are
+# written from the early and late paths together, and the session at the
+# lower bounds would time both on the early loads. Pin capacitances stay
+# too. Taken from the lower bounds, they put the top's early arrivals at the
+# port outputs 0.5 ps further from flat timing at SS.
+proc write_early_view {late_lib lower_lib early_lib library_name} {
+    merge_view $late_lib $lower_lib $early_lib $library_name {rising_edge falling_edge} "clock-to-output"
 }

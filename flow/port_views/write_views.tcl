@@ -16,9 +16,8 @@ set arcs       [expr {[info exists ::env(VIEW_ARCS)] ? $::env(VIEW_ARCS) : "late
 if {$arcs ni {late early}} {
     error "port views: VIEW_ARCS is $arcs, not late or early"
 }
-if {$arcs eq "early"} {
-    set work_dir $::env(VIEW_WORK)
-}
+set work_dir   $::env(VIEW_WORK)
+file mkdir $work_dir
 
 set design     rod_port
 set port_sdc   constraints/rod_port.flow.sdc
@@ -42,9 +41,10 @@ foreach vt {LVT RVT SLVT} {
     lappend cell_libs $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner_tag}_nldm_220123.lib
 }
 
+source flow/port_views/early_view.tcl
+
 # The early view's session reads copies at the lower bound of each range
 if {$arcs eq "early"} {
-    source flow/port_views/early_view.tcl
     set cell_libs [lmap lib $cell_libs {lower_bound_copy $lib $work_dir/liberty_$corner}]
 }
 
@@ -63,26 +63,26 @@ if {$tree_built} {
 }
 
 # ============================================================================
-# Constraints without a driving cell on the clocks
+# Constraints without a driving cell
 # ============================================================================
-# write_timing_model counts a clock pin's driving cell into every arc of the
-# model (about 25 ps), so the top would read hold better than the flat
-# design has it. Inputs that are clock sources are left out of the port
-# SDC's set_driving_cell.
+# write_timing_model counts an input's driving cell into every arc of the
+# model (about 25 ps on a clock pin), so the top, which times its own
+# driver, would count it twice. The inputs get explicit slews instead.
 rename ::set_driving_cell ::set_driving_cell_on_ports
-proc ::set_driving_cell {args} {
-    set data_inputs [lmap port [all_inputs -no_clocks] {get_full_name $port}]
-    set driven {}
-    foreach port [lindex $args end] {
-        if {[get_full_name $port] in $data_inputs} {
-            lappend driven $port
-        }
-    }
-    set_driving_cell_on_ports {*}[lrange $args 0 end-1] $driven
-}
+proc ::set_driving_cell {args} {}
 read_sdc $port_sdc
 rename ::set_driving_cell ""
 rename ::set_driving_cell_on_ports ::set_driving_cell
+
+# The model's constraint arcs are scalar, timed at one slew at the pin. An
+# input pin register's setup grows by 13 ps at SS from 20 to 100 ps of slew
+# and its hold shrinks by 5 ps. Setup arcs are therefore written at the
+# slew that the view allows at its inputs (max_transition below), and
+# hold arcs at a lower bound, so that neither reads better than flat
+# timing at the top.
+set setup_input_slew 80.0
+set hold_input_slew  5.0
+set_input_transition $hold_input_slew [all_inputs -no_clocks]
 
 # test_mode is 0 in func and 1 only in shift, where the reset bypass that it
 # opens is timed by the port's own shift sign-off against its 2.5 ns input
@@ -111,28 +111,30 @@ file mkdir $view_dir
 set late_lib $view_dir/${design}_$corner.lib
 
 if {$arcs eq "late"} {
-    write_timing_model -library_name ${design}_$corner -cell_name $design $late_lib
-    puts "port views: $late_lib"
+    set hold_lib $work_dir/${design}_${corner}_hold_slew.lib
+    write_timing_model -library_name ${design}_$corner -cell_name $design $hold_lib
+    set_input_transition $setup_input_slew [all_inputs -no_clocks]
+    set setup_lib $work_dir/${design}_${corner}_setup_slew.lib
+    write_timing_model -library_name ${design}_$corner -cell_name $design $setup_lib
+    set_input_transition $hold_input_slew [all_inputs -no_clocks]
+    merge_view $hold_lib $setup_lib $late_lib ${design}_$corner {setup_rising setup_falling} \
+        "setup groups at $setup_input_slew ps"
 
-    # The model's input pins carry the slew limit of the cells behind them.
-    # Every input drives a port buffer or a clock buffer, whose pin the kit
-    # limits to 320 ps at every corner (default_max_transition), and the
-    # model's arcs are scalar, blind to the slew that arrives. Without the
-    # limit the top neither repaired nor checked it: in run rod_top_eco_4 a
-    # BUFx4 drove the cfg_wdata[6] pins of four ports along 280 um of wire,
-    # and port 3's pin read 961 ps at SS.
-    set kit_max_transition 320.0
+    # Without a limit at the view's inputs the top neither repaired nor
+    # checked their slew: in run rod_top_eco_4 a BUFx4 drove the
+    # cfg_wdata[6] pins of four ports along 280 um of wire, and port 3's pin
+    # read 961 ps at SS.
     set channel [open $late_lib r]
     set text [read $channel]
     close $channel
-    set limited [regsub -all {(\n(\s*)direction : input;\n)} $text "\\1\\2max_transition : $kit_max_transition;\n" text]
+    set limited [regsub -all {(\n(\s*)direction : input;\n)} $text "\\1\\2max_transition : $setup_input_slew;\n" text]
     if {$limited == 0} {
         error "port views: no input pin found in $late_lib"
     }
     set channel [open $late_lib w]
     puts -nonewline $channel $text
     close $channel
-    puts "port views: max_transition $kit_max_transition ps on $limited input pins"
+    puts "port views: $late_lib, max_transition $setup_input_slew ps on $limited input pins"
 }
 
 # The early view is the late one, max_transition included, with the
