@@ -421,10 +421,14 @@ Each view is written by ``write_timing_model`` in an OpenROAD session of its
 own, from the port's flow constraints. ``scan_en`` is left free, so one
 model holds the functional and the scan arcs, and ``test_mode`` is held at 0,
 since the reset bypass that it opens is timed by the port's own sign-off in
-``shift``. The clock inputs have no driving cell and no source latency, and
-the clocks are propagated. Every input pin carries
-the kit's 320 ps ``max_transition``. The capture SRAM has a typical view
-only, so the arcs through it are estimates.
+``shift``. No input has a driving cell, the clocks have no source latency,
+and the clocks are propagated. The constraint arcs are scalar, so each is
+written at one slew at the pin. Setup arcs are written at 80 ps, hold arcs
+at 5 ps, and every input pin carries a ``max_transition`` of 80 ps, so that
+neither arc reads better than the flat design while the top keeps its nets
+within that slew. At SS an input pin register's setup grows by 13 ps from
+20 to 100 ps of slew and its hold shrinks by 5 to 10 ps. The capture SRAM
+has a typical view only, so the arcs through it are estimates.
 
 The early view is needed because ``write_timing_model`` takes every
 clock-to-output arc from the late path (Arrowhead-ROD design review, case
@@ -471,10 +475,12 @@ output pins and the 3,532 input pins, in ps.
      - -1.9 to +27.1
 
 The hold side is within the check's 5 ps limit at every corner. The setup
-side is not: the views' input setup constraints are written at one input
-slew, and on the long configuration and trigger nets and the hop from port 3
-to port 4 the slew at the pin is higher, so the views read setup at those
-pins up to 32.2 ps better than the flat design. Sign-off reads the late view
+side is not: those views wrote every constraint arc at the slew of the
+port SDC's driving cell (about 15 ps), and on the long configuration and
+trigger nets and the hop from port 3 to port 4 the slew at the pin was
+higher, so the views read setup at those pins up to 32.2 ps better than the
+flat design. The views are now written at the slews given above, which have
+not yet been compared with flat timing on a layout. Sign-off reads the late view
 alone, so its hold at the port outputs is read on the late launch (up to
 18.3 ps optimistic at SS). Flat timing (``make measure``) covers both.
 

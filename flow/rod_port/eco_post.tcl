@@ -112,6 +112,32 @@ lappend summary [report_slack "extracted"]
 report_checks -path_delay max -corner slow -group_path_count 40 -format end
 
 # ============================================================================
+# Slew repair on the session's global route
+# ============================================================================
+# repair_design builds each routed net's tree from the session's global
+# route, which can miss pins of a net (RSZ-0074, "found route to 1 pins,
+# expected 19"). The stop ends the whole repair. In round 3 of run
+# rod_port_eco_6 it came after hold repair. In the first round after the new
+# port tree it came at once, and with the incremental route ended and
+# started again, and then on one net after another (137 nets, two-pin nets
+# among them, once each was set dont_touch). A stop therefore ends only
+# this repair, the stage report names its net, and eco_vt.tcl takes the
+# slew of the routed layout.
+proc repair_slew {label} {
+    global eco_slew_margin summary
+    utl::redirectStringBegin
+    set failed [catch {repair_design -slew_margin $eco_slew_margin -verbose} message]
+    set output [utl::redirectStringEnd]
+    puts -nonewline $output
+    if {$failed} {
+        set net_name "no net named"
+        regexp {RSZ-0074[^\n]*net '([^']+)'} $output -> net_name
+        lappend summary "eco_post: $label stopped ($message, $net_name)"
+        puts [lindex $summary end]
+    }
+}
+
+# ============================================================================
 # Repair
 # ============================================================================
 # Resized and inserted cells notify the global router, which must hold the
@@ -209,7 +235,7 @@ if {$eco_round == 1} {
 # ============================================================================
 # Slew first: 24 pins over 320 ps at SS in sign-off run rod_port_5, on nets
 # that the whole-port route of the ECO made longer
-repair_design -slew_margin $eco_slew_margin -verbose
+repair_slew "slew repair"
 if {$eco_round >= 2} {
     # A register's output net that repair_design leaves over the limit
     # (it neither buffers a routed net nor has a larger scan flop): in run
@@ -222,17 +248,8 @@ if {$eco_round >= 2} {
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $post_hold_margin -max_utilization $repair_utilization -verbose
 set_dont_use $hold_delay_cells
-# Slew again, for the nets that the hold cells made. On a routed net the
-# repair builds its tree from the global route that the session's first
-# global_route made of the wires, and that can miss pins: in round 3 it
-# stopped on a placement buffer's net with "found route to 1 pins, expected
-# 19" (RSZ-0074), also with the incremental route ended and started again
-# ahead of it. Such a stop ends only this repair; the stage goes on, the
-# stage report says so, and eco_vt.tcl takes the slew of the routed layout.
-if {[catch {repair_design -slew_margin $eco_slew_margin -verbose} message]} {
-    lappend summary "eco_post: slew repair after hold stopped: [lindex [split $message \n] 0]"
-    puts [lindex $summary end]
-}
+# Slew again, for the nets that the hold cells made
+repair_slew "slew repair after hold"
 lappend summary [report_slack "repaired, before routing"]
 global_route -end_incremental
 

@@ -137,17 +137,16 @@ if {[info exists ::env(ECO_REPAIR_ONLY)] && $::env(ECO_REPAIR_ONLY)} {
 # ============================================================================
 # Route
 # ============================================================================
-# The first two rounds route the port again whole: in place, with the other
-# wires kept, the router stopped three times in its third pass on pins of
-# untouched registers without an access point (DRT-1231, run
-# rod_port_eco_4), 30 to 45 minutes in each time. The whole route moved the
-# gated branches' clocks, by up to 35 ps at FF after the second round. The
-# third round routes in place, keeping the clock wires: route_changed_nets
-# clears the signal wires around a cell that stops the router, and the nets
-# that the stopped route left half routed, and routes again, which served
-# the top's ECO (run rod_top_eco_4), up to four routes before it routes the
-# port whole.
-set route_tries [dict get {1 0 2 0 3 4} $eco_round]
+# Every round routes in place, keeping the clock wires. The ECO before
+# the rounds has already routed the port whole, and a whole route moved the
+# gated branches' clocks by up to 35 ps at FF (second round of run
+# rod_port_eco_6). In place, the router stopped three times in its third
+# pass on pins of untouched registers without an access point (DRT-1231,
+# run rod_port_eco_4): route_changed_nets clears the signal wires around a
+# cell that stops the router, and the nets that the stopped route left half
+# routed, and routes again, up to four routes before it routes the port
+# whole.
+set route_tries 4
 if {$route_tries > 0} {
     lappend summary "eco_post: wires of [clear_changed_wires $before] nets that the shift repair changed removed"
     puts [lindex $summary end]
