@@ -88,7 +88,9 @@ testbench, named by their plusargs.
      - The ``clock_gate`` wrapper opens the gate while its domain's reset is
        asserted.
      - Four-state reset simulation in Icarus (``make reset-sim``), and
-       gate-level simulation from all ones (sign-off gatesim)
+       gate-level simulation from all ones (sign-off gatesim), in which
+       ``test=window_change`` holds ``ro_ready`` low through the first
+       reset and checks the readout outputs at 0 before it ends
    * - R8
      - w = 4, two channels per frame, 130-word events. Worst-case regions
        held from the firing through the link latency allow five events in
@@ -127,7 +129,8 @@ changed the chain hop of the plan and was reviewed in the same way. A fifth
 (R14) came from the top's sign-off; its fix is in the port's layout and
 awaits the top's sign-off. A sixth (R15) came from the port's sign-off and
 is open. A seventh (R16) came from flat timing of the whole design; its fix
-is in the port timing model, which the top's sessions read.
+is in the port timing model, which the top's sessions read. An eighth (R17)
+came from a survivor of the mutants check and is a finding without a fault.
 
 .. list-table::
    :header-rows: 1
@@ -300,6 +303,22 @@ is in the port timing model, which the top's sessions read.
        views' input constraints are blind to the slew at the pin), see
        signoff/pending.
      - Flat timing (``make measure``)
+   * - R17
+     - The record writer stores each index entry as start and length (bits
+       14:0), status (bits 17:15) and frames (bits 20:18). The reader takes
+       bits 14:0 alone. The event header counts incomplete records from the
+       slot counters of ``event_slots``, and each record carries its own
+       status and frames in its header in the bank, so nothing reads bits
+       20:15 of an entry. The mutants check drew bit 1 of the frames field
+       inverted in the writer, and no run could catch it.
+     - None
+     - None. The fields fill bits of the 32-bit index macro that would
+       otherwise be unused, so they cost no macro area, only the six
+       flip-flops of ``b_frames`` and ``c_frames`` (the status also sets
+       the slot's incomplete count). The design is left as it is, and the
+       specification states that the fields are not read.
+     - No test can observe the fields. The survivor stays listed in the
+       specification, section 10.4
 
 ==============================================================================
 3  Status of the cover
@@ -371,6 +390,26 @@ though flat timing read -8.4 ps there (R16), and +13.2 ps once the top's
 repair sessions allowed for it (run rod_top_eco_7). The top's static IR drop is
 1.43% against 2% in run rod_top_eco_6.
 
-The gate-level simulation from all ones has not been run. The design is not
-signed off: the port's input hold (R15) is open, with the rest listed in
-the project's pending list.
+The gate-level simulation from all ones is the sign-off gatesim check, which
+runs every bench run from three random starts and from all ones on the
+synthesized and the final netlists. It passed in sign-off runs rod_top and
+rod_port at ee62ef0, but every run of that bench held ``ro_ready`` high
+through reset. The run ``test=window_change`` now holds it low through the
+first reset, which is the case of R7, and checks ``ro_valid``, ``ro_sop``
+and ``ro_eop`` at 0 before the resets end. The table gives the checks on
+this bench (``signoff run ... --only gatesim -j 3``).
+
+==============  =========================================  ====================
+Level           Netlists                                   Result
+==============  =========================================  ====================
+``rod_top``     synthesized, final of run rod_top_eco_7    24 of 24 passed
+``rod_port``    synthesized, final of run rod_port_eco_6   24 of 24 passed
+==============  =========================================  ====================
+
+The bench was also built on the RTL with a ``clock_gate`` that leaves the
+reset out of its enable. Started from all ones, ``test=window_change`` and
+``test=workload`` both fail at that check with ``ro_sop`` and ``ro_eop`` at
+1, and both pass from zeros.
+
+The design is not signed off: the port's input hold (R15) is open, with the
+rest listed in the project's pending list.

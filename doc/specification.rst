@@ -312,7 +312,9 @@ takes the record's start from the slot's pointer (region base plus fill) at
 the header and writes the pointer back at the trailer, in the cycle before a
 following header can read it, so records of one event need no bypass. At the
 trailer it also stores the index entry (start, length, status, frames) at
-{slot, link}. Because space is reserved at admission, the writer takes one
+{slot, link}. The reader uses only start and length. Nothing reads the
+status and frames fields of an entry, because every record carries both in
+its own header. Because space is reserved at admission, the writer takes one
 chain word per core cycle and never waits for ring space.
 
 When all 32 records of the oldest event are present, the reader sends the
@@ -1325,91 +1327,113 @@ Hop receiver of two entries                     chain bench, ``tb/chain_run.sh``
 10.4  Mutants and known weaknesses of the bench
 -----------------------------------------------
 
-The mutants check (``signoff run signoff/rod_top.toml --only mutants``)
-passes its bars on the current bench. The mutants below survived that run,
-so the bench has the following known weaknesses.
+The mutants check of both configurations (``signoff run signoff/rod_top.toml
+--only mutants`` and the port's likewise) passes its bars. On the bench of
+revision 6d6c78a the top's check caught 27 of 30 in the whole draw and 17 of
+20 in control logic, and the port's 26 of 30 and 20 of 20 (sign-off runs
+rod_top and rod_port at ee62ef0). Two phases were then added to the bench,
+each written against one survivor of that draw. The table gives them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 18 52 30
+
+   * - Run
+     - Phase
+     - Mutant it catches
+   * - ``link_loss``
+     - Firings 0 to 3 take the four capture slots of every port in turn.
+       Each window of ports 1 to 7 must close at a time-out of 100 cycles
+       with at most three frames. In port 0, link 0 runs 20 bunches behind,
+       and a time-out of 400 cycles must close its record with no frames
+       and leave links 1 to 3 complete.
+     - ``spy_capture.sv``: the load condition of a slot's expiry flag
+       inverted, so that the slot never times out. The late link of port 0
+       in every slot also catches a link's open flag that ignores its done
+       bit, in any slot.
+   * - ``early_port``
+     - After the events, the links stream for 3 us with core_clk at 1.25
+       times its period, which is still faster than the links write. Every
+       port must then read ``LINK_STATUS`` 0xFF and no alignment error.
+     - ``sync_2ff.sv``: bit 3 of a link FIFO's read-pointer synchronizer
+       inverted, which can make the FIFO report full with three words
+       unread
+
+At the stated clocks the write side of a link FIFO finds two words unread
+whenever it writes, so its full flag is never near. The slow phase lets the
+reads lag by one more word in about half the rx_clk cycles. Every run
+passes with no mutant on, and each phase fails with its mutant on: in
+``link_loss`` the records of port 6 in slot 1 come out complete where a
+time-out is due, and in ``early_port`` port 3 reads ``LINK_STATUS`` 0x0F and
+ten alignment errors on every link. The table gives the checks on this
+bench (``signoff run ... --only bench,coverage,mutants -j 3``).
+
+======================================  ===========  ===========
+Figure                                  ``rod_top``  ``rod_port``
+======================================  ===========  ===========
+Mutants caught, whole draw              28 of 30     26 of 30
+Mutants caught, control logic           18 of 20     20 of 20
+Lines covered                           100%         100%
+Branches covered                        99.66%       99.60%
+Twelve bench runs together (s)          25.0         30.4
+Mutants check, 3 jobs (s)               1,128        710
+======================================  ===========  ===========
+
+The mutants below survive this bench. None is a fault of the design, and
+no run at the pins can catch any of them, for the reasons the table gives.
+A survivor that a run could reach would need a new phase instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
 
    * - File
-     - What no run catches
+     - Mutant and why no run catches it
    * - ``event_writer.sv``
-     - The frames field of the index entry is written but never read, so a
-       wrong value there is not seen.
+     - Bit 1 of the frames field of an index entry inverted. The reader
+       takes start and length alone (bits 14:0), and nothing reads the
+       status and frames fields (design review, R17).
    * - ``ttc_timing.sv``
-     - One bit of the TTC drop counter's Gray encoding. The core side counts
-       changes of the synchronized code, not its value, so the inverted bit
-       still gives one change per drop. It differs only in the first step,
-       which changes two bits at once, and that is visible only with real
-       delays, never in a zero-delay run.
-   * - ``link_cdc_fifo.sv``
-     - One bit of the read-pointer synchronizer. At the stated clock ratio
-       the FIFO never fills, so its full flag is never exercised.
+     - Bit 3 of the TTC drop count inverted before its Gray encoding, which
+       inverts bits 3 and 2 of every code the ttc side sends. The core side
+       counts changes of the synchronized code, not its value, and
+       consecutive codes still differ in one bit. Only the first drop after
+       a reset changes three bits at once, which counts as one change in a
+       zero-delay run and matters only with real delays.
    * - ``event_reader.sv``
-     - A case match in the candidate logic.
+     - The case match of the header state stuck at 1 in the candidate
+       logic. It changes the candidate only in the pad and trailer states,
+       to the complete flag of the slot being read. That flag clears only
+       when the trailer leaves ``event_packer``, after the reader has left
+       both states, so no input reaches a cycle in which the two differ.
    * - ``spy_capture.sv``
-     - The round-robin pointer update of the capture SRAM's write arbiter.
-   * - ``spy_capture.sv``
-     - One clock-gate enable of the slot expiry at ``CAPTURE_TIMEOUT`` = 0, a
-       value that the register refuses.
-
-The same check on the port partition
-(``signoff run signoff/rod_port.toml --only mutants``) caught 25 of 30 in
-the whole draw at revision 0da3c43, one short of its bar. No run sent fewer
-than four good frames before a bad one, so an aligner that locked too early
-went unseen. The ``apb`` run now drives links 1 and 2 of port 2 with three
-good frames and one unmarked frame in turn and checks that both stay out of
-lock with a single alignment error each. The check then caught 26 of 30 in
-the whole draw and 18 of 20 in control logic, which meets both bars. Its
-remaining survivors add these weaknesses.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - File
-     - What no run catches
+     - The round-robin pointer of the capture SRAM's write arbiter never
+       moving. One FIFO word carries all four links, so a port's pending
+       frames arrive together, and with the same set of links each time the
+       pointer gives the same order whether it moves or not. When the set
+       changes, only the order of up to four writes changes. A slot is read
+       only after all its writes, so the records are the same and leave at
+       most three cycles earlier or later, which no specified latency
+       resolves (section 6.2).
    * - ``port_registers.sv``
-     - The reset value of one bit of the configuration read data, which is
-       only read with an acknowledge; and bit 15 of the incomplete-record
-       counter, which needs 32,768 incomplete records.
+     - The reset value of one bit of the configuration read data. The data
+       is valid only with ``cfg_ack`` (Arrowhead-ROD interface
+       specification, section 6), and the top takes it only then.
+   * - ``port_registers.sv``
+     - Bit 15 of the incomplete-record counter stuck at 0. It needs 32,768
+       incomplete records in one port, at least 8,192 events 100 core cycles
+       apart, which is about 0.8 ms of simulation against the bench's 40 s.
    * - ``link_cdc_fifo.sv``
-     - The extra blocked cycle after a reset, which gives multi-bit Gray
-       pointer jumps time to settle and matters only with real delays.
+     - The extra blocked cycle after a reset left out. It gives multi-bit
+       Gray pointer jumps time to settle and matters only with real delays.
+       In a zero-delay run the FIFO takes one more word before the aligners
+       lock, and no rx_clk cycle is specified for the first word taken after
+       a reset.
    * - ``capture_ram.sv``
-     - A write enable stuck at 1: the SRAM model returns the old contents
-       on a write cycle, and the slot read is freed after it, so the
-       overwritten entry is never read again.
-   * - ``spy_capture.sv``
-     - One term of a link's open-window flag.
-
-Each is a missing test, not a fault of the design, and none calls for a
-design change. Each stays listed here until a run catches it.
-
-One survivor of that run has left the list: bit 3 of the slot compare at the
-release of an event in ``event_slots.sv``, which clears the record count of
-slot s + 8 when slot s is released. The run ``backpressure`` now keeps the
-builder full through 120 firings, so that slots s and s + 8 hold events
-together, and it failed with that bit inverted by hand in a copy of the RTL
-(events left in the builder, 24 of 30 received). The top's mutants check,
-run again on that bench (revision 0103448), caught it too, leaving the six
-survivors listed above.
-
-Both checks ran again after the RTL changes of revision a73cb16 (spy firings
-counted in crossings, the readout loss flag, the ready copies and the port
-reset registers), on the bench of that revision and on 2 threads. The top's
-caught 27 of 30 in the whole draw and 17 of 20 in control logic (1,819 s),
-and the port's 26 of 30 and 19 of 20 (902 s). Both meet their bars, and their
-survivors are the ten listed above, so none of the new logic adds a
-weakness that the draw found.
-
-On the bench of revision 6d6c78a, whose ``link_loss`` run adds a time-out
-that must close one late link and no other, the port's check caught 20 of 20
-in control logic, so its one control survivor is caught there (26 of 30 in
-the whole draw, unchanged). The top's check gave 27 of 30 and
-17 of 20.
+     - The write enable stuck at 1. The SRAM is enabled only to write or to
+       read, so the stuck enable writes zeros over the entry in each read
+       cycle. The SRAM model returns the old contents on a write, and every
+       entry is written again before it is next read.
 
 The bench has no run with orbit markers at another spacing than 3,564
 bunches, so the firings after the first, counted in bunch crossings through

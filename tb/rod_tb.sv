@@ -44,13 +44,25 @@ module rod_tb;
   logic apb_rst_n;
   logic rx_rst_n [PORTS];
 
-  // Edges land on the ideal grid, rounded once, so the clocks never drift
+  // Edges land on the ideal grid, rounded once, so the clocks never drift.
+  // A new core_stretch starts a new grid at the next edge.
+  real core_stretch = 1.0;
+
   initial begin : core_clock
     longint half_count;
+    real    grid_start;
+    real    grid_period;
     half_count = 0;
+    grid_start = CORE_PHASE;
+    grid_period = core_period;
     core_clk = 1'b0;
     forever begin
-      #(CORE_PHASE + half_count * core_period / 2.0 - $realtime);
+      if (grid_period != core_period * core_stretch) begin
+        grid_start = grid_start + half_count * grid_period / 2.0;
+        grid_period = core_period * core_stretch;
+        half_count = 0;
+      end
+      #(grid_start + half_count * grid_period / 2.0 - $realtime);
       core_clk = ~core_clk;
       half_count++;
     end
@@ -1568,6 +1580,20 @@ module rod_tb;
                      events.size()));
     end
     check_ports_clean(4 * events.size());
+    link_fifo_slow_read();
+    check_ports_clean(4 * events.size());
+  endtask
+
+  // At the stated clocks a link FIFO's write side finds two words unread
+  // whenever it writes. With core_clk 25% slow, still faster than the links,
+  // it finds three in about half the rx_clk cycles, and every link must keep
+  // its lock. Nothing else happens while the clock is slow.
+  task automatic link_fifo_slow_read();
+    note("core_clk at 1.25 times its period, links streaming");
+    core_stretch = 1.25;
+    wait_ns(3000.0);
+    core_stretch = 1.0;
+    wait_ns(50.0);
   endtask
 
   // Readout stalls and chain back-pressure
@@ -1670,26 +1696,34 @@ module rod_tb;
     logic [31:0] data;
     link_lag[0] = 20;
     start_run(16, 4, DATA_SPARSE, 0.5);
-    count = 8;
+    count = 11;
     spacing = 32;
 
-    // Firing 0: every window closes at a time-out shorter than the window,
-    // restored once its tokens have latched it
-    for (int p = 0; p < PORTS; p++) begin
+    // Firings 0 to 3, one in each capture slot, with time-outs restored
+    // once the fourth token has latched them. Every window of ports 1 to 7
+    // closes at a time-out shorter than the window. Port 0's time-out of 400
+    // cycles ends between the last frames of links 1 to 3 and the first of
+    // link 0, 20 bunches behind, so only link 0's record is timed out.
+    apb_write(PORT_BASE + PREG_TIMEOUT, 32'd400);
+    for (int p = 1; p < PORTS; p++) begin
       apb_write(PORT_BASE + 12'(p) * 12'h100 + PREG_TIMEOUT, 32'd100);
     end
     bunch = next_target(36);
     program_spy(0, bunch, spacing, count);
     spy_command(0, bunch, spacing, count, first);
-    index = index_of(0, bunch);
-    add_policy(0, LINKS - 1, first, first, OUTCOME_TIMEOUT, 3);
-    wait_until(firings[first].fire_ns + 17.0 * TTC_PERIOD);
+    add_policy(4, LINKS - 1, first, first + 3, OUTCOME_TIMEOUT, 3);
+    add_policy_exact(0, 0, first, first + 3, OUTCOME_TIMEOUT, 0);
+    wait_until(firings[first + 3].fire_ns + 17.0 * TTC_PERIOD);
     for (int p = 0; p < PORTS; p++) begin
       apb_write(PORT_BASE + 12'(p) * 12'h100 + PREG_TIMEOUT, 32'd1000);
     end
-    if ($realtime > firings[first + 1].fire_ns + 13.0 * TTC_PERIOD) begin
+    if ($realtime > firings[first + 4].fire_ns + 13.0 * TTC_PERIOD) begin
       fail("time-outs restored too late for the next firing");
     end
+
+    // The firings below are numbered from the last time-out firing
+    first = first + 3;
+    index = index_of(0, bunch) + 3 * spacing;
 
     // Firing 1: link 5 stops after two frames of its window
     link_stop[5] = index + spacing + 2;
@@ -2577,6 +2611,12 @@ module rod_tb;
     ttc_orbit_reset  = 1'b0;
     ttc_spy_command  = 1'b0;
     ro_ready    = 1'b1;
+    // The readout held through the first reset, so that ro_valid from a
+    // start of all ones must clear behind a closed clock gate
+    if (test_name == "window_change") begin
+      ready_mode = 3;
+      ro_ready   = 1'b0;
+    end
     apb_psel    = 1'b0;
     apb_penable = 1'b0;
     apb_pwrite  = 1'b0;
