@@ -1435,6 +1435,14 @@ A survivor that a run could reach would need a new phase instead.
        cycle. The SRAM model returns the old contents on a write, and every
        entry is written again before it is next read.
 
+The scan shift simulation (``make scan-sim``) also checks that every
+functional input changed during the shift. ``make scan-sim-input-check``
+runs it on a case of two short chains and sees it pass with the inputs
+toggling and fail when no input changes. With one input of the case held
+at 0 (``make scan-sim-held-input``) it still reports every input toggled,
+because it counts the values it drives and not those on the net, so that
+target fails. The check itself is not yet changed.
+
 The bench has no run with orbit markers at another spacing than 3,564
 bunches, so the firings after the first, counted in bunch crossings through
 a short or a long orbit (interface specification, section 3.2), are checked

@@ -47,8 +47,7 @@ endif
 # scan-sim-input-check: the case must pass as built, and fail with a shift of
 # no cycle, in which no functional input changes.
 # scan-sim-held-input: with one input held at 0 the check must fail. It does
-# not yet, since it counts the values it drives, not those on the net
-# (tb/pending, scan_sim_held_input).
+# not yet, since it counts the values it drives, not those on the net.
 SCAN_CASE_DIR   := build/scan_sim_cases
 SCAN_CASE_BENCH := scan_shift_stuck_input_tb
 SCAN_CASE_ARGS  := +length_0=4 +inverted_0=0 +length_1=3 +inverted_1=1
