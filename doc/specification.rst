@@ -1375,8 +1375,8 @@ Mutants caught, whole draw              28 of 30     26 of 30
 Mutants caught, control logic           18 of 20     20 of 20
 Lines covered                           100%         100%
 Branches covered                        99.66%       99.60%
-Twelve bench runs together (s)          25.0         30.4
-Mutants check, 3 jobs (s)               1,128        710
+Twelve bench runs together (s)          32.1         30.4
+Mutants check, 3 jobs (s)               1,244        710
 ======================================  ===========  ===========
 
 The mutants below survive this bench. None is a fault of the design, and
