@@ -299,9 +299,12 @@ came from a survivor of the mutants check and is a finding without a fault.
        FF), and the hold slacks at the port inputs no better than flat by
        more than 4.8 ps. Sign-off reads the late view alone, so its hold at
        the port outputs reads the launch up to 18.3 ps late at SS; flat
-       timing covers those paths. The setup side of the check misses (the
-       views' input constraints are blind to the slew at the pin), see
-       signoff/pending.
+       timing covers those paths. The setup side of the check missed
+       by up to 32.2 ps, since the views' scalar input constraints were
+       written at the 15 ps slew of the SDC's driving cell. Setup arcs are
+       now written at 80 ps, the ``max_transition`` that the views put on
+       their inputs, and hold arcs at 5 ps; the check has not yet run on
+       views written so.
      - Flat timing (``make measure``)
    * - R17
      - The record writer stores each index entry as start and length (bits

@@ -137,16 +137,19 @@ if {[info exists ::env(ECO_REPAIR_ONLY)] && $::env(ECO_REPAIR_ONLY)} {
 # ============================================================================
 # Route
 # ============================================================================
-# Every round routes in place, keeping the clock wires. The ECO before
-# the rounds has already routed the port whole, and a whole route moved the
-# gated branches' clocks by up to 35 ps at FF (second round of run
-# rod_port_eco_6). In place, the router stopped three times in its third
-# pass on pins of untouched registers without an access point (DRT-1231,
-# run rod_port_eco_4): route_changed_nets clears the signal wires around a
-# cell that stops the router, and the nets that the stopped route left half
-# routed, and routes again, up to four routes before it routes the port
-# whole.
-set route_tries 4
+# The first two rounds route the port again whole. In place, the first
+# round after the new port tree left 204 markers through 64 passes (run
+# rod_port_eco_7), spacing and shorts to VDD and VSS on M1 and M2 from the
+# rx_clk gated branches' root nets, whose wires the session's incremental
+# global route had removed with those of 1,241 other nets, routed again
+# under their non-default rule beside the rails. In run rod_port_eco_4 the
+# router stopped three times in its third pass on pins of untouched
+# registers without an access point (DRT-1231), 30 to 45 minutes in each
+# time. The third round routes in place: route_changed_nets clears the
+# signal wires around a cell that stops the router, and the nets that the
+# stopped route left half routed, and routes again, up to four routes
+# before it routes the port whole.
+set route_tries [dict get {1 0 2 0 3 4} $eco_round]
 if {$route_tries > 0} {
     lappend summary "eco_post: wires of [clear_changed_wires $before] nets that the shift repair changed removed"
     puts [lindex $summary end]
