@@ -46,8 +46,9 @@ endif
 # ============================================================================
 # scan-sim-input-check: the case must pass as built, and fail with a shift of
 # no cycle, in which no functional input changes.
-# scan-sim-held-input: with one input held at 0 the check must fail. It does
-# not yet, since it counts the values it drives, not those on the net.
+# scan-sim-held-input: with one input forced to 0 on its net, after the
+# check's drive, the check must fail on that bit. It counts changes at the
+# design's pins, so a drive that never reaches them does not count.
 SCAN_CASE_DIR   := build/scan_sim_cases
 SCAN_CASE_BENCH := scan_shift_stuck_input_tb
 SCAN_CASE_ARGS  := +length_0=4 +inverted_0=0 +length_1=3 +inverted_1=1
@@ -80,6 +81,7 @@ scan-sim-held-input:
 	$(call SCAN_CASE_BUILD,shift,)
 	$(SCAN_CASE_DIR)/shift/$(SCAN_CASE_BENCH) $(SCAN_CASE_ARGS) +hold_input=5 > $(SCAN_CASE_DIR)/held.log 2>&1
 	grep -E '^SCAN' $(SCAN_CASE_DIR)/held.log
-	grep -q '^SCAN inputs FAIL: functional input bit 5 never changed' $(SCAN_CASE_DIR)/held.log || \
+	grep -q '^SCAN inputs FAIL: functional input bit 5 never changed' $(SCAN_CASE_DIR)/held.log && \
+	    grep -q '^SCAN_SIM FAIL: the functional inputs did not toggle' $(SCAN_CASE_DIR)/held.log || \
 	    { echo "FAIL scan-sim-held-input: input bit 5 held at 0 was not caught"; exit 1; }
 	@echo "PASS scan-sim-held-input: input bit 5 held at 0 was caught"

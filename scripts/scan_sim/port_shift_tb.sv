@@ -30,13 +30,35 @@ module port_shift_tb;
   logic [CHAINS-1:0] scan_in;
   logic [CHAINS-1:0] scan_out;
   functional_t       functional;
+  functional_t       pins;
 
   scan_shift_check #(.CHAINS(CHAINS), .INPUTS($bits(functional_t))) u_check (
     .clock      (shift_clock),
     .scan_in    (scan_in),
     .scan_out   (scan_out),
-    .functional (functional)
+    .functional (functional),
+    .observed   (pins)
   );
+
+  // Inputs as the netlist's own ports see them
+  assign pins.link[0]     = dut.link_0;
+  assign pins.link[1]     = dut.link_1;
+  assign pins.link[2]     = dut.link_2;
+  assign pins.link[3]     = dut.link_3;
+  assign pins.port_index  = dut.port_index;
+  assign pins.trig_valid  = dut.trig_valid;
+  assign pins.trig_event  = dut.trig_event;
+  assign pins.trig_orbit  = dut.trig_orbit;
+  assign pins.trig_bunch  = dut.trig_bunch;
+  assign pins.trig_window = dut.trig_window;
+  assign pins.cfg_req     = dut.cfg_req;
+  assign pins.cfg_write   = dut.cfg_write;
+  assign pins.cfg_addr    = dut.cfg_addr;
+  assign pins.cfg_wdata   = dut.cfg_wdata;
+  assign pins.up_data     = dut.up_data;
+  assign pins.up_last     = dut.up_last;
+  assign pins.up_valid    = dut.up_valid;
+  assign pins.down_ready  = dut.down_ready;
 
   // Shift mode: both clocks in phase, resets released
   rod_port dut (

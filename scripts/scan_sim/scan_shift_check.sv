@@ -5,6 +5,8 @@
 
 // Lengths and inversions come as +length_N= and +inverted_N= for chain N.
 // +hold_inputs keeps the functional inputs at 0 instead of toggling them.
+// The bench connects observed to the design's own input ports, so that the
+// toggle check counts what the netlist receives rather than what is driven.
 module scan_shift_check #(
   parameter int CHAINS       = 8,
   parameter int INPUTS       = 1,
@@ -15,38 +17,52 @@ module scan_shift_check #(
   output logic              clock,
   output logic [CHAINS-1:0] scan_in,
   input  logic [CHAINS-1:0] scan_out,
-  output logic [INPUTS-1:0] functional
+  output logic [INPUTS-1:0] functional,
+  input  logic [INPUTS-1:0] observed
 );
 
   localparam realtime PERIOD = 10ns;
   localparam int      WORDS  = (INPUTS + 31) / 32;
 
-  int   length   [CHAINS];
-  bit   inverted [CHAINS];
-  bit   pattern  [CHAINS][MAX_CYCLES];
-  bit   observed [CHAINS][MAX_CYCLES];
+  int   length      [CHAINS];
+  bit   inverted    [CHAINS];
+  bit   pattern     [CHAINS][MAX_CYCLES];
+  bit   shifted_out [CHAINS][MAX_CYCLES];
   int   cycles;
   int   failures;
   bit   hold_inputs;
   bit   stuck_inputs;
   int   input_changes;
+  int   input_samples;
 
   logic [INPUTS-1:0] toggled;
+  logic [INPUTS-1:0] last_seen;
+
+  // Changes at the design's pins since the last sample. The first sample,
+  // taken just before the second drive, only sets the reference, because
+  // the pins may still hold their random start values at time 0.
+  task automatic sample_observed();
+    if (input_samples > 0) begin
+      toggled |= observed ^ last_seen;
+    end
+    last_seen      = observed;
+    input_samples += 1;
+  endtask
 
   // Fresh random values on every functional input
   task automatic drive_functional();
     logic [WORDS*32-1:0] value;
-    logic [INPUTS-1:0]   next;
     if (hold_inputs) begin
       return;
+    end
+    if (input_changes > 0) begin
+      sample_observed();
     end
     for (int word = 0; word < WORDS; word++) begin
       value[word*32 +: 32] = $urandom;
     end
-    next          = value[INPUTS-1:0];
-    toggled      |= next ^ functional;
     input_changes += 1;
-    functional    = next;
+    functional     = value[INPUTS-1:0];
   endtask
 
   // Pattern: 1101 0010, then a PRBS-31 with its own seed for each chain
@@ -73,7 +89,7 @@ module scan_shift_check #(
     for (int lag = 0; lag + PATTERN_BITS <= cycles; lag++) begin
       matched = 1'b1;
       for (int bit_index = 0; bit_index < PATTERN_BITS && matched; bit_index++) begin
-        if (observed[chain][lag + bit_index] != (pattern[chain][bit_index] ^ polarity)) begin
+        if (shifted_out[chain][lag + bit_index] != (pattern[chain][bit_index] ^ polarity)) begin
           matched = 1'b0;
         end
       end
@@ -126,11 +142,14 @@ module scan_shift_check #(
     // The bit read in cycle n was driven in cycle n - L on a chain of L flops.
     // The functional inputs change in both clock phases, so that a path from
     // one of them into a chain corrupts the shifted pattern whichever edge
-    // or latch phase it reaches.
-    clock      = 1'b0;
-    scan_in    = '0;
-    functional = '0;
-    toggled    = '0;
+    // or latch phase it reaches. The design's pins are sampled just before
+    // each new drive and once after the last.
+    clock         = 1'b0;
+    scan_in       = '0;
+    functional    = '0;
+    toggled       = '0;
+    last_seen     = '0;
+    input_samples = 0;
     for (int cycle = 0; cycle < cycles; cycle++) begin
       for (int chain = 0; chain < CHAINS; chain++) begin
         scan_in[chain] = pattern[chain][cycle];
@@ -138,7 +157,7 @@ module scan_shift_check #(
       drive_functional();
       #(PERIOD * 0.4);
       for (int chain = 0; chain < CHAINS; chain++) begin
-        observed[chain][cycle] = scan_out[chain];
+        shifted_out[chain][cycle] = scan_out[chain];
       end
       #(PERIOD * 0.1);
       clock = 1'b1;
@@ -146,6 +165,9 @@ module scan_shift_check #(
       drive_functional();
       #(PERIOD * 0.25);
       clock = 1'b0;
+    end
+    if (input_changes > 0) begin
+      sample_observed();
     end
 
     // ==========================================================================
@@ -155,7 +177,7 @@ module scan_shift_check #(
     for (int chain = 0; chain < CHAINS; chain++) begin
       wrong_bits = 0;
       for (int bit_index = 0; bit_index < PATTERN_BITS; bit_index++) begin
-        if (observed[chain][length[chain] + bit_index] != (pattern[chain][bit_index] ^ inverted[chain])) begin
+        if (shifted_out[chain][length[chain] + bit_index] != (pattern[chain][bit_index] ^ inverted[chain])) begin
           wrong_bits++;
         end
       end
@@ -187,12 +209,12 @@ module scan_shift_check #(
       stuck_inputs = 1'b1;
       for (int bit_index = 0; bit_index < INPUTS; bit_index++) begin
         if (!toggled[bit_index]) begin
-          $display("SCAN inputs FAIL: functional input bit %0d never changed", bit_index);
+          $display("SCAN inputs FAIL: functional input bit %0d never changed at the design's pins", bit_index);
           break;
         end
       end
     end else begin
-      $display("SCAN inputs TOGGLED: %0d functional input bits, new random values %0d times",
+      $display("SCAN inputs TOGGLED: %0d functional input bits changed at the design's pins, new random values %0d times",
                INPUTS, input_changes);
     end
 

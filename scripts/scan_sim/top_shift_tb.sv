@@ -25,13 +25,58 @@ module top_shift_tb;
   logic [CHAINS-1:0] scan_in;
   logic [CHAINS-1:0] scan_out;
   functional_t       functional;
+  functional_t       pins;
 
   scan_shift_check #(.CHAINS(CHAINS), .INPUTS($bits(functional_t))) u_check (
     .clock      (shift_clock),
     .scan_in    (scan_in),
     .scan_out   (scan_out),
-    .functional (functional)
+    .functional (functional),
+    .observed   (pins)
   );
+
+  // Inputs as the netlist's own ports see them
+  assign pins.link[0]          = dut.link_0;
+  assign pins.link[1]          = dut.link_1;
+  assign pins.link[2]          = dut.link_2;
+  assign pins.link[3]          = dut.link_3;
+  assign pins.link[4]          = dut.link_4;
+  assign pins.link[5]          = dut.link_5;
+  assign pins.link[6]          = dut.link_6;
+  assign pins.link[7]          = dut.link_7;
+  assign pins.link[8]          = dut.link_8;
+  assign pins.link[9]          = dut.link_9;
+  assign pins.link[10]         = dut.link_10;
+  assign pins.link[11]         = dut.link_11;
+  assign pins.link[12]         = dut.link_12;
+  assign pins.link[13]         = dut.link_13;
+  assign pins.link[14]         = dut.link_14;
+  assign pins.link[15]         = dut.link_15;
+  assign pins.link[16]         = dut.link_16;
+  assign pins.link[17]         = dut.link_17;
+  assign pins.link[18]         = dut.link_18;
+  assign pins.link[19]         = dut.link_19;
+  assign pins.link[20]         = dut.link_20;
+  assign pins.link[21]         = dut.link_21;
+  assign pins.link[22]         = dut.link_22;
+  assign pins.link[23]         = dut.link_23;
+  assign pins.link[24]         = dut.link_24;
+  assign pins.link[25]         = dut.link_25;
+  assign pins.link[26]         = dut.link_26;
+  assign pins.link[27]         = dut.link_27;
+  assign pins.link[28]         = dut.link_28;
+  assign pins.link[29]         = dut.link_29;
+  assign pins.link[30]         = dut.link_30;
+  assign pins.link[31]         = dut.link_31;
+  assign pins.ttc_bunch_marker = dut.ttc_bunch_marker;
+  assign pins.ttc_orbit_reset  = dut.ttc_orbit_reset;
+  assign pins.ttc_spy_command  = dut.ttc_spy_command;
+  assign pins.ro_ready         = dut.ro_ready;
+  assign pins.apb_psel         = dut.apb_psel;
+  assign pins.apb_penable      = dut.apb_penable;
+  assign pins.apb_pwrite       = dut.apb_pwrite;
+  assign pins.apb_paddr        = dut.apb_paddr;
+  assign pins.apb_pwdata       = dut.apb_pwdata;
 
   // Shift mode: every clock in phase, resets released
   rod_top dut (

@@ -6,7 +6,8 @@
 // Run with +length_0=4 +inverted_0=0 +length_1=3 +inverted_1=1. Both chains
 // shift through whatever the inputs do, so the verdict rests on the input
 // check alone. Built with -GSHIFT_BITS=0 -GMARGIN=0 the shift has no cycle
-// and no input changes. +hold_input=N holds functional input bit N at 0.
+// and no input changes. +hold_input=N forces input bit N to 0 on the net
+// between the check's drive and the design's pins.
 module scan_shift_stuck_input_tb #(
   parameter int SHIFT_BITS = 256,
   parameter int MARGIN     = 64
@@ -19,6 +20,7 @@ module scan_shift_stuck_input_tb #(
   logic [CHAINS-1:0] scan_in;
   logic [CHAINS-1:0] scan_out;
   logic [INPUTS-1:0] functional;
+  logic [INPUTS-1:0] design_inputs;
 
   scan_shift_check #(
     .CHAINS       (CHAINS),
@@ -29,8 +31,12 @@ module scan_shift_stuck_input_tb #(
     .clock      (shift_clock),
     .scan_in    (scan_in),
     .scan_out   (scan_out),
-    .functional (functional)
+    .functional (functional),
+    .observed   (design_inputs)
   );
+
+  // Input pins of the case's design
+  assign design_inputs = functional;
 
   // Chain 0: four flops; chain 1: three flops and an inverter
   logic [3:0] chain_0;
@@ -48,7 +54,7 @@ module scan_shift_stuck_input_tb #(
     initial begin
       int held;
       if ($value$plusargs("hold_input=%d", held) && (held == bit_index)) begin
-        force u_check.functional[bit_index] = 1'b0;
+        force design_inputs[bit_index] = 1'b0;
       end
     end
   end
