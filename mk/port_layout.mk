@@ -83,13 +83,17 @@ $(PORT_BUILD)/eco_post3_func.odb: $(PORT_BUILD)/eco_post2.odb $(PORT_BUILD)/eco_
 $(PORT_BUILD)/eco_post3.odb: $(PORT_BUILD)/eco_post3_func.odb flow/rod_port/eco_post_shift.tcl $(PORT_POST_ECO) constraints/rod_port.shift.sdc
 	export ECO_ROUND=3 ECO_ROUTE_CLEAR_HALO=0.5 ECO_ROUTE_CLEAR='{u_link_cdc_fifo/g_entry\[2\].stored\[83\]$$_DFF_P_}' && $(PORT_STAGE) flow/rod_port/eco_post_shift.tcl 2>&1 | tee $(PORT_BUILD)/logs/eco_post3_shift.log
 
-# Slew by threshold swaps on the routed layout, with its own extraction;
-# no wire changes
-$(PORT_BUILD)/eco_vt_input.spef: $(PORT_BUILD)/eco_post3.odb flow/rod_port/extract.tcl
+# Slew and hold by threshold swaps on the routed layout of the last round
+# that the layout needs (PORT_POST_ROUNDS), with its own extraction; no wire
+# changes
+PORT_POST_ROUNDS ?= 3
+PORT_LAST_ROUND := $(PORT_BUILD)/$(word $(PORT_POST_ROUNDS),eco_post eco_post2 eco_post3).odb
+
+$(PORT_BUILD)/eco_vt_input.spef: $(PORT_LAST_ROUND) flow/rod_port/extract.tcl
 	export EXTRACT_DB=$< EXTRACT_SPEF=$@ && $(PORT_STAGE) flow/rod_port/extract.tcl 2>&1 | tee $(PORT_BUILD)/logs/eco_vt_extract.log
 
-$(PORT_BUILD)/eco_vt.odb: $(PORT_BUILD)/eco_post3.odb $(PORT_BUILD)/eco_vt_input.spef flow/rod_port/eco_vt.tcl flow/common/vt_swap.tcl $(PORT_POST_ECO) constraints/rod_port.flow.sdc
-	$(PORT_STAGE) flow/rod_port/eco_vt.tcl 2>&1 | tee $(PORT_BUILD)/logs/eco_vt.log
+$(PORT_BUILD)/eco_vt.odb: $(PORT_LAST_ROUND) $(PORT_BUILD)/eco_vt_input.spef flow/rod_port/eco_vt.tcl flow/common/vt_swap.tcl $(PORT_POST_ECO) constraints/rod_port.flow.sdc
+	export ECO_VT_SOURCE=$< && $(PORT_STAGE) flow/rod_port/eco_vt.tcl 2>&1 | tee $(PORT_BUILD)/logs/eco_vt.log
 
 # final.odb, with final.def, final.v and final.spef beside it
 $(PORT_BUILD)/final.odb: $(PORT_BUILD)/eco_vt.odb flow/rod_port/finish.tcl $(PORT_SETTINGS)

@@ -19,7 +19,7 @@ source flow/rod_port/budgets.tcl
 source flow/common/vt_swap.tcl
 
 read_libraries
-load_design_from $build_dir/eco_post3.odb
+load_design_from $::env(ECO_VT_SOURCE)
 set ::clock_tree_built 1
 # Parasitics before the SDC, whose at_mean_arrival picks the budgets'
 # reference from the arrivals that they give

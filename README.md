@@ -41,7 +41,7 @@ bear on a target.
 | Static IR drop | port 1.0%, top 2.0% | port 0.156%, top 1.43% | rod_port_eco_6 (ee62ef0); rod_top_eco_6 (ee62ef0) |
 | Readout throughput | 0.78 words per core cycle | 0.78125 | bench `test=workload` (6d6c78a) |
 | Coverage | 90% of lines and branches | top 100% / 99.66%, port 100% / 99.60% | `signoff run --only coverage` (6d6c78a) |
-| Mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 17 of 20, port 26 of 30 | `signoff run --only mutants` (6d6c78a) |
+| Mutants | 26 of 30, 14 of 20 in control | top 28 of 30 and 18 of 20, port 26 of 30 and 20 of 20 | `signoff run --only mutants` (d5be6f9) |
 | Sign-off | SIGNOFF PASS at every level | not signed off: port OPEN, top FAIL | rod_port_eco_6, rod_top_eco_6 (ee62ef0) |
 
 The design is **not signed off**. Closed at both levels on the last routed
