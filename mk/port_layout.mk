@@ -83,10 +83,12 @@ $(PORT_BUILD)/eco_post3_func.odb: $(PORT_BUILD)/eco_post2.odb $(PORT_BUILD)/eco_
 $(PORT_BUILD)/eco_post3.odb: $(PORT_BUILD)/eco_post3_func.odb flow/rod_port/eco_post_shift.tcl $(PORT_POST_ECO) constraints/rod_port.shift.sdc
 	export ECO_ROUND=3 ECO_ROUTE_CLEAR_HALO=0.5 ECO_ROUTE_CLEAR='{u_link_cdc_fifo/g_entry\[2\].stored\[83\]$$_DFF_P_}' && $(PORT_STAGE) flow/rod_port/eco_post_shift.tcl 2>&1 | tee $(PORT_BUILD)/logs/eco_post3_shift.log
 
-# Slew and hold by threshold swaps on the routed layout of the last round
-# that the layout needs (PORT_POST_ROUNDS), with its own extraction; no wire
-# changes
-PORT_POST_ROUNDS ?= 3
+# Slew, setup and hold by threshold swaps on the routed layout of the last
+# round that the layout needs (PORT_POST_ROUNDS), with its own extraction;
+# no wire changes. On the port of run rod_port_eco_7 the first round came
+# out at -0.8 ps of setup and +2.6 ps of hold, which the swaps close, so the
+# second and third rounds are left out.
+PORT_POST_ROUNDS ?= 1
 PORT_LAST_ROUND := $(PORT_BUILD)/$(word $(PORT_POST_ROUNDS),eco_post eco_post2 eco_post3).odb
 
 $(PORT_BUILD)/eco_vt_input.spef: $(PORT_LAST_ROUND) flow/rod_port/extract.tcl

@@ -267,6 +267,82 @@ proc swap_for_hold {} {
     return $summary
 }
 
+# Endpoints that miss setup at the slow corner on the routed layout take
+# faster threshold flavours of the cells on their worst path (_R to _L to
+# _SL), from the launching register towards the endpoint, until the
+# endpoint reaches the target. A flavour is kept only if it raises the
+# endpoint's slack, and hold on the paths through the cell and at its own
+# input pins keeps the margin or is no worse. Returns lines for the stage's
+# report.
+set vt_setup_target 2.0
+
+proc swap_for_setup {} {
+    set summary [list [vt_state "before the setup swaps"]]
+    set faster {R {L SL} L {SL} SL {}}
+    set ends {}
+    foreach end [find_timing_paths -path_delay max -corner slow -slack_max $::vt_setup_target \
+                     -group_path_count 100000 -endpoint_path_count 1] {
+        set pin [get_property $end endpoint]
+        dict set ends [get_full_name $pin] $pin
+    }
+    lappend summary "eco_vt: [dict size $ends] endpoints under [format %.1f $::vt_setup_target] ps of setup"
+    puts [lindex $summary end]
+
+    set swapped 0
+    set closed 0
+    dict for {name endpoint} $ends {
+        set before [get_property $endpoint slack_max]
+        set end [lindex [find_timing_paths -to $endpoint -path_delay max -corner slow] 0]
+        set cells {}
+        foreach point [get_property $end points] {
+            set pin [get_property $point pin]
+            if {[$pin is_top_level_port]} continue
+            set inst [$pin instance]
+            if {$inst in $cells} continue
+            if {[$endpoint is_top_level_port] || $inst ne [$endpoint instance]} {
+                lappend cells $inst
+            }
+        }
+        set changes {}
+        foreach inst $cells {
+            if {[get_property $endpoint slack_max] >= $::vt_setup_target} break
+            set master [get_property $inst ref_name]
+            if {![regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavour]} continue
+            set hold_before  [vt_instance_hold $inst]
+            set input_before [vt_input_hold $inst]
+            set chosen $master
+            set best [get_property $endpoint slack_max]
+            foreach faster_flavour [dict get $faster $flavour] {
+                regsub {_ASAP7_75t_(L|R|SL)$} $master "_ASAP7_75t_$faster_flavour" candidate
+                if {[get_lib_cells -quiet */$candidate] eq ""} continue
+                replace_cell $inst $candidate
+                if {[vt_instance_hold $inst] < min($hold_before, $::vt_hold_margin)} break
+                if {[vt_input_hold $inst] < min($input_before, $::vt_hold_margin)} break
+                set slack [get_property $endpoint slack_max]
+                if {$slack <= $best} break
+                set chosen $candidate
+                set best $slack
+                if {$slack >= $::vt_setup_target} break
+            }
+            replace_cell $inst $chosen
+            if {$chosen ne $master} {
+                lappend changes "[get_full_name $inst] $master to $chosen"
+                incr swapped
+            }
+        }
+        set after [get_property $endpoint slack_max]
+        if {$after >= $::vt_setup_target} {
+            incr closed
+        }
+        lappend summary [format "eco_vt: setup at %s %.1f to %.1f ps: %s" $name $before $after \
+            [expr {[llength $changes] ? [join $changes {, }] : "no cell swapped"}]]
+        puts [lindex $summary end]
+    }
+    lappend summary "eco_vt: $swapped cells swapped for setup, $closed of [dict size $ends] endpoints at the target"
+    lappend summary [vt_state "after the setup swaps"]
+    return $summary
+}
+
 # Register clock pins over the given slew (ps) at the slow corner, for the
 # clock check's limit at TT: a clock net's slew is mostly its wire's, and on
 # the top's routed layout of run rod_top_eco_5 one leaf net read 66.4 ps at

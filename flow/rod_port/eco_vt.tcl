@@ -1,17 +1,18 @@
 # ============================================================================
 # eco_vt.tcl : slew and hold by threshold swaps on the routed port
 # ============================================================================
-# The third post-route round's slew repair after hold stops on a routed
-# net whose global route misses pins (RSZ-0074), so the nets of its hold
-# cells go unrepaired into the route. On the routed layout, with its own
-# extraction (eco_vt_input.spef), the drivers of pins over the limit take
-# faster threshold flavours (vt_swap.tcl); no wire changes.
-# The in-place route before this stage also reroutes the nets around the
-# round's cells, so register paths that the round had timed with margin can
-# come out short. The cells of a register path that misses hold then take
-# slower flavours. In run rod_port_eco_6 the output net of the formatter's
-# buffer[54] went from 26 to 9 fF in that route, and its path into
-# write_data read -9.4 ps of hold at FF.
+# The slew repair of a post-route round can stop on a routed net whose
+# global route misses pins (RSZ-0074), so nets go unrepaired into the route.
+# On the routed layout, with its own extraction (eco_vt_input.spef), the
+# drivers of pins over the limit take faster threshold flavours
+# (vt_swap.tcl); no wire changes.
+# The whole route of the last round moves wires around its cells, so
+# register paths that the round had timed with margin can come out short or
+# long. Endpoints that miss setup take faster flavours on their worst path
+# (round 1 of run rod_port_eco_7 came out at -0.8 ps), and the cells of a
+# register path that misses hold slower ones. In run rod_port_eco_6 the
+# output net of the formatter's buffer[54] went from 26 to 9 fF in the
+# route, and its path into write_data read -9.4 ps of hold at FF.
 source flow/rod_port/settings.tcl
 source flow/common/load.tcl
 source flow/common/eco_nets.tcl
@@ -37,7 +38,7 @@ set budgets [corner_budgets $reference [list \
     [list [get_ports $budget_inputs] input $budget_max $budget_min_input] \
     [list [get_ports $budget_outputs] output $budget_max $budget_min_output]]]
 
-set summary [concat [list $parasitics $budgets] [swap_for_slew] [swap_for_hold]]
+set summary [concat [list $parasitics $budgets] [swap_for_slew] [swap_for_setup] [swap_for_hold]]
 
 write_db $build_dir/eco_vt.odb
 set channel [open $build_dir/reports/eco_vt.txt w]
