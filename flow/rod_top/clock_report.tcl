@@ -117,3 +117,107 @@ proc clock_report {stage port_latency port_pins} {
     close $report
     return [expr {100 * $hold_area / $cell_area}]
 }
+
+# ============================================================================
+# Clock pin slew
+# ============================================================================
+# Worst slew (ps) at a pin over both edges at one corner
+proc pin_slew {pin corner} {
+    set worst 0.0
+    foreach vertex [$pin vertices] {
+        foreach edge {rise fall} {
+            set worst [expr {max($worst, [$vertex slew_scenes_string $edge [list $corner] max 0 3])}]
+        }
+    }
+    return $worst
+}
+
+proc is_tree_buffer {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master isCore] && [$inst findITerm A] ne "NULL" && [$inst findITerm Y] ne "NULL" \
+                  && [llength [$master getMTerms]] == 4}]
+}
+
+# A register or latch: sign-off's clock pin slew check leaves out the
+# tree's buffers and gates, the ports and the SRAMs
+proc is_clock_sink {inst} {
+    return [expr {![is_tree_buffer $inst] && ![[$inst getMaster] isBlock] \
+                  && ![string match ICG* [[$inst getMaster] getName]]}]
+}
+
+# Slew at every register and latch clock pin at each corner of the
+# session, with the pin's driver, net, load count and the span of its loads
+# and driver (um). Returns {pin {corner slew}}.
+proc clock_pin_slews {stage} {
+    global build_dir
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set corners [sta::scenes]
+    sta::worst_slack_cmd max
+    set found {}
+    set lines {}
+    foreach net [$block getNets] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set driver_pin [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+        if {$driver_pin eq "" || ![sta::is_clock $driver_pin]} {
+            continue
+        }
+        lassign [$driver getAvgXY] valid x y
+        set xs [list $x]
+        set ys [list $y]
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            lassign [$iterm getAvgXY] valid x y
+            lappend xs $x
+            lappend ys $y
+            if {[is_clock_sink [$iterm getInst]]} {
+                lappend sinks $iterm
+            }
+        }
+        set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                         + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+        foreach iterm $sinks {
+            set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            set pin [sta::find_pin $name]
+            if {$pin eq "" || ![sta::is_clock $pin]} {
+                continue
+            }
+            set slews {}
+            foreach corner $corners {
+                dict set slews $corner [pin_slew $pin $corner]
+            }
+            dict set found $name $slews
+            lappend lines [list [tcl::mathfunc::max {*}[dict values $slews]] [format "%-72s %s %4d %6.1f  %s %s" $name \
+                [join [lmap corner $corners {format %6.1f [dict get $slews $corner]}]] \
+                [expr {[llength $xs] - 1}] $span [[[$driver getInst] getMaster] getName] [$net getName]]]
+        }
+    }
+    if {![dict size $found]} {
+        error "$stage: no clock pins found"
+    }
+
+    set report [open $build_dir/reports/${stage}_clock_slew.txt w]
+    puts $report [format "%-72s %s %4s %6s  %s" pin [join [lmap corner $corners {format %6s $corner}]] loads span "driver net"]
+    foreach entry [lsort -real -decreasing -index 0 $lines] {
+        puts $report [lindex $entry 1]
+    }
+    close $report
+    foreach corner $corners {
+        set worst_pin ""
+        set worst 0.0
+        dict for {name slews} $found {
+            if {[dict get $slews $corner] > $worst} {
+                set worst [dict get $slews $corner]
+                set worst_pin $name
+            }
+        }
+        puts [format "%s: clock pin slew at %s, worst %.1f ps at %s over %d pins" $stage $corner $worst $worst_pin [dict size $found]]
+    }
+    return $found
+}

@@ -6,8 +6,31 @@ source flow/common/load.tcl
 source flow/rod_top/load_port.tcl
 source flow/rod_top/query.tcl
 
-read_libraries
+# ============================================================================
+# Views at three corners
+# ============================================================================
+# Sign-off reads clock pin slew at the typical corner, so the leaves are
+# built against the typical views too. The slow corner stays first, which
+# the tree builder works at as before.
+source $platform_dir/liberty_suppressions.tcl
+suppress_message STA 1111
+suppress_message STA 1140
+define_corners slow typical fast
+foreach {corner tag} {slow SS typical TT fast FF} {
+    foreach vt $vt_names {
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    }
+    foreach lib $macro_libs {
+        read_liberty -corner $corner $lib
+    }
+}
+dict set port_libs typical $port_views/${port_master}_typical.lib
 read_port_libraries
+
 read_db $build_dir/place.odb
 read_constraints $flow_sdc
 set_wire_parasitics
@@ -449,44 +472,126 @@ proc arrival_at {iterm} {
 }
 
 # ============================================================================
-# Tree drivers to the slew limit
+# Clock nets to the slew targets
 # ============================================================================
-# Sink clustering left some tree nets with long wires to a dozen leaf
-# buffers. One had 156 ps of slew at the slow corner, and its registers
-# were the latest of the top. Such drivers are sized up, one size a round,
-# until the slew at every load of the net is within the limit.
-set buffer_sizes {BUFx8 BUFx12f BUFx16f BUFx24}
-for {set round 0} {$round < 3} {incr round} {
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
-    set resized 0
-    foreach net [$block getNets] {
-        set driver [$net getFirstOutput]
-        if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![is_buffer [$driver getInst]]} {
-            continue
+# Sink clustering left leaves across half the band (17 sinks over 94 um on
+# clknet_leaf_87_clk_tap_net, whose far pins routed to 65 ps at the
+# typical corner) and tree nets with long wires to a dozen leaf buffers
+# (156 ps at the slow corner on one). A net is halved across its longer
+# side: the second half goes to a copy of its driver at that half's
+# centre, and the driver moves to the centre of the first half. Only nets
+# with register clock pins are halved. Halving the gate tree's nets, whose
+# clock gates and buffers lie across the band, stretched the net above
+# them to 190 um, which global route then read 90 ps slower. Nets that
+# drive no register keep the slow corner's limit.
+source flow/rod_top/clock_report.tcl
+
+proc load_iterms {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
         }
-        set worst 0.0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
+    }
+    return $loads
+}
+
+# Half the perimeter of the loads' bounding box, and its longer axis
+proc load_span {iterms} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [iterm_centre $iterm] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    return [list [expr {$width + $height}] [expr {$width >= $height ? 0 : 1}]]
+}
+
+proc split_net {net name} {
+    set inst [[$net getFirstOutput] getInst]
+    set loads [load_iterms $net]
+    set axis [lindex [load_span $loads] 1]
+    set ordered [lsort -real -index 1 [lmap iterm $loads {list $iterm [lindex [iterm_centre $iterm] $axis]}]]
+    set half [expr {[llength $ordered] / 2}]
+    set kept  [lmap entry [lrange $ordered 0 [expr {$half - 1}]] {lindex $entry 0}]
+    set moved [lmap entry [lrange $ordered $half end] {lindex $entry 0}]
+
+    lassign [centre_of $moved] x y
+    set copy_net [add_clock_buffer $name [[$inst getMaster] getName] $x $y [[$inst findITerm A] getNet]]
+    move_to $moved $copy_net
+    lassign [centre_of $kept] x y
+    lassign [site_near [expr {$x - [um [[$inst getMaster] getWidth]] / 2}] $y] origin_x origin_y
+    $inst setLocation $origin_x $origin_y
+}
+
+set buffer_sizes {BUFx8 BUFx12f BUFx16f BUFx24}
+set copies 0
+
+# Returns the nets halved and the drivers sized up
+proc repair_clock_nets {} {
+    global leaf_rounds leaf_span net_span_most leaf_slew_target wide_slew_target clock_slew_limit buffer_sizes copies
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set halved 0
+    set sized 0
+    for {set round 0} {$round < $leaf_rounds} {incr round} {
+        estimate_parasitics -placement
+        sta::worst_slack_cmd max
+        set to_split {}
+        set to_size {}
+        foreach net [$block getNets] {
+            set driver [$net getFirstOutput]
+            if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+                continue
+            }
+            set loads [load_iterms $net]
+            set sinks 0
+            set sink_worst 0.0
+            set load_worst 0.0
+            foreach iterm $loads {
                 set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-                set worst [expr {max($worst, [get_property $pin slew_max])}]
+                if {[is_clock_sink [$iterm getInst]]} {
+                    incr sinks
+                    set sink_worst [expr {max($sink_worst, [pin_slew $pin typical])}]
+                }
+                set load_worst [expr {max($load_worst, [pin_slew $pin slow])}]
+            }
+            lassign [load_span $loads] span
+            set target [expr {$span > $leaf_span ? $wide_slew_target : $leaf_slew_target}]
+            set inst [$driver getInst]
+            set size ""
+            regexp {^(BUFx[0-9]+f?)_ASAP7_} [[$inst getMaster] getName] -> size
+            set index [lsearch $buffer_sizes $size]
+            set larger [expr {$index >= 0 && $index < [llength $buffer_sizes] - 1}]
+            set over [expr {$sinks && $sink_worst > $target}]
+            if {$sinks && [llength $loads] > 1 && ($span > $net_span_most || ($over && ($span > $leaf_span || !$larger)))} {
+                lappend to_split $net
+            } elseif {($over || $load_worst > $clock_slew_limit) && $larger} {
+                lappend to_size $inst
             }
         }
-        set inst [$driver getInst]
-        if {$worst <= $clock_slew_limit || ![regexp {^(BUFx[0-9]+f?)(_ASAP7_.*)$} [[$inst getMaster] getName] -> size vt]} {
-            continue
+        foreach inst $to_size {
+            regexp {^(BUFx[0-9]+f?)(_ASAP7_.*)$} [[$inst getMaster] getName] -> size flavour
+            $inst swapMaster [$db findMaster [lindex $buffer_sizes [expr {[lsearch $buffer_sizes $size] + 1}]]$flavour]
         }
-        set index [lsearch $buffer_sizes $size]
-        if {$index >= 0 && $index < [llength $buffer_sizes] - 1} {
-            $inst swapMaster [$db findMaster [lindex $buffer_sizes [expr {$index + 1}]]$vt]
-            incr resized
+        foreach net $to_split {
+            split_net $net clk_leaf_copy_$copies
+            incr copies
+        }
+        incr halved [llength $to_split]
+        incr sized [llength $to_size]
+        if {![llength $to_split] && ![llength $to_size]} {
+            break
         }
     }
-    puts "cts: $resized clock buffers sized up for slew"
-    if {!$resized} {
-        break
-    }
+    return [list $halved $sized]
 }
+
+lassign [repair_clock_nets] halved sized
+puts "cts: $halved clock nets halved, $sized clock buffers sized up for slew"
 detailed_placement
 
 # ============================================================================
@@ -661,6 +766,16 @@ foreach entry $sram_clocks {
 }
 
 # ============================================================================
+# Clock nets again
+# ============================================================================
+# Clock gates moved up their trees and SRAM buffers now load tree nets, so
+# the nets are repaired again before the top registers are set to the
+# ports' latency.
+lassign [repair_clock_nets] halved sized
+puts "cts: $halved clock nets halved, $sized clock buffers sized up for slew after the gates and SRAMs"
+detailed_placement
+
+# ============================================================================
 # Top registers to the ports' latency
 # ============================================================================
 # The ports' registers see core_clk the port's own latency after their pin.
@@ -734,6 +849,20 @@ foreach root_net [concat [list $clock_net] [dict values $clock_roots] [lmap name
 puts "cts: $held clock buffers held in place"
 
 estimate_parasitics -placement
-source flow/rod_top/clock_report.tcl
 clock_report cts_tree $port_latency $port_pins
+
+# ============================================================================
+# Clock pin slew at the typical corner
+# ============================================================================
+set over {}
+dict for {name slews} [clock_pin_slews cts_tree] {
+    if {[dict get $slews typical] > $clock_pin_slew_margin} {
+        lappend over [list [dict get $slews typical] $name]
+    }
+}
+if {[llength $over]} {
+    lassign [lindex [lsort -real -decreasing -index 0 $over] 0] worst name
+    error [format "cts: %d clock pins over %.1f ps at the typical corner, worst %s at %.1f ps" \
+        [llength $over] $clock_pin_slew_margin $name $worst]
+}
 write_db $build_dir/cts_tree.odb

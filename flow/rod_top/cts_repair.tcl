@@ -77,6 +77,7 @@ global_connect
 estimate_parasitics -placement
 source flow/rod_top/clock_report.tcl
 set hold_percent [clock_report cts $port_latency $port_pins]
+clock_pin_slews cts
 if {$hold_percent > $hold_area_percent} {
     error [format "cts: hold cells take %.2f%% of the standard-cell area" $hold_percent]
 }

@@ -114,13 +114,29 @@ set sram_clock_lead   80.0
 set sram_reach        60.0
 # A clock gate's registers may differ this much (ps) from the ungated
 # registers' mean arrival before the gate is moved or delayed
-set gate_tolerance    20.0
+set gate_tolerance    15.0
 # Largest slew at a tree net's loads at the slow corner (ps) before its
 # driver is sized up
 set clock_slew_limit  60.0
 # Sinks a leaf buffer drives, and the span of a cluster in um
 set sink_cluster_size     20
 set sink_cluster_diameter 40
+# Sign-off holds every register clock pin to 60 ps at the typical corner.
+# On the routed top of run rod_top_eco_7, the clock pins of nets up to
+# 60 um across read at most 10 ps over their estimate here, those of 60 to
+# 100 um up to 21 ps over (1.53 times) and wider ones up to 81 ps over
+# (2.2 times). A net that drives registers is held to the leaf target at
+# the typical corner within the leaf span, and to the wide target beyond
+# it. Over its target a wider net is halved, and a narrower one gets a
+# larger driver until none is left. Such a net wider than the most span is
+# halved whatever its slew. The stage stops with any register clock pin
+# over the margin.
+set leaf_span             60.0
+set net_span_most         100.0
+set leaf_slew_target      45.0
+set wide_slew_target      36.0
+set clock_pin_slew_margin 50.0
+set leaf_rounds           6
 # Hold repair works to this margin (ps); flat timing reads hold inside a
 # port a few ps worse than the port alone. Every scan hop from QN to SI is a
 # hold path a few ps short at the fast corner, so the count of repair
