@@ -49,7 +49,7 @@ testbench, named by their plusargs.
      - ``test=reset_each``, ``test=reset_min``
    * - R3
      - Spacing 1, count 12. The token handshake takes three ttc_clk cycles,
-       so only 4 firings cross, and no counter shows the loss.
+       so only 3 of the 12 firings cross, and no counter shows the loss.
      - Medium
      - Spacing of at least 4, with an APB error below that. A firing that
        finds the crossing busy is counted in ``TTC_DROPS``.

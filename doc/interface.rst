@@ -236,8 +236,10 @@ for an input. Clock insertion is balanced at the top and not counted.
 
 ``trig_*``, ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata`` and
 ``port_index`` go straight into registers with no logic before them, and the
-port acts on them one cycle later. The chain pins are registered in the same
-way (section 8). The three entries of the chain's ``up`` stage take
+port acts on them one cycle later. After ``core_rst_n`` rises, the port
+ignores ``cfg_req`` and ``trig_valid`` sampled at the first core_clk edge and
+acts on those sampled from the third edge on. At the second edge either can
+happen. The chain pins are registered in the same way (section 8). The three entries of the chain's ``up`` stage take
 ``up_data``, ``up_last`` and ``up_valid`` in every cycle after one in which
 ``up_ready`` was 1, and each copy of ``down_ready`` goes into a register of
 its own. Ready is carried as four copies of one value, each from its own
@@ -474,6 +476,10 @@ The frame aligners number link frames by the same rule (Arrowhead-ROD
 specification, section 2.1), so a token's bunch names the same frame on the
 links whatever the orbit length.
 
+Timing inputs sampled at the first two ttc_clk edges after ``ttc_rst_n``
+rises are ignored, and from the fourth edge they act. At the third edge
+either can happen.
+
 Every ttc_clk cycle in which ``ttc_spy_command`` is sampled high is one spy
 command. Its effect is given in the table, where the copy is the ttc side's
 copy of the spy target registers (section 5.3).
@@ -488,6 +494,10 @@ Copy valid, ``SPY_COUNT`` > 0                          Armed: next firing at the
 Command while armed                                    Restarts from the target as above
 Command in the cycle of a match                        The command wins and that cycle does not fire
 =====================================================  ===============================================
+
+A command sampled at the ttc_clk edge at which the counters take the target
+values wins over that match, and one sampled at the edge before arms the spy
+in time for it.
 
 While armed, the spy fires first in the cycle in which the counters equal the
 target orbit and bunch, and then every ``SPY_SPACING`` cycles, each counted
@@ -714,7 +724,11 @@ the core sees the ttc side's in-reset flag (at most 3 ttc_clk and 5 core_clk
 cycles after the pin falls) until the copy that the core sends again, without
 a write, is acknowledged. It then reads 1. If the target has not been
 written, it reads 0 throughout. Software should wait for ``SPY_STATUS`` = 1
-before a spy command.
+before a spy command. A transfer takes at most 4 ttc_clk and 5 core_clk
+cycles, so ``SPY_STATUS`` reads 1 at most 8 ttc_clk and 10 core_clk cycles
+after the last write to the target completes, and at most 4 ttc_clk and 5
+core_clk cycles after the release time of a ttc reset (Arrowhead-ROD
+specification, section 5.3).
 
 ``ERRORS`` bit 1 is set by a flush of the readout FIFO, which an ro reset
 starts when the core side sees the ro side's in-reset flag. It is set
@@ -974,8 +988,9 @@ counters and records.
      - APB write while armed
      - The armed run keeps its target, until its first firing, and its
        remaining count. Once the new copy has arrived, the gap after each
-       further firing is the new spacing. The new orbit, bunch and count take
-       effect at the next spy command
+       further firing is the new spacing. A gap already running when the
+       copy arrives keeps the old spacing. The new orbit, bunch and count
+       take effect at the next spy command
    * - Spy target copy
      - Spy command during a target transfer
      - The command uses the old copy or the new one, whole (order free)

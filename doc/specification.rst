@@ -112,9 +112,11 @@ Word of frame  Frame of bunch 0     Other frames
 A ``frame_aligner`` searches for the marker while out of lock and takes a word
 with the marker set as word 0. A frame is good when word 0 carries the marker
 and words 2 to 7 do not (word 1 may carry it). After four consecutive good
-frames the link is locked. A bad frame in lock drops the lock at once, adds
-one to the link's alignment error count, and restarts the search at the
-marked word, if any. The bunch counter is set to 0 by a frame whose word 1 is
+frames the link is locked. A bad frame in lock drops the lock at once and
+adds one to the link's alignment error count. A frame is checked word by word.
+The first word that makes it bad drops the lock. A marked word 2 to 7 is then
+taken as word 0, and an unmarked word 0 starts the search at the next marked
+word. The bunch counter is set to 0 by a frame whose word 1 is
 marked and otherwise advances by one per frame, from 3563 to 0 when no marked
 frame comes, as the TTC bunch counter does. It becomes valid at the first
 bunch-0 frame after lock and stays valid until lock is lost. Only frames of a
@@ -144,7 +146,8 @@ A firing loads the token (orbit, bunch) at the end of the firing cycle, and
 its request toggles one ttc_clk cycle later. The token is held stable until
 core_clk acknowledges it. The whole handshake occupies the ttc side for three
 ttc_clk cycles, so with a spacing of four bunches or more every firing finds
-the crossing idle. A firing that finds it busy is counted in ``TTC_DROPS`` and
+the crossing idle. A firing one to three ttc_clk cycles after a firing that
+was sent finds the crossing busy. A firing that finds it busy is counted in ``TTC_DROPS`` and
 sends nothing. Spacings below 4 are refused with an APB error.
 
 2.3  Token queue and admission
@@ -575,7 +578,9 @@ Reset               Effect
 After a core reset or an rx reset a link needs four good frames to lock and
 the next bunch-0 frame, up to one orbit (88.9 us) later, before its bunch
 number is valid. Windows opened before then close at once with the lock
-status and no frames.
+status and no frames. Link words sampled before the reset's release time
+(section 5.3) has passed since its pin rose may be dropped. Later words are
+all taken.
 
 5.3  Minimum lengths
 --------------------
@@ -750,7 +755,7 @@ per ro_clk cycle, which is 2 / 2.560 = 0.78125 words per core cycle. The goal
 is ``FIGURE readout_words_per_cycle`` >= 0.78, counting every 128-bit word
 delivered on ``ro_data`` (pad words included) per core cycle, with
 ``ro_ready`` high, sparse data (0 to 2 non-zero channels per frame), w = 4,
-``LINK_LATENCY`` 40 and a spacing of 4 to 6 bunches. The figure is measured
+``LINK_LATENCY`` 40 and a spacing of 4 or 5 bunches. The figure is measured
 over a window in which ``ro_valid`` stays high.
 
 The margin is small, 0.78125 - 0.78 = 0.00125 (0.16%). Three conditions
@@ -775,9 +780,10 @@ channels with equal chance, a record of w = 4 holds 4 to 12 fields, and 50 of
 the 81 equally likely combinations fit in one payload word. A record then
 averages 2 + 1 x 0.617 + 2 x 0.383 = 3.38 words, and an event 2 + 32 x 3.38
 = 110.3 words plus half a pad word on average. At the drain rate an event
-takes 110.8 / 0.78125 = 142 core cycles, while tokens come every 100 to 150
-cycles (125 on average). The builder therefore stays full and the excess
-tokens are dropped at admission.
+takes 110.8 / 0.78125 = 142 core cycles, while tokens come every 100 or 125
+cycles. The builder therefore stays full and the excess tokens are dropped at
+admission. At a spacing of 6 bunches tokens come every 150 cycles, and the
+offered load of 110.8 / 150 = 0.74 words per cycle sets the rate.
 
 6.5  Ring occupancy and the admission delay
 -------------------------------------------
@@ -1452,17 +1458,3 @@ The bench has no run with orbit markers at another spacing than 3,564
 bunches, so the firings after the first, counted in bunch crossings through
 a short or a long orbit (interface specification, section 3.2), are checked
 only by the reference model's self-test.
-
-10.5  Not yet run
------------------
-
-The early sign-off of both levels (``signoff run --early``) runs on their
-placed databases and gives SIGNOFF PARTIAL (runs rod_port_place_5 and
-rod_top_place_2). Coverage, gate-level simulation, equivalence, crossings,
-and timing, layout and power at every corner have no recorded run, and the
-scan shift simulation and the flat timing script are not written yet. The
-reset simulation result of section 10.2 was made on revision 9caa9b3,
-before the port's core_clk pins were registered; the landing checks run it
-again on every revision. Neither
-level has a clock tree, routing or GDS yet, and these with sign-off are the
-next work. The design is not signed off.
