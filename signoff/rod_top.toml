@@ -73,8 +73,10 @@ reason = "toggle request and acknowledge flags of the APB bridge and of the TTC 
 scheme = "qualified"
 from   = ["u_apb_bridge.u_apb_slave.request_write", "u_apb_bridge.u_apb_slave.request_wdata",
           "u_apb_bridge.u_apb_slave.request_address"]
-to     = ["u_apb_bridge.u_config_master.*"]
-reason = "APB request held in the apb_clk domain from the request toggle until the acknowledge; the core_clk domain captures it through a clock gate opened by the synchronised request toggle"
+to     = ["u_apb_bridge.u_config_master.cfg_write", "u_apb_bridge.u_config_master.cfg_addr",
+          "u_apb_bridge.u_config_master.cfg_wdata", "u_apb_bridge.u_config_master.target_port",
+          "u_apb_bridge.u_config_master.target_top"]
+reason = "APB request held in the apb_clk domain from the request toggle until the acknowledge; the core_clk domain captures it into cfg_write, cfg_addr, cfg_wdata, target_port and target_top through a clock gate opened by the synchronised request toggle"
 
 [[crossing]]
 scheme = "qualified"
@@ -98,8 +100,8 @@ reason = "TTC token held in the ttc_clk domain from the token toggle until the a
 [[crossing]]
 scheme = "qualified"
 from   = ["u_readout_fifo.framing"]
-to     = ["u_readout_fifo.*"]
-reason = "the readout FIFO's framing bits (its words lie in the FIFO macros), written in the core_clk domain and read in the ro_clk domain only after the synchronised write pointer shows them written"
+to     = ["u_readout_fifo.entry_sop", "u_readout_fifo.entry_eop"]
+reason = "the readout FIFO's framing bits (its words lie in the FIFO macros), written in the core_clk domain and read into entry_sop and entry_eop in the ro_clk domain under read_enable, only after the synchronised write pointer shows them written"
 
 [[crossing]]
 scheme = "reset"
