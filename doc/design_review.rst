@@ -322,6 +322,19 @@ came from a survivor of the mutants check and is a finding without a fault.
        specification states that the fields are not read.
      - No test can observe the fields. The survivor stays listed in the
        specification, section 10.4
+   * - R18
+     - ``rod_port`` alone, tokens 10 cycles apart for bunch b with w = 4,
+       b + 1 with w = 2 and b with w = 1. Each frame went to the oldest slot
+       that wanted it, with one pending write per link, so the younger slots
+       took no frame and closed at the time-out. A younger window that had
+       started skipped the frames an older one took (bunches 20, 24 and 25
+       for a window of 20 to 22).
+     - High
+     - Every slot whose window wants a frame takes it and counts it. The
+       frame is written once, in the region of the youngest slot that takes
+       it, and each slot records where its frames lie (specification,
+       section 2.4).
+     - ``test=window_change``
 
 ==============================================================================
 3  Status of the cover

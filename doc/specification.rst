@@ -205,8 +205,8 @@ orbit, bunch and w. For each of its four links the slot captures the first
 frame with bunch number equal to the token's bunch that reaches it after the
 token, then the next w - 1 consecutive frames, whatever their bunch numbers.
 A window that starts at bunch 3562 with w = 4 therefore holds bunches 3562,
-3563, 0 and 1. Frames are written to the capture SRAM at address
-{slot, link, frame}.
+3563, 0 and 1. The windows of several slots may overlap on a link, and every
+slot whose window wants a frame captures it and counts it.
 
 The time-out counts ``CAPTURE_TIMEOUT`` core cycles from the token and covers
 the whole window. A link's window closes early, as an incomplete record
@@ -226,6 +226,42 @@ A slot is closed when its four links are closed. Closed slots are read in
 token order, link 0 to 3, each link's frames in order, and the slot is freed
 after its last frame is read. Every admitted token therefore yields exactly
 four records in every port, and every event has exactly 32 records.
+
+A frame is written to the capture SRAM once, however many slots capture it.
+Each link numbers the frames that reach the capture logic modulo 4, and this
+position is distinct for the frames of one window. The frame is written at
+address {slot, link, position}, where slot is the youngest slot that captures
+it (the slot of the latest token). Every slot that captures the frame records
+that slot for the link and position, and a window is read through these
+records from the position of its first frame. Because slots are freed in
+token order, a slot's region outlives every older slot that refers to it. A
+region holds only frames of its own slot's windows, one per position, so no
+address is written twice while a slot refers to it.
+
+Each link has one pending write, and a round-robin arbiter grants one link
+per core cycle. The write data comes from the aligner's frame register, which
+holds a frame for at least 8 core cycles because the next frame needs eight
+more words at one word a cycle at most. Since a frame is written once, the
+worst case is a frame on each of the four links in the same cycle, whatever
+the number of slots that capture it. The following table gives the cycles of
+the link granted last, counted from the cycle in which the aligner presents
+its frame.
+
+===================================================  ==================
+Step                                                 Core cycle
+===================================================  ==================
+Frame presented and taken by each wanting slot       0
+Write pending                                        1
+Write granted, after the three other links           4 at the latest
+Frame written to the SRAM                            5 at the latest
+Next frame of the same link presented                8 at the earliest
+===================================================  ==================
+
+Every write therefore ends while its frame is still held, and a pending write
+is never replaced by the next frame of its link. With at most one frame per
+link in 8 cycles, the writes take at most half of the SRAM cycles, and a read
+waits only in a cycle with a write. A closed slot is read only when no write
+of a frame that it captured is pending.
 
 The largest time-out is 65,535 core cycles, about 2,627 bunches, which is less
 than one orbit (3,564 bunches). A slot that has missed its bunch can therefore
@@ -1172,7 +1208,8 @@ Run                       Purpose
 ``test=link_loss``        Link loss and loss of lock in mid-window, records of 2 and 3 frames with
                           equal payloads, a time-out that closes one late link only
 ``test=early_port``       One port's links 200 cycles early, w = 4, full frames
-``test=window_change``    Window change with tokens in flight
+``test=window_change``    Window change with tokens in flight, then a second ``rod_port`` alone at its
+                          pins with overlapping windows of up to four slots (section 2.4)
 ``test=spacing``          Spacing limit, drop counts, APB error for spacing 3
 ``test=spy_reset``        ttc or core reset while armed
 ``test=apb``              APB accesses and error responses, ``LINK_LATENCY`` lowered with nine tokens

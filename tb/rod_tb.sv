@@ -268,6 +268,250 @@ module rod_tb;
   endtask
 
   // ==========================================================================
+  // Port alone at its pins
+  // ==========================================================================
+  // A second rod_port, outside dut, with its own links, tokens and chain
+  // output. Its clocks run only in the window_change run, because its clock
+  // gates stay open while it is in reset and would slow every other run.
+
+  localparam logic [2:0] ALONE_INDEX = 3'd5;
+
+  logic alone_clocks_on = 1'b0;
+  logic alone_core_clk;
+  logic alone_rx_clk;
+
+  assign alone_core_clk = core_clk & alone_clocks_on;
+  assign alone_rx_clk   = rx_base & alone_clocks_on;
+
+  logic             alone_core_rst_n;
+  logic             alone_rx_rst_n;
+  logic [3:0][32:0] alone_links;
+  logic             alone_trig_valid;
+  logic [15:0]      alone_trig_event;
+  logic [31:0]      alone_trig_orbit;
+  logic [11:0]      alone_trig_bunch;
+  logic [1:0]       alone_trig_window;
+  logic             alone_capture_ready;
+  logic             alone_cfg_req;
+  logic             alone_cfg_write;
+  logic [5:0]       alone_cfg_addr;
+  logic [31:0]      alone_cfg_wdata;
+  logic             alone_cfg_ack;
+  logic             alone_cfg_err;
+  logic [31:0]      alone_cfg_rdata;
+  logic [3:0]       alone_up_ready;
+  logic [127:0]     alone_down_data;
+  logic             alone_down_last;
+  logic             alone_down_valid;
+  logic [7:0]       alone_scan_out;
+
+  rod_port port_alone (
+    .core_clk      (alone_core_clk),
+    .core_rst_n    (alone_core_rst_n),
+    .rx_clk        (alone_rx_clk),
+    .rx_rst_n      (alone_rx_rst_n),
+    .link_0        (alone_links[0]),
+    .link_1        (alone_links[1]),
+    .link_2        (alone_links[2]),
+    .link_3        (alone_links[3]),
+    .port_index    (ALONE_INDEX),
+    .trig_valid    (alone_trig_valid),
+    .trig_event    (alone_trig_event),
+    .trig_orbit    (alone_trig_orbit),
+    .trig_bunch    (alone_trig_bunch),
+    .trig_window   (alone_trig_window),
+    .capture_ready (alone_capture_ready),
+    .cfg_req       (alone_cfg_req),
+    .cfg_write     (alone_cfg_write),
+    .cfg_addr      (alone_cfg_addr),
+    .cfg_wdata     (alone_cfg_wdata),
+    .cfg_ack       (alone_cfg_ack),
+    .cfg_err       (alone_cfg_err),
+    .cfg_rdata     (alone_cfg_rdata),
+    .up_data       (128'd0),
+    .up_last       (1'b0),
+    .up_valid      (1'b0),
+    .up_ready      (alone_up_ready),
+    .down_data     (alone_down_data),
+    .down_last     (alone_down_last),
+    .down_valid    (alone_down_valid),
+    .down_ready    (4'hF),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (8'd0),
+    .scan_out      (alone_scan_out)
+  );
+
+  // Links: full frames, numbered from alone_index on
+  bit     alone_running = 1'b0;
+  longint alone_index   = 0;
+  int     alone_word    = 0;
+
+  function automatic frame_t alone_frame(input int link, input longint index);
+    return pattern_frame(DATA_FULL, 4 * int'(ALONE_INDEX) + link, index, seed);
+  endfunction
+
+  always @(posedge rx_base) begin
+    frame_t frame;
+    logic   marker;
+    if (!alone_running) begin
+      alone_links <= '0;
+    end else begin
+      marker = (alone_word == 0) || ((alone_word == 1) && (bunch_of(alone_index) == 0));
+      for (int i = 0; i < 4; i++) begin
+        frame = alone_frame(i, alone_index);
+        alone_links[i] <= {marker, frame[32 * alone_word +: 32]};
+      end
+      alone_word = (alone_word + 1) % 8;
+      if (alone_word == 0) begin
+        alone_index++;
+      end
+    end
+  end
+
+  // Expected records, in token order and link order
+  typedef struct {
+    int          case_number;
+    int          event_number;
+    logic [31:0] orbit;
+    int          bunch;
+    int          window;
+    int          link;
+    longint      first_index;
+    int          frames;
+    int          status;
+  } alone_record_t;
+
+  alone_record_t alone_expected[$];
+  int            alone_next = 0;
+  bit            alone_monitor = 0;
+  word_t         alone_words[$];
+
+  function automatic word_queue_t alone_record_words(input alone_record_t record);
+    frame_queue_t frames;
+    for (int f = 0; f < record.frames; f++) begin
+      frames.push_back(alone_frame(record.link, record.first_index + longint'(f)));
+    end
+    return build_record(record.event_number, record.orbit, record.bunch,
+                        4 * int'(ALONE_INDEX) + record.link, record.window, record.status,
+                        frames);
+  endfunction
+
+  function automatic string header_text(input word_t header);
+    return $sformatf("event %0d orbit 0x%08h bunch %0d port %0d link %0d w %0d frames %0d status %0d",
+                     header[127:112], header[111:80], header[79:68], header[67:65],
+                     header[64:63], int'(header[62:61]) + 1, header[60:58], header[57:55]);
+  endfunction
+
+  // Bunches of the link's stream that a record's frames match, ? for none
+  function automatic string frames_text(input int link, input frame_queue_t frames);
+    string  text;
+    string  found;
+    text = "";
+    foreach (frames[f]) begin
+      found = "?";
+      for (longint index = -8; index < 200; index++) begin
+        if (frames[f] == alone_frame(link, index)) begin
+          found = $sformatf("%0d", bunch_of(index));
+          break;
+        end
+      end
+      text = {text, (f == 0) ? "" : " ", found};
+    end
+    return (text == "") ? "none" : text;
+  endfunction
+
+  // Header, payload and trailer, with every difference in one message
+  function automatic void check_alone_record(input word_queue_t words);
+    alone_record_t expected;
+    word_queue_t   model;
+    frame_queue_t  decoded;
+    frame_queue_t  wanted;
+    word_queue_t   covered;
+    word_t         trailer;
+    string         where;
+    string         problem;
+    string         problems;
+    int            payload;
+    check_count++;
+    if (alone_next >= alone_expected.size()) begin
+      fail($sformatf("port alone: record beyond the %0d expected, header %s",
+                     alone_expected.size(), header_text(words[0])));
+      return;
+    end
+    expected = alone_expected[alone_next];
+    alone_next++;
+    model = alone_record_words(expected);
+    where = $sformatf("port alone, case %0d event %0d link %0d", expected.case_number,
+                      expected.event_number, expected.link);
+    problems = "";
+
+    if (words[0] !== model[0]) begin
+      problems = {problems, $sformatf(" header %032h (%s), expected %032h (%s);", words[0],
+                                      header_text(words[0]), model[0], header_text(model[0]))};
+    end
+
+    payload = decode_payload(words, 1, int'(words[0][60:58]), decoded, problem);
+    for (int f = 0; f < expected.frames; f++) begin
+      wanted.push_back(alone_frame(expected.link, expected.first_index + longint'(f)));
+    end
+    if (payload < 0) begin
+      problems = {problems, " the record ends inside its payload;"};
+    end else if (problem != "") begin
+      problems = {problems, $sformatf(" payload %s;", problem)};
+    end
+    if (words.size() != model.size()) begin
+      problems = {problems, $sformatf(" %0d words, expected %0d;", words.size(), model.size())};
+    end else begin
+      for (int i = 1; i < words.size() - 1; i++) begin
+        if (words[i] !== model[i]) begin
+          problems = {problems, $sformatf(" payload word %0d is %032h, expected %032h;", i,
+                                          words[i], model[i])};
+          break;
+        end
+      end
+    end
+    if (problems != "") begin
+      problems = {problems, $sformatf(" frames of bunches %s, expected %s;",
+                                      frames_text(expected.link, decoded),
+                                      frames_text(expected.link, wanted))};
+    end
+
+    // Trailer: length and CRC of what arrived, then the model's
+    for (int i = 0; i < words.size() - 1; i++) begin
+      covered.push_back(words[i]);
+    end
+    trailer = words[words.size() - 1];
+    if ((trailer[127:36] !== '0) || (trailer[35:32] !== 4'(words.size()))
+        || (trailer[31:0] !== crc_words(covered))) begin
+      problems = {problems, $sformatf(" trailer %032h, length %0d and CRC %08h expected from the record;",
+                                      trailer, words.size(), crc_words(covered))};
+    end else if (trailer !== model[model.size() - 1]) begin
+      problems = {problems, $sformatf(" trailer %032h, expected %032h;", trailer,
+                                      model[model.size() - 1])};
+    end
+
+    if (problems != "") begin
+      fail({where, ":", problems.substr(0, problems.len() - 2)});
+    end
+  endfunction
+
+  // Chain output, ready held high, so every valid word moves
+  always @(posedge core_clk) begin
+    if (alone_monitor) begin
+      if ($isunknown({alone_down_valid, alone_down_last, alone_capture_ready})) begin
+        fail("port alone: down_valid, down_last or capture_ready unknown");
+      end else if (alone_down_valid) begin
+        alone_words.push_back(alone_down_data);
+        if (alone_down_last) begin
+          check_alone_record(alone_words);
+          alone_words.delete();
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
   // TTC driver
   // ==========================================================================
   // Edge k of ttc_clk is at TTC_PHASE + k x TTC_PERIOD. The bench counts
@@ -2570,6 +2814,162 @@ module rod_tb;
   endtask
 
   // ==========================================================================
+  // Overlapping windows at the port's pins
+  // ==========================================================================
+
+  task automatic alone_cfg_read(input logic [7:0] offset, output logic [31:0] data);
+    int waits;
+    @(posedge core_clk);
+    alone_cfg_req   <= 1'b1;
+    alone_cfg_write <= 1'b0;
+    alone_cfg_addr  <= offset[7:2];
+    alone_cfg_wdata <= 32'd0;
+    @(posedge core_clk);
+    alone_cfg_req <= 1'b0;
+    data = 'x;
+    for (waits = 0; waits < 12; waits++) begin
+      @(posedge core_clk);
+      if (alone_cfg_ack === 1'b1) begin
+        data = alone_cfg_rdata;
+        break;
+      end
+    end
+    check_count++;
+    if (waits == 12) begin
+      fail($sformatf("port alone: no cfg_ack for a read of offset 0x%02h", offset));
+    end else if (alone_cfg_err !== 1'b0) begin
+      fail($sformatf("port alone: cfg_err on a read of offset 0x%02h", offset));
+    end
+  endtask
+
+  task automatic alone_cfg_expect(input logic [7:0] offset, input logic [31:0] mask,
+                                  input logic [31:0] expected, input string name);
+    logic [31:0] data;
+    alone_cfg_read(offset, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("port alone: %s reads 0x%08h, expected 0x%08h", name, data & mask,
+                     expected & mask));
+    end
+  endtask
+
+  // Both resets for the core minimum, then links from bunch 3556 of the
+  // orbit before, so that four good frames lock them ahead of bunch 0
+  task automatic alone_restart();
+    alone_monitor    = 1'b0;
+    alone_running    = 1'b0;
+    alone_core_rst_n = 1'b0;
+    alone_rx_rst_n   = 1'b0;
+    #(CORE_RESET_NS);
+    alone_core_rst_n = 1'b1;
+    alone_rx_rst_n   = 1'b1;
+    repeat (10) @(posedge core_clk);
+    alone_words.delete();
+    alone_monitor = 1'b1;
+    @(posedge rx_base);
+    alone_index   = -8;
+    alone_word    = 0;
+    alone_running = 1'b1;
+  endtask
+
+  // One token with its four expected records
+  task automatic alone_token(input int case_number, input int event_number, input int bunch,
+                             input int window, input longint first_index, input int frames);
+    alone_record_t record;
+    @(posedge core_clk);
+    check_count++;
+    if (alone_capture_ready !== 1'b1) begin
+      fail($sformatf("port alone: capture_ready is %b at the token of event %0d",
+                     alone_capture_ready, event_number));
+    end
+    alone_trig_valid  <= 1'b1;
+    alone_trig_event  <= 16'(event_number);
+    alone_trig_orbit  <= 32'h00A5_0000 + 32'(event_number);
+    alone_trig_bunch  <= 12'(bunch);
+    alone_trig_window <= 2'(window - 1);
+    @(posedge core_clk);
+    alone_trig_valid <= 1'b0;
+    for (int link = 0; link < 4; link++) begin
+      record.case_number  = case_number;
+      record.event_number = event_number;
+      record.orbit        = 32'h00A5_0000 + 32'(event_number);
+      record.bunch        = bunch;
+      record.window       = window;
+      record.link         = link;
+      record.first_index  = first_index;
+      record.frames       = frames;
+      record.status       = 0;
+      alone_expected.push_back(record);
+    end
+  endtask
+
+  // Tokens at the given spacing, the first 16 bunches ahead of frame b, then
+  // every record
+  task automatic alone_case(input int case_number, input int bunch, input int spacing,
+                            input int events, input int offsets [4], input int windows [4]);
+    int  expected_count;
+    real end_ns;
+    alone_restart();
+    while (alone_index < bunch - 18) begin
+      @(posedge core_clk);
+    end
+    alone_cfg_expect(8'h04, 32'hFF, 32'hFF, "LINK_STATUS before the tokens");
+    alone_cfg_expect(8'h10, 32'hFFFF, 32'd1000, "CAPTURE_TIMEOUT");
+    while (alone_index < bunch - 16) begin
+      @(posedge core_clk);
+    end
+    for (int e = 0; e < events; e++) begin
+      if (e > 0) begin
+        repeat (spacing - 2) @(posedge core_clk);
+      end
+      alone_token(case_number, e + 1, bunch + offsets[e], windows[e],
+                  longint'(bunch + offsets[e]), windows[e]);
+    end
+    note($sformatf("port alone, case %0d: %0d tokens sent, frame %0d due in %0.0f ns",
+                   case_number, events, bunch, (bunch - alone_index) * TTC_PERIOD));
+
+    // All records, then a quiet spell in which no other may come
+    expected_count = alone_expected.size();
+    end_ns = $realtime + 4000.0;
+    while ((alone_next < expected_count) && ($realtime < end_ns)) begin
+      @(posedge core_clk);
+    end
+    #(500.0);
+    check_count++;
+    if (alone_next != expected_count) begin
+      fail($sformatf("port alone, case %0d: %0d records received, %0d expected", case_number,
+                     alone_next - (expected_count - 4 * events), 4 * events));
+    end
+    if (alone_words.size() != 0) begin
+      fail($sformatf("port alone, case %0d: %0d words of a record without last", case_number,
+                     alone_words.size()));
+    end
+    alone_next = expected_count;
+    alone_cfg_expect(8'h14, 32'hFFFF, 32'd0, "INCOMPLETE_RECORDS");
+    alone_cfg_expect(8'h18, 32'hFFFF, 32'(4 * events), "RECORDS_SENT");
+  endtask
+
+  // Capture windows that want the same frames of every link
+  task automatic run_port_overlap();
+    int offsets [4];
+    int windows [4];
+
+    // Windows b to b + 3, b + 1 to b + 2 and b alone
+    offsets = '{0, 1, 0, 0};
+    windows = '{4, 2, 1, 1};
+    alone_case(1, 20, 10, 3, offsets, windows);
+
+    // Windows b + 1 to b + 3, then b to b + 2
+    offsets = '{1, 0, 0, 0};
+    windows = '{3, 3, 1, 1};
+    alone_case(2, 20, 10, 2, offsets, windows);
+
+    // Every slot open at the least token spacing, all four wanting frame b + 1
+    offsets = '{0, 0, 1, 0};
+    windows = '{4, 4, 3, 2};
+    alone_case(3, 20, 8, 4, offsets, windows);
+  endtask
+
+  // ==========================================================================
   // Main sequence and watchdog
   // ==========================================================================
 
@@ -2625,6 +3025,18 @@ module rod_tb;
     scan_en     = 1'b0;
     test_mode   = 1'b0;
     scan_in     = '0;
+    alone_clocks_on   = (test_name == "window_change");
+    alone_core_rst_n  = 1'b0;
+    alone_rx_rst_n    = 1'b0;
+    alone_trig_valid  = 1'b0;
+    alone_trig_event  = '0;
+    alone_trig_orbit  = '0;
+    alone_trig_bunch  = '0;
+    alone_trig_window = '0;
+    alone_cfg_req     = 1'b0;
+    alone_cfg_write   = 1'b0;
+    alone_cfg_addr    = '0;
+    alone_cfg_wdata   = '0;
 
     // The backpressure run goes on past the end of the first orbit
     limit_ns = (test_name == "backpressure") ? 100000.0 : 60000.0;
@@ -2646,7 +3058,10 @@ module rod_tb;
       "backpressure":  run_backpressure();
       "link_loss":     run_link_loss();
       "early_port":    run_early_port();
-      "window_change": run_window_change();
+      "window_change": begin
+        run_window_change();
+        run_port_overlap();
+      end
       "spacing":       run_spacing();
       "spy_reset":     run_spy_reset();
       "apb":           run_apb();

@@ -2,11 +2,12 @@
 # ============================================================================
 # run.sh : build the top-level testbench and run it
 # ============================================================================
-# Usage: tb/run.sh [run ...]   (default: all twelve runs)
+# Usage: tb/run.sh [run ...]   (default: every run)
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-build=build/tb
+build=${TB_BUILD:-build/tb}
+rtl=${TB_RTL:-rtl}
 runs=(workload latency reset_each reset_min backpressure link_loss early_port
       window_change spacing spy_reset apb vectors)
 if [ $# -gt 0 ]; then
@@ -14,9 +15,9 @@ if [ $# -gt 0 ]; then
 fi
 
 # Packages first, then every RTL file, the macro models and the clock gate model
-files=(rtl/common/rod_pkg.sv)
-for file in rtl/*/*.sv; do
-  [ "$file" = rtl/common/rod_pkg.sv ] || files+=("$file")
+files=("$rtl/common/rod_pkg.sv")
+for file in "$rtl"/*/*.sv; do
+  [ "$file" = "$rtl/common/rod_pkg.sv" ] || files+=("$file")
 done
 files+=(sim/macros/*.v sim/cells/ICGx1_ASAP7_75t_R.v tb/rod_tb_pkg.sv tb/rod_tb.sv)
 

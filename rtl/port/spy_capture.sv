@@ -79,12 +79,19 @@ module spy_capture (
   logic [SLOTS-1:0][LINKS-1:0][2:0]  link_count;
   logic [SLOTS-1:0][LINKS-1:0][2:0]  link_status;
 
+  logic [SLOTS-1:0][LINKS-1:0][1:0]       link_start;
+  logic [SLOTS-1:0][LINKS-1:0][3:0][1:0]  frame_slot;
+
   // Flat copies for selects by a variable {slot, link}
   logic [SLOTS*LINKS*3-1:0] count_flat;
   logic [SLOTS*LINKS*3-1:0] status_flat;
+  logic [SLOTS*LINKS*2-1:0] start_flat;
+  logic [SLOTS*LINKS*8-1:0] frame_slot_flat;
 
-  assign count_flat  = link_count;
-  assign status_flat = link_status;
+  assign count_flat      = link_count;
+  assign status_flat     = link_status;
+  assign start_flat      = link_start;
+  assign frame_slot_flat = frame_slot;
 
   logic [1:0]       allocate_slot;
   logic [1:0]       retire_slot;
@@ -103,19 +110,19 @@ module spy_capture (
   assign link_usable = link_locked & link_bunch_valid & {LINKS{~rx_in_reset}};
 
   // ==========================================================================
-  // Window match: each frame goes to the oldest slot that wants it
+  // Window match: every open slot that wants a frame takes it
   // ==========================================================================
+  // A frame is stored once, in the region of the youngest slot that takes
+  // it. Slots are read and freed in token order, so that region outlives
+  // every older slot that refers to it.
   logic [LINKS-1:0][SLOTS-1:0] wants;
-  logic [LINKS-1:0][SLOTS-1:0] chosen;
-  logic [LINKS-1:0][1:0]       chosen_slot;
-  logic [LINKS-1:0][1:0]       chosen_index;
+  logic [LINKS-1:0][1:0]       store_slot;
   logic [LINKS-1:0]            accepted;
 
   for (genvar link = 0; link < LINKS; link++) begin : g_match
     logic [SLOTS-1:0]   rotated;
-    logic [SLOTS-1:0]   first_rotated;
     logic [2*SLOTS-1:0] doubled;
-    logic [2*SLOTS-1:0] unrotated;
+    logic [1:0]         youngest;
 
     for (genvar slot = 0; slot < SLOTS; slot++) begin : g_want
       assign wants[link][slot] = frame_valid[link]
@@ -127,26 +134,35 @@ module spy_capture (
                                   | (frame_bunch[link] == slot_bunch[slot]));
     end
 
-    // Slots are taken in ring order, so the oldest is first from retire_slot
+    // Slots are taken in ring order, so the youngest is last from retire_slot
     assign doubled = {wants[link], wants[link]};
     assign rotated = doubled[{1'b0, retire_slot} +: SLOTS];
 
-    assign first_rotated = rotated & (~rotated + 4'd1);
-
-    assign unrotated = {first_rotated, first_rotated};
-    assign chosen[link] = unrotated[(3'd4 - {1'b0, retire_slot}) +: SLOTS];
-
     always_comb begin
-      chosen_slot[link] = 2'd0;
+      youngest = 2'd0;
       for (int slot = 0; slot < SLOTS; slot++) begin
-        if (chosen[link][slot]) begin
-          chosen_slot[link] = 2'(slot);
+        if (rotated[slot]) begin
+          youngest = 2'(slot);
         end
       end
     end
 
-    assign chosen_index[link] = count_flat[{chosen_slot[link], 2'(link)} * 3 +: 2];
-    assign accepted[link]     = |wants[link];
+    assign store_slot[link] = retire_slot + youngest;
+    assign accepted[link]   = |wants[link];
+  end
+
+  // Frame position per link, modulo 4. The frames of one window are
+  // consecutive, so their positions are distinct within any slot region.
+  logic [LINKS-1:0][1:0] frame_position;
+
+  for (genvar link = 0; link < LINKS; link++) begin : g_position
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        frame_position[link] <= 2'd0;
+      end else if (frame_valid[link]) begin
+        frame_position[link] <= frame_position[link] + 2'd1;
+      end
+    end
   end
 
   // ==========================================================================
@@ -242,7 +258,7 @@ module spy_capture (
       logic link_accept;
 
       assign link_open   = slot_busy[slot] & ~link_done[slot][link];
-      assign link_accept = chosen[link][slot];
+      assign link_accept = wants[link][slot];
 
       always_ff @(posedge clk) begin
         if (reset) begin
@@ -274,6 +290,21 @@ module spy_capture (
           end
         end
       end
+
+      // Where the window's frames are held
+      always_ff @(posedge clk) begin
+        if (link_accept & ~link_started[slot][link]) begin
+          link_start[slot][link] <= frame_position[link];
+        end
+      end
+
+      for (genvar position = 0; position < 4; position++) begin : g_frame_slot
+        always_ff @(posedge clk) begin
+          if (link_accept & (frame_position[link] == 2'(position))) begin
+            frame_slot[slot][link][position] <= store_slot[link];
+          end
+        end
+      end
     end
   end
 
@@ -298,15 +329,16 @@ module spy_capture (
   // ==========================================================================
   // Capture RAM writes, one pending frame per link, round robin
   // ==========================================================================
-  logic [LINKS-1:0]      write_pending;
-  logic [LINKS-1:0][1:0] pending_slot;
-  logic [LINKS-1:0][1:0] pending_index;
-  logic [1:0]            last_granted;
-  logic [LINKS-1:0]      grant;
-  logic [1:0]            grant_link;
-  logic                  write_active;
-  logic [LINKS-1:0]      write_link;
-  logic [5:0]            write_address;
+  logic [LINKS-1:0]            write_pending;
+  logic [LINKS-1:0][1:0]       pending_slot;
+  logic [LINKS-1:0][1:0]       pending_position;
+  logic [LINKS-1:0][SLOTS-1:0] pending_takers;
+  logic [1:0]                  last_granted;
+  logic [LINKS-1:0]            grant;
+  logic [1:0]                  grant_link;
+  logic                        write_active;
+  logic [LINKS-1:0]            write_link;
+  logic [5:0]                  write_address;
 
   for (genvar link = 0; link < LINKS; link++) begin : g_pending
     always_ff @(posedge clk) begin
@@ -321,8 +353,9 @@ module spy_capture (
 
     always_ff @(posedge clk) begin
       if (accepted[link]) begin
-        pending_slot[link]  <= chosen_slot[link];
-        pending_index[link] <= chosen_index[link];
+        pending_slot[link]     <= store_slot[link];
+        pending_position[link] <= frame_position[link];
+        pending_takers[link]   <= wants[link];
       end
     end
   end
@@ -366,7 +399,7 @@ module spy_capture (
 
   always_ff @(posedge clk) begin
     if (|grant) begin
-      write_address <= {pending_slot[grant_link], grant_link, pending_index[grant_link]};
+      write_address <= {pending_slot[grant_link], grant_link, pending_position[grant_link]};
     end
   end
 
@@ -381,21 +414,17 @@ module spy_capture (
     end
   end
 
-  // A slot is read only when no write to it is still waiting
+  // A slot is read only when no frame it took is still waiting for its write.
+  // The write in flight needs no check, because it reaches the RAM before the
+  // first read of a slot can issue.
   logic [SLOTS-1:0] slot_write_waiting;
-  logic [1:0]       write_slot;
-
-  assign write_slot = write_address[5:4];
 
   always_comb begin
     slot_write_waiting = '0;
     for (int link = 0; link < LINKS; link++) begin
       if (write_pending[link]) begin
-        slot_write_waiting[pending_slot[link]] = 1'b1;
+        slot_write_waiting = slot_write_waiting | pending_takers[link];
       end
-    end
-    if (write_active) begin
-      slot_write_waiting[write_slot] = 1'b1;
     end
   end
 
@@ -413,8 +442,12 @@ module spy_capture (
   logic       consume;
   logic       output_free;
   logic       start_slot;
+  logic       read_starting;
   logic       issue;
   logic       read_issue;
+  logic [1:0] read_position;
+  logic [1:0] read_store_slot;
+  logic [5:0] read_address;
 
   assign read_count     = count_flat[{retire_slot, read_link} * 3 +: 3];
   assign read_has_frame = (read_count != 3'd0);
@@ -432,6 +465,7 @@ module spy_capture (
 
   // Writes own the RAM in any cycle they need it
   assign issue = reading
+               & ~read_starting
                & ~issued_all
                & ~read_inflight
                & output_free
@@ -444,12 +478,14 @@ module spy_capture (
   always_ff @(posedge clk) begin
     if (reset) begin
       reading       <= 1'b0;
+      read_starting <= 1'b0;
       issued_all    <= 1'b0;
       read_inflight <= 1'b0;
       read_link     <= 2'd0;
       read_frame    <= 2'd0;
     end else begin
       read_inflight <= read_issue;
+      read_starting <= start_slot;
 
       if (start_slot) begin
         reading    <= 1'b1;
@@ -472,6 +508,17 @@ module spy_capture (
         end
       end
     end
+  end
+
+  // Read address from the frame table, registered to keep the table's
+  // selects off the RAM pins. The read state is steady for a cycle before
+  // every issue: an issue blocks the next cycle through read_inflight or
+  // win_valid, and read_starting blocks the first cycle of a slot.
+  assign read_position   = start_flat[{retire_slot, read_link} * 2 +: 2] + read_frame;
+  assign read_store_slot = frame_slot_flat[{retire_slot, read_link, read_position} * 2 +: 2];
+
+  always_ff @(posedge clk) begin
+    read_address <= {read_store_slot, read_link, read_position};
   end
 
   // Item fields change only when the previous item leaves
@@ -519,7 +566,7 @@ module spy_capture (
   logic [255:0] read_data;
   logic         frame_clk;
 
-  assign ram_address = write_active ? write_address : {retire_slot, read_link, read_frame};
+  assign ram_address = write_active ? write_address : read_address;
 
   capture_ram u_capture_ram (
     .clk        (clk),
