@@ -3049,6 +3049,18 @@ module rod_tb;
       end
     join_none
 
+    // Outside window_change the port alone has no clock. Its resets still
+    // rise with the others, so that its pins see an ordinary reset in every run.
+    if (!alone_clocks_on) begin
+      fork
+        begin
+          #(CORE_RESET_NS);
+          alone_core_rst_n = 1'b1;
+          alone_rx_rst_n   = 1'b1;
+        end
+      join_none
+    end
+
     note($sformatf("run %s, seed %0d", test_name, seed));
     case (test_name)
       "workload":      run_workload();
