@@ -353,9 +353,10 @@ runs that have been seen to pass.
      - Where it was seen to pass
      - Faults covered
    * - All twelve bench runs
-     - One run of ``signoff run signoff/rod_top.toml --only bench`` on
-       revision 9caa9b3. ``test=workload`` gave 0.78125 words per core cycle
-     - R1 to R6, R8, R9
+     - One run of ``signoff run signoff/rod_top.toml --only bench`` and
+       one of ``signoff/rod_port.toml`` on revision 10eab51.
+       ``test=workload`` gave 0.78125 words per core cycle
+     - R1 to R6, R8, R9, R18
    * - ``model/murphi/chain.m`` and ``model/murphi/builder.m``
      - One run of ``make -C model model``, no error, every cover point
        reached (figures in the Arrowhead-ROD specification, section 10.3)
@@ -374,8 +375,8 @@ while its enable is unknown, and on two other planted faults of
 ``readout_tx``. The project's own clock gate model passes an unknown edge as
 a rising one, so it does not show R7.
 
-The bench and the reset simulation above ran on revision 9caa9b3, before the
-port's core_clk pins were registered. That later change adds one register on
+The reset simulation above ran on revision 9caa9b3, before the port's
+core_clk pins were registered. That later change adds one register on
 the token path, so ``capture_ready`` falls two core cycles after the
 ``trig_valid`` that takes the last free slot, inside the 5 cycles on which the
 admission spacing relies, and leaves the idle-chain latency at 17 cycles

@@ -1408,8 +1408,9 @@ reads lag by one more word in about half the rx_clk cycles. Every run
 passes with no mutant on, and each phase fails with its mutant on: in
 ``link_loss`` the records of port 6 in slot 1 come out complete where a
 time-out is due, and in ``early_port`` port 3 reads ``LINK_STATUS`` 0x0F and
-ten alignment errors on every link. The table gives the checks on this
-bench (``signoff run ... --only bench,coverage,mutants -j 3``).
+ten alignment errors on every link. The table gives the checks on the bench
+of revision 10eab51, with the second ``rod_port`` of ``test=window_change``
+(``signoff run ... --only bench,coverage,mutants -j 4``).
 
 ======================================  ===========  ===========
 Figure                                  ``rod_top``  ``rod_port``
@@ -1417,9 +1418,9 @@ Figure                                  ``rod_top``  ``rod_port``
 Mutants caught, whole draw              28 of 30     26 of 30
 Mutants caught, control logic           18 of 20     20 of 20
 Lines covered                           100%         100%
-Branches covered                        99.66%       99.60%
-Twelve bench runs together (s)          32.1         30.4
-Mutants check, 3 jobs (s)               1,244        710
+Branches covered                        99.66%       99.61%
+Twelve bench runs together (s)          30.1         24.7
+Mutants check, 4 jobs (s)               950          512
 ======================================  ===========  ===========
 
 The mutants below survive this bench. None is a fault of the design, and
@@ -1472,6 +1473,12 @@ A survivor that a run could reach would need a new phase instead.
        In a zero-delay run the FIFO takes one more word before the aligners
        lock, and no rx_clk cycle is specified for the first word taken after
        a reset.
+   * - ``spy_capture.sv``
+     - The bunch-valid term of a link's usable flag stuck at 1. The aligner
+       presents a frame only while its link is locked with a valid bunch
+       number, or with the bunch-0 frame that makes it valid, and the flag
+       is set in the same cycle. A link loses its valid bunch number only
+       together with its lock, so the term never decides.
    * - ``capture_ram.sv``
      - The write enable stuck at 1. The SRAM is enabled only to write or to
        read, so the stuck enable writes zeros over the entry in each read
