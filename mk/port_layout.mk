@@ -97,8 +97,13 @@ $(PORT_BUILD)/eco_vt_input.spef: $(PORT_LAST_ROUND) flow/rod_port/extract.tcl
 $(PORT_BUILD)/eco_vt.odb: $(PORT_LAST_ROUND) $(PORT_BUILD)/eco_vt_input.spef flow/rod_port/eco_vt.tcl flow/common/vt_swap.tcl $(PORT_POST_ECO) constraints/rod_port.flow.sdc
 	export ECO_VT_SOURCE=$< && $(PORT_STAGE) flow/rod_port/eco_vt.tcl 2>&1 | tee $(PORT_BUILD)/logs/eco_vt.log
 
+# Buffers on the nets that the swaps left over the slew limit, and an
+# in-place route of the nets changed
+$(PORT_BUILD)/eco_slew.odb: $(PORT_BUILD)/eco_vt.odb $(PORT_BUILD)/eco_vt_input.spef flow/rod_port/eco_slew.tcl flow/common/vt_swap.tcl flow/common/eco_nets.tcl $(PORT_SETTINGS) constraints/rod_port.flow.sdc
+	$(PORT_STAGE) flow/rod_port/eco_slew.tcl 2>&1 | tee $(PORT_BUILD)/logs/eco_slew.log
+
 # final.odb, with final.def, final.v and final.spef beside it
-$(PORT_BUILD)/final.odb: $(PORT_BUILD)/eco_vt.odb flow/rod_port/finish.tcl $(PORT_SETTINGS)
+$(PORT_BUILD)/final.odb: $(PORT_BUILD)/eco_slew.odb flow/rod_port/finish.tcl $(PORT_SETTINGS)
 	$(PORT_STAGE) flow/rod_port/finish.tcl 2>&1 | tee $(PORT_BUILD)/logs/final.log
 
 $(PORT_BUILD)/final.def $(PORT_BUILD)/final.v $(PORT_BUILD)/final.spef: $(PORT_BUILD)/final.odb

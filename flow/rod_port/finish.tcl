@@ -5,8 +5,7 @@ source flow/rod_port/settings.tcl
 source flow/common/load.tcl
 
 read_libraries
-# The layout of the post-route ECO's second round
-load_design_from $build_dir/eco_vt.odb
+load_design_from $build_dir/eco_slew.odb
 
 # ============================================================================
 # Filler
