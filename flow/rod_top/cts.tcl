@@ -548,6 +548,10 @@ proc repair_clock_nets {} {
                 continue
             }
             set loads [load_iterms $net]
+            # A buffer whose SRAM pins were taken off its net drives nothing
+            if {![llength $loads]} {
+                continue
+            }
             set sinks 0
             set sink_worst 0.0
             set load_worst 0.0

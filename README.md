@@ -21,38 +21,38 @@ index SRAMs, the readout FIFO macros and the top logic.
 
 The table gives each target of the requirements against the last measured
 figure, with the run record under `runs/` and the commit it was made from.
-Routed figures are those of the port of run rod_port_eco_6 and the top of
-run rod_top_eco_7. The flow now builds the port with a new core_clk tree
-(run rod_port_cts_4), whose figures at the tree stage are given where they
-bear on a target.
+Port figures are those of run rod_port_eco_8, the port of the current RTL
+with its new core_clk tree. Top and flat figures are those of run
+rod_top_eco_7, laid out on the port of the earlier RTL (run rod_port_eco_6);
+the top is being laid out again on the new port.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, func and shift | no violation | port +1.1 ps; top +12.9 ps; flat +12.9 ps | rod_port_eco_6 (ee62ef0); rod_top_eco_7 (6e355cf) |
-| Hold at SS, TT and FF, both modes | no violation | port -11.0 / -11.5 / -10.6 ps on its input pin registers; top +1.8 ps; flat +13.2 ps at SS, -8.7 ps at FF (the port's own) | rod_port_eco_6 (ee62ef0); rod_top_eco_7 (6e355cf) |
-| core_clk insertion | 600 ps | 706.2 ps at SS, flat; the new port tree 237.2 ps from its pin at the tree stage, against 346 ps before | `make measure` on rod_port_eco_6 and rod_top_eco_6; rod_port_cts_4 (f85a3d4) |
-| core_clk skew | 100 ps overall, 80 ps in a port | 153.7 ps overall, 125.7 ps in port 1, flat; the new port tree 52.1 ps at SS at the tree stage | `make measure` on rod_port_eco_6 and rod_top_eco_6; rod_port_cts_4 (f85a3d4) |
-| Clock-pin slew at TT | 60 ps | port passes; top 65.1 ps on 3 pins | rod_port_eco_6 (ee62ef0); rod_top_eco_7 (6e355cf) |
-| Hold-fix cells | 8% per port, 10% at the top | port 6.04% (5,178 cells); top 2.61% (1,148 cells) | `make measure` on rod_port_eco_6 and rod_top_eco_7 |
-| SLVT share | 32% per level | port 25.4%, top 4.5% | `make measure` on rod_port_eco_6 and rod_top_eco_6 |
-| Utilization, placed | ports 54%, top band 52% | port 54.5%, top band 51.1% | floorplan checks on the placed port and rod_top_eco_6 |
+| Setup at SS, func and shift | no violation | port +1.7 ps; top +12.9 ps; flat +12.9 ps | rod_port_eco_8 (5e5ee0e); rod_top_eco_7 (6e355cf) |
+| Hold at SS, TT and FF, both modes | no violation | port +5.9 / +4.1 / +3.4 ps; top +1.8 ps; flat +13.2 ps at SS, -8.7 ps at FF (inside the earlier port) | rod_port_eco_8 (5e5ee0e); rod_top_eco_7 (6e355cf) |
+| core_clk insertion | 600 ps | 706.2 ps at SS, flat, on the earlier port; the new port's registers 216.6 ps after its pin on average at SS | `make measure` on rod_port_eco_6 and rod_top_eco_6; sign-off of rod_port_eco_8 |
+| core_clk skew | 100 ps overall, 80 ps in a port | 153.7 ps overall, 125.7 ps in port 1, flat, on the earlier port; not measured flat on the new port | `make measure` on rod_port_eco_6 and rod_top_eco_6 |
+| Clock-pin slew at TT | 60 ps | port 43.9 ps; top 65.1 ps on 3 pins | rod_port_eco_8 (5e5ee0e); rod_top_eco_7 (6e355cf) |
+| Hold-fix cells | 8% per port, 10% at the top | port 3.18% (2,701 cells); top 2.61% (1,148 cells) | `make measure` on rod_port_eco_8 and rod_top_eco_7 |
+| SLVT share | 32% per level | port 26.1%, top 4.5% | `make measure` on rod_port_eco_8 and rod_top_eco_6 |
+| Utilization, placed | ports 54%, top band 52% | port 55.6%, top band 51.1% | floorplan checks on the placed port of rod_port_eco_8 and rod_top_eco_6 |
 | Outline | port 13,560 um2, top 156,700 um2 | 77.328 x 175.230 um (13,550 um2); 341.712 x 458.460 um (156,661 um2) | frozen at RTL freeze |
-| Routing layers | ports to M6, top to M7, M8 and M9 for power | DRC passes at both levels | rod_port_eco_6 (ee62ef0); rod_top_eco_6 (ee62ef0) |
-| Static IR drop | port 1.0%, top 2.0% | port 0.156%, top 1.43% | rod_port_eco_6 (ee62ef0); rod_top_eco_6 (ee62ef0) |
+| Routing layers | ports to M6, top to M7, M8 and M9 for power | DRC passes at both levels | rod_port_eco_8 (5e5ee0e); rod_top_eco_6 (ee62ef0) |
+| Static IR drop | port 1.0%, top 2.0% | port 0.175%, top 1.43% | rod_port_eco_8 (5e5ee0e); rod_top_eco_6 (ee62ef0) |
 | Readout throughput | 0.78 words per core cycle | 0.78125 | bench `test=workload` (6d6c78a) |
-| Coverage | 90% of lines and branches | top 100% / 99.66%, port 100% / 99.60% | `signoff run --only coverage` (6d6c78a) |
-| Mutants | 26 of 30, 14 of 20 in control | top 28 of 30 and 18 of 20, port 26 of 30 and 20 of 20 | `signoff run --only mutants` (d5be6f9) |
-| Sign-off | SIGNOFF PASS at every level | not signed off: port OPEN, top FAIL | rod_port_eco_6, rod_top_eco_6 (ee62ef0) |
+| Coverage | 90% of lines and branches | top 100% / 99.66%, port 100% / 99.61% | `signoff run --only coverage` (10eab51) |
+| Mutants | 26 of 30, 14 of 20 in control | top 28 of 30 and 18 of 20, port 26 of 30 and 20 of 20 | `signoff run --only mutants` (10eab51) |
+| Sign-off | SIGNOFF PASS at every level | port SIGNOFF PASS; top not signed off (FAIL on the earlier port) | rod_port_eco_8 (5e5ee0e); rod_top_eco_6 (ee62ef0) |
 
-The design is **not signed off**. Closed at both levels on the last routed
-layouts: setup, DRC, LVS, IR drop, power, electrical limits, bench,
-coverage, mutants, equivalence and the gate-level simulation. Open: the
-port's input pin hold (design review R15), flat core_clk insertion and
-skew, the top's clock-pin slew on three pins, the top's `levels` check, and
-the setup side of the port timing model's accuracy. The port's clock tree
-has been rebuilt for R15 and routing of the new port is under way; the top
-must then be laid out again on the new port. `signoff/pending` lists each
-open item with its figure.
+The design is **not signed off**. The port of the current RTL (run
+rod_port_eco_8, whose capture takes every frame that overlapping windows
+want, design review R18) gives SIGNOFF PASS in `signoff run
+signoff/rod_port.toml` at revision 5e5ee0e. The top has not yet been laid
+out on that port, so its figures and the flat ones above are those of run
+rod_top_eco_7 on the port of the earlier RTL. Open at the top: the clock-pin
+slew on three pins, the `levels` check, flat core_clk insertion and skew,
+and the setup side of the port timing model's accuracy. `signoff/pending`
+lists each open item with its figure.
 
 ## Building and testing
 
