@@ -235,7 +235,7 @@ came from a survivor of the mutants check and is a finding without a fault.
        of that run's 134 to 174 hold misses per corner were at input pin
        registers.
      - High
-     - Open. A minimum above 0 at the inputs, paid for on the sender's side
+     - Closed on the port of run rod_port_eco_8 (below). A minimum above 0 at the inputs, paid for on the sender's side
        (every core_clk output met hold by 27.9 ps or more at FF in that
        run), is barred by sign-off, which holds a port's minimum input
        delay to at most 0. The plan gives the port 200 ps of clock
@@ -266,9 +266,11 @@ came from a survivor of the mutants check and is a finding without a fault.
        latest with the derates), against about 290 ps before. The plan's
        200 ps is missed: from the pin in the middle of the north edge the
        root and trunk take about 110 ps to reach the southern branches on
-       M5, and the plan now gives the port 240 ps. Whether the input pin
-       registers then meet hold and setup is known only on the routed port,
-       which has not been through sign-off.
+       M5, and the plan now gives the port 240 ps. On the routed port of
+       run rod_port_eco_8 sign-off reads the registers at 216.6 ps after
+       the pin on average at SS, and hold at +5.9, +4.1 and +3.4 ps at SS,
+       TT and FF in both modes, with setup +1.7 ps (SIGNOFF PASS at
+       5e5ee0e).
      - The port's sign-off (``slack``, both modes)
    * - R16
      - The port's Liberty views hold one arc per pin and corner, and
