@@ -88,6 +88,10 @@ hold at FF is now a register path inside the aligners. Power is 2.9 mW
 higher, of which 5.15 mW is now the clock network; the power of the two
 trees was not compared.
 
+``make scan-sim SCAN_SIM_LEVEL=port`` on ``final.v`` shifted all eight
+chains at their traced lengths and inversions with every functional input
+toggling (PASS, 90 s).
+
 Not run or not checked
 ----------------------
 
