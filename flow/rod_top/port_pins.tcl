@@ -82,6 +82,15 @@ proc balance_port_pins {ports stage} {
             replace_cell [get_cells $driver] $best
         }
     }
+    # A fixed driver that grew would overlap its neighbour: the ECO's
+    # legalisation may move it
+    set block [ord::get_db_block]
+    foreach driver $tree_drivers {
+        set inst [$block findInst $driver]
+        if {[$inst getPlacementStatus] in {FIRM FIXED}} {
+            $inst setPlacementStatus PLACED
+        }
+    }
     sta::find_timing_cmd 0
     lappend lines "$stage: port clock pins sized [join [lmap driver $tree_drivers {list $driver [get_property [get_cells $driver] ref_name]}] {, }]: slow [pin_list slow], fast [pin_list fast], slew [pin_slews]"
     return $lines
