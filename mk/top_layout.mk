@@ -81,7 +81,17 @@ $(TOP_BUILD)/eco_vt_input.spef: $(TOP_BUILD)/eco.odb flow/rod_top/extract.tcl
 $(TOP_BUILD)/eco_vt.odb: $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco_vt_input.spef flow/rod_top/eco_vt.tcl flow/rod_top/load_port.tcl flow/common/vt_swap.tcl flow/common/eco_nets.tcl constraints/rod_top.flow.sdc
 	$(TOP_STAGE) flow/rod_top/eco_vt.tcl 2>&1 | tee $(TOP_BUILD)/logs/eco_vt.log
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco_vt.odb flow/rod_top/finish.tcl
+# Post-route ECO on the routed top after the swaps, with the sign-off's
+# mode constraints: functional round (setup, slew, hold; hold cells on
+# paths that miss setup removed), then the shift round's hold and clock pin
+# slew, and the changed nets of both routed in place
+$(TOP_BUILD)/eco_post_func.odb: $(TOP_BUILD)/eco_vt.odb $(TOP_BUILD)/eco_vt_input.spef flow/rod_top/eco_post.tcl flow/rod_top/load_port.tcl flow/common/eco_nets.tcl scripts/spef_drop_nets.py constraints/rod_top.func.sdc
+	$(TOP_STAGE) flow/rod_top/eco_post.tcl 2>&1 | tee $(TOP_BUILD)/logs/eco_post.log
+
+$(TOP_BUILD)/eco_post.odb: $(TOP_BUILD)/eco_post_func.odb flow/rod_top/eco_post_shift.tcl flow/rod_top/clock_report.tcl constraints/rod_top.shift.sdc
+	$(TOP_LATENCY) $(TOP_STAGE) flow/rod_top/eco_post_shift.tcl 2>&1 | tee $(TOP_BUILD)/logs/eco_post_shift.log
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco_post.odb flow/rod_top/finish.tcl
 	$(TOP_LATENCY) $(TOP_STAGE) flow/rod_top/finish.tcl 2>&1 | tee $(TOP_BUILD)/logs/finish.log
 
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb
