@@ -59,6 +59,14 @@ set_input_delay  {*}$core_outside -max 2500.0 $core_inputs
 set_input_delay  {*}$core_outside -min    0.0 $core_inputs
 set_output_delay {*}$core_outside -max 2500.0 $core_outputs
 set_output_delay {*}$core_outside -min    0.0 $core_outputs
+
+# core_rst_n reaches only the D pins of scan flops and the enables of clock
+# gates here (740 and 32), which scan_en at 1 leaves unused, so its hold is
+# no shift check. Its synchronizer stands 214 um from the pin on a late
+# branch of the tree, and the delay cells for this hold broke the pin's
+# 1.0 ns bound in func. The scan shift simulation toggles core_rst_n.
+set_false_path -hold -from [get_ports core_rst_n]
+
 set_input_delay  {*}$ttc_outside  -max 2500.0 $ttc_inputs
 set_input_delay  {*}$ttc_outside  -min    0.0 $ttc_inputs
 set_output_delay {*}$ttc_outside  -max 2500.0 [get_ports {scan_out[10]}]

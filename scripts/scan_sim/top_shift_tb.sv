@@ -9,6 +9,7 @@ module top_shift_tb;
 
   // Functional inputs, toggled during the shift
   typedef struct packed {
+    logic              core_rst_n;
     logic [31:0][32:0] link;
     logic              ttc_bunch_marker;
     logic              ttc_orbit_reset;
@@ -36,6 +37,7 @@ module top_shift_tb;
   );
 
   // Inputs as the netlist's own ports see them
+  assign pins.core_rst_n       = dut.core_rst_n;
   assign pins.link[0]          = dut.link_0;
   assign pins.link[1]          = dut.link_1;
   assign pins.link[2]          = dut.link_2;
@@ -78,10 +80,11 @@ module top_shift_tb;
   assign pins.apb_paddr        = dut.apb_paddr;
   assign pins.apb_pwdata       = dut.apb_pwdata;
 
-  // Shift mode: every clock in phase, resets released
+  // Shift mode: every clock in phase, the other resets released. core_rst_n
+  // toggles, since the shift constraints time no hold from it.
   rod_top dut (
     .core_clk         (shift_clock),
-    .core_rst_n       (1'b1),
+    .core_rst_n       (functional.core_rst_n),
     .rx_clk_0         (shift_clock),
     .rx_clk_1         (shift_clock),
     .rx_clk_2         (shift_clock),
