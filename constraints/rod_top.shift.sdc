@@ -47,7 +47,7 @@ set apb_outside  [at_mean_arrival apb_clk]
 # ============================================================================
 # Ports, each against its own clock
 # ============================================================================
-set core_inputs [get_ports {core_rst_n scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[8]}]
+set core_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[8]}]
 set core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[8]}]
 set ttc_inputs [get_ports {ttc_rst_n ttc_bunch_marker ttc_orbit_reset ttc_spy_command scan_in[10]}]
 set ro_inputs [get_ports {ro_rst_n ro_ready scan_in[9]}]
@@ -61,10 +61,13 @@ set_output_delay {*}$core_outside -max 2500.0 $core_outputs
 set_output_delay {*}$core_outside -min    0.0 $core_outputs
 
 # core_rst_n reaches only the D pins of scan flops and the enables of clock
-# gates here (740 and 32), which scan_en at 1 leaves unused, so its hold is
-# no shift check. Its synchronizer stands 214 um from the pin on a late
-# branch of the tree, and the delay cells for this hold broke the pin's
-# 1.0 ns bound in func. The scan shift simulation toggles core_rst_n.
+# gates here (740 and 32), which scan_en at 1 leaves unused, so it is
+# asynchronous in this mode too and keeps the functional mode's bound
+# instead of a hold check. Its synchronizer stands 214 um from the pin on a
+# late branch of the tree, and the delay cells for that hold broke the
+# bound. The scan shift simulation toggles core_rst_n.
+set_input_delay {*}$core_outside 0.0 [get_ports core_rst_n]
+set_max_delay 1000.0 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
 set_input_delay  {*}$ttc_outside  -max 2500.0 $ttc_inputs
