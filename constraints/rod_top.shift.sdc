@@ -61,13 +61,13 @@ set_output_delay {*}$core_outside -max 2500.0 $core_outputs
 set_output_delay {*}$core_outside -min    0.0 $core_outputs
 
 # core_rst_n reaches only the D pins of scan flops and the enables of clock
-# gates here (740 and 32), which scan_en at 1 leaves unused, so it is
-# asynchronous in this mode too and keeps the functional mode's bound
-# instead of a hold check. Its synchronizer stands 214 um from the pin on a
-# late branch of the tree, and the delay cells for that hold broke the
-# bound. The scan shift simulation toggles core_rst_n.
+# gates here (740 and 32), which scan_en at 1 leaves unused, so it is timed
+# as an asynchronous input: the other core inputs' 7.5 ns of the shift
+# period, and no hold check. Its synchronizer stands 214 um from the pin on
+# a late branch of the tree, and the delay cells for that hold broke the
+# pin's 1.0 ns bound in func. The scan shift simulation toggles core_rst_n.
 set_input_delay {*}$core_outside 0.0 [get_ports core_rst_n]
-set_max_delay 1000.0 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay 7500.0 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
 set_input_delay  {*}$ttc_outside  -max 2500.0 $ttc_inputs
