@@ -91,7 +91,15 @@ $(TOP_BUILD)/eco_post_func.odb: $(TOP_BUILD)/eco_vt.odb $(TOP_BUILD)/eco_vt_inpu
 $(TOP_BUILD)/eco_post.odb: $(TOP_BUILD)/eco_post_func.odb flow/rod_top/eco_post_shift.tcl flow/rod_top/clock_report.tcl constraints/rod_top.shift.sdc
 	$(TOP_LATENCY) $(TOP_STAGE) flow/rod_top/eco_post_shift.tcl 2>&1 | tee $(TOP_BUILD)/logs/eco_post_shift.log
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco_post.odb flow/rod_top/finish.tcl
+# Register clock pins still over the target on the routed ECO, from its
+# own extraction
+$(TOP_BUILD)/eco_clock_input.spef: $(TOP_BUILD)/eco_post.odb flow/rod_top/extract.tcl
+	export EXTRACT_DB=eco_post.odb EXTRACT_SPEF=eco_clock_input.spef && $(TOP_STAGE) flow/rod_top/extract.tcl 2>&1 | tee $(TOP_BUILD)/logs/extract_clock.log
+
+$(TOP_BUILD)/eco_clock.odb: $(TOP_BUILD)/eco_post.odb $(TOP_BUILD)/eco_clock_input.spef flow/rod_top/eco_clock.tcl flow/rod_top/load_port.tcl flow/common/eco_nets.tcl scripts/spef_drop_nets.py constraints/rod_top.func.sdc
+	$(TOP_STAGE) flow/rod_top/eco_clock.tcl 2>&1 | tee $(TOP_BUILD)/logs/eco_clock.log
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco_clock.odb flow/rod_top/finish.tcl
 	$(TOP_LATENCY) $(TOP_STAGE) flow/rod_top/finish.tcl 2>&1 | tee $(TOP_BUILD)/logs/finish.log
 
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb

@@ -8,7 +8,7 @@ source flow/rod_top/query.tcl
 
 read_libraries
 read_port_libraries
-read_db $build_dir/eco_post.odb
+read_db $build_dir/eco_clock.odb
 set ::clock_tree_built 1
 read_constraints $flow_sdc
 set_propagated_clock [all_clocks]
