@@ -126,9 +126,9 @@ from it. One of them was a fault and has been fixed. In the other two the
 design already behaves as the plan requires, and the table gives the reason.
 A fourth case (R13) came from the port's sign-off after the RTL freeze. It
 changed the chain hop of the plan and was reviewed in the same way. A fifth
-(R14) came from the top's sign-off; its fix is in the port's layout and
-awaits the top's sign-off. A sixth (R15) came from the port's sign-off and
-is open. A seventh (R16) came from flat timing of the whole design; its fix
+(R14) came from the top's sign-off, and a sixth (R15) from the port's.
+Both are closed by the port's layout, which signs off with the top laid out
+on it. A seventh (R16) came from flat timing of the whole design; its fix
 is in the port timing model, which the top's sessions read. An eighth (R17)
 came from a survivor of the mutants check and is a finding without a fault.
 
@@ -220,8 +220,8 @@ came from a survivor of the mutants check and is a finding without a fault.
        port of run rod_port_eco_3 the views' hold arcs at the link pins
        are -200.8 to -101.5 ps at SS, -125.0 to -59.3 ps at TT and -81.5 to
        -35.2 ps at FF, against about -25 ps that the top's shift budget
-       needs. The top laid out on these views has not yet been through
-       sign-off.
+       needs. The top of run rod_top_eco_8, on the port of run
+       rod_port_eco_8, meets hold in shift at every corner in sign-off.
      - The top's sign-off (``slack``, shift mode)
    * - R15
      - Sign-off counts each core_clk input of the port from its budget
@@ -305,8 +305,11 @@ came from a survivor of the mutants check and is a finding without a fault.
        by up to 32.2 ps, since the views' scalar input constraints were
        written at the 15 ps slew of the SDC's driving cell. Setup arcs are
        now written at 80 ps, the ``max_transition`` that the views put on
-       their inputs, and hold arcs at 5 ps; the check has not yet run on
-       views written so.
+       their inputs, and hold arcs at 5 ps. On the layouts of runs
+       rod_port_eco_8 and rod_top_eco_8 the input setup and hold slacks are
+       then within their limits at every corner, and the late output
+       arrivals read up to 7.1 ps earlier than flat timing at SS (124 of
+       2,696 pins over the 5 ps limit), which stays open.
      - Flat timing (``make measure``)
    * - R17
      - The record writer stores each index entry as start and length (bits
@@ -377,9 +380,9 @@ while its enable is unknown, and on two other planted faults of
 ``readout_tx``. The project's own clock gate model passes an unknown edge as
 a rising one, so it does not show R7.
 
-The reset simulation above ran on revision 9caa9b3, before the port's
-core_clk pins were registered. That later change adds one register on
-the token path, so ``capture_ready`` falls two core cycles after the
+The reset simulation passed again (4 runs, 6.7 s) on the RTL of revision
+10eab51, which registers the port's core_clk pins. That change adds one
+register on the token path, so ``capture_ready`` falls two core cycles after the
 ``trig_valid`` that takes the last free slot, inside the 5 cycles on which the
 admission spacing relies, and leaves the idle-chain latency at 17 cycles
 (Arrowhead-ROD specification, sections 2.3 and 2.6).
@@ -406,8 +409,10 @@ The two risks of the placed design have been worked through in layout. The
 hold at the hop pins (-9.9 ps with ideal clocks in run rod_port_place_5) is
 met at the top on the port's views (+7.2 ps at SS in run rod_top_eco_6),
 though flat timing read -8.4 ps there (R16), and +13.2 ps once the top's
-repair sessions allowed for it (run rod_top_eco_7). The top's static IR drop is
-1.43% against 2% in run rod_top_eco_6.
+repair sessions allowed for it (run rod_top_eco_7). Flat timing of the
+layouts of runs rod_port_eco_8 and rod_top_eco_8 meets setup and hold in
+every session (core_clk hold +3.4 ps at FF). The top's static IR drop is
+1.43% against 2% in run rod_top_eco_8.
 
 The gate-level simulation from all ones is the sign-off gatesim check, which
 runs every bench run from three random starts and from all ones on the
@@ -416,13 +421,13 @@ rod_port at ee62ef0, but every run of that bench held ``ro_ready`` high
 through reset. The run ``test=window_change`` now holds it low through the
 first reset, which is the case of R7, and checks ``ro_valid``, ``ro_sop``
 and ``ro_eop`` at 0 before the resets end. The table gives the checks on
-this bench (``signoff run ... --only gatesim -j 3``).
+this bench, each from a whole sign-off run.
 
 ==============  =========================================  ====================
 Level           Netlists                                   Result
 ==============  =========================================  ====================
-``rod_top``     synthesized, final of run rod_top_eco_7    24 of 24 passed
-``rod_port``    synthesized, final of run rod_port_eco_6   24 of 24 passed
+``rod_top``     synthesized, final of run rod_top_eco_8    24 of 24 passed
+``rod_port``    synthesized, final of run rod_port_eco_8   24 of 24 passed
 ==============  =========================================  ====================
 
 The bench was also built on the RTL with a ``clock_gate`` that leaves the
@@ -430,5 +435,7 @@ reset out of its enable. Started from all ones, ``test=window_change`` and
 ``test=workload`` both fail at that check with ``ro_sop`` and ``ro_eop`` at
 1, and both pass from zeros.
 
-The design is not signed off: the port's input hold (R15) is open, with the
-rest listed in the project's pending list.
+Both levels give SIGNOFF PASS (runs rod_port_eco_8 and rod_top_eco_8). The
+design does not meet every target of the requirements: core_clk insertion
+and skew, measured flat, and the late output arrivals of the port views'
+check stay open in the project's pending list.
