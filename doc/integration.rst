@@ -15,12 +15,12 @@ signals on M2 to M7 and carries its supply mesh on M8 and M9. The protocols
 and registers behind the pins are given in the Arrowhead-ROD interface
 specification, and the design in the Arrowhead-ROD specification.
 
-The design is not signed off (section 9). The routed figures in these notes
-are those of the port of run rod_port_eco_6 and the top of run
-rod_top_eco_7, or of the top of run rod_top_eco_6 where the later run did
-not repeat a check, and each figure names its run. The port's clock tree is
-being rebuilt (run rod_port_cts_4), and the figures stay those of these
-layouts until the new layouts are signed off.
+Both levels are signed off, on the port of run rod_port_eco_8 and the top
+of run rod_top_eco_8, with three targets of the requirements open (section
+9). Sections 5, 8 and 9 give the figures of these layouts. The other
+sections still give those of the earlier layouts (the port of run
+rod_port_eco_6, with its earlier clock tree, and the tops of runs
+rod_top_eco_6 and rod_top_eco_7), and each figure names its run.
 
 .. figure:: ../runs/rod_top_final.png
    :width: 420px
@@ -356,15 +356,14 @@ stitched by clock domain and location after global placement. Chains 0 to 7
 run through port chains 0 to 7 of ports 0 to 7 in chain order, and chains 8
 to 11 hold the top's own flip-flops. The table gives each chain with the
 lockup latches on it, from the chain reports of the clock tree stages that
-the port of run rod_port_eco_6 and the top of runs rod_top_eco_6 and
-rod_top_eco_7 were built from. The scan shift simulation traced the same
-lengths.
+the port of run rod_port_eco_8 and the top of run rod_top_eco_8 were built
+from. The scan shift simulation traced the same lengths.
 
 =========  ======================  ==============================  ===========  ==============
 Chain      Clock                   Path                            Scan flops   Lockup latches
 =========  ======================  ==============================  ===========  ==============
-0, 1       core_clk                port chain k of ports 0 to 7    9,280        8
-2 to 6     core_clk                port chain k of ports 0 to 7    9,272        8
+0 to 3     core_clk                port chain k of ports 0 to 7    9,496        8
+4 to 6     core_clk                port chain k of ports 0 to 7    9,488        8
 7          rx_clk_0 to rx_clk_7    port chain 7 of ports 0 to 7    9,696        8
 8          core_clk                top logic                       5,122        1
 9          ro_clk                  top logic                       562          1
@@ -372,8 +371,8 @@ Chain      Clock                   Path                            Scan flops   
 11         apb_clk                 top logic                       94           1
 =========  ======================  ==============================  ===========  ==============
 
-A port's chains 0 and 1 hold 1,160 scan flip-flops, chains 2 to 6 hold
-1,159 and the rx_clk chain 7 holds 1,212. Every port chain leaves its port
+A port's chains 0 to 3 hold 1,187 scan flip-flops, chains 4 to 6 hold
+1,186 and the rx_clk chain 7 holds 1,212. Every port chain leaves its port
 through a lockup latch (DLLx1_ASAP7_75t_L, open while its clock is low), and
 each top chain of its own ends in one. A load of the longest chain, chain 7,
 takes 9,696 cycles, which is 97.0 us at 100 MHz.
@@ -395,9 +394,8 @@ been measured.
 
 ``make scan-sim`` (``scripts/scan_sim``) shifts 256 bits through every chain
 of both final netlists, at the length and inversion traced from the netlist,
-with every functional input toggling. It passed on the layouts of runs
-rod_port_eco_6 and rod_top_eco_6, and no chain of the top inverts. It has
-not been run on the top of run rod_top_eco_7.
+with every functional input toggling, ``core_rst_n`` of the top among
+them. It passed on the layouts of runs rod_port_eco_8 and rod_top_eco_8.
 
 
 ==============================================================================
@@ -552,41 +550,43 @@ at ee62ef0).
 ``make measure`` counts each level's hold-fix cells
 (``scripts/measure/hold_fix.tcl``) by the clock pair of the worst hold path
 through each cell in the level's flow constraints, or by the scan segment
-that it repairs. The port has 5,178 hold-fix cells of 377.5 um2, 6.04% of its
-6,253.3 um2 of standard cells against a limit of 8% (run rod_port_eco_6).
-Every copy of the port carries them. The table gives the port's cells.
+that it repairs. The port has 2,701 hold-fix cells of 196.9 um2, 3.18% of
+its 6,196.5 um2 of standard cells against a limit of 8% (run
+rod_port_eco_8). Every copy of the port carries them. The table gives the
+port's cells.
 
 =========================================  ======
 Clock pair or scan segment                 Cells
 =========================================  ======
-core_clk to core_clk                       2,168
-core_clk to core_clk, from inputs          8
-rx_clk to rx_clk                           840
-rx_clk to rx_clk, from inputs              787
-Scan chains 0 to 6                         1,325
-Scan chain 7                               49
+core_clk to core_clk                       125
+core_clk to core_clk, from inputs          1
+core_clk to core_clk, to outputs           123
+rx_clk to rx_clk                           1,124
+rx_clk to rx_clk, from inputs              772
+Scan chains 0 to 6                         455
+Scan chain 7                               100
 No timed hold path                         1
-Total                                      5,178
+Total                                      2,701
 =========================================  ======
 
-The top has 1,148 hold-fix cells of 117.0 um2, 2.61% of its 4,481.9 um2 of
-standard cells against a limit of 10% (run rod_top_eco_7). The table gives
+The top has 1,455 hold-fix cells of 148.4 um2, 3.26% of its 4,554.5 um2 of
+standard cells against a limit of 10% (run rod_top_eco_8). The table gives
 the top's cells.
 
 =========================================  ======
 Clock pair or scan segment                 Cells
 =========================================  ======
-core_clk to core_clk                       754
-core_clk, port 7 to top (chain hop)        165
-core_clk, other paths to or from ports     5
-core_clk to core_clk, from inputs          3
+core_clk to core_clk                       998
+core_clk, port 7 to top (chain hop)        135
+core_clk, other paths to or from ports     32
+core_clk to core_clk, from inputs          2
 apb_clk to apb_clk, from inputs            44
-ttc_clk to ttc_clk                         4
+ttc_clk to ttc_clk                         5
 ro_clk to ro_clk, from inputs              1
-Scan chains 0 to 7, scan_in to port 0      14
-Scan chain 8                               142
-Scan chains 9 to 11                        16
-Total                                      1,148
+Scan chains 0 to 7, scan_in to port 0      13
+Scan chain 8                               213
+Scan chains 9 to 11                        12
+Total                                      1,455
 =========================================  ======
 
 
@@ -594,11 +594,10 @@ Total                                      1,148
 9  What is not signed off
 ==============================================================================
 
-Neither level is signed off. The whole sign-off run of the port (run
-rod_port_eco_6, rod_port at ee62ef0) gave SIGNOFF OPEN with 26 checks
-passing, and that of the top (run rod_top_eco_6, rod_top at ee62ef0) gave
-SIGNOFF FAIL with 26 checks passing. The table gives each open item of the
-project's pending list with its figure and run.
+Both levels give SIGNOFF PASS: the port of run rod_port_eco_8 (rod_port
+at 5e5ee0e, 28 checks) and the top of run rod_top_eco_8 (rod_top at
+d9ea93b, 29 checks). Three targets that the sign-off does not measure stay
+open in the project's pending list. The table gives each with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -608,57 +607,27 @@ project's pending list with its figure and run.
      - Figure
      - Limit
      - Run
-   * - Port hold (``rod_port:slack``)
-     - -11.0 ps at SS, -11.5 ps at TT and -10.6 ps at FF in both modes, on
-       413, 234 and 203 endpoints. All are input pin registers but six
-       ``u_record_formatter`` paths at FF (Arrowhead-ROD design review, case
-       R15). Setup is met by 1.1 ps.
-     - 0 ps
-     - rod_port_eco_6
-   * - Levels (``rod_top:levels``)
-     - The port is not signed off.
-     - SIGNOFF PASS of each level
-     - rod_top_eco_6
-   * - Top clock-pin slew (``rod_top:clocks``)
-     - 65.1 ps at TT in both modes on 3 pins, worst
-       ``u_apb_bridge.u_config_master.port_cfg_req[1]``
-     - 60 ps
-     - rod_top_eco_7
    * - core_clk insertion (``clock_insertion``)
-     - 706.2 ps at SS, and 706.6 ps on the top of run rod_top_eco_7
+     - 739.4 ps at SS, 605.4 ps at TT and 531.1 ps at FF, flat, at the event
+       slots' orbit registers behind their clock gates
      - 600 ps
-     - rod_port_eco_6, rod_top_eco_6
+     - rod_port_eco_8, rod_top_eco_8
    * - core_clk skew (``clock_skew``)
-     - 153.7 ps over all sinks and 125.7 ps within port 1 at SS, and 162.3 ps
-       over all sinks on the top of run rod_top_eco_7
+     - 254.3 ps over all sinks at SS, from the index SRAMs' clock pins to
+       the slots' gated orbit registers; 72.4 ps in the worst port
      - 100 ps, 80 ps in a port
-     - rod_port_eco_6, rod_top_eco_6
-   * - Flat timing (``flat_timing``)
-     - core_clk hold -8.7 ps at FF in ``func``, on the port's own
-       ``u_record_formatter`` paths in each copy. At SS hold is +13.2 ps and
-       setup +12.9 ps.
-     - 0 ps
-     - rod_port_eco_6, rod_top_eco_7
+     - rod_port_eco_8, rod_top_eco_8
+   * - Port views (``views_check``)
+     - Late output arrivals up to 7.1 ps earlier than flat timing at SS on
+       124 of 2,696 pins
+     - 5 ps
+     - rod_port_eco_8, rod_top_eco_8
 
-The following were not run or not checked.
+The top's clock trunk builds each gated branch on its own and does not
+balance it against the others, so the slots' orbit registers come about
+150 ps after the top's mean register arrival at SS. Flat timing meets setup
+and hold in every session nonetheless (core_clk hold +3.4 ps at FF).
 
-* No whole sign-off run has been made on the top of run rod_top_eco_7. DRC,
-  LVS, IR drop, power and the RTL and gate-level checks were last run on the
-  top of run rod_top_eco_6.
-* On the top of run rod_top_eco_7, the flat sessions ``func`` at TT and
-  ``shift`` at SS and FF, the floorplan check and the scan shift simulation
-  were not run.
-* The sign-off DRC deck ran on a sample of windows, 36 of 144 in the port and
-  322 of 1,610 in the top, with no judged marker.
-* The accuracy of the port's views (section 6) and of the top's views
-  (section 7) has not been measured.
-
-The port's clock tree is being rebuilt for the port's input hold
-(Arrowhead-ROD design review, case R15), by the flow's own script in place
-of the tree builder (run rod_port_cts_4). At the clock tree
-stage, with placement parasitics, it reaches the latest register 237.2 ps
-after the pin at SS, against 346 ps for the tree of run rod_port_eco_6, with
-the registers 167.6 to 219.7 ps after the pin. The routed port, its repair
-rounds and its sign-off have not been run on the new tree, nor the top on
-the new port. Until the new layouts are signed off, the routed figures of
-these notes remain those of runs rod_port_eco_6 and rod_top_eco_7.
+The sign-off DRC deck ran on a sample of windows (322 in the top), with no
+judged marker.
+The accuracy of the top's own views (section 7) has not been measured.

@@ -1493,10 +1493,10 @@ changed. ``make scan-sim-input-check`` runs the check on a case of two
 short chains and sees it pass with the inputs toggling and fail when no
 input changes. With input bit 5 of the case forced to 0 on its net
 (``make scan-sim-held-input``) the check names that bit and fails, as the
-target requires. On the final netlists of runs rod_port_eco_6 and
-rod_top_eco_7, ``make scan-sim`` passed every chain of both levels in
-584 s, and all 372 input bits of the port and 1,107 of the top changed at
-the netlist's ports.
+target requires. On the final netlists of runs rod_port_eco_8 and
+rod_top_eco_8, ``make scan-sim`` passed every chain of both levels (90 s and
+205 s), and all 1,108 input bits of the top, ``core_rst_n`` among them,
+changed at the netlist's ports.
 
 The bench has no run with orbit markers at another spacing than 3,564
 bunches, so the firings after the first, counted in bunch crossings through

@@ -94,7 +94,7 @@ Clock pin slew (TT)        61.0 ps on one pin          45.8 ps (limit 60)
 IR drop                    1.43%                       1.43% (limit 2%)
 Power (TT, workload)       142.2 mW                    165.3 mW
 Cell area                  4,476.9 um2                 4,554.5 um2
-Hold-fix cells             2.61% (rod_top_eco_7)       3.26% (1,456 cells)
+Hold-fix cells             2.61% (rod_top_eco_7)       3.26% (1,455 cells)
 levels, drc, lvs           FAIL, pass, pass            pass
 =========================  ==========================  ==========================
 

@@ -31,7 +31,7 @@ run rod_top_eco_8, laid out on that port.
 | core_clk insertion | 600 ps | 739.4 ps at SS, flat (605.4 ps at TT, 531.1 ps at FF), at the event slots' gated orbit registers; port registers up to 600.8 ps | `make measure` on rod_port_eco_8 and rod_top_eco_8 |
 | core_clk skew | 100 ps overall, 80 ps in a port | 254.3 ps overall at SS, flat; 72.4 ps in the worst port | `make measure` on rod_port_eco_8 and rod_top_eco_8 |
 | Clock-pin slew at TT | 60 ps | port 43.9 ps; top 45.8 ps | rod_port_eco_8 (5e5ee0e); rod_top_eco_8 (d9ea93b) |
-| Hold-fix cells | 8% per port, 10% at the top | port 3.18% (2,701 cells); top 3.26% (1,456 cells) | `make measure` on rod_port_eco_8 and rod_top_eco_8 |
+| Hold-fix cells | 8% per port, 10% at the top | port 3.18% (2,701 cells); top 3.26% (1,455 cells) | `make measure` on rod_port_eco_8 and rod_top_eco_8 |
 | SLVT share | 32% per level | port 26.1%, top 4.2% | `make measure` on rod_port_eco_8 and rod_top_eco_8 |
 | Utilization, placed | ports 54%, top band 52% | port 55.6%, top band 51.1% | floorplan checks on the placed port of rod_port_eco_8 and rod_top_eco_6 |
 | Outline | port 13,560 um2, top 156,700 um2 | 77.328 x 175.230 um (13,550 um2); 341.712 x 458.460 um (156,661 um2) | frozen at RTL freeze |
