@@ -56,13 +56,33 @@ $(TOP_BUILD)/groute.odb: $(TOP_BUILD)/cts.odb flow/rod_top/route.tcl flow/rod_to
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/groute.odb flow/rod_top/detail_route.tcl
 	$(TOP_STAGE) flow/rod_top/detail_route.tcl 2>&1 | tee $(TOP_BUILD)/logs/route.log
 
+# Clock sinks balanced on the extracted layout, in two rounds: each edits
+# the trees and routes the changed nets in place, and the second starts
+# from the first one's layout, extracted again. Round 1's first route
+# stopped on a pin without access at this register; the wires around it
+# are removed before it.
+BALANCE_INPUTS = flow/rod_top/clock_balance.tcl flow/rod_top/clock_report.tcl \
+                 flow/rod_top/load_port.tcl flow/common/eco_nets.tcl constraints/rod_top.func.sdc
+
+$(TOP_BUILD)/route.spef: $(TOP_BUILD)/route.odb flow/rod_top/extract.tcl
+	export EXTRACT_DB=route.odb EXTRACT_SPEF=route.spef && $(TOP_STAGE) flow/rod_top/extract.tcl 2>&1 | tee $(TOP_BUILD)/logs/extract_route.log
+
+$(TOP_BUILD)/balance_1.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef $(BALANCE_INPUTS)
+	export BALANCE_ROUND=1 ECO_ROUTE_CLEAR='{u_event_builder.u_packer.tag_orbit_2\[24\]$$_DFF_P_}' && $(TOP_LATENCY) $(TOP_STAGE) flow/rod_top/clock_balance.tcl 2>&1 | tee $(TOP_BUILD)/logs/balance_1.log
+
+$(TOP_BUILD)/balance_1.spef: $(TOP_BUILD)/balance_1.odb flow/rod_top/extract.tcl
+	export EXTRACT_DB=balance_1.odb EXTRACT_SPEF=balance_1.spef && $(TOP_STAGE) flow/rod_top/extract.tcl 2>&1 | tee $(TOP_BUILD)/logs/extract_balance_1.log
+
+$(TOP_BUILD)/balance.odb: $(TOP_BUILD)/balance_1.odb $(TOP_BUILD)/balance_1.spef $(BALANCE_INPUTS)
+	export BALANCE_ROUND=2 && $(TOP_LATENCY) $(TOP_STAGE) flow/rod_top/clock_balance.tcl 2>&1 | tee $(TOP_BUILD)/logs/balance_2.log
+
 # Hold and slew repair on the extracted layout: functional mode, functional
 # hold again in a session of its own, then shift mode, and the changed nets
 # of all three routed in place
-$(TOP_BUILD)/eco_input.spef: $(TOP_BUILD)/route.odb flow/rod_top/extract.tcl
-	$(TOP_STAGE) flow/rod_top/extract.tcl 2>&1 | tee $(TOP_BUILD)/logs/extract.log
+$(TOP_BUILD)/eco_input.spef: $(TOP_BUILD)/balance.odb flow/rod_top/extract.tcl
+	export EXTRACT_DB=balance.odb EXTRACT_SPEF=eco_input.spef && $(TOP_STAGE) flow/rod_top/extract.tcl 2>&1 | tee $(TOP_BUILD)/logs/extract.log
 
-$(TOP_BUILD)/eco_func.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/eco_input.spef flow/rod_top/eco.tcl flow/rod_top/load_port.tcl flow/common/eco_nets.tcl scripts/spef_drop_nets.py flow/rod_top/port_pins.tcl constraints/rod_top.flow.sdc
+$(TOP_BUILD)/eco_func.odb: $(TOP_BUILD)/balance.odb $(TOP_BUILD)/eco_input.spef flow/rod_top/eco.tcl flow/rod_top/load_port.tcl flow/common/eco_nets.tcl scripts/spef_drop_nets.py constraints/rod_top.flow.sdc
 	$(TOP_LATENCY) $(TOP_STAGE) flow/rod_top/eco.tcl 2>&1 | tee $(TOP_BUILD)/logs/eco.log
 
 $(TOP_BUILD)/eco_hold.odb: $(TOP_BUILD)/eco_func.odb flow/rod_top/eco_hold.tcl flow/rod_top/load_port.tcl flow/common/eco_nets.tcl scripts/spef_drop_nets.py constraints/rod_top.flow.sdc

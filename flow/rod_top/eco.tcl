@@ -1,7 +1,8 @@
 # ============================================================================
 # eco.tcl : functional hold and slew repair on the extracted top
 # ============================================================================
-# The top's hold is repaired here, on the routed and extracted layout: on
+# The top's hold is repaired here, on the routed and extracted layout with
+# its clock sinks balanced (clock_balance.tcl): on
 # global-route parasitics the clock wires read slower than routed, and the
 # repair there did not finish. The repaired cells are placed and the wires
 # of the nets they changed removed (eco_func.odb); eco_hold.tcl repairs
@@ -14,7 +15,7 @@ source flow/rod_top/query.tcl
 
 read_libraries
 read_port_libraries
-read_db $build_dir/route.odb
+read_db $build_dir/balance.odb
 set ::clock_tree_built 1
 read_constraints $flow_sdc
 set_propagated_clock [all_clocks]
@@ -55,37 +56,6 @@ set before [cell_state]
 set masters [dict create]
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-
-# ============================================================================
-# Port clock pins
-# ============================================================================
-# Routed on the layout of c4a8078, the H-tree's leaf wires reached the port
-# clock pins with 58 to 83 ps of slew at SS against 80, and the leaf buffers
-# were BUFx24 already. Each pin gets a buffer of its own beside it, the
-# eight alike, and the H-tree and these buffers are then sized for the least
-# spread of the pin arrivals (port_pins.tcl). Until run rod_top_eco_2 this
-# was a round of its own after the shift repair's route, with a route of its
-# own (80 min); here the one route of the shift stage takes it.
-set dbu [$block getDbUnitsPerMicron]
-set index 0
-foreach inst $ports {
-    set iterm [$inst findITerm core_clk]
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -net [[$iterm getNet] getName] \
-        -load_pins [list [sta::find_pin [$inst getName]/core_clk]] -location [list $x $y] \
-        -buffer_name clk_port_pin_$index -net_name clk_port_pin_net_$index
-    incr index
-}
-lappend summary "eco: $index port clock pin buffers"
-puts [lindex $summary end]
-
-source flow/rod_top/port_pins.tcl
-foreach line [balance_port_pins $ports eco] {
-    lappend summary $line
-    puts $line
 }
 
 # ============================================================================
