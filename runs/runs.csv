@@ -41,3 +41,4 @@ rod_top_eco_7,rod_top,sign-off (partial: slack electrical clocks),12.9,0.0,1.8,0
 rod_port_cts_4,rod_port,clock tree,13.6,0.0,5.9,0,,5960.6,,f85a3d4
 rod_port_eco_8,rod_port,sign-off,1.7,0.0,3.4,0,0,6196.5,35157,5e5ee0e
 rod_top_eco_8,rod_top,sign-off,9.25,0.0,6.2,0,0,4554.5,,d9ea93b
+rod_top_eco_9,rod_top,sign-off,27.6,0.0,6.2,0,0,4576.1,,e5dc68b

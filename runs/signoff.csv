@@ -18,16 +18,16 @@ rod_port,wire_length_um,281826
 rod_top,bench_chain_latency_difference_cycles,14.653
 rod_top,bench_cycles,18617
 rod_top,bench_readout_words_per_cycle,0.78125
-rod_top,cell_area_um2,4554.49
+rod_top,cell_area_um2,4576.09
 rod_top,core_area_um2,154938
 rod_top,die_area_um2,156661
 rod_top,excepted_endpoints,2473
 rod_top,exceptions,24
-rod_top,hold_slack_ns,0.006195
+rod_top,hold_slack_ns,0.006189
 rod_top,max_delays_ns,8.5
 rod_top,period_ns,1
-rod_top,power_mw,165.299
-rod_top,setup_slack_ns,0.00925
+rod_top,power_mw,166.098
+rod_top,setup_slack_ns,0.027572
 rod_top,synth_cells,23039
 rod_top,timed_endpoints,33615
-rod_top,wire_length_um,492414
+rod_top,wire_length_um,492193

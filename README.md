@@ -12,8 +12,8 @@ is implemented in ASAP7 at a 1.0 GHz core clock, in two modes (`func` and
 
 ![Routed top level](runs/rod_top_final.png)
 
-The routed top of run rod_top_eco_8 (its GDS drawn by `scripts/render_gds.py`
-with M7 to M9 left out): the eight port partitions in two rows of four, each
+The routed top of run rod_top_eco_9 (its GDS drawn by `scripts/render_gds.py`
+with M7 to M9 and their vias left out): the eight port partitions in two rows of four, each
 with its capture SRAM, and the band between them with the event banks, the
 index SRAMs, the readout FIFO macros and the top logic.
 
@@ -22,38 +22,54 @@ index SRAMs, the readout FIFO macros and the top logic.
 The table gives each target of the requirements against the last measured
 figure, with the run record under `runs/` and the commit it was made from.
 Port figures are those of run rod_port_eco_8, top and flat figures those of
-run rod_top_eco_8, laid out on that port.
+run rod_top_eco_9, laid out on that port.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, func and shift | no violation | port +1.7 ps; top +9.3 ps; flat +9.2 ps | rod_port_eco_8 (5e5ee0e); rod_top_eco_8 (d9ea93b) |
-| Hold at SS, TT and FF, both modes | no violation | port +5.9 / +4.1 / +3.4 ps; top +17.1 / +11.8 / +6.2 ps; flat +24.5 / +11.0 / +3.4 ps | rod_port_eco_8 (5e5ee0e); rod_top_eco_8 (d9ea93b) |
-| core_clk insertion | 600 ps | 739.4 ps at SS, flat (605.4 ps at TT, 531.1 ps at FF), at the event slots' gated orbit registers; port registers up to 600.8 ps | `make measure` on rod_port_eco_8 and rod_top_eco_8 |
-| core_clk skew | 100 ps overall, 80 ps in a port | 254.3 ps overall at SS, flat; 72.4 ps in the worst port | `make measure` on rod_port_eco_8 and rod_top_eco_8 |
-| Clock-pin slew at TT | 60 ps | port 43.9 ps; top 45.8 ps | rod_port_eco_8 (5e5ee0e); rod_top_eco_8 (d9ea93b) |
-| Hold-fix cells | 8% per port, 10% at the top | port 3.18% (2,701 cells); top 3.26% (1,455 cells) | `make measure` on rod_port_eco_8 and rod_top_eco_8 |
-| SLVT share | 32% per level | port 26.1%, top 4.2% | `make measure` on rod_port_eco_8 and rod_top_eco_8 |
-| Utilization, placed | ports 54%, top band 52% | port 55.6%, top band 51.1% | floorplan checks on the placed port of rod_port_eco_8 and rod_top_eco_6 |
+| Setup at SS, func and shift | no violation | port +1.7 ps; top +27.6 ps; flat +27.6 ps | rod_port_eco_8 (5e5ee0e); rod_top_eco_9 (e5dc68b) |
+| Hold at SS, TT and FF, both modes | no violation | port +5.9 / +4.1 / +3.4 ps; top +8.2 / +8.3 / +6.2 ps; flat +8.2 / +8.3 / +3.4 ps | rod_port_eco_8 (5e5ee0e); rod_top_eco_9 (e5dc68b) |
+| core_clk insertion | 600 ps | **missed**: 654.6 ps at SS, flat, at an event slot's gated register (540.6 ps at TT, 477.4 ps at FF); ports 0 and 1 up to 624.5 ps | `make measure` on rod_port_eco_8 and rod_top_eco_9 |
+| core_clk skew | 100 ps overall, 80 ps in a port | **missed**: 142.1 ps overall at SS, flat (118.5 ps at TT and FF); 72.4 ps in the worst port | `make measure` on rod_port_eco_8 and rod_top_eco_9 |
+| Clock-pin slew at TT | 60 ps | port 43.9 ps; top 48.9 ps | rod_port_eco_8 (5e5ee0e); rod_top_eco_9 (e5dc68b) |
+| Hold-fix cells | 8% per port, 10% at the top | port 3.18% (2,701 cells); top 2.88% (1,294 cells) | `make measure` on rod_port_eco_8 and rod_top_eco_9 |
+| SLVT share | 32% per level | port 26.1%, top 4.1% | `make measure` on rod_port_eco_8 and rod_top_eco_9 |
+| Utilization, placed | ports 54%, top band 52% | port 55.6%, top band 51.1% | floorplan checks on the placed port of rod_port_eco_8 and the placed top of run rod_top_eco_2 (the top's placement has not been checked again since) |
 | Outline | port 13,560 um2, top 156,700 um2 | 77.328 x 175.230 um (13,550 um2); 341.712 x 458.460 um (156,661 um2) | frozen at RTL freeze |
-| Routing layers | ports to M6, top to M7, M8 and M9 for power | DRC passes at both levels | rod_port_eco_8 (5e5ee0e); rod_top_eco_8 (d9ea93b) |
-| Static IR drop | port 1.0%, top 2.0% | port 0.175%, top 1.43% | rod_port_eco_8 (5e5ee0e); rod_top_eco_8 (d9ea93b) |
+| Routing layers | ports to M6, top to M7, M8 and M9 for power | DRC passes at both levels | rod_port_eco_8 (5e5ee0e); rod_top_eco_9 (e5dc68b) |
+| Static IR drop | port 1.0%, top 2.0% | port 0.175%, top 1.43% | rod_port_eco_8 (5e5ee0e); rod_top_eco_9 (e5dc68b) |
 | Readout throughput | 0.78 words per core cycle | 0.78125 | bench `test=workload` (6d6c78a) |
-| Coverage | 90% of lines and branches | top 100% / 99.66%, port 100% / 99.61% | sign-off of rod_top_eco_8 (d9ea93b) and rod_port_eco_8 (5e5ee0e) |
-| Mutants | 26 of 30, 14 of 20 in control | top 28 of 30 and 18 of 20, port 26 of 30 and 20 of 20 | sign-off of rod_top_eco_8 (d9ea93b) and rod_port_eco_8 (5e5ee0e) |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels | rod_port_eco_8 (5e5ee0e); rod_top_eco_8 (d9ea93b) |
+| Coverage | 90% of lines and branches | top 100% / 99.66%, port 100% / 99.61% | sign-off of rod_top_eco_9 (e5dc68b) and rod_port_eco_8 (5e5ee0e) |
+| Mutants | 26 of 30, 14 of 20 in control | top 28 of 30 and 18 of 20, port 26 of 30 and 20 of 20 | sign-off of rod_top_eco_9 (e5dc68b) and rod_port_eco_8 (5e5ee0e) |
+| Sign-off | SIGNOFF PASS at every level, and the project's own checks | **not signed off**: SIGNOFF PASS per level, in two runs; `make measure` and `make check-views` fail | rod_port_eco_8 (5e5ee0e); rod_top_eco_9 (e5dc68b) |
 
-Both levels give SIGNOFF PASS: `signoff run signoff/rod_port.toml` on
-the port of run rod_port_eco_8 at revision 5e5ee0e, and `signoff run
-signoff/rod_top.toml` on the top of run rod_top_eco_8 at revision d9ea93b.
-The design still misses two targets of the requirements, which the
-sign-off does not measure: core_clk insertion and skew over all sinks,
-measured flat by `make measure`. The latest sinks are the event slots'
-orbit registers behind their clock gates, whose branches the top's own
-clock trunk does not balance. In the port views' accuracy check (`make
-check-views`) the late output arrivals read up to 7.1 ps earlier than flat
-timing at SS, against 5 ps; flat timing itself meets setup and hold in
-every session. `signoff/pending` lists each open
-item with its figure.
+**The design is not signed off.** The requirements call it signed off only
+when one run gives SIGNOFF PASS at every level and the project's own scripts
+pass. Each level gives SIGNOFF PASS: `signoff run signoff/rod_port.toml` on the port of run rod_port_eco_8 at revision 5e5ee0e, and `signoff run signoff/rod_top.toml` on the top of run rod_top_eco_9 at revision e5dc68b (29 checks passed). Those are two runs at two revisions,
+not one `make signoff` run, and the project's own checks do not pass on
+the pair:
+
+- `make measure` misses two targets of the requirements: core_clk
+  insertion, 654.6 ps at SS against 600 ps, and skew over all sinks, 142.1
+  ps at SS against 100 ps (118.5 ps at TT and FF). Ports 0 and 1 reach
+  624.5 ps: the routed south-west leaf of the top's H-tree brings their
+  core_clk pins to 342.8 ps, against 297.7 to 309.4 ps for the other six,
+  and the latest top sinks are event-slot registers behind their clock
+  gates. The plan's 15 ps spread of the port pins is missed too (45.2 ps).
+  The top's clock balance stage (`flow/rod_top/clock_balance.tcl`) brought
+  the top's own sinks from 437.3-690.2 ps to 488.7-599.8 ps as the flow's
+  clock arrivals read the extracted layout; the H-tree itself was not
+  built again. The flow's report of the final top puts its latest sink at
+  608.9 ps, where `make measure` reads 654.6 ps: that difference is not
+  yet explained.
+- `make check-views`: the late output arrivals of the port's views read up
+  to 6.7 ps earlier than flat timing at SS on 106 rise and fall edges,
+  against 5 ps.
+
+Flat timing meets setup and hold in every session, the scan shift
+simulation of the top passes, and `signoff/pending` lists each open item
+with its figure. The H-tree sizing of `flow/rod_top/port_pins.tcl` stays
+in the tree but is not used by the current flow; it ran in the ECO stage
+at revision d9ea93b.
 
 ## Building and testing
 
@@ -83,7 +99,8 @@ placement with their floorplan and scan checks and `signoff run --early`.
 
 ## Tools
 
-The `signoff` command (the project's sign-off; only SIGNOFF PASS counts),
+The `signoff` command (the project's sign-off command: a level counts only
+with SIGNOFF PASS),
 OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`),
 Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3, and
 rumur for `make model`.
