@@ -127,10 +127,11 @@ design already behaves as the plan requires, and the table gives the reason.
 A fourth case (R13) came from the port's sign-off after the RTL freeze. It
 changed the chain hop of the plan and was reviewed in the same way. A fifth
 (R14) came from the top's sign-off, and a sixth (R15) from the port's.
-Both are closed by the port's layout, which signs off with the top laid out
-on it. A seventh (R16) came from flat timing of the whole design; its fix
-is in the port timing model, which the top's sessions read. An eighth (R17)
-came from a survivor of the mutants check and is a finding without a fault.
+Both are fixed in the port's layout, and the table gives the sign-off
+figures that cover them. A seventh (R16) came from flat timing of the whole
+design; its fix is in the port timing model, which the top's sessions read.
+An eighth (R17) came from a survivor of the mutants check and is a finding
+without a fault.
 
 .. list-table::
    :header-rows: 1
@@ -202,8 +203,9 @@ came from a survivor of the mutants check and is a finding without a fault.
      - Chain bench (``tb/chain_run.sh``), its twelve mutants and the model
        ``hop.m`` with its three fault variants (section 10.3 of the
        specification); the top-level bench's twelve runs. In the port's
-       next layout (run rod_port_eco_2) no ``down_ready`` path is left
-       among its setup misses
+       next layout (run rod_port_eco_2) no ``down_ready`` path was left
+       among its setup misses, and the port of run rod_port_eco_8 meets
+       setup in sign-off
    * - R14
      - In shift every input's minimum delay is 0 against the mean register
        arrival of its clock. At the top the only rx_clk sinks that the views
@@ -217,11 +219,11 @@ came from a survivor of the mutants check and is a finding without a fault.
        now clocks its 132 link input registers from seven leaf buffers of
        their own on the rx_clk pin's net, and repairs hold at the link pins
        against links that change 15 ps before that pin. In the routed
-       port of run rod_port_eco_3 the views' hold arcs at the link pins
-       are -200.8 to -101.5 ps at SS, -125.0 to -59.3 ps at TT and -81.5 to
-       -35.2 ps at FF, against about -25 ps that the top's shift budget
-       needs. The top of run rod_top_eco_8, on the port of run
-       rod_port_eco_8, meets hold in shift at every corner in sign-off.
+       port of run rod_port_eco_8 the views' hold arcs at the link pins
+       are -217.1 to -104.0 ps at SS, -139.4 to -62.8 ps at TT and -95.8 to
+       -39.0 ps at FF, against about -25 ps that the top's shift budget
+       needs. The top's sign-off of run rod_top_eco_9, on that port, reads
+       hold in shift of +8.2, +8.3 and +6.2 ps at SS, TT and FF.
      - The top's sign-off (``slack``, shift mode)
    * - R15
      - Sign-off counts each core_clk input of the port from its budget
@@ -238,14 +240,14 @@ came from a survivor of the mutants check and is a finding without a fault.
      - Closed on the port of run rod_port_eco_8 (below). A minimum above 0 at the inputs, paid for on the sender's side
        (every core_clk output met hold by 27.9 ps or more at FF in that
        run), is barred by sign-off, which holds a port's minimum input
-       delay to at most 0. The plan gives the port 200 ps of clock
-       insertion at SS, against about 300 ps in the layout (five root
-       delay buffers, about 105 ps at SS, balance the register tree against
+       delay to at most 0. The plan then gave the port 200 ps of clock
+       insertion at SS, against about 300 ps in that layout (five root
+       delay buffers, about 105 ps at SS, balanced the register tree against
        the gated branches): at 200 ps each side's OCV is 5 ps smaller at SS,
        which widens the window by about 10 ps at SS and 6 ps at FF. The
-       port's clock tree is to be built again to that budget.
+       port's clock tree was therefore built again to that budget.
 
-       No cell on the input path closes it at the present latency. In
+       No cell on the input path closes it at that latency. In
        sign-off run rod_port at 332f093, ``cfg_wdata[0]`` read hold -11.4 ps
        at SS and TT and -10.1 ps at FF, with 18.8 ps of setup at SS, behind
        a BUFx4f SLVT port buffer (18.5, 14.2 and 11.5 ps at SS, TT and FF
@@ -259,18 +261,18 @@ came from a survivor of the mutants check and is a finding without a fault.
        comes as close. Clock skew on the pin registers scales the same way.
 
        The port's core_clk tree is now built by the flow's own script
-       (run rod_port_cts_4): every clock gate cloned to its registers as a
-       leaf, taps, branches and a trunk gathered by bisection, and delay
-       cells from the top down. At the tree stage the registers sit 167.6
-       to 219.7 ps after the pin at SS (mean 202.3 ps, 237.2 ps at the
-       latest with the derates), against about 290 ps before. The plan's
-       200 ps is missed: from the pin in the middle of the north edge the
-       root and trunk take about 110 ps to reach the southern branches on
-       M5, and the plan now gives the port 240 ps. On the routed port of
-       run rod_port_eco_8 sign-off reads the registers at 216.6 ps after
-       the pin on average at SS, and hold at +5.9, +4.1 and +3.4 ps at SS,
-       TT and FF in both modes, with setup +1.7 ps (SIGNOFF PASS at
-       5e5ee0e).
+       (first in run rod_port_cts_4): every clock gate cloned to its
+       registers as a leaf, taps, branches and a trunk gathered by
+       bisection, and delay cells from the top down. At the tree stage of
+       run rod_port_eco_8 the registers sit 169.6 to 224.8 ps after the pin
+       at SS (mean 206.5 ps, 242.4 ps at the latest with the derates),
+       against about 290 ps before. The plan's 200 ps is missed: from the
+       pin in the middle of the north edge the root and trunk take about
+       115 ps to reach the southern branches on M5, and the plan now gives
+       the port 240 ps. On the routed port of run rod_port_eco_8 sign-off
+       reads the registers at 216.6 ps after the pin on average at SS, and
+       hold at +5.9, +4.1 and +3.4 ps at SS, TT and FF in both modes, with
+       setup +1.7 ps (SIGNOFF PASS at 5e5ee0e).
      - The port's sign-off (``slack``, both modes)
    * - R16
      - The port's Liberty views hold one arc per pin and corner, and
@@ -295,21 +297,20 @@ came from a survivor of the mutants check and is a finding without a fault.
        the early one, and keeps the late view's setup, hold and clock tree
        arcs. The top's sessions read the early view for min and the late
        view for max analysis, which replaces the former 0.90 early derate.
-       On the layouts of runs rod_port_eco_6 and rod_top_eco_7,
+       On the layouts of runs rod_port_eco_6 and rod_top_eco_7 the setup
+       side of ``make check-views`` missed by up to 32.2 ps, since the
+       views' scalar input constraints were written at the 15 ps slew of
+       the SDC's driving cell. Setup arcs are now written at 80 ps, the
+       ``max_transition`` that the views put on their inputs, and hold arcs
+       at 5 ps. On the layouts of runs rod_port_eco_8 and rod_top_eco_9,
        ``make check-views`` reads the early arrivals at the port outputs
-       within -7.8 to -1.3 ps of flat timing at SS (-7.6 to -0.3 ps at
-       FF), and the hold slacks at the port inputs no better than flat by
-       more than 4.8 ps. Sign-off reads the late view alone, so its hold at
-       the port outputs reads the launch up to 18.3 ps late at SS; flat
-       timing covers those paths. The setup side of the check missed
-       by up to 32.2 ps, since the views' scalar input constraints were
-       written at the 15 ps slew of the SDC's driving cell. Setup arcs are
-       now written at 80 ps, the ``max_transition`` that the views put on
-       their inputs, and hold arcs at 5 ps. On the layouts of runs
-       rod_port_eco_8 and rod_top_eco_8 the input setup and hold slacks are
-       then within their limits at every corner, and the late output
-       arrivals read up to 7.1 ps earlier than flat timing at SS (124 of
-       2,696 pins over the 5 ps limit), which stays open.
+       within -6.4 to -1.7 ps of flat timing at SS (-6.0 to -0.9 ps at
+       FF) and the input hold slacks within -9.9 to +2.7 ps at SS. The late
+       arrivals read -6.7 to -2.2 ps at SS, beyond the check's 5 ps on 57
+       output pins, so the check fails. Sign-off reads the late view
+       alone, so its hold at the port outputs reads the launch up to
+       24.2 ps after the flat early arrival at SS, and flat timing covers
+       those paths.
      - Flat timing (``make measure``)
    * - R17
      - The record writer stores each index entry as start and length (bits
@@ -406,13 +407,14 @@ apart, and the frames-captured phase on a formatter that reports 2 frames
 for an incomplete record of 3.
 
 The two risks of the placed design have been worked through in layout. The
-hold at the hop pins (-9.9 ps with ideal clocks in run rod_port_place_5) is
+hold at the hop pins (-9.9 ps with ideal clocks in run rod_port_place_5) was
 met at the top on the port's views (+7.2 ps at SS in run rod_top_eco_6),
-though flat timing read -8.4 ps there (R16), and +13.2 ps once the top's
+though flat timing read -8.4 ps there (R16), and by +13.2 ps once the top's
 repair sessions allowed for it (run rod_top_eco_7). Flat timing of the
-layouts of runs rod_port_eco_8 and rod_top_eco_8 meets setup and hold in
-every session (core_clk hold +3.4 ps at FF). The top's static IR drop is
-1.43% against 2% in run rod_top_eco_8.
+layouts of runs rod_port_eco_8 and rod_top_eco_9 reads worst slacks of
++27.6 ps for setup at SS and +3.4 ps for hold over every mode and corner.
+The top's static IR drop in run rod_top_eco_9 is 1.425% on VDD and 1.428%
+on VSS, against 2%.
 
 The gate-level simulation from all ones is the sign-off gatesim check, which
 runs every bench run from three random starts and from all ones on the
@@ -426,7 +428,7 @@ this bench, each from a whole sign-off run.
 ==============  =========================================  ====================
 Level           Netlists                                   Result
 ==============  =========================================  ====================
-``rod_top``     synthesized, final of run rod_top_eco_8    24 of 24 passed
+``rod_top``     synthesized, final of run rod_top_eco_9    24 of 24 passed
 ``rod_port``    synthesized, final of run rod_port_eco_8   24 of 24 passed
 ==============  =========================================  ====================
 
@@ -435,7 +437,7 @@ reset out of its enable. Started from all ones, ``test=window_change`` and
 ``test=workload`` both fail at that check with ``ro_sop`` and ``ro_eop`` at
 1, and both pass from zeros.
 
-Both levels give SIGNOFF PASS (runs rod_port_eco_8 and rod_top_eco_8). The
-design does not meet every target of the requirements: core_clk insertion
-and skew, measured flat, and the late output arrivals of the port views'
-check stay open in the project's pending list.
+The design is not signed off, because the flat core_clk insertion and skew
+miss their targets of the requirements and the port views fail the
+project's ``make check-views``. The checks that decide sign-off are given
+with their figures in the Arrowhead-ROD integration notes, section 9.

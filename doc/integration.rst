@@ -15,21 +15,18 @@ signals on M2 to M7 and carries its supply mesh on M8 and M9. The protocols
 and registers behind the pins are given in the Arrowhead-ROD interface
 specification, and the design in the Arrowhead-ROD specification.
 
-Both levels are signed off, on the port of run rod_port_eco_8 and the top
-of run rod_top_eco_8, with three targets of the requirements open (section
-9). Sections 5, 8 and 9 give the figures of these layouts. The other
-sections still give those of the earlier layouts (the port of run
-rod_port_eco_6, with its earlier clock tree, and the tops of runs
-rod_top_eco_6 and rod_top_eco_7), and each figure names its run.
+The layout figures in these notes are those of the port of run
+rod_port_eco_8 and of the top of run rod_top_eco_9, laid out on that port,
+wherever no other run is named. The design is not signed off, because the
+flat core_clk insertion and skew miss their targets of the requirements and
+the port views fail the project's ``make check-views`` (section 9).
 
 .. figure:: ../runs/rod_top_final.png
    :width: 420px
 
-   The routed top of run rod_top_eco_6, drawn from its GDS by
-   ``scripts/render_gds.py`` with the M8 and M9 mesh uppermost. The ports
-   stand in two rows of four, and the event banks, the index SRAMs and the
-   readout FIFO macros lie in the band between the rows. The kit has no
-   layout of the SRAMs, so they show as their routing only.
+   The top of run rod_top_eco_9. The eight ports stand in two rows of four,
+   each with its capture SRAM against one side wall, and the top's SRAMs lie
+   in the band between the rows.
 
 
 ==============================================================================
@@ -38,7 +35,7 @@ rod_top_eco_6 and rod_top_eco_7), and each figure names its run.
 
 The top has 1,450 signal pins and one supply pair. The signal pins are on M4
 along the west and east edges and on M5 along the north and south edges
-(abstract of run rod_top_eco_7). The table gives the pins by interface.
+(final layout of run rod_top_eco_9). The table gives the pins by interface.
 
 .. list-table::
    :header-rows: 1
@@ -110,11 +107,11 @@ delay of 0 to 2,500 ps against its own clock, the resets included, since
 the clock of their chain, with ``scan_in[7]`` on rx_clk_0 and
 ``scan_out[7]`` on rx_clk_7.
 
-Every budget of both modes is met at every corner in run rod_top_eco_7
-(sign-off of ``slack``, ``electrical`` and ``clocks`` alone, setup +12.9 ps
-and hold +1.8 ps over all paths). The SDC views take the reference of each
-budget from ``at_mean_arrival``, a procedure of the sign-off tool's
-``sdc.tcl``, which they source and which runs in OpenROAD and OpenSTA. A
+The top's sign-off of run rod_top_eco_9 times every budget of both modes at
+every corner, with worst slacks of +27.6 ps for setup and +6.2 ps for hold
+over all paths. The SDC views take the reference of each budget from
+``at_mean_arrival``, a procedure of the sign-off tool's ``sdc.tcl``, which
+they source and which runs in OpenROAD and OpenSTA. A
 chip-level tool without it must set the mean arrivals of section 2.1 in its
 place.
 
@@ -129,39 +126,43 @@ place.
 Every clock has its own pin, its own reset and its own tree. The constraints
 give each clock a setup uncertainty of 3% of its period and a hold
 uncertainty of 8 ps. The table gives the periods and the mean arrival at the
-registers after the pin, from the top's sign-off of run rod_top_eco_7.
+registers after the pin, from the top's sign-off of run rod_top_eco_9.
 
 ============  ============  ==================  =========================================
 Clock         Period (ns)   Setup uncertainty   Mean arrival after the pin, SS / TT / FF
 ============  ============  ==================  =========================================
-core_clk      1.000         30.0 ps             602.8 / 467.6 / 391.5 ps
+core_clk      1.000         30.0 ps             536.8 / 425.5 / 363.5 ps
 rx_clk_p      3.11876       93.6 ps             not measured at the top pin
-ttc_clk       24.9501       748.6 ps            269.7 / 209.3 / 177.9 ps
-ro_clk        2.560         76.8 ps             192.8 / 140.8 / 112.2 ps
-apb_clk       10.000        300.0 ps            140.5 / 102.0 / 81.0 ps
+ttc_clk       24.9501       748.6 ps            220.1 / 165.2 / 136.8 ps
+ro_clk        2.560         76.8 ps             184.5 / 134.4 / 106.7 ps
+apb_clk       10.000        300.0 ps            133.6 / 96.8 / 76.7 ps
 ============  ============  ==================  =========================================
 
 The block takes each clock at its pin with no source latency, and its views
 are written the same way (section 7), so the chip's insertion up to the pin
 adds to every arc. A chip that clocks its own registers in step with the
-block's must deliver the core_clk edge at the pin 602.8 ps ahead of them at
-SS (467.6 ps at TT, 391.5 ps at FF). No functional pin is timed on core_clk,
+block's must deliver the core_clk edge at the pin 536.8 ps ahead of them at
+SS (425.5 ps at TT, 363.5 ps at FF). No functional pin is timed on core_clk,
 since ``core_rst_n`` is asynchronous and the test pins are constants in
 ``func``.
 
-On the flat design (``make measure`` on the layouts of runs rod_port_eco_6
-and rod_top_eco_7) core_clk reaches its latest register or SRAM 706.6 ps
-after the pin at SS, 564.5 ps at TT (shift session) and 499.6 ps at FF,
-against the 600 ps that the requirements allow. The eight port core_clk pins
-are reached 291.7 to 312.2 ps after it at SS, a spread of 20.6 ps against the
-plan's 15 ps. Skew at SS is 162.3 ps over all sinks and 125.7 ps within the
-worst port (port 1), against 100 ps and 80 ps (section 9).
+On the flat design (``make measure`` on the layouts of runs rod_port_eco_8
+and rod_top_eco_9) core_clk reaches its latest register 654.6 ps after the
+pin at SS, 540.6 ps at TT and 477.4 ps at FF, against the 600 ps that the
+requirements allow. The latest sink is an event slot's register behind its
+clock gate (``u_event_builder.u_slots.g_slot[4].orbit[10]``), and the
+earliest at SS is the clock pin of port 4's capture SRAM. The eight port
+core_clk pins are reached 297.7 to 342.9 ps after the die pin at SS, a
+spread of 45.2 ps against the plan's 15 ps, and the registers of ports 0
+and 1, whose pins are the latest, reach 624.5 ps. Skew at SS is 142.1 ps
+over all sinks and 72.4 ps within the worst port, against 100 ps and 80 ps
+(section 9).
 
 Each rx_clk_p clocks port p alone, from a tree that starts at the port's
-outer edge. The port's registers are clocked 177.9 ps after its rx_clk pin
-on average at SS, 129.7 ps at TT and 104.4 ps at FF (sign-off run rod_port
-at ee62ef0, layout of run rod_port_eco_6). The top's wire from ``rx_clk_p``
-to the port pin is not measured separately.
+outer edge. The port's registers are clocked 210.0 ps after its rx_clk pin
+on average at SS, 155.8 ps at TT and 126.8 ps at FF (sign-off of run
+rod_port_eco_8). The top's wire from ``rx_clk_p`` to the port pin is not
+measured separately.
 
 2.2  Asynchronous relations
 ---------------------------
@@ -257,11 +258,13 @@ from a state in which every register and memory is unknown, with every
 clock at its period and every reset held for exactly its minimum. Its four
 runs (``ro_ready`` at 0 and 1, each with two clock gate models) check that
 no control output is unknown after reset and that three APB reads return
-their reset values. They passed on the RTL of revision aa15a60, the last
-change under ``rtl/``. The bench runs ``test=reset_each`` and
-``test=reset_min`` passed on the RTL and in gate-level simulation of the
-synthesized netlist and of the routed netlist of run rod_top_eco_6
-(sign-off run rod_top at ee62ef0).
+their reset values. They passed on the RTL of revision 10eab51, which
+follows the last change under ``rtl/``. The bench runs ``test=reset_each``
+and ``test=reset_min`` passed on the RTL, and in gate-level simulation of the
+synthesized and final netlists of the port of run rod_port_eco_8 from three
+random starts and from all ones (its sign-off). On the synthesized and final
+netlists of the top of run rod_top_eco_9, the top's sign-off passed 24 of 24
+gate-level runs, these two among them.
 
 
 ==============================================================================
@@ -303,23 +306,21 @@ Sign-off estimates power at TT in ``func`` with the activity of the bench's
 sustained workload (``test=workload``, 22,393.7 ns, without glitch power).
 The SRAMs count with their typical Liberty views and the macro powers that
 the specification takes for the IR analysis, so every figure is an estimate.
-The table gives the power by level in mW, for the port from its sign-off run
-(rod_port at ee62ef0) and for the top from its sign-off run (rod_top at
-ee62ef0) and a later run of ``power``, ``ir`` and ``levels`` alone, which
-counted each port at its own 9.16 mW.
+The table gives the power by level in mW, for the port from its sign-off of
+run rod_port_eco_8 and for the top from its sign-off of run rod_top_eco_9,
+which counts each port at the figure of the port's row.
 
 ================================  ======  =====  =========  =====  ======  ==============
 Level                             Total   Clock  Registers  Logic  Macros  Run
 ================================  ======  =====  =========  =====  ======  ==============
-``rod_port``, each copy           9.16    2.53   2.03       0.77   3.83    rod_port_eco_6
-``rod_top`` without the ports     68.85   3.75   3.39       1.85   59.86   rod_top_eco_6
-``rod_top`` with the eight ports  142.2                            133.16  rod_top_eco_6
+``rod_port``, each copy           12.08   5.15   2.30       0.80   3.83    rod_port_eco_8
+``rod_top`` without the ports     69.46   4.49   3.34       1.77   59.86   rod_top_eco_9
+``rod_top`` with the eight ports  166.1                            156.50  rod_top_eco_9
 ================================  ======  =====  =========  =====  ======  ==============
 
 The port's macro figure is its capture SRAM, and the top's is its 14 SRAMs,
-with the eight ports added in the last row. Leakage is 0.36 mW of the port's
-figure and 1.85 mW of the top's own. Power has not been estimated on the top
-of run rod_top_eco_7.
+with the eight ports added in the last row. Leakage is 0.33 mW of the port's
+figure and 1.85 mW of the top's own.
 
 4.3  Static IR drop
 -------------------
@@ -330,19 +331,17 @@ of a level as an ideal supply over its whole length, so the chip's own drop
 up to the M9 straps comes on top of these figures. The table gives the drop
 by level and rail.
 
-==========  ====  ===============  ======  ==========================================  ==============
-Level       Rail  Drop             Limit   Worst at                                    Run
-==========  ====  ===============  ======  ==========================================  ==============
-rod_port    VDD   0.152%, 1.06 mV  1.0%    ``clkbuf_2_1__f_core_clk_regs``             rod_port_eco_6
-rod_port    VSS   0.156%, 1.09 mV  1.0%    ``clkbuf_2_1__f_core_clk_regs``             rod_port_eco_6
-rod_top     VDD   1.430%, 10.0 mV  2.0%    ``u_readout_fifo.g_ram[0].u_ram.u_ram``     rod_top_eco_6
-rod_top     VSS   1.422%, 9.96 mV  2.0%    ``u_readout_fifo.g_ram[1].u_ram.u_ram``     rod_top_eco_6
-==========  ====  ===============  ======  ==========================================  ==============
+==========  ====  ================  ======  =========================================  ==============
+Level       Rail  Drop              Limit   Worst at                                   Run
+==========  ====  ================  ======  =========================================  ==============
+rod_port    VDD   0.175%, 1.23 mV   1.0%    ``core_trunk_0``                           rod_port_eco_8
+rod_port    VSS   0.172%, 1.20 mV   1.0%    ``core_root_buffer``                       rod_port_eco_8
+rod_top     VDD   1.425%, 9.97 mV   2.0%    ``u_readout_fifo.g_ram[0].u_ram.u_ram``    rod_top_eco_9
+rod_top     VSS   1.428%, 10.00 mV  2.0%    ``u_readout_fifo.g_ram[1].u_ram.u_ram``    rod_top_eco_9
+==========  ====  ================  ======  =========================================  ==============
 
-The port's figures come from its sign-off run and the top's from the run of
-``power``, ``ir`` and ``levels`` alone. The two levels together drop 1.58%
-on each rail, against 3%. IR drop has not been analysed on the top of run
-rod_top_eco_7.
+Both levels' figures come from their sign-off runs. The two levels together
+drop 1.60% on VDD and 1.60% on VSS, against 3%.
 
 
 ==============================================================================
@@ -356,20 +355,20 @@ stitched by clock domain and location after global placement. Chains 0 to 7
 run through port chains 0 to 7 of ports 0 to 7 in chain order, and chains 8
 to 11 hold the top's own flip-flops. The table gives each chain with the
 lockup latches on it, from the chain reports of the clock tree stages that
-the port of run rod_port_eco_8 and the top of run rod_top_eco_8 were built
-from. The scan shift simulation traced the same lengths.
+the port of run rod_port_eco_8 and the top of run rod_top_eco_9 were built
+from.
 
-=========  ======================  ==============================  ===========  ==============
-Chain      Clock                   Path                            Scan flops   Lockup latches
-=========  ======================  ==============================  ===========  ==============
-0 to 3     core_clk                port chain k of ports 0 to 7    9,496        8
-4 to 6     core_clk                port chain k of ports 0 to 7    9,488        8
-7          rx_clk_0 to rx_clk_7    port chain 7 of ports 0 to 7    9,696        8
-8          core_clk                top logic                       5,122        1
-9          ro_clk                  top logic                       562          1
-10         ttc_clk                 top logic                       284          1
-11         apb_clk                 top logic                       94           1
-=========  ======================  ==============================  ===========  ==============
+=========  ======================  ==============================  ==========  ==============
+Chain      Clock                   Path                            Scan flops  Lockup latches
+=========  ======================  ==============================  ==========  ==============
+0 to 3     core_clk                port chain k of ports 0 to 7    9,496       8
+4 to 6     core_clk                port chain k of ports 0 to 7    9,488       8
+7          rx_clk_0 to rx_clk_7    port chain 7 of ports 0 to 7    9,696       8
+8          core_clk                top logic                       5,122       1
+9          ro_clk                  top logic                       562         1
+10         ttc_clk                 top logic                       284         1
+11         apb_clk                 top logic                       94          1
+=========  ======================  ==============================  ==========  ==============
 
 A port's chains 0 to 3 hold 1,187 scan flip-flops, chains 4 to 6 hold
 1,186 and the rx_clk chain 7 holds 1,212. Every port chain leaves its port
@@ -395,7 +394,9 @@ been measured.
 ``make scan-sim`` (``scripts/scan_sim``) shifts 256 bits through every chain
 of both final netlists, at the length and inversion traced from the netlist,
 with every functional input toggling, ``core_rst_n`` of the top among
-them. It passed on the layouts of runs rod_port_eco_8 and rod_top_eco_8.
+them. It passed every chain of the port of run rod_port_eco_8, and on the
+top of run rod_top_eco_9 it passed every chain, at the lengths of the table
+above.
 
 
 ==============================================================================
@@ -408,12 +409,12 @@ chip needs it only to time the block from its parts. The model is
 written for each corner (slow, typical, fast) from the routed port
 (``final.odb`` with ``final.spef``) as two views.
 
-=========  ==========================================  ================================
+=========  ==========================================  =============
 View       Used for                                    File
-=========  ==========================================  ================================
+=========  ==========================================  =============
 Late       Setup checks, read as the max library       ``rod_port_CORNER.lib``
 Early      Hold checks, read as the min library        ``rod_port_CORNER_early.lib``
-=========  ==========================================  ================================
+=========  ==========================================  =============
 
 Each view is written by ``write_timing_model`` in an OpenROAD session of its
 own, from the port's flow constraints. ``scan_en`` is left free, so one
@@ -440,12 +441,14 @@ to allow for them.
 The accuracy of the model is the difference between the top timed on the
 views and the flat design, at the port pins, in ``func``, with derates
 removed, as ``make check-views`` measured it on the layouts of runs
-rod_port_eco_6 and rod_top_eco_7 (``scripts/compare_views.tcl`` writes both
+rod_port_eco_8 and rod_top_eco_9 (``scripts/compare_views.tcl`` writes both
 sessions of each corner, ``scripts/compare_views.py`` compares them). A
 positive difference in an arrival or slack is optimistic for hold. The link
 inputs are left out, since the top counts their input delay from the mean
-rx_clk register inside the port. The table gives the range over the 2,696
-output pins and the 3,532 input pins, in ps.
+rx_clk register inside the port. The check compares the rise and the fall
+edge of each pin that it covers, which gives 2,696 edges on the 1,348 output
+pins of the eight ports and 3,532 edges on 1,766 of their input pins. The
+table gives the range over those edges, in ps.
 
 .. list-table:: Accuracy of the port views, view minus flat (ps)
    :header-rows: 1
@@ -456,31 +459,37 @@ output pins and the 3,532 input pins, in ps.
      - TT
      - FF
    * - Output arrival, early view
-     - -7.8 to -1.3
-     - -7.4 to -0.5
-     - -7.6 to -0.3
+     - -6.4 to -1.7
+     - -6.1 to -1.2
+     - -6.0 to -0.9
    * - Output arrival, late view
-     - -8.7 to -1.9
-     - -8.1 to -0.9
-     - -8.1 to -0.5
+     - -6.7 to -2.2
+     - -6.3 to -1.5
+     - -6.2 to -1.2
    * - Input slack, hold
-     - -30.0 to +4.8
-     - -28.6 to +2.8
-     - -25.8 to +2.2
+     - -9.9 to +2.7
+     - -8.5 to +2.3
+     - -7.4 to +1.8
    * - Input slack, setup
-     - -4.3 to +32.2
-     - -5.1 to +28.3
-     - -1.9 to +27.1
+     - -18.7 to -4.5
+     - -16.6 to -3.6
+     - -14.6 to -2.2
 
-The hold side is within the check's 5 ps limit at every corner. The setup
-side is not: those views wrote every constraint arc at the slew of the
-port SDC's driving cell (about 15 ps), and on the long configuration and
-trigger nets and the hop from port 3 to port 4 the slew at the pin was
-higher, so the views read setup at those pins up to 32.2 ps better than the
-flat design. The views are now written at the slews given above, which have
-not yet been compared with flat timing on a layout. Sign-off reads the late view
-alone, so its hold at the port outputs is read on the late launch (up to
-18.3 ps optimistic at SS). Flat timing (``make measure``) covers both.
+The check allows each difference 5 ps on the optimistic side, and each
+arrival 10 ps on the pessimistic side. The late output arrivals exceed the
+optimistic limit on 106 rise or fall edges of 57 output pins at SS (46 edges
+of 24 pins at TT, 32 of 16 at FF), and every other quantity is within its
+limits at every corner.
+
+Views that wrote every constraint arc at the slew of the port SDC's driving
+cell (about 15 ps) read setup up to 32.2 ps better than the flat design on
+the long configuration and trigger nets and the hop from port 3 to port 4,
+where the slew at the pin was higher (layouts of runs rod_port_eco_6 and
+rod_top_eco_7). The arcs are now written at the slews given above. Sign-off
+reads the late view alone, so its hold at the port outputs is read on the
+late launch, up to 24.2 ps after the flat design's early arrival at SS
+(``g_port[0]/down_data[112]``, falling), which is optimistic. Flat timing
+(``make measure``) covers both.
 
 
 ==============================================================================
@@ -489,8 +498,8 @@ alone, so its hold at the port outputs is read on the late launch (up to
 
 ``make handoff`` (``mk/handoff.mk``) writes the views of both levels into
 ``build/handoff/rod_port`` and ``build/handoff/rod_top``, from the final
-databases that the layout rules build, which at the time of writing are
-those of runs rod_port_eco_6 and rod_top_eco_7. LEVEL stands for
+databases that the layout rules build, which are those of runs
+rod_port_eco_8 and rod_top_eco_9. LEVEL stands for
 ``rod_port`` or ``rod_top``. The table gives the views.
 
 .. list-table::
@@ -538,9 +547,8 @@ those of runs rod_port_eco_6 and rod_top_eco_7. LEVEL stands for
 The top's views are written by the same ``write_timing_model`` as the
 port's, so each of their clock-to-output arcs is the late one as well. Their
 accuracy against the flat design has not been measured. The kit has no LVS
-deck. The sign-off LVS check of each level traced the GDS metal and vias to
-the cells' pins and extracted no device (sign-off runs rod_port and rod_top
-at ee62ef0).
+deck. The sign-off LVS check of each level traces the GDS metal and vias to
+the cells' pins and extracts no device.
 
 
 ==============================================================================
@@ -569,24 +577,24 @@ No timed hold path                         1
 Total                                      2,701
 =========================================  ======
 
-The top has 1,455 hold-fix cells of 148.4 um2, 3.26% of its 4,554.5 um2 of
-standard cells against a limit of 10% (run rod_top_eco_8). The table gives
+The top has 1,294 hold-fix cells of 131.9 um2, 2.88% of its 4,576.1 um2 of
+standard cells against a limit of 10% (run rod_top_eco_9). The table gives
 the top's cells.
 
 =========================================  ======
 Clock pair or scan segment                 Cells
 =========================================  ======
-core_clk to core_clk                       998
-core_clk, port 7 to top (chain hop)        135
-core_clk, other paths to or from ports     32
+core_clk to core_clk                       914
+core_clk, port 7 to top (chain hop)        119
+core_clk, top to ports 0, 1, 4, 5 and 6    6
 core_clk to core_clk, from inputs          2
 apb_clk to apb_clk, from inputs            44
 ttc_clk to ttc_clk                         5
 ro_clk to ro_clk, from inputs              1
-Scan chains 0 to 7, scan_in to port 0      13
-Scan chain 8                               213
+Scan chains 0 to 7, scan_in to port 0      16
+Scan chain 8                               175
 Scan chains 9 to 11                        12
-Total                                      1,455
+Total                                      1,294
 =========================================  ======
 
 
@@ -594,40 +602,117 @@ Total                                      1,455
 9  What is not signed off
 ==============================================================================
 
-Both levels give SIGNOFF PASS: the port of run rod_port_eco_8 (rod_port
-at 5e5ee0e, 28 checks) and the top of run rod_top_eco_8 (rod_top at
-d9ea93b, 29 checks). Three targets that the sign-off does not measure stay
-open in the project's pending list. The table gives each with its figure.
+The design is signed off when one ``make signoff`` run, which rebuilds both
+levels from a clean checkout, gives SIGNOFF PASS at both levels and the
+project's own scripts pass on the same layouts: ``make measure``,
+``make check-views``, the scan shift simulation, the reset simulation and the
+floorplan checks. The design is not signed off by this definition. No
+``make signoff`` run has been made, and the SIGNOFF PASS of each level below
+comes from a ``signoff run`` of that level alone, each at its own revision.
+The targets of the requirements that are missed are the core_clk insertion
+and the core_clk skew over all sinks, measured on the flat design by
+``make measure`` on the layouts of runs rod_port_eco_8 and rod_top_eco_9.
+Insertion is 654.6 ps at SS against 600 ps, while 540.6 ps at TT and
+477.4 ps at FF pass. Skew over all sinks is 142.1 ps at SS and 118.5 ps at
+TT and FF against 100 ps, while the skew within a port (72.4 ps at SS) meets
+its 80 ps. The plan's 15 ps between the port core_clk pins is missed as
+well, with a spread of 45.2 ps at SS. ``make measure`` fails on these
+targets alone, and its flat timing, hold-fix tally and SLVT share pass. Of
+the other scripts, ``make check-views`` fails on the late output arrivals of
+the port views (section 6). The scan shift and reset simulations pass, and
+the floorplan checks have not been run on the final port or on the top of
+run rod_top_eco_9.
+
+The sign-off command gave SIGNOFF PASS on the port of run rod_port_eco_8
+(``rod_port`` at revision 5e5ee0e, 28 checks) and SIGNOFF PASS on the top
+of run rod_top_eco_9 (``rod_top`` at revision e5dc68b, 29 checks). The
+first table gives the targets of the requirements that the command does not
+measure, each from the project's own scripts.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 54 14 16
+   :widths: 22 44 16 18
 
-   * - Item
+   * - Target
      - Figure
      - Limit
-     - Run
-   * - core_clk insertion (``clock_insertion``)
-     - 739.4 ps at SS, 605.4 ps at TT and 531.1 ps at FF, flat, at the event
-       slots' orbit registers behind their clock gates
+     - Result
+   * - core_clk insertion, flat
+     - 654.6 ps at SS, 540.6 ps at TT, 477.4 ps at FF
      - 600 ps
-     - rod_port_eco_8, rod_top_eco_8
-   * - core_clk skew (``clock_skew``)
-     - 254.3 ps over all sinks at SS, from the index SRAMs' clock pins to
-       the slots' gated orbit registers; 72.4 ps in the worst port
+     - Missed at SS
+   * - core_clk skew, flat
+     - 142.1 ps over all sinks at SS (118.5 ps at TT and FF), and
+       72.4 ps in the worst port at SS
      - 100 ps, 80 ps in a port
-     - rod_port_eco_8, rod_top_eco_8
-   * - Port views (``views_check``)
-     - Late output arrivals up to 7.1 ps earlier than flat timing at SS on
-       124 of 2,696 pins
+     - Missed overall, met in a port
+   * - Hold-fix cells
+     - 3.18% of the port's standard-cell area, 2.88% of the top's
+       (section 8)
+     - 8% a port, 10% at the top
+     - Met
+   * - SLVT share of cells
+     - 26.1% in the port, 4.14% at the top
+     - 32%
+     - Met
+   * - Utilization, placed
+     - 55.6% in the port. The top's band was not measured on the layout of
+       run rod_top_eco_9
+     - 54% a port, 52% at the top
+     - Met in the port (within the check's 2 points), not measured at the
+       top
+   * - Channels between ports
+     - Not measured on the layout of run rod_top_eco_9
+     - 12 um
+     - Not measured
+
+The second table gives the project's own checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 16 18
+
+   * - Check
+     - Figure
+     - Limit
+     - Result
+   * - Flat timing (``make measure``)
+     - Worst setup +27.6 ps at SS, worst hold +3.4 ps over every mode and
+       corner
+     - 0 ps
+     - Passed
+   * - Port views (``make check-views``)
+     - Late output arrivals up to 6.7 ps earlier than flat timing at SS
+       (section 6)
      - 5 ps
-     - rod_port_eco_8, rod_top_eco_8
+     - Failed
+   * - Scan shift simulation (``make scan-sim``)
+     - Every chain of the port (run rod_port_eco_8) and of the top (run
+       rod_top_eco_9)
+     - None
+     - Passed
+   * - Reset simulation (``make reset-sim``)
+     - Four runs on the RTL of revision 10eab51 (section 3)
+     - None
+     - Passed
+   * - Floorplan checks
+     - The port of run rod_port_eco_8 and the top of run rod_top_eco_9, placed
+       and final
+     - The targets above
+     - Passed on the placed port, not run on the final port or on the
+       top
 
-The top's clock trunk builds each gated branch on its own and does not
-balance it against the others, so the slots' orbit registers come about
-150 ps after the top's mean register arrival at SS. Flat timing meets setup
-and hold in every session nonetheless (core_clk hold +3.4 ps at FF).
+The routed clock nets in the band take detours and lower layers than the
+tree stage estimated, and the top's clock balance stage, which moves the
+top's own sinks on the extracted layout, leaves the H-tree as routed. Its
+south-west leaf net brings the core_clk pins of ports 0 and 1 to 343 ps
+after the die pin at SS, against 298 to 309 ps for the other six ports, so
+the registers of ports 0 and 1 reach 624.5 ps. The latest sinks of the top
+are event-slot registers behind their clock gates (``g_slot[4].orbit[10]``
+at 654.6 ps). Flat timing meets setup and hold in every mode and corner
+nonetheless (core_clk hold +3.4 ps at FF).
 
-The sign-off DRC deck ran on a sample of windows (322 in the top), with no
-judged marker.
-The accuracy of the top's own views (section 7) has not been measured.
+The sign-off DRC deck ran on a sample of windows (36 of the port's 144 in run
+rod_port_eco_8, 322 of the top's 1,610 in run rod_top_eco_9), with no
+judged marker. The accuracy of the top's own views (section 7) has
+not been measured.

@@ -31,20 +31,19 @@ The design has two hardened levels. The port netlist is placed eight times.
 ==============  ======  ==========  =========================================================
 Level           Copies  Cells       Macros
 ==============  ======  ==========  =========================================================
-``rod_port``    8       30,172      1 x fakeram7_64x256 (capture)
+``rod_port``    8       31,066      1 x fakeram7_64x256 (capture)
 ``rod_top``     1       23,039      8 x fakeram_256x128, 2 x fakeram7_256x32, 4 x fakeregfile_128x64
 ==============  ======  ==========  =========================================================
 
-The cell counts are the planned sizes as synthesized with the own-record
-queue depth ``OWN_QUEUE_RECORDS`` at 2, as sign-off counts them (runs
-rod_port and rod_top at ee62ef0), so the whole block holds about
-8 x 30,172 + 23,039 = 264,400 cells. The first estimate was 24,000 cells a
-port and 17,000 at the top, about 209,000 in all. The depth (2 to 8, first
-planned at 4) was fixed after the first synthesis to bring the port nearest
-that estimate. At 4 records the port synthesized to 35,205 cells, so the
-depth is 2, the least accepted (section 7.4). The sign-off limits on cells,
-48,000 a port and 34,000 at the top, are ceilings on synthesis, twice the
-first estimate, because synthesis settings alone move the count by half.
+The cell counts are the planned sizes as synthesized with the own-record queue
+depth ``OWN_QUEUE_RECORDS`` at 2, as sign-off counts them (runs rod_port_eco_8
+and rod_top_eco_9), so the whole block holds about 8 x 31,066 + 23,039 =
+271,600 cells. The first estimate was 24,000 cells a port and 17,000 at the
+top, about 209,000 in all. The depth (2 to 8, first planned at 4) was fixed
+after the first synthesis to bring the port nearest that estimate. At 4 records the port synthesized to 35,205 cells, so
+the depth is 2, the least accepted (section 7.4). The sign-off limits on
+cells, 48,000 a port and 34,000 at the top, are ceilings on synthesis, twice
+the first estimate, because synthesis settings alone move the count by half.
 
 The port partition contains the following units, in data-flow order.
 
@@ -919,10 +918,10 @@ cell. The units suggest about 4,000 top flip-flops (the token queue alone has
 band of (13,062 + 2,628) / 0.52 / 300 = 101 um. The band is therefore
 expected to grow from 95 um to about 101 um at the first synthesis.
 
-The placed band measures 366.552 x 101.520 um and is filled to 46.1% (run
-rod_top_place_2). Its height is set by the 84 um banks with rows above and
-below them for the buses that cross the band, not by the cells, so it stays
-below the 52% of the plan.
+The size and fill of the placed band have not been measured on the layout
+of run rod_top_eco_9, since the floorplan check of the placed top has not
+been run on it. The band's height is set by the 84 um banks with rows above
+and below them for the buses that cross the band, not by the cells.
 
 7.3  Die
 --------
@@ -932,44 +931,45 @@ The die is 4 x 72 um of ports plus three channels of 4 um, 300 um wide, and
 be near 300 x 436 um.
 
 Sections 7.1 to 7.3 are a first estimate. The outline is recomputed from the
-first synthesis and fixed at RTL freeze. The placed top has a die of
-368.712 x 489.240 um, with channels of about 6.0 um between the ports (run
-rod_top_place_2 and the floorplan check of the placed top).
+first synthesis and fixed at RTL freeze, at a die of 341.712 x 458.460 um.
+The channels between the ports have not been measured on the layout of run
+rod_top_eco_9.
 
 7.4  Synthesis and placement results
 ------------------------------------
 
 The port has been synthesized and placed at both queue depths (runs
-rod_port_synth_1 and rod_port_synth_2, rod_port_place_1 and rod_port_place_2),
-and again at 2 records once its core_clk pins were registered (runs
-rod_port_synth_3 and rod_port_place_5). The table compares the figures with
-the estimate.
+rod_port_synth_1 and rod_port_synth_2, rod_port_place_1 and rod_port_place_2).
+The delivered port of run rod_port_eco_8 is built at 2 records, with its
+core_clk pins registered and the capture of overlapping windows. The table
+compares the figures with the estimate.
 
 =======================================  ==============  =============  =============  ==================
-Figure                                   Estimate        4 records      2 records      2 records, pins
-                                                                                       registered
+Figure                                   Estimate        4 records      2 records      rod_port_eco_8
 =======================================  ==============  =============  =============  ==================
-Cells after synthesis                    24,000          35,205         29,778         30,644
-Flip-flops                               10,000          12,093         9,248          9,318 scan
+Cells after synthesis                    24,000          35,205         29,778         31,066
+Flip-flops                               10,000          12,093         9,248          9,518 scan
                                                                                        (placed)
-Cell and SRAM area (um2)                 6,461           7,381.5        6,215.6        6,297.8
-Core outline (um)                        72 x 166        81.810 x       74.736 x       75.222 x 172.800
-                                         (54%)           188.190 (54%)  171.990 (54%)  (54.7% placed)
-Die (um)                                                                               77.382 x 174.960
-SLVT share of cells                                                                    23.9%
+Cell and SRAM area (um2)                 6,461           7,381.5        6,215.6        6,382.1
+Core outline (um)                        72 x 166        81.810 x       74.736 x       75.168 x 173.070
+                                         (54%)           188.190 (54%)  171.990 (54%)  (55.6% placed)
+Die (um)                                                                               77.328 x 175.230
+SLVT share of cells                                                                    26.1% (routed)
 =======================================  ==============  =============  =============  ==================
 
 The own queue takes about 2,800 cells a record, twice its 1,419 flip-flops,
 because every word also needs its share of the read multiplexer. At 2
-records the port is still 28% above the planned cell count, so the floorplan
+records the port is still 29% above the planned cell count, so the floorplan
 is sized from the netlist and not from the estimate. The pin registers and
 the merge's input selection add 866 cells (run rod_port_place_5).
 
 The top's first synthesis (run rod_top_synth_1), with the ports and the SRAMs
 as black boxes, gives 22,916 cells of its own against the 17,000 planned, of
 which 5,898 are flip-flops against the estimate of about 4,000. The event
-builder (2,615) and ``trigger_control`` (1,663) hold most of them. The die of
-section 7.3 grows accordingly, to the measured figures given there.
+builder (2,615) and ``trigger_control`` (1,663) hold most of them. The top of
+run rod_top_eco_9 has 23,039 cells after synthesis, of which 6,062 are
+flip-flops. The die of section 7.3 grows accordingly, to the outline given
+there.
 
 
 ==============================================================================
@@ -1019,9 +1019,9 @@ and ``core_clk`` and ``core_rst_n`` at the southwest corner.
 ---------------
 
 core_clk runs from the southwest corner on an M7 trunk to a balanced H-tree in
-the band. The tree reaches the eight port ``core_clk`` pins within 15 ps of
-one another and clocks the top's own registers at the latency of the ports'
-registers. The budgets below are at SS.
+the band. The plan has the tree reach the eight port ``core_clk`` pins within
+15 ps of one another and clock the top's own registers at the latency of the
+ports' registers. The budgets below are at SS.
 
 =======================================  ===========  ==========================
 Quantity                                 Limit        Plan
@@ -1035,8 +1035,9 @@ The port's share was planned at 200 ps and is 240 ps. The port is 175 um
 tall with its core_clk pin in the middle of the north edge, and the farthest
 registers lie about 210 um of wire from it. On M5 at SS that haul alone
 costs about 75 ps before the first branch, so four buffer stages and a gate
-cannot reach the southern registers in 200 ps. The flat figures keep 60 ps
-of margin with the port at 240 ps.
+cannot reach the southern registers in 200 ps. With the port at 240 ps the
+plan keeps 60 ps of margin below the limit. The measured flat figures are
+given in the Arrowhead-ROD integration notes, section 2.1.
 
 The port's core_clk tree is built by the flow's own script, not by the tree
 builder, in five levels. Every clock gate is cloned to its registers, so
@@ -1046,25 +1047,30 @@ that the gate itself is the leaf.
 Level      Cell                        Count   Fanout    Delay at SS, latest path (ps)
 =========  ==========================  ======  ========  ==============================
 Root       BUFx24 SLVT at the pin      1       5         27
-Trunk      BUFx24 SLVT                 5       3         77 (with 110 um of wire)
-Branch     BUFx16f SLVT                14      8         34
-Tap        BUFx16f SLVT                71      10        37
-Leaf       ICGx5 SLVT, or BUFx8 SLVT   709     20        25
+Trunk      BUFx24 SLVT                 5       3         81 (with about 130 um of wire)
+Branch     BUFx16f SLVT                14      8         35
+Tap        BUFx16f SLVT                67      10        36
+Delay      BUFx4 SLVT                  440     1         33
+Leaf       ICGx5 SLVT, or BUFx8 SLVT   697     20        24
 =========  ==========================  ======  ========  ==============================
 
-The counts and delays are those of the placed port (run rod_port_cts_4).
-Each level groups the loads below it by recursive bisection, at most the
-fanout within 20 um (leaves), 30 um (taps), 100 um (branches) and 200 um
-(trunk), and places its buffer at the group's centre. Leaves of 20
-registers keep the clock-pin slew at TT below 38 ps, against the limit of
-60 ps. Delay cells (BUFx4 SLVT) then bring every leaf to the latest, top
-down, so that each path takes as few as it can. The registers at the
-``trig_*``, ``cfg_*``, ``up_*`` and ``down_*`` pins are clocked 30 ps
-(inputs) or 10 ps (outputs) ahead of the rest, and the SRAM 35 ps ahead for
-its input hold. Their leaves hang one level higher, on the branches. At the
-tree stage the port's registers are clocked 167.6 to 219.7 ps after the pin
-at SS (midpoint of early and late, mean 202.3 ps), 237.2 ps at the latest
-with the derates, and 115.1 to 156.1 ps at FF.
+The counts are those of the clock tree stage of run rod_port_eco_8, where 609
+of the leaves are clock gates (541 of them copies) and 88 are buffers. The
+delays are those of the path to the latest register (``u_spy_capture``
+``win_frame[240]``) at that stage, with placement parasitics and the derates.
+The drive at the pin adds 6 ps. Each level groups the loads below it by
+recursive bisection, at most the fanout within 20 um (leaves), 30 um (taps),
+100 um (branches) and 200 um (trunk), and places its buffer at the group's
+centre. Leaves of 20 registers keep the worst clock-pin slew at TT of the
+routed port at 43.9 ps (run rod_port_eco_8), against the limit of 60 ps. Delay
+cells (BUFx4 SLVT) then bring every leaf to the latest, top down, so that each
+path takes as few as it can. The registers at the ``trig_*``, ``cfg_*``,
+``up_*`` and ``down_*`` pins are clocked 30 ps (inputs) or 10 ps (outputs)
+ahead of the rest, and the SRAM 35 ps ahead for its input hold. Their leaves
+hang one level higher, on the branches. At the tree stage of run
+rod_port_eco_8 the port's registers are clocked 169.6 to 224.8 ps after the
+pin at SS (midpoint of early and late, mean 206.5 ps), 242.4 ps at the latest
+with the derates, and 116.7 to 159.2 ps at FF.
 
 Each rx_clk tree starts at its port's outer edge and stays inside the port.
 The ttc_clk and ro_clk trees are built from the east edge and the apb_clk tree
@@ -1093,8 +1099,8 @@ copy of ``down_ready`` taken into a register of its own. Before ready was
 given a latency of one cycle, ``down_ready`` selected the output register
 directly through one select gate per bit, and the third whole sign-off run of
 the routed port read setup -213.1 ps at SS on 504 endpoints from
-``down_ready[0]`` (run rod_port_signoff_3). The port has not been placed
-again with this change.
+``down_ready[0]`` (run rod_port_signoff_3). The port has been laid out again
+with this change, first in run rod_port_eco_2.
 
 The top pins carry the budgets of the requirements. Every input is driven by
 BUFx4_ASAP7_75t_R and every output is loaded with 4 fF.
@@ -1137,12 +1143,13 @@ derate. The top's 2.0% share holds only with real feed points at about
 
 The port's first grid had straps every 5.4 um on M5 and M6, which gave an
 estimated drop of 2.36% against the 1.0% share. The port now has straps every
-2.16 um on M5 and 4.32 um on M6, for an estimated drop of 0.80% (run
-rod_port_grid_1). That figure is an estimate on the placed database with an
-assumed activity of 10% on the inputs and placement parasitics, not a routed
-analysis with the workload's activity. On the routed top of the frozen RTL
+2.16 um on M5 and 4.32 um on M6, and its routed layout drops 0.175% on VDD
+and 0.172% on VSS in sign-off, with the workload's activity (run
+rod_port_eco_8). On the routed top of the frozen RTL
 the SRAMs, fed only through the M5 straps, dropped 6.83% in sign-off; the
-feed and mesh above were chosen there (run rod_top_grid_1).
+feed and mesh above were chosen there (run rod_top_grid_1). The routed
+figures of both levels are given in the Arrowhead-ROD integration notes,
+section 4.3.
 
 
 ==============================================================================
@@ -1173,14 +1180,14 @@ Top chains 9, 10, 11      ro, ttc,     top logic of each domain               a 
 
 The port's seven core chains share its roughly 8,800 core flip-flops, which
 matches them to the rx chain's roughly 1,190. A load of the longest top chain
-takes about 10,100 x 10 ns = 101 us at 100 MHz. At 2 queue records, with
-the pins registered, the placed port has seven core_clk chains of 1,157 or
-1,158 scan flip-flops and an rx_clk chain of 1,212 (run rod_port_place_5), so
-top chains 0 to 6 hold 9,256 to 9,264 and chain 7 holds 9,696. The placed top
-has its own chains of 4,973 (core_clk), 560 (ro_clk), 271 (ttc_clk) and 94
-(apb_clk) scan flip-flops (run rod_top_place_2). In ``shift`` every clock pin
-is driven in phase from the corner while each rx_clk tree starts at its
-port's edge, and the lockup latches absorb that difference.
+takes about 10,100 x 10 ns = 101 us at 100 MHz. The port of run
+rod_port_eco_8 has seven core_clk chains of 1,187 (chains 0 to 3) or 1,186
+(chains 4 to 6) scan flip-flops and an rx_clk chain of 1,212, so top chains
+0 to 6 hold 9,496 or 9,488 and chain 7 holds 9,696. The top of run
+rod_top_eco_9 has its own chains of 5,122 (core_clk), 562 (ro_clk), 284
+(ttc_clk) and 94 (apb_clk) scan flip-flops. In ``shift`` every clock pin is
+driven in phase from the corner while each rx_clk tree starts at its port's
+edge, and the lockup latches absorb that difference.
 
 
 ==============================================================================
@@ -1493,9 +1500,10 @@ changed. ``make scan-sim-input-check`` runs the check on a case of two
 short chains and sees it pass with the inputs toggling and fail when no
 input changes. With input bit 5 of the case forced to 0 on its net
 (``make scan-sim-held-input``) the check names that bit and fails, as the
-target requires. On the final netlists of runs rod_port_eco_8 and
-rod_top_eco_8, ``make scan-sim`` passed every chain of both levels (90 s and
-205 s), and all 1,108 input bits of the top, ``core_rst_n`` among them,
+target requires. On the final netlist of run rod_port_eco_8,
+``make scan-sim`` passed every chain of the port (90 s). On that of run
+rod_top_eco_9 it passed every chain at the lengths of section 9 (242 s), and
+all of the top's 1,108 functional input bits, ``core_rst_n`` among them,
 changed at the netlist's ports.
 
 The bench has no run with orbit markers at another spacing than 3,564
