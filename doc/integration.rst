@@ -620,8 +620,8 @@ well, with a spread of 45.2 ps at SS. ``make measure`` fails on these
 targets alone, and its flat timing, hold-fix tally and SLVT share pass. Of
 the other scripts, ``make check-views`` fails on the late output arrivals of
 the port views (section 6). The scan shift and reset simulations pass, and
-the floorplan checks have not been run on the final port or on the top of
-run rod_top_eco_9.
+so do the floorplan checks (``make floorplan-final``) on the placed and
+final port and on the final top of run rod_top_eco_9.
 
 The sign-off command gave SIGNOFF PASS on the port of run rod_port_eco_8
 (``rod_port`` at revision 5e5ee0e, 28 checks) and SIGNOFF PASS on the top
@@ -656,15 +656,15 @@ measure, each from the project's own scripts.
      - 32%
      - Met
    * - Utilization, placed
-     - 55.6% in the port. The top's band was not measured on the layout of
-       run rod_top_eco_9
+     - 55.6% in the placed port; the top's band (339.552 x 101.484 um)
+       51.4% on the final top of run rod_top_eco_9
      - 54% a port, 52% at the top
-     - Met in the port (within the check's 2 points), not measured at the
-       top
+     - Met (the port within the check's 2 points)
    * - Channels between ports
-     - Not measured on the layout of run rod_top_eco_9
+     - 6.048 um between the ports, end columns 7.104 to 7.152 um, on the
+       final top of run rod_top_eco_9
      - 12 um
-     - Not measured
+     - Met
 
 The second table gives the project's own checks.
 
@@ -699,8 +699,7 @@ The second table gives the project's own checks.
      - The port of run rod_port_eco_8 and the top of run rod_top_eco_9, placed
        and final
      - The targets above
-     - Passed on the placed port, not run on the final port or on the
-       top
+     - Passed
 
 The routed clock nets in the band take detours and lower layers than the
 tree stage estimated, and the top's clock balance stage, which moves the

@@ -143,6 +143,9 @@ Not run or not checked
   and the gate tree keep their routed wires, and the port pins their
   spread. Building the H-tree's nets on fixed upper-layer routes, and a
   second round of edits on the extracted layout, are the open fixes.
-- The top's floorplan checks were not run on this layout.
 - No one ``make signoff`` run: the port's SIGNOFF PASS is that of revision
   5e5ee0e.
+
+``make floorplan-final`` passed on this layout and the port's: the top's
+band of 339.552 x 101.484 um is filled to 51.4%, with channels of 6.048 um
+between the ports.

@@ -33,7 +33,7 @@ run rod_top_eco_9, laid out on that port.
 | Clock-pin slew at TT | 60 ps | port 43.9 ps; top 48.9 ps | rod_port_eco_8 (5e5ee0e); rod_top_eco_9 (e5dc68b) |
 | Hold-fix cells | 8% per port, 10% at the top | port 3.18% (2,701 cells); top 2.88% (1,294 cells) | `make measure` on rod_port_eco_8 and rod_top_eco_9 |
 | SLVT share | 32% per level | port 26.1%, top 4.1% | `make measure` on rod_port_eco_8 and rod_top_eco_9 |
-| Utilization, placed | ports 54%, top band 52% | port 55.6%, top band 51.1% | floorplan checks on the placed port of rod_port_eco_8 and the placed top of run rod_top_eco_2 (the top's placement has not been checked again since) |
+| Utilization, placed | ports 54%, top band 52% | port 55.6%; top band 51.4% (on the final top) | `make floorplan-final` on rod_port_eco_8 and rod_top_eco_9 |
 | Outline | port 13,560 um2, top 156,700 um2 | 77.328 x 175.230 um (13,550 um2); 341.712 x 458.460 um (156,661 um2) | frozen at RTL freeze |
 | Routing layers | ports to M6, top to M7, M8 and M9 for power | DRC passes at both levels | rod_port_eco_8 (5e5ee0e); rod_top_eco_9 (e5dc68b) |
 | Static IR drop | port 1.0%, top 2.0% | port 0.175%, top 1.43% | rod_port_eco_8 (5e5ee0e); rod_top_eco_9 (e5dc68b) |
