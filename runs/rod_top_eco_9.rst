@@ -126,8 +126,13 @@ At SS the latest sink is an event slot's register behind its clock gate
 the H-tree, rerouted by round 1 with 46 um on M2, brings their pins to
 342.8 ps against 297.7 to 309.4 ps for the other six. The flow's own report
 of the final top puts the top's latest sink at 608.9 ps, where ``make
-measure`` reads 654.6 ps; the difference is not yet explained, and the
-stage's aim was set on the flow's reading.
+measure`` reads 654.6 ps: the flow reads the midpoint of the early and late
+arrivals at SS (563.2 and 654.6 ps there), and insertion counts the late
+one, with the SDC's derates of 0.95 and 1.05. Every stage of the path times
+alike in both sessions. The stage's aim and its insertion cap were set on
+the midpoint, which leaves half of the derates' spread, about 45 ps at the
+latest sinks, unaccounted for insertion; skew counts midpoints, as the
+stage does.
 
 ``make check-views`` fails as before on the late output arrivals: up to
 6.7 ps earlier than flat timing at SS on 106 rise and fall edges (46 at

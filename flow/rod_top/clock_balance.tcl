@@ -29,7 +29,8 @@
 #
 # The window: a port's registers see core_clk 202 to 278 ps after its pin
 # at SS (late arrivals of the routed port of run rod_port_eco_8: its
-# insertion less its pin arrival, and its 72.4 ps of skew), and the
+# insertion less its pin arrival, and its 72.4 ps of skew; the stage itself
+# reads midpoints of early and late arrival, see insertion_cap), and the
 # requirements hold all sinks within 100 ps and 600 ps of insertion. The
 # top's sinks are aimed at the ports' mean register arrival (pin mean plus
 # the port's latency) plus aim_offset, and accepted within aim_early and
@@ -51,8 +52,12 @@ set aim_offset  20.0
 set aim_early   25.0
 set aim_late    30.0
 set sram_lead   35.0
-# Latest arrival (ps, late at SS) that the aim may give a sink: the
-# requirements' 600 ps, less a margin for the ECO stages that follow
+# Latest arrival (ps at SS) that the aim may give a sink: the
+# requirements' 600 ps, less a margin for the ECO stages that follow.
+# Arrivals here are the midpoint of the early and late arrival, as in the
+# flow's clock reports; insertion counts the late one, which the SDC's
+# derates put about 5% later (654.6 against 608.9 ps at the latest sink of
+# run rod_top_eco_9), so this cap is not the limit's equal.
 set insertion_cap 590.0
 # Router passes of the in-place route: the tree stage's dozen left 65
 # markers among the event slots' clock gates in a first trial of round 1

@@ -58,9 +58,11 @@ the pair:
   The top's clock balance stage (`flow/rod_top/clock_balance.tcl`) brought
   the top's own sinks from 437.3-690.2 ps to 488.7-599.8 ps as the flow's
   clock arrivals read the extracted layout; the H-tree itself was not
-  built again. The flow's report of the final top puts its latest sink at
-  608.9 ps, where `make measure` reads 654.6 ps: that difference is not
-  yet explained.
+  built again. The flow reads the midpoint of the early and late
+  arrivals, 608.9 ps at that register, where insertion counts the late
+  arrival with the SDC's 5% derate (654.6 ps): the stage aimed on the
+  midpoint, which leaves about 45 ps of the derate unaccounted at the
+  latest sinks.
 - `make check-views`: the late output arrivals of the port's views read up
   to 6.7 ps earlier than flat timing at SS on 106 rise and fall edges,
   against 5 ps.
