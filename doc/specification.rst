@@ -918,9 +918,9 @@ cell. The units suggest about 4,000 top flip-flops (the token queue alone has
 band of (13,062 + 2,628) / 0.52 / 300 = 101 um. The band is therefore
 expected to grow from 95 um to about 101 um at the first synthesis.
 
-The size and fill of the placed band have not been measured on the layout
-of run rod_top_eco_9, since the floorplan check of the placed top has not
-been run on it. The band's height is set by the 84 um banks with rows above
+On the final top of run rod_top_eco_9, ``make floorplan-final`` measures
+the band's size and fill, which the Arrowhead-ROD integration notes give in
+section 9. The band's height is set by the 84 um banks with rows above
 and below them for the buses that cross the band, not by the cells.
 
 7.3  Die
@@ -932,8 +932,9 @@ be near 300 x 436 um.
 
 Sections 7.1 to 7.3 are a first estimate. The outline is recomputed from the
 first synthesis and fixed at RTL freeze, at a die of 341.712 x 458.460 um.
-The channels between the ports have not been measured on the layout of run
-rod_top_eco_9.
+On the final top of run rod_top_eco_9, ``make floorplan-final`` measures
+the channels between the ports and the end columns, which the Arrowhead-ROD
+integration notes give in section 9.
 
 7.4  Synthesis and placement results
 ------------------------------------
