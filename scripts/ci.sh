@@ -68,17 +68,18 @@ signoff_only() {
 }
 
 # ---- placement of each level ----
-# Each database is built on seven threads. The two timing reports after it
-# share those threads, and so do the six port views, whose sessions each write
-# the files of their own corner.
+# Each database is built on the Makefile's fixed layout thread count
+# (LAYOUT_THREADS). The two timing reports after it share three threads, and
+# the six port views two each, whose sessions each write the files of their
+# own corner.
 build_port_placement() {
-  make --no-print-directory build/rod_port/placed.odb NUM_CORES=7 &&
+  make --no-print-directory build/rod_port/placed.odb &&
     make --no-print-directory -j2 place-port NUM_CORES=3
 }
 
 build_top_placement() {
   make --no-print-directory -j3 views-port NUM_CORES=2 &&
-    make --no-print-directory build/rod_top/place.odb NUM_CORES=7 &&
+    make --no-print-directory build/rod_top/place.odb &&
     make --no-print-directory -j2 place-top NUM_CORES=3
 }
 

@@ -200,7 +200,7 @@ proc route_changed_nets {drc_report end_iteration {max_tries 3}} {
         utl::teeFileEnd
         if {!$failed} {
             lappend lines "eco: detailed route $try: [detailed_route_num_drvs] violations"
-            return $lines
+            return [concat $lines [repair_route_markers $drc_report $end_iteration]]
         }
         # The instances of the pins that the log names; the log escapes
         # brackets, the database may not
@@ -260,5 +260,155 @@ proc route_changed_nets {drc_report end_iteration {max_tries 3}} {
         -droute_end_iter      $end_iteration \
         -verbose 1
     lappend lines "eco: whole route: [detailed_route_num_drvs] violations"
+    return [concat $lines [repair_route_markers $drc_report $end_iteration]]
+}
+
+# ----------------------------------------------------------------------------
+# Markers left by a detailed route that ran to its last pass
+# ----------------------------------------------------------------------------
+# The router's marker report gives three lines a marker: its type, its
+# sources (net:NAME, inst:NAME, ...; brackets escaped) and its box in
+# microns, with the layer. A line of any other form, or a marker count that
+# differs from the router's, stops the stage: the report was not read.
+proc read_route_markers {drc_report expected} {
+    set block [ord::get_db_block]
+    set channel [open $drc_report r]
+    set markers {}
+    set number 0
+    while {[gets $channel line] >= 0} {
+        incr number
+        if {[regexp {^violation type: (.*)$} $line -> type]} {
+            lappend markers [dict create type $type sources {} box {}]
+        } elseif {[llength $markers] && [regexp {^\s+srcs:(.*)$} $line -> sources]} {
+            set marker [lindex $markers end]
+            dict set marker sources [regexp -all -inline {\S+} $sources]
+            lset markers end $marker
+        } elseif {[llength $markers] && [regexp {^\s+bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\) on Layer (\S+)\s*$} \
+                       $line -> x0 y0 x1 y1 layer]} {
+            set marker [lindex $markers end]
+            dict set marker box [list $x0 $y0 $x1 $y1]
+            dict set marker layer $layer
+            lset markers end $marker
+        } elseif {[llength $markers] && [regexp {^\s+comment\s*:} $line]} {
+            continue
+        } elseif {[string trim $line] ne ""} {
+            close $channel
+            error "eco: $drc_report, line $number: not a line of a marker: $line"
+        }
+    }
+    close $channel
+    foreach marker $markers {
+        if {![llength [dict get $marker box]]} {
+            error "eco: $drc_report: a marker of type [dict get $marker type] has no box"
+        }
+    }
+    if {[llength $markers] != $expected} {
+        error "eco: $drc_report lists [llength $markers] markers, the router counted $expected"
+    }
+    return $markers
+}
+
+# The database object of a marker's net or instance source, or NULL
+proc marker_source {kind name} {
+    set block [ord::get_db_block]
+    regsub -all {\\} $name {} plain
+    foreach candidate [list $name $plain] {
+        switch -- $kind {
+            net  { set object [$block findNet $candidate] }
+            inst { set object [$block findInst $candidate] }
+            default { return NULL }
+        }
+        if {$object ne "NULL"} {
+            return $object
+        }
+    }
+    return NULL
+}
+
+# Removes the wires at the markers: every net that a marker names (clock
+# nets too, since the nets that an ECO changed are often clock nets), the
+# nets of the instances that it names, and the signal nets of every
+# instance whose box comes within halo microns of a marker's box (clock
+# nets there keep their wires). Returns how many nets lost their wires.
+proc clear_wires_at_markers {markers halo} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set nets [dict create]
+    set boxes {}
+    foreach marker $markers {
+        foreach source [dict get $marker sources] {
+            if {![regexp {^([a-z]+):(.+)$} $source -> kind name]} continue
+            set object [marker_source $kind $name]
+            if {$object eq "NULL"} continue
+            if {$kind eq "net"} {
+                dict set nets [$object getName] $object
+            } else {
+                foreach iterm [$object getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL"} {
+                        dict set nets [$net getName] $net
+                    }
+                }
+            }
+        }
+        lassign [dict get $marker box] x0 y0 x1 y1
+        lappend boxes [list [expr {round(($x0 - $halo) * $units)}] [expr {round(($y0 - $halo) * $units)}] \
+                            [expr {round(($x1 + $halo) * $units)}] [expr {round(($y1 + $halo) * $units)}]]
+    }
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        set near 0
+        foreach area $boxes {
+            lassign $area ax0 ay0 ax1 ay1
+            if {[$box xMax] >= $ax0 && [$box xMin] <= $ax1 && [$box yMax] >= $ay0 && [$box yMin] <= $ay1} {
+                set near 1
+                break
+            }
+        }
+        if {!$near} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ne "CLOCK"} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    set cleared 0
+    dict for {name net} $nets {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+    }
+    return $cleared
+}
+
+# Markers left after an in-place route that ran to its last pass: the
+# wires at them are removed (clear_wires_at_markers) and the removed nets
+# routed again, keeping every other wire, up to rounds times. The halo
+# doubles each round, from 2 um, so that a round that ends with the same
+# markers does not repeat the one before it. An in-place route of the
+# top's balance stage ended with 49 markers after 30 passes. Returns lines
+# for the stage's report; the stage checks the count that is left.
+proc repair_route_markers {drc_report end_iteration {rounds 3}} {
+    set lines {}
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set count [detailed_route_num_drvs]
+        if {$count == 0} break
+        set markers [read_route_markers $drc_report $count]
+        set halo [expr {2.0 * (1 << ($round - 1))}]
+        set cleared [clear_wires_at_markers $markers $halo]
+        lappend lines [format "eco: marker round %d: wires of %d nets within %.0f um of %d markers removed" \
+                           $round $cleared $halo $count]
+        puts [lindex $lines end]
+        global_route -congestion_iterations 50
+        detailed_route \
+            -output_drc           $drc_report \
+            -drc_report_iter_step 1 \
+            -droute_end_iter      $end_iteration \
+            -verbose 1
+        lappend lines "eco: marker round $round: [detailed_route_num_drvs] violations"
+        puts [lindex $lines end]
+    }
     return $lines
 }
