@@ -68,10 +68,10 @@ signoff_only() {
 }
 
 # ---- placement of each level ----
-# Each database is built on the Makefile's fixed layout thread count
-# (LAYOUT_THREADS). The two timing reports after it share three threads, and
-# the six port views two each, whose sessions each write the files of their
-# own corner.
+# Each database is built on the Makefile's fixed thread count of its level
+# (PORT_THREADS, TOP_THREADS). The two timing reports after it share three
+# threads, and the six port views two each, whose sessions each write the
+# files of their own corner.
 build_port_placement() {
   make --no-print-directory build/rod_port/placed.odb &&
     make --no-print-directory -j2 place-port NUM_CORES=3

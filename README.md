@@ -98,6 +98,11 @@ placement with their floorplan and scan checks and `signoff run --early`.
 | `make -C model model` | reference model self-test, vectors and Murphi models |
 
 `build/` holds every result and may be a link to a cache folder.
+Synthesis and the layout stages run on fixed thread counts whatever
+`NUM_CORES` is (`PORT_THREADS`, `TOP_THREADS` and `TOP_ECO_THREADS` in the
+Makefile: the counts at which the layouts on record were built), since the
+placer's and the router's results depend on the thread count; `NUM_CORES`
+sets the threads of the reports, views and checks.
 
 ## Tools
 
