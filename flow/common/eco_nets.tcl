@@ -327,9 +327,11 @@ proc marker_source {kind name} {
 
 # Removes the wires at the markers: every net that a marker names (clock
 # nets too, since the nets that an ECO changed are often clock nets), the
-# nets of the instances that it names, and the signal nets of every
-# instance whose box comes within halo microns of a marker's box (clock
-# nets there keep their wires). Returns how many nets lost their wires.
+# nets of the standard cells that it names, and the signal nets of every
+# standard cell whose box comes within halo microns of a marker's box
+# (clock nets there keep their wires). SRAMs and ports are left out: a
+# marker beside an SRAM of the top's banks took the wires of all its
+# pins, 2,380 nets for 51 markers. Returns how many nets lost their wires.
 proc clear_wires_at_markers {markers halo} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
@@ -342,7 +344,7 @@ proc clear_wires_at_markers {markers halo} {
             if {$object eq "NULL"} continue
             if {$kind eq "net"} {
                 dict set nets [$object getName] $object
-            } else {
+            } elseif {![[$object getMaster] isBlock]} {
                 foreach iterm [$object getITerms] {
                     set net [$iterm getNet]
                     if {$net ne "NULL"} {
@@ -356,6 +358,7 @@ proc clear_wires_at_markers {markers halo} {
                             [expr {round(($x1 + $halo) * $units)}] [expr {round(($y1 + $halo) * $units)}]]
     }
     foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
         set box [$inst getBBox]
         set near 0
         foreach area $boxes {
