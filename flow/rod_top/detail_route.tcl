@@ -3,7 +3,6 @@
 # ============================================================================
 source flow/rod_top/settings.tcl
 source flow/common/load.tcl
-source flow/common/eco_nets.tcl
 
 read_db $build_dir/groute.odb
 read_guides $build_dir/route.guide
@@ -18,10 +17,6 @@ detailed_route \
     -droute_end_iter      $detail_route_iterations \
     -save_guide_updates \
     -verbose 1
-
-# Markers left after the last pass: the wires at them are removed and
-# routed again (repair_route_markers)
-repair_route_markers $build_dir/reports/route_drc.rpt $detail_route_iterations
 
 puts "route: [detailed_route_num_drvs] violations after detailed route"
 

@@ -219,11 +219,6 @@ for {set try 1} {$try <= 3} {incr try} {
     lappend summary "eco_post: detailed route $try stopped at [join $names {, }]: wires of $cleared nets around them removed"
     puts [lindex $summary end]
 }
-# Markers left after the last pass: the wires at them are removed and
-# routed again (repair_route_markers)
-foreach line [repair_route_markers $build_dir/reports/eco_post_drc.rpt $detail_route_iterations] {
-    lappend summary $line
-}
 set violations [detailed_route_num_drvs]
 lappend summary "eco_post: $violations violations after detailed route $try"
 puts [lindex $summary end]

@@ -185,11 +185,6 @@ for {set try 1} {$try <= 3} {incr try} {
     lappend summary "eco: detailed route $try stopped at [join $names {, }]: wires of $cleared nets around them removed"
     puts [lindex $summary end]
 }
-# Markers left after the last pass: the wires at them are removed and
-# routed again (repair_route_markers)
-foreach line [repair_route_markers $build_dir/reports/eco_drc.rpt $detail_route_iterations] {
-    lappend summary $line
-}
 lappend summary "eco: [detailed_route_num_drvs] violations after detailed route $try"
 puts [lindex $summary end]
 global_connect
