@@ -606,10 +606,12 @@ The design is signed off when one ``make signoff`` run, which rebuilds both
 levels from a clean checkout, gives SIGNOFF PASS at both levels and the
 project's own scripts pass on the same layouts: ``make measure``,
 ``make check-views``, the scan shift simulation, the reset simulation and the
-floorplan checks. The design is not signed off by this definition. No
-``make signoff`` run has been made, and the SIGNOFF PASS of each level below
-comes from a ``signoff run`` of that level alone, each at its own revision.
-The targets of the requirements that are missed are the core_clk insertion
+floorplan checks. The design is not signed off by this definition. Both
+levels were built again from an empty build folder at the thread counts
+that the Makefile pins, and the layouts repeat those of runs rod_port_eco_8
+and rod_top_eco_9 stage by stage (run record rebuild_1). On that build the
+targets of ``make signoff``, run one by one, gave SIGNOFF PASS at both
+levels, and the project's scripts gave the figures below again. The targets of the requirements that are missed are the core_clk insertion
 and the core_clk skew over all sinks, measured on the flat design by
 ``make measure`` on the layouts of runs rod_port_eco_8 and rod_top_eco_9.
 Insertion is 654.6 ps at SS against 600 ps, while 540.6 ps at TT and
@@ -625,7 +627,9 @@ final port and on the final top of run rod_top_eco_9.
 
 The sign-off command gave SIGNOFF PASS on the port of run rod_port_eco_8
 (``rod_port`` at revision 5e5ee0e, 28 checks) and SIGNOFF PASS on the top
-of run rod_top_eco_9 (``rod_top`` at revision e5dc68b, 29 checks). The
+of run rod_top_eco_9 (``rod_top`` at revision e5dc68b, 29 checks), and
+again on the same layouts rebuilt (run rebuild_1: ``rod_port`` at revision
+662be24, 29 checks, and ``rod_top`` at revision f9913f6, 30 checks). The
 first table gives the targets of the requirements that the command does not
 measure, each from the project's own scripts.
 

@@ -42,3 +42,5 @@ rod_port_cts_4,rod_port,clock tree,13.6,0.0,5.9,0,,5960.6,,f85a3d4
 rod_port_eco_8,rod_port,sign-off,1.7,0.0,3.4,0,0,6196.5,35157,5e5ee0e
 rod_top_eco_8,rod_top,sign-off,9.25,0.0,6.2,0,0,4554.5,,d9ea93b
 rod_top_eco_9,rod_top,sign-off,27.6,0.0,6.2,0,0,4576.1,,e5dc68b
+rebuild_1,rod_port,sign-off,1.7,0.0,3.4,0,0,6196.5,35157,662be24
+rebuild_1,rod_top,sign-off,27.6,0.0,6.2,0,0,4576.1,,f9913f6

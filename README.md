@@ -40,13 +40,18 @@ run rod_top_eco_9, laid out on that port.
 | Readout throughput | 0.78 words per core cycle | 0.78125 | bench `test=workload` (6d6c78a) |
 | Coverage | 90% of lines and branches | top 100% / 99.66%, port 100% / 99.61% | sign-off of rod_top_eco_9 (e5dc68b) and rod_port_eco_8 (5e5ee0e) |
 | Mutants | 26 of 30, 14 of 20 in control | top 28 of 30 and 18 of 20, port 26 of 30 and 20 of 20 | sign-off of rod_top_eco_9 (e5dc68b) and rod_port_eco_8 (5e5ee0e) |
-| Sign-off | SIGNOFF PASS at every level, and the project's own checks | **not signed off**: SIGNOFF PASS per level, in two runs; `make measure` and `make check-views` fail | rod_port_eco_8 (5e5ee0e); rod_top_eco_9 (e5dc68b) |
+| Sign-off | SIGNOFF PASS at every level, and the project's own checks | **not signed off**: SIGNOFF PASS at both levels on one build from an empty build folder; `make measure` and `make check-views` fail | rebuild_1 (662be24, f9913f6) |
 
 **The design is not signed off.** The requirements call it signed off only
 when one run gives SIGNOFF PASS at every level and the project's own scripts
-pass. Each level gives SIGNOFF PASS: `signoff run signoff/rod_port.toml` on the port of run rod_port_eco_8 at revision 5e5ee0e, and `signoff run signoff/rod_top.toml` on the top of run rod_top_eco_9 at revision e5dc68b (29 checks passed). Those are two runs at two revisions,
-not one `make signoff` run, and the project's own checks do not pass on
-the pair:
+pass. Both levels were built again from an empty build folder, at the
+thread counts that the Makefile now pins, and the layouts repeat those of
+runs rod_port_eco_8 and rod_top_eco_9 stage by stage (run record
+`runs/rebuild_1.rst`). On that build the targets of `make signoff`, run one
+by one, gave SIGNOFF PASS for `rod_port` (29 checks, revision 662be24) and
+for `rod_top` (30 checks, revision f9913f6), each with its figures within
+2% of `runs/signoff.csv`. The project's own checks do not pass on the
+pair:
 
 - `make measure` misses two targets of the requirements: core_clk
   insertion, 654.6 ps at SS against 600 ps, and skew over all sinks, 142.1
@@ -102,7 +107,9 @@ Synthesis and the layout stages run on fixed thread counts whatever
 `NUM_CORES` is (`PORT_THREADS`, `TOP_THREADS` and `TOP_ECO_THREADS` in the
 Makefile: the counts at which the layouts on record were built), since the
 placer's and the router's results depend on the thread count; `NUM_CORES`
-sets the threads of the reports, views and checks.
+sets the threads of the reports, views and checks. At other counts the
+layouts differ, and a stage whose in-place route ends with routing markers
+stops: at 6 threads the top's clock balance stage stopped with 49.
 
 ## Tools
 
