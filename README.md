@@ -47,7 +47,7 @@ when one run gives SIGNOFF PASS at every level and the project's own scripts
 pass. Both levels were built again from an empty build folder, at the
 thread counts that the Makefile now pins, and the layouts repeat those of
 runs rod_port_eco_8 and rod_top_eco_9 stage by stage (run record
-`runs/rebuild_1.rst`). On that build the targets of `make signoff`, run one
+rebuild_1). On that build the targets of `make signoff`, run one
 by one, gave SIGNOFF PASS for `rod_port` (29 checks, revision 662be24) and
 for `rod_top` (30 checks, revision f9913f6), each with its figures within
 2% of `runs/signoff.csv`. The project's own checks do not pass on the
