@@ -10,17 +10,13 @@ NUM_CORES ?= 6
 OPENROAD  ?= openroad
 export FLOW_HOME NUM_CORES
 
-# Synthesis and the layout stages run on fixed thread counts, whatever
+# Synthesis and the layout stages run on a fixed thread count, whatever
 # NUM_CORES says: the placer's and the detailed router's results depend on
-# the thread count, so a layout repeats only at the count it was built at.
-# These are the counts of the layouts on record: the port on 10 (run
-# rod_port_eco_8), the top on 8 up to its detailed route (run
-# rod_top_eco_8) and on 10 from its clock balance stage on (run
-# rod_top_eco_9). NUM_CORES sets the threads of the reports, views and
-# checks, whose results do not depend on it.
-PORT_THREADS    := 10
-TOP_THREADS     := 8
-TOP_ECO_THREADS := 10
+# the thread count, so a layout repeats only at the count it was built at,
+# and on the same machine. The count is NUM_CORES's default, within the
+# cores of an 8-core machine. NUM_CORES sets the threads of the reports,
+# views and checks, whose results do not depend on it.
+LAYOUT_THREADS := 6
 
 # Each stage is timed and logged beside its database
 STAGE_TIME = env time -f '$@: %e s elapsed, %M kB peak'
@@ -43,11 +39,11 @@ PORT_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
             DESIGN_CONFIG=$(CURDIR)/flow/rod_port/config.mk \
             PROJECT_ROOT=$(CURDIR) \
             WORK_HOME=$(CURDIR)/$(PORT_BUILD) \
-            NUM_CORES=$(PORT_THREADS) \
+            NUM_CORES=$(LAYOUT_THREADS) \
             DONT_USE_CELLS='$(PORT_DONT_USE)'
 
-PORT_STAGE = mkdir -p $(PORT_BUILD)/logs && BUILD_DIR=$(PORT_BUILD) NUM_CORES=$(PORT_THREADS) \
-             $(STAGE_TIME) $(OPENROAD) -exit -no_init -threads $(PORT_THREADS)
+PORT_STAGE = mkdir -p $(PORT_BUILD)/logs && BUILD_DIR=$(PORT_BUILD) NUM_CORES=$(LAYOUT_THREADS) \
+             $(STAGE_TIME) $(OPENROAD) -exit -no_init -threads $(LAYOUT_THREADS)
 
 PORT_REPORT = BUILD_DIR=$(PORT_BUILD) LEVEL_SETTINGS=flow/rod_port/settings.tcl \
               REPORT_STAGE=placed $(STAGE_TIME) $(OPENROAD) -exit -no_init -threads $(NUM_CORES)
@@ -122,11 +118,11 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
            PROJECT_ROOT=$(CURDIR) \
            PORT_VIEWS=$(CURDIR)/$(PORT_VIEWS) \
            WORK_HOME=$(CURDIR)/$(TOP_BUILD) \
-           NUM_CORES=$(TOP_THREADS) \
+           NUM_CORES=$(LAYOUT_THREADS) \
            DONT_USE_CELLS='$(PORT_DONT_USE)'
 
-TOP_STAGE = mkdir -p $(TOP_BUILD)/logs && BUILD_DIR=$(TOP_BUILD) NUM_CORES=$(TOP_THREADS) \
-            $(STAGE_TIME) $(OPENROAD) -exit -no_init -threads $(TOP_THREADS)
+TOP_STAGE = mkdir -p $(TOP_BUILD)/logs && BUILD_DIR=$(TOP_BUILD) NUM_CORES=$(LAYOUT_THREADS) \
+            $(STAGE_TIME) $(OPENROAD) -exit -no_init -threads $(LAYOUT_THREADS)
 
 .PHONY: views-port synth-top place-top early-top
 

@@ -77,11 +77,10 @@ $(PORT_BUILD)/eco_post3_func.odb: $(PORT_BUILD)/eco_post2.odb $(PORT_BUILD)/eco_
 	export ECO_ROUND=3 && $(PORT_STAGE) flow/rod_port/eco_post.tcl 2>&1 | tee $(PORT_BUILD)/logs/eco_post3.log
 
 # Its in-place route stopped on pins without access and kept 772 markers
-# through 60 passes until signal wires within 0.5 um of the unrouted nets'
-# cells, and those around the one cell that the router named, were removed
-# ahead of it (clock wires kept); it then finished with no violation.
+# through 60 passes until the signal wires within 0.5 um of the unrouted
+# nets' cells were removed ahead of it (clock wires kept)
 $(PORT_BUILD)/eco_post3.odb: $(PORT_BUILD)/eco_post3_func.odb flow/rod_port/eco_post_shift.tcl $(PORT_POST_ECO) constraints/rod_port.shift.sdc
-	export ECO_ROUND=3 ECO_ROUTE_CLEAR_HALO=0.5 ECO_ROUTE_CLEAR='{u_link_cdc_fifo/g_entry\[2\].stored\[83\]$$_DFF_P_}' && $(PORT_STAGE) flow/rod_port/eco_post_shift.tcl 2>&1 | tee $(PORT_BUILD)/logs/eco_post3_shift.log
+	export ECO_ROUND=3 ECO_ROUTE_CLEAR_HALO=0.5 && $(PORT_STAGE) flow/rod_port/eco_post_shift.tcl 2>&1 | tee $(PORT_BUILD)/logs/eco_post3_shift.log
 
 # Slew, setup and hold by threshold swaps on the routed layout of the last
 # round that the layout needs (PORT_POST_ROUNDS), with its own extraction;

@@ -56,75 +56,67 @@ $(TOP_BUILD)/groute.odb: $(TOP_BUILD)/cts.odb flow/rod_top/route.tcl flow/rod_to
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/groute.odb flow/rod_top/detail_route.tcl
 	$(TOP_STAGE) flow/rod_top/detail_route.tcl 2>&1 | tee $(TOP_BUILD)/logs/route.log
 
-# The stages from the clock balance on run on TOP_ECO_THREADS (Makefile)
-TOP_ECO_STAGE = mkdir -p $(TOP_BUILD)/logs && BUILD_DIR=$(TOP_BUILD) NUM_CORES=$(TOP_ECO_THREADS) \
-                $(STAGE_TIME) $(OPENROAD) -exit -no_init -threads $(TOP_ECO_THREADS)
-
 # Clock sinks balanced on the extracted layout, in two rounds: each edits
 # the trees and routes the changed nets in place, and the second starts
-# from the first one's layout, extracted again. Round 1's first route
-# stopped on a pin without access at this register; the wires around it
-# are removed before it.
+# from the first one's layout, extracted again
 BALANCE_INPUTS = flow/rod_top/clock_balance.tcl flow/rod_top/clock_report.tcl \
                  flow/rod_top/load_port.tcl flow/common/eco_nets.tcl constraints/rod_top.func.sdc
 
 $(TOP_BUILD)/route.spef: $(TOP_BUILD)/route.odb flow/rod_top/extract.tcl
-	export EXTRACT_DB=route.odb EXTRACT_SPEF=route.spef && $(TOP_ECO_STAGE) flow/rod_top/extract.tcl 2>&1 | tee $(TOP_BUILD)/logs/extract_route.log
+	export EXTRACT_DB=route.odb EXTRACT_SPEF=route.spef && $(TOP_STAGE) flow/rod_top/extract.tcl 2>&1 | tee $(TOP_BUILD)/logs/extract_route.log
 
 $(TOP_BUILD)/balance_1.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef $(BALANCE_INPUTS)
-	export BALANCE_ROUND=1 ECO_ROUTE_CLEAR='{u_event_builder.u_packer.tag_orbit_2\[24\]$$_DFF_P_}' && $(TOP_LATENCY) $(TOP_ECO_STAGE) flow/rod_top/clock_balance.tcl 2>&1 | tee $(TOP_BUILD)/logs/balance_1.log
+	export BALANCE_ROUND=1 && $(TOP_LATENCY) $(TOP_STAGE) flow/rod_top/clock_balance.tcl 2>&1 | tee $(TOP_BUILD)/logs/balance_1.log
 
 $(TOP_BUILD)/balance_1.spef: $(TOP_BUILD)/balance_1.odb flow/rod_top/extract.tcl
-	export EXTRACT_DB=balance_1.odb EXTRACT_SPEF=balance_1.spef && $(TOP_ECO_STAGE) flow/rod_top/extract.tcl 2>&1 | tee $(TOP_BUILD)/logs/extract_balance_1.log
+	export EXTRACT_DB=balance_1.odb EXTRACT_SPEF=balance_1.spef && $(TOP_STAGE) flow/rod_top/extract.tcl 2>&1 | tee $(TOP_BUILD)/logs/extract_balance_1.log
 
 $(TOP_BUILD)/balance.odb: $(TOP_BUILD)/balance_1.odb $(TOP_BUILD)/balance_1.spef $(BALANCE_INPUTS)
-	export BALANCE_ROUND=2 && $(TOP_LATENCY) $(TOP_ECO_STAGE) flow/rod_top/clock_balance.tcl 2>&1 | tee $(TOP_BUILD)/logs/balance_2.log
+	export BALANCE_ROUND=2 && $(TOP_LATENCY) $(TOP_STAGE) flow/rod_top/clock_balance.tcl 2>&1 | tee $(TOP_BUILD)/logs/balance_2.log
 
 # Hold and slew repair on the extracted layout: functional mode, functional
 # hold again in a session of its own, then shift mode, and the changed nets
 # of all three routed in place
 $(TOP_BUILD)/eco_input.spef: $(TOP_BUILD)/balance.odb flow/rod_top/extract.tcl
-	export EXTRACT_DB=balance.odb EXTRACT_SPEF=eco_input.spef && $(TOP_ECO_STAGE) flow/rod_top/extract.tcl 2>&1 | tee $(TOP_BUILD)/logs/extract.log
+	export EXTRACT_DB=balance.odb EXTRACT_SPEF=eco_input.spef && $(TOP_STAGE) flow/rod_top/extract.tcl 2>&1 | tee $(TOP_BUILD)/logs/extract.log
 
 $(TOP_BUILD)/eco_func.odb: $(TOP_BUILD)/balance.odb $(TOP_BUILD)/eco_input.spef flow/rod_top/eco.tcl flow/rod_top/load_port.tcl flow/common/eco_nets.tcl scripts/spef_drop_nets.py constraints/rod_top.flow.sdc
-	$(TOP_LATENCY) $(TOP_ECO_STAGE) flow/rod_top/eco.tcl 2>&1 | tee $(TOP_BUILD)/logs/eco.log
+	$(TOP_LATENCY) $(TOP_STAGE) flow/rod_top/eco.tcl 2>&1 | tee $(TOP_BUILD)/logs/eco.log
 
 $(TOP_BUILD)/eco_hold.odb: $(TOP_BUILD)/eco_func.odb flow/rod_top/eco_hold.tcl flow/rod_top/load_port.tcl flow/common/eco_nets.tcl scripts/spef_drop_nets.py constraints/rod_top.flow.sdc
-	$(TOP_LATENCY) $(TOP_ECO_STAGE) flow/rod_top/eco_hold.tcl 2>&1 | tee $(TOP_BUILD)/logs/eco_hold.log
+	$(TOP_LATENCY) $(TOP_STAGE) flow/rod_top/eco_hold.tcl 2>&1 | tee $(TOP_BUILD)/logs/eco_hold.log
 
-# Its route stopped on a pin without access at this register in run
-# rod_top_eco_4; the wires around it are removed before the first route
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco_hold.odb flow/rod_top/eco_shift.tcl flow/rod_top/load_port.tcl flow/common/eco_nets.tcl scripts/spef_drop_nets.py constraints/rod_top.shift.sdc
-	export ECO_ROUTE_CLEAR='{u_trigger_control.u_queue.g_entry\[7\].entry_data\[31\]$$_DFF_P_}' && $(TOP_LATENCY) $(TOP_ECO_STAGE) flow/rod_top/eco_shift.tcl 2>&1 | tee $(TOP_BUILD)/logs/eco_shift.log
+	$(TOP_LATENCY) $(TOP_STAGE) flow/rod_top/eco_shift.tcl 2>&1 | tee $(TOP_BUILD)/logs/eco_shift.log
 
 # Slew by threshold swaps on the routed ECO, with its own extraction; no
 # wire changes
 $(TOP_BUILD)/eco_vt_input.spef: $(TOP_BUILD)/eco.odb flow/rod_top/extract.tcl
-	export EXTRACT_DB=eco.odb EXTRACT_SPEF=eco_vt_input.spef && $(TOP_ECO_STAGE) flow/rod_top/extract.tcl 2>&1 | tee $(TOP_BUILD)/logs/extract_vt.log
+	export EXTRACT_DB=eco.odb EXTRACT_SPEF=eco_vt_input.spef && $(TOP_STAGE) flow/rod_top/extract.tcl 2>&1 | tee $(TOP_BUILD)/logs/extract_vt.log
 
 $(TOP_BUILD)/eco_vt.odb: $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco_vt_input.spef flow/rod_top/eco_vt.tcl flow/rod_top/load_port.tcl flow/common/vt_swap.tcl flow/common/eco_nets.tcl constraints/rod_top.flow.sdc
-	$(TOP_ECO_STAGE) flow/rod_top/eco_vt.tcl 2>&1 | tee $(TOP_BUILD)/logs/eco_vt.log
+	$(TOP_STAGE) flow/rod_top/eco_vt.tcl 2>&1 | tee $(TOP_BUILD)/logs/eco_vt.log
 
 # Post-route ECO on the routed top after the swaps, with the sign-off's
 # mode constraints: functional round (setup, slew, hold; hold cells on
 # paths that miss setup removed), then the shift round's hold and clock pin
 # slew, and the changed nets of both routed in place
 $(TOP_BUILD)/eco_post_func.odb: $(TOP_BUILD)/eco_vt.odb $(TOP_BUILD)/eco_vt_input.spef flow/rod_top/eco_post.tcl flow/rod_top/load_port.tcl flow/common/eco_nets.tcl scripts/spef_drop_nets.py constraints/rod_top.func.sdc
-	$(TOP_ECO_STAGE) flow/rod_top/eco_post.tcl 2>&1 | tee $(TOP_BUILD)/logs/eco_post.log
+	$(TOP_STAGE) flow/rod_top/eco_post.tcl 2>&1 | tee $(TOP_BUILD)/logs/eco_post.log
 
-$(TOP_BUILD)/eco_post.odb: $(TOP_BUILD)/eco_post_func.odb flow/rod_top/eco_post_shift.tcl flow/rod_top/clock_report.tcl constraints/rod_top.shift.sdc
-	$(TOP_LATENCY) $(TOP_ECO_STAGE) flow/rod_top/eco_post_shift.tcl 2>&1 | tee $(TOP_BUILD)/logs/eco_post_shift.log
+$(TOP_BUILD)/eco_post.odb: $(TOP_BUILD)/eco_post_func.odb flow/rod_top/eco_post_shift.tcl flow/rod_top/clock_report.tcl flow/common/eco_nets.tcl constraints/rod_top.shift.sdc
+	$(TOP_LATENCY) $(TOP_STAGE) flow/rod_top/eco_post_shift.tcl 2>&1 | tee $(TOP_BUILD)/logs/eco_post_shift.log
 
 # Register clock pins still over the target on the routed ECO, from its
 # own extraction
 $(TOP_BUILD)/eco_clock_input.spef: $(TOP_BUILD)/eco_post.odb flow/rod_top/extract.tcl
-	export EXTRACT_DB=eco_post.odb EXTRACT_SPEF=eco_clock_input.spef && $(TOP_ECO_STAGE) flow/rod_top/extract.tcl 2>&1 | tee $(TOP_BUILD)/logs/extract_clock.log
+	export EXTRACT_DB=eco_post.odb EXTRACT_SPEF=eco_clock_input.spef && $(TOP_STAGE) flow/rod_top/extract.tcl 2>&1 | tee $(TOP_BUILD)/logs/extract_clock.log
 
 $(TOP_BUILD)/eco_clock.odb: $(TOP_BUILD)/eco_post.odb $(TOP_BUILD)/eco_clock_input.spef flow/rod_top/eco_clock.tcl flow/rod_top/load_port.tcl flow/common/eco_nets.tcl scripts/spef_drop_nets.py constraints/rod_top.func.sdc
-	$(TOP_ECO_STAGE) flow/rod_top/eco_clock.tcl 2>&1 | tee $(TOP_BUILD)/logs/eco_clock.log
+	$(TOP_STAGE) flow/rod_top/eco_clock.tcl 2>&1 | tee $(TOP_BUILD)/logs/eco_clock.log
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco_clock.odb flow/rod_top/finish.tcl
-	$(TOP_LATENCY) $(TOP_ECO_STAGE) flow/rod_top/finish.tcl 2>&1 | tee $(TOP_BUILD)/logs/finish.log
+	$(TOP_LATENCY) $(TOP_STAGE) flow/rod_top/finish.tcl 2>&1 | tee $(TOP_BUILD)/logs/finish.log
 
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb
 	test -f $@

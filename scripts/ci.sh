@@ -68,8 +68,8 @@ signoff_only() {
 }
 
 # ---- placement of each level ----
-# Each database is built on the Makefile's fixed thread count of its level
-# (PORT_THREADS, TOP_THREADS). The two timing reports after it share three
+# Each database is built on the Makefile's fixed thread count
+# (LAYOUT_THREADS). The two timing reports after it share three
 # threads, and the six port views two each, whose sessions each write the
 # files of their own corner.
 build_port_placement() {

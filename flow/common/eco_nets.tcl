@@ -149,21 +149,109 @@ proc clear_wires_near_unrouted {halo} {
     return [clear_wires_near [dict keys $names] $halo 1]
 }
 
-# Detailed route of the nets without wires, keeping every other wire. In an
-# in-place route the router can stop in its third pass on a pin of an
-# untouched register that has no access point (DRT-1231): three times in
-# run rod_port_eco_4, once in rod_top_eco_4. The nets on and around the cell
-# that it names then lose their wires too and the route starts again, up to
-# max_tries routes in all (none: straight to the next step); after that the
-# whole design is routed again. ECO_ROUTE_CLEAR names cells at which an
-# earlier run stopped: the wires around them are removed ahead of the first
-# route (rod_top_eco_4 then routed to no markers). ECO_ROUTE_CLEAR_HALO, in
-# microns, removes ahead of it the signal wires around every cell of the
-# nets to be routed (clear_wires_near_unrouted). Returns lines for the
-# stage's report.
+# One detailed route of the nets without wires, keeping every other wire,
+# its messages teed to log. Returns nothing when the route ran to its end,
+# or the instances whose pins it named as without an access point when it
+# stopped (DRT-1231); stops the stage on a route that stopped and named none.
+proc detailed_route_once {drc_report end_iteration log} {
+    set block [ord::get_db_block]
+    utl::teeFileBegin $log
+    set failed [catch {
+        detailed_route \
+            -output_drc           $drc_report \
+            -drc_report_iter_step 1 \
+            -droute_end_iter      $end_iteration \
+            -verbose 1
+    } message]
+    utl::teeFileEnd
+    if {!$failed} {
+        return {}
+    }
+    # The log escapes brackets, the database may not
+    set channel [open $log r]
+    set text [read $channel]
+    close $channel
+    set names {}
+    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+        set name [join [lrange [split $pin /] 0 end-1] /]
+        regsub -all {\\} $name {} plain
+        foreach candidate [list $name $plain] {
+            if {[$block findInst $candidate] ne "NULL"} {
+                lappend names $candidate
+                break
+            }
+        }
+    }
+    if {![llength $names]} {
+        error "eco: detailed route stopped ($message) and named no instance of the design"
+    }
+    return [lsort -unique $names]
+}
+
+# The signal nets without wires
+proc nets_without_wires {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] && [$net getWire] eq "NULL"} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+# Removes the wires of the given nets; returns how many had one
+proc remove_wires {nets} {
+    set removed 0
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr removed
+        }
+    }
+    return $removed
+}
+
+# The routed nets of a whole route: every net but the power nets, or with
+# scope "signal" every net but the power and clock nets
+proc routed_nets {scope} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        if {$scope eq "signal" && [$net getSigType] eq "CLOCK"} continue
+        lappend nets $net
+    }
+    return $nets
+}
+
+# Detailed route of the nets without wires, keeping every other wire, and
+# what follows when it cannot finish clean. The in-place route is tried up
+# to max_tries times. It can stop on a pin of an untouched register that
+# has no access point (DRT-1231, three times in run rod_port_eco_4, in the
+# router's third pass, 30 to 45 minutes in): the nets that it left half
+# routed and the signal nets on and around the cell that it names then
+# lose their wires, and the route starts again. It can also run to its end
+# with markers left, in places that no later pass repairs: 49 on the top's
+# first clock balance round at 6 threads, where a trial that removed the
+# wires of 1,727 and then 3,119 nets around them, routed again in place,
+# ended with the same markers each time. Either way the route goes on to
+# whole routes, each from a global route of its own:
+# - every signal net, the clock nets keeping their wires, so that the
+#   trees stay as routed with them (routed again whole in run
+#   rod_top_eco_1, the top's clock wires came out slower and the port
+#   clock pins 25 to 35 ps later and apart);
+# - then every net, clocks too, as the port's ECO rounds route.
+# Each whole route is tried twice; a stop clears the wires around the
+# cells that it names, clocks too, before the second. The route ends at the
+# first try with no marker; with markers left after the last, the caller
+# stops the stage. max_tries 0 starts with the route of every net.
+#
+# ECO_ROUTE_CLEAR names cells around which the signal wires are removed
+# ahead of the first in-place route, and ECO_ROUTE_CLEAR_HALO, in microns,
+# the signal wires around every cell of the nets to be routed
+# (clear_wires_near_unrouted). Returns lines for the stage's report.
 proc route_changed_nets {drc_report end_iteration {max_tries 3}} {
     set lines {}
-    set block [ord::get_db_block]
+    set log [file rootname $drc_report].log
     if {$max_tries > 0 && [info exists ::env(ECO_ROUTE_CLEAR_HALO)] && $::env(ECO_ROUTE_CLEAR_HALO) ne ""} {
         set cleared [clear_wires_near_unrouted $::env(ECO_ROUTE_CLEAR_HALO)]
         lappend lines "eco: wires of $cleared signal nets within $::env(ECO_ROUTE_CLEAR_HALO) um of the unrouted nets' cells removed ahead of the route"
@@ -178,87 +266,61 @@ proc route_changed_nets {drc_report end_iteration {max_tries 3}} {
         # Guides for the nets without wires; the detailed router keeps the others
         global_route -congestion_iterations 50
     }
-    set log [file rootname $drc_report].log
     for {set try 1} {$try <= $max_tries} {incr try} {
         # The nets that this route is to route: a route that stops leaves
         # them half routed, with the markers of its last pass in their wires
         # (772 in round 3, which the next route kept as fixed wires)
-        set unrouted {}
-        foreach net [$block getNets] {
-            if {![$net isSpecial] && [$net getWire] eq "NULL"} {
-                lappend unrouted $net
-            }
-        }
-        utl::teeFileBegin $log
-        set failed [catch {
-            detailed_route \
-                -output_drc           $drc_report \
-                -drc_report_iter_step 1 \
-                -droute_end_iter      $end_iteration \
-                -verbose 1
-        } message]
-        utl::teeFileEnd
-        if {!$failed} {
-            lappend lines "eco: detailed route $try: [detailed_route_num_drvs] violations"
-            return $lines
-        }
-        # The instances of the pins that the log names; the log escapes
-        # brackets, the database may not
-        set channel [open $log r]
-        set text [read $channel]
-        close $channel
-        set names {}
-        foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-            set name [join [lrange [split $pin /] 0 end-1] /]
-            regsub -all {\\} $name {} plain
-            foreach candidate [list $name $plain] {
-                if {[$block findInst $candidate] ne "NULL"} {
-                    lappend names $candidate
-                    break
-                }
-            }
-        }
+        set unrouted [nets_without_wires]
+        set names [detailed_route_once $drc_report $end_iteration $log]
         if {![llength $names]} {
-            error "eco: detailed route stopped ($message) and named no instance of the design"
-        }
-        set reset 0
-        foreach net $unrouted {
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr reset
+            set violations [detailed_route_num_drvs]
+            lappend lines "eco: detailed route $try: $violations violations"
+            puts [lindex $lines end]
+            if {$violations == 0} {
+                return $lines
             }
+            break
         }
+        set reset [remove_wires $unrouted]
         # Clock nets keep their wires: routed again in place beside the
         # rails, the gated branches' root nets, under their non-default
         # rule, kept spacing markers to VSS and VDD on M1 and M2 through 60
         # passes (round 3)
-        set cleared [clear_wires_near [lsort -unique $names] 2.0 1]
-        lappend lines "eco: detailed route $try stopped at [join [lsort -unique $names] {, }]: its $reset half-routed nets and $cleared signal nets around them cleared"
+        set cleared [clear_wires_near $names 2.0 1]
+        lappend lines "eco: detailed route $try stopped at [join $names {, }]: its $reset half-routed nets and $cleared signal nets around them cleared"
         puts [lindex $lines end]
     }
-    # In run rod_port_eco_4 each of three stops came in the router's third
-    # pass, half an hour to 45 minutes in, on another untouched pin. The
-    # design is then routed again whole, from a global route of its own,
-    # as the port's ECO did before (to 0 markers in run rod_port_eco_3).
-    set cleared 0
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr cleared
+    set scopes [expr {$max_tries > 0 ? {signal all} : {all}}]
+    set previous "in-place route"
+    foreach scope $scopes {
+        set what [dict get {signal "signal nets, clock wires kept," all "routed nets"} $scope]
+        set names {}
+        set unrouted {}
+        for {set try 1} {$try <= 2} {incr try} {
+            set cleared [remove_wires [concat [routed_nets $scope] $unrouted]]
+            if {[llength $names]} {
+                set near [clear_wires_near $names 2.0 0]
+                lappend lines "eco: whole route stopped at [join $names {, }]: wires of all $cleared $what and $near nets around them removed"
+            } elseif {$max_tries > 0} {
+                lappend lines "eco: $previous not clean: wires of all $cleared $what removed for a whole route"
+            } else {
+                lappend lines "eco: wires of all $cleared $what removed for a whole route"
+            }
+            puts [lindex $lines end]
+            global_route -congestion_iterations 50
+            set unrouted [nets_without_wires]
+            set names [detailed_route_once $drc_report $end_iteration $log]
+            if {![llength $names]} {
+                set violations [detailed_route_num_drvs]
+                lappend lines "eco: whole route: $violations violations"
+                puts [lindex $lines end]
+                if {$violations == 0} {
+                    return $lines
+                }
+                break
+            }
         }
+        set previous "whole route of the signal nets"
     }
-    if {$max_tries > 0} {
-        lappend lines "eco: in-place route given up after $max_tries stops: wires of all $cleared routed nets removed"
-    } else {
-        lappend lines "eco: wires of all $cleared routed nets removed for a whole route"
-    }
-    puts [lindex $lines end]
-    global_route -congestion_iterations 50
-    detailed_route \
-        -output_drc           $drc_report \
-        -drc_report_iter_step 1 \
-        -droute_end_iter      $end_iteration \
-        -verbose 1
-    lappend lines "eco: whole route: [detailed_route_num_drvs] violations"
     return $lines
 }

@@ -180,50 +180,13 @@ set cleared [clear_changed_wires $before]
 lappend summary "eco_post: shift mode: wires of $cleared changed nets removed"
 puts [lindex $summary end]
 
-global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/eco_post_congestion.rpt
-set route_log $build_dir/reports/eco_post_route.log
-for {set try 1} {$try <= 3} {incr try} {
-    utl::teeFileBegin $route_log
-    set failed [catch {
-        detailed_route \
-            -output_drc           $build_dir/reports/eco_post_drc.rpt \
-            -drc_report_iter_step 1 \
-            -droute_end_iter      $detail_route_iterations \
-            -verbose 1
-    } message]
-    utl::teeFileEnd
-    if {!$failed} {
-        break
-    }
-    if {$try == 3} {
-        error "eco_post: detailed route stopped three times: $message"
-    }
-    set channel [open $route_log r]
-    set text [read $channel]
-    close $channel
-    set names {}
-    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-        set name [join [lrange [split $pin /] 0 end-1] /]
-        regsub -all {\\} $name {} plain
-        foreach candidate [list $name $plain] {
-            if {[$block findInst $candidate] ne "NULL"} {
-                lappend names $candidate
-                break
-            }
-        }
-    }
-    if {![llength $names]} {
-        error "eco_post: detailed route stopped ($message) and named no instance of the design"
-    }
-    set cleared [clear_wires_near $names 2.0]
-    lappend summary "eco_post: detailed route $try stopped at [join $names {, }]: wires of $cleared nets around them removed"
-    puts [lindex $summary end]
+# route_changed_nets (eco_nets.tcl) routes them in place, and the whole
+# design when the in-place route cannot finish clean
+foreach line [route_changed_nets $build_dir/reports/eco_post_drc.rpt $detail_route_iterations 3] {
+    lappend summary $line
 }
-set violations [detailed_route_num_drvs]
-lappend summary "eco_post: $violations violations after detailed route $try"
-puts [lindex $summary end]
-if {$violations > 0} {
-    error "eco_post: $violations routing violations left"
+if {[detailed_route_num_drvs] > 0} {
+    error "eco_post: [detailed_route_num_drvs] routing violations left"
 }
 global_connect
 write_db $build_dir/eco_post.odb

@@ -133,60 +133,14 @@ set cleared [clear_changed_wires $before]
 lappend summary "eco: shift mode: wires of $cleared changed nets removed"
 puts [lindex $summary end]
 
-# Guides for the nets without wires; the detailed router keeps the others
-global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/eco_congestion.rpt
-# In run rod_top_eco_4 the router stopped in its third pass, 45 minutes in,
-# on a pin of an untouched register without an access point (DRT-1231), as
-# the port's in-place routes had. The nets on and around the cell that it
-# names then lose their wires and the route starts again, up to three
-# routes in all.
-# ECO_ROUTE_CLEAR names cells at which an earlier run of this stage
-# stopped; the wires around them are removed before the first route.
-set route_log $build_dir/reports/eco_route.log
-if {[info exists ::env(ECO_ROUTE_CLEAR)] && $::env(ECO_ROUTE_CLEAR) ne ""} {
-    set cleared [clear_wires_near $::env(ECO_ROUTE_CLEAR) 2.0]
-    lappend summary "eco: wires of $cleared nets around $::env(ECO_ROUTE_CLEAR) removed ahead of the route"
-    puts [lindex $summary end]
+# route_changed_nets (eco_nets.tcl) routes them in place, and the whole
+# design when the in-place route cannot finish clean
+foreach line [route_changed_nets $build_dir/reports/eco_drc.rpt $detail_route_iterations 3] {
+    lappend summary $line
 }
-for {set try 1} {$try <= 3} {incr try} {
-    utl::teeFileBegin $route_log
-    set failed [catch {
-        detailed_route \
-            -output_drc           $build_dir/reports/eco_drc.rpt \
-            -drc_report_iter_step 1 \
-            -droute_end_iter      $detail_route_iterations \
-            -verbose 1
-    } message]
-    utl::teeFileEnd
-    if {!$failed} {
-        break
-    }
-    if {$try == 3} {
-        error "eco: detailed route stopped three times: $message"
-    }
-    set channel [open $route_log r]
-    set text [read $channel]
-    close $channel
-    set names {}
-    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-        set name [join [lrange [split $pin /] 0 end-1] /]
-        regsub -all {\\} $name {} plain
-        foreach candidate [list $name $plain] {
-            if {[$block findInst $candidate] ne "NULL"} {
-                lappend names $candidate
-                break
-            }
-        }
-    }
-    if {![llength $names]} {
-        error "eco: detailed route stopped ($message) and named no instance of the design"
-    }
-    set cleared [clear_wires_near $names 2.0]
-    lappend summary "eco: detailed route $try stopped at [join $names {, }]: wires of $cleared nets around them removed"
-    puts [lindex $summary end]
+if {[detailed_route_num_drvs] > 0} {
+    error "eco: [detailed_route_num_drvs] routing violations left"
 }
-lappend summary "eco: [detailed_route_num_drvs] violations after detailed route $try"
-puts [lindex $summary end]
 global_connect
 write_db $build_dir/eco.odb
 
