@@ -13,10 +13,9 @@ export FLOW_HOME NUM_CORES
 # Synthesis and the layout stages run on a fixed thread count, whatever
 # NUM_CORES says: the placer's and the detailed router's results depend on
 # the thread count, so a layout repeats only at the count it was built at,
-# and on the same machine. The count is NUM_CORES's default, within the
-# cores of an 8-core machine. NUM_CORES sets the threads of the reports,
+# and on the same machine. NUM_CORES sets the threads of the reports,
 # views and checks, whose results do not depend on it.
-LAYOUT_THREADS := 6
+LAYOUT_THREADS := 9
 
 # Each stage is timed and logged beside its database
 STAGE_TIME = env time -f '$@: %e s elapsed, %M kB peak'
