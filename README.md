@@ -103,13 +103,18 @@ placement with their floorplan and scan checks and `signoff run --early`.
 | `make -C model model` | reference model self-test, vectors and Murphi models |
 
 `build/` holds every result and may be a link to a cache folder.
-Synthesis and the layout stages run on fixed thread counts whatever
-`NUM_CORES` is (`PORT_THREADS`, `TOP_THREADS` and `TOP_ECO_THREADS` in the
-Makefile: the counts at which the layouts on record were built), since the
+Synthesis and the layout stages run on one fixed thread count,
+`LAYOUT_THREADS` (9) in the Makefile, whatever `NUM_CORES` is, since the
 placer's and the router's results depend on the thread count; `NUM_CORES`
-sets the threads of the reports, views and checks. At other counts the
-layouts differ, and a stage whose in-place route ends with routing markers
-stops: at 6 threads the top's clock balance stage stopped with 49.
+sets the threads of the reports, views and checks. A layout repeats only
+at the count it was built at, and on the same machine: elsewhere the tools
+give another layout. Every routing stage that routes changed nets in place
+(`route_changed_nets` in `flow/common/eco_nets.tcl`) goes on, when the
+in-place route does not finish clean, to a whole route of the signal nets
+with the clock wires kept and then to a whole route of every net; a stage
+stops only on markers left after that. The registers that the in-place
+routes once cleared around by name stand in `flow/retired/route_clear.mk`,
+which neither the build nor CI reads; they apply at revision e90acf8.
 
 ## Tools
 
