@@ -18,13 +18,36 @@ proc cell_state {} {
     foreach inst [[ord::get_db_block] getInsts] {
         dict set state [$inst getName] [list [cell_footprint $inst] [$inst getLocation]]
     }
+    # The pins of every net, under a key that no instance name can take
+    dict set state " nets" [net_pins]
     return $state
 }
 
-# Signal nets on a new, resized or moved cell: name -> net
+# Signal net name -> its pins, sorted
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set names {}
+        foreach iterm [$net getITerms] {
+            lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        foreach bterm [$net getBTerms] {
+            lappend names [$bterm getName]
+        }
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+
+# Signal nets on a new, resized or moved cell, and nets whose pins changed:
+# name -> net. A cell that a repair removes hands its loads to a net whose
+# cells all stay as they were, and whose old wire misses the new loads; the
+# router stopped on such a clock net in place (DRT-0206, 1 pin not visited).
 proc changed_nets {before} {
     set changed [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[dict exists $before $name]
             && [dict get $before $name] eq [list [cell_footprint $inst] [$inst getLocation]]} {
@@ -34,6 +57,15 @@ proc changed_nets {before} {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isSpecial]} {
                 dict set changed [$net getName] $net
+            }
+        }
+    }
+    if {[dict exists $before " nets"]} {
+        set old [dict get $before " nets"]
+        dict for {name pins} [net_pins] {
+            if {[dict exists $changed $name]} continue
+            if {![dict exists $old $name] || [dict get $old $name] ne $pins} {
+                dict set changed $name [$block findNet $name]
             }
         }
     }
@@ -180,6 +212,22 @@ proc detailed_route_once {drc_report end_iteration log} {
                 lappend names $candidate
                 break
             }
+        }
+    }
+    # A net whose wire misses a pin stops the route in its last step
+    # (DRT-0206): it loses its wire, clocks too, and its cells count as named
+    foreach {match name} [regexp -all -inline {checkConnectivity break, net (\S+)} $text] {
+        regsub -all {\\} $name {} plain
+        foreach candidate [list $name $plain] {
+            set net [$block findNet $candidate]
+            if {$net eq "NULL"} continue
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            foreach iterm [$net getITerms] {
+                lappend names [[$iterm getInst] getName]
+            }
+            break
         }
     }
     if {![llength $names]} {
