@@ -259,6 +259,27 @@ proc remove_wires {nets} {
     return $removed
 }
 
+# Whether a marker of the router's report names a clock net
+proc markers_name_clock {drc_report} {
+    if {![file exists $drc_report]} {
+        return 0
+    }
+    set block [ord::get_db_block]
+    set channel [open $drc_report r]
+    set text [read $channel]
+    close $channel
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        regsub -all {\\} $name {} plain
+        foreach candidate [list $name $plain] {
+            set net [$block findNet $candidate]
+            if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 # The routed nets of a whole route: every net but the power nets, or with
 # scope "signal" every net but the power and clock nets
 proc routed_nets {scope} {
@@ -286,7 +307,8 @@ proc routed_nets {scope} {
 # - every signal net, the clock nets keeping their wires, so that the
 #   trees stay as routed with them (routed again whole in run
 #   rod_top_eco_1, the top's clock wires came out slower and the port
-#   clock pins 25 to 35 ps later and apart);
+#   clock pins 25 to 35 ps later and apart), unless a marker of the
+#   in-place route names a clock net;
 # - then every net, clocks too, as the port's ECO rounds route.
 # Each whole route is tried twice; a stop clears the wires around the
 # cells that it names, clocks too, before the second. The route ends at the
@@ -314,6 +336,7 @@ proc route_changed_nets {drc_report end_iteration {max_tries 3}} {
         # Guides for the nets without wires; the detailed router keeps the others
         global_route -congestion_iterations 50
     }
+    set scopes [expr {$max_tries > 0 ? {signal all} : {all}}]
     for {set try 1} {$try <= $max_tries} {incr try} {
         # The nets that this route is to route: a route that stops leaves
         # them half routed, with the markers of its last pass in their wires
@@ -327,6 +350,13 @@ proc route_changed_nets {drc_report end_iteration {max_tries 3}} {
             if {$violations == 0} {
                 return $lines
             }
+            # Markers on clock wires stay through a route that keeps them:
+            # the 284 of the top's first balance round did
+            if {[markers_name_clock $drc_report]} {
+                set scopes {all}
+                lappend lines "eco: markers on clock nets left in place"
+                puts [lindex $lines end]
+            }
             break
         }
         set reset [remove_wires $unrouted]
@@ -338,7 +368,6 @@ proc route_changed_nets {drc_report end_iteration {max_tries 3}} {
         lappend lines "eco: detailed route $try stopped at [join $names {, }]: its $reset half-routed nets and $cleared signal nets around them cleared"
         puts [lindex $lines end]
     }
-    set scopes [expr {$max_tries > 0 ? {signal all} : {all}}]
     set previous "in-place route"
     foreach scope $scopes {
         set what [dict get {signal "signal nets, clock wires kept," all "routed nets"} $scope]
