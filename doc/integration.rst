@@ -17,9 +17,12 @@ specification, and the design in the Arrowhead-ROD specification.
 
 The layout figures in these notes are those of the port of run
 rod_port_eco_8 and of the top of run rod_top_eco_9, laid out on that port,
-wherever no other run is named. The design is not signed off, because the
-flat core_clk insertion and skew miss their targets of the requirements and
-the port views fail the project's ``make check-views`` (section 9).
+wherever no other run is named. The current flow builds that port again
+exactly, but its build of the top stops in the clock balance stage
+(section 9). The design is not signed off, because the flat core_clk
+insertion and skew miss their targets of the requirements, the port views
+fail the project's ``make check-views``, and ``make signoff`` does not
+finish.
 
 .. figure:: ../runs/rod_top_final.png
    :width: 420px
@@ -606,12 +609,17 @@ The design is signed off when one ``make signoff`` run, which rebuilds both
 levels from a clean checkout, gives SIGNOFF PASS at both levels and the
 project's own scripts pass on the same layouts: ``make measure``,
 ``make check-views``, the scan shift simulation, the reset simulation and the
-floorplan checks. The design is not signed off by this definition. Both
-levels were built again from an empty build folder at the thread counts
-that the Makefile pins, and the layouts repeat those of runs rod_port_eco_8
-and rod_top_eco_9 stage by stage (run record rebuild_1). On that build the
-targets of ``make signoff``, run one by one, gave SIGNOFF PASS at both
-levels, and the project's scripts gave the figures below again. The targets of the requirements that are missed are the core_clk insertion
+floorplan checks. The design is not signed off by this definition.
+``make signoff`` on a clean checkout builds the port of run rod_port_eco_8
+again at every figure, on which the sign-off command gives SIGNOFF PASS,
+and then stops in the top's first clock balance round with 284 routing
+markers on clock nets, which stay through a whole route of every net (run
+record rebuild_2). The layouts of runs rod_port_eco_8 and rod_top_eco_9
+were built at other thread counts on an earlier machine, where both
+levels built again from an empty build folder repeated them stage by stage
+(run record rebuild_1). On that build the targets of ``make signoff``, run
+one by one, gave SIGNOFF PASS at both levels, and the project's scripts
+gave the figures below again. The targets of the requirements that are missed are the core_clk insertion
 and the core_clk skew over all sinks, measured on the flat design by
 ``make measure`` on the layouts of runs rod_port_eco_8 and rod_top_eco_9.
 Insertion is 654.6 ps at SS against 600 ps, while 540.6 ps at TT and
@@ -629,7 +637,9 @@ The sign-off command gave SIGNOFF PASS on the port of run rod_port_eco_8
 (``rod_port`` at revision 5e5ee0e, 28 checks) and SIGNOFF PASS on the top
 of run rod_top_eco_9 (``rod_top`` at revision e5dc68b, 29 checks), and
 again on the same layouts rebuilt (run rebuild_1: ``rod_port`` at revision
-662be24, 29 checks, and ``rod_top`` at revision f9913f6, 30 checks). The
+662be24, 29 checks, and ``rod_top`` at revision f9913f6, 30 checks), and
+on the port of the current flow (run rebuild_2: ``rod_port`` at revision
+d9ab12c, 29 checks). The
 first table gives the targets of the requirements that the command does not
 measure, each from the project's own scripts.
 

@@ -44,3 +44,5 @@ rod_top_eco_8,rod_top,sign-off,9.25,0.0,6.2,0,0,4554.5,,d9ea93b
 rod_top_eco_9,rod_top,sign-off,27.6,0.0,6.2,0,0,4576.1,,e5dc68b
 rebuild_1,rod_port,sign-off,1.7,0.0,3.4,0,0,6196.5,35157,662be24
 rebuild_1,rod_top,sign-off,27.6,0.0,6.2,0,0,4576.1,,f9913f6
+rebuild_2,rod_port,sign-off,1.7,0.0,3.4,0,0,6196.5,35157,d9ab12c
+rebuild_2,rod_top,clock balance,,,,0,284,,,d9ab12c

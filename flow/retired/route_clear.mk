@@ -7,11 +7,10 @@
 # rod_port_eco_8 and rod_top_eco_9), at which an earlier run of the stage
 # had stopped on a pin without an access point (DRT-1231). At e90acf8 the
 # rules in mk/top_layout.mk and mk/port_layout.mk export them as
-# ECO_ROUTE_CLEAR. The in-place routes now finish without them
-# (route_changed_nets, flow/common/eco_nets.tcl): a stop at a register
-# clears the wires around it, and a route that is not clean goes on to
-# whole routes. A stage still reads ECO_ROUTE_CLEAR from its environment,
-# for instance:
+# ECO_ROUTE_CLEAR. The build no longer sets them: in route_changed_nets
+# (flow/common/eco_nets.tcl) a stop at a register clears the wires around
+# it, and a route that is not clean goes on to whole routes. A stage still
+# reads ECO_ROUTE_CLEAR from its environment, for instance:
 #
 #   ECO_ROUTE_CLEAR='$(ROUTE_CLEAR_BALANCE_1)' make build/rod_top/balance_1.odb
 

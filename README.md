@@ -22,7 +22,8 @@ index SRAMs, the readout FIFO macros and the top logic.
 The table gives each target of the requirements against the last measured
 figure, with the run record under `runs/` and the commit it was made from.
 Port figures are those of run rod_port_eco_8, top and flat figures those of
-run rod_top_eco_9, laid out on that port.
+run rod_top_eco_9, laid out on that port. The current flow builds that
+port again exactly, but not that top (run record rebuild_2, below).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -40,18 +41,28 @@ run rod_top_eco_9, laid out on that port.
 | Readout throughput | 0.78 words per core cycle | 0.78125 | bench `test=workload` (6d6c78a) |
 | Coverage | 90% of lines and branches | top 100% / 99.66%, port 100% / 99.61% | sign-off of rod_top_eco_9 (e5dc68b) and rod_port_eco_8 (5e5ee0e) |
 | Mutants | 26 of 30, 14 of 20 in control | top 28 of 30 and 18 of 20, port 26 of 30 and 20 of 20 | sign-off of rod_top_eco_9 (e5dc68b) and rod_port_eco_8 (5e5ee0e) |
-| Sign-off | SIGNOFF PASS at every level, and the project's own checks | **not signed off**: SIGNOFF PASS at both levels on one build from an empty build folder; `make measure` and `make check-views` fail | rebuild_1 (662be24, f9913f6) |
+| Sign-off | SIGNOFF PASS at every level, and the project's own checks | **not signed off**: `make signoff` stops in the top's first clock balance round with 284 routing markers; the port gives SIGNOFF PASS on its build; on the layouts on record `make measure` and `make check-views` fail | rebuild_2 (d9ab12c); rebuild_1 (662be24, f9913f6) |
 
 **The design is not signed off.** The requirements call it signed off only
 when one run gives SIGNOFF PASS at every level and the project's own scripts
-pass. Both levels were built again from an empty build folder, at the
-thread counts that the Makefile now pins, and the layouts repeat those of
-runs rod_port_eco_8 and rod_top_eco_9 stage by stage (run record
-rebuild_1). On that build the targets of `make signoff`, run one
-by one, gave SIGNOFF PASS for `rod_port` (29 checks, revision 662be24) and
-for `rod_top` (30 checks, revision f9913f6), each with its figures within
-2% of `runs/signoff.csv`. The project's own checks do not pass on the
-pair:
+pass. `make signoff` on a clean checkout does not get there (run record
+rebuild_2). On this machine, at the fixed thread count of 9, it builds the
+port of run rod_port_eco_8 again at every figure, and `make signoff-port`
+gives SIGNOFF PASS on it (29 checks, revision d9ab12c). The top is another
+layout than that of run rod_top_eco_9. Its first clock balance round
+(`build/rod_top/balance_1.odb`) ends with 284 routing markers, every one on
+a clock net, after its in-place route, a whole route of the signal nets
+and a whole route of every net, and the build stops there. At 6 threads the
+top stops earlier, at the global route's timing gate (setup -151.3 ps
+against -80 ps).
+
+The layouts on record are those of runs rod_port_eco_8 and rod_top_eco_9,
+which were built at 10 threads (port) and at 8 and then 10 threads (top).
+Built again from an empty build folder at those counts, on an earlier
+machine, they repeated stage by stage (run record rebuild_1), and the targets of `make
+signoff`, run one by one, gave SIGNOFF PASS for `rod_port` (29 checks,
+revision 662be24) and for `rod_top` (30 checks, revision f9913f6). The
+project's own checks do not pass on that pair:
 
 - `make measure` misses two targets of the requirements: core_clk
   insertion, 654.6 ps at SS against 600 ps, and skew over all sinks, 142.1
@@ -111,8 +122,10 @@ at the count it was built at, and on the same machine: elsewhere the tools
 give another layout. Every routing stage that routes changed nets in place
 (`route_changed_nets` in `flow/common/eco_nets.tcl`) goes on, when the
 in-place route does not finish clean, to a whole route of the signal nets
-with the clock wires kept and then to a whole route of every net; a stage
-stops only on markers left after that. The registers that the in-place
+with the clock wires kept and then to a whole route of every net, or
+straight to the latter when a marker names a clock net; a stage stops only
+on markers left after that, as the top's first clock balance round does
+(run record rebuild_2). The registers that the in-place
 routes once cleared around by name stand in `flow/retired/route_clear.mk`,
 which neither the build nor CI reads; they apply at revision e90acf8.
 
