@@ -309,7 +309,8 @@ proc routed_nets {scope} {
 #   rod_top_eco_1, the top's clock wires came out slower and the port
 #   clock pins 25 to 35 ps later and apart), unless a marker of the
 #   in-place route names a clock net;
-# - then every net, clocks too, as the port's ECO rounds route.
+# - then every net, clocks too, as the port's ECO rounds route, with the
+#   clock nets on the signal layers when a marker names a clock net.
 # Each whole route is tried twice; a stop clears the wires around the
 # cells that it names, clocks too, before the second. The route ends at the
 # first try with no marker; with markers left after the last, the caller
@@ -370,6 +371,15 @@ proc route_changed_nets {drc_report end_iteration {max_tries 3}} {
     }
     set previous "in-place route"
     foreach scope $scopes {
+        # Held to the upper clock layers, the clock nets kept those 284
+        # markers through a whole route of every net too; on the signal
+        # layers the same route ended clean
+        if {$scope eq "all" && $max_tries > 0 && [markers_name_clock $drc_report]
+            && [info exists ::signal_layers]} {
+            set_routing_layers -signal $::signal_layers -clock $::signal_layers
+            lappend lines "eco: clock nets routed on the signal layers, $::signal_layers"
+            puts [lindex $lines end]
+        }
         set what [dict get {signal "signal nets, clock wires kept," all "routed nets"} $scope]
         set names {}
         set unrouted {}
