@@ -121,9 +121,21 @@ queue. None of these nets has a non-default rule, a do-not-touch or a
 special wire, and the whole route of every net starts from a global route
 of its own. The clock nets are held to M4 to M7 (``set_routing_layers
 -clock``), as in the route stage, whose route of the same trees before the
-round ended clean; the cause is not found. Revision e3bcaa3 sends a route
-whose markers name a clock net straight to the route of every net; it has
-not run on the top.
+round ended clean.
+
+A trial on the round's placement, written before its route, routed every
+net again from a global route of its own with the clock nets allowed on
+the signal layers (M2 to M7), at 9 threads. It ended clean after 7 passes:
+
+.. code-block:: text
+
+   passes   11659  1247  751  51  17  14  0
+   diag: 0 violations
+
+Revision e3bcaa3 sends a route whose markers name a clock net straight to
+the route of every net, and revision dab3788 routes the clock nets of that
+route on the stage's signal layers. Neither has run in a stage of the
+top.
 
 Results
 -------
@@ -157,6 +169,10 @@ Open
 - The mended routes took the steps above on the top's first balance round
   only. The later in-place routes (the second balance round, the ECO
   stages) did not run with them, and the route of a stage whose markers
-  name a clock net (revision e3bcaa3) was tried only on the routed gcd of
-  the flow's examples.
+  name a clock net (revisions e3bcaa3 and dab3788) was tried only on the
+  routed gcd of the flow's examples and, as a route of its own, on the
+  round's placement.
+- Clock nets routed on M2 and M3 are slower than on the upper layers; the
+  second balance round and the ECO stages would read them extracted, but
+  their effect on insertion and skew is not measured.
 - The build was resumed, not rebuilt, after revision d9ab12c.

@@ -123,9 +123,10 @@ give another layout. Every routing stage that routes changed nets in place
 (`route_changed_nets` in `flow/common/eco_nets.tcl`) goes on, when the
 in-place route does not finish clean, to a whole route of the signal nets
 with the clock wires kept and then to a whole route of every net, or
-straight to the latter when a marker names a clock net; a stage stops only
-on markers left after that, as the top's first clock balance round does
-(run record rebuild_2). The registers that the in-place
+straight to the latter, with the clock nets on the signal layers, when a
+marker names a clock net; a stage stops only on markers left after that.
+The top's first clock balance round stopped so before the last of these
+steps was added, which has not yet run in a stage (run record rebuild_2). The registers that the in-place
 routes once cleared around by name stand in `flow/retired/route_clear.mk`,
 which neither the build nor CI reads; they apply at revision e90acf8.
 
